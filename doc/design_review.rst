@@ -1,0 +1,91 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst    Review findings of the plan and their cover
+   ---------------------------------------------------------------------------
+
+==================================
+Quillwort-VTU design review record
+==================================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second set of cases was raised later on the
+plan and the requirements alone. Each finding below gives the failing case,
+its severity, the fix or the reason for none, and the test or run that covers
+it. Test names are runs of the top-level testbench (``+test=NAME``).
+
+1. First review
+===============
+
+The findings of the first review are listed below.
+
+=====  ===============================================  ========  ================================================  ==========================================
+Id     Failing case                                     Severity  Fix                                               Cover
+=====  ===============================================  ========  ================================================  ==========================================
+R1     eew 8, stride 800 B from a page-aligned base,    High      A segment is a run on one page that can span      ``workload`` (strides of 800 B and
+       vl 256: 10 of 32 groups need three segments                groups; at most two leave a cycle, a third        1016 B, ``strided_extra_cycles``);
+       against two slots (42 cycles; 63 at 1016 B)                waits in a one-entry spill register               assertion of at most two segments a cycle
+R2     Pages only in the page TLB: each group's miss    High      The first range miss of an operation moves it     ``directed`` (page-TLB-only operations
+       held the front for three cycles (96 to 128                 to the long path; see R13                         at ``ceil((vl - vstart) / LANES)``
+       cycles for vl 256)                                                                                           cycles)
+R3     Unit-stride from 0x1_FE00, eew 4, vl 256, page   High      Pages that hit, up to the first miss in element   ``directed`` (first segment by edge 12,
+       0x1F in a range entry and 0x20 only in the page            order, leave on the short path                    page-0x20 segment by edge 15)
+       TLB: both segments left at edge 15
+R4     Latency counted operations queued behind a       Medium    Latency figures count only operations accepted    ``workload`` latency figures
+       busy sequencer                                             into an empty queue and pipeline
+R5     Throughput figures off by one and counting       Medium    Edges between first segments of back-to-back      ``workload`` throughput figures
+       allowed stalls                                             operations, all pages on range hits, seg_ready
+                                                                  high
+R6     Core reset during a walk: stages held by a       High      The synchronous reset is ORed into every          ``core_reset`` (reset during a walk, then
+       clock gate kept the old operation                          clock-gate enable                                 a descriptor in the first ready cycle)
+R7     rst_n falls 300 ps before an edge with a         High      Ready and valid outputs are forced low by the     ``core_reset``, ``axi_reset`` (reset
+       descriptor offered: registered desc_ready still            synchronizer output after their registers         asserted between edges with a transfer
+       accepted it; AXI readies alike                                                                               offered)
+R8     Walk for VPN A outstanding at a core reset; a    High      The response echoes VPN and ASID and is dropped   ``core_reset`` (stale response)
+       later walk for B; A's response filled B                    unless it matches the outstanding walk
+R9     A1 changes did not fit spare cells and metal     High      General trim point in A0 with the A1 flags        A0 timing of the A1 nets (placed
+                                                                  registered at the trim logic; force-miss gates    design); A1 sign-off run
+                                                                  the lookup-valid register input; 150 ps of
+                                                                  slack on every A1 net; spare clusters beside
+                                                                  those nets
+R10    Logic band 62 to 70% full instead of 52%         Medium    Utilization over the core less macros and their   Floorplan check at the first placement
+                                                                  channels; core about 221 x 88 um
+R11    The cell ceiling is twice the planned size       Medium    None to the limit. The planned size is held by    First-synthesis count and the
+                                                                  the choice of ``LANES`` and by the project's own  ``LANES`` choice in the run records
+                                                                  count
+R12    IR drop judged at the typical corner             Medium    Drop judged at SS, 0.63 V                         Sign-off ir check
+=====  ===============================================  ========  ================================================  ==========================================
+
+2. Second review and design changes
+===================================
+
+The cases below were raised later on the plan and the requirements alone, or
+come from a change to the plan during design. Each case that held for the plan
+is listed with its fix.
+
+=====  ===============================================  ========  ================================================  ==========================================
+Id     Failing case                                     Severity  Fix                                               Cover
+=====  ===============================================  ========  ================================================  ==========================================
+S1     Unit-stride fof load, eew 8, base 0x1FFC0, vl    High      When a cut leaves no run to carry the last flag,  ``fof`` (both bases)
+       16, elements 8 to 15 on a faulting page: the               an empty segment with the last flag is sent.
+       first run left without the last flag and no                A piece of a split element past the first miss
+       segment ever carried it. With base 0x1FFC4 the             waits on the long path with the element's other
+       first half of element 7 left before the trim at            page, so nothing of the trimmed element leaves
+       7
+S2     A1, fof load, eew 8, base 0x1FF8, vl 16: device  High      A1 trims at ``vstart + 1`` only when the device   A1 testbench run (respin)
+       page 1 holds only element 0, so the plan's                 piece also holds it; A0 registers the flag that
+       rule trimmed at 1 on an ordinary page                      a piece holds ``vstart + 1`` at the trim logic
+S3     Strided, stride 1, eew 8 across a page           High      Overlapping operations (``|stride|`` below the    ``random`` runs with overlapping strides
+       boundary: 14 pieces in one group against two               element size) are walked one element a cycle,
+       slots and one spill                                        each piece in a one-element segment
+S4     ``rst_n`` asserts near an ``axi_clk`` edge: the  High      Two flops after each synchronizer give a reset    ``axi_reset``, ``core_reset``; crossings
+       acknowledge, forced low asynchronously, changed            that asserts at a clock edge; it alone resets     check at sign-off
+       inside the AXI flops' setup window                         the handshake registers, and only port outputs
+                                                                  are forced low asynchronously
+S5     Walk for VPN X, ASID 1 in flight at a core       High      Input ``ptw_idle``: after a core reset no walk    ``core_reset`` (same VPN and ASID)
+       reset; after it a new walk for the same X and              is sent until it has been seen high
+       ASID matched the stale response
+R13    The plan's three-cycle hold of the front at an   Low       Change: no hold. The long path keeps order by     ``directed`` (page-TLB-only operations),
+       operation's first range miss cost three cycles             itself, and an operation that starts while it     ``workload``
+       per such operation and had no function once the            holds items takes it from its start
+       long path carries every later page
+=====  ===============================================  ========  ================================================  ==========================================

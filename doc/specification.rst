@@ -1,0 +1,340 @@
+..
+   ---------------------------------------------------------------------------
+   specification.rst    Architecture, floorplan and clocking of the block
+   ---------------------------------------------------------------------------
+
+=========================================
+Quillwort-VTU design specification
+=========================================
+
+The Quillwort-VTU translates decoded vector memory operations into physical
+segments for the load-store unit of one core. It is one flat block, ``vtu``,
+in the ASAP7 kit, with its core clock at 900 MHz (1.111 ns) and its AXI4-Lite
+clock at 450 MHz (2.222 ns). It holds 20 SRAM macros and about 50,000
+standard-cell instances, spare cells included. What is seen at the ports and
+registers is given in the Quillwort-VTU interface specification; this
+document gives the design behind it.
+
+The same database is released twice. A0 is the base stepping. A1 is a
+metal-only respin of A0 that carries two functional changes through spare
+cells, with every layer below V1 unchanged.
+
+1. Names
+========
+
+The names below are fixed, because the sign-off limits and the integration
+notes use them.
+
+==============================  ==========================================
+Item                            Name
+==============================  ==========================================
+Top module, sign-off level      ``vtu``
+Respin sign-off level           ``vtu_a1``
+Core clock and reset            ``clk``, ``rst_n``
+AXI4-Lite clock and reset       ``axi_clk``, ``axi_rst_n``
+Timing modes                    ``func``, ``shift``
+Lane count parameter            ``LANES``
+==============================  ==========================================
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+Both clocks come from one source and are edge aligned, so every path between
+them is timed as a synchronous path and the crossing needs no synchronizer.
+They are declared as related clocks at sign-off. The AXI4-Lite slave runs on
+``axi_clk``. Every register that the datapath reads in each cycle, the
+range-TLB entries included, lives in the core domain. An access from the AXI
+side reaches the core domain through a four-phase request and acknowledge
+handshake, so that neither side counts one transfer twice at the 2:1 ratio.
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer in that domain. The synchronizer's
+output (``rst_now``) forces the domain's ready and valid port outputs low
+after their registers, so no transfer completes at the first edge of reset.
+Two further flops after the synchronizer give ``rst``, which asserts and
+releases at clock edges. ``rst`` is the synchronous reset of every other
+register, is ORed into every clock-gate enable so that a stage held by a
+stall still resets, and is the only reset of the registers of the
+cross-domain handshake. A reset of one domain therefore reaches the running
+other domain only through registers clocked in its own domain, at a timed
+edge. Every register but those four flops of each domain can be a scan flop
+(ASAP7 has no scan flop with an asynchronous reset).
+
+While the core domain is in reset, ``desc_ready`` is low and the AXI slave
+accepts no access. While the AXI domain is in reset, the core domain keeps
+translating with its last configuration.
+
+2.3 Modes
+---------
+
+Two timing modes are signed off. Mode ``func`` runs ``clk`` at 1.111 ns and
+``axi_clk`` at 2.222 ns with ``scan_en`` at 0. Mode ``shift`` runs both clocks
+at 10 ns with ``scan_en`` at 1. The clock gates are ICG cells behind one
+wrapper, with their test enable on ``scan_en``.
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+The units below are one module each, except where a count is given. SRAMs,
+clock gates and reset synchronizers sit behind wrappers.
+
+==========================  ================================================  ===========================
+Unit                        Function                                          Storage
+==========================  ================================================  ===========================
+Descriptor queue            Input register, 32-entry queue, head and tail     4 x fakeregfile_32x46
+Sequencer                   Operation setup, group base, unit-stride walk     Flops
+Lane (``LANES`` copies)     Element address, start and end page               Flops
+Page detector               New-page flags, sub-groups, boundary pages,       Flops
+                            pieces
+Range TLB                   16 entries of base, limit, offset (64 KB),        Flops
+                            permissions, device bit; two lookup ports
+Translation path            Short and long path, page-TLB lookups, stalls,    Flops
+                            packet register
+Page TLB (two banks)        Even and odd VPN banks, 4 ways of 128 sets each   16 x fakeram7_128x64
+Walker interface            Miss request, response match, fill, flush epoch   Flops
+Segment former              Permissions, trim, runs, spill                    Flops
+Output stage                Two segment slots, trim and fault report          Flops
+AXI4-Lite slave and CSRs    Configuration, range entries, flush, status       Flops
+==========================  ================================================  ===========================
+
+3.2 Pipeline
+------------
+
+The table below gives the register stage loaded at each rising edge, counted
+from edge 0, at which the descriptor is accepted. The first segment of an
+operation is transferred at edge 12 when its first page hits the range TLB,
+and at edge 15 when it hits the page TLB, with the queue empty and
+``seg_ready`` high.
+
+======  ==========================================  ==========================================
+Edge    Range-TLB hit (short path)                  Page-TLB hit (long path)
+======  ==========================================  ==========================================
+0       Input register                              Input register
+1       Queue write                                 Queue write
+2       Queue read                                  Queue read
+3       Operation register                          Operation register
+4       Stride multiples, first group base          Same
+5       Lane addresses, start and end pages         Same
+6       New-page flags, boundary pages selected     Same
+7       Range lookup, hit registered                Range lookup, miss registered
+8       Translated page (packet register)           SRAM address sampled
+9       Checks and trim                             Tag compare, way select at the bank
+10      Segments formed                             Returned to the datapath
+11      Output register                             Translated page (packet register)
+12      First segment transferred                   Checks and trim
+13                                                  Segments formed
+14                                                  Output register
+15                                                  First segment transferred
+======  ==========================================  ==========================================
+
+3.3 Groups and sub-groups
+-------------------------
+
+A strided operation is walked in groups of ``LANES`` elements that start at
+``vstart``. Lane ``k`` computes the address of element ``e + k`` and the pages
+of its first and last byte. A page is new for an element when the element
+touches it and the element before does not. The page detector cuts a group
+into sub-groups of at most two new pages each, never splitting one element's
+pages, so a group that touches at most two new pages takes one cycle and one
+further cycle for each further two. Each sub-group's new pages go to the two
+lookup ports. An overlapping operation (``|stride|`` below the element size)
+is walked one element a cycle.
+
+A unit-stride operation is walked by pages instead of lanes, two pages a
+cycle. The element index at each page boundary comes from a reciprocal
+multiply for the first boundary and from a table of elements per page and
+remainder, by element size, for the next ones, so no divider is needed.
+
+3.4 Short and long path
+-----------------------
+
+The registered range hit decides, in the next cycle, how the operation goes
+on. Pieces of elements before the first element of the first missing page
+leave on the short path. That element and the rest of the operation take the
+long path, on which range hits pass three delay stages and misses read the
+page TLB, so that both reach the packet register three cycles after a short
+path item would. The sub-group that holds the first miss is cut in two at that
+element. An operation that reaches the range lookup while any item is on the
+long path takes the long path from its start, so segments stay in order
+without holding the front end. The long path costs three cycles of latency
+and no throughput.
+
+A page-TLB miss holds the long path at that item, and everything behind it,
+until the walker answers. The response is written into the next way of its
+bank by round robin, and used directly as the item's translation. A lookup
+that had read the macros before the fill is read again. Two missing pages of
+one parity in one sub-group take two cycles. One walk is outstanding at a
+time.
+
+3.5 Segment former
+------------------
+
+The segment former takes one packet a cycle: the pieces of a sub-group, at
+most three for a regular operation, with the translations of its new pages.
+It checks the permissions of each new page, finds the first faulting piece and
+sets the trim point there, and cuts every later piece. A run on one page stays
+open across sub-groups while no output slot is free, and leaves in any cycle
+with a free slot, so the first segment of an operation always leaves in its
+first output cycle. Page ends add at most two runs a cycle. The end of an
+operation can make a third, which waits in a one-entry spill register and
+leaves in the next cycle, ahead of the next operation's runs, so at most one
+run ever waits and the spill never holds the sequencer.
+
+Fault-only-first trimming cuts the operation at the trim point, which is an
+element index. In A0 the trim point is the first element of the first
+faulting piece, when that element is past ``vstart``. Every run is cut at the
+trim point, recomputing its last element, lane mask and byte range, exactly as
+the last run is cut at ``vl``. A fault at the first element, or in an
+operation without fault-only-first, raises an exception with its element, VA
+and cause. A piece of the trimmed element on an earlier page waits with the
+long path, so it is never sent before the fault is known. When the cut leaves
+no run to carry the last flag, an empty segment does.
+
+4. Memories
+===========
+
+The macros are organized as shown below.
+
+============================  ==========================  =========  ===============================================
+Macros                        Use                         Words      Contents
+============================  ==========================  =========  ===============================================
+4 x fakeregfile_32x46         Descriptor queue            32         Descriptor bits 0 to 147 across the four words
+8 x fakeram7_128x64, north    Page TLB, even VPN bank     128 sets   Tag per way: VPN[35:8], ASID, global.
+                                                                     Data per way: PPN, R, W, X, U, device
+8 x fakeram7_128x64, south    Page TLB, odd VPN bank      128 sets   As the even bank
+============================  ==========================  =========  ===============================================
+
+A set is indexed by VPN[7:1], and VPN[0] selects the bank. Valid bits are
+1,024 flops, so a full flush takes one cycle. A flush by ASID walks the 128
+sets of both banks together. Replacement is round robin per bank. The macros
+have only typical timing views, so every figure that rests on them is an
+estimate, and sign-off derates them by 10%.
+
+5. Floorplan and power
+======================
+
+5.1 Outline
+-----------
+
+The die is a rectangle near 2.5:1, long west to east. Utilization is taken
+as the standard-cell area, spares included, over the core area less the
+macros and their pin channels. The channels count as blocked because they
+carry the macros' pin escapes and hold buffers. The core area follows as
+
+.. math::
+
+   A_{core} = A_{cells} / 0.52 + A_{macros} + A_{channels}
+
+With the pre-synthesis estimate of 6,000 um2 of standard cells, 6,190 um2 of
+macros and about 1,730 um2 of channels, the core is about 221 um by 88 um.
+The floorplan script computes the outline from the synthesized netlist by the
+same formula, and the figures of each run are kept in the run records.
+
+5.2 Placement
+-------------
+
+The page TLB lines the north and south edges, the even bank north and the odd
+bank south, each bank as four pairs of a tag and a data macro. The macros
+keep their M4 pins vertical (orientations R0 and MY only), and a pair faces
+across an 8 um pin channel. The two queue macros of each row sit at its west
+end, next to the descriptor input. The tag compare and way select of each
+bank sit beside its channels, and the bank's hit data is registered there
+before it returns to the datapath. Logic between the rows runs west to east
+in the order of section 3: queue and sequencer, lanes and page detector,
+range TLB in the middle, then segment former and output stage. The walker
+pins are on the north edge above the miss logic, and the AXI pins on the
+south edge below the CSRs. The macros block M1 to M4, so signals cross them
+on M5 to M7.
+
+5.3 Power grid
+--------------
+
+Signals are routed on M2 to M7, with no signal wire on M1, so that every
+connection can be changed from V1 upwards in the respin. The grid has M1 and
+M2 rails, M5 and M6 straps with a macro grid over the SRAMs' M4 supply pins,
+and M7 and M8 straps. The block's supply pins are its M8 straps. Static IR
+drop stays within the specification's 3% on each of VDD and VSS at the SS
+corner (0.63 V), where a fixed macro power draws the most current, with
+1.5 mW for each 128x64 macro and 0.8 mW for each 32x46 macro. At the chip
+level the block's share of the drop adds to that of the grid above it.
+
+6. Timing budget
+================
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+on cells and nets and 30 ps setup and 8 ps hold uncertainty. The paths below
+are the known risks, each with its plan.
+
+======================================  ======================================================
+Path                                    Plan
+======================================  ======================================================
+Boundary VPN to range hit register      The VPN register of each port is duplicated so that
+                                        each copy drives eight entries. 32-bit magnitude
+                                        compares of VA[47:16] against base and limit, then a
+                                        16-way OR into the hit and one-hot entry registers
+Range hit to steering                   The hit register drives only the steering of the next
+                                        cycle and clock-gate enables
+SRAM read to tag compare and way        Registered at the bank, beside the macros, before the
+select                                  return wire
+Lane add and page compare               One 48-bit add per lane, page-offset carry for the end
+                                        page, 36-bit compare with the neighbour lane
+Ports                                   Every port is registered at the edge it sits on
+======================================  ======================================================
+
+At most 25% of instances are SLVT. Placed timing at SS, with scan flops,
+clock gates, OCV and uncertainty, must be within 5% of the period before
+routing starts.
+
+7. Test, spares and respin provisions
+=====================================
+
+7.1 Scan
+--------
+
+Scan has 16 chains in the core domain and 1 in the AXI domain, each of at
+most 600 flops, stitched by location after global placement. The scan ports
+stand in the RTL, with outputs tied low, and are rewired in the layout. The
+reset synchronizers and the two reset flops after each are not in any chain.
+
+7.2 Spare cells
+---------------
+
+Spare cells are at least 2% of instances, all of drive x1 or more
+(SDFHx1, NAND2x1, NOR2x1, INVx1, AO22x1 and BUFx2). Every 25 um square of
+standard-cell area holds at least one spare flop, NAND2, NOR2, inverter, mux
+(AO22x1, since the library has no 2:1 mux cell) and buffer, and a cluster of
+each sits beside the segment former's trim logic and beside each range lookup
+port. The spare flops hang on existing clock leaves and sit in the scan
+chains. Spare inputs are tied through V1 and M2, never on M1.
+
+7.3 Respin A1
+-------------
+
+A1 carries two changes, and A0 carries what they use, so that each change
+takes at most four spare gates on a net with slack.
+
+* Device-memory trim. In a fault-only-first operation, A1 also sets the trim
+  point, without an exception, at the first element past ``vstart`` whose page
+  is device memory: at the first element of a device-memory piece that starts
+  past ``vstart``, or at ``vstart + 1`` when the piece starts at ``vstart`` and
+  also holds element ``vstart + 1``. A piece that holds only element
+  ``vstart`` gives no trim. The general trim cut of section 3.5 does the rest.
+  A0 brings three registered flags of each piece to the trim logic: the
+  device bit, the flag that the piece starts at ``vstart``, and the flag that
+  it holds element ``vstart + 1``.
+* Force miss. The control register has reserved read-write bits in A0. A1
+  makes ``CTRL[0]`` a force-miss bit, which gates the input of each lookup
+  port's lookup-valid register, one cycle ahead of the compare, so the
+  critical compare path is untouched.
+
+Each net that A1 changes keeps at least 150 ps of setup slack at SS in A0,
+because a spare gate 18 um away costs about 80 ps.

@@ -1,0 +1,67 @@
+# ---------------------------------------------------------------------------
+# vtu.toml    Sign-off configuration of the A0 block
+# ---------------------------------------------------------------------------
+
+include = "signoff/vtu.limits.toml"
+design  = "design.json"
+
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/vtu/synth/vtu.v"
+def   = "build/vtu/final/vtu.def"
+gds   = "build/vtu/final/vtu.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan and resets
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "asynchronous resets, held inactive during shift"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload"
