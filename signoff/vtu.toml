@@ -58,6 +58,11 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["shift"]
 reason = "asynchronous resets, held inactive during shift"
 
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is 0"
+
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
