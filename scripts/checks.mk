@@ -1,0 +1,128 @@
+# ---------------------------------------------------------------------------
+# checks.mk    Scan shift, reset from X and base layer checks
+# ---------------------------------------------------------------------------
+
+include tools/checks_sim.mk
+
+FLOW_HOME     ?= /opt/orfs/flow
+PYTHON_EXE    ?= python3
+FILE_LIST     ?= rtl/files.f
+CHECKS_DIR    ?= build/checks
+CHECK_THREADS ?= 4
+SIM_THREADS    = $(CHECK_THREADS)
+
+CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS    = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
+NETLIST_MODELS = $(CELL_MODELS) $(CELL_MODEL_DIR)/empty.v
+MACRO_MODELS   = $(sort $(wildcard models/*.sv))
+
+.PHONY: check-scan check-scan-sample check-scan-broken check-xprop check-xprop-bad \
+        check-layers check-layers-bad
+
+# $(call expect_failure,COMMAND,LOG,PATTERN): COMMAND must fail with a line
+# that matches PATTERN
+expect_failure = \
+	if $(1) > $(2) 2>&1; then cat $(2); echo "$(2): expected a failure, but the check passed"; exit 1; fi; \
+	cat $(2); \
+	grep -q -E '$(3)' $(2) || { echo "$(2): failed, but with no line like '$(3)'"; exit 1; }; \
+	echo "Failed as expected: $$(grep -m1 -E '$(3)' $(2))"
+
+comma := ,
+
+need_models = test -n "$(CELL_MODELS)" || { echo "No cell models in $(CELL_MODEL_DIR)"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+SCAN_CHECK = python3 scripts/scan_shift.py --cells $(NETLIST_MODELS) --models $(MACRO_MODELS) \
+	--testbench tests/scan/scan_shift_tb.sv --simulator '$(SIM_FOUR_STATE)'
+
+# The sample has two chains, one in each clock domain.
+SCAN_SAMPLE_SHAPE = --chains 2 --domains 'clk:0 axi_clk:1'
+SCAN_BROKEN       = $(CHECKS_DIR)/scan-broken
+SCAN_BROKEN_FROM  = $(or $(NETLIST),$(SCAN_BROKEN)/sample.v)
+SCAN_BROKEN_SHAPE = $(if $(NETLIST),,$(SCAN_SAMPLE_SHAPE))
+
+check-scan:
+	@test -n "$(NETLIST)" || { echo "check-scan: give the netlist as NETLIST=FILE"; exit 1; }
+	@$(need_models)
+	$(SCAN_CHECK) --netlist $(NETLIST) --out $(CHECKS_DIR)/scan
+
+check-scan-sample:
+	@$(need_models)
+	python3 tests/scan/sample_netlist.py $(CHECKS_DIR)/scan-sample/vtu.v
+	$(SCAN_CHECK) --netlist $(CHECKS_DIR)/scan-sample/vtu.v $(SCAN_SAMPLE_SHAPE) \
+		--out $(CHECKS_DIR)/scan-sample
+
+# Two broken copies of NETLIST, or of the sample: the first SI connection
+# cut, which the trace must find, and the first SE pin tied low, which only
+# the shift shows.
+check-scan-broken:
+	@$(need_models)
+	rm -rf $(SCAN_BROKEN) && mkdir -p $(SCAN_BROKEN)
+	$(if $(NETLIST),,python3 tests/scan/sample_netlist.py $(SCAN_BROKEN)/sample.v)
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_BROKEN_FROM) > $(SCAN_BROKEN)/cut_si.v
+	sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $(SCAN_BROKEN_FROM) > $(SCAN_BROKEN)/tied_se.v
+	@for copy in cut_si tied_se; do \
+		if cmp -s $(SCAN_BROKEN_FROM) $(SCAN_BROKEN)/$$copy.v; then \
+			echo "$$copy: the netlist has no such pin to break"; exit 1; \
+		fi; \
+	done
+	@$(call expect_failure,$(SCAN_CHECK) --netlist $(SCAN_BROKEN)/cut_si.v $(SCAN_BROKEN_SHAPE) \
+		--out $(SCAN_BROKEN)/cut_si,$(SCAN_BROKEN)/cut_si.log,^Trace: chain [0-9]+: SI of .* tied to constant)
+	@$(call expect_failure,$(SCAN_CHECK) --netlist $(SCAN_BROKEN)/tied_se.v $(SCAN_BROKEN_SHAPE) \
+		--out $(SCAN_BROKEN)/tied_se,$(SCAN_BROKEN)/tied_se.log,^Simulation: exit [1-9][0-9]*$(comma) testbench verdict FAIL)
+
+# ---------------------------------------------------------------------------
+# Reset from X
+# ---------------------------------------------------------------------------
+
+XPROP_CHECK = python3 tests/xprop/run_xprop.py --models $(MACRO_MODELS) \
+	--testbench tests/xprop/vtu_xprop_tb.sv --simulator '$(SIM_FOUR_STATE)'
+XPROP_BAD   = $(CHECKS_DIR)/xprop-bad
+
+check-xprop:
+	@$(need_models)
+	$(XPROP_CHECK) --files $(FILE_LIST) --cells $(CELL_MODELS) --out $(CHECKS_DIR)/xprop/rtl
+	$(if $(NETLIST),$(XPROP_CHECK) --netlist $(NETLIST) --cells $(NETLIST_MODELS) \
+		--out $(CHECKS_DIR)/xprop/netlist)
+
+# The AXI slave without the reset of read_ready
+check-xprop-bad:
+	@$(need_models)
+	rm -rf $(XPROP_BAD) && mkdir -p $(XPROP_BAD)
+	sed '/^ *read_ready *<= *1.b0;/d' rtl/vtu_axi_slave.sv > $(XPROP_BAD)/vtu_axi_slave.sv
+	@if cmp -s rtl/vtu_axi_slave.sv $(XPROP_BAD)/vtu_axi_slave.sv; then \
+		echo "rtl/vtu_axi_slave.sv: no reset of read_ready to remove"; exit 1; \
+	fi
+	@$(call expect_failure,$(XPROP_CHECK) --files $(FILE_LIST) --cells $(CELL_MODELS) \
+		--replace rtl/vtu_axi_slave.sv=$(XPROP_BAD)/vtu_axi_slave.sv --out $(XPROP_BAD)/run,\
+		$(XPROP_BAD)/run.log,^unknown axi_arready)
+
+# ---------------------------------------------------------------------------
+# Base layers
+# ---------------------------------------------------------------------------
+
+LAYERS_TIMEOUT   = 900
+LAYERS_CHECK     = timeout $(LAYERS_TIMEOUT) $(PYTHON_EXE) scripts/compare_layers.py \
+	--threads $(CHECK_THREADS)
+LAYERS_BAD       = $(CHECKS_DIR)/layers-bad
+LAYERS_M1_DIFF   = ^Differing layers below V1: 1 of [0-9]+ [(]19/0[^0-9]
+LAYERS_GATE_DIFF = ^Differing layers below V1: 1 of [0-9]+ [(]7/0[^0-9]
+
+check-layers:
+	@test -n "$(A)" -a -n "$(B)" || { echo "check-layers: give A=FIRST.gds B=SECOND.gds"; exit 1; }
+	mkdir -p $(CHECKS_DIR)/layers
+	$(LAYERS_CHECK) $(A) $(B) --top $(or $(TOP),vtu) --report $(CHECKS_DIR)/layers/report.txt
+
+# A metal change alone must pass. An extra M1 rectangle at the top or a
+# gate changed inside a cell must fail.
+check-layers-bad:
+	rm -rf $(LAYERS_BAD)
+	$(PYTHON_EXE) tests/cases/layer_pair.py $(LAYERS_BAD)
+	$(LAYERS_CHECK) $(LAYERS_BAD)/a0.gds $(LAYERS_BAD)/a1_metal.gds --top vtu
+	@$(call expect_failure,$(LAYERS_CHECK) $(LAYERS_BAD)/a0.gds $(LAYERS_BAD)/a1_m1.gds --top vtu,\
+		$(LAYERS_BAD)/a1_m1.log,$(LAYERS_M1_DIFF))
+	@$(call expect_failure,$(LAYERS_CHECK) $(LAYERS_BAD)/a0.gds $(LAYERS_BAD)/a1_cell.gds --top vtu,\
+		$(LAYERS_BAD)/a1_cell.log,$(LAYERS_GATE_DIFF))
