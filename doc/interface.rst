@@ -231,17 +231,17 @@ All registers lie in the core domain and are reset by the core domain reset
 only. The map is given below. An access to any other address returns SLVERR,
 and a read of it returns 0.
 
-===========  ==================  ======  ======================================
-Offset       Name                Access  Description
-===========  ==================  ======  ======================================
-0x000        ``CTRL``            RW      Control
-0x004        ``STATUS``          RO      Activity
-0x008        ``FLUSH``           WO      Page TLB flush command, reads 0
-0x100+16n    ``RANGE_BASE[n]``   RW      First 64 KB block, VA[47:16]
-0x104+16n    ``RANGE_LIMIT[n]``  RW      Last 64 KB block, VA[47:16]
-0x108+16n    ``RANGE_OFFSET[n]`` RW      Translation offset, bits 31 to 0
-0x10C+16n    ``RANGE_ATTR[n]``   RW      Valid, permissions, offset bits 35 to 32
-===========  ==================  ======  ======================================
+===========  ===================  ======  ======================================
+Offset       Name                 Access  Description
+===========  ===================  ======  ======================================
+0x000        ``CTRL``             RW      Control
+0x004        ``STATUS``           RO      Activity
+0x008        ``FLUSH``            WO      Page TLB flush command, reads 0
+0x100+16n    ``RANGE_BASE[n]``    RW      First 64 KB block, VA[47:16]
+0x104+16n    ``RANGE_LIMIT[n]``   RW      Last 64 KB block, VA[47:16]
+0x108+16n    ``RANGE_OFFSET[n]``  RW      Translation offset, bits 31 to 0
+0x10C+16n    ``RANGE_ATTR[n]``    RW      Valid, permissions, offset bits 35 to 32
+===========  ===================  ======  ======================================
 
 ``n`` runs from 0 to 15. Writes to read-write registers honour the byte
 strobes. A write to ``STATUS`` is ignored with an OKAY response.
@@ -252,28 +252,28 @@ strobes. A write to ``STATUS`` is ignored with an OKAY response.
 The fields of each register are given below. Bits that are not listed read 0
 and ignore writes. Every field resets to 0.
 
-==================  =======  ====================================================
-Register            Bits     Field
-==================  =======  ====================================================
-``CTRL``            7:0      Reserved, read-write. No function in this stepping
-``STATUS``          0        ``busy``: an operation is queued or in the pipeline
-``STATUS``          1        ``flush_busy``: a flush by ASID is running
-``STATUS``          2        ``walk_pending``: a walk request is outstanding
-``STATUS``          3        ``walker_wait``: waiting for ``ptw_idle`` after reset
-``FLUSH``           0        ``all``: invalidate every page TLB entry
-``FLUSH``           1        ``by_asid``: invalidate the non-global entries of ``asid``
-``FLUSH``           31:16    ``asid``
-``RANGE_BASE[n]``   31:0     VA[47:16] of the first 64 KB block of the range
-``RANGE_LIMIT[n]``  31:0     VA[47:16] of the last 64 KB block of the range
-``RANGE_OFFSET[n]`` 31:0     Offset bits 31 to 0, in 64 KB units
-``RANGE_ATTR[n]``   0        ``valid``
-``RANGE_ATTR[n]``   1        ``r``: readable
-``RANGE_ATTR[n]``   2        ``w``: writable
-``RANGE_ATTR[n]``   3        ``x``: executable
-``RANGE_ATTR[n]``   4        ``u``: user page
-``RANGE_ATTR[n]``   5        ``device``: device memory
-``RANGE_ATTR[n]``   11:8     Offset bits 35 to 32
-==================  =======  ====================================================
+===================  =======  ====================================================
+Register             Bits     Field
+===================  =======  ====================================================
+``CTRL``             7:0      Reserved, read-write. No function in this stepping
+``STATUS``           0        ``busy``: an operation is queued or in the pipeline
+``STATUS``           1        ``flush_busy``: a flush by ASID is running
+``STATUS``           2        ``walk_pending``: a walk request is outstanding
+``STATUS``           3        ``walker_wait``: waiting for ``ptw_idle`` after reset
+``FLUSH``            0        ``all``: invalidate every page TLB entry
+``FLUSH``            1        ``by_asid``: invalidate the non-global entries of ``asid``
+``FLUSH``            31:16    ``asid``
+``RANGE_BASE[n]``    31:0     VA[47:16] of the first 64 KB block of the range
+``RANGE_LIMIT[n]``   31:0     VA[47:16] of the last 64 KB block of the range
+``RANGE_OFFSET[n]``  31:0     Offset bits 31 to 0, in 64 KB units
+``RANGE_ATTR[n]``    0        ``valid``
+``RANGE_ATTR[n]``    1        ``r``: readable
+``RANGE_ATTR[n]``    2        ``w``: writable
+``RANGE_ATTR[n]``    3        ``x``: executable
+``RANGE_ATTR[n]``    4        ``u``: user page
+``RANGE_ATTR[n]``    5        ``device``: device memory
+``RANGE_ATTR[n]``    11:8     Offset bits 35 to 32
+===================  =======  ====================================================
 
 A ``FLUSH`` write acts only when all four strobes are set; with ``all`` set,
 ``by_asid`` is ignored. A full flush takes one cycle. A flush by ASID walks the
@@ -470,6 +470,8 @@ page after the first range miss hitting the page TLB:
 * A unit-stride operation takes ``ceil(P / 2)`` cycles, where ``P`` is the
   number of pages it touches.
 * An overlapping operation takes one cycle for each element.
+* A strided operation with a negative stride whose elements are split by
+  page boundaries may take further cycles. Its throughput is not specified.
 
 Two missing pages of one parity in one cycle add one cycle. The cycles of an
 operation are counted between the first segments of it and of the next
@@ -490,10 +492,11 @@ Figure                      Definition                                  Goal
                             and hitting the page TLB
 ``strided_extra_cycles``    Largest excess of the edges between the     <= 0
                             first segments of a regular strided
-                            operation A and the next operation B over
-                            ``ceil((vl - vstart) / LANES)`` of A, over
-                            pairs where B was accepted before A's first
-                            segment left, every page of A and the first
+                            operation A and the next operation B
+                            over ``ceil((vl - vstart) / LANES)`` of
+                            A, over pairs where B was accepted before
+                            A's first segment left, every page of A
+                            and the first
                             of B hit the range TLB, every group of A
                             starts at most two new pages, and
                             ``seg_ready`` stays 1

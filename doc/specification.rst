@@ -300,8 +300,10 @@ routing starts.
 7.1 Scan
 --------
 
-Scan has 16 chains in the core domain and 1 in the AXI domain, each of at
-most 600 flops, stitched by location after global placement. The scan ports
+Scan has 16 chains in the core domain and 1 in the AXI domain, stitched by
+location after global placement. A core-domain chain holds at most 800
+flops. The plan's 600 could not hold the registers of the full-size design
+(run r01). The scan ports
 stand in the RTL, with outputs tied low, and are rewired in the layout. The
 reset synchronizers and the two reset flops after each are not in any chain.
 
