@@ -1,0 +1,196 @@
+# ---------------------------------------------------------------------------
+# Makefile    Build, layout and check targets for vtu
+# ---------------------------------------------------------------------------
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+
+LANES      ?= 11
+THREADS    ?= 8
+BUILD      ?= build/vtu
+FILE_LIST  ?= rtl/files.f
+
+LAYOUT_DIR  = $(BUILD)/layout
+RESULTS     = $(LAYOUT_DIR)/results/asap7/vtu/base
+STAMPS      = $(BUILD)/stamps
+VIEWS       = $(BUILD)/views
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan globalplace place cts route gds views \
+        ci-flow eqcheck early check-floorplan check-cases check-floorplan-cases ci-checks-cases \
+        timing picture eco clean
+
+all: views
+
+# ---------------------------------------------------------------------------
+# Stage keys
+# ---------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs or of an earlier stage's
+# inputs changes; file dates do not count. Each stage leaves a stamp named
+# after its key.
+key = $(shell { echo '$(2)'; cat $(1); } 2>/dev/null | sha256sum | cut -c1-16)
+
+RTL_FILES = $(foreach file,$(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' $(FILE_LIST) 2>/dev/null),\
+              $(or $(wildcard $(file)),$(dir $(FILE_LIST))$(file)))
+
+SYNTH_KEY       := $(call key,$(FILE_LIST) $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT),$(LANES) $(SYNTH_VT))
+FLOORPLAN_KEY   := $(call key,flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl \
+                     flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SYNTH_KEY))
+GLOBALPLACE_KEY := $(call key,flow/place.mk flow/after_first_placement.tcl flow/spares.tcl \
+                     flow/scan_stitch.tcl,$(FLOORPLAN_KEY))
+PLACE_KEY       := $(call key,flow/place.mk,$(GLOBALPLACE_KEY))
+CTS_KEY         := $(call key,flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl,$(PLACE_KEY))
+ROUTE_KEY       := $(call key,flow/route.mk,$(CTS_KEY))
+GDS_KEY         := $(call key,flow/finish.mk flow/final_report_pre.tcl,$(ROUTE_KEY))
+VIEWS_KEY       := $(call key,flow/views.tcl,$(GDS_KEY))
+
+STAGES = synth floorplan globalplace place cts route gds views
+
+# $(call restart,STAGE): forget the stamps of this stage and all later ones
+restart = mkdir -p $(STAMPS) && rm -f $(foreach stage,$(wordlist $(call position,$(1)),99,$(STAGES)),$(STAMPS)/$(stage)-*)
+position = $(words $(shell echo '$(STAGES)' | sed 's/\b$(1)\b.*//') x)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth: $(STAMPS)/synth-$(SYNTH_KEY)
+
+$(STAMPS)/synth-$(SYNTH_KEY):
+	$(call restart,synth)
+	mkdir -p $(BUILD)/synth $(RESULTS)
+	$(call synthesize,$(BUILD)/synth)
+	cp $(BUILD)/synth/vtu.v $(RESULTS)/1_2_yosys.v
+	cp $(BUILD)/synth/reset_sync_instances.txt $(RESULTS)/
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(call layout_step,1_synth)
+	grep -E '^(cells|registers|area)' $(BUILD)/synth/synth_results.txt
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+
+$(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY)
+	$(call restart,floorplan)
+	$(call layout_step,floorplan)
+	touch $@
+
+# Spares and scan chains go in after a first placement.
+globalplace: $(STAMPS)/globalplace-$(GLOBALPLACE_KEY)
+
+$(STAMPS)/globalplace-$(GLOBALPLACE_KEY): $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+	$(call restart,globalplace)
+	$(call layout_step,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp)
+	touch $@
+
+# The legal placement ends the CI flow; its DEF goes to the checks.
+place: $(STAMPS)/place-$(PLACE_KEY)
+
+$(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/globalplace-$(GLOBALPLACE_KEY)
+	$(call restart,place)
+	$(call layout_step,3_4_place_resized 3_5_place_dp 3_place 3_place.sdc)
+	$(call write_def,$(RESULTS)/3_place.odb,$(BUILD)/placed.def)
+	$(call write_verilog,$(RESULTS)/3_place.odb,$(BUILD)/placed.v)
+	touch $@
+
+cts: $(STAMPS)/cts-$(CTS_KEY)
+
+$(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-$(PLACE_KEY)
+	$(call restart,cts)
+	$(call layout_step,cts)
+	touch $@
+
+route: $(STAMPS)/route-$(ROUTE_KEY)
+
+$(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/cts-$(CTS_KEY)
+	$(call restart,route)
+	$(call layout_step,route)
+	touch $@
+
+gds: $(STAMPS)/gds-$(GDS_KEY)
+
+$(STAMPS)/gds-$(GDS_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+	$(call restart,gds)
+	$(call layout_step,finish gds)
+	mkdir -p $(BUILD)/final
+	$(call write_def,$(RESULTS)/6_final.odb,$(BUILD)/final/vtu.def)
+	cp $(RESULTS)/6_final.gds $(BUILD)/final/vtu.gds
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+views: $(STAMPS)/views-$(VIEWS_KEY)
+
+$(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/gds-$(GDS_KEY)
+	$(call restart,views)
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final/vtu.gds $(VIEWS)/vtu.gds
+	$(foreach corner,slow fast typical,VIEW_CORNER=$(corner) VIEW_DIR=$(abspath $(VIEWS)) \
+		$(call layout_script,flow/views.tcl,views_$(corner))$(newline))
+	touch $@
+
+define newline
+
+
+endef
+
+# ---------------------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------------------
+
+ci-flow: place
+	CHECK_MODE=func  $(call layout_script,flow/ci_checks.tcl,ci_checks_func)
+	CHECK_MODE=shift $(call layout_script,flow/ci_checks.tcl,ci_checks_shift)
+
+early: place
+	signoff run signoff/vtu.toml --early $(BUILD)/placed.def
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk \
+		--reset-sync $(BUILD)/synth/reset_sync_instances.txt
+
+# Each gate is seen to fail once on a bad input.
+check-cases: check-floorplan-cases ci-checks-cases
+
+check-floorplan-cases:
+	python3 scripts/check_floorplan.py --cases tests/cases
+
+ci-checks-cases: place
+	! CHECK_MODE=unmatched CHECK_SDC_DIR=$(abspath tests/cases/ci) $(call layout_script,flow/ci_checks.tcl,ci_unmatched)
+	! CHECK_MODE=func CHECK_FAULT=$(abspath tests/cases/ci/macro_moved.tcl) $(call layout_script,flow/ci_checks.tcl,ci_macro)
+	! CHECK_MODE=func CHECK_FAULT=$(abspath tests/cases/ci/supply_open.tcl) $(call layout_script,flow/ci_checks.tcl,ci_supply)
+
+eqcheck: place
+	$(call equivalence,$(RESULTS)/3_place.odb,$(BUILD)/synth/stages,$(BUILD)/eqcheck)
+
+clean:
+	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+# make timing STAGE=3_place: slack of a saved stage in the functional mode
+STAGE ?= 3_place
+timing:
+	REPORT_STAGE=$(STAGE) $(call layout_script,flow/report_timing.tcl,timing_$(STAGE))
+
+# make picture DEF=...: a picture of a layout (the placed one by default)
+DEF ?= $(BUILD)/placed.def
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_32x46.lef)
+picture:
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(DEF) PICTURE_FILE=$(basename $(DEF)).png \
+	PICTURE_RESOLUTION=0.15 openroad -no_init -exit flow/picture.tcl > $(basename $(DEF))_picture.log 2>&1
+
+# make eco ECO_PATCH=eco/NAME.tcl: a metal-only change on the final layout
+eco: gds
+	ECO_PATCH=$(abspath $(ECO_PATCH)) $(call layout_script,flow/eco.tcl,7_eco)

@@ -1,0 +1,122 @@
+# ---------------------------------------------------------------------------
+# scan_stitch.tcl    Scan chains by location
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# The clock port that reaches a clock pin, through buffers, inverters and
+# clock gates.
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set iterm ""
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set iterm $input }
+        }
+        if {$iterm eq ""} { return "" }
+    }
+    return ""
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Removes a net that nothing reads any more, with the tie or buffer that
+# drives it and, in turn, what only that driver read.
+proc remove_unread {net} {
+    if {[llength [$net getBTerms]]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else return
+    }
+    set inputs {}
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} return
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs { remove_unread $input }
+}
+
+# ---------------------------------------------------------------------------
+# Scan flops by clock domain
+# ---------------------------------------------------------------------------
+
+set domains {clk {} axi_clk {}}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set source [clock_source [$inst findITerm CLK]]
+    if {![dict exists $domains $source]} {
+        error "scan flop [$inst getName] is clocked from '$source'"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend domains $source [list $x $y $inst]
+}
+
+# ---------------------------------------------------------------------------
+# Chains
+# ---------------------------------------------------------------------------
+
+# Strips of equal count from west to east, each walked south to north.
+proc stitch {flops first_chain chain_count} {
+    set limit $::env(SCAN_CHAIN_MAX)
+    set total [llength $flops]
+    # An overfull chain is stitched all the same and left to the floorplan
+    # check, so that the rest of the flow still runs.
+    if {$total > $limit * $chain_count} {
+        puts "Warning: $total flops do not fit in $chain_count chains of $limit"
+    }
+    set flops [lsort -integer -index 0 $flops]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set begin [expr {$chain * $total / $chain_count}]
+        set end   [expr {($chain + 1) * $total / $chain_count - 1}]
+        set strip [lsort -integer -index 1 [lrange $flops $begin $end]]
+        set index [expr {$first_chain + $chain}]
+
+        set previous [port_net "scan_in\[$index\]"]
+        foreach flop $strip {
+            set inst [lindex $flop 2]
+            [$inst findITerm SI] connect $previous
+            set output [$inst findITerm QN]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]"]
+                $output connect $previous
+            }
+        }
+
+        # The chain output replaces the tie that held the port low.
+        set port [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+        set old [$port getNet]
+        if {$old ne "NULL"} {
+            $port disconnect
+            remove_unread $old
+        }
+        $port connect $previous
+        puts "Scan chain $index: [llength $strip] flops"
+    }
+}
+
+stitch [dict get $domains clk] 0 16
+stitch [dict get $domains axi_clk] 16 1
