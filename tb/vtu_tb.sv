@@ -1,0 +1,1731 @@
+// ---------------------------------------------------------------------------
+// vtu_tb.sv    Self-checking top-level testbench of vtu
+// ---------------------------------------------------------------------------
+
+module vtu_tb;
+
+  import vtu_tb_pkg::*;
+  import vtu_ref_op_pkg::*;
+  import vtu_ref_model_pkg::*;
+
+  localparam int LANES = 8;
+
+  // -------------------------------------------------------------------------
+  // Clocks and resets
+  // -------------------------------------------------------------------------
+
+  logic clk;
+  logic axi_clk;
+  logic rst_n;
+  logic axi_rst_n;
+  real  period_ns;
+  int   period_ps;
+  int   high_ps;
+  int   low_ps;
+
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps   = period_ps / 2;
+    low_ps    = period_ps - high_ps;
+    clk       = 0;
+    axi_clk   = 0;
+    forever begin
+      #(low_ps * 1ps);
+      clk     = 1;
+      axi_clk = !axi_clk;
+      #(high_ps * 1ps);
+      clk     = 0;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Design under test
+  // -------------------------------------------------------------------------
+
+  logic [16:0]          scan_out;
+
+  logic                 desc_valid;
+  logic                 desc_ready;
+  desc_t                desc_cur;
+
+  logic                 trim_valid;
+  logic                 trim_ready;
+  logic [7:0]           trim_tag;
+  logic                 trim_exception;
+  logic [8:0]           trim_vl;
+  logic [47:0]          trim_va;
+  logic [1:0]           trim_cause;
+
+  logic [1:0]           seg_valid;
+  logic                 seg_ready;
+  logic [2*8-1:0]       seg_tag;
+  logic [2*52-1:0]      seg_pa;
+  logic [2*8-1:0]       seg_first_elem;
+  logic [2*8-1:0]       seg_last_elem;
+  logic [2*LANES-1:0]   seg_lanes;
+  logic [2*6-1:0]       seg_head;
+  logic [2*6-1:0]       seg_tail;
+  logic [1:0]           seg_last;
+  logic [1:0]           seg_device;
+
+  logic                 ptw_req_valid;
+  logic                 ptw_req_ready;
+  logic [35:0]          ptw_req_vpn;
+  logic [15:0]          ptw_req_asid;
+  logic                 ptw_resp_valid;
+  logic [35:0]          ptw_resp_vpn;
+  logic [15:0]          ptw_resp_asid;
+  logic [39:0]          ptw_resp_ppn;
+  logic                 ptw_resp_r;
+  logic                 ptw_resp_w;
+  logic                 ptw_resp_x;
+  logic                 ptw_resp_u;
+  logic                 ptw_resp_g;
+  logic                 ptw_resp_device;
+  logic                 ptw_resp_fault;
+  logic                 ptw_idle;
+
+  logic                 axi_awvalid;
+  logic                 axi_awready;
+  logic [11:0]          axi_awaddr;
+  logic                 axi_wvalid;
+  logic                 axi_wready;
+  logic [31:0]          axi_wdata;
+  logic [3:0]           axi_wstrb;
+  logic                 axi_bvalid;
+  logic                 axi_bready;
+  logic [1:0]           axi_bresp;
+  logic                 axi_arvalid;
+  logic                 axi_arready;
+  logic [11:0]          axi_araddr;
+  logic                 axi_rvalid;
+  logic                 axi_rready;
+  logic [31:0]          axi_rdata;
+  logic [1:0]           axi_rresp;
+
+  vtu dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .axi_clk         (axi_clk),
+    .axi_rst_n       (axi_rst_n),
+    .scan_en         (1'b0),
+    .scan_in         (17'd0),
+    .scan_out        (scan_out),
+    .desc_valid      (desc_valid),
+    .desc_ready      (desc_ready),
+    .desc_tag        (desc_cur.tag),
+    .desc_store      (desc_cur.store),
+    .desc_strided    (desc_cur.strided),
+    .desc_base_va    (desc_cur.base_va),
+    .desc_stride     (desc_cur.stride),
+    .desc_vl         (9'(desc_cur.vl)),
+    .desc_vstart     (8'(desc_cur.vstart)),
+    .desc_eew        (desc_cur.eew),
+    .desc_nf         (desc_cur.nf),
+    .desc_fof        (desc_cur.fof),
+    .desc_asid       (desc_cur.asid),
+    .desc_user       (desc_cur.user),
+    .desc_mxr        (desc_cur.mxr),
+    .desc_sum        (desc_cur.sum),
+    .trim_valid      (trim_valid),
+    .trim_ready      (trim_ready),
+    .trim_tag        (trim_tag),
+    .trim_exception  (trim_exception),
+    .trim_vl         (trim_vl),
+    .trim_va         (trim_va),
+    .trim_cause      (trim_cause),
+    .seg_valid       (seg_valid),
+    .seg_ready       (seg_ready),
+    .seg_tag         (seg_tag),
+    .seg_pa          (seg_pa),
+    .seg_first_elem  (seg_first_elem),
+    .seg_last_elem   (seg_last_elem),
+    .seg_lanes       (seg_lanes),
+    .seg_head        (seg_head),
+    .seg_tail        (seg_tail),
+    .seg_last        (seg_last),
+    .seg_device      (seg_device),
+    .ptw_req_valid   (ptw_req_valid),
+    .ptw_req_ready   (ptw_req_ready),
+    .ptw_req_vpn     (ptw_req_vpn),
+    .ptw_req_asid    (ptw_req_asid),
+    .ptw_resp_valid  (ptw_resp_valid),
+    .ptw_resp_vpn    (ptw_resp_vpn),
+    .ptw_resp_asid   (ptw_resp_asid),
+    .ptw_resp_ppn    (ptw_resp_ppn),
+    .ptw_resp_r      (ptw_resp_r),
+    .ptw_resp_w      (ptw_resp_w),
+    .ptw_resp_x      (ptw_resp_x),
+    .ptw_resp_u      (ptw_resp_u),
+    .ptw_resp_g      (ptw_resp_g),
+    .ptw_resp_device (ptw_resp_device),
+    .ptw_resp_fault  (ptw_resp_fault),
+    .ptw_idle        (ptw_idle),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp)
+  );
+
+  // -------------------------------------------------------------------------
+  // Bench models
+  // -------------------------------------------------------------------------
+
+  vtu_walker_model u_walker (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .req_valid   (ptw_req_valid),
+    .req_ready   (ptw_req_ready),
+    .req_vpn     (ptw_req_vpn),
+    .req_asid    (ptw_req_asid),
+    .resp_valid  (ptw_resp_valid),
+    .resp_vpn    (ptw_resp_vpn),
+    .resp_asid   (ptw_resp_asid),
+    .resp_ppn    (ptw_resp_ppn),
+    .resp_r      (ptw_resp_r),
+    .resp_w      (ptw_resp_w),
+    .resp_x      (ptw_resp_x),
+    .resp_u      (ptw_resp_u),
+    .resp_g      (ptw_resp_g),
+    .resp_device (ptw_resp_device),
+    .resp_fault  (ptw_resp_fault),
+    .idle        (ptw_idle)
+  );
+
+  vtu_axi_master u_axi (
+    .clk       (clk),
+    .axi_clk   (axi_clk),
+    .axi_rst_n (axi_rst_n),
+    .awvalid   (axi_awvalid),
+    .awready   (axi_awready),
+    .awaddr    (axi_awaddr),
+    .wvalid    (axi_wvalid),
+    .wready    (axi_wready),
+    .wdata     (axi_wdata),
+    .wstrb     (axi_wstrb),
+    .bvalid    (axi_bvalid),
+    .bready    (axi_bready),
+    .bresp     (axi_bresp),
+    .arvalid   (axi_arvalid),
+    .arready   (axi_arready),
+    .araddr    (axi_araddr),
+    .rvalid    (axi_rvalid),
+    .rready    (axi_rready),
+    .rdata     (axi_rdata),
+    .rresp     (axi_rresp)
+  );
+
+  vtu_ready_source u_seg_ready (
+    .clk   (clk),
+    .ready (seg_ready)
+  );
+
+  vtu_ready_source u_trim_ready (
+    .clk   (clk),
+    .ready (trim_ready)
+  );
+
+  // -------------------------------------------------------------------------
+  // Bench state
+  // -------------------------------------------------------------------------
+
+  vtu_ref_model model;
+  string        test_name;
+  int           seed;
+  int           edge_count;
+  int           max_edges;
+  bit           reset_seen;
+  bit           finished;
+
+  // Descriptor driver
+  desc_t        send_queue[$];
+  bit [7:0]     next_tag;
+  int           desc_gap_percent;
+  bit           desc_taken;
+  bit           desc_hold;
+  int           last_accept_edge;
+  vtu_ref_op    last_accepted;
+
+  // Monitor
+  bit [1:0]     seg_held;
+  bit [169:0]   seg_held_data [2];
+  bit           trim_held;
+  bit [67:0]    trim_held_data;
+  bit           ptw_held;
+  bit [51:0]    ptw_held_data;
+  logic [1:0]   seg_valid_before;
+  logic         trim_valid_before;
+  logic         ptw_valid_before;
+  bit           ready_checks;
+  int           last_progress_edge;
+  int           first_ready_edge;
+  bit           log_segments;
+  bit           trace;
+  bit [7:0]     log_tag[$];
+  int           log_edge[$];
+  int           log_first[$];
+  bit [51:0]    log_pa[$];
+
+  initial begin
+    model              = new(LANES);
+    u_walker.model     = model;
+    u_axi.model        = model;
+    test_name          = "workload";
+    seed               = 1;
+    edge_count         = 0;
+    max_edges          = 150000;
+    reset_seen         = 0;
+    finished           = 0;
+    next_tag           = 0;
+    desc_gap_percent   = 0;
+    desc_taken         = 0;
+    desc_hold          = 0;
+    last_accept_edge   = -1;
+    last_accepted      = null;
+    seg_held           = 0;
+    seg_held_data[0]   = 0;
+    seg_held_data[1]   = 0;
+    trim_held          = 0;
+    trim_held_data     = 0;
+    ptw_held           = 0;
+    ptw_held_data      = 0;
+    seg_valid_before   = 0;
+    trim_valid_before  = 0;
+    ptw_valid_before   = 0;
+    ready_checks       = 0;
+    last_progress_edge = 0;
+    first_ready_edge   = -1;
+    log_segments       = 0;
+    trace              = $test$plusargs("trace");
+    desc_valid         = 0;
+    desc_cur           = '{default: 0};
+    rst_n              = 0;
+    axi_rst_n          = 0;
+  end
+
+  // -------------------------------------------------------------------------
+  // Monitor and scoreboard feed
+  // -------------------------------------------------------------------------
+
+  function automatic seg_t seg_slot(int s);
+    seg_t g;
+    g.tag        = seg_tag[8*s +: 8];
+    g.pa         = seg_pa[52*s +: 52];
+    g.first_elem = int'(seg_first_elem[8*s +: 8]);
+    g.last_elem  = int'(seg_last_elem[8*s +: 8]);
+    g.lanes      = 32'(seg_lanes[LANES*s +: LANES]);
+    g.head       = int'(seg_head[6*s +: 6]);
+    g.tail       = int'(seg_tail[6*s +: 6]);
+    g.last       = seg_last[s];
+    g.device     = seg_device[s];
+    return g;
+  endfunction
+
+  function automatic bit [169:0] seg_bits(int s);
+    return {seg_tag[8*s +: 8], seg_pa[52*s +: 52], seg_first_elem[8*s +: 8], seg_last_elem[8*s +: 8],
+            64'(seg_lanes[LANES*s +: LANES]), seg_head[6*s +: 6], seg_tail[6*s +: 6],
+            seg_last[s], seg_device[s], 16'h0};
+  endfunction
+
+  always @(posedge clk) begin : monitor
+    bit desc_xfer;
+    bit seg_xfer;
+    bit trim_xfer;
+    bit ptw_xfer;
+
+    edge_count++;
+    desc_xfer = desc_valid === 1'b1 && desc_ready === 1'b1;
+    seg_xfer  = seg_valid !== 2'b00 && seg_ready === 1'b1;
+    trim_xfer = trim_valid === 1'b1 && trim_ready === 1'b1;
+    ptw_xfer  = ptw_req_valid === 1'b1 && ptw_req_ready === 1'b1;
+
+    if (rst_n !== 1'b1) begin
+      if (reset_seen && (desc_xfer || seg_xfer || trim_xfer || ptw_xfer))
+        model.error($sformatf("transfer at an edge while rst_n is asserted (desc %0d seg %0d trim %0d ptw %0d)",
+                              desc_xfer, seg_xfer, trim_xfer, ptw_xfer));
+      reset_seen = 1;
+      seg_held   = 0;
+      trim_held  = 0;
+      ptw_held   = 0;
+    end else if (reset_seen) begin
+
+      // Unknown control outputs
+      if ($isunknown({desc_ready, seg_valid, trim_valid, ptw_req_valid}))
+        model.error($sformatf("unknown control output: desc_ready %b seg_valid %b trim_valid %b ptw_req_valid %b",
+                              desc_ready, seg_valid, trim_valid, ptw_req_valid));
+      for (int s = 0; s < 2; s++)
+        if (seg_valid[s] === 1'b1 && $isunknown(seg_bits(s)))
+          model.error($sformatf("segment slot %0d valid with unknown fields", s));
+      if (trim_valid === 1'b1 && $isunknown({trim_tag, trim_exception, trim_vl, trim_va, trim_cause}))
+        model.error("trim report valid with unknown fields");
+      if (ptw_req_valid === 1'b1 && $isunknown({ptw_req_vpn, ptw_req_asid}))
+        model.error("walk request valid with unknown fields");
+
+      // Valid must not follow ready within a cycle
+      if (ready_checks) begin
+        if (seg_valid !== seg_valid_before)
+          model.error("seg_valid changed between edges after seg_ready changed");
+        if (trim_valid !== trim_valid_before)
+          model.error("trim_valid changed between edges after trim_ready changed");
+        if (ptw_req_valid !== ptw_valid_before)
+          model.error("ptw_req_valid changed between edges after ptw_req_ready changed");
+      end
+
+      // Valid outputs held until taken
+      for (int s = 0; s < 2; s++)
+        if (seg_held[s] && (seg_valid[s] !== 1'b1 || seg_bits(s) !== seg_held_data[s]))
+          model.error($sformatf("segment slot %0d dropped or changed before it was taken", s));
+      if (trim_held && (trim_valid !== 1'b1 || {trim_tag, trim_exception, trim_vl, trim_va, trim_cause} !== trim_held_data))
+        model.error("trim report dropped or changed before it was taken");
+      if (ptw_held && (ptw_req_valid !== 1'b1 || {ptw_req_vpn, ptw_req_asid} !== ptw_held_data))
+        model.error("walk request dropped or changed before it was taken");
+      if (seg_valid === 2'b10)
+        model.error("segment slot 1 valid without slot 0");
+
+      // Descriptor accepted
+      if (desc_valid === 1'b1 && desc_ready === 1'b1 && first_ready_edge < 0)
+        first_ready_edge = edge_count;
+      if (trace) begin
+        if (desc_xfer)
+          $display("%0d accept %s", edge_count, desc_text(desc_cur));
+        if (trim_xfer)
+          $display("%0d report tag %0d exception %0d vl %0d va %h cause %0d",
+                   edge_count, trim_tag, trim_exception, trim_vl, trim_va, trim_cause);
+        for (int s = 0; s < 2; s++)
+          if (seg_xfer && seg_valid[s] === 1'b1)
+            $display("%0d segment %0d tag %0d pa %h elements %0d..%0d lanes %b head %0d tail %0d last %0d device %0d",
+                     edge_count, s, seg_tag[8*s +: 8], seg_pa[52*s +: 52], seg_first_elem[8*s +: 8],
+                     seg_last_elem[8*s +: 8], seg_lanes[LANES*s +: LANES], seg_head[6*s +: 6],
+                     seg_tail[6*s +: 6], seg_last[s], seg_device[s]);
+        if (ptw_xfer)
+          $display("%0d walk vpn %h asid %0d", edge_count, ptw_req_vpn, ptw_req_asid);
+        if (ptw_resp_valid === 1'b1)
+          $display("%0d walk response vpn %h asid %0d ppn %h fault %0d", edge_count, ptw_resp_vpn,
+                   ptw_resp_asid, ptw_resp_ppn, ptw_resp_fault);
+      end
+
+      if (desc_xfer) begin
+        last_accepted    = model.accept(desc_cur, edge_count);
+        last_accept_edge = edge_count;
+        desc_taken       = 1;
+      end
+
+      // Report before segments: it may go at the same edge as the last one
+      if (trim_xfer) begin
+        trim_t t;
+        t.tag       = trim_tag;
+        t.exception = trim_exception;
+        t.vl        = int'(trim_vl);
+        t.va        = trim_va;
+        t.cause     = int'(trim_cause);
+        model.check_trim(t, edge_count);
+        last_progress_edge = edge_count;
+      end
+
+      if (seg_xfer) begin
+        for (int s = 0; s < 2; s++)
+          if (seg_valid[s] === 1'b1) begin
+            if (log_segments) begin
+              log_tag.push_back(seg_tag[8*s +: 8]);
+              log_edge.push_back(edge_count);
+              log_first.push_back(int'(seg_first_elem[8*s +: 8]));
+              log_pa.push_back(seg_pa[52*s +: 52]);
+            end
+            model.check_segment(seg_slot(s), s, edge_count);
+          end
+        last_progress_edge = edge_count;
+      end
+      if (seg_ready !== 1'b1)
+        model.seg_stalls++;
+
+      for (int s = 0; s < 2; s++) begin
+        seg_held[s]      = seg_valid[s] === 1'b1 && !seg_xfer;
+        seg_held_data[s] = seg_bits(s);
+      end
+      trim_held      = trim_valid === 1'b1 && !trim_xfer;
+      trim_held_data = {trim_tag, trim_exception, trim_vl, trim_va, trim_cause};
+      ptw_held       = ptw_req_valid === 1'b1 && !ptw_xfer;
+      ptw_held_data  = {ptw_req_vpn, ptw_req_asid};
+    end
+
+    if (model.pending.size() == 0)
+      last_progress_edge = edge_count;
+    if (!finished && model.error_count >= model.error_limit) begin
+      $display("Too many errors, stopping");
+      abort_run();
+    end
+    if (!finished && edge_count > max_edges) begin
+      model.error($sformatf("watchdog: %0d clock edges", max_edges));
+      abort_run();
+    end
+    if (!finished && edge_count - last_progress_edge > 20000) begin
+      model.error($sformatf("watchdog: no output for 20000 cycles with %0d operations outstanding",
+                            model.pending.size()));
+      abort_run();
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Descriptor driver, after the falling edge
+  // -------------------------------------------------------------------------
+
+  always @(negedge clk) begin : driver
+    seg_valid_before  = seg_valid;
+    trim_valid_before = trim_valid;
+    ptw_valid_before  = ptw_req_valid;
+    ready_checks      = rst_n === 1'b1 && reset_seen;
+
+    if (desc_taken) begin
+      desc_taken = 0;
+      desc_valid = 0;
+    end
+    if (!desc_valid && !desc_hold && send_queue.size() > 0 && int'($urandom_range(99)) >= desc_gap_percent) begin
+      desc_cur   = send_queue.pop_front();
+      desc_valid = 1;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Helpers
+  // -------------------------------------------------------------------------
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic at_negedge();
+    @(negedge clk);
+  endtask
+
+  function automatic desc_t make_desc(bit store, bit strided, bit [47:0] base, bit [47:0] stride,
+                                      int vl, int vstart, int eew, int nf = 0, bit fof = 0,
+                                      int asid = 1, bit user = 1, bit mxr = 0, bit sum = 0);
+    desc_t d;
+    d.tag     = 0;
+    d.store   = store;
+    d.strided = strided;
+    d.base_va = base;
+    d.stride  = strided ? stride : 48'h0;
+    d.vl      = vl;
+    d.vstart  = vstart;
+    d.eew     = 2'(eew);
+    d.nf      = 3'(nf);
+    d.fof     = fof;
+    d.asid    = 16'(asid);
+    d.user    = user;
+    d.mxr     = mxr;
+    d.sum     = sum;
+    return d;
+  endfunction
+
+  task automatic send(desc_t d);
+    d.tag = next_tag;
+    next_tag++;
+    send_queue.push_back(d);
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() > 0 || desc_valid)
+      @(posedge clk);
+  endtask
+
+  // Wait until every operation has finished
+  task automatic wait_done(int limit = 40000);
+    int start = edge_count;
+    wait_sent();
+    while (model.pending.size() > 0 && edge_count - start < limit)
+      @(posedge clk);
+    if (model.pending.size() > 0)
+      model.error($sformatf("%0d operations not finished after %0d cycles, first tag %0d",
+                            model.pending.size(), limit, model.pending[0].desc.tag));
+  endtask
+
+  task automatic drain(int quiet = 4);
+    wait_done();
+    cycles(quiet);
+  endtask
+
+  // Send one operation on an empty pipeline and return it once finished
+  task automatic send_isolated(desc_t d, output vtu_ref_op op);
+    drain(6);
+    send(d);
+    wait_sent();
+    op = last_accepted;
+    wait_done();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Register access
+  // -------------------------------------------------------------------------
+
+  task automatic reg_write(int addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    bit [1:0] resp;
+    bit       ok;
+    bit [1:0] expected = vtu_ref_model::address_valid(addr) ? 2'd0 : 2'd2;
+    model.write_issued(addr, data, strb);
+    u_axi.write(addr, data, strb, resp, ok);
+    if (ok) begin
+      model.write_done();
+      if (resp !== expected)
+        model.error($sformatf("write to %h: response %0d, expected %0d", addr, resp, expected));
+    end
+  endtask
+
+  task automatic reg_read(int addr, output bit [31:0] data, input bit check = 1);
+    bit [1:0]  resp;
+    bit [1:0]  expected_resp;
+    bit [31:0] expected;
+    bit        ok;
+    expected = model.read_value(addr, expected_resp);
+    u_axi.read(addr, data, resp, ok);
+    if (!ok)
+      return;
+    if (resp !== expected_resp)
+      model.error($sformatf("read of %h: response %0d, expected %0d", addr, resp, expected_resp));
+    if (check && data !== expected)
+      model.error($sformatf("read of %h: %h, expected %h", addr, data, expected));
+  endtask
+
+  task automatic program_range(int n, bit [31:0] base, bit [31:0] limit, bit [35:0] offset, bit [5:0] attr);
+    reg_write('h10C + 16 * n, 0);
+    reg_write('h100 + 16 * n, base);
+    reg_write('h104 + 16 * n, limit);
+    reg_write('h108 + 16 * n, offset[31:0]);
+    reg_write('h10C + 16 * n, {20'h0, offset[35:32], 2'b00, attr});
+  endtask
+
+  task automatic read_status(output bit [31:0] status);
+    bit [1:0] resp;
+    bit       ok;
+    u_axi.read('h004, status, resp, ok);
+    if (ok && (resp !== 0 || status[31:4] !== 0))
+      model.error($sformatf("STATUS read %h response %0d", status, resp));
+  endtask
+
+  task automatic flush_all();
+    reg_write('h008, 32'h0000_0001);
+  endtask
+
+  task automatic flush_asid(int asid);
+    reg_write('h008, {16'(asid), 16'h0002});
+  endtask
+
+  task automatic wait_flush_idle();
+    bit [31:0] status;
+    int        polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[1] && polls < 200);
+    if (status[1])
+      model.error("flush_busy still set after 200 reads");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Address map
+  // -------------------------------------------------------------------------
+
+  // Range attribute bits
+  localparam bit [5:0] RNG_V   = 6'h01;
+  localparam bit [5:0] RNG_R   = 6'h02;
+  localparam bit [5:0] RNG_W   = 6'h04;
+  localparam bit [5:0] RNG_X   = 6'h08;
+  localparam bit [5:0] RNG_U   = 6'h10;
+  localparam bit [5:0] RNG_DEV = 6'h20;
+
+  // Regions, as VAs
+  localparam bit [47:0] VA_RANGE0   = 48'h0000_0010_0000;   // entry 0, 1 MB, rw user
+  localparam bit [47:0] VA_RANGE1   = 48'h0000_0001_0000;   // entry 1, 64 KB, rw user
+  localparam bit [47:0] VA_RDONLY   = 48'h0000_0020_0000;   // entry 2, 256 KB, read-only user
+  localparam bit [47:0] VA_DEVICE   = 48'h0000_0030_0000;   // entry 3, device, supervisor
+  localparam bit [47:0] VA_XONLY    = 48'h0000_0040_0000;   // entry 4, execute-only user
+  localparam bit [47:0] VA_SUPER    = 48'h0000_0050_0000;   // entry 8, supervisor rw
+  localparam bit [47:0] VA_TOP      = 48'hFFFF_FFF0_0000;   // entry 6, top of the VA space
+  localparam bit [47:0] VA_WORK     = 48'h0000_0100_0000;   // entry 9, 16 MB, workload
+  localparam bit [47:0] VA_WALK     = 48'h0000_0080_0000;   // walker, mixed pages and faults
+  localparam bit [47:0] VA_GLOBAL   = 48'h0000_0090_0000;   // walker, global pages
+  localparam bit [47:0] VA_CLEAN    = 48'h0000_0200_0000;   // walker, rw user, after VA_WORK
+  localparam bit [47:0] VA_SWAP     = 48'h0000_0060_0000;   // entry 10 and walker, for entry writes
+
+  function automatic bit [39:0] walk_ppn(bit [35:0] vpn, int asid);
+    return 40'h0A_0000_0000 + 40'(vpn) * 40'd3 + (40'(asid) << 26);
+  endfunction
+
+  function automatic pte_t make_pte(bit [39:0] ppn, bit r, bit w, bit x, bit u, bit g = 0, bit device = 0);
+    pte_t p;
+    p.ppn    = ppn;
+    p.r      = r;
+    p.w      = w;
+    p.x      = x;
+    p.u      = u;
+    p.g      = g;
+    p.device = device;
+    p.fault  = 0;
+    return p;
+  endfunction
+
+  // Page table behind the walker
+  function automatic void setup_page_table();
+    for (int asid = 1; asid <= 3; asid++) begin
+      // Mixed pages, every eighth unmapped
+      for (int k = 0; k < 256; k++) begin
+        bit [35:0] vpn = 36'h800 + 36'(k);
+        bit [39:0] ppn = walk_ppn(vpn, asid);
+        case (k % 16)
+          5, 13:   ;
+          3, 11:   model.set_pte(16'(asid), vpn, make_pte(ppn, 1, 0, 0, 1));
+          6, 14:   model.set_pte(16'(asid), vpn, make_pte(ppn, 1, 1, 0, 0));
+          7:       model.set_pte(16'(asid), vpn, make_pte(ppn, 1, 1, 0, 1, 0, 1));
+          15:      model.set_pte(16'(asid), vpn, make_pte(ppn, 0, 0, 1, 1));
+          default: model.set_pte(16'(asid), vpn, make_pte(ppn, 1, 1, 0, 1));
+        endcase
+      end
+      // Clean pages after the workload range, and the entry-write area
+      for (int k = 0; k < 256; k++) begin
+        bit [35:0] vpn = 36'h2000 + 36'(k);
+        model.set_pte(16'(asid), vpn, make_pte(walk_ppn(vpn, asid), 1, 1, 0, 1));
+      end
+      for (int k = 0; k < 64; k++) begin
+        bit [35:0] vpn = 36'h600 + 36'(k);
+        model.set_pte(16'(asid), vpn, make_pte(walk_ppn(vpn, asid), 1, 1, 0, 1));
+      end
+    end
+    // Page 0x20 is mapped in ASID 1 only
+    model.set_pte(16'd1, 36'h20, make_pte(walk_ppn(36'h20, 1), 1, 1, 0, 1));
+    // Global pages
+    for (int k = 0; k < 64; k++)
+      model.set_pte(16'd0, 36'h900 + 36'(k), make_pte(40'h0B_0000_0000 + 40'(k) * 40'd5, 1, 1, 0, 1, 1, k % 8 == 3));
+  endfunction
+
+  task automatic setup_ranges();
+    program_range(0, 32'h0010, 32'h001F, 36'h0_0000_0400, RNG_V | RNG_R | RNG_W | RNG_U);
+    program_range(1, 32'h0001, 32'h0001, 36'h5_0000_0123, RNG_V | RNG_R | RNG_W | RNG_U);
+    program_range(2, 32'h0020, 32'h0023, 36'h7_FFFF_0000, RNG_V | RNG_R | RNG_U);
+    program_range(3, 32'h0030, 32'h0030, 36'h0_0000_1000, RNG_V | RNG_R | RNG_W | RNG_DEV);
+    program_range(4, 32'h0040, 32'h0040, 36'h0_0000_2000, RNG_V | RNG_X | RNG_U);
+    program_range(5, 32'h0018, 32'h0019, 36'h0_0000_9999, RNG_V | RNG_R | RNG_W | RNG_U);
+    program_range(6, 32'hFFFF_FFF0, 32'hFFFF_FFFF, 36'h0_0000_0010, RNG_V | RNG_R | RNG_W | RNG_U);
+    program_range(7, 32'h0080, 32'h008F, 36'h0_0000_7777, RNG_R | RNG_W | RNG_U);
+    program_range(8, 32'h0050, 32'h0050, 36'h0_0000_3000, RNG_V | RNG_R | RNG_W);
+    program_range(9, 32'h0100, 32'h01FF, 36'h0_0000_4000, RNG_V | RNG_R | RNG_W | RNG_U);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Reset
+  // -------------------------------------------------------------------------
+
+  task automatic power_on_reset();
+    rst_n     = 0;
+    axi_rst_n = 0;
+    cycles(8);
+    at_negedge();
+    rst_n     = 1;
+    axi_rst_n = 1;
+    check_desc_ready_rises();
+  endtask
+
+  task automatic check_desc_ready_rises();
+    for (int k = 1; k <= 8; k++) begin
+      @(posedge clk);
+      if (desc_ready === 1'b1)
+        return;
+    end
+    model.error("desc_ready did not rise within 8 edges of rst_n rising");
+  endtask
+
+  // Assert rst_n between edges, before_ps ahead of the next rising edge
+  task automatic assert_core_reset(int before_ps);
+    @(posedge clk);
+    #((period_ps - before_ps) * 1ps);
+    rst_n = 0;
+    model.core_reset();
+    send_queue.delete();
+    #1ps;
+    if (desc_ready !== 1'b0 || seg_valid !== 2'b00 || trim_valid !== 1'b0 || ptw_req_valid !== 1'b0)
+      model.error($sformatf("outputs not low at once after rst_n fell: desc_ready %b seg_valid %b trim_valid %b ptw_req_valid %b",
+                            desc_ready, seg_valid, trim_valid, ptw_req_valid));
+  endtask
+
+  task automatic release_core_reset();
+    at_negedge();
+    rst_n            = 1;
+    first_ready_edge = -1;
+    check_desc_ready_rises();
+  endtask
+
+  task automatic assert_axi_reset(int before_ps);
+    @(posedge axi_clk);
+    #((2 * period_ps - before_ps) * 1ps);
+    axi_rst_n = 0;
+    #1ps;
+    if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+      model.error($sformatf("AXI outputs not low at once after axi_rst_n fell: aw %b w %b ar %b b %b r %b",
+                            axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Random operations
+  // -------------------------------------------------------------------------
+
+  function automatic bit [47:0] random_stride(int size);
+    case ($urandom_range(12))
+      0:       return 48'h0;
+      1:       return 48'h1;
+      2:       return 48'(size);
+      3:       return -48'(size);
+      4:       return 48'(2 * size);
+      5:       return 48'd64;
+      6:       return 48'd512;
+      7:       return 48'd800;
+      8:       return 48'd1016;
+      9:       return 48'd4096;
+      10:      return -48'd4096;
+      11:      return -48'(int'($urandom_range(200)) + 1);
+      default: return 48'($urandom_range(3000)) - 48'd1500;
+    endcase
+  endfunction
+
+  function automatic bit [47:0] random_base(int region);
+    case (region)
+      0:       return VA_RANGE0 + 48'($urandom_range(32'hF_FFFF));
+      1:       return VA_WALK + 48'($urandom_range(32'hF_FFFF));
+      2:       return VA_GLOBAL + 48'($urandom_range(32'h3_FFFF));
+      3:       return VA_RDONLY + 48'($urandom_range(32'h3_FFFF));
+      4:       return VA_DEVICE + 48'($urandom_range(32'hFFFF));
+      5:       return VA_XONLY + 48'($urandom_range(32'hFFFF));
+      6:       return VA_SUPER + 48'($urandom_range(32'hFFFF));
+      7:       return 48'hFFFF_FFFF_F000 + 48'($urandom_range(32'hFFF));
+      8:       return 48'h0000_0001_FE00 + 48'($urandom_range(32'h1FF));
+      default: return VA_CLEAN + 48'($urandom_range(32'hF_FFFF));
+    endcase
+  endfunction
+
+  function automatic desc_t random_desc(int walk_weight = 20);
+    desc_t d;
+    int    pick   = $urandom_range(99);
+    int    region;
+    int    eew    = $urandom_range(3);
+    int    nf     = ($urandom_range(3) == 0) ? $urandom_range(7) : 0;
+    int    size   = (nf + 1) << eew;
+    int    vl;
+    int    vstart = 0;
+    bit    strided = $urandom_range(1);
+
+    if (pick < walk_weight)
+      region = ($urandom_range(3) == 0) ? 2 : 1;
+    else begin
+      case ($urandom_range(19))
+        0, 1:    region = 3;
+        2:       region = 4;
+        3:       region = 5;
+        4:       region = 6;
+        5:       region = 7;
+        6, 7:    region = 8;
+        8:       region = 9;
+        default: region = 0;
+      endcase
+    end
+
+    case ($urandom_range(9))
+      0:       vl = ($urandom_range(3) == 0) ? 0 : $urandom_range(8);
+      1, 2:    vl = 256;
+      default: vl = $urandom_range(256);
+    endcase
+    case ($urandom_range(9))
+      0:       vstart = $urandom_range(255);
+      1, 2:    vstart = (vl > 0) ? $urandom_range(vl - 1) : 0;
+      default: vstart = 0;
+    endcase
+    // Long walks are slow: keep page-crossing ops on the walker short
+    if ((region == 1 || region == 2 || region == 9) && strided && vl > 64)
+      vl = 64;
+
+    d = make_desc($urandom_range(9) < 4, strided, random_base(region), random_stride(size), vl, vstart,
+                  eew, nf, $urandom_range(9) < 3, 1 + $urandom_range(2),
+                  $urandom_range(9) < 7, $urandom_range(4) == 0, $urandom_range(2) == 0);
+    return d;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Test: sustained workload and figures
+  // -------------------------------------------------------------------------
+
+  function automatic desc_t workload_desc(int k);
+    bit [47:0] page_base = VA_WORK + 48'(($urandom_range(255)) * 4096);
+    int        vstart    = ($urandom_range(4) == 0) ? 8 * $urandom_range(2) : 0;
+    int        vl        = ($urandom_range(3) == 0) ? 64 + $urandom_range(192) : 256;
+    case (k % 12)
+      0:  return make_desc(0, 1, page_base, 48'd800, 256, 0, 3);
+      1:  return make_desc(1, 1, page_base, 48'd1016, 256, 0, 3);
+      2:  return make_desc(0, 0, page_base + 48'($urandom_range(4095)), 0, vl, vstart, $urandom_range(3), $urandom_range(3));
+      3:  return make_desc(1, 1, page_base + 48'($urandom_range(511) * 8), 48'd512, vl, vstart, 3);
+      4:  return make_desc(0, 1, page_base + 48'h4_0000, -48'd800, 256, 0, 3);
+      5:  return make_desc(0, 0, page_base, 0, vl, vstart, 3, 7);
+      6:  return make_desc(1, 1, page_base + 48'($urandom_range(4095)), 48'd24, vl, vstart, 2, 1);
+      7:  return make_desc(0, 1, page_base, 48'd1016, 256, 0, 3);
+      8:  return make_desc(0, 1, page_base + 48'($urandom_range(4095)), 48'd64, vl, vstart, $urandom_range(3));
+      9:  return make_desc(0, 0, page_base + 48'($urandom_range(4095)), 0, vl, vstart, 0);
+      10: return make_desc(1, 1, page_base, 48'd800, 256, 0, 3);
+      default: return make_desc(0, 1, page_base + 48'h8_0000, -48'd1016, 256, 0, 3);
+    endcase
+  endfunction
+
+  task automatic test_workload();
+    vtu_ref_op op;
+    int        count;
+    int        value;
+
+    setup_ranges();
+    model.keep_history     = 1;
+    u_seg_ready.percent    = 100;
+    u_trim_ready.percent   = 100;
+    u_walker.latency_min   = 4;
+    u_walker.latency_max   = 8;
+
+    // Latency on an empty pipeline, first page on a range hit
+    for (int k = 0; k < 12; k++)
+      send_isolated(workload_desc(k), op);
+
+    // Page TLB contents for the page-hit cases
+    send(make_desc(0, 1, VA_CLEAN, 48'd512, 256, 0, 3));
+    send(make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3));
+    drain();
+    for (int k = 0; k < 6; k++) begin
+      send_isolated(make_desc(k % 2, 1, VA_CLEAN + 48'(k * 8), 48'd512, 256, 0, 3), op);
+      send_isolated(make_desc(0, 0, VA_CLEAN + 48'h2_0000 + 48'(k * 64), 0, 128, 0, 3, 3), op);
+    end
+
+    // Back to back on range hits
+    for (int k = 0; k < 240; k++)
+      send(workload_desc(k));
+    wait_done(100000);
+
+    // Page TLB hits back to back
+    for (int k = 0; k < 24; k++)
+      send(make_desc(k % 3 == 0, 1, VA_CLEAN + 48'(k * 8), 48'd512, 256, 0, 3));
+    wait_done();
+
+    value = model.latency_figure(0, count);
+    report_figure("range_hit_latency", value, count);
+    value = model.latency_figure(1, count);
+    report_figure("page_hit_latency", value, count);
+    value = model.extra_figure(0, count);
+    report_figure("strided_extra_cycles", value, count);
+    value = model.extra_figure(1, count);
+    report_figure("unit_extra_cycles", value, count);
+  endtask
+
+  task automatic report_figure(string name, int value, int count);
+    $display("FIGURE %s %0d", name, value);
+    $display("  (%0d operations or pairs counted)", count);
+    if (count == 0)
+      model.error($sformatf("no operation qualified for figure %s", name));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: page TLB misses and walker
+  // -------------------------------------------------------------------------
+
+  task automatic test_walks();
+    int walks_before;
+
+    setup_ranges();
+    u_seg_ready.percent  = 85;
+    u_trim_ready.percent = 70;
+    u_walker.latency_min = 1;
+    u_walker.latency_max = 20;
+    u_walker.ready_percent = 40;
+
+    // A filled page is not walked again; a faulting page is walked each time
+    send(make_desc(0, 0, VA_WALK + 48'h1_0000, 0, 4, 0, 3));
+    send(make_desc(0, 0, VA_WALK + 48'h5_0000, 0, 4, 0, 3));
+    drain();
+    walks_before = u_walker.requests;
+    send(make_desc(0, 0, VA_WALK + 48'h1_0000, 0, 4, 0, 3));
+    send(make_desc(0, 0, VA_WALK + 48'h5_0000, 0, 4, 0, 3));
+    drain();
+    if (u_walker.requests_for(36'h810, 1) != 1)
+      model.error($sformatf("page 810 walked %0d times, expected once", u_walker.requests_for(36'h810, 1)));
+    if (u_walker.requests_for(36'h850, 1) != 2)
+      model.error($sformatf("faulting page 850 walked %0d times, expected twice", u_walker.requests_for(36'h850, 1)));
+
+    // One VPN in three ASIDs, and global pages seen from every ASID
+    for (int asid = 1; asid <= 3; asid++) begin
+      send(make_desc(0, 0, VA_WALK + 48'h2_0000, 0, 32, 0, 3, 0, 0, asid));
+      send(make_desc(1, 1, VA_GLOBAL + 48'h100, 48'd4096, 16, 0, 2, 0, 0, asid));
+    end
+    drain();
+    if (u_walker.requests_for(36'h904, 2) != 0 || u_walker.requests_for(36'h904, 3) != 0)
+      model.error("global page 904 walked again in another ASID");
+
+    // Same-parity pairs, misses in element order, stale responses
+    for (int k = 0; k < 30; k++) begin
+      bit [35:0] vpn = 36'h800 + 36'($urandom_range(255));
+      if ($urandom_range(2) == 0)
+        u_walker.inject_stale(vpn, 16'(1 + $urandom_range(2)), make_pte(40'hDEAD0 + 40'(k), 1, 1, 1, 1, $urandom_range(1)));
+      case (k % 5)
+        0: send(make_desc(0, 1, VA_WALK + 48'($urandom_range(32'hF_0000)), 48'd8192, 16, 0, 3, 0, 1, 1 + k % 3));
+        1: send(make_desc(0, 0, VA_WALK + 48'($urandom_range(32'hF_0000)), 0, 256, 0, 3, 1, 1, 1 + k % 3));
+        2: send(make_desc(1, 1, VA_WALK + 48'($urandom_range(32'hF_0000)), 48'd4100, 24, 0, 2, 0, 0, 1 + k % 3));
+        3: send(make_desc(0, 1, VA_WALK + 48'h8_0000, -48'd2048, 40, 0, 3, 0, $urandom_range(1), 1 + k % 3));
+        default: send(random_desc(100));
+      endcase
+    end
+    drain();
+
+    // Walker back-pressure extremes
+    u_walker.ready_percent = 5;
+    u_walker.latency_min   = 0;
+    u_walker.latency_max   = 2;
+    for (int k = 0; k < 12; k++)
+      send(random_desc(100));
+    drain();
+    u_walker.ready_percent = 100;
+    for (int k = 0; k < 12; k++)
+      send(random_desc(100));
+    drain();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: fault-only-first and exceptions
+  // -------------------------------------------------------------------------
+
+  task automatic test_fof();
+    setup_ranges();
+    u_seg_ready.percent  = 90;
+    u_trim_ready.percent = 60;
+
+    // Elements 8 to 15 on page 0x20, which faults in ASID 2: trim at 8
+    send(make_desc(0, 0, 48'h1_FFC0, 0, 16, 0, 3, 0, 1, 2));
+    // Element 7 split across the faulting boundary: trim at 7
+    send(make_desc(0, 0, 48'h1_FFC4, 0, 16, 0, 3, 0, 1, 2));
+    // Fault at vstart: exception
+    send(make_desc(0, 0, 48'h1_FFC0, 0, 16, 8, 3, 0, 1, 2));
+    send(make_desc(0, 0, 48'h1_FFC4, 0, 16, 7, 3, 0, 1, 2));
+    // Without fault-only-first: exception
+    send(make_desc(0, 0, 48'h1_FFC0, 0, 16, 0, 3, 0, 0, 2));
+    // Fault at element 0 with fault-only-first: exception
+    send(make_desc(0, 0, 48'h2_0000, 0, 16, 0, 3, 0, 1, 2));
+    // Same ops in ASID 1, where page 0x20 is mapped
+    send(make_desc(0, 0, 48'h1_FFC0, 0, 16, 0, 3, 0, 1, 1));
+    send(make_desc(0, 0, 48'h1_FFC4, 0, 16, 0, 3, 0, 1, 1));
+    drain();
+
+    // Permission faults: store to read-only, user and supervisor, mxr
+    send(make_desc(1, 0, VA_RDONLY + 48'h0FF0, 0, 8, 0, 3, 0, 1));
+    send(make_desc(0, 0, VA_RDONLY + 48'h0FF0, 0, 8, 0, 3, 0, 1));
+    send(make_desc(1, 1, VA_RANGE0 + 48'hFFFE0, 48'd16, 8, 0, 2, 0, 1));
+    send(make_desc(0, 0, VA_SUPER + 48'h10, 0, 8, 0, 3, 0, 1, 1, 1));
+    send(make_desc(0, 0, VA_SUPER + 48'h10, 0, 8, 0, 3, 0, 1, 1, 0));
+    send(make_desc(0, 0, VA_RANGE0 + 48'h10, 0, 8, 0, 3, 0, 1, 1, 0, 0, 0));
+    send(make_desc(0, 0, VA_RANGE0 + 48'h10, 0, 8, 0, 3, 0, 1, 1, 0, 0, 1));
+    send(make_desc(0, 0, VA_XONLY + 48'h20, 0, 8, 0, 3, 0, 1, 1, 1, 0));
+    send(make_desc(0, 0, VA_XONLY + 48'h20, 0, 8, 0, 3, 0, 1, 1, 1, 1));
+    send(make_desc(1, 0, VA_XONLY + 48'h20, 0, 8, 0, 3, 0, 1, 1, 1, 1));
+    send(make_desc(1, 1, VA_DEVICE + 48'hFFC0, 48'd64, 8, 0, 3, 0, 1, 1, 0));
+    drain();
+
+    // A later element runs into a faulting or forbidden page
+    send(make_desc(0, 1, VA_RANGE0 + 48'hF_F000, 48'd1024, 16, 0, 3, 0, 1));
+    send(make_desc(1, 1, VA_RDONLY - 48'h800, 48'd256, 32, 2, 2, 0, 1));
+    send(make_desc(0, 1, VA_WALK + 48'h5_1000, -48'd1000, 64, 0, 3, 0, 1));
+    send(make_desc(0, 1, VA_WALK + 48'h4_0FFC, 48'd4096, 8, 0, 3, 0, 1));
+    send(make_desc(0, 0, VA_WALK + 48'h4_FFFC, 0, 8, 0, 3, 0, 1));
+    send(make_desc(0, 1, VA_WALK + 48'h4_FFFE, 48'd1, 8, 0, 3, 0, 1));
+    send(make_desc(1, 1, VA_RANGE0, 48'd0, 20, 0, 3, 0, 1));
+    // Faults where no element is active: nothing to report
+    send(make_desc(0, 0, 48'h2_0000, 0, 0, 0, 3, 0, 1, 2));
+    send(make_desc(0, 0, 48'h2_0000, 0, 4, 9, 3, 0, 1, 2));
+    drain();
+
+    for (int k = 0; k < 60; k++) begin
+      desc_t d = random_desc(40);
+      d.fof = ($urandom_range(3) != 0);
+      send(d);
+    end
+    drain();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: flushes
+  // -------------------------------------------------------------------------
+
+  task automatic access_pages(int asid);
+    send(make_desc(0, 1, VA_WALK + 48'h1_0000, 48'd4096, 4, 0, 3, 0, 0, asid));
+    send(make_desc(0, 0, VA_GLOBAL + 48'h4000, 0, 8, 0, 3, 0, 0, asid));
+    drain();
+  endtask
+
+  task automatic expect_walks(string step, bit [35:0] vpn, int asid, int count);
+    if (u_walker.requests_for(vpn, asid) != count)
+      model.error($sformatf("%s: page %h asid %0d walked %0d times, expected %0d",
+                            step, vpn, asid, u_walker.requests_for(vpn, asid), count));
+  endtask
+
+  // A walk held in the walker while a flush starts must be dropped and sent again
+  task automatic flush_with_walk_in_flight(bit by_asid, bit [35:0] vpn);
+    int walks_before = u_walker.requests_for(vpn, 1);
+    u_walker.hold = 1;
+    send(make_desc(0, 0, {vpn, 12'h100}, 0, 4, 0, 3, 0, 0, 1));
+    while (u_walker.requests_for(vpn, 1) == walks_before)
+      @(posedge clk);
+    model.set_pte(16'd1, vpn, make_pte(walk_ppn(vpn, 1) + 40'h777, 1, 1, 0, 1));
+    if (by_asid)
+      flush_asid(1);
+    else
+      flush_all();
+    cycles(2);
+    u_walker.hold = 0;
+    drain();
+    expect_walks(by_asid ? "flush by ASID with a walk in flight" : "full flush with a walk in flight", vpn, 1, walks_before + 2);
+    if (by_asid)
+      wait_flush_idle();
+  endtask
+
+  task automatic test_flush();
+    bit [31:0] status;
+    bit [31:0] data;
+    int        start;
+
+    setup_ranges();
+    u_seg_ready.percent  = 90;
+    u_walker.latency_min = 6;
+    u_walker.latency_max = 14;
+
+    access_pages(1);
+    access_pages(2);
+    expect_walks("first access", 36'h810, 1, 1);
+    expect_walks("first access", 36'h904, 1, 1);
+    access_pages(1);
+    expect_walks("hit", 36'h810, 1, 1);
+
+    // FLUSH needs all four strobes
+    reg_write('h008, 32'h1, 4'h1);
+    reg_read('h008, data);
+    access_pages(1);
+    expect_walks("partial-strobe flush", 36'h810, 1, 1);
+
+    // Full flush
+    flush_all();
+    access_pages(1);
+    expect_walks("full flush", 36'h810, 1, 2);
+    expect_walks("full flush", 36'h811, 1, 2);
+    expect_walks("full flush", 36'h904, 1, 2);
+
+    // Flush by ASID keeps other ASIDs and global pages
+    access_pages(2);
+    flush_asid(1);
+    read_status(status);
+    start = edge_count;
+    wait_flush_idle();
+    $display("Flush by ASID: flush_busy %0d after the response, clear %0d cycles later", status[1], edge_count - start);
+    access_pages(1);
+    access_pages(2);
+    expect_walks("flush by ASID", 36'h810, 1, 3);
+    expect_walks("flush by ASID, other ASID", 36'h810, 2, 2);
+    expect_walks("flush by ASID, global page", 36'h904, 1, 2);
+
+    // A changed mapping is seen after the flush
+    model.set_pte(16'd1, 36'h812, make_pte(walk_ppn(36'h812, 1) + 40'h55, 1, 1, 0, 1));
+    flush_asid(1);
+    wait_flush_idle();
+    access_pages(1);
+
+    // Walks in flight across both kinds of flush
+    flush_with_walk_in_flight(0, 36'h821);
+    flush_with_walk_in_flight(1, 36'h822);
+
+    // Lookups during a flush by ASID, and a flush queued behind it
+    fork
+      begin
+        flush_asid(2);
+        flush_all();
+        flush_asid(3);
+      end
+      begin
+        for (int k = 0; k < 40; k++)
+          send(random_desc(30));
+        wait_done();
+      end
+    join
+    wait_flush_idle();
+    for (int k = 0; k < 30; k++)
+      send(random_desc(40));
+    fork
+      flush_all();
+    join_none
+    drain();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: back-pressure
+  // -------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    int accepted_before;
+    int accepted;
+    bit saw_full = 0;
+
+    setup_ranges();
+    u_seg_ready.percent  = 35;
+    u_trim_ready.percent = 25;
+    desc_gap_percent     = 30;
+    for (int k = 0; k < 60; k++)
+      send(random_desc(15));
+    drain();
+
+    // Queue full with the output stopped
+    desc_gap_percent         = 0;
+    u_seg_ready.stall_cycles = 1500;
+    u_trim_ready.stall_cycles = 1500;
+    accepted_before = model.ops_accepted;
+    for (int k = 0; k < 60; k++)
+      send(make_desc(0, 0, VA_RANGE0 + 48'(k * 64), 0, 4, 0, 3));
+    for (int k = 0; k < 1200 && !saw_full; k++) begin
+      @(posedge clk);
+      if (desc_valid === 1'b1 && desc_ready === 1'b0 && k > 100)
+        saw_full = 1;
+    end
+    accepted = model.ops_accepted - accepted_before;
+    if (!saw_full)
+      model.error("desc_ready never fell with the output stopped");
+    if (accepted < 32)
+      model.error($sformatf("only %0d descriptors accepted with the output stopped, the queue holds 32", accepted));
+    $display("Output stopped: %0d descriptors accepted before desc_ready fell", accepted);
+    u_seg_ready.stall_cycles  = 0;
+    u_trim_ready.stall_cycles = 0;
+    drain();
+
+    // Bursts of stalls in both consumers
+    u_seg_ready.percent  = 60;
+    u_trim_ready.percent = 10;
+    for (int k = 0; k < 80; k++) begin
+      desc_t d = random_desc(10);
+      d.fof = $urandom_range(1);
+      send(d);
+      if (k % 20 == 10) begin
+        u_seg_ready.stall_cycles  = 200;
+        u_trim_ready.stall_cycles = 300;
+      end
+    end
+    drain();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: range entry writes in traffic
+  // -------------------------------------------------------------------------
+
+  task automatic test_range_write();
+    bit [31:0] data;
+
+    setup_ranges();
+    program_range(10, 32'h0060, 32'h0063, 36'h0_0000_0A00, RNG_V | RNG_R | RNG_W | RNG_U);
+    u_seg_ready.percent  = 80;
+    u_walker.latency_min = 2;
+    u_walker.latency_max = 6;
+
+    fork
+      begin
+        for (int k = 0; k < 120; k++) begin
+          int    eew  = $urandom_range(3);
+          int    size = 1 << eew;
+          desc_t d    = make_desc($urandom_range(1), $urandom_range(1), VA_SWAP + 48'($urandom_range(32'h3_FFFF)),
+                                  48'(size * (1 + $urandom_range(300))), $urandom_range(1, 64), 0, eew);
+          send(d);
+        end
+        wait_done(80000);
+      end
+      begin
+        for (int k = 0; k < 40; k++) begin
+          case ($urandom_range(4))
+            0: reg_write('h108 + 16 * 10, $urandom());
+            1: reg_write('h10C + 16 * 10, 32'h0000_0016);
+            2: reg_write('h10C + 16 * 10, {20'h0, 4'($urandom_range(15)), 2'b00, RNG_V | RNG_R | RNG_W | RNG_U | ($urandom_range(1) ? RNG_DEV : 6'h0)});
+            3: reg_write('h104 + 16 * 10, 32'h0061 + $urandom_range(2));
+            default: reg_write('h108 + 16 * 10, $urandom(), 4'($urandom_range(1, 15)));
+          endcase
+          cycles($urandom_range(60));
+        end
+      end
+    join
+    drain();
+
+    // Read back every register of the entries in use
+    for (int n = 0; n < 16; n++)
+      for (int r = 0; r < 4; r++)
+        reg_read('h100 + 16 * n + 4 * r, data);
+
+    // Stable configuration after the writes
+    for (int k = 0; k < 40; k++)
+      send(random_desc(20));
+    drain();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: core domain reset alone
+  // -------------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    bit [35:0] stale_vpn;
+    bit [15:0] stale_asid;
+    int        walks_before;
+    bit [31:0] data;
+
+    setup_ranges();
+    u_seg_ready.percent  = 70;
+    u_trim_ready.percent = 70;
+
+    for (int round = 0; round < 3; round++) begin
+      int deadline;
+
+      // Traffic with walks in flight
+      u_walker.latency_min = 25;
+      u_walker.latency_max = 40;
+      for (int k = 0; k < 20; k++)
+        send(random_desc(50));
+      send(make_desc(0, 0, VA_CLEAN + 48'(round * 48'h1_0000), 0, 64, 0, 3, 0, 0, 1));
+      deadline = edge_count + 5000;
+      while (!(u_walker.busy && u_walker.walk_vpn[35:8] == 36'h20 && model.pending.size() > 1) && edge_count < deadline)
+        @(posedge clk);
+      if (!u_walker.busy) begin
+        model.error("core reset test: no walk in flight to reset across");
+        return;
+      end
+      stale_vpn  = u_walker.walk_vpn;
+      stale_asid = u_walker.walk_asid;
+
+      // Reset between edges with a descriptor offered; the response stays in the walker
+      u_walker.hold = 1;
+      send(make_desc(0, 0, VA_RANGE0, 0, 8, 0, 3));
+      while (!desc_valid)
+        @(posedge clk);
+      assert_core_reset(150 + 100 * round);
+      walks_before = u_walker.requests_for(stale_vpn, stale_asid);
+      cycles(4);
+
+      // The page now maps elsewhere, so the walk in flight carries a stale mapping
+      model.set_pte(stale_asid, stale_vpn, make_pte(walk_ppn(stale_vpn, stale_asid) + 40'h4321, 1, 1, 0, 1));
+      at_negedge();
+      desc_cur = make_desc(0, 0, {stale_vpn, 12'h040}, 0, 8, 0, 3, 0, 0, stale_asid);
+      desc_cur.tag = next_tag;
+      next_tag++;
+      desc_valid = 1;
+
+      // A write waiting for the core domain is done after the reset
+      fork
+        reg_write('h108 + 16 * 12, 32'hA5A5_0000 + round);
+      join_none
+      cycles(3);
+
+      release_core_reset();
+      cycles(3);
+      u_walker.hold        = 0;
+      u_walker.latency_min = 3;
+      u_walker.latency_max = 8;
+      wait_done();
+      if (first_ready_edge < 0 || last_accept_edge != first_ready_edge)
+        model.error("descriptor held across the reset was not taken in the first cycle of desc_ready");
+      if (u_walker.requests_for(stale_vpn, stale_asid) != walks_before + 1)
+        model.error($sformatf("page %h walked %0d times after the reset, expected once",
+                              stale_vpn, u_walker.requests_for(stale_vpn, stale_asid) - walks_before));
+      cycles(20);
+      reg_read('h108 + 16 * 12, data);
+
+      // Configuration is gone: set it up again and go on
+      setup_ranges();
+      for (int k = 0; k < 15; k++)
+        send(random_desc(20));
+      drain();
+    end
+
+    // Resets at random points of random traffic
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 30; k++)
+        send(random_desc(30));
+      cycles(50 + $urandom_range(400));
+      assert_core_reset($urandom_range(50, period_ps - 50));
+      cycles($urandom_range(1, 6));
+      desc_cur   = random_desc(0);
+      desc_cur.tag = next_tag;
+      next_tag++;
+      desc_valid = $urandom_range(1);
+      release_core_reset();
+      drain();
+      setup_ranges();
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: AXI domain reset alone
+  // -------------------------------------------------------------------------
+
+  task automatic test_axi_reset();
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit [1:0]  resp;
+    bit        ok;
+    int        release_edge;
+
+    setup_ranges();
+    u_seg_ready.percent = 80;
+
+    // Register map
+    reg_write('h000, 32'hFFFF_FFFF);
+    reg_read('h000, data);
+    reg_write('h000, 32'h0000_0000, 4'h2);
+    reg_read('h000, data);
+    reg_write('h004, 32'hFFFF_FFFF);
+    read_status(data);
+    reg_read('h008, data);
+    reg_write('h1F0, 32'hFFFF_FFFF);
+    reg_write('h1FC, 32'hFFFF_FFFF);
+    reg_read('h1FC, data);
+    reg_write('h1F8, 32'h1234_5678, 4'b0101);
+    reg_read('h1F8, data);
+    reg_write('h010, 32'h1);
+    reg_read('h010, data);
+    reg_read('h200, data);
+    reg_read('hFFC, data);
+    reg_read('h1F3, data);
+    reg_write('h1FC, 32'h0);
+
+    for (int round = 0; round < 4; round++) begin
+      // Core traffic through the AXI reset
+      for (int k = 0; k < 30; k++)
+        send(random_desc(20));
+
+      // Cut an access to an unused entry; it may or may not land
+      u_axi.read('h1F8, old_value, resp, ok);
+      fork
+        begin
+          model.write_issued('h1F8, 32'hC0DE_0000 + round, 4'hF);
+          u_axi.write('h1F8, 32'hC0DE_0000 + round, 4'hF, resp, ok);
+        end
+        begin
+          cycles(2 + round * 3);
+          assert_axi_reset(200 + 150 * round);
+        end
+      join
+      if (ok)
+        model.write_done();
+      cycles(10);
+
+      // An access offered during the reset is taken once it ends
+      at_negedge();
+      u_axi.awaddr  = 12'h1F4;
+      u_axi.wdata   = 32'h0000_0100 + round;
+      u_axi.wstrb   = 4'hF;
+      u_axi.awvalid = 1;
+      u_axi.wvalid  = 1;
+      cycles(4);
+      @(posedge axi_clk);
+      #(period_ps * 1ps / 2);
+      axi_rst_n    = 1;
+      release_edge = u_axi.edge_count;
+      while ((u_axi.awvalid || u_axi.wvalid) && u_axi.edge_count - release_edge < 8) begin
+        @(posedge axi_clk);
+        #1ps;
+        if (u_axi.aw_done)
+          u_axi.awvalid = 0;
+        if (u_axi.w_done)
+          u_axi.wvalid = 0;
+      end
+      if (u_axi.awvalid || u_axi.wvalid)
+        model.error("write offered during the AXI reset not taken within 8 axi_clk edges");
+      u_axi.awvalid = 0;
+      u_axi.wvalid  = 0;
+      model.write_issued('h1F4, 32'h0000_0100 + round, 4'hF);
+      u_axi.bready  = 1;
+      while (!u_axi.b_done && u_axi.edge_count - release_edge < 100)
+        @(posedge axi_clk);
+      at_negedge();
+      u_axi.bready = 0;
+      if (!u_axi.b_done)
+        model.error("no response to the write taken after the AXI reset");
+      model.write_done();
+      reg_read('h1F4, data);
+
+      // The cut write: old or new value
+      u_axi.read('h1F8, data, resp, ok);
+      if (data != old_value && data != 32'hC0DE_0000 + round)
+        model.error($sformatf("entry 15 offset reads %h after a cut write, expected %h or %h", data, old_value, 32'hC0DE_0000 + round));
+      model.write_issued('h1F8, data, 4'hF);
+      model.write_done();
+      drain();
+    end
+
+    // A read offered during the reset
+    fork
+      begin
+        for (int k = 0; k < 20; k++)
+          send(random_desc(20));
+        drain();
+      end
+      begin
+        assert_axi_reset(300);
+        cycles(3);
+        at_negedge();
+        u_axi.araddr  = 12'h104;
+        u_axi.arvalid = 1;
+        cycles(4);
+        @(posedge axi_clk);
+        #(period_ps * 1ps / 2);
+        axi_rst_n    = 1;
+        release_edge = u_axi.edge_count;
+        do
+          @(posedge axi_clk);
+        while (!u_axi.ar_done && u_axi.edge_count - release_edge < 8);
+        if (!u_axi.ar_done)
+          model.error("read offered during the AXI reset not taken within 8 axi_clk edges");
+        at_negedge();
+        u_axi.arvalid = 0;
+        u_axi.rready  = 1;
+        while (!u_axi.r_done && u_axi.edge_count - release_edge < 100)
+          @(posedge axi_clk);
+        at_negedge();
+        u_axi.rready = 0;
+        if (!u_axi.r_done || u_axi.r_taken_data !== 32'h0000_001F)
+          model.error($sformatf("read taken after the AXI reset returned %h", u_axi.r_taken_data));
+      end
+    join
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: directed latency and throughput
+  // -------------------------------------------------------------------------
+
+  task automatic expect_latency(string what, vtu_ref_op op, int limit);
+    int latency = op.first_seg_edge - op.accept_edge;
+    if (op.first_seg_edge < 0 || latency > limit)
+      model.error($sformatf("%s: first segment at edge %0d, expected %0d at the latest", what, latency, limit));
+    else
+      $display("%s: first segment at edge %0d", what, latency);
+  endtask
+
+  // Ops sent back to back; each op's first segment to the next one's
+  task automatic expect_spacing(string what, vtu_ref_op first, vtu_ref_op second, int limit);
+    int spacing = second.first_seg_edge - first.first_seg_edge;
+    if (second.accept_edge >= first.first_seg_edge)
+      model.error($sformatf("%s: next operation accepted too late to measure", what));
+    else if (spacing > limit)
+      model.error($sformatf("%s: %0d cycles, expected %0d", what, spacing, limit));
+    else
+      $display("%s: %0d cycles (limit %0d)", what, spacing, limit);
+  endtask
+
+  task automatic send_pair(desc_t first, desc_t second, desc_t third, output vtu_ref_op a, output vtu_ref_op b);
+    drain(6);
+    send(first);
+    wait_sent();
+    a = last_accepted;
+    send(second);
+    wait_sent();
+    b = last_accepted;
+    send(third);
+    wait_done();
+  endtask
+
+  task automatic test_directed();
+    vtu_ref_op op;
+    vtu_ref_op a;
+    vtu_ref_op b;
+    int        count;
+    int        value;
+    int        edge_20 = -1;
+
+    setup_ranges();
+    model.keep_history   = 1;
+    u_seg_ready.percent  = 100;
+    u_trim_ready.percent = 100;
+    u_walker.latency_min = 3;
+    u_walker.latency_max = 3;
+
+    // Latency on a range hit
+    send_isolated(make_desc(0, 1, VA_WORK, 48'd800, 256, 0, 3), op);
+    expect_latency("strided, range hit", op, 12);
+    send_isolated(make_desc(1, 0, VA_WORK + 48'h123, 0, 100, 0, 1), op);
+    expect_latency("unit-stride, range hit", op, 12);
+    send_isolated(make_desc(0, 1, VA_RANGE0 + 48'h8, 48'd0, 5, 0, 3), op);
+    expect_latency("stride 0, range hit", op, 12);
+
+    // R3: range-hit segment ahead of the page TLB page in the same group
+    send(make_desc(0, 0, 48'h2_0000, 0, 64, 0, 2, 0, 0, 1));
+    drain();
+    log_segments = 1;
+    send_isolated(make_desc(0, 0, 48'h1_FE00, 0, 256, 0, 2, 0, 0, 1), op);
+    log_segments = 0;
+    expect_latency("unit-stride from 0x1FE00, page 0x1F on a range hit", op, 12);
+    foreach (log_tag[k])
+      if (log_tag[k] == op.desc.tag && log_pa[k][51:12] == walk_ppn(36'h20, 1) && edge_20 < 0)
+        edge_20 = log_edge[k] - op.accept_edge;
+    if (edge_20 < 0 || edge_20 > 15)
+      model.error($sformatf("unit-stride from 0x1FE00: page 0x20 segment at edge %0d, expected 15 at the latest", edge_20));
+    else
+      $display("unit-stride from 0x1FE00: page 0x20 segment at edge %0d", edge_20);
+
+    // R2: operations wholly on page TLB hits
+    send(make_desc(0, 1, VA_CLEAN, 48'd512, 256, 0, 3));
+    send(make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3));
+    drain();
+    send_isolated(make_desc(0, 1, VA_CLEAN, 48'd512, 256, 0, 3), op);
+    expect_latency("strided, page TLB hit", op, 15);
+    send_pair(make_desc(0, 1, VA_CLEAN, 48'd512, 256, 0, 3),
+              make_desc(1, 1, VA_CLEAN + 48'h8, 48'd512, 256, 0, 3),
+              make_desc(0, 1, VA_CLEAN + 48'h10, 48'd512, 256, 0, 3), a, b);
+    expect_spacing("stride 512 on page TLB hits", a, b, 32);
+    send_pair(make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3),
+              make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3),
+              make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3), a, b);
+    expect_spacing("unit-stride 8 KB on page TLB hits", a, b, a.cycles_expected);
+    // First pages on range hits, later ones on page TLB hits: one hold of three cycles
+    send_pair(make_desc(0, 1, VA_CLEAN - 48'h1_0000, 48'd512, 256, 0, 3),
+              make_desc(0, 1, VA_CLEAN - 48'h1_0000, 48'd512, 256, 0, 3),
+              make_desc(0, 1, VA_WORK, 48'd512, 64, 0, 3), a, b);
+    expect_spacing("stride 512 from range hits into page TLB hits", a, b, 32 + 3);
+
+    // Throughput on range hits, R1 strides among them
+    send_pair(make_desc(0, 1, VA_WORK, 48'd800, 256, 0, 3),
+              make_desc(0, 1, VA_WORK + 48'h10_0000, 48'd1016, 256, 0, 3),
+              make_desc(0, 0, VA_WORK + 48'h20_0000, 0, 256, 0, 3, 7), a, b);
+    expect_spacing("stride 800", a, b, 32);
+    send_pair(make_desc(0, 1, VA_WORK + 48'h10_0000, 48'd1016, 256, 0, 3),
+              make_desc(0, 1, VA_WORK, 48'd800, 256, 0, 3),
+              make_desc(0, 1, VA_WORK, 48'd8, 256, 0, 3), a, b);
+    expect_spacing("stride 1016", a, b, 32);
+    send_pair(make_desc(0, 0, VA_WORK + 48'h20_0000, 0, 256, 0, 3, 7),
+              make_desc(0, 1, VA_WORK, 48'd8, 256, 0, 3),
+              make_desc(0, 0, VA_WORK + 48'h30_0800, 0, 256, 0, 3, 1), a, b);
+    expect_spacing("unit-stride 16 KB", a, b, a.cycles_expected);
+
+    // Overlapping strides: one element a segment and a cycle an element
+    send_pair(make_desc(0, 1, VA_RANGE0 + 48'h0FF8, 48'd1, 16, 0, 3),
+              make_desc(0, 1, VA_RANGE0 + 48'h0FF0, 48'd0, 16, 0, 3),
+              make_desc(0, 1, VA_RANGE0 + 48'h2004, -48'd3, 16, 0, 2), a, b);
+    expect_spacing("stride 1 across a page", a, b, 16);
+
+    // Empty operations
+    send(make_desc(0, 0, VA_RANGE0, 0, 0, 0, 3));
+    send(make_desc(0, 1, VA_RANGE0, 48'd64, 10, 10, 3));
+    send(make_desc(0, 1, VA_RANGE0, 48'd64, 10, 200, 3));
+    drain();
+
+    value = model.extra_figure(0, count);
+    if (count > 0 && value > 0)
+      model.error($sformatf("regular strided pairs: %0d extra cycles over %0d pairs", value, count));
+    value = model.extra_figure(1, count);
+    if (count > 0 && value > 0)
+      model.error($sformatf("unit-stride pairs: %0d extra cycles over %0d pairs", value, count));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: random mix
+  // -------------------------------------------------------------------------
+
+  task automatic test_random();
+    setup_ranges();
+    for (int phase = 0; phase < 4; phase++) begin
+      u_seg_ready.percent    = 40 + $urandom_range(60);
+      u_trim_ready.percent   = 20 + $urandom_range(80);
+      u_walker.latency_min   = $urandom_range(4);
+      u_walker.latency_max   = u_walker.latency_min + $urandom_range(20);
+      u_walker.ready_percent = 30 + $urandom_range(70);
+      desc_gap_percent       = $urandom_range(30);
+      for (int k = 0; k < 50; k++) begin
+        send(random_desc(15));
+        if ($urandom_range(19) == 0)
+          u_walker.inject_stale(36'h800 + 36'($urandom_range(255)), 16'(1 + $urandom_range(2)),
+                                make_pte(40'hBAD00 + 40'(k), 1, 1, 1, 1, $urandom_range(1)));
+      end
+      if (phase == 2)
+        fork
+          flush_all();
+        join_none
+      drain();
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run
+  // -------------------------------------------------------------------------
+
+  function automatic void print_summary();
+    $display("Operations %0d accepted, %0d finished; segments %0d (%0d empty); reports %0d; walks %0d; stale responses %0d",
+             model.ops_accepted, model.ops_completed, model.segments_seen, model.empty_segments,
+             model.reports_seen, u_walker.requests, u_walker.stale_sent);
+    $display("FIGURE cycles %0d", edge_count);
+  endfunction
+
+  function automatic void abort_run();
+    finished = 1;
+    print_summary();
+    $display("%0d errors", model.error_count);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  task automatic finish_run();
+    finished = 1;
+    cycles(20);
+    if (model.pending.size() > 0)
+      model.error($sformatf("%0d operations outstanding at the end", model.pending.size()));
+    if (seg_valid !== 2'b00 || trim_valid !== 1'b0)
+      model.error("segment or report left valid at the end");
+    print_summary();
+    if (model.error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", model.error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin : run
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("Test %s, seed %0d, clock period %0d ps", test_name, seed, period_ps);
+    #1ps;
+    setup_page_table();
+    power_on_reset();
+
+    case (test_name)
+      "workload":     test_workload();
+      "walks":        test_walks();
+      "fof":          test_fof();
+      "flush":        test_flush();
+      "backpressure": test_backpressure();
+      "range_write":  test_range_write();
+      "core_reset":   test_core_reset();
+      "axi_reset":    test_axi_reset();
+      "directed":     test_directed();
+      "random":       test_random();
+      default:        model.error($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    if (!finished)
+      finish_run();
+  end
+
+  // At most two segments leave in a cycle, and slot 1 only with slot 0
+  always @(posedge clk)
+    if (rst_n === 1'b1 && reset_seen)
+      assert (seg_valid !== 2'b10)
+        else $error("segment slot 1 valid without slot 0");
+
+endmodule
