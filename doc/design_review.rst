@@ -93,3 +93,51 @@ R13    The plan's three-cycle hold of the front at an   Low       Change: no hol
        per such operation and had no function once the            holds items takes it from its start
        long path carries every later page
 =====  ===============================================  ========  ================================================  ==========================================
+
+3. Review of the changes
+=========================
+
+The changes S1 to S6 and R13 were reviewed in the same way, by a reader who
+had only the requirements and the specification. The cases below were worked
+by hand and not run. Open cases are listed in the README as well.
+
+=====  ===============================================  ========  ================================================  ==========================================
+Id     Failing case                                     Severity  Fix                                               Cover
+=====  ===============================================  ========  ================================================  ==========================================
+V1     Strided, stride 0, eew 8, vl 256 on one page:    High      Open. Overlapping operations are to be walked in  ``random`` runs (function only)
+       walked one element a cycle, 256 cycles against             groups, with a second open run in the segment
+       32. Stride 1 alike                                         former; until then they take one cycle an
+                                                                  element
+V2     Unit-stride store, S 64, base 0x1EFE0, vl 128,   High      Fixed. An element that crosses into the next      ``fof``, ``random``
+       permission fault on page 0x20: element 64                  walk step travels whole in that step's sub-group
+       straddles two walk steps and its piece on 0x1F
+       left before the fault
+V3     Stride 8192, eew 8, first two pages in the page  High      Open. The packet is to be cut at the delayed      Not yet covered by a test
+       TLB and in one bank: the second read is a cycle            page, as at a range miss
+       late and the first segment leaves at edge 16
+V4     Unit-stride, base 0x1FFFC, page 0x1F a range     Medium    Fixed in the specification. The latency bounds    ``directed``, ``workload`` figures
+       hit and page 0x20 only in the page TLB: element            hold when every page of the first element hits
+       0 is split and its first segment can only leave
+       at edge 15
+V5     Operation B reaches the range lookup in the      Medium    Fixed in the specification. The path of B is      ``random``
+       cycle in which A's first miss is registered                chosen in its steering cycle, the cycle after
+                                                                  its lookup, as the RTL does
+V6     Stride -64, eew 8, split elements: throughput    Medium    Open. The throughput of negative strides with     Not covered
+       stated as unspecified although the rules reach             split elements stays unspecified
+       32 cycles
+V7     ``rst_n`` falls 300 ps before edge k+1: the AXI  Medium    Open. The AXI readies are to be gated by the      ``axi_reset``, ``core_reset``
+       ready register still accepts at k+4, after the             core domain's registered reset as a timed path
+       CSRs were reset at k+3
+V8     ``axi_rst_n`` falls 300 ps before edge j+1 with  Medium    Open. The request to the core is to wait for a    ``axi_reset``
+       a write offered: the slave takes it internally             reset flag that asserts at the first edge
+       although the ports are forced low, and the core
+       performs it
+V9     Stride 64, first range miss at element 64: A     Low       Fixed in the specification. Three cycles more,    ``directed``
+       and B first segments 35 cycles apart against 32            once, for an operation whose pieces move to the
+                                                                  longer path
+V10    Split element whose second page has the lower    Low       Fixed in the specification. Equal first elements  ``fof``, ``random``
+       PA; empty last segment with element 0                      are ordered by ``seg_head``, and the empty
+                                                                  segment is always last
+V11    Stride -2^47: elements alternate between two     Low       Fixed in the specification. A page is new when    ``workload`` figure definition
+       pages, none new by the old wording                         the element before does not touch it
+=====  ===============================================  ========  ================================================  ==========================================

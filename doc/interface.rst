@@ -344,7 +344,9 @@ in one segment or in several.
    operation is trimmed or raises an exception (section 4.3). No other piece
    is sent.
 2. The segments of an operation are sent in order of their first element.
-   Two segments with the same first element are sent in address order.
+   Two segments with the same first element are sent in order of
+   ``seg_head``, the lower first. The empty segment of rule 4 is the
+   operation's last, whatever its fields.
 3. Segments of different operations are sent in the order in which the
    operations were accepted.
 4. Exactly one segment of each operation has ``seg_last`` = 1, and it is the
@@ -447,26 +449,31 @@ in the first cycle that a port accepts one is handled normally.
 The latencies below hold for an operation accepted at edge 0 while the queue
 and the pipeline are empty, with ``seg_ready`` held at 1.
 
-* When its first page hits the range TLB, its first segment is transferred at
-  edge 12 at the latest.
-* When its first page misses the range TLB and hits the page TLB, its first
-  segment is transferred at edge 15 at the latest.
+* When every page of its first element hits the range TLB, its first
+  segment is transferred at edge 12 at the latest.
+* When every page of its first element misses the range TLB and hits the
+  page TLB, in different banks when there are two, its first segment is
+  transferred at edge 15 at the latest.
 
-After the first range TLB miss of an operation, the rest of that operation,
-and every operation that follows it while any of its pages are still being
-translated, leave three cycles later than on a range TLB hit. A page TLB miss
+After the first range TLB miss of an operation, the rest of that operation
+leaves three cycles later than on a range TLB hit, and so does every
+operation whose first sub-group is steered, in the cycle after its range
+lookup, while any earlier item is still on the page TLB path. A page TLB miss
 adds the walk and about four cycles more.
 
 6.2 Throughput
 --------------
 
 With ``seg_ready`` held at 1 and every page hitting the range TLB, or every
-page after the first range miss hitting the page TLB:
+page after the first range miss hitting the page TLB, the figures below hold.
+An operation in which the first range miss falls after its first sub-group
+takes three cycles more, once, because its later pieces move to the longer
+path. A page is new for an element when the element touches it and the
+element before it does not.
 
 * A regular strided operation takes ``ceil((vl - vstart) / LANES)`` cycles
-  when each group of ``LANES`` elements starts at most two new pieces on
-  pages that earlier elements did not touch, and one further cycle for each
-  further two such pages.
+  when each group of ``LANES`` elements touches at most two new pages, and
+  one further cycle for each further two new pages.
 * A unit-stride operation takes ``ceil(P / 2)`` cycles, where ``P`` is the
   number of pages it touches.
 * An overlapping operation takes one cycle for each element.
@@ -498,7 +505,7 @@ Figure                      Definition                                  Goal
                             A's first segment left, every page of A
                             and the first
                             of B hit the range TLB, every group of A
-                            starts at most two new pages, and
+                            touches at most two new pages, and
                             ``seg_ready`` stays 1
 ``unit_extra_cycles``       The same for a unit-stride operation A,     <= 0
                             over ``ceil(P / 2)``

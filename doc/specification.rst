@@ -152,7 +152,10 @@ is walked one element a cycle.
 A unit-stride operation is walked by pages instead of lanes, two pages a
 cycle. The element index at each page boundary comes from a reciprocal
 multiply for the first boundary and from a table of elements per page and
-remainder, by element size, for the next ones, so no divider is needed.
+remainder, by element size, for the next ones, so no divider is needed. An
+element that crosses from the last page of one step into the next travels
+whole in the next step's sub-group, so that both its pieces are checked
+together.
 
 3.4 Short and long path
 -----------------------
