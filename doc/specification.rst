@@ -54,17 +54,18 @@ handshake, so that neither side counts one transfer twice at the 2:1 ratio.
 ----------
 
 Each domain has its own active-low reset, asserted asynchronously and
-released through a two-flop synchronizer in that domain. The synchronizer's
-output (``rst_now``) forces the domain's ready and valid port outputs low
-after their registers, so no transfer completes at the first edge of reset.
-Two further flops after the synchronizer give ``rst``, which asserts and
-releases at clock edges. ``rst`` is the synchronous reset of every other
+released through a two-flop synchronizer in that domain. Two further flops
+after the synchronizer give ``rst``, which asserts and releases at clock
+edges. A separate four-flop chain on the same reset gives ``rst_now``, which
+asserts at once and releases at the edge that releases ``rst``. It forces
+the domain's ready and valid port outputs low after their registers, so no
+transfer completes at the first edge of reset, and it drives nothing else. ``rst`` is the synchronous reset of every other
 register, is ORed into every clock-gate enable so that a stage held by a
 stall still resets, and is the only reset of the registers of the
 cross-domain handshake. A reset of one domain therefore reaches the running
 other domain only through registers clocked in its own domain, at a timed
-edge. Every register but those four flops of each domain can be a scan flop
-(ASAP7 has no scan flop with an asynchronous reset).
+edge. Every register but the eight flops of each domain's reset wrapper can
+be a scan flop (ASAP7 has no scan flop with an asynchronous reset).
 
 While the core domain is in reset, ``desc_ready`` is low and the AXI slave
 accepts no access. While the AXI domain is in reset, the core domain keeps
@@ -308,7 +309,7 @@ location after global placement. A core-domain chain holds at most 800
 flops. The plan's 600 could not hold the registers of the full-size design
 (run r01). The scan ports
 stand in the RTL, with outputs tied low, and are rewired in the layout. The
-reset synchronizers and the two reset flops after each are not in any chain.
+flops of the reset wrappers are not in any chain.
 
 7.2 Spare cells
 ---------------

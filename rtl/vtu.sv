@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module vtu #(
-  parameter int LANES = 8
+  parameter int LANES = 11
 ) (
   // Clocks and resets
   input  logic                  clk,
@@ -255,7 +255,7 @@ module vtu #(
   logic                          en_rng;
   logic                          en_lane;
   logic                          gclk_lane;
-  logic [47:0]                   group_base;
+  logic [LANES*48-1:0]           group_base;
   logic [LANES*48-1:0]           lane_offset;
   logic [5:0]                    lane_size_m1;
   logic                          ln_valid;
@@ -312,7 +312,7 @@ module vtu #(
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     vtu_lane u_lane (
       .clk        (gclk_lane),
-      .group_base (group_base),
+      .group_base (group_base[48*k +: 48]),
       .offset     (lane_offset[48*k +: 48]),
       .size_m1    (lane_size_m1),
       .va         (ln_va[48*k +: 48]),

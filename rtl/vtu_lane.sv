@@ -12,14 +12,18 @@ module vtu_lane (
 );
 
   logic [47:0] start_va;
-  logic [47:0] end_va;
+  logic [47:0] next_va;
+  logic [12:0] low_end;
 
+  // The page of the start and the one after it are added side by side, and
+  // the carry of the page offset plus S-1 picks the end page.
   assign start_va = group_base + offset;
-  assign end_va   = group_base + offset + 48'(size_m1);
+  assign next_va  = group_base + offset + 48'h1000;
+  assign low_end  = {1'b0, start_va[11:0]} + 13'(size_m1);
 
   always_ff @(posedge clk) begin
     va       <= start_va;
-    end_page <= end_va[47:12];
+    end_page <= low_end[12] ? next_va[47:12] : start_va[47:12];
   end
 
 endmodule

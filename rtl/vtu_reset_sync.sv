@@ -9,10 +9,11 @@ module vtu_reset_sync (
   output logic rst
 );
 
-  logic sync_meta;
-  logic sync_out;
-  logic delay_1;
-  logic delay_2;
+  logic       sync_meta;
+  logic       sync_out;
+  logic       delay_1;
+  logic       delay_2;
+  logic [3:0] port_sync;
 
   // Asynchronous assertion, release after two edges
   always_ff @(posedge clk or negedge rst_n) begin
@@ -33,9 +34,18 @@ module vtu_reset_sync (
 
   assign rst = delay_2;
 
-  // Held until rst has released. A pulse on rst_n that falls between two
-  // edges would otherwise free the port handshakes one cycle before rst has
-  // cleared the registers behind them.
-  assign rst_now = ~sync_out | delay_1 | delay_2;
+  // Port gate, a four-stage chain of its own. It asserts at once and releases
+  // at the edge that releases rst, so a pulse on rst_n between two edges never
+  // frees a handshake before rst has cleared the registers behind it. Its
+  // flop drives the port gates alone, away from the load of rst.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_sync <= '0;
+    end else begin
+      port_sync <= {port_sync[2:0], 1'b1};
+    end
+  end
+
+  assign rst_now = ~port_sync[3];
 
 endmodule

@@ -47,8 +47,8 @@ module vtu_seg_output #(
   output logic                  out_valid
 );
 
-  // Slot word: tag, ppn, page offset, first, last, head, tail, device, end, empty, need
-  localparam int SLOT_W = 92;
+  // Slot word: lanes, tag, ppn, page offset, first, last, head, tail, device, end, need
+  localparam int SLOT_W = LANES + 91;
   localparam int PAIR_W = 2 * SLOT_W + 1;
 
   // -------------------------------------------------------------------------
@@ -57,6 +57,7 @@ module vtu_seg_output #(
 
   // Two pairs of skid cover the registered stall: a pair that F pushes while
   // seg_ready is low, and the one behind it that the stall could not stop.
+  logic [1:0][LANES-1:0]  f_lanes;
   logic [PAIR_W-1:0]      f_pair;
   logic [1:0][PAIR_W-1:0] skid;
   logic                   write_ptr;
@@ -65,11 +66,40 @@ module vtu_seg_output #(
   logic                   bypass;
   logic                   out_load;
 
+  // Lane of every element from first to last, all lanes once the run wraps.
+  // The masks are formed ahead of the skid buffer, so that the remainder by
+  // LANES stays off the path from the skid select to the output slots.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic [7:0] low;
+      logic [7:0] high;
+      logic       full;
+      low  = f_first[s] % 8'(LANES);
+      high = f_last[s] % 8'(LANES);
+      full = (f_last[s] - f_first[s]) >= 8'(LANES - 1);
+      for (int l = 0; l < LANES; l++) begin
+        logic above_low;
+        logic below_high;
+        above_low  = 8'(l) >= low;
+        below_high = 8'(l) <= high;
+        if (f_empty[s]) begin
+          f_lanes[s][l] = 1'b0;
+        end else if (full) begin
+          f_lanes[s][l] = 1'b1;
+        end else if (low <= high) begin
+          f_lanes[s][l] = above_low & below_high;
+        end else begin
+          f_lanes[s][l] = above_low | below_high;
+        end
+      end
+    end
+  end
+
   always_comb begin
     f_pair[PAIR_W-1] = f_second;
     for (int s = 0; s < 2; s++) begin
-      f_pair[SLOT_W*s +: SLOT_W] = {f_tag[s], f_ppn[s], f_offset[s], f_first[s], f_last[s],
-                                    f_head[s], f_tail[s], f_device[s], f_end[s], f_empty[s], f_need[s]};
+      f_pair[SLOT_W*s +: SLOT_W] = {f_lanes[s], f_tag[s], f_ppn[s], f_offset[s], f_first[s], f_last[s],
+                                    f_head[s], f_tail[s], f_device[s], f_end[s], f_need[s]};
     end
   end
 
@@ -109,7 +139,7 @@ module vtu_seg_output #(
   end
 
   // -------------------------------------------------------------------------
-  // Source pair and lane masks
+  // Source pair
   // -------------------------------------------------------------------------
 
   logic [PAIR_W-1:0]      source;
@@ -124,7 +154,6 @@ module vtu_seg_output #(
   logic [1:0][5:0]        source_tail;
   logic [1:0]             source_device;
   logic [1:0]             source_end;
-  logic [1:0]             source_empty;
   logic [1:0]             source_need;
   logic [1:0][LANES-1:0]  source_lanes;
 
@@ -134,36 +163,8 @@ module vtu_seg_output #(
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      {source_tag[s], source_ppn[s], source_offset[s], source_first[s], source_last[s],
-       source_head[s], source_tail[s], source_device[s], source_end[s], source_empty[s],
-       source_need[s]} = source[SLOT_W*s +: SLOT_W];
-    end
-  end
-
-  // Lane of every element from first to last, all lanes once the run wraps
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      logic [7:0] low;
-      logic [7:0] high;
-      logic       full;
-      low  = source_first[s] % 8'(LANES);
-      high = source_last[s] % 8'(LANES);
-      full = (source_last[s] - source_first[s]) >= 8'(LANES - 1);
-      for (int l = 0; l < LANES; l++) begin
-        logic above_low;
-        logic below_high;
-        above_low  = 8'(l) >= low;
-        below_high = 8'(l) <= high;
-        if (source_empty[s]) begin
-          source_lanes[s][l] = 1'b0;
-        end else if (full) begin
-          source_lanes[s][l] = 1'b1;
-        end else if (low <= high) begin
-          source_lanes[s][l] = above_low & below_high;
-        end else begin
-          source_lanes[s][l] = above_low | below_high;
-        end
-      end
+      {source_lanes[s], source_tag[s], source_ppn[s], source_offset[s], source_first[s], source_last[s],
+       source_head[s], source_tail[s], source_device[s], source_end[s], source_need[s]} = source[SLOT_W*s +: SLOT_W];
     end
   end
 

@@ -21,7 +21,7 @@ module vtu_sequencer
   output logic                   gclk_lane,
 
   // Sequencer stage, to the lane adders
-  output logic [47:0]            group_base,
+  output logic [LANES*48-1:0]    group_base,
   output logic [LANES*48-1:0]    lane_offset,
   output logic [5:0]             lane_size_m1,
 
@@ -72,6 +72,10 @@ module vtu_sequencer
     carry = total >= size;
     return {14'(q + e + 14'(carry)), 6'(carry ? total - size : total)};
   endfunction
+
+  // Lanes served by each copy of the group base
+  localparam int LANES_PER_BASE = 3;
+  localparam int BASE_COPIES    = (LANES + LANES_PER_BASE - 1) / LANES_PER_BASE;
 
   // -------------------------------------------------------------------------
   // Stage enables
@@ -234,34 +238,37 @@ module vtu_sequencer
   // Sequencer stage
   // -------------------------------------------------------------------------
 
-  logic                    seq_unit_q;
-  logic                    seq_empty_q;
-  logic                    seq_first_q;
-  op_info_t                seq_op_q;
-  logic [47:0]             seq_base_q;
-  logic [LANES-1:1][47:0]  seq_offset_q;
-  logic [47:0]             seq_step_q;
-  logic [7:0]              seq_gfirst_q;
-  logic [8:0]              seq_left_q;
-  logic [7:0]              seq_last_elem_q;
-  logic [35:0]             seq_vpn_q;
-  logic [13:0]             seq_qa_q;
-  logic [5:0]              seq_ra_q;
-  logic [13:0]             seq_qb_q;
-  logic [5:0]              seq_rb_q;
-  logic [1:0]              seq_pair_q;
-  logic [2:0]              seq_pages_m1_q;
-  logic [38:0]             seq_steps_q;
-  logic [6:0]              seq_size_q;
+  logic                          seq_unit_q;
+  logic                          seq_empty_q;
+  logic                          seq_first_q;
+  op_info_t                      seq_op_q;
+  logic [47:0]                   seq_base_q;
+  logic [BASE_COPIES-1:0][47:0]  seq_lane_base_q;
+  logic [LANES-1:1][47:0]        seq_offset_q;
+  logic [47:0]                   seq_step_q;
+  logic [7:0]                    seq_gfirst_q;
+  logic [8:0]                    seq_left_q;
+  logic [7:0]                    seq_last_elem_q;
+  logic [35:0]                   seq_vpn_q;
+  logic [13:0]                   seq_qa_q;
+  logic [5:0]                    seq_ra_q;
+  logic [13:0]                   seq_qb_q;
+  logic [5:0]                    seq_rb_q;
+  logic [1:0]                    seq_pair_q;
+  logic [2:0]                    seq_pages_m1_q;
+  logic [38:0]                   seq_steps_q;
+  logic [6:0]                    seq_size_q;
 
-  logic [19:0]             step_one;
-  logic [19:0]             step_two;
-  logic [3:0]              pair_page;
-  logic                    advance_last;
+  logic [19:0]                   step_one;
+  logic [19:0]                   step_two;
+  logic [3:0]                    pair_page;
+  logic                          advance_last;
+  logic [47:0]                   next_base;
 
   assign step_one  = page_step(seq_qb_q, seq_rb_q, 14'(seq_steps_q[38:26]), seq_steps_q[25:20], seq_size_q);
   assign step_two  = page_step(seq_qb_q, seq_rb_q, seq_steps_q[19:6], seq_steps_q[5:0], seq_size_q);
   assign pair_page = {seq_pair_q, 1'b0} + 4'd2;
+  assign next_base = seq_base_q + seq_step_q;
 
   always_comb begin
     if (seq_unit_q) begin
@@ -292,6 +299,7 @@ module vtu_sequencer
       seq_empty_q     <= op_empty_q;
       seq_op_q        <= op_info_q;
       seq_base_q      <= setup_base;
+      seq_lane_base_q <= {BASE_COPIES{setup_base}};
       seq_offset_q    <= setup_offset;
       seq_step_q      <= setup_step;
       seq_gfirst_q    <= op_info_q.vstart;
@@ -314,13 +322,19 @@ module vtu_sequencer
       seq_rb_q   <= step_two[5:0];
       seq_pair_q <= seq_pair_q + 2'd1;
     end else begin
-      seq_base_q   <= seq_base_q + seq_step_q;
-      seq_gfirst_q <= seq_gfirst_q + 8'(LANES);
-      seq_left_q   <= seq_left_q - 9'(LANES);
+      seq_base_q      <= next_base;
+      seq_lane_base_q <= {BASE_COPIES{next_base}};
+      seq_gfirst_q    <= seq_gfirst_q + 8'(LANES);
+      seq_left_q      <= seq_left_q - 9'(LANES);
     end
   end
 
-  assign group_base   = seq_base_q;
+  // The group base drives every lane adder, so each lane reads the copy
+  // placed with its neighbours.
+  for (genvar k = 0; k < LANES; k++) begin : g_base
+    assign group_base[48*k +: 48] = seq_lane_base_q[k / LANES_PER_BASE];
+  end
+
   assign lane_offset  = {seq_offset_q, 48'd0};
   assign lane_size_m1 = seq_op_q.size_m1;
 
