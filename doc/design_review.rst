@@ -125,13 +125,16 @@ V5     Operation B reaches the range lookup in the      Medium    Fixed in the s
 V6     Stride -64, eew 8, split elements: throughput    Medium    Open. The throughput of negative strides with     Not covered
        stated as unspecified although the rules reach             split elements stays unspecified
        32 cycles
-V7     ``rst_n`` falls 300 ps before edge k+1: the AXI  Medium    Open. The AXI readies are to be gated by the      ``axi_reset``, ``core_reset``
-       ready register still accepts at k+4, after the             core domain's registered reset as a timed path
-       CSRs were reset at k+3
-V8     ``axi_rst_n`` falls 300 ps before edge j+1 with  Medium    Open. The request to the core is to wait for a    ``axi_reset``
-       a write offered: the slave takes it internally             reset flag that asserts at the first edge
-       although the ports are forced low, and the core
-       performs it
+V7     ``rst_n`` falls 300 ps before edge k+1: the AXI  Medium    Open, stated in the interface specification. An   ``core_reset``
+       ready register still accepts at k+4, after the             access taken in the first two AXI edges after
+       CSRs were reset at k+3                                     rst_n falls is held and performed after the
+                                                                  reset. Gating the readies by the core reset
+                                                                  register would leave 11 ps of the port budget
+                                                                  when it is launched between two AXI edges
+V8     ``axi_rst_n`` falls 300 ps before edge j+1 with  Medium    Already handled. The request rises one edge       ``axi_reset``
+       a write offered: the slave takes it internally             after the take, and rst, which asserts at the
+       although the ports are forced low, and the core            second edge, masks it, so the core never sees it
+       performs it                                                (traced by hand in the RTL)
 V9     Stride 64, first range miss at element 64: A     Low       Fixed in the specification. Three cycles more,    ``directed``
        and B first segments 35 cycles apart against 32            once, for an operation whose pieces move to the
                                                                   longer path

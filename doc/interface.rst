@@ -427,7 +427,9 @@ Core domain reset alone                     ``desc_ready``, ``seg_valid``, ``tri
                                             and range entries are invalidated, and every register
                                             returns to its reset value. A pending AXI access is
                                             held and performed once the core domain leaves reset,
-                                            so a write in flight may take effect twice
+                                            so a write in flight may take effect twice. So is an
+                                            access taken in the first two ``axi_clk`` edges after
+                                            ``rst_n`` falls
 AXI domain reset alone                      The AXI ready and valid outputs fall at once. An
                                             access in flight is dropped without a response, and
                                             may or may not have taken effect. The core domain
