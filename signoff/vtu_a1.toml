@@ -1,0 +1,82 @@
+# ---------------------------------------------------------------------------
+# vtu_a1.toml    Sign-off configuration of the A1 metal-only respin
+# ---------------------------------------------------------------------------
+
+include = "signoff/vtu_a1.limits.toml"
+design  = "build/vtu_a1/src/design.json"
+
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/vtu_a1/synth/vtu.v"
+def   = "build/vtu_a1/final/vtu.def"
+gds   = "build/vtu_a1/final/vtu.gds"
+
+# ---------------------------------------------------------------------------
+# Frozen layers
+# ---------------------------------------------------------------------------
+
+# The spares that A1 connects keep their places and stay out of the clock
+# tree, so no name is excepted: an exception that matches no change fails.
+[frozen]
+start = "build/vtu/final/vtu.def"
+keep  = ["placement", "base_layers", "clock_tree", "pins", "outline", "ports"]
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan and resets
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "asynchronous resets, held inactive during shift"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is 0"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload"
