@@ -338,9 +338,18 @@ takes at most four spare gates on a net with slack.
   device bit, the flag that the piece starts at ``vstart``, and the flag that
   it holds element ``vstart + 1``.
 * Force miss. The control register has reserved read-write bits in A0. A1
-  makes ``CTRL[0]`` a force-miss bit, which gates the input of each lookup
-  port's lookup-valid register, one cycle ahead of the compare, so the
-  critical compare path is untouched.
+  makes ``CTRL[0]`` a force-miss bit, which gates the lookup-valid term of
+  each port's hit register. The compare inputs are untouched. The plan's
+  gating point, the input of the lookup-valid register, also stops the
+  lookup that sends a page to the page TLB, so no miss would reach it.
+
+The A1 layout carries the force-miss change, in one spare gate for each
+port. The device-memory trim does not fit in spare cells. The registered
+flags come out after the trim decision, the layout removed the two flags
+that nothing reads in A0, and the ``vstart + 1`` case needs an element
+address that no A0 net carries. The trim is therefore in the A1 RTL and
+testbench only, and stays open until A0 carries the trim logic behind an
+enable that a spare gate can set.
 
 Each net that A1 changes keeps at least 150 ps of setup slack at SS in A0,
 because a spare gate 18 um away costs about 80 ps.
