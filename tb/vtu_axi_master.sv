@@ -48,6 +48,11 @@ module vtu_axi_master
   bit [31:0] r_taken_data;
   bit [1:0]  r_taken_resp;
 
+  // Accesses taken and not yet answered
+  bit  aw_seen;
+  bit  w_seen;
+  bit  ar_seen;
+
   // Output stability
   bit        bvalid_held;
   bit [1:0]  bresp_held;
@@ -66,6 +71,9 @@ module vtu_axi_master
     b_taken_resp   = 0;
     r_taken_data   = 0;
     r_taken_resp   = 0;
+    aw_seen        = 0;
+    w_seen         = 0;
+    ar_seen        = 0;
     bvalid_held    = 0;
     bresp_held     = 0;
     rvalid_held    = 0;
@@ -97,9 +105,26 @@ module vtu_axi_master
       if (aw_done || w_done || b_done || ar_done || r_done)
         model.error("AXI transfer at an edge while axi_rst_n is asserted");
       {aw_done, w_done, b_done, ar_done, r_done} = '0;
+      {aw_seen, w_seen, ar_seen} = '0;
       bvalid_held = 0;
       rvalid_held = 0;
     end else begin
+      if (bvalid === 1'b1 && !(aw_seen && w_seen))
+        model.error("axi_bvalid with no write taken");
+      if (rvalid === 1'b1 && !ar_seen)
+        model.error("axi_rvalid with no read taken");
+      if (aw_done)
+        aw_seen = 1;
+      if (w_done)
+        w_seen = 1;
+      if (ar_done)
+        ar_seen = 1;
+      if (b_done) begin
+        aw_seen = 0;
+        w_seen  = 0;
+      end
+      if (r_done)
+        ar_seen = 0;
       if (bvalid_held && (bvalid !== 1'b1 || bresp !== bresp_held))
         model.error("axi_bvalid or axi_bresp changed before the response was taken");
       if (rvalid_held && (rvalid !== 1'b1 || {rresp, rdata} !== r_held))
@@ -173,7 +198,14 @@ module vtu_axi_master
       end
     end
 
-    pause();
+    // Half of the responses wait a while before they are taken
+    if (random_delays && $urandom_range(1)) begin
+      while (bvalid !== 1'b1 && axi_rst_n === 1'b1 && waited <= timeout_cycles) begin
+        step();
+        waited++;
+      end
+      pause();
+    end
     bready = 1;
     do begin
       step();
@@ -211,7 +243,13 @@ module vtu_axi_master
     end while (!ar_done);
     arvalid = 0;
 
-    pause();
+    if (random_delays && $urandom_range(1)) begin
+      while (rvalid !== 1'b1 && axi_rst_n === 1'b1 && waited <= timeout_cycles) begin
+        step();
+        waited++;
+      end
+      pause();
+    end
     rready = 1;
     do begin
       step();
@@ -229,22 +267,83 @@ module vtu_axi_master
     ok     = 1;
   endtask
 
-  // One access at a time, whichever thread asks
+  // -------------------------------------------------------------------------
+  // Access queue
+  // -------------------------------------------------------------------------
+
+  // Callers queue their accesses and one process performs them in order, so
+  // that the access tasks exist once however many places ask for one.
+  bit        request_write[$];
+  int        request_addr[$];
+  bit [31:0] request_data[$];
+  bit [3:0]  request_strb[$];
+  int        request_id[$];
+  int        next_id;
+  int        done_id;
+  bit [31:0] done_data;
+  bit [1:0]  done_resp;
+  bit        done_ok;
+
+  initial begin
+    next_id = 0;
+    done_id = -1;
+    done_data = 0;
+    done_resp = 0;
+    done_ok   = 0;
+    forever begin
+      bit        is_write;
+      int        addr;
+      bit [31:0] data;
+      bit [3:0]  strb;
+      int        id;
+      bit [1:0]  resp;
+      bit        ok;
+      while (request_id.size() == 0)
+        @(posedge axi_clk);
+      is_write = request_write.pop_front();
+      addr     = request_addr.pop_front();
+      data     = request_data.pop_front();
+      strb     = request_strb.pop_front();
+      id       = request_id.pop_front();
+      busy     = 1;
+      if (is_write)
+        write_access(addr, data, strb, resp, ok);
+      else
+        read_access(addr, data, resp, ok);
+      busy      = 0;
+      done_data = data;
+      done_resp = resp;
+      done_ok   = ok;
+      done_id   = id;
+    end
+  end
+
+  task automatic access(input bit is_write, input int addr, inout bit [31:0] data, input bit [3:0] strb,
+                        output bit [1:0] resp, output bit ok);
+    int id = next_id;
+    next_id++;
+    request_write.push_back(is_write);
+    request_addr.push_back(addr);
+    request_data.push_back(data);
+    request_strb.push_back(strb);
+    request_id.push_back(id);
+    while (done_id != id)
+      @(posedge axi_clk or negedge clk);
+    data = done_data;
+    resp = done_resp;
+    ok   = done_ok;
+  endtask
+
   task automatic write(input int addr, input bit [31:0] data, input bit [3:0] strb,
                        output bit [1:0] resp, output bit ok);
-    while (busy)
-      @(posedge axi_clk);
-    busy = 1;
-    write_access(addr, data, strb, resp, ok);
-    busy = 0;
+    bit [31:0] value = data;
+    access(1, addr, value, strb, resp, ok);
   endtask
 
   task automatic read(input int addr, output bit [31:0] data, output bit [1:0] resp, output bit ok);
-    while (busy)
-      @(posedge axi_clk);
-    busy = 1;
-    read_access(addr, data, resp, ok);
-    busy = 0;
+    bit [31:0] value = 0;
+    access(0, addr, value, 4'h0, resp, ok);
+    data = value;
   endtask
 
 endmodule

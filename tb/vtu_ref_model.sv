@@ -221,6 +221,7 @@ package vtu_ref_model_pkg;
     function vtu_ref_op accept(desc_t d, int at_edge);
       vtu_ref_op op = new(d, at_edge);
       bit        page_seen[bit [35:0]];
+      bit        group_page[bit [95:0]];
       int        group_new[int];
 
       op.min_version      = committed_version;
@@ -241,33 +242,52 @@ package vtu_ref_model_pkg;
         end
       end
 
-      // Pages and groups, for the throughput figures
-      foreach (op.pieces[j]) begin
+      // New pages and groups, for the throughput figures. A page is new for
+      // an element when the element before it does not touch it; groups of
+      // lanes elements count from vstart.
+      for (int j = 0; j < op.pieces.size(); j++) begin
+        int  elem  = op.pieces[j].elem;
+        int  group = (elem - d.vstart) / lanes;
+        bit  old   = 0;
+        for (int k = j - 1; k >= 0 && op.pieces[k].elem >= elem - 1; k--)
+          if (op.pieces[k].elem == elem - 1 && op.pieces[k].vpn == op.pieces[j].vpn)
+            old = 1;
         if (!page_seen.exists(op.pieces[j].vpn)) begin
           page_seen[op.pieces[j].vpn] = 1;
           op.pages_touched++;
-          group_new[op.pieces[j].elem / lanes] = group_new.exists(op.pieces[j].elem / lanes)
-                                               ? group_new[op.pieces[j].elem / lanes] + 1 : 1;
+        end
+        if (op.pieces[j].head != 0 && d.strided && d.stride[47])
+          op.negative_split = 1;
+        if (!old && !group_page.exists({32'(group), 28'h0, op.pieces[j].vpn})) begin
+          group_page[{32'(group), 28'h0, op.pieces[j].vpn}] = 1;
+          group_new[group] = group_new.exists(group) ? group_new[group] + 1 : 1;
         end
       end
-      foreach (group_new[g])
-        if (group_new[g] > 2)
-          op.groups_ok = 0;
-      if (d.vl <= d.vstart)
+      if (d.vl <= d.vstart) begin
         op.cycles_expected = 0;
-      else if (op.overlapping)
+      end else if (op.overlapping) begin
         op.cycles_expected = d.vl - d.vstart;
-      else if (d.strided)
-        op.cycles_expected = (d.vl - d.vstart + lanes - 1) / lanes;
-      else
+      end else if (d.strided) begin
+        for (int g = 0; g < (d.vl - d.vstart + lanes - 1) / lanes; g++) begin
+          int fresh = group_new.exists(g) ? group_new[g] : 0;
+          if (fresh > 2)
+            op.groups_ok = 0;
+          op.cycles_expected += (fresh > 2) ? (fresh + 1) / 2 : 1;
+        end
+      end else begin
         op.cycles_expected = (op.pages_touched + 1) / 2;
+      end
 
       // First faulting piece
       foreach (op.pieces[j]) begin
         xlate_t x     = translate(committed_version, op.pieces[j].vpn, d.asid);
         int     cause = x.fault ? 1 : (permitted(x, d) ? 0 : 2);
-        if (j == 0)
-          op.first_range_hit = x.range_hit;
+        if (op.pieces[j].elem == d.vstart) begin
+          if (!x.range_hit)
+            op.first_range_hit = 0;
+          if (x.range_hit)
+            op.first_range_miss = 0;
+        end
         if (!x.range_hit)
           op.all_range_hit = 0;
         if (cause != 0) begin
@@ -455,7 +475,7 @@ package vtu_ref_model_pkg;
     // Figures
     // -----------------------------------------------------------------------
 
-    // Latency of section 6.1: kind 0 first page on a range hit, 1 on a page TLB hit
+    // Latency: kind 0 first element on range hits, 1 on page TLB hits
     function int latency_figure(int kind, output int count);
       int worst = -1;
       count = 0;
@@ -466,7 +486,7 @@ package vtu_ref_model_pkg;
         if (kind == 0)
           eligible = eligible && op.first_range_hit;
         else
-          eligible = eligible && !op.first_range_hit && op.walks_at_first == op.walks_at_accept;
+          eligible = eligible && op.first_range_miss && op.walks_at_first == op.walks_at_accept;
         if (eligible) begin
           count++;
           if (op.first_seg_edge - op.accept_edge > worst)
@@ -476,7 +496,7 @@ package vtu_ref_model_pkg;
       return worst;
     endfunction
 
-    // Throughput of section 6.3: kind 0 regular strided, 1 unit-stride
+    // Throughput excess: kind 0 regular strided, 1 unit-stride
     function int extra_figure(int kind, output int count);
       int worst = -100000;
       count = 0;
@@ -487,7 +507,7 @@ package vtu_ref_model_pkg;
                        && a.all_range_hit && b.first_range_hit
                        && b.accept_edge < a.first_seg_edge
                        && a.stalls_at_first == b.stalls_at_first
-                       && a.desc.vstart % lanes == 0;
+                       && !a.negative_split;
         if (kind == 0)
           eligible = eligible && a.desc.strided && !a.overlapping && a.groups_ok;
         else

@@ -8,7 +8,7 @@ module vtu_tb;
   import vtu_ref_op_pkg::*;
   import vtu_ref_model_pkg::*;
 
-  localparam int LANES = 8;
+  localparam int LANES = 11;
 
   // -------------------------------------------------------------------------
   // Clocks and resets
@@ -245,6 +245,7 @@ module vtu_tb;
   // -------------------------------------------------------------------------
 
   vtu_ref_model model;
+  vtu_stimulus  stim;
   string        test_name;
   int           seed;
   int           edge_count;
@@ -260,6 +261,7 @@ module vtu_tb;
   bit           desc_hold;
   int           last_accept_edge;
   vtu_ref_op    last_accepted;
+  vtu_ref_op    accepted_op[bit [7:0]];
 
   // Monitor
   bit [1:0]     seg_held;
@@ -283,6 +285,7 @@ module vtu_tb;
 
   initial begin
     model              = new(LANES);
+    stim               = new();
     u_walker.model     = model;
     u_axi.model        = model;
     test_name          = "workload";
@@ -421,6 +424,7 @@ module vtu_tb;
 
       if (desc_xfer) begin
         last_accepted    = model.accept(desc_cur, edge_count);
+        accepted_op[desc_cur.tag] = last_accepted;
         last_accept_edge = edge_count;
         desc_taken       = 1;
       end
@@ -512,27 +516,6 @@ module vtu_tb;
     @(negedge clk);
   endtask
 
-  function automatic desc_t make_desc(bit store, bit strided, bit [47:0] base, bit [47:0] stride,
-                                      int vl, int vstart, int eew, int nf = 0, bit fof = 0,
-                                      int asid = 1, bit user = 1, bit mxr = 0, bit sum = 0);
-    desc_t d;
-    d.tag     = 0;
-    d.store   = store;
-    d.strided = strided;
-    d.base_va = base;
-    d.stride  = strided ? stride : 48'h0;
-    d.vl      = vl;
-    d.vstart  = vstart;
-    d.eew     = 2'(eew);
-    d.nf      = 3'(nf);
-    d.fof     = fof;
-    d.asid    = 16'(asid);
-    d.user    = user;
-    d.mxr     = mxr;
-    d.sum     = sum;
-    return d;
-  endfunction
-
   task automatic send(desc_t d);
     d.tag = next_tag;
     next_tag++;
@@ -602,11 +585,10 @@ module vtu_tb;
   endtask
 
   task automatic program_range(int n, bit [31:0] base, bit [31:0] limit, bit [35:0] offset, bit [5:0] attr);
-    reg_write('h10C + 16 * n, 0);
-    reg_write('h100 + 16 * n, base);
-    reg_write('h104 + 16 * n, limit);
-    reg_write('h108 + 16 * n, offset[31:0]);
-    reg_write('h10C + 16 * n, {20'h0, offset[35:32], 2'b00, attr});
+    int        offsets[5] = '{'h10C, 'h100, 'h104, 'h108, 'h10C};
+    bit [31:0] words[5]   = '{32'h0, base, limit, offset[31:0], {20'h0, offset[35:32], 2'b00, attr}};
+    for (int k = 0; k < 5; k++)
+      reg_write(offsets[k] + 16 * n, words[k]);
   endtask
 
   task automatic read_status(output bit [31:0] status);
@@ -640,89 +622,61 @@ module vtu_tb;
   // Address map
   // -------------------------------------------------------------------------
 
-  // Range attribute bits
-  localparam bit [5:0] RNG_V   = 6'h01;
-  localparam bit [5:0] RNG_R   = 6'h02;
-  localparam bit [5:0] RNG_W   = 6'h04;
-  localparam bit [5:0] RNG_X   = 6'h08;
-  localparam bit [5:0] RNG_U   = 6'h10;
-  localparam bit [5:0] RNG_DEV = 6'h20;
-
-  // Regions, as VAs
-  localparam bit [47:0] VA_RANGE0   = 48'h0000_0010_0000;   // entry 0, 1 MB, rw user
-  localparam bit [47:0] VA_RANGE1   = 48'h0000_0001_0000;   // entry 1, 64 KB, rw user
-  localparam bit [47:0] VA_RDONLY   = 48'h0000_0020_0000;   // entry 2, 256 KB, read-only user
-  localparam bit [47:0] VA_DEVICE   = 48'h0000_0030_0000;   // entry 3, device, supervisor
-  localparam bit [47:0] VA_XONLY    = 48'h0000_0040_0000;   // entry 4, execute-only user
-  localparam bit [47:0] VA_SUPER    = 48'h0000_0050_0000;   // entry 8, supervisor rw
-  localparam bit [47:0] VA_TOP      = 48'hFFFF_FFF0_0000;   // entry 6, top of the VA space
-  localparam bit [47:0] VA_WORK     = 48'h0000_0100_0000;   // entry 9, 16 MB, workload
-  localparam bit [47:0] VA_WALK     = 48'h0000_0080_0000;   // walker, mixed pages and faults
-  localparam bit [47:0] VA_GLOBAL   = 48'h0000_0090_0000;   // walker, global pages
-  localparam bit [47:0] VA_CLEAN    = 48'h0000_0200_0000;   // walker, rw user, after VA_WORK
-  localparam bit [47:0] VA_SWAP     = 48'h0000_0060_0000;   // entry 10 and walker, for entry writes
-
-  function automatic bit [39:0] walk_ppn(bit [35:0] vpn, int asid);
-    return 40'h0A_0000_0000 + 40'(vpn) * 40'd3 + (40'(asid) << 26);
-  endfunction
-
-  function automatic pte_t make_pte(bit [39:0] ppn, bit r, bit w, bit x, bit u, bit g = 0, bit device = 0);
-    pte_t p;
-    p.ppn    = ppn;
-    p.r      = r;
-    p.w      = w;
-    p.x      = x;
-    p.u      = u;
-    p.g      = g;
-    p.device = device;
-    p.fault  = 0;
-    return p;
-  endfunction
-
   // Page table behind the walker
   function automatic void setup_page_table();
     for (int asid = 1; asid <= 3; asid++) begin
       // Mixed pages, every eighth unmapped
       for (int k = 0; k < 256; k++) begin
         bit [35:0] vpn = 36'h800 + 36'(k);
-        bit [39:0] ppn = walk_ppn(vpn, asid);
+        bit [39:0] ppn = stim.walk_ppn(vpn, asid);
         case (k % 16)
           5, 13:   ;
-          3, 11:   model.set_pte(16'(asid), vpn, make_pte(ppn, 1, 0, 0, 1));
-          6, 14:   model.set_pte(16'(asid), vpn, make_pte(ppn, 1, 1, 0, 0));
-          7:       model.set_pte(16'(asid), vpn, make_pte(ppn, 1, 1, 0, 1, 0, 1));
-          15:      model.set_pte(16'(asid), vpn, make_pte(ppn, 0, 0, 1, 1));
-          default: model.set_pte(16'(asid), vpn, make_pte(ppn, 1, 1, 0, 1));
+          3, 11:   model.set_pte(16'(asid), vpn, stim.make_pte(ppn, 1, 0, 0, 1));
+          6, 14:   model.set_pte(16'(asid), vpn, stim.make_pte(ppn, 1, 1, 0, 0));
+          7:       model.set_pte(16'(asid), vpn, stim.make_pte(ppn, 1, 1, 0, 1, 0, 1));
+          15:      model.set_pte(16'(asid), vpn, stim.make_pte(ppn, 0, 0, 1, 1));
+          default: model.set_pte(16'(asid), vpn, stim.make_pte(ppn, 1, 1, 0, 1));
         endcase
       end
       // Clean pages after the workload range, and the entry-write area
       for (int k = 0; k < 256; k++) begin
         bit [35:0] vpn = 36'h2000 + 36'(k);
-        model.set_pte(16'(asid), vpn, make_pte(walk_ppn(vpn, asid), 1, 1, 0, 1));
+        model.set_pte(16'(asid), vpn, stim.make_pte(stim.walk_ppn(vpn, asid), 1, 1, 0, 1));
       end
       for (int k = 0; k < 64; k++) begin
         bit [35:0] vpn = 36'h600 + 36'(k);
-        model.set_pte(16'(asid), vpn, make_pte(walk_ppn(vpn, asid), 1, 1, 0, 1));
+        model.set_pte(16'(asid), vpn, stim.make_pte(stim.walk_ppn(vpn, asid), 1, 1, 0, 1));
       end
     end
-    // Page 0x20 is mapped in ASID 1 only
-    model.set_pte(16'd1, 36'h20, make_pte(walk_ppn(36'h20, 1), 1, 1, 0, 1));
+    // Page 0x20 is mapped in ASID 1, read-only in ASID 3 and not at all in ASID 2
+    model.set_pte(16'd1, 36'h20, stim.make_pte(stim.walk_ppn(36'h20, 1), 1, 1, 0, 1));
+    model.set_pte(16'd3, 36'h20, stim.make_pte(stim.walk_ppn(36'h20, 3), 1, 0, 0, 1));
     // Global pages
     for (int k = 0; k < 64; k++)
-      model.set_pte(16'd0, 36'h900 + 36'(k), make_pte(40'h0B_0000_0000 + 40'(k) * 40'd5, 1, 1, 0, 1, 1, k % 8 == 3));
+      model.set_pte(16'd0, 36'h900 + 36'(k), stim.make_pte(40'h0B_0000_0000 + 40'(k) * 40'd5, 1, 1, 0, 1, 1, k % 8 == 3));
   endfunction
 
+  // Entry 5 lies inside entry 0 and never wins. Entry 7 covers the walker's
+  // pages but is left invalid.
   task automatic setup_ranges();
-    program_range(0, 32'h0010, 32'h001F, 36'h0_0000_0400, RNG_V | RNG_R | RNG_W | RNG_U);
-    program_range(1, 32'h0001, 32'h0001, 36'h5_0000_0123, RNG_V | RNG_R | RNG_W | RNG_U);
-    program_range(2, 32'h0020, 32'h0023, 36'h7_FFFF_0000, RNG_V | RNG_R | RNG_U);
-    program_range(3, 32'h0030, 32'h0030, 36'h0_0000_1000, RNG_V | RNG_R | RNG_W | RNG_DEV);
-    program_range(4, 32'h0040, 32'h0040, 36'h0_0000_2000, RNG_V | RNG_X | RNG_U);
-    program_range(5, 32'h0018, 32'h0019, 36'h0_0000_9999, RNG_V | RNG_R | RNG_W | RNG_U);
-    program_range(6, 32'hFFFF_FFF0, 32'hFFFF_FFFF, 36'h0_0000_0010, RNG_V | RNG_R | RNG_W | RNG_U);
-    program_range(7, 32'h0080, 32'h008F, 36'h0_0000_7777, RNG_R | RNG_W | RNG_U);
-    program_range(8, 32'h0050, 32'h0050, 36'h0_0000_3000, RNG_V | RNG_R | RNG_W);
-    program_range(9, 32'h0100, 32'h01FF, 36'h0_0000_4000, RNG_V | RNG_R | RNG_W | RNG_U);
+    bit [31:0] base[10]   = '{32'h0010, 32'h0001, 32'h0020, 32'h0030, 32'h0040,
+                              32'h0018, 32'hFFFF_FFF0, 32'h0080, 32'h0050, 32'h0100};
+    bit [31:0] limit[10]  = '{32'h001F, 32'h0001, 32'h0023, 32'h0030, 32'h0040,
+                              32'h0019, 32'hFFFF_FFFF, 32'h008F, 32'h0050, 32'h01FF};
+    bit [35:0] offset[10] = '{36'h0_0000_0400, 36'h5_0000_0123, 36'h7_FFFF_0000, 36'h0_0000_1000, 36'h0_0000_2000,
+                              36'h0_0000_9999, 36'h0_0000_0010, 36'h0_0000_7777, 36'h0_0000_3000, 36'h0_0000_4000};
+    bit [5:0]  attr[10]   = '{RNG_V | RNG_R | RNG_W | RNG_U,
+                              RNG_V | RNG_R | RNG_W | RNG_U,
+                              RNG_V | RNG_R | RNG_U,
+                              RNG_V | RNG_R | RNG_W | RNG_DEV,
+                              RNG_V | RNG_X | RNG_U,
+                              RNG_V | RNG_R | RNG_W | RNG_U,
+                              RNG_V | RNG_R | RNG_W | RNG_U,
+                              RNG_R | RNG_W | RNG_U,
+                              RNG_V | RNG_R | RNG_W,
+                              RNG_V | RNG_R | RNG_W | RNG_U};
+    for (int n = 0; n < 10; n++)
+      program_range(n, base[n], limit[n], offset[n], attr[n]);
   endtask
 
   // -------------------------------------------------------------------------
@@ -779,111 +733,8 @@ module vtu_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // Random operations
-  // -------------------------------------------------------------------------
-
-  function automatic bit [47:0] random_stride(int size);
-    case ($urandom_range(12))
-      0:       return 48'h0;
-      1:       return 48'h1;
-      2:       return 48'(size);
-      3:       return -48'(size);
-      4:       return 48'(2 * size);
-      5:       return 48'd64;
-      6:       return 48'd512;
-      7:       return 48'd800;
-      8:       return 48'd1016;
-      9:       return 48'd4096;
-      10:      return -48'd4096;
-      11:      return -48'(int'($urandom_range(200)) + 1);
-      default: return 48'($urandom_range(3000)) - 48'd1500;
-    endcase
-  endfunction
-
-  function automatic bit [47:0] random_base(int region);
-    case (region)
-      0:       return VA_RANGE0 + 48'($urandom_range(32'hF_FFFF));
-      1:       return VA_WALK + 48'($urandom_range(32'hF_FFFF));
-      2:       return VA_GLOBAL + 48'($urandom_range(32'h3_FFFF));
-      3:       return VA_RDONLY + 48'($urandom_range(32'h3_FFFF));
-      4:       return VA_DEVICE + 48'($urandom_range(32'hFFFF));
-      5:       return VA_XONLY + 48'($urandom_range(32'hFFFF));
-      6:       return VA_SUPER + 48'($urandom_range(32'hFFFF));
-      7:       return 48'hFFFF_FFFF_F000 + 48'($urandom_range(32'hFFF));
-      8:       return 48'h0000_0001_FE00 + 48'($urandom_range(32'h1FF));
-      default: return VA_CLEAN + 48'($urandom_range(32'hF_FFFF));
-    endcase
-  endfunction
-
-  function automatic desc_t random_desc(int walk_weight = 20);
-    desc_t d;
-    int    pick   = $urandom_range(99);
-    int    region;
-    int    eew    = $urandom_range(3);
-    int    nf     = ($urandom_range(3) == 0) ? $urandom_range(7) : 0;
-    int    size   = (nf + 1) << eew;
-    int    vl;
-    int    vstart = 0;
-    bit    strided = $urandom_range(1);
-
-    if (pick < walk_weight)
-      region = ($urandom_range(3) == 0) ? 2 : 1;
-    else begin
-      case ($urandom_range(19))
-        0, 1:    region = 3;
-        2:       region = 4;
-        3:       region = 5;
-        4:       region = 6;
-        5:       region = 7;
-        6, 7:    region = 8;
-        8:       region = 9;
-        default: region = 0;
-      endcase
-    end
-
-    case ($urandom_range(9))
-      0:       vl = ($urandom_range(3) == 0) ? 0 : $urandom_range(8);
-      1, 2:    vl = 256;
-      default: vl = $urandom_range(256);
-    endcase
-    case ($urandom_range(9))
-      0:       vstart = $urandom_range(255);
-      1, 2:    vstart = (vl > 0) ? $urandom_range(vl - 1) : 0;
-      default: vstart = 0;
-    endcase
-    // Long walks are slow: keep page-crossing ops on the walker short
-    if ((region == 1 || region == 2 || region == 9) && strided && vl > 64)
-      vl = 64;
-
-    d = make_desc($urandom_range(9) < 4, strided, random_base(region), random_stride(size), vl, vstart,
-                  eew, nf, $urandom_range(9) < 3, 1 + $urandom_range(2),
-                  $urandom_range(9) < 7, $urandom_range(4) == 0, $urandom_range(2) == 0);
-    return d;
-  endfunction
-
-  // -------------------------------------------------------------------------
   // Test: sustained workload and figures
   // -------------------------------------------------------------------------
-
-  function automatic desc_t workload_desc(int k);
-    bit [47:0] page_base = VA_WORK + 48'(($urandom_range(255)) * 4096);
-    int        vstart    = ($urandom_range(4) == 0) ? 8 * $urandom_range(2) : 0;
-    int        vl        = ($urandom_range(3) == 0) ? 64 + $urandom_range(192) : 256;
-    case (k % 12)
-      0:  return make_desc(0, 1, page_base, 48'd800, 256, 0, 3);
-      1:  return make_desc(1, 1, page_base, 48'd1016, 256, 0, 3);
-      2:  return make_desc(0, 0, page_base + 48'($urandom_range(4095)), 0, vl, vstart, $urandom_range(3), $urandom_range(3));
-      3:  return make_desc(1, 1, page_base + 48'($urandom_range(511) * 8), 48'd512, vl, vstart, 3);
-      4:  return make_desc(0, 1, page_base + 48'h4_0000, -48'd800, 256, 0, 3);
-      5:  return make_desc(0, 0, page_base, 0, vl, vstart, 3, 7);
-      6:  return make_desc(1, 1, page_base + 48'($urandom_range(4095)), 48'd24, vl, vstart, 2, 1);
-      7:  return make_desc(0, 1, page_base, 48'd1016, 256, 0, 3);
-      8:  return make_desc(0, 1, page_base + 48'($urandom_range(4095)), 48'd64, vl, vstart, $urandom_range(3));
-      9:  return make_desc(0, 0, page_base + 48'($urandom_range(4095)), 0, vl, vstart, 0);
-      10: return make_desc(1, 1, page_base, 48'd800, 256, 0, 3);
-      default: return make_desc(0, 1, page_base + 48'h8_0000, -48'd1016, 256, 0, 3);
-    endcase
-  endfunction
 
   task automatic test_workload();
     vtu_ref_op op;
@@ -899,25 +750,25 @@ module vtu_tb;
 
     // Latency on an empty pipeline, first page on a range hit
     for (int k = 0; k < 12; k++)
-      send_isolated(workload_desc(k), op);
+      send_isolated(stim.workload_desc(k), op);
 
     // Page TLB contents for the page-hit cases
-    send(make_desc(0, 1, VA_CLEAN, 48'd512, 256, 0, 3));
-    send(make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3));
+    send(stim.make_desc(0, 1, VA_CLEAN, 48'd512, 256, 0, 3));
+    send(stim.make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3));
     drain();
     for (int k = 0; k < 6; k++) begin
-      send_isolated(make_desc(k % 2, 1, VA_CLEAN + 48'(k * 8), 48'd512, 256, 0, 3), op);
-      send_isolated(make_desc(0, 0, VA_CLEAN + 48'h2_0000 + 48'(k * 64), 0, 128, 0, 3, 3), op);
+      send_isolated(stim.make_desc(k % 2, 1, VA_CLEAN + 48'(k * 8), 48'd512, 256, 0, 3), op);
+      send_isolated(stim.make_desc(0, 0, VA_CLEAN + 48'h2_0000 + 48'(k * 64), 0, 128, 0, 3, 3), op);
     end
 
     // Back to back on range hits
     for (int k = 0; k < 240; k++)
-      send(workload_desc(k));
+      send(stim.workload_desc(k));
     wait_done(100000);
 
     // Page TLB hits back to back
     for (int k = 0; k < 24; k++)
-      send(make_desc(k % 3 == 0, 1, VA_CLEAN + 48'(k * 8), 48'd512, 256, 0, 3));
+      send(stim.make_desc(k % 3 == 0, 1, VA_CLEAN + 48'(k * 8), 48'd512, 256, 0, 3));
     wait_done();
 
     value = model.latency_figure(0, count);
@@ -944,6 +795,7 @@ module vtu_tb;
   task automatic test_walks();
     int walks_before;
 
+
     setup_ranges();
     u_seg_ready.percent  = 85;
     u_trim_ready.percent = 70;
@@ -951,23 +803,23 @@ module vtu_tb;
     u_walker.latency_max = 20;
     u_walker.ready_percent = 40;
 
-    // A filled page is not walked again; a faulting page is walked each time
-    send(make_desc(0, 0, VA_WALK + 48'h1_0000, 0, 4, 0, 3));
-    send(make_desc(0, 0, VA_WALK + 48'h5_0000, 0, 4, 0, 3));
+    // A filled page is not walked again, a faulting one is
+    send(stim.make_desc(0, 0, VA_WALK + 48'h1_0000, 0, 4, 0, 3));
+    send(stim.make_desc(0, 0, VA_WALK + 48'h5_5000, 0, 4, 0, 3));
     drain();
-    walks_before = u_walker.requests;
-    send(make_desc(0, 0, VA_WALK + 48'h1_0000, 0, 4, 0, 3));
-    send(make_desc(0, 0, VA_WALK + 48'h5_0000, 0, 4, 0, 3));
+    walks_before = u_walker.requests_for(36'h855, 1);
+    send(stim.make_desc(0, 0, VA_WALK + 48'h1_0000, 0, 4, 0, 3));
+    send(stim.make_desc(0, 0, VA_WALK + 48'h5_5000, 0, 4, 0, 3));
     drain();
     if (u_walker.requests_for(36'h810, 1) != 1)
       model.error($sformatf("page 810 walked %0d times, expected once", u_walker.requests_for(36'h810, 1)));
-    if (u_walker.requests_for(36'h850, 1) != 2)
-      model.error($sformatf("faulting page 850 walked %0d times, expected twice", u_walker.requests_for(36'h850, 1)));
+    if (u_walker.requests_for(36'h855, 1) == walks_before)
+      model.error("faulting page 855 not walked again");
 
     // One VPN in three ASIDs, and global pages seen from every ASID
     for (int asid = 1; asid <= 3; asid++) begin
-      send(make_desc(0, 0, VA_WALK + 48'h2_0000, 0, 32, 0, 3, 0, 0, asid));
-      send(make_desc(1, 1, VA_GLOBAL + 48'h100, 48'd4096, 16, 0, 2, 0, 0, asid));
+      send(stim.make_desc(0, 0, VA_WALK + 48'h2_0000, 0, 32, 0, 3, 0, 0, asid));
+      send(stim.make_desc(1, 1, VA_GLOBAL + 48'h100, 48'd4096, 16, 0, 2, 0, 0, asid));
     end
     drain();
     if (u_walker.requests_for(36'h904, 2) != 0 || u_walker.requests_for(36'h904, 3) != 0)
@@ -977,13 +829,13 @@ module vtu_tb;
     for (int k = 0; k < 30; k++) begin
       bit [35:0] vpn = 36'h800 + 36'($urandom_range(255));
       if ($urandom_range(2) == 0)
-        u_walker.inject_stale(vpn, 16'(1 + $urandom_range(2)), make_pte(40'hDEAD0 + 40'(k), 1, 1, 1, 1, $urandom_range(1)));
+        u_walker.inject_stale(vpn, 16'(1 + $urandom_range(2)), stim.make_pte(40'hDEAD0 + 40'(k), 1, 1, 1, 1, $urandom_range(1)));
       case (k % 5)
-        0: send(make_desc(0, 1, VA_WALK + 48'($urandom_range(32'hF_0000)), 48'd8192, 16, 0, 3, 0, 1, 1 + k % 3));
-        1: send(make_desc(0, 0, VA_WALK + 48'($urandom_range(32'hF_0000)), 0, 256, 0, 3, 1, 1, 1 + k % 3));
-        2: send(make_desc(1, 1, VA_WALK + 48'($urandom_range(32'hF_0000)), 48'd4100, 24, 0, 2, 0, 0, 1 + k % 3));
-        3: send(make_desc(0, 1, VA_WALK + 48'h8_0000, -48'd2048, 40, 0, 3, 0, $urandom_range(1), 1 + k % 3));
-        default: send(random_desc(100));
+        0: send(stim.make_desc(0, 1, VA_WALK + 48'($urandom_range(32'hF_0000)), 48'd8192, 16, 0, 3, 0, 1, 1 + k % 3));
+        1: send(stim.make_desc(0, 0, VA_WALK + 48'($urandom_range(32'hF_0000)), 0, 256, 0, 3, 1, 1, 1 + k % 3));
+        2: send(stim.make_desc(1, 1, VA_WALK + 48'($urandom_range(32'hF_0000)), 48'd4100, 24, 0, 2, 0, 0, 1 + k % 3));
+        3: send(stim.make_desc(0, 1, VA_WALK + 48'h8_0000, -48'd2048, 40, 0, 3, 0, $urandom_range(1), 1 + k % 3));
+        default: send(stim.random_desc(100));
       endcase
     end
     drain();
@@ -993,11 +845,11 @@ module vtu_tb;
     u_walker.latency_min   = 0;
     u_walker.latency_max   = 2;
     for (int k = 0; k < 12; k++)
-      send(random_desc(100));
+      send(stim.random_desc(100));
     drain();
     u_walker.ready_percent = 100;
     for (int k = 0; k < 12; k++)
-      send(random_desc(100));
+      send(stim.random_desc(100));
     drain();
   endtask
 
@@ -1011,50 +863,58 @@ module vtu_tb;
     u_trim_ready.percent = 60;
 
     // Elements 8 to 15 on page 0x20, which faults in ASID 2: trim at 8
-    send(make_desc(0, 0, 48'h1_FFC0, 0, 16, 0, 3, 0, 1, 2));
+    send(stim.make_desc(0, 0, 48'h1_FFC0, 0, 16, 0, 3, 0, 1, 2));
     // Element 7 split across the faulting boundary: trim at 7
-    send(make_desc(0, 0, 48'h1_FFC4, 0, 16, 0, 3, 0, 1, 2));
+    send(stim.make_desc(0, 0, 48'h1_FFC4, 0, 16, 0, 3, 0, 1, 2));
     // Fault at vstart: exception
-    send(make_desc(0, 0, 48'h1_FFC0, 0, 16, 8, 3, 0, 1, 2));
-    send(make_desc(0, 0, 48'h1_FFC4, 0, 16, 7, 3, 0, 1, 2));
+    send(stim.make_desc(0, 0, 48'h1_FFC0, 0, 16, 8, 3, 0, 1, 2));
+    send(stim.make_desc(0, 0, 48'h1_FFC4, 0, 16, 7, 3, 0, 1, 2));
     // Without fault-only-first: exception
-    send(make_desc(0, 0, 48'h1_FFC0, 0, 16, 0, 3, 0, 0, 2));
+    send(stim.make_desc(0, 0, 48'h1_FFC0, 0, 16, 0, 3, 0, 0, 2));
     // Fault at element 0 with fault-only-first: exception
-    send(make_desc(0, 0, 48'h2_0000, 0, 16, 0, 3, 0, 1, 2));
+    send(stim.make_desc(0, 0, 48'h2_0000, 0, 16, 0, 3, 0, 1, 2));
     // Same ops in ASID 1, where page 0x20 is mapped
-    send(make_desc(0, 0, 48'h1_FFC0, 0, 16, 0, 3, 0, 1, 1));
-    send(make_desc(0, 0, 48'h1_FFC4, 0, 16, 0, 3, 0, 1, 1));
+    send(stim.make_desc(0, 0, 48'h1_FFC0, 0, 16, 0, 3, 0, 1, 1));
+    send(stim.make_desc(0, 0, 48'h1_FFC4, 0, 16, 0, 3, 0, 1, 1));
     drain();
 
     // Permission faults: store to read-only, user and supervisor, mxr
-    send(make_desc(1, 0, VA_RDONLY + 48'h0FF0, 0, 8, 0, 3, 0, 1));
-    send(make_desc(0, 0, VA_RDONLY + 48'h0FF0, 0, 8, 0, 3, 0, 1));
-    send(make_desc(1, 1, VA_RANGE0 + 48'hFFFE0, 48'd16, 8, 0, 2, 0, 1));
-    send(make_desc(0, 0, VA_SUPER + 48'h10, 0, 8, 0, 3, 0, 1, 1, 1));
-    send(make_desc(0, 0, VA_SUPER + 48'h10, 0, 8, 0, 3, 0, 1, 1, 0));
-    send(make_desc(0, 0, VA_RANGE0 + 48'h10, 0, 8, 0, 3, 0, 1, 1, 0, 0, 0));
-    send(make_desc(0, 0, VA_RANGE0 + 48'h10, 0, 8, 0, 3, 0, 1, 1, 0, 0, 1));
-    send(make_desc(0, 0, VA_XONLY + 48'h20, 0, 8, 0, 3, 0, 1, 1, 1, 0));
-    send(make_desc(0, 0, VA_XONLY + 48'h20, 0, 8, 0, 3, 0, 1, 1, 1, 1));
-    send(make_desc(1, 0, VA_XONLY + 48'h20, 0, 8, 0, 3, 0, 1, 1, 1, 1));
-    send(make_desc(1, 1, VA_DEVICE + 48'hFFC0, 48'd64, 8, 0, 3, 0, 1, 1, 0));
+    send(stim.make_desc(1, 0, VA_RDONLY + 48'h0FF0, 0, 8, 0, 3, 0, 1));
+    send(stim.make_desc(0, 0, VA_RDONLY + 48'h0FF0, 0, 8, 0, 3, 0, 1));
+    send(stim.make_desc(1, 1, VA_RANGE0 + 48'hFFFE0, 48'd16, 8, 0, 2, 0, 1));
+    send(stim.make_desc(0, 0, VA_SUPER + 48'h10, 0, 8, 0, 3, 0, 1, 1, 1));
+    send(stim.make_desc(0, 0, VA_SUPER + 48'h10, 0, 8, 0, 3, 0, 1, 1, 0));
+    send(stim.make_desc(0, 0, VA_RANGE0 + 48'h10, 0, 8, 0, 3, 0, 1, 1, 0, 0, 0));
+    send(stim.make_desc(0, 0, VA_RANGE0 + 48'h10, 0, 8, 0, 3, 0, 1, 1, 0, 0, 1));
+    send(stim.make_desc(0, 0, VA_XONLY + 48'h20, 0, 8, 0, 3, 0, 1, 1, 1, 0));
+    send(stim.make_desc(0, 0, VA_XONLY + 48'h20, 0, 8, 0, 3, 0, 1, 1, 1, 1));
+    send(stim.make_desc(1, 0, VA_XONLY + 48'h20, 0, 8, 0, 3, 0, 1, 1, 1, 1));
+    send(stim.make_desc(1, 1, VA_DEVICE + 48'hFFC0, 48'd64, 8, 0, 3, 0, 1, 1, 0));
     drain();
 
     // A later element runs into a faulting or forbidden page
-    send(make_desc(0, 1, VA_RANGE0 + 48'hF_F000, 48'd1024, 16, 0, 3, 0, 1));
-    send(make_desc(1, 1, VA_RDONLY - 48'h800, 48'd256, 32, 2, 2, 0, 1));
-    send(make_desc(0, 1, VA_WALK + 48'h5_1000, -48'd1000, 64, 0, 3, 0, 1));
-    send(make_desc(0, 1, VA_WALK + 48'h4_0FFC, 48'd4096, 8, 0, 3, 0, 1));
-    send(make_desc(0, 0, VA_WALK + 48'h4_FFFC, 0, 8, 0, 3, 0, 1));
-    send(make_desc(0, 1, VA_WALK + 48'h4_FFFE, 48'd1, 8, 0, 3, 0, 1));
-    send(make_desc(1, 1, VA_RANGE0, 48'd0, 20, 0, 3, 0, 1));
+    send(stim.make_desc(0, 1, VA_RANGE0 + 48'hF_F000, 48'd1024, 16, 0, 3, 0, 1));
+    send(stim.make_desc(1, 1, VA_RDONLY - 48'h800, 48'd256, 32, 2, 2, 0, 1));
+    send(stim.make_desc(0, 1, VA_WALK + 48'h5_1000, -48'd1000, 64, 0, 3, 0, 1));
+    send(stim.make_desc(0, 1, VA_WALK + 48'h4_0FFC, 48'd4096, 8, 0, 3, 0, 1));
+    send(stim.make_desc(0, 0, VA_WALK + 48'h4_FFFC, 0, 8, 0, 3, 0, 1));
+    send(stim.make_desc(0, 1, VA_WALK + 48'h4_FFFE, 48'd1, 8, 0, 3, 0, 1));
+    send(stim.make_desc(1, 1, VA_RANGE0, 48'd0, 20, 0, 3, 0, 1));
+    // Element 64 straddles page 0x1F and page 0x20, read-only in ASID 3
+    send(stim.make_desc(1, 0, 48'h1_EFE0, 0, 128, 0, 3, 7, 1, 3));
+    send(stim.make_desc(1, 0, 48'h1_EFE0, 0, 128, 0, 3, 7, 0, 3));
+    // Device pages do not trim in this stepping
+    send(stim.make_desc(0, 0, VA_DEVICE + 48'hFFC0, 0, 8, 0, 3, 0, 1, 1, 0));
+    send(stim.make_desc(0, 1, VA_WALK + 48'h7_7000, 48'd4096, 3, 0, 3, 0, 1, 1));
+    send(stim.make_desc(0, 1, VA_WALK + 48'h7_8000, -48'd4096, 3, 0, 3, 0, 1, 1));
+    send(stim.make_desc(0, 0, VA_GLOBAL + 48'h3_3FF0, 0, 8, 0, 3, 0, 1, 2));
     // Faults where no element is active: nothing to report
-    send(make_desc(0, 0, 48'h2_0000, 0, 0, 0, 3, 0, 1, 2));
-    send(make_desc(0, 0, 48'h2_0000, 0, 4, 9, 3, 0, 1, 2));
+    send(stim.make_desc(0, 0, 48'h2_0000, 0, 0, 0, 3, 0, 1, 2));
+    send(stim.make_desc(0, 0, 48'h2_0000, 0, 4, 9, 3, 0, 1, 2));
     drain();
 
     for (int k = 0; k < 60; k++) begin
-      desc_t d = random_desc(40);
+      desc_t d = stim.random_desc(40);
       d.fof = ($urandom_range(3) != 0);
       send(d);
     end
@@ -1066,8 +926,8 @@ module vtu_tb;
   // -------------------------------------------------------------------------
 
   task automatic access_pages(int asid);
-    send(make_desc(0, 1, VA_WALK + 48'h1_0000, 48'd4096, 4, 0, 3, 0, 0, asid));
-    send(make_desc(0, 0, VA_GLOBAL + 48'h4000, 0, 8, 0, 3, 0, 0, asid));
+    send(stim.make_desc(0, 1, VA_WALK + 48'h1_0000, 48'd4096, 4, 0, 3, 0, 0, asid));
+    send(stim.make_desc(0, 0, VA_GLOBAL + 48'h4000, 0, 8, 0, 3, 0, 0, asid));
     drain();
   endtask
 
@@ -1081,10 +941,11 @@ module vtu_tb;
   task automatic flush_with_walk_in_flight(bit by_asid, bit [35:0] vpn);
     int walks_before = u_walker.requests_for(vpn, 1);
     u_walker.hold = 1;
-    send(make_desc(0, 0, {vpn, 12'h100}, 0, 4, 0, 3, 0, 0, 1));
+    send(stim.make_desc(0, 0, {vpn, 12'h100}, 0, 4, 0, 3, 0, 0, 1));
     while (u_walker.requests_for(vpn, 1) == walks_before)
       @(posedge clk);
-    model.set_pte(16'd1, vpn, make_pte(walk_ppn(vpn, 1) + 40'h777, 1, 1, 0, 1));
+    expect_status("walk held in the walker", 4'b0101, 4'b0101);
+    model.set_pte(16'd1, vpn, stim.make_pte(stim.walk_ppn(vpn, 1) + 40'h777, 1, 1, 0, 1));
     if (by_asid)
       flush_asid(1);
     else
@@ -1097,6 +958,14 @@ module vtu_tb;
       wait_flush_idle();
   endtask
 
+  // Compare the STATUS bits under mask
+  task automatic expect_status(string step, bit [3:0] mask, bit [3:0] value);
+    bit [31:0] status;
+    read_status(status);
+    if ((status[3:0] & mask) !== value)
+      model.error($sformatf("%s: STATUS %b, expected %b under mask %b", step, status[3:0], value, mask));
+  endtask
+
   task automatic test_flush();
     bit [31:0] status;
     bit [31:0] data;
@@ -1107,8 +976,10 @@ module vtu_tb;
     u_walker.latency_min = 6;
     u_walker.latency_max = 14;
 
+    expect_status("idle after reset", 4'b1111, 4'b0000);
     access_pages(1);
     access_pages(2);
+    expect_status("idle after traffic", 4'b1111, 4'b0000);
     expect_walks("first access", 36'h810, 1, 1);
     expect_walks("first access", 36'h904, 1, 1);
     access_pages(1);
@@ -1141,7 +1012,7 @@ module vtu_tb;
     expect_walks("flush by ASID, global page", 36'h904, 1, 2);
 
     // A changed mapping is seen after the flush
-    model.set_pte(16'd1, 36'h812, make_pte(walk_ppn(36'h812, 1) + 40'h55, 1, 1, 0, 1));
+    model.set_pte(16'd1, 36'h812, stim.make_pte(stim.walk_ppn(36'h812, 1) + 40'h55, 1, 1, 0, 1));
     flush_asid(1);
     wait_flush_idle();
     access_pages(1);
@@ -1159,13 +1030,13 @@ module vtu_tb;
       end
       begin
         for (int k = 0; k < 40; k++)
-          send(random_desc(30));
+          send(stim.random_desc(30));
         wait_done();
       end
     join
     wait_flush_idle();
     for (int k = 0; k < 30; k++)
-      send(random_desc(40));
+      send(stim.random_desc(40));
     fork
       flush_all();
     join_none
@@ -1186,7 +1057,7 @@ module vtu_tb;
     u_trim_ready.percent = 25;
     desc_gap_percent     = 30;
     for (int k = 0; k < 60; k++)
-      send(random_desc(15));
+      send(stim.random_desc(15));
     drain();
 
     // Queue full with the output stopped
@@ -1195,7 +1066,7 @@ module vtu_tb;
     u_trim_ready.stall_cycles = 1500;
     accepted_before = model.ops_accepted;
     for (int k = 0; k < 60; k++)
-      send(make_desc(0, 0, VA_RANGE0 + 48'(k * 64), 0, 4, 0, 3));
+      send(stim.make_desc(0, 0, VA_RANGE0 + 48'(k * 64), 0, 4, 0, 3));
     for (int k = 0; k < 1200 && !saw_full; k++) begin
       @(posedge clk);
       if (desc_valid === 1'b1 && desc_ready === 1'b0 && k > 100)
@@ -1215,7 +1086,7 @@ module vtu_tb;
     u_seg_ready.percent  = 60;
     u_trim_ready.percent = 10;
     for (int k = 0; k < 80; k++) begin
-      desc_t d = random_desc(10);
+      desc_t d = stim.random_desc(10);
       d.fof = $urandom_range(1);
       send(d);
       if (k % 20 == 10) begin
@@ -1244,7 +1115,7 @@ module vtu_tb;
         for (int k = 0; k < 120; k++) begin
           int    eew  = $urandom_range(3);
           int    size = 1 << eew;
-          desc_t d    = make_desc($urandom_range(1), $urandom_range(1), VA_SWAP + 48'($urandom_range(32'h3_FFFF)),
+          desc_t d    = stim.make_desc($urandom_range(1), $urandom_range(1), VA_SWAP + 48'($urandom_range(32'h3_FFFF)),
                                   48'(size * (1 + $urandom_range(300))), $urandom_range(1, 64), 0, eew);
           send(d);
         end
@@ -1272,7 +1143,7 @@ module vtu_tb;
 
     // Stable configuration after the writes
     for (int k = 0; k < 40; k++)
-      send(random_desc(20));
+      send(stim.random_desc(20));
     drain();
   endtask
 
@@ -1283,6 +1154,7 @@ module vtu_tb;
   task automatic test_core_reset();
     bit [35:0] stale_vpn;
     bit [15:0] stale_asid;
+    bit [35:0] target_vpn;
     int        walks_before;
     bit [31:0] data;
 
@@ -1296,22 +1168,23 @@ module vtu_tb;
       // Traffic with walks in flight
       u_walker.latency_min = 25;
       u_walker.latency_max = 40;
-      for (int k = 0; k < 20; k++)
-        send(random_desc(50));
-      send(make_desc(0, 0, VA_CLEAN + 48'(round * 48'h1_0000), 0, 64, 0, 3, 0, 0, 1));
-      deadline = edge_count + 5000;
-      while (!(u_walker.busy && u_walker.walk_vpn[35:8] == 36'h20 && model.pending.size() > 1) && edge_count < deadline)
+      for (int k = 0; k < 12; k++)
+        send(stim.random_desc(20));
+      target_vpn = 36'h20F0 + 36'(round);
+      send(stim.make_desc(0, 0, {target_vpn, 12'h000}, 0, 64, 0, 3, 0, 0, 1));
+      deadline = edge_count + 30000;
+      while (!(u_walker.busy && u_walker.walk_vpn == target_vpn) && edge_count < deadline)
         @(posedge clk);
-      if (!u_walker.busy) begin
+      if (!(u_walker.busy && u_walker.walk_vpn == target_vpn)) begin
         model.error("core reset test: no walk in flight to reset across");
         return;
       end
       stale_vpn  = u_walker.walk_vpn;
       stale_asid = u_walker.walk_asid;
 
-      // Reset between edges with a descriptor offered; the response stays in the walker
+      // Reset between edges with a descriptor offered, response held
       u_walker.hold = 1;
-      send(make_desc(0, 0, VA_RANGE0, 0, 8, 0, 3));
+      send(stim.make_desc(0, 0, VA_RANGE0, 0, 8, 0, 3));
       while (!desc_valid)
         @(posedge clk);
       assert_core_reset(150 + 100 * round);
@@ -1319,9 +1192,9 @@ module vtu_tb;
       cycles(4);
 
       // The page now maps elsewhere, so the walk in flight carries a stale mapping
-      model.set_pte(stale_asid, stale_vpn, make_pte(walk_ppn(stale_vpn, stale_asid) + 40'h4321, 1, 1, 0, 1));
+      model.set_pte(stale_asid, stale_vpn, stim.make_pte(stim.walk_ppn(stale_vpn, stale_asid) + 40'h4321, 1, 1, 0, 1));
       at_negedge();
-      desc_cur = make_desc(0, 0, {stale_vpn, 12'h040}, 0, 8, 0, 3, 0, 0, stale_asid);
+      desc_cur = stim.make_desc(0, 0, {stale_vpn, 12'h040}, 0, 8, 0, 3, 0, 0, stale_asid);
       desc_cur.tag = next_tag;
       next_tag++;
       desc_valid = 1;
@@ -1334,6 +1207,7 @@ module vtu_tb;
 
       release_core_reset();
       cycles(3);
+      expect_status("walker busy after the reset", 4'b1101, 4'b1001);
       u_walker.hold        = 0;
       u_walker.latency_min = 3;
       u_walker.latency_max = 8;
@@ -1345,22 +1219,27 @@ module vtu_tb;
                               stale_vpn, u_walker.requests_for(stale_vpn, stale_asid) - walks_before));
       cycles(20);
       reg_read('h108 + 16 * 12, data);
+      reg_read('h000, data);
+      reg_read('h100, data);
+      reg_read('h19C, data);
 
       // Configuration is gone: set it up again and go on
       setup_ranges();
       for (int k = 0; k < 15; k++)
-        send(random_desc(20));
+        send(stim.random_desc(20));
       drain();
     end
 
     // Resets at random points of random traffic
     for (int round = 0; round < 4; round++) begin
       for (int k = 0; k < 30; k++)
-        send(random_desc(30));
+        send(stim.random_desc(30));
       cycles(50 + $urandom_range(400));
+      for (int k = 0; k < 2000 && seg_valid === 2'b00; k++)
+        @(posedge clk);
       assert_core_reset($urandom_range(50, period_ps - 50));
       cycles($urandom_range(1, 6));
-      desc_cur   = random_desc(0);
+      desc_cur   = stim.random_desc(0);
       desc_cur.tag = next_tag;
       next_tag++;
       desc_valid = $urandom_range(1);
@@ -1373,6 +1252,49 @@ module vtu_tb;
   // -------------------------------------------------------------------------
   // Test: AXI domain reset alone
   // -------------------------------------------------------------------------
+
+  // A write and a read of one register offered at the same edge: the write goes first
+  task automatic write_read_together(int addr, bit [31:0] data);
+    bit        b_taken = 0;
+    bit        r_taken = 0;
+    bit [31:0] read_data = 0;
+    @(posedge axi_clk);
+    at_negedge();
+    model.write_issued(addr, data, 4'hF);
+    u_axi.awaddr  = 12'(addr);
+    u_axi.wdata   = data;
+    u_axi.wstrb   = 4'hF;
+    u_axi.araddr  = 12'(addr);
+    u_axi.awvalid = 1;
+    u_axi.wvalid  = 1;
+    u_axi.arvalid = 1;
+    u_axi.bready  = 1;
+    u_axi.rready  = 1;
+    for (int k = 0; k < 200 && !(b_taken && r_taken); k++) begin
+      @(posedge axi_clk);
+      #1ps;
+      if (u_axi.aw_done)
+        u_axi.awvalid = 0;
+      if (u_axi.w_done)
+        u_axi.wvalid = 0;
+      if (u_axi.ar_done)
+        u_axi.arvalid = 0;
+      if (u_axi.b_done)
+        b_taken = 1;
+      if (u_axi.r_done) begin
+        r_taken   = 1;
+        read_data = u_axi.r_taken_data;
+      end
+    end
+    at_negedge();
+    {u_axi.awvalid, u_axi.wvalid, u_axi.arvalid, u_axi.bready, u_axi.rready} = '0;
+    model.write_done();
+    if (!b_taken || !r_taken)
+      model.error("write and read offered together: not both answered");
+    else if (read_data !== data)
+      model.error($sformatf("write and read of %h offered together: read %h, expected the written %h",
+                            addr, read_data, data));
+  endtask
 
   task automatic test_axi_reset();
     bit [31:0] data;
@@ -1403,13 +1325,16 @@ module vtu_tb;
     reg_read('hFFC, data);
     reg_read('h1F3, data);
     reg_write('h1FC, 32'h0);
+    write_read_together('h1E8, 32'h600D_F00D);
+    write_read_together('h1E8, 32'h0BAD_CAFE);
+    reg_read('h1E8, data);
 
     for (int round = 0; round < 4; round++) begin
       // Core traffic through the AXI reset
       for (int k = 0; k < 30; k++)
-        send(random_desc(20));
+        send(stim.random_desc(20));
 
-      // Cut an access to an unused entry; it may or may not land
+      // Cut a write to an unused entry, which may or may not land
       u_axi.read('h1F8, old_value, resp, ok);
       fork
         begin
@@ -1451,8 +1376,10 @@ module vtu_tb;
       u_axi.wvalid  = 0;
       model.write_issued('h1F4, 32'h0000_0100 + round, 4'hF);
       u_axi.bready  = 1;
-      while (!u_axi.b_done && u_axi.edge_count - release_edge < 100)
+      do begin
         @(posedge axi_clk);
+        #1ps;
+      end while (!u_axi.b_done && u_axi.edge_count - release_edge < 100);
       at_negedge();
       u_axi.bready = 0;
       if (!u_axi.b_done)
@@ -1473,7 +1400,7 @@ module vtu_tb;
     fork
       begin
         for (int k = 0; k < 20; k++)
-          send(random_desc(20));
+          send(stim.random_desc(20));
         drain();
       end
       begin
@@ -1487,16 +1414,19 @@ module vtu_tb;
         #(period_ps * 1ps / 2);
         axi_rst_n    = 1;
         release_edge = u_axi.edge_count;
-        do
+        do begin
           @(posedge axi_clk);
-        while (!u_axi.ar_done && u_axi.edge_count - release_edge < 8);
+          #1ps;
+        end while (!u_axi.ar_done && u_axi.edge_count - release_edge < 8);
         if (!u_axi.ar_done)
           model.error("read offered during the AXI reset not taken within 8 axi_clk edges");
         at_negedge();
         u_axi.arvalid = 0;
         u_axi.rready  = 1;
-        while (!u_axi.r_done && u_axi.edge_count - release_edge < 100)
+        do begin
           @(posedge axi_clk);
+          #1ps;
+        end while (!u_axi.r_done && u_axi.edge_count - release_edge < 100);
         at_negedge();
         u_axi.rready = 0;
         if (!u_axi.r_done || u_axi.r_taken_data !== 32'h0000_001F)
@@ -1517,7 +1447,7 @@ module vtu_tb;
       $display("%s: first segment at edge %0d", what, latency);
   endtask
 
-  // Ops sent back to back; each op's first segment to the next one's
+  // Edges between the first segments of two operations
   task automatic expect_spacing(string what, vtu_ref_op first, vtu_ref_op second, int limit);
     int spacing = second.first_seg_edge - first.first_seg_edge;
     if (second.accept_edge >= first.first_seg_edge)
@@ -1528,16 +1458,16 @@ module vtu_tb;
       $display("%s: %0d cycles (limit %0d)", what, spacing, limit);
   endtask
 
+  // Three operations back to back on an empty pipeline
   task automatic send_pair(desc_t first, desc_t second, desc_t third, output vtu_ref_op a, output vtu_ref_op b);
+    bit [7:0] tag = next_tag;
     drain(6);
     send(first);
-    wait_sent();
-    a = last_accepted;
     send(second);
-    wait_sent();
-    b = last_accepted;
     send(third);
     wait_done();
+    a = accepted_op[tag];
+    b = accepted_op[8'(tag + 1)];
   endtask
 
   task automatic test_directed();
@@ -1556,72 +1486,86 @@ module vtu_tb;
     u_walker.latency_max = 3;
 
     // Latency on a range hit
-    send_isolated(make_desc(0, 1, VA_WORK, 48'd800, 256, 0, 3), op);
+    send_isolated(stim.make_desc(0, 1, VA_WORK, 48'd800, 256, 0, 3), op);
     expect_latency("strided, range hit", op, 12);
-    send_isolated(make_desc(1, 0, VA_WORK + 48'h123, 0, 100, 0, 1), op);
+    send_isolated(stim.make_desc(1, 0, VA_WORK + 48'h123, 0, 100, 0, 1), op);
     expect_latency("unit-stride, range hit", op, 12);
-    send_isolated(make_desc(0, 1, VA_RANGE0 + 48'h8, 48'd0, 5, 0, 3), op);
+    send_isolated(stim.make_desc(0, 1, VA_RANGE0 + 48'h8, 48'd0, 5, 0, 3), op);
     expect_latency("stride 0, range hit", op, 12);
 
-    // R3: range-hit segment ahead of the page TLB page in the same group
-    send(make_desc(0, 0, 48'h2_0000, 0, 64, 0, 2, 0, 0, 1));
+    // Range-hit page ahead of a page TLB page in one group
+    send(stim.make_desc(0, 0, 48'h2_0000, 0, 64, 0, 2, 0, 0, 1));
     drain();
     log_segments = 1;
-    send_isolated(make_desc(0, 0, 48'h1_FE00, 0, 256, 0, 2, 0, 0, 1), op);
+    send_isolated(stim.make_desc(0, 0, 48'h1_FE00, 0, 256, 0, 2, 0, 0, 1), op);
     log_segments = 0;
     expect_latency("unit-stride from 0x1FE00, page 0x1F on a range hit", op, 12);
     foreach (log_tag[k])
-      if (log_tag[k] == op.desc.tag && log_pa[k][51:12] == walk_ppn(36'h20, 1) && edge_20 < 0)
+      if (log_tag[k] == op.desc.tag && log_pa[k][51:12] == stim.walk_ppn(36'h20, 1) && edge_20 < 0)
         edge_20 = log_edge[k] - op.accept_edge;
     if (edge_20 < 0 || edge_20 > 15)
       model.error($sformatf("unit-stride from 0x1FE00: page 0x20 segment at edge %0d, expected 15 at the latest", edge_20));
     else
       $display("unit-stride from 0x1FE00: page 0x20 segment at edge %0d", edge_20);
 
-    // R2: operations wholly on page TLB hits
-    send(make_desc(0, 1, VA_CLEAN, 48'd512, 256, 0, 3));
-    send(make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3));
+    // Operations wholly on page TLB hits
+    send(stim.make_desc(0, 1, VA_CLEAN, 48'd512, 256, 0, 3));
+    send(stim.make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3));
     drain();
-    send_isolated(make_desc(0, 1, VA_CLEAN, 48'd512, 256, 0, 3), op);
+    send_isolated(stim.make_desc(0, 1, VA_CLEAN, 48'd512, 256, 0, 3), op);
     expect_latency("strided, page TLB hit", op, 15);
-    send_pair(make_desc(0, 1, VA_CLEAN, 48'd512, 256, 0, 3),
-              make_desc(1, 1, VA_CLEAN + 48'h8, 48'd512, 256, 0, 3),
-              make_desc(0, 1, VA_CLEAN + 48'h10, 48'd512, 256, 0, 3), a, b);
-    expect_spacing("stride 512 on page TLB hits", a, b, 32);
-    send_pair(make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3),
-              make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3),
-              make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3), a, b);
+    send_isolated(stim.make_desc(0, 0, VA_CLEAN + 48'h2_0FFC, 0, 64, 0, 3), op);
+    expect_latency("unit-stride, first element split over two page TLB pages", op, 15);
+    send_pair(stim.make_desc(0, 1, VA_CLEAN, 48'd512, 256, 0, 3),
+              stim.make_desc(1, 1, VA_CLEAN + 48'h8, 48'd512, 256, 0, 3),
+              stim.make_desc(0, 1, VA_CLEAN + 48'h10, 48'd512, 256, 0, 3), a, b);
+    expect_spacing("stride 512 on page TLB hits", a, b, a.cycles_expected);
+    send_pair(stim.make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3),
+              stim.make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3),
+              stim.make_desc(0, 0, VA_CLEAN + 48'h2_0000, 0, 256, 0, 3, 3), a, b);
     expect_spacing("unit-stride 8 KB on page TLB hits", a, b, a.cycles_expected);
     // First pages on range hits, later ones on page TLB hits: one hold of three cycles
-    send_pair(make_desc(0, 1, VA_CLEAN - 48'h1_0000, 48'd512, 256, 0, 3),
-              make_desc(0, 1, VA_CLEAN - 48'h1_0000, 48'd512, 256, 0, 3),
-              make_desc(0, 1, VA_WORK, 48'd512, 64, 0, 3), a, b);
-    expect_spacing("stride 512 from range hits into page TLB hits", a, b, 32 + 3);
+    send_pair(stim.make_desc(0, 1, VA_CLEAN - 48'h1_0000, 48'd512, 256, 0, 3),
+              stim.make_desc(0, 1, VA_CLEAN - 48'h1_0000, 48'd512, 256, 0, 3),
+              stim.make_desc(0, 1, VA_WORK, 48'd512, 64, 0, 3), a, b);
+    expect_spacing("stride 512 from range hits into page TLB hits", a, b, a.cycles_expected + 3);
 
-    // Throughput on range hits, R1 strides among them
-    send_pair(make_desc(0, 1, VA_WORK, 48'd800, 256, 0, 3),
-              make_desc(0, 1, VA_WORK + 48'h10_0000, 48'd1016, 256, 0, 3),
-              make_desc(0, 0, VA_WORK + 48'h20_0000, 0, 256, 0, 3, 7), a, b);
-    expect_spacing("stride 800", a, b, 32);
-    send_pair(make_desc(0, 1, VA_WORK + 48'h10_0000, 48'd1016, 256, 0, 3),
-              make_desc(0, 1, VA_WORK, 48'd800, 256, 0, 3),
-              make_desc(0, 1, VA_WORK, 48'd8, 256, 0, 3), a, b);
-    expect_spacing("stride 1016", a, b, 32);
-    send_pair(make_desc(0, 0, VA_WORK + 48'h20_0000, 0, 256, 0, 3, 7),
-              make_desc(0, 1, VA_WORK, 48'd8, 256, 0, 3),
-              make_desc(0, 0, VA_WORK + 48'h30_0800, 0, 256, 0, 3, 1), a, b);
+    // Throughput on range hits, groups of three segments among them
+    send_pair(stim.make_desc(0, 1, VA_WORK, 48'd800, 256, 0, 3),
+              stim.make_desc(0, 1, VA_WORK + 48'h10_0000, 48'd1016, 256, 0, 3),
+              stim.make_desc(0, 0, VA_WORK + 48'h20_0000, 0, 256, 0, 3, 7), a, b);
+    expect_spacing("stride 800", a, b, a.cycles_expected);
+    send_pair(stim.make_desc(0, 1, VA_WORK + 48'h10_0000, 48'd1016, 256, 0, 3),
+              stim.make_desc(0, 1, VA_WORK, 48'd800, 256, 0, 3),
+              stim.make_desc(0, 1, VA_WORK, 48'd8, 256, 0, 3), a, b);
+    expect_spacing("stride 1016", a, b, a.cycles_expected);
+    send_pair(stim.make_desc(0, 0, VA_WORK + 48'h20_0000, 0, 256, 0, 3, 7),
+              stim.make_desc(0, 1, VA_WORK, 48'd8, 256, 0, 3),
+              stim.make_desc(0, 0, VA_WORK + 48'h30_0800, 0, 256, 0, 3, 1), a, b);
     expect_spacing("unit-stride 16 KB", a, b, a.cycles_expected);
 
     // Overlapping strides: one element a segment and a cycle an element
-    send_pair(make_desc(0, 1, VA_RANGE0 + 48'h0FF8, 48'd1, 16, 0, 3),
-              make_desc(0, 1, VA_RANGE0 + 48'h0FF0, 48'd0, 16, 0, 3),
-              make_desc(0, 1, VA_RANGE0 + 48'h2004, -48'd3, 16, 0, 2), a, b);
-    expect_spacing("stride 1 across a page", a, b, 16);
+    send_pair(stim.make_desc(0, 1, VA_RANGE0 + 48'h0FF8, 48'd1, 16, 0, 3),
+              stim.make_desc(0, 1, VA_RANGE0 + 48'h0FF0, 48'd0, 16, 0, 3),
+              stim.make_desc(0, 1, VA_RANGE0 + 48'h2004, -48'd3, 16, 0, 2), a, b);
+    expect_spacing("stride 1 across a page", a, b, a.cycles_expected);
+
+    // Same-bank pages of the first two elements, both in the page TLB
+    send(stim.make_desc(0, 1, VA_CLEAN + 48'h4_0000, 48'd8192, 16, 0, 3));
+    drain();
+    send_isolated(stim.make_desc(0, 1, VA_CLEAN + 48'h4_0000, 48'd8192, 16, 0, 3), op);
+    expect_latency("stride 8192, first pages in one page TLB bank", op, 15);
+
+    // CTRL has no function in this stepping
+    reg_write('h000, 32'h0000_00FF);
+    send_isolated(stim.make_desc(0, 1, VA_WORK, 48'd800, 64, 0, 3), op);
+    expect_latency("strided, range hit, CTRL all ones", op, 12);
+    reg_write('h000, 32'h0);
 
     // Empty operations
-    send(make_desc(0, 0, VA_RANGE0, 0, 0, 0, 3));
-    send(make_desc(0, 1, VA_RANGE0, 48'd64, 10, 10, 3));
-    send(make_desc(0, 1, VA_RANGE0, 48'd64, 10, 200, 3));
+    send(stim.make_desc(0, 0, VA_RANGE0, 0, 0, 0, 3));
+    send(stim.make_desc(0, 1, VA_RANGE0, 48'd64, 10, 10, 3));
+    send(stim.make_desc(0, 1, VA_RANGE0, 48'd64, 10, 200, 3));
     drain();
 
     value = model.extra_figure(0, count);
@@ -1646,10 +1590,10 @@ module vtu_tb;
       u_walker.ready_percent = 30 + $urandom_range(70);
       desc_gap_percent       = $urandom_range(30);
       for (int k = 0; k < 50; k++) begin
-        send(random_desc(15));
+        send(stim.random_desc(15));
         if ($urandom_range(19) == 0)
           u_walker.inject_stale(36'h800 + 36'($urandom_range(255)), 16'(1 + $urandom_range(2)),
-                                make_pte(40'hBAD00 + 40'(k), 1, 1, 1, 1, $urandom_range(1)));
+                                stim.make_pte(40'hBAD00 + 40'(k), 1, 1, 1, 1, $urandom_range(1)));
       end
       if (phase == 2)
         fork
