@@ -7,13 +7,23 @@
 Quillwort-VTU runs
 =====================
 
-Each row is one run that reached the stage named. Slack figures are at the
-SS corner in mode ``func``, in ps. Area is the standard-cell area without
-macros, in um2. A record of each run that decided something stands beside
-this table, named by its run number.
+Each row is one run that decided something, failed ones included. Setup
+slack (WNS, TNS) is at the SS corner and hold at the FF corner, in mode
+``func``, in ps, from the flow's own timing at the stage named, or from the
+sign-off command where the stage says so. Overflow counts global-route
+overflow edges, DRC the router's violations. Area is the standard-cell area
+without macros, in um2. The commit is the RTL's; flow settings changed
+between runs as their records say. A record of each run stands beside this
+table, named by its run number, where one was written.
 
-=====  ==========  =======  ======================  ========  ========  ======  ==========  =====  =======  ========================================
-Run    Commit      LANES    Stage reached           WNS       TNS       Hold    Overflow    DRC    Area     Note
-=====  ==========  =======  ======================  ========  ========  ======  ==========  =====  =======  ========================================
-r01    0cb5672     8-12     Synthesis               +14       0         n/a     n/a         n/a    7,170    Lane-count trial, see r01.rst
-=====  ==========  =======  ======================  ========  ========  ======  ==========  =====  =======  ========================================
+=====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================
+Run    Commit      LANES    Stage reached             WNS           TNS       Hold     Overflow    DRC    Area     Note
+=====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================
+r01    0cb5672     8-12     Synthesis                 +14           0         n/a      n/a         n/a    7,170    Lane-count trial, record r01
+r02    0cb5672     8        Routed                    +13.6         0         -1.2     0           0      n/a      First pass to GDS, 7,500 hold cells
+r03    afc8afb     11       Placement                 -59.8         -2,867    +1.8     n/a         n/a    n/a      Scan flops barred from sizing, record r03
+r04    afc8afb     11       Clock tree                +5.6          0         n/a      n/a         n/a    n/a      3,661 hold cells, record r04
+r05    afc8afb     11       Routed, sign-off timing   +59.1         0         +4.0     0           0      n/a      Clock slew 103.7 ps at spare flops
+r06    afc8afb     11       Routed, full sign-off     +51.5         0         -2.3     7           0      9,850    Record r06
+r07    afc8afb     11       Routed                    +18.1 (GRT)   0         +4.3     19          0      9,824    Reset leaf balanced, routed hold repair
+=====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================
