@@ -192,6 +192,35 @@ module vtu_xlate_path
     end
   end
 
+  // -------------------------------------------------------------------------
+  // Split at a bank conflict
+  // -------------------------------------------------------------------------
+
+  cut_t         bcut;
+  packet_t      part_early;
+  packet_t      part_late;
+  logic         split_ok;
+
+  assign bcut = rng_cut[1];
+
+  always_comb begin
+    part_early          = '0;
+    part_early.op_first = rng_pkt.op_first;
+    part_early.pc[0]    = runs[0];
+    part_early.hd_valid = 2'b01;
+    part_early.hd_page  = {2'd0, runs[0].page};
+
+    part_late          = '0;
+    part_late.op_end   = rng_pkt.op_end;
+    part_late.pc[0]    = runs[1];
+    part_late.pc[1]    = runs[2];
+    part_late.hd_valid = 2'b01;
+    part_late.hd_page  = {2'd0, last_page(part_late.pc)};
+  end
+
+  // Element-aligned split only
+  assign split_ok = ~rng_op.overlap & (whole_long | short_empty) & (bcut.run == 2'd1) & ~bcut.second & runs[0].valid & (runs[0].page == 2'd0) & (runs[1].page == 2'd1);
+
   // What leaves the range stage
   logic     to_short;
   logic     to_long;
@@ -216,21 +245,32 @@ module vtu_xlate_path
   logic        hold_other;
   logic        lq_room;
   logic        relook_q;
+  logic        split_try;
+  logic        split_now;
+  logic        split_sent_q;
+  logic        look_phase;
 
   assign bank[0]     = rng_vpn[0];
   assign bank[1]     = rng_vpn[36];
   assign double_cond = miss[0] & miss[1] & (bank[0] == bank[1]);
   assign hold_other  = pk_stall | ~lq_room | flush_busy | fill_valid | relook_q;
+  assign split_try   = double_cond & ~double_phase_q & ~split_sent_q;
+  assign split_now   = split_try & split_ok;
   assign en_rng      = ~hold_other & ~(double_cond & ~double_phase_q);
+  assign look_phase  = double_phase_q | split_sent_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       double_phase_q <= 1'b0;
       op_long_q      <= 1'b0;
+      split_sent_q   <= 1'b0;
     end else begin
       double_phase_q <= double_cond & ~double_phase_q & ~hold_other;
       if (en_rng & rng_valid) begin
         op_long_q <= ~rng_pkt.op_end & (whole_long | any_miss);
+      end
+      if (~hold_other) begin
+        split_sent_q <= split_now | (split_sent_q & ~double_phase_q);
       end
     end
   end
@@ -259,7 +299,7 @@ module vtu_xlate_path
       lk_asid                        = {relook_asid_q, relook_asid_q};
     end else if (~hold_other) begin
       for (int p = 0; p < 2; p++) begin
-        if (miss[p] & (~double_cond | (double_phase_q == 1'(p)))) begin
+        if (miss[p] & (~double_cond | (look_phase == 1'(p)))) begin
           lk_valid[bank[p]]        = 1'b1;
           lk_vpn[36*bank[p] +: 36] = rng_vpn[36*p +: 36];
         end
@@ -285,7 +325,7 @@ module vtu_xlate_path
   logic        gclk_l1;
   logic        gclk_l2;
 
-  assign l1_load = en_rng & to_long;
+  assign l1_load = (en_rng & to_long) | (split_now & ~hold_other);
 
   vtu_clock_gate u_gate_l1 (
     .clk     (clk),
@@ -322,14 +362,30 @@ module vtu_xlate_path
     end
   end
 
+  // Item loaded into L1
+  packet_t    l1_pkt;
+  logic [1:0] l1_lookup;
+
+  always_comb begin
+    l1_pkt    = long_pkt;
+    l1_lookup = miss;
+    if (split_try) begin
+      l1_pkt    = part_early;
+      l1_lookup = miss & 2'b01;
+    end else if (split_sent_q) begin
+      l1_pkt    = part_late;
+      l1_lookup = miss & 2'b10;
+    end
+  end
+
   always_ff @(posedge gclk_l1) begin
     l1_q.op       <= rng_op;
-    l1_q.pkt      <= long_pkt;
-    l1_q.tr_valid <= pages_used(long_pkt.pc);
+    l1_q.pkt      <= l1_pkt;
+    l1_q.tr_valid <= pages_used(l1_pkt.pc);
     l1_q.tr       <= rng_xlate;
-    l1_q.lookup   <= miss;
+    l1_q.lookup   <= l1_lookup;
     l1_q.bank     <= bank;
-    l1_q.paired   <= double_cond;
+    l1_q.paired   <= double_cond & double_phase_q & ~split_sent_q;
     l1_q.vpn      <= rng_vpn;
   end
 
