@@ -112,9 +112,9 @@ V2     Unit-stride store, S 64, base 0x1EFE0, vl 128,   High      Fixed. An elem
        permission fault on page 0x20: element 64                  walk step travels whole in that step's sub-group
        straddles two walk steps and its piece on 0x1F
        left before the fault
-V3     Stride 8192, eew 8, first two pages in the page  High      Open. The packet is to be cut at the delayed      Not yet covered by a test
-       TLB and in one bank: the second read is a cycle            page, as at a range miss
-       late and the first segment leaves at edge 16
+V3     Stride 8192, eew 8, first two pages in the page  High      Fixed. The packet is cut at the delayed page, as  ``directed``
+       TLB and in one bank: the second read is a cycle            at a range miss, so the first part leaves at
+       late and the first segment leaves at edge 16               edge 15
 V4     Unit-stride, base 0x1FFFC, page 0x1F a range     Medium    Fixed in the specification. The latency bounds    ``directed``, ``workload`` figures
        hit and page 0x20 only in the page TLB: element            hold when every page of the first element hits
        0 is split and its first segment can only leave
