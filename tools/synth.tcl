@@ -81,7 +81,8 @@ write_netlist $out_dir/vtu.v
 set netlist [read [set handle [open $out_dir/vtu.v]]]
 close $handle
 set handle [open $out_dir/reset_sync_instances.txt w]
-foreach {match name} [regexp -all -inline {\n\s*vtu_reset_sync(?:\$\S*)?\s+(\S+)\s*\(} $netlist] {
+# A parameterized module gets a suffix: vtu_reset_sync$N or vtu_reset_sync__HASH.
+foreach {match name} [regexp -all -inline {\n\s*vtu_reset_sync(?:\$\S*|__\S*)?\s+(\S+)\s*\(} $netlist] {
     puts $handle $name
 }
 close $handle

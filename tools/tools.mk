@@ -59,14 +59,18 @@ EQCHECK_LIBS = $(foreach vt,R L,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
 
-# $(call equivalence,ODB,STAGES,WORK_DIR): the placed netlist against the RTL.
-# The checker takes no path through a link and no input in its own folder,
-# so it runs in the real folder with its inputs one level down. Scan is
-# held off, and with two clocks the check of pulses on clocks is left out.
+# $(call equivalence,ODB,STAGES,WORK_DIR): the netlist of a database against
+# the RTL. The checker takes no path through a link and no input in its own
+# folder, so it runs in the real folder with its inputs one level down. Scan
+# is held off, and with two clocks the check of pulses on clocks is left out.
+# The netlist must agree whatever an X of the RTL holds; findings.txt beside
+# the reference names each X.
+EQCHECK_BUDGET ?= 300
 equivalence = \
 	work=$$(realpath -m $(3)) && rm -rf $$work && mkdir -p $$work/golden $$work/candidate && \
 	$(GATESYN) ref --top vtu -G LANES=$(LANES) $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) \
-		--remove-port scan_out -o $$work/golden/vtu.v $(RTL_FILES) > $$work/golden/ref.log 2>&1 && \
+		--remove-port scan_out --findings $$work/golden/findings.txt \
+		-o $$work/golden/vtu.v $(RTL_FILES) > $$work/golden/ref.log 2>&1 && \
 	ODB_FILE=$(abspath $(1)) VERILOG_FILE=$$work/candidate/vtu.v \
 		$(LAYPNR) -exit flow/equivalence_netlist.tcl > $$work/candidate/netlist.log 2>&1 && \
 	cp -r $(abspath $(2)) $$work/stages && \
@@ -86,7 +90,7 @@ equivalence = \
 	  echo "reset_cycles: 6"; \
 	  echo "hints: ['stages']"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $$work/job.yaml && \
 	cd $$work && $(EQCHECK) --config job.yaml
