@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan globalplace place cts route gds views \
         ci-flow eqcheck early check-floorplan check-cases check-floorplan-cases ci-checks-cases \
-        timing picture eco clean
+        timing a1-slack picture eco signoff clean
 
 all: views
 
@@ -40,9 +40,11 @@ FLOORPLAN_KEY   := $(call key,flow/config.mk flow/floorplan.mk flow/floorplan.tc
                      flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SYNTH_KEY))
 GLOBALPLACE_KEY := $(call key,flow/place.mk flow/after_first_placement.tcl flow/spares.tcl \
                      flow/scan_stitch.tcl,$(FLOORPLAN_KEY))
-PLACE_KEY       := $(call key,flow/place.mk,$(GLOBALPLACE_KEY))
-CTS_KEY         := $(call key,flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl,$(PLACE_KEY))
-ROUTE_KEY       := $(call key,flow/route.mk,$(CTS_KEY))
+PLACE_KEY       := $(call key,flow/place.mk flow/place_repair.tcl,$(GLOBALPLACE_KEY))
+CTS_KEY         := $(call key,flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl \
+                     flow/clock_balance.tcl,$(PLACE_KEY))
+ROUTE_KEY       := $(call key,flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl \
+                     flow/route_hold.tcl,$(CTS_KEY))
 GDS_KEY         := $(call key,flow/finish.mk flow/final_report_pre.tcl,$(ROUTE_KEY))
 VIEWS_KEY       := $(call key,flow/views.tcl,$(GDS_KEY))
 
@@ -132,8 +134,9 @@ $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/gds-$(GDS_KEY)
 	$(call restart,views)
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/final/vtu.gds $(VIEWS)/vtu.gds
-	$(foreach corner,slow fast typical,VIEW_CORNER=$(corner) VIEW_DIR=$(abspath $(VIEWS)) \
+	$(foreach corner,slow fast typical,VIEW_CORNER=$(corner) VIEW_MODE=func VIEW_DIR=$(abspath $(VIEWS)) \
 		$(call layout_script,flow/views.tcl,views_$(corner))$(newline))
+	VIEW_CORNER=slow VIEW_MODE=shift VIEW_DIR=$(abspath $(VIEWS)) $(call layout_script,flow/views.tcl,views_shift)
 	touch $@
 
 define newline
@@ -167,11 +170,21 @@ ci-checks-cases: place
 	! CHECK_MODE=func CHECK_FAULT=$(abspath tests/cases/ci/macro_moved.tcl) $(call layout_script,flow/ci_checks.tcl,ci_macro)
 	! CHECK_MODE=func CHECK_FAULT=$(abspath tests/cases/ci/supply_open.tcl) $(call layout_script,flow/ci_checks.tcl,ci_supply)
 
+# The synthesized and the placed netlist, scan chains in, against the RTL
 eqcheck: place
-	$(call equivalence,$(RESULTS)/3_place.odb,$(BUILD)/synth/stages,$(BUILD)/eqcheck)
+	$(call equivalence,$(RESULTS)/1_synth.odb,$(BUILD)/synth/stages,$(BUILD)/eqcheck/synth)
+	$(call equivalence,$(RESULTS)/3_place.odb,$(BUILD)/synth/stages,$(BUILD)/eqcheck/place)
 
 clean:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The whole sign-off of the final layout, one run at a time
+signoff: gds
+	signoff run signoff/vtu.toml -j $(THREADS)
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -182,15 +195,35 @@ STAGE ?= 3_place
 timing:
 	REPORT_STAGE=$(STAGE) $(call layout_script,flow/report_timing.tcl,timing_$(STAGE))
 
-# make picture DEF=...: a picture of a layout (the placed one by default)
+# Setup slack of the nets that respin A1 changes, placed and routed. The
+# routed figures are held to the specification's 150 ps; the placed ones,
+# with ideal clocks, are for comparison.
+a1-slack: gds
+	$(foreach stage,3_place 6_final,A1_STAGE=$(stage) A1_REPORT=$(abspath $(BUILD))/a1_slack_$(stage).txt \
+		$(call layout_script,flow/a1_slack.tcl,a1_slack_$(stage)) > /dev/null$(newline))
+	cat $(BUILD)/a1_slack_3_place.txt <(tail -n +2 $(BUILD)/a1_slack_6_final.txt) > $(BUILD)/a1_slack.txt
+	cat $(BUILD)/a1_slack.txt
+	! grep -q FAIL $(BUILD)/a1_slack_6_final.txt
+
+# make picture DEF=...: a picture of a layout (the placed one by default);
+# PICTURE_RESOLUTION is in um a pixel, 0.45 for the datasheet's picture
 DEF ?= $(BUILD)/placed.def
+PICTURE_RESOLUTION ?= 0.15
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_32x46.lef)
 picture:
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(DEF) PICTURE_FILE=$(basename $(DEF)).png \
-	PICTURE_RESOLUTION=0.15 openroad -no_init -exit flow/picture.tcl > $(basename $(DEF))_picture.log 2>&1
+	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_init -exit flow/picture.tcl > $(basename $(DEF))_picture.log 2>&1
 
 # make eco ECO_PATCH=eco/NAME.tcl: a metal-only change on the final layout
 eco: gds
 	ECO_PATCH=$(abspath $(ECO_PATCH)) $(call layout_script,flow/eco.tcl,7_eco)
+
+# ---------------------------------------------------------------------------
+# Own checks, testbench, sign-off, CI and the respin
+# ---------------------------------------------------------------------------
+
+include scripts/checks.mk
+include ci.mk
+-include eco/a1.mk

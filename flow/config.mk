@@ -26,6 +26,16 @@ export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export GDS_ALLOW_EMPTY  = fake.*
 
+# The platform bars every scan flop and every fractional drive, and it sets
+# the list after this file, so the list is overridden here. Scan flops stay
+# free for sizing, since they replace the plain flops after synthesis. The
+# HB delay cells stay barred as buffers and are freed for hold repair alone
+# (cts_post.tcl).
+FRACTIONAL_CELLS = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+                   INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7*
+export DELAY_CELLS = HB*xp67_ASAP7*
+override export DONT_USE_CELLS = $(FRACTIONAL_CELLS) $(DELAY_CELLS) SDFL* ICG*
+
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------

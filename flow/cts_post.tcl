@@ -1,31 +1,93 @@
 # ---------------------------------------------------------------------------
-# cts_post.tcl    SRAM clocks onto the tree, constraints again, repair
+# cts_post.tcl    SRAM and spare clocks onto the tree, constraints, repair
 # ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+proc nearest_inst {insts x y} {
+    set best ""
+    set best_distance 0
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
 
-# Each SRAM clock pin joins the leaf net of the nearest flop that was on
-# the same clock net before the tree.
+# An SRAM clock pin loads a leaf as much as some forty flops, so each pin
+# gets a buffer of its own beside it, a twin of the leaf buffer of the
+# nearest flop that was on the same clock net, fed from the same parent.
+set index 0
 foreach entry $::sram_clock_pins {
     lassign $entry iterm old_name
-    lassign [[$iterm getInst] getLocation] x y
-    set best ""
-    set best_distance 0
-    foreach inst [dict get $::leaf_candidates $old_name] {
-        lassign [$inst getLocation] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best [[$inst findITerm CLK] getNet]
-            set best_distance $distance
-        }
+    set macro [$iterm getInst]
+    set flop [nearest_inst [dict get $::leaf_candidates $old_name] {*}[$macro getLocation]]
+    if {$flop eq ""} {
+        error "no flop shares the clock of [$macro getName]"
     }
-    if {$best eq ""} {
-        error "no flop shares the clock of [[$iterm getInst] getName]"
+    set leaf [driver_of [[$flop findITerm CLK] getNet]]
+    set input ""
+    foreach pin [[$leaf getInst] getITerms] {
+        if {[$pin isInputSignal]} { set input [$pin getNet] }
     }
-    $iterm connect $best
+    if {$input eq ""} {
+        error "the leaf of [$flop getName] has no parent"
+    }
+
+    set name sram_clkbuf_$index
+    set buffer [odb::dbInst_create $block [[$leaf getInst] getMaster] $name]
+    set net [odb::dbNet_create $block sram_clknet_$index]
+    $net setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} { $pin connect $input }
+        if {[$pin isOutputSignal]} { $pin connect $net }
+    }
+    $iterm connect $net
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr index
 }
+puts "CTS: $index SRAM clock pins on buffers of their own"
+
+# ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+
+# Each spare flop joins the leaf of the nearest flop of the core clock.
+foreach spare $::spare_flops {
+    set neighbour [nearest_inst $::core_flops {*}[$spare getLocation]]
+    [$spare findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+}
+puts "CTS: [llength $::spare_flops] spare flops on the nearest leaves"
+global_connect
+
+# ---------------------------------------------------------------------------
+# AXI tree against the core tree
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+
+# ---------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 
 # ---------------------------------------------------------------------------
 # Constraints behind the tree, repair
@@ -35,6 +97,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup first, without the delay cells, which the repair would otherwise
+# take as weak buffers on critical nets. Hold then pads with them: one
+# delay cell stands for two or three buffers.
+repair_timing_helper -setup
+unset_dont_use $::env(DELAY_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(DELAY_CELLS)
 detailed_placement
 check_placement -verbose

@@ -1,17 +1,23 @@
 # ---------------------------------------------------------------------------
-# cts_pre.tcl    Clock wires and SRAM clock pins before the tree
+# cts_pre.tcl    Clock wires, SRAM and spare clock pins before the tree
 # ---------------------------------------------------------------------------
 
 # Clock wires are estimated on M5, where the tree is routed, instead of the
 # platform's average over all layers.
 set_wire_rc -clock -layer M5
 
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the flops. Their clock pins come off here and go back onto the
 # register tree once it stands.
 set ::sram_clock_pins {}
 set sram_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
@@ -23,12 +29,47 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Flops on the same nets are the candidates to share a leaf with an SRAM.
+# Flops on the same nets are the candidates to share a parent with an SRAM.
+# Spare flops are not, since they leave the tree too, nor clock gates, whose
+# clock pins sit a whole subtree ahead of the flops.
 set ::leaf_candidates {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_sdfh$} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     set name [[$clock getNet] getName]
     if {[dict exists $sram_nets $name]} { dict lappend ::leaf_candidates $name $inst }
 }
 puts "CTS: [llength $::sram_clock_pins] SRAM clock pins held back from the tree"
+
+# ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+
+# The spare flops hang on the leaves of the core clock's tree, next to
+# their neighbours. Left on the clock port, they would be given leaves of
+# their own, each spanning the spare grid.
+set ::spare_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_sdfh$} [$inst getName]]} continue
+    [$inst findITerm CLK] disconnect
+    lappend ::spare_flops $inst
+}
+
+# The other flops of the core clock, found by their clock net before the
+# tree: the port's own net and the outputs of the gates behind it.
+set core_nets [dict create clk 1]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm CLK] getNet]
+    if {$input ne "NULL" && [$input getName] eq "clk"} {
+        dict set core_nets [[[$inst findITerm GCLK] getNet] getName] 1
+    }
+}
+set ::core_flops {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    if {[dict exists $core_nets [[$clock getNet] getName]]} { lappend ::core_flops $inst }
+}
+puts "CTS: [llength $::spare_flops] spare flops held back from the tree"

@@ -85,3 +85,15 @@ puts [format "  core %.3f x %.3f um (aspect %.2f), margin %.2f um" \
 
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 set ::env(DIE_AREA)  [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+
+# ---------------------------------------------------------------------------
+# Registers nothing reads yet
+# ---------------------------------------------------------------------------
+
+# Registers whose outputs nothing reads, such as the piece flags kept for
+# the trim change of respin A1, would go with the dead logic that the
+# floorplan step removes next. Every register is held here, and the scan
+# swap frees them again. The chains then give each one a reader.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
+}

@@ -78,7 +78,29 @@ foreach inst [$block getInsts] {
 # Chains
 # ---------------------------------------------------------------------------
 
-# Strips of equal count from west to east, each walked south to north.
+# Flops of one clock net, gated or not, from the south of the strip to the
+# north, the nets in the order of their centres. Neighbours on one net end
+# up on nearby leaves of the tree, which keeps the skew on the shift path
+# small until the chains are walked again leaf by leaf after the tree.
+proc by_clock_net {flops} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [[[lindex $flop 2] findITerm CLK] getNet] $flop
+    }
+    set centres {}
+    dict for {net members} $groups {
+        set sum 0
+        foreach member $members { incr sum [lindex $member 1] }
+        lappend centres [list [expr {$sum / [llength $members]}] $net]
+    }
+    set order {}
+    foreach centre [lsort -integer -index 0 $centres] {
+        lappend order {*}[lsort -integer -index 1 [dict get $groups [lindex $centre 1]]]
+    }
+    return $order
+}
+
+# Strips of equal count from west to east.
 proc stitch {flops first_chain chain_count} {
     set limit $::env(SCAN_CHAIN_MAX)
     set total [llength $flops]
@@ -91,7 +113,7 @@ proc stitch {flops first_chain chain_count} {
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set begin [expr {$chain * $total / $chain_count}]
         set end   [expr {($chain + 1) * $total / $chain_count - 1}]
-        set strip [lsort -integer -index 1 [lrange $flops $begin $end]]
+        set strip [by_clock_net [lrange $flops $begin $end]]
         set index [expr {$first_chain + $chain}]
 
         set previous [port_net "scan_in\[$index\]"]

@@ -21,6 +21,12 @@ proc in_synchronizer {name synchronizers} {
     return 0
 }
 
+# The floorplan held every register against the removal of dead logic,
+# which is done by now.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential]} { $inst setDoNotTouch 0 }
+}
+
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

@@ -27,6 +27,7 @@ SLVT_MAX_SHARE = 25.0
 SPARE_SQUARE = 25.0
 SPARE_STEP = 5.0
 SCAN_CHAINS = 17
+SCAN_CHAIN_LIMIT = 800
 ALLOWED_MACRO_ORIENTS = {"N", "FN"}
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SPARE_KINDS = {
@@ -419,7 +420,8 @@ def trace_clock(design, masters, drivers, pin_net, inst):
 
 
 def check_scan(design, masters, settings, reset_sync, report):
-    limit = int(settings.get("SCAN_CHAIN_MAX", "600"))
+    # The flow may aim below the specification's limit, never above it.
+    limit = min(int(settings.get("SCAN_CHAIN_MAX", SCAN_CHAIN_LIMIT)), SCAN_CHAIN_LIMIT)
     pin_net = {}
     drivers = {}
     for net, nodes in design.nets.items():
@@ -496,8 +498,11 @@ def check_scan(design, masters, settings, reset_sync, report):
         if len(members) > limit:
             problems.append(f"chain {index} has {len(members)} flops")
         for flop in members:
-            if any(flop.startswith(prefix + "/") or flop.startswith(prefix + ".") for prefix in reset_sync):
+            if any(flop.startswith(prefix + "/") or flop.startswith(prefix + ".") for prefix in reset_sync or []):
                 problems.append(f"synchronizer flop {flop} is in chain {index}")
+    # A list that was asked for and came empty would let every synchronizer pass.
+    if reset_sync is not None and not reset_sync:
+        problems.append("the list of reset synchronizers is empty or missing")
     missing = sorted(flops - chained)
     if missing:
         problems.append(f"{len(missing)} scan flops in no chain, such as {missing[0]}")
@@ -563,10 +568,12 @@ def run(def_path, config_path, reset_sync_path):
     settings = read_settings(config_path)
     masters, sites = read_lefs(platform_lefs())
     design = read_def(def_path, sites)
-    reset_sync = []
-    if reset_sync_path and os.path.exists(reset_sync_path):
-        with open(reset_sync_path) as handle:
-            reset_sync = handle.read().split()
+    reset_sync = None
+    if reset_sync_path:
+        reset_sync = []
+        if os.path.exists(reset_sync_path):
+            with open(reset_sync_path) as handle:
+                reset_sync = handle.read().split()
     unknown = sorted({c[0] for c in design.components.values() if c[0] not in masters})
     report = Report()
     if design.die is None or unknown:

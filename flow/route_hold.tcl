@@ -1,0 +1,64 @@
+# ---------------------------------------------------------------------------
+# route_hold.tcl    Hold repair on the extracted, routed design
+# ---------------------------------------------------------------------------
+
+# Global routes read the write data into the page TLB macros a few ps slower
+# than the extracted wires do, and sign-off found up to 2.3 ps of hold miss
+# at such SRAM data pins. The routed design is extracted and hold repaired
+# with delay cells; the nets that the repair changed lose their wires and
+# are routed again.
+
+set block [ord::get_db_block]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route.spef
+read_spef $::env(RESULTS_DIR)/5_2_route.spef
+
+# The pins of a net with the places of their cells
+proc net_state {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    lsort $pins
+}
+
+set before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_state $net]
+}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+global_route -start_incremental
+unset_dont_use $::env(DELAY_CELLS)
+repair_timing -hold -setup_margin 0 -hold_margin 1 -verbose
+set_dont_use $::env(DELAY_CELLS)
+detailed_placement
+
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr changed
+    }
+}
+puts "Hold repair on routed wires: $changed nets to route again"
+global_route -end_incremental
+
+# ---------------------------------------------------------------------------
+# Routes of the changed nets
+# ---------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $::env(REPORTS_DIR)/5_route_hold_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1

@@ -1,0 +1,204 @@
+# ---------------------------------------------------------------------------
+# scan_reorder.tcl    Scan chain order by clock leaf after the tree
+# ---------------------------------------------------------------------------
+
+# Each chain keeps its flops and is walked again leaf by leaf. Neighbours on
+# one leaf share the whole clock path but its last wire, so the derates of
+# the tree cancel on their shift path and it needs no hold cells. Leaves,
+# and the flops within a leaf, follow the nearest one still left.
+
+set block [ord::get_db_block]
+
+proc port_location {bterm} {
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    error "port [$bterm getName] is not placed"
+}
+
+proc nearest {items x y} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+        lassign $item ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+# Removes a net that nothing reads any more, with the buffer or inverter
+# that drives it and, in turn, what only that cell read.
+proc drop_unread {net} {
+    if {[llength [$net getBTerms]]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else return
+    }
+    if {$driver eq ""} return
+    set inst [$driver getInst]
+    if {![repeater $inst]} return
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach input $inputs { drop_unread $input }
+}
+
+# Buffers and inverters of any name: one signal input, one output
+proc repeater {inst} {
+    set inputs 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} { incr outputs } elseif {[$iterm isInputSignal]} { incr inputs }
+    }
+    expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isBlock]}
+}
+
+# The scan flops whose SI a net reaches, through buffers and inverters
+proc next_flops {net} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend flops $inst
+        } elseif {[repeater $inst]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend flops {*}[next_flops [$out getNet]]
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+# Input pins of the buffers and inverters from a net to a port, or
+# {} if there is no such way; "port" alone if the net holds the port.
+proc port_path {net port depth} {
+    foreach bterm [$net getBTerms] {
+        if {$bterm eq $port} { return port }
+    }
+    if {$depth > 8} { return {} }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![repeater $inst]} continue
+        foreach out [$inst getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+            set rest [port_path [$out getNet] $port [expr {$depth + 1}]]
+            if {[llength $rest]} { return [list $iterm {*}$rest] }
+        }
+    }
+    return {}
+}
+
+# The pin where the way to the output leaves the shared wiring: the port,
+# or the input of the first cell from which the way carries nothing else.
+proc tail_pin {net port} {
+    set path [port_path $net $port 0]
+    if {![llength $path]} { return "" }
+    set tail $port
+    foreach iterm [lreverse [lrange $path 0 end-1]] {
+        set out ""
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isOutputSignal]} { set out [$pin getNet] }
+        }
+        if {[llength [$out getITerms]] + [llength [$out getBTerms]] > 2} break
+        set tail $iterm
+    }
+    return $tail
+}
+
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
+
+set moved 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+
+    # Members in their present order. The port buffers stay: the chain
+    # starts on the net behind the input's buffer and ends on the pin that
+    # leads to the output.
+    set members {}
+    set net [$input getNet]
+    while {[llength [set following [next_flops $net]]]} {
+        if {[llength $following] > 1} {
+            error "scan chain $chain forks after [llength $members] flops"
+        }
+        set flop [lindex $following 0]
+        lappend members $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {![llength $members]} {
+        error "scan chain $chain has no flops"
+    }
+    set tail [tail_pin $net $output]
+    if {$tail eq ""} {
+        error "scan chain $chain ends after [llength $members] flops at [$net getName], not at its output"
+    }
+
+    # Leaves with their flops and centres
+    set leaves {}
+    foreach flop $members {
+        dict lappend leaves [[$flop findITerm CLK] getNet] [list {*}[$flop getLocation] $flop]
+    }
+    set groups {}
+    dict for {leaf flops} $leaves {
+        set sx 0
+        set sy 0
+        foreach flop $flops {
+            incr sx [lindex $flop 0]
+            incr sy [lindex $flop 1]
+        }
+        lappend groups [list [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}] $flops]
+    }
+
+    # Leaf after leaf, from the input port on
+    lassign [port_location $input] x y
+    set order {}
+    while {[llength $groups]} {
+        set index [nearest $groups $x $y]
+        set flops [lindex $groups $index 2]
+        set groups [lreplace $groups $index $index]
+        while {[llength $flops]} {
+            set next [nearest $flops $x $y]
+            lassign [lindex $flops $next] x y flop
+            lappend order $flop
+            set flops [lreplace $flops $next $next]
+        }
+    }
+
+    # Rewire the shift path in the new order
+    set previous [[[lindex $members 0] findITerm SI] getNet]
+    set unread {}
+    foreach flop $order {
+        set si [$flop findITerm SI]
+        if {[$si getNet] ne $previous} {
+            lappend unread [$si getNet]
+            $si disconnect
+            $si connect $previous
+            incr moved
+        }
+        set previous [[$flop findITerm QN] getNet]
+    }
+    if {[$tail getNet] ne $previous} {
+        lappend unread [$tail getNet]
+        $tail disconnect
+        $tail connect $previous
+    }
+    foreach net [lsort -unique $unread] { drop_unread $net }
+    puts "Scan chain $chain: [llength $order] flops on [dict size $leaves] clock leaves"
+}
+puts "Scan: $moved shift inputs rewired in clock leaf order"
