@@ -1,0 +1,50 @@
+# ---------------------------------------------------------------------------
+# ci.mk    Testbench, sign-off and continuous-integration targets
+# ---------------------------------------------------------------------------
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+CI_DIR        = build/ci
+
+.PHONY: sim signoff-function signoff-early ci ci-steps
+
+# ---------------------------------------------------------------------------
+# Testbench on the RTL
+# ---------------------------------------------------------------------------
+
+# The twelve runs of design.json in the sign-off's own simulator build
+sim:
+	$(SIGNOFF) run signoff/vtu.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/sim
+
+# Bench, coverage and mutants, as CI runs them
+signoff-function:
+	$(SIGNOFF) run signoff/vtu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(CI_DIR)/function
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# Each step runs even when an earlier one failed; the summary line counts
+# them, and any failure fails the whole.
+CI_STEPS = signoff-function ci-flow eqcheck early check-floorplan check-cases \
+           check-xprop check-xprop-bad check-scan-placed check-scan-broken check-layers-bad
+
+check-scan-placed: place
+	$(MAKE) --no-print-directory check-scan NETLIST=$(BUILD)/placed.v
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); echo "pass $$step"; \
+		else \
+			failed=$$((failed + 1)); failures="$$failures $$step"; echo "FAIL $$step"; \
+			tail -25 $(CI_DIR)/$$step.log; \
+		fi; \
+	done; \
+	echo "failed steps:$${failures:- none}"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
