@@ -293,15 +293,26 @@ module vtu_xlate_path
     lk_valid = '0;
     lk_vpn   = '0;
     lk_asid  = {rng_op.asid, rng_op.asid};
+    // Each bank's half is written by a constant slice. A part-select at a
+    // variable start reads back through a negative-start select in the sign-off's
+    // mutant netlist, which its simulator fills with X.
     if (relook_q) begin
-      lk_valid[relook_bank_q]        = 1'b1;
-      lk_vpn[36*relook_bank_q +: 36] = relook_vpn_q;
-      lk_asid                        = {relook_asid_q, relook_asid_q};
+      lk_valid[relook_bank_q] = 1'b1;
+      lk_asid                 = {relook_asid_q, relook_asid_q};
+      if (relook_bank_q) begin
+        lk_vpn[71:36] = relook_vpn_q;
+      end else begin
+        lk_vpn[35:0] = relook_vpn_q;
+      end
     end else if (~hold_other) begin
       for (int p = 0; p < 2; p++) begin
         if (miss[p] & (~double_cond | (look_phase == 1'(p)))) begin
-          lk_valid[bank[p]]        = 1'b1;
-          lk_vpn[36*bank[p] +: 36] = rng_vpn[36*p +: 36];
+          lk_valid[bank[p]] = 1'b1;
+          if (bank[p]) begin
+            lk_vpn[71:36] = rng_vpn[36*p +: 36];
+          end else begin
+            lk_vpn[35:0] = rng_vpn[36*p +: 36];
+          end
         end
       end
     end
