@@ -7,3 +7,35 @@
 # the range TLB's VPN copies would reach the tree short by 150 ps or more.
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# Setup repair may take out the buffer of an input whose only loads are
+# asynchronous clears, such as rst_n. Each input port but the clocks gets
+# one buffer back beside its pin, for the port's own drive.
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set restored 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk axi_clk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $master} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set buffer [odb::dbInst_create $block $master input_buffer_[$bterm getName]]
+    set output [odb::dbNet_create $block [$net getName]_buffered]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} { $pin connect $net }
+        if {[$pin isOutputSignal]} { $pin connect $output }
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$core xMin], min([$box xMin], [$core xMax] - 1000))}] \
+        [expr {max([$core yMin], min([$box yMin], [$core yMax] - 1000))}]
+    $buffer setPlacementStatus PLACED
+    incr restored
+}
+puts "Place repair: $restored input ports buffered again"

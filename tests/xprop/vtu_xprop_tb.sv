@@ -12,6 +12,7 @@ module vtu_xprop_tb;
   localparam int      AFTER_CYCLES = 16;
   localparam int      READ_LIMIT   = 64;
   localparam int      CONTROLS     = 9;
+  localparam int      LANES        = 11;
 
   // -------------------------------------------------------------------------
   // Ports, at idle values
@@ -58,7 +59,7 @@ module vtu_xprop_tb;
   wire  [103:0] seg_pa;
   wire  [15:0]  seg_first_elem;
   wire  [15:0]  seg_last_elem;
-  wire  [15:0]  seg_lanes;
+  wire  [2*LANES-1:0] seg_lanes;
   wire  [11:0]  seg_head;
   wire  [11:0]  seg_tail;
   wire  [1:0]   seg_last;
