@@ -182,9 +182,22 @@ clean:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off of the final layout, one run at a time
-signoff: gds
-	signoff run signoff/vtu.toml -j $(THREADS)
+# Both steppings from the RTL to GDS, each signed off in a run of its own,
+# then the project's own checks on the final netlists and GDS. Every step
+# runs; the target fails if any of them failed.
+FINAL_NETLIST    = $(RESULTS)/6_final.v
+A1_FINAL_NETLIST = build/vtu_a1/layout/results/asap7/vtu/base/6_final.v
+
+signoff: gds views
+	$(MAKE) --no-print-directory a1-synth a1-eco a1-gds a1-views
+	status=0; \
+	signoff run signoff/vtu.toml -j $(THREADS) || status=1; \
+	signoff run signoff/vtu_a1.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory a1-layers || status=1; \
+	$(MAKE) --no-print-directory check-scan NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-xprop NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -1,8 +1,6 @@
-diff --git a/tb/vtu_ref_model.sv b/tb/vtu_ref_model.sv
-index 5b9c263..935f9f7 100644
 --- a/tb/vtu_ref_model.sv
 +++ b/tb/vtu_ref_model.sv
-@@ -176,7 +176,7 @@ package vtu_ref_model_pkg;
+@@ -176,7 +176,7 @@
      function xlate_t translate(int version, bit [35:0] vpn, bit [15:0] asid);
        xlate_t    x;
        pte_t      pte;
@@ -11,7 +9,7 @@ index 5b9c263..935f9f7 100644
        bit [35:0] offset;
        bit [35:0] high;
        x = '{default: 0};
-@@ -278,7 +278,7 @@ package vtu_ref_model_pkg;
+@@ -278,7 +278,7 @@
          op.cycles_expected = (op.pages_touched + 1) / 2;
        end
  
@@ -20,7 +18,7 @@ index 5b9c263..935f9f7 100644
        foreach (op.pieces[j]) begin
          xlate_t x     = translate(committed_version, op.pieces[j].vpn, d.asid);
          int     cause = x.fault ? 1 : (permitted(x, d) ? 0 : 2);
-@@ -301,6 +301,18 @@ package vtu_ref_model_pkg;
+@@ -301,6 +301,18 @@
            op.cut(op.pieces[j].elem);
            break;
          end
@@ -39,15 +37,26 @@ index 5b9c263..935f9f7 100644
        end
  
        pending.push_back(op);
-diff --git a/tb/vtu_tb.sv b/tb/vtu_tb.sv
-index a39ca74..861e826 100644
 --- a/tb/vtu_tb.sv
 +++ b/tb/vtu_tb.sv
-@@ -1678,6 +1678,120 @@ module vtu_tb;
-     end
+@@ -1556,10 +1556,10 @@
+     send_isolated(stim.make_desc(0, 1, VA_CLEAN + 48'h4_0000, 48'd8192, 16, 0, 3), op);
+     expect_latency("stride 8192, first pages in one page TLB bank", op, 15);
+ 
+-    // CTRL has no function in this stepping
+-    reg_write('h000, 32'h0000_00FF);
++    // CTRL bit 0 forces range misses in this stepping, the other bits have no function
++    reg_write('h000, 32'h0000_00FE);
+     send_isolated(stim.make_desc(0, 1, VA_WORK, 48'd800, 64, 0, 3), op);
+-    expect_latency("strided, range hit, CTRL all ones", op, 12);
++    expect_latency("strided, range hit, CTRL reserved bits ones", op, 12);
+     reg_write('h000, 32'h0);
+ 
+     // Empty operations
+@@ -1604,6 +1604,120 @@
    endtask
  
-+  // -------------------------------------------------------------------------
+   // -------------------------------------------------------------------------
 +  // Test: A1 device trim and force miss, then a random mix
 +  // -------------------------------------------------------------------------
 +
@@ -103,57 +112,57 @@ index a39ca74..861e826 100644
 +    program_range(13, 32'h0060, 32'h0060, 36'h0_0000_0800, RNG_V | RNG_R | RNG_W | RNG_U);
 +    for (int k = 0; k < 6; k++)
 +      if (k != 3)
-+        model.set_pte(16'd1, walk_vpn + 36'(k), make_pte(walk_ppn(walk_vpn + 36'(k), 1), 1, 1, 0, 1, 0, k == 1 || k == 4));
-+    model.set_pte(16'd1, 36'h1, make_pte(walk_ppn(36'h1, 1), 1, 1, 0, 1, 0, 1));
-+    model.set_pte(16'd1, 36'h2, make_pte(walk_ppn(36'h2, 1), 1, 1, 0, 1));
++        model.set_pte(16'd1, walk_vpn + 36'(k), stim.make_pte(stim.walk_ppn(walk_vpn + 36'(k), 1), 1, 1, 0, 1, 0, k == 1 || k == 4));
++    model.set_pte(16'd1, 36'h1, stim.make_pte(stim.walk_ppn(36'h1, 1), 1, 1, 0, 1, 0, 1));
++    model.set_pte(16'd1, 36'h2, stim.make_pte(stim.walk_ppn(36'h2, 1), 1, 1, 0, 1));
 +    u_seg_ready.percent  = 100;
 +    u_trim_ready.percent = 100;
 +
 +    // Device page after a plain one
 +    expect_trim("unit-stride, device page from element 8",
-+                make_desc(0, 0, VA_PLAIN_DEV + 48'hFFC0, 0, 16, 0, 3, 0, 1), 8, VA_PLAIN_DEV + 48'h1_0000);
++                stim.make_desc(0, 0, VA_PLAIN_DEV + 48'hFFC0, 0, 16, 0, 3, 0, 1), 8, VA_PLAIN_DEV + 48'h1_0000);
 +    expect_trim("stride 1024, device page from element 4",
-+                make_desc(0, 1, VA_PLAIN_DEV + 48'hF010, 48'd1024, 16, 0, 2, 0, 1), 4, VA_PLAIN_DEV + 48'h1_0010);
++                stim.make_desc(0, 1, VA_PLAIN_DEV + 48'hF010, 48'd1024, 16, 0, 2, 0, 1), 4, VA_PLAIN_DEV + 48'h1_0010);
 +    expect_trim("element 7 split onto the device page",
-+                make_desc(0, 0, VA_PLAIN_DEV + 48'hFFC4, 0, 16, 0, 3, 0, 1), 7, VA_PLAIN_DEV + 48'h1_0000);
++                stim.make_desc(0, 0, VA_PLAIN_DEV + 48'hFFC4, 0, 16, 0, 3, 0, 1), 7, VA_PLAIN_DEV + 48'h1_0000);
 +    expect_trim("walker, device page from element 8",
-+                make_desc(0, 0, VA_WALK_DEV + 48'h0FC0, 0, 16, 0, 3, 0, 1), 8, VA_WALK_DEV + 48'h1000);
++                stim.make_desc(0, 0, VA_WALK_DEV + 48'h0FC0, 0, 16, 0, 3, 0, 1), 8, VA_WALK_DEV + 48'h1000);
 +    expect_trim("walker, fault ahead of the device page",
-+                make_desc(0, 1, VA_WALK_DEV + 48'h2010, 48'd4096, 4, 0, 3, 0, 1), 1, VA_WALK_DEV + 48'h3010, 1);
++                stim.make_desc(0, 1, VA_WALK_DEV + 48'h2010, 48'd4096, 4, 0, 3, 0, 1), 1, VA_WALK_DEV + 48'h3010, 1);
 +    expect_trim("device page without fault-only-first",
-+                make_desc(0, 0, VA_PLAIN_DEV + 48'hFFC0, 0, 16, 0, 3, 0, 0), -1);
++                stim.make_desc(0, 0, VA_PLAIN_DEV + 48'hFFC0, 0, 16, 0, 3, 0, 0), -1);
 +
 +    // Device page that holds vstart and vstart + 1
 +    expect_trim("unit-stride on the device page",
-+                make_desc(0, 0, VA_PLAIN_DEV + 48'h1_0000, 0, 16, 0, 3, 0, 1), 1, VA_PLAIN_DEV + 48'h1_0008);
++                stim.make_desc(0, 0, VA_PLAIN_DEV + 48'h1_0000, 0, 16, 0, 3, 0, 1), 1, VA_PLAIN_DEV + 48'h1_0008);
 +    expect_trim("unit-stride on the device page, vstart 3",
-+                make_desc(1, 0, VA_PLAIN_DEV + 48'h1_0000, 0, 16, 3, 3, 0, 1), 4, VA_PLAIN_DEV + 48'h1_0020);
++                stim.make_desc(1, 0, VA_PLAIN_DEV + 48'h1_0000, 0, 16, 3, 3, 0, 1), 4, VA_PLAIN_DEV + 48'h1_0020);
 +    expect_trim("stride 64 on the device page",
-+                make_desc(0, 1, VA_PLAIN_DEV + 48'h1_0100, 48'd64, 8, 0, 3, 0, 1), 1, VA_PLAIN_DEV + 48'h1_0140);
++                stim.make_desc(0, 1, VA_PLAIN_DEV + 48'h1_0100, 48'd64, 8, 0, 3, 0, 1), 1, VA_PLAIN_DEV + 48'h1_0140);
 +    expect_trim("stride -64 on the device page",
-+                make_desc(0, 1, VA_PLAIN_DEV + 48'h1_0F00, -48'd64, 8, 0, 3, 0, 1), 1, VA_PLAIN_DEV + 48'h1_0EC0);
++                stim.make_desc(0, 1, VA_PLAIN_DEV + 48'h1_0F00, -48'd64, 8, 0, 3, 0, 1), 1, VA_PLAIN_DEV + 48'h1_0EC0);
 +    expect_trim("element 0 split onto the device page",
-+                make_desc(0, 0, VA_PLAIN_DEV + 48'hFFFC, 0, 16, 0, 3, 0, 1), 1, VA_PLAIN_DEV + 48'h1_0004);
++                stim.make_desc(0, 0, VA_PLAIN_DEV + 48'hFFFC, 0, 16, 0, 3, 0, 1), 1, VA_PLAIN_DEV + 48'h1_0004);
 +    expect_trim("stride -8, element 1 split below the device page",
-+                make_desc(0, 1, VA_PLAIN_DEV + 48'h1_0004, -48'd8, 8, 0, 3, 0, 1), 1, VA_PLAIN_DEV + 48'h1_0000);
++                stim.make_desc(0, 1, VA_PLAIN_DEV + 48'h1_0004, -48'd8, 8, 0, 3, 0, 1), 1, VA_PLAIN_DEV + 48'h1_0000);
 +    expect_trim("walker, unit-stride on the device page",
-+                make_desc(0, 0, VA_WALK_DEV + 48'h1000, 0, 16, 0, 3, 0, 1), 1, VA_WALK_DEV + 48'h1008);
++                stim.make_desc(0, 0, VA_WALK_DEV + 48'h1000, 0, 16, 0, 3, 0, 1), 1, VA_WALK_DEV + 48'h1008);
 +
 +    // S2: device page 1 holds only element 0
-+    expect_trim("S2, base 0x1FF8", make_desc(0, 0, 48'h1FF8, 0, 16, 0, 3, 0, 1), -1);
-+    expect_trim("S2, stride 8", make_desc(0, 1, 48'h1FF8, 48'd8, 16, 0, 3, 0, 1), -1);
++    expect_trim("S2, base 0x1FF8", stim.make_desc(0, 0, 48'h1FF8, 0, 16, 0, 3, 0, 1), -1);
++    expect_trim("S2, stride 8", stim.make_desc(0, 1, 48'h1FF8, 48'd8, 16, 0, 3, 0, 1), -1);
 +    expect_trim("stride -4096, vstart 5 alone on the device page",
-+                make_desc(0, 1, VA_PLAIN_DEV + 48'h1_5000, -48'd4096, 8, 5, 3, 0, 1), -1);
++                stim.make_desc(0, 1, VA_PLAIN_DEV + 48'h1_5000, -48'd4096, 8, 5, 3, 0, 1), -1);
 +
 +    // Force miss: a range page on the page TLB path, and back
-+    expect_path("force miss off", make_desc(0, 0, VA_SWAP + 48'h100, 0, 64, 0, 3), 1, 0, 40'h8600);
++    expect_path("force miss off", stim.make_desc(0, 0, VA_SWAP + 48'h100, 0, 64, 0, 3), 1, 0, 40'h8600);
 +    reg_write('h000, 32'h0000_0001);
 +    reg_read('h000, data);
-+    expect_path("force miss on, walk", make_desc(0, 0, VA_SWAP + 48'h100, 0, 64, 0, 3), 0, 1, walk_ppn(36'h600, 1));
-+    expect_path("force miss on, page TLB hit", make_desc(0, 1, VA_SWAP + 48'h200, 48'd16, 32, 0, 3), 0, 0,
-+                walk_ppn(36'h600, 1));
++    expect_path("force miss on, walk", stim.make_desc(0, 0, VA_SWAP + 48'h100, 0, 64, 0, 3), 0, 1, stim.walk_ppn(36'h600, 1));
++    expect_path("force miss on, page TLB hit", stim.make_desc(0, 1, VA_SWAP + 48'h200, 48'd16, 32, 0, 3), 0, 0,
++                stim.walk_ppn(36'h600, 1));
 +    reg_write('h000, 32'h0000_0000);
-+    expect_path("force miss off again", make_desc(0, 0, VA_SWAP + 48'h100, 0, 64, 0, 3), 1, 0, 40'h8600);
++    expect_path("force miss off again", stim.make_desc(0, 0, VA_SWAP + 48'h100, 0, 64, 0, 3), 1, 0, 40'h8600);
 +
 +    for (int n = 11; n <= 13; n++)
 +      reg_write('h10C + 16 * n, 0);
@@ -161,10 +170,11 @@ index a39ca74..861e826 100644
 +    test_random();
 +  endtask
 +
-   // -------------------------------------------------------------------------
++  // -------------------------------------------------------------------------
    // Run
    // -------------------------------------------------------------------------
-@@ -1734,6 +1848,7 @@ module vtu_tb;
+ 
+@@ -1659,6 +1773,7 @@
        "axi_reset":    test_axi_reset();
        "directed":     test_directed();
        "random":       test_random();
