@@ -10,7 +10,8 @@ repair_timing_helper -setup
 
 # Setup repair may take out the buffer of an input whose only loads are
 # asynchronous clears, such as rst_n. Each input port but the clocks gets
-# one buffer back beside its pin, for the port's own drive.
+# one buffer back beside its pin, for the port's own drive. Unread inputs
+# (the AXI byte offset) get none, since a buffer there would drive nothing.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set restored 0
@@ -19,6 +20,7 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
     if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $master} continue
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     set buffer [odb::dbInst_create $block $master input_buffer_[$bterm getName]]

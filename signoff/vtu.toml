@@ -7,10 +7,13 @@ design  = "design.json"
 
 related_clocks = [["clk", "axi_clk"]]
 
+[vars]
+build = "build/vtu"
+
 [files]
-synth = "build/vtu/synth/vtu.v"
-def   = "build/vtu/final/vtu.def"
-gds   = "build/vtu/final/vtu.gds"
+synth = "$build/synth/vtu.v"
+def   = "$build/final/vtu.def"
+gds   = "$build/final/vtu.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -816,6 +816,17 @@ module vtu_tb;
     if (u_walker.requests_for(36'h855, 1) == walks_before)
       model.error("faulting page 855 not walked again");
 
+    // An odd page whose set index has bit 4 set, alone in its set, found
+    // again after another page has been filled
+    send(stim.make_desc(0, 0, VA_WALK + 48'h3_1000, 0, 4, 0, 3));
+    drain();
+    send(stim.make_desc(0, 0, VA_WALK + 48'h4_2000, 0, 4, 0, 3));
+    drain();
+    send(stim.make_desc(0, 0, VA_WALK + 48'h3_1000, 0, 4, 0, 3));
+    drain();
+    if (u_walker.requests_for(36'h831, 1) != 1)
+      model.error($sformatf("page 831 walked %0d times, expected once", u_walker.requests_for(36'h831, 1)));
+
     // One VPN in three ASIDs, and global pages seen from every ASID
     for (int asid = 1; asid <= 3; asid++) begin
       send(stim.make_desc(0, 0, VA_WALK + 48'h2_0000, 0, 32, 0, 3, 0, 0, asid));
