@@ -41,6 +41,8 @@ summaries are in `signoff/reports/`.
 | Size | about 50,000 instances, 20 macros | 51,916 synthesized at 11 lanes, 62,468 placed with buffers, taps and spares; 20 macros | synthesis, full run |
 | Scan chains | 16 core + 1 AXI (at most 800 flops, review S6) | 16 of 797 or 798 flops, AXI chain 87 | floorplan and scan checks |
 | DRC, LVS, routing | clean | clean (no router violation) | full run |
+| Scan shift | every chain shifts | 17 chains, 12,850 flops, all pass | scan check on the final netlist of a8c9ef7 |
+| Reset from X | no control output unknown after reset | none unknown | reset check on the RTL and the final netlist |
 | A1 layers below V1 | unchanged | 0 of 19 layers differ | layer check |
 | A1 nets | at least 150 ps of setup slack | at least 256 ps in A1, 375 ps in A0 | ECO run |
 
