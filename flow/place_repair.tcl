@@ -40,4 +40,5 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     incr restored
 }
+global_connect
 puts "Place repair: $restored input ports buffered again"
