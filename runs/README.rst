@@ -28,4 +28,5 @@ r06    afc8afb     11       Routed, full sign-off     +51.5         0         -2
 r07    afc8afb     11       Routed                    +18.1 (GRT)   0         +4.3     19          0      9,824    Reset leaf balanced, routed hold repair
 r08    5cd6e5c     11       Routed, full sign-off     +79.0         0         +4.7     0           0      9,894    Record r08
 r09    a8c9ef7     11       Routed, sign-off checks   +45.5         0         +9.0     0           0      n/a      Unread inputs unbuffered, record r08
+r10    a8c9ef7     11       Routed, full sign-off     +45.5         0         +9.0     0           0      9,895    SIGNOFF OPEN, 26 passed, record r08
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================

@@ -42,3 +42,6 @@ IR drop              not read     2.06%
 A test written for one survivor, an odd page found again after another
 fill, passes but does not kill it, so the survivor's mechanism is not yet
 understood.
+
+The whole sign-off of the rebuilt layout (run r10) then gave SIGNOFF OPEN,
+with 26 checks passed and ``mutants`` and ``clocks`` open, both listed.

@@ -15,54 +15,51 @@ cells, released as A0 and as a metal-only respin, A1.
 
 The table gives each target of the specification against the result, with
 the run that measured it. "Full run" is the sign-off command's whole run of
-commit 5cd6e5c (layout of 20:07); "fix runs" are its runs of the parasitics,
-electrical, slack, clocks, structure, power and IR checks on the layout of
-commit a8c9ef7, whose flow leaves unread inputs unbuffered. Their console
-summaries are in `signoff/reports/`.
+the layout of commit a8c9ef7, with the RTL frozen at 373830f (run r10 in
+`runs/`); its console summary is in `signoff/reports/`.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock, setup | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +79 ps (full run), +46 ps (fix runs) in func at SS; shift +449 ps | full run, fix runs |
-| AXI clock | 450 MHz, related to the core clock | met in the same runs | full run |
-| Hold | 8 ps uncertainty, FF and SS | +4.7 ps (full run), +9.0 ps (fix runs) at FF | full run, fix runs |
-| Clock tree | slew at most 60 ps at TT, port registers within 5% | 36.0 ps, port skew 41.5 ps (full run); 66.2 ps on 76 pins (fix runs, open) | full run, fix runs |
-| Scan shift | 100 MHz, 40% port budgets | met | full run |
+| Core clock, setup | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +45.5 ps in func, +449 ps in shift, at SS; TT and FF met | full run |
+| AXI clock | 450 MHz, related to the core clock | met in the same run | full run |
+| Hold | 8 ps uncertainty, FF and SS | +9.0 ps at FF | full run |
+| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | slew 66.2 ps on 76 of 12,866 pins (open); port skew 29.6 ps | full run |
 | Port budgets | 500/450 ps west and east, 610 ps north, 1.1 ns south | constrained as stated, sdc check passes | full run |
 | Range-hit latency | at most 12 cycles | 12 | testbench workload |
 | Page-hit latency | at most 15 cycles | 15 | testbench workload |
 | Strided throughput | 0 extra cycles | 0 | testbench workload |
 | Unit-stride throughput | 0 extra cycles | 0 | testbench workload |
 | Outline | near 2.5:1, 52% starting utilization with spares | core 251.6 x 100.7 um (2.50:1), 52% at the floorplan, 54.3% placed | floorplan check |
-| Routing layers | signals on M1 to M7 (M2 to M7 by plan) | M2 to M7, no signal wire on M1 | floorplan check, routing |
+| Routing layers | signals on M1 to M7 (M2 to M7 by plan) | M2 to M7, no signal wire on M1 | floorplan check, full run |
 | SLVT share | at most 25% | 0% (RVT and LVT only) | floorplan check |
-| Static IR drop | within 3% per rail at SS | 2.06% (13.0 mV) | fix runs |
-| Power | (workload) | 98.5 mW, 87.9 mW in the macros | fix runs |
+| Static IR drop | within 3% per rail at SS | 2.06% (13.0 mV) | full run |
+| Power | (workload) | 98.5 mW, 87.9 mW of it in the macros | full run |
 | Spare cells | at least 2%, every 25 um square | 2.90%, every square holds each kind | floorplan check |
-| Size | about 50,000 instances, 20 macros | 51,916 synthesized at 11 lanes, 62,468 placed with buffers, taps and spares; 20 macros | synthesis, full run |
+| Size | about 50,000 instances, 20 macros | 51,896 synthesized at 11 lanes, 62,405 placed with buffers, taps and spares; 20 macros | full run |
 | Scan chains | 16 core + 1 AXI (at most 800 flops, review S6) | 16 of 797 or 798 flops, AXI chain 87 | floorplan and scan checks |
-| DRC, LVS, routing | clean | clean (no router violation) | full run |
-| Scan shift | every chain shifts | 17 chains, 12,850 flops, all pass | scan check on the final netlist of a8c9ef7 |
+| DRC, LVS, routing | clean | clean, no router violation | full run |
+| Scan shift | every chain shifts | 17 chains, 12,850 flops, all pass | scan check on the final netlist |
 | Reset from X | no control output unknown after reset | none unknown | reset check on the RTL and the final netlist |
 | A1 layers below V1 | unchanged | 0 of 19 layers differ | layer check |
 | A1 nets | at least 150 ps of setup slack | at least 256 ps in A1, 375 ps in A0 | ECO run |
 
 ## Status
 
-A0 is not signed off. The last full run of the sign-off command gave SIGNOFF
-FAIL with 24 checks passed; its parasitics, power and IR failures came from
-four unread inputs that the flow had buffered, which commit a8c9ef7 removes
-(those checks pass on the rebuilt layout, but its clock slew at TT went up to
-66.2 ps), and `mutants` reaches 25 of 30 caught against a bar of 26.
-Everything that is not met is listed in `signoff/pending` with its figure:
+A0 is not signed off. The last full run gave SIGNOFF OPEN: 26 checks pass,
+among them the bench, coverage, gate simulation on both netlists,
+equivalence, the RTL proof, crossings, slack, power, IR, routing, DRC and
+LVS, and two are open. Everything that is not met is listed in
+`signoff/pending` with its figure:
 
-- `vtu:mutants`: 83.3% of the draw caught (85% needed).
-- `vtu:clocks`: clock-pin slew 66.2 ps at TT against 60 ps on the rebuilt
-  layout.
+- `vtu:mutants`: 25 of 30 mutants caught (83.3%, 85% needed).
+- `vtu:clocks`: clock-pin slew 66.2 ps at TT against 60 ps on 76 pins at
+  the west input register. The layout before the last placement-repair
+  change met it at 36.0 ps (run r08).
 - A1's device-memory trim is in the A1 RTL and testbench but not in the A1
   layout: no net of A0 lets four spare gates build it. A1 carries the
   force-miss change (two spare gates) and keeps every layer below V1. The
-  A1 sign-off has been run for lock, design, bench and frozen (all pass);
-  its whole run has not been made.
+  A1 sign-off has passed lock, design, bench and frozen; its whole run has
+  not been made.
 - Strided operations with a stride below the element size run one element
   a cycle, and negative strides with split elements have no stated
   throughput (design review record, V1 and V6).
