@@ -18,7 +18,7 @@ VIEWS       = $(BUILD)/views
 include tools/tools.mk
 
 .PHONY: all synth floorplan globalplace place cts route gds views \
-        ci-flow eqcheck early check-floorplan check-cases check-floorplan-cases ci-checks-cases \
+        ci-flow check-equivalence early check-floorplan check-cases check-floorplan-cases ci-checks-cases \
         timing a1-slack picture eco signoff clean
 
 all: views
@@ -171,9 +171,9 @@ ci-checks-cases: place
 	! CHECK_MODE=func CHECK_FAULT=$(abspath tests/cases/ci/supply_open.tcl) $(call layout_script,flow/ci_checks.tcl,ci_supply)
 
 # The synthesized and the placed netlist, scan chains in, against the RTL
-eqcheck: place
-	$(call equivalence,$(RESULTS)/1_synth.odb,$(BUILD)/synth/stages,$(BUILD)/eqcheck/synth)
-	$(call equivalence,$(RESULTS)/3_place.odb,$(BUILD)/synth/stages,$(BUILD)/eqcheck/place)
+check-equivalence: place
+	$(call equivalence,$(RESULTS)/1_synth.odb,$(BUILD)/synth/stages,$(BUILD)/equivalence/synth)
+	$(call equivalence,$(RESULTS)/3_place.odb,$(BUILD)/synth/stages,$(BUILD)/equivalence/place)
 
 clean:
 	rm -rf $(BUILD)
