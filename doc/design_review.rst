@@ -143,10 +143,10 @@ V10    Split element whose second page has the lower    Low       Fixed in the s
                                                                   segment is always last
 V11    Stride -2^47: elements alternate between two     Low       Fixed in the specification. A page is new when    ``workload`` figure definition
        pages, none new by the old wording                         the element before does not touch it
-V12    A1 layout on the A0 database: the device-memory  High      Open. Force-miss is in the A1 layout (two         A1 ECO run, ``a1`` bench run
-       trim needs the flags before the trim decision,             spares). The trim is in the A1 RTL and bench
-       two flags were removed by the layout as unread,            only; A0 must carry the trim logic behind an
-       and vstart + 1 needs an element address that no            enable that one spare can set
+V12    A1 layout on the A0 database: the device-memory  High      Fixed in A0. The trim logic stands in A0          A1 ECO run, ``a1`` bench run, A1
+       trim needs the flags before the trim decision,             behind an enable register that loads 0, and       sign-off
+       two flags were removed by the layout as unread,            A1 moves its D input to one spare inverter.
+       and vstart + 1 needs an element address that no            Force-miss takes two spares
        A0 net carries
 V13    A1 force-miss gating the lookup-valid register   Medium    Fixed in A1. Force-miss gates the lookup-valid    ``a1`` bench run
        input: that register also starts the page-TLB              term of the hit register instead

@@ -337,22 +337,22 @@ takes at most four spare gates on a net with slack.
   past ``vstart``, or at ``vstart + 1`` when the piece starts at ``vstart`` and
   also holds element ``vstart + 1``. A piece that holds only element
   ``vstart`` gives no trim. The general trim cut of section 3.5 does the rest.
-  A0 brings three registered flags of each piece to the trim logic: the
-  device bit, the flag that the piece starts at ``vstart``, and the flag that
-  it holds element ``vstart + 1``.
+  A0 holds this trim logic whole, behind an enable register
+  (``u_seg_former.u_check.device_trim_en``) that loads 0, so A0 never trims
+  at device memory. A1 moves the register's D input from its tie to a spare
+  inverter whose input is tied low, so the register loads 1 from the first
+  clock edge of reset on.
 * Force miss. The control register has reserved read-write bits in A0. A1
   makes ``CTRL[0]`` a force-miss bit, which gates the lookup-valid term of
   each port's hit register. The compare inputs are untouched. The plan's
   gating point, the input of the lookup-valid register, also stops the
   lookup that sends a page to the page TLB, so no miss would reach it.
 
-The A1 layout carries the force-miss change, in one spare gate for each
-port. The device-memory trim does not fit in spare cells. The registered
-flags come out after the trim decision, the layout removed the two flags
-that nothing reads in A0, and the ``vstart + 1`` case needs an element
-address that no A0 net carries. The trim is therefore in the A1 RTL and
-testbench only, and stays open until A0 carries the trim logic behind an
-enable that a spare gate can set.
+The A1 layout carries both changes: force miss in one spare gate for each
+port, and the trim enable in one spare inverter.
 
 Each net that A1 changes keeps at least 150 ps of setup slack at SS in A0,
-because a spare gate 18 um away costs about 80 ps.
+because a spare gate 18 um away costs about 80 ps. Timing analysis does not
+know the value of the trim enable register, so the paths that it starts are
+timed and repaired in A0 like any other. Its moved D input carries a
+constant and has no timing path.

@@ -23,46 +23,49 @@ if {$routed} {
 # Nets of the respin
 # ---------------------------------------------------------------------------
 
-# Force miss gates the input of each port's lookup-valid register. The
-# device-memory trim reads the three flags of each piece and the trim point,
-# and joins the fault input of the trim logic (the fault bit of each port's
-# translation register, bit 0 of its xlate_t).
-set items {
-    {force-miss   {^u_range_tlb\.g_port\[\d\]\.lookup_valid_q}   D}
-    {trim-device  {^u_seg_former\.u_check\.trim_device\[}        {D QN}}
-    {trim-start   {^u_seg_former\.u_check\.trim_at_start\[}      {D QN}}
-    {trim-second  {^u_seg_former\.u_check\.trim_has_second\[}    {D QN}}
-    {trim-point   {^u_seg_former\.u_check\.trim_elem}            {D QN}}
-    {trim-fault   {^u_xlate_path\.t_tr_q\[(0|46)\]}              QN}
-}
-set least [expr {[info exists ::env(A1_SLACK_MIN)] ? $::env(A1_SLACK_MIN) : 150}]
+# Force miss gates the lookup-valid term of each port's hit register, from
+# the inverted output of CTRL[0]. Those nets keep the specification's
+# reserve for a spare gate's wire. The device-memory trim enable changes
+# only its D input, which carries a constant, and its paths through the trim
+# logic to the stage C registers are timed in A0 already, so they need only
+# to meet. Each item gives its worst pin.
+set reserve [expr {[info exists ::env(A1_SLACK_MIN)] ? $::env(A1_SLACK_MIN) : 150}]
+set items [list \
+    [list force-miss    {^u_range_tlb\.g_port\[\d\]\.hit_q}          D  $reserve] \
+    [list force-control {^u_csr\.ctrl_reserved\[0\]}                 QN $reserve] \
+    [list trim-enable   {^u_seg_former\.u_check\.device_trim_en}      QN 0] \
+    [list trim-point    {^u_seg_former\.u_check\.(trim_|c_keep|c_cut)} D  0]]
 
 set lines {}
 set failures 0
 foreach item $items {
-    lassign $item label pattern terms
+    lassign $item label pattern term least
     set found 0
+    set worst inf
+    set worst_name ""
     foreach inst [[ord::get_db_block] getInsts] {
         set name [string map {\\ ""} [$inst getName]]
-        if {![regexp $pattern $name]} continue
+        if {![regexp $pattern $name] || [$inst findITerm $term] eq "NULL"} continue
         incr found
-        foreach term $terms {
-            set pin [get_pins "[string map {\\ \\\\} [$inst getName]]/$term"]
-            set slack [get_property $pin slack_max]
-            set verdict [expr {$slack >= $least ? "PASS" : "FAIL"}]
-            if {$verdict eq "FAIL"} { incr failures }
-            lappend lines [format "%-8s %-12s %-58s %-3s %9.1f  %s" $stage $label $name $term $slack $verdict]
+        set slack [get_property [get_pins "[string map {\\ \\\\} [$inst getName]]/$term"] slack_max]
+        if {$slack < $worst} {
+            set worst $slack
+            set worst_name $name
         }
     }
     if {!$found} {
         incr failures
-        lappend lines [format "%-8s %-12s %-58s %-3s %9s  %s" $stage $label "no register matches" - - FAIL]
+        lappend lines [format "%-8s %-14s %-52s %-3s %5s %9s %6s  %s" $stage $label "no register matches" - 0 - $least FAIL]
+        continue
     }
+    set verdict [expr {$worst >= $least ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr failures }
+    lappend lines [format "%-8s %-14s %-52s %-3s %5d %9.1f %6s  %s" $stage $label $worst_name $term $found $worst $least $verdict]
 }
 
 set handle [open $::env(A1_REPORT) w]
-puts $handle [format "%-8s %-12s %-58s %-3s %9s  %s" Stage Change Register Pin "Slack ps" "At least $least"]
+puts $handle [format "%-8s %-14s %-52s %-3s %5s %9s %6s  %s" Stage Change "Worst register" Pin Count "Slack ps" Needed Verdict]
 puts $handle [join $lines "\n"]
 close $handle
 puts [join $lines "\n"]
-puts "A1 slack on $stage: $failures below $least ps"
+puts "A1 slack on $stage: $failures items short"

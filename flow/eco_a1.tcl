@@ -2,10 +2,6 @@
 # eco_a1.tcl    A1 spare-cell change on the A0 routed layout
 # ---------------------------------------------------------------------------
 
-# Only the force-miss change is made here. The device-memory trim has no
-# mapping onto spare gates on A0's nets, since every trim decision is taken
-# ahead of the stage C registers.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/a0_final.odb
@@ -256,7 +252,26 @@ foreach port {0 1} {
     lappend changes [list $port $spare $pins $source $sinks]
 }
 
-set touched [list [$control_inverted getName]]
+# ---------------------------------------------------------------------------
+# Device-memory trim: plan
+# ---------------------------------------------------------------------------
+
+# The enable register loads a tie-low net in A0. Its D input moves to a
+# spare inverter, whose own input stays on its tie, so it loads 1.
+set enable [::a1::register u_seg_former.u_check.device_trim_en]
+set enable_tie [[$enable findITerm D] getNet]
+if {$enable_tie eq "NULL" || ![::a1::is_tie_net $enable_tie]} {
+    error "[$enable getName] does not load a tie-low net"
+}
+set enable_out [::a1::output_net $enable]
+lassign [::a1::centre $enable] x y
+lassign [::a1::nearest_spare inv $x $y] inverter distance
+puts [format "Device trim: %s, %.1f um from %s; D moves from %s" \
+    [$inverter getName] $distance [$enable getName] [$enable_tie getName]]
+
+# The enable's own output is reported, since its paths are the ones that
+# come alive. The moved D input carries a constant and has no path.
+set touched [list [$control_inverted getName] [$enable_out getName]]
 foreach change $changes {
     lassign $change port spare pins source sinks
     lappend touched [$source getName] [[[lindex $sinks 0] getNet] getName]
@@ -303,6 +318,16 @@ foreach change $changes {
     $spare setDoNotTouch 1
 }
 lappend eco_nets $control_inverted
+
+# Device-memory trim enable
+set enable_net [odb::dbNet_create $block a1_device_trim_en]
+$inverter setDoNotTouch 0
+$enable_tie setDoNotTouch 0
+[$enable findITerm D] disconnect
+[$inverter findITerm Y] connect $enable_net
+[$enable findITerm D] connect $enable_net
+$inverter setDoNotTouch 1
+lappend eco_nets $enable_tie $enable_net
 set eco_nets [lsort -unique $eco_nets]
 
 # The base layers stay: every cell keeps its place, orientation and master.

@@ -437,6 +437,7 @@ module vtu #(
   logic                        pk_overlap;
   logic [7:0]                  pk_vstart;
   logic [5:0]                  pk_size_m1;
+  logic [12:0]                 pk_step;
   logic                        pk_op_first;
   logic                        pk_op_end;
   logic                        pk_op_empty;
@@ -500,6 +501,7 @@ module vtu #(
     .pk_overlap       (pk_overlap),
     .pk_vstart        (pk_vstart),
     .pk_size_m1       (pk_size_m1),
+    .pk_step          (pk_step),
     .pk_op_first      (pk_op_first),
     .pk_op_end        (pk_op_end),
     .pk_op_empty      (pk_op_empty),
@@ -619,6 +621,7 @@ module vtu #(
     .pk_overlap     (pk_overlap),
     .pk_vstart      (pk_vstart),
     .pk_size_m1     (pk_size_m1),
+    .pk_step        (pk_step),
     .pk_op_first    (pk_op_first),
     .pk_op_end      (pk_op_end),
     .pk_op_empty    (pk_op_empty),

@@ -58,6 +58,7 @@ package vtu_front_pkg;
     logic        overlap;
     logic [7:0]  vstart;
     logic [5:0]  size_m1;
+    logic [12:0] step;
     logic [15:0] asid;
   } op_info_t;
 

@@ -19,6 +19,7 @@ module vtu_seg_check (
   input  logic                  pk_overlap,
   input  logic [7:0]            pk_vstart,
   input  logic [5:0]            pk_size_m1,
+  input  logic [12:0]           pk_step,
   input  logic                  pk_op_first,
   input  logic                  pk_op_end,
   input  logic [2:0]            pc_valid,
@@ -55,7 +56,6 @@ module vtu_seg_check (
   output logic [2:0][39:0]      c_ppn,
 
   // Trim point
-  (* keep *)
   output logic [2:0]            trim_device,
   output logic                  trim_hit,
   output logic                  trim_done,
@@ -127,6 +127,15 @@ module vtu_seg_check (
   logic [2:0]       at_start;
   logic [2:0]       has_second;
   logic [2:0]       device;
+  logic [2:0]       device_trim;
+  logic [2:0]       stop;
+  logic [2:0]       stop_second;
+  logic [2:0][7:0]  stop_elem;
+  logic [2:0][7:0]  stop_elem_m1;
+  logic [2:0][12:0] second_offset;
+  logic [2:0][47:0] stop_va;
+  logic [2:0][1:0]  stop_cause;
+  logic [2:0]       stop_trims;
 
   always_comb begin
     second_elem = {1'b0, pk_vstart} + 9'd1;
@@ -142,6 +151,38 @@ module vtu_seg_check (
       device[i]      = page_attr[code[i]][ATTR_DEVICE];
       at_start[i]    = first[i] == pk_vstart;
       has_second[i]  = ({1'b0, first[i]} <= second_elem) & (second_elem <= {1'b0, last[i]});
+    end
+  end
+
+  // Device-memory trim enable. The register loads 0 in this stepping, so
+  // the trim below never acts. The A1 respin moves its D input to a spare
+  // inverter whose input is tied low, so the logic is placed and timed in
+  // A0 already.
+  logic device_trim_en;
+
+  always_ff @(posedge clk) begin
+    device_trim_en <= 1'b0;
+  end
+
+  // Device-memory trim. A device piece that starts at vstart trims at
+  // vstart + 1 when it holds that element, and not at all otherwise.
+  // Element vstart + 1 touches the page, so its offset from the page start
+  // lies between -64 and 4095 and 13 bits of the step give it exactly. A
+  // negative offset means it starts on the page before.
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      device_trim[i]   = device_trim_en & pc_valid[i] & pk_fof & device[i] & (past_start[i] | has_second[i]);
+      stop[i]          = bad[i] | device_trim[i];
+      stop_second[i]   = ~bad[i] & at_start[i];
+      stop_elem[i]     = stop_second[i] ? second_elem[7:0] : first[i];
+      stop_elem_m1[i]  = stop_second[i] ? pk_vstart : first_m1[i];
+      second_offset[i] = {1'b0, va[i][11:0]} - 13'(pc_head[6*i +: 6]) + pk_step;
+      stop_va[i]       = va[i];
+      if (stop_second[i]) begin
+        stop_va[i][11:0] = second_offset[i][12] ? 12'd0 : second_offset[i][11:0];
+      end
+      stop_cause[i]    = bad[i] ? piece_cause[i] : 2'd3;
+      stop_trims[i]    = ~bad[i] | past_start[i];
     end
   end
 
@@ -164,21 +205,21 @@ module vtu_seg_check (
   logic [1:0]       hit_cause;
   logic             hit_trims;
 
-  // First faulting piece in packet order
-  assign fault_sel[0] = bad[0];
-  assign fault_sel[1] = bad[1] & ~bad[0];
-  assign fault_sel[2] = bad[2] & ~bad[1] & ~bad[0];
+  // First faulting or device piece in packet order
+  assign fault_sel[0] = stop[0];
+  assign fault_sel[1] = stop[1] & ~stop[0];
+  assign fault_sel[2] = stop[2] & ~stop[1] & ~stop[0];
 
-  // An earlier fault of the operation masks every later one
+  // An earlier trim point of the operation masks every later one
   assign seen = trim_done & ~pk_op_first;
-  assign hit  = (|bad) & ~seen;
+  assign hit  = (|stop) & ~seen;
 
   // Compares against every candidate point, ahead of the select
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       for (int j = 0; j < 3; j++) begin
-        first_ge[i][j] = first[i] >= first[j];
-        last_ge[i][j]  = last[i] >= first[j];
+        first_ge[i][j] = first[i] >= stop_elem[j];
+        last_ge[i][j]  = last[i] >= stop_elem[j];
       end
       first_ge_old[i] = first[i] >= trim_elem;
       last_ge_old[i]  = last[i] >= trim_elem;
@@ -192,11 +233,11 @@ module vtu_seg_check (
     hit_cause   = '0;
     hit_trims   = 1'b0;
     for (int j = 0; j < 3; j++) begin
-      hit_elem    = hit_elem | ({8{fault_sel[j]}} & first[j]);
-      hit_elem_m1 = hit_elem_m1 | ({8{fault_sel[j]}} & first_m1[j]);
-      hit_va      = hit_va | ({48{fault_sel[j]}} & va[j]);
-      hit_cause   = hit_cause | ({2{fault_sel[j]}} & piece_cause[j]);
-      hit_trims   = hit_trims | (fault_sel[j] & past_start[j]);
+      hit_elem    = hit_elem | ({8{fault_sel[j]}} & stop_elem[j]);
+      hit_elem_m1 = hit_elem_m1 | ({8{fault_sel[j]}} & stop_elem_m1[j]);
+      hit_va      = hit_va | ({48{fault_sel[j]}} & stop_va[j]);
+      hit_cause   = hit_cause | ({2{fault_sel[j]}} & stop_cause[j]);
+      hit_trims   = hit_trims | (fault_sel[j] & stop_trims[j]);
     end
   end
 
@@ -228,7 +269,7 @@ module vtu_seg_check (
     end else if (take) begin
       c_valid   <= 1'b1;
       trim_hit  <= hit;
-      trim_done <= seen | (|bad);
+      trim_done <= seen | (|stop);
     end else if (advance) begin
       c_valid   <= 1'b0;
     end
@@ -241,10 +282,6 @@ module vtu_seg_check (
     end
   end
 
-  // Device bit and the two start flags stay for the metal-only trim change
-  (* keep *) logic [2:0] trim_at_start;
-  (* keep *) logic [2:0] trim_has_second;
-
   always_ff @(posedge packet_clk) begin
     c_tag           <= pk_tag;
     c_overlap       <= pk_overlap;
@@ -255,8 +292,6 @@ module vtu_seg_check (
     trim_code       <= hit_cause;
     trim_addr       <= hit_va;
     trim_device     <= device;
-    trim_at_start   <= at_start;
-    trim_has_second <= has_second;
     for (int i = 0; i < 3; i++) begin
       c_keep[i]   <= pc_valid[i] & ~drop[i];
       c_cut[i]    <= cut[i];

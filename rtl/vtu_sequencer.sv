@@ -168,6 +168,7 @@ module vtu_sequencer
     op_info_q.overlap  <= rd_word.overlap;
     op_info_q.vstart   <= rd_word.vstart;
     op_info_q.size_m1  <= 6'(rd_size - 7'd1);
+    op_info_q.step     <= rd_word.strided ? rd_word.stride[12:0] : 13'(rd_size);
     op_info_q.asid     <= rd_word.asid;
     op_unit_q          <= ~rd_word.strided;
     op_empty_q         <= rd_count == 9'd0;

@@ -54,6 +54,7 @@ module vtu_xlate_path
   output logic              pk_overlap,
   output logic [7:0]        pk_vstart,
   output logic [5:0]        pk_size_m1,
+  output logic [12:0]       pk_step,
   output logic              pk_op_first,
   output logic              pk_op_end,
   output logic              pk_op_empty,
@@ -618,6 +619,7 @@ module vtu_xlate_path
   logic          t_overlap_q;
   logic [7:0]    t_vstart_q;
   logic [5:0]    t_size_m1_q;
+  logic [12:0]   t_step_q;
   packet_t       t_pkt_q;
   logic [1:0]    t_tr_valid_q;
   xlate_t [1:0]  t_tr_q;
@@ -650,6 +652,7 @@ module vtu_xlate_path
     t_overlap_q <= t_op.overlap;
     t_vstart_q  <= t_op.vstart;
     t_size_m1_q <= t_op.size_m1;
+    t_step_q    <= t_op.step;
     if (take_short) begin
       t_pkt_q      <= short_pkt;
       t_tr_valid_q <= pages_used(short_pkt.pc);
@@ -671,6 +674,7 @@ module vtu_xlate_path
   assign pk_overlap  = t_overlap_q;
   assign pk_vstart   = t_vstart_q;
   assign pk_size_m1  = t_size_m1_q;
+  assign pk_step     = t_step_q;
   assign pk_op_first = t_pkt_q.op_first;
   assign pk_op_end   = t_pkt_q.op_end;
   assign pk_op_empty = t_pkt_q.op_empty;
