@@ -1,6 +1,8 @@
+diff --git a/tb/vtu_ref_model.sv b/tb/vtu_ref_model.sv
+index 71485b5..6e6caca 100644
 --- a/tb/vtu_ref_model.sv
 +++ b/tb/vtu_ref_model.sv
-@@ -176,7 +176,7 @@
+@@ -176,7 +176,7 @@ package vtu_ref_model_pkg;
      function xlate_t translate(int version, bit [35:0] vpn, bit [15:0] asid);
        xlate_t    x;
        pte_t      pte;
@@ -9,7 +11,7 @@
        bit [35:0] offset;
        bit [35:0] high;
        x = '{default: 0};
-@@ -278,7 +278,7 @@
+@@ -278,7 +278,7 @@ package vtu_ref_model_pkg;
          op.cycles_expected = (op.pages_touched + 1) / 2;
        end
  
@@ -18,7 +20,7 @@
        foreach (op.pieces[j]) begin
          xlate_t x     = translate(committed_version, op.pieces[j].vpn, d.asid);
          int     cause = x.fault ? 1 : (permitted(x, d) ? 0 : 2);
-@@ -301,6 +301,18 @@
+@@ -301,6 +301,18 @@ package vtu_ref_model_pkg;
            op.cut(op.pieces[j].elem);
            break;
          end
@@ -37,9 +39,11 @@
        end
  
        pending.push_back(op);
+diff --git a/tb/vtu_tb.sv b/tb/vtu_tb.sv
+index 669b186..928079c 100644
 --- a/tb/vtu_tb.sv
 +++ b/tb/vtu_tb.sv
-@@ -1556,10 +1556,10 @@
+@@ -1624,10 +1624,10 @@ module vtu_tb;
      send_isolated(stim.make_desc(0, 1, VA_CLEAN + 48'h4_0000, 48'd8192, 16, 0, 3), op);
      expect_latency("stride 8192, first pages in one page TLB bank", op, 15);
  
@@ -53,10 +57,11 @@
      reg_write('h000, 32'h0);
  
      // Empty operations
-@@ -1604,6 +1604,120 @@
+@@ -1671,6 +1671,120 @@ module vtu_tb;
+     end
    endtask
  
-   // -------------------------------------------------------------------------
++  // -------------------------------------------------------------------------
 +  // Test: A1 device trim and force miss, then a random mix
 +  // -------------------------------------------------------------------------
 +
@@ -170,11 +175,10 @@
 +    test_random();
 +  endtask
 +
-+  // -------------------------------------------------------------------------
+   // -------------------------------------------------------------------------
    // Run
    // -------------------------------------------------------------------------
- 
-@@ -1659,6 +1773,7 @@
+@@ -1727,6 +1841,7 @@ module vtu_tb;
        "axi_reset":    test_axi_reset();
        "directed":     test_directed();
        "random":       test_random();

@@ -793,7 +793,8 @@ module vtu_tb;
   // -------------------------------------------------------------------------
 
   task automatic test_walks();
-    int walks_before;
+    int        walks_before;
+    bit [35:0] set_pages[3] = '{36'h931, 36'h2031, 36'h631};
 
 
     setup_ranges();
@@ -826,6 +827,20 @@ module vtu_tb;
     drain();
     if (u_walker.requests_for(36'h831, 1) != 1)
       model.error($sformatf("page 831 walked %0d times, expected once", u_walker.requests_for(36'h831, 1)));
+
+    // Three more odd pages of set 0x18 fill its other ways, and all four
+    // are found again
+    foreach (set_pages[k]) begin
+      send(stim.make_desc(0, 0, {set_pages[k], 12'h000}, 0, 4, 0, 3));
+      drain();
+    end
+    send(stim.make_desc(0, 0, VA_WALK + 48'h3_1000, 0, 4, 0, 3));
+    foreach (set_pages[k])
+      send(stim.make_desc(0, 0, {set_pages[k], 12'h800}, 0, 4, 0, 3));
+    drain();
+    expect_walks("four ways of one set", 36'h831, 1, 1);
+    foreach (set_pages[k])
+      expect_walks("four ways of one set", set_pages[k], 1, 1);
 
     // One VPN in three ASIDs, and global pages seen from every ASID
     for (int asid = 1; asid <= 3; asid++) begin
@@ -1022,6 +1037,35 @@ module vtu_tb;
     expect_walks("flush by ASID, other ASID", 36'h810, 2, 2);
     expect_walks("flush by ASID, global page", 36'h904, 1, 2);
 
+    // A flush by ASID that starts as an operation enters the pipeline holds
+    // it at some stage, and STATUS.busy stays set while it waits. The AXI
+    // master runs without random delays so that each step of the sweep
+    // moves the flush by one cycle.
+    u_axi.random_delays = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      vtu_ref_op held;
+      bit        waiting = 0;
+      fork
+        flush_asid(3);
+        begin
+          cycles(delay);
+          send(stim.make_desc(0, 1, VA_RANGE0 + 48'h100, 48'd64, 4, 0, 3));
+          wait_sent();
+          held = last_accepted;
+        end
+      join
+      read_status(status);
+      foreach (model.pending[k])
+        if (model.pending[k] == held)
+          waiting = 1;
+      if (waiting && !status[0])
+        model.error($sformatf("STATUS %b read while op tag %0d waits behind a flush by ASID, expected busy",
+                              status[3:0], held.desc.tag));
+      wait_flush_idle();
+      drain();
+    end
+    u_axi.random_delays = 1;
+
     // A changed mapping is seen after the flush
     model.set_pte(16'd1, 36'h812, stim.make_pte(stim.walk_ppn(36'h812, 1) + 40'h55, 1, 1, 0, 1));
     flush_asid(1);
@@ -1091,6 +1135,13 @@ module vtu_tb;
     $display("Output stopped: %0d descriptors accepted before desc_ready fell", accepted);
     u_seg_ready.stall_cycles  = 0;
     u_trim_ready.stall_cycles = 0;
+    drain();
+
+    // Reports held back while segments flow
+    u_seg_ready.percent       = 100;
+    u_trim_ready.stall_cycles = 300;
+    for (int k = 0; k < 8; k++)
+      send(stim.make_desc(0, 0, VA_XONLY + 48'(k * 64), 0, 4, 0, 3));
     drain();
 
     // Bursts of stalls in both consumers
@@ -1518,6 +1569,12 @@ module vtu_tb;
       model.error($sformatf("unit-stride from 0x1FE00: page 0x20 segment at edge %0d, expected 15 at the latest", edge_20));
     else
       $display("unit-stride from 0x1FE00: page 0x20 segment at edge %0d", edge_20);
+
+    // Elements split at each boundary from page 0x1D to 0x20, the last page a page TLB hit
+    for (int nf = 1; nf < 8; nf = 2 * nf + 1) begin
+      send_isolated(stim.make_desc(0, 1, 48'h1_DFF8, 48'd4096, 3, 0, 3, nf, 0, 1), op);
+      send_isolated(stim.make_desc(1, 1, 48'h1_E004 - 48'(8 * nf + 8), 48'd4096, 3, 0, 3, nf, 0, 1), op);
+    end
 
     // Operations wholly on page TLB hits
     send(stim.make_desc(0, 1, VA_CLEAN, 48'd512, 256, 0, 3));
