@@ -73,6 +73,16 @@ what   = "constant_output"
 names  = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is 0"
 
+[[allow]]
+what   = "constant_output"
+names  = ["trim_vl[8]"]
+reason = "a trim point, device-memory ones included, is the index of an element below vl, and vl is at most 256, so bit 8 of trim_vl is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the registers are 32-bit words, and the slave ignores the byte offset in address bits 1 and 0"
+
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
