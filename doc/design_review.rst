@@ -84,10 +84,11 @@ S4     ``rst_n`` asserts near an ``axi_clk`` edge: the  High      Two flops afte
 S5     Walk for VPN X, ASID 1 in flight at a core       High      Input ``ptw_idle``: after a core reset no walk    ``core_reset`` (same VPN and ASID)
        reset; after it a new walk for the same X and              is sent until it has been seen high
        ASID matched the stale response
-S6     First synthesis at 11 lanes: 12,340              Medium    Each core-domain chain holds at most 800 flops    Scan-chain check on the placed design
-       registers and about 250 spare flops against                (12,800 places), so shift takes up to 8 us a      (``check-floorplan``, ``check-scan``)
-       16 core chains of at most 600 flops (9,600                 pattern at 100 MHz. The port list keeps 17
-       places)                                                    chains
+S6     First synthesis at 11 lanes: 12,340              Medium    Each core-domain chain holds at most 820 flops    Scan-chain check on the placed design
+       registers and about 250 spare flops against                (13,120 places; 800 until the A0 trim logic of    (``check-floorplan``, ``check-scan``)
+       16 core chains of at most 600 flops (9,600                 V12 brought 12,948 scan flops), so shift takes
+       places)                                                    up to 8.2 us a pattern at 100 MHz. The port
+                                                                  list keeps 17 chains
 R13    The plan's three-cycle hold of the front at an   Low       Change: no hold. The long path keeps order by     ``directed`` (page-TLB-only operations),
        operation's first range miss cost three cycles             itself, and an operation that starts while it     ``workload``
        per such operation and had no function once the            holds items takes it from its start

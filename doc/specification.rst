@@ -308,11 +308,13 @@ routing starts.
 --------
 
 Scan has 16 chains in the core domain and 1 in the AXI domain, stitched by
-location after global placement. A core-domain chain holds at most 800
+location after global placement. A core-domain chain holds at most 820
 flops. The plan's 600 could not hold the registers of the full-size design
-(run r01). The scan ports
-stand in the RTL, with outputs tied low, and are rewired in the layout. The
-flops of the reset wrappers are not in any chain.
+(run r01). With the device-memory trim logic of section 7.3 and the spare
+flops, the core domain has 12,948 scan flops, or 810 a chain, and 820 leaves
+room for 172 more. The scan ports stand in the RTL, with outputs tied low,
+and are rewired in the layout. The flops of the reset wrappers are not in
+any chain.
 
 7.2 Spare cells
 ---------------

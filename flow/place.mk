@@ -15,4 +15,4 @@ export SPARE_SHARE        = 0.032
 export SPARE_PITCH        = 12
 export SPARE_CLUSTER_SETS = 3
 export SPARE_CLUSTERS     = seg_former.*trim range_tlb.*port[^[:alnum:]]*0 range_tlb.*port[^[:alnum:]]*1
-export SCAN_CHAIN_MAX     = 800
+export SCAN_CHAIN_MAX     = 820

@@ -10,4 +10,4 @@ export MACRO_ROWS_HALO_Y     = 0.54
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
-export SCAN_CHAIN_MAX        = 800
+export SCAN_CHAIN_MAX        = 820
