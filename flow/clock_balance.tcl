@@ -106,9 +106,14 @@ puts [format "Clock balance: %d buffers ahead of the AXI tree, AXI %.1f against 
 
 # The tree builder may also delay a leaf on purpose, by 100 ps one time for
 # the reset synchronizer's flops, whose port gates then fall outside
-# sign-off's window of 5% of the period around the mean arrival. The sinks
-# of a leaf more than 40 ps off the mean join the nearest leaf that is not.
-# A sink moves only to a leaf behind the same clock gate, or the same port.
+# sign-off's window of 5% of the period around the mean arrival. A leaf
+# also runs late when SRAM clock buffers load its parent. Each leaf more
+# than 40 ps off the mean is fed instead from the parent of the nearest
+# leaf that is not, behind the same clock gate or the same port.
+#
+# The leaf keeps its own sinks. Moved onto the other leaf, they can load it
+# far past the tree's cluster limits (six leaves of the west input register
+# made one buffer drive 86 clock pins over 33 um, at 66 ps of slew).
 proc gate_of {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         if {[llength [$net getBTerms]]} { return port }
@@ -124,6 +129,24 @@ proc gate_of {net} {
     return ""
 }
 
+# Buffer input pin of a leaf, or nothing where a gate or the port drives it
+proc leaf_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { return "" }
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isInputSignal]} { return $pin }
+        }
+    }
+    return ""
+}
+
+proc mean_of {entries} {
+    set sum 0.0
+    foreach entry $entries { set sum [expr {$sum + [lindex $entry 1]}] }
+    expr {$sum / [llength $entries]}
+}
+
 set leaves {}
 foreach iterm $core_sinks {
     dict lappend leaves [$iterm getNet] [list $iterm [latency $iterm]]
@@ -131,49 +154,60 @@ foreach iterm $core_sinks {
 set late {}
 set kept {}
 dict for {leaf entries} $leaves {
-    set sum 0.0
-    foreach entry $entries { set sum [expr {$sum + [lindex $entry 1]}] }
-    if {abs($sum / [llength $entries] - $target) > 40} {
+    if {abs([mean_of $entries] - $target) > 40} {
         dict set late $leaf $entries
-    } else {
-        set gate [gate_of $leaf]
-        foreach entry $entries { dict lappend kept $gate [lindex $entry 0] }
+    } elseif {[leaf_input $leaf] ne ""} {
+        dict lappend kept [gate_of $leaf] $leaf
     }
 }
-set moved 0
-dict for {leaf entries} $late {
-    set gate [gate_of $leaf]
-    if {![dict exists $kept $gate]} continue
-    foreach entry $entries {
-        set iterm [lindex $entry 0]
-        lassign [[$iterm getInst] getLocation] x y
-        set best ""
-        set best_distance 0
-        foreach other [dict get $kept $gate] {
-            lassign [[$other getInst] getLocation] ox oy
-            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $other
-                set best_distance $distance
-            }
-        }
-        set net [$best getNet]
-        $iterm disconnect
-        $iterm connect $net
-        incr moved
-    }
 
-    # The leaf's buffer drives nothing now.
-    set loads 0
-    set driver ""
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+set moved {}
+dict for {leaf entries} $late {
+    set input [leaf_input $leaf]
+    set gate [gate_of $leaf]
+    if {$input eq "" || ![dict exists $kept $gate]} continue
+    set old [$input getNet]
+    lassign [[$input getInst] getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach other [dict get $kept $gate] {
+        if {[[leaf_input $other] getNet] eq $old} continue
+        lassign [[[leaf_input $other] getInst] getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
     }
-    if {!$loads && $driver ne ""} {
+    if {$best eq ""} continue
+    $input disconnect
+    $input connect [[leaf_input $best] getNet]
+    lappend moved $leaf
+
+    # Buffers that drive nothing now
+    while {[llength [$old getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set next ""
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal]} { set next [$pin getNet] }
+        }
         odb::dbInst_destroy $driver
-        odb::dbNet_destroy $leaf
+        odb::dbNet_destroy $old
+        if {$next eq "" || $next eq "NULL"} break
+        set old $next
     }
 }
 estimate_parasitics -placement
-puts [format "Clock balance: %d sinks of %d leaves more than 40 ps off the mean moved to the nearest other leaf" \
-    $moved [dict size $late]]
+
+set worst 0.0
+foreach leaf $moved {
+    set sinks [lmap entry [dict get $late $leaf] { lindex $entry 0 }]
+    set worst [expr {max($worst, abs([mean_latency $sinks] - $target))}]
+}
+puts [format "Clock balance: %d of %d leaves more than 40 ps off the mean fed from the parent of the nearest other leaf, now at most %.1f ps off" \
+    [llength $moved] [dict size $late] $worst]
