@@ -4,9 +4,9 @@ vtu,bench_page_hit_latency,15
 vtu,bench_range_hit_latency,12
 vtu,bench_strided_extra_cycles,0
 vtu,bench_unit_extra_cycles,0
-vtu,cell_area_um2,9894.79
-vtu,core_area_um2,25342.7
-vtu,die_area_um2,26108.4
+vtu,cell_area_um2,10132.6
+vtu,core_area_um2,25711
+vtu,die_area_um2,26481.9
 vtu,excepted_endpoints,48
 vtu,exceptions,6
 vtu,hold_slack_ns,0.009025
@@ -14,6 +14,24 @@ vtu,max_delays_ns,0.5
 vtu,period_ns,1.111
 vtu,power_mw,98.4591
 vtu,setup_slack_ns,0.045544
-vtu,synth_cells,51896
+vtu,synth_cells,53432
 vtu,timed_endpoints,54134
-vtu,wire_length_um,516921
+vtu,wire_length_um,534761
+vtu_a1,bench_cycles,8598
+vtu_a1,bench_page_hit_latency,15
+vtu_a1,bench_range_hit_latency,12
+vtu_a1,bench_strided_extra_cycles,0
+vtu_a1,bench_unit_extra_cycles,0
+vtu_a1,cell_area_um2,10132.6
+vtu_a1,core_area_um2,25711
+vtu_a1,die_area_um2,26481.9
+vtu_a1,excepted_endpoints,48
+vtu_a1,exceptions,6
+vtu_a1,hold_slack_ns,0.00508
+vtu_a1,max_delays_ns,0.5
+vtu_a1,period_ns,1.111
+vtu_a1,power_mw,98.687
+vtu_a1,setup_slack_ns,0.047435
+vtu_a1,synth_cells,52388
+vtu_a1,timed_endpoints,54778
+vtu_a1,wire_length_um,534807
