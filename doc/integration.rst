@@ -17,7 +17,7 @@ specification.
 =================
 
 Both steppings, A0 and A1, are delivered with the views below. They are
-built by ``make views`` (A0) and ``make views-a1`` (A1) under
+built by ``make views`` (A0) and ``make a1-views`` (A1) under
 ``build/vtu/views`` and ``build/vtu_a1/views``.
 
 ====================  ==============================================================

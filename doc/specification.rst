@@ -241,10 +241,10 @@ carry the macros' pin escapes and hold buffers. The core area follows as
 With the pre-synthesis estimate of 6,000 um2 of standard cells, 6,190 um2 of
 macros and about 1,730 um2 of channels, the core is about 221 um by 88 um.
 The floorplan script computes the outline from the synthesized netlist by the
-same formula. At the RTL freeze (run r08) 7,959 um2 of synthesized cells,
-916 um2 of scan-flop growth and 218 um2 of spares give 9,094 um2 of logic,
-so the core is 25,326 um2, 251.64 um by 100.71 um, in a die of 253.80 um by
-102.87 um.
+same formula. At the RTL freeze (run r12) 8,112 um2 of synthesized cells,
+926 um2 of scan-flop growth and 224 um2 of spares give 9,263 um2 of logic,
+so the core is 25,652 um2, which the row and track grid rounds to 253.26 um
+by 101.52 um, in a die of 255.42 um by 103.68 um.
 
 5.2 Placement
 -------------

@@ -29,4 +29,7 @@ r07    afc8afb     11       Routed                    +18.1 (GRT)   0         +4
 r08    5cd6e5c     11       Routed, full sign-off     +79.0         0         +4.7     0           0      9,894    Record r08
 r09    a8c9ef7     11       Routed, sign-off checks   +45.5         0         +9.0     0           0      n/a      Unread inputs unbuffered, record r08
 r10    a8c9ef7     11       Routed, full sign-off     +45.5         0         +9.0     0           0      9,895    SIGNOFF OPEN, 26 passed, record r08
+r11    9855885     11       Routed, sign-off checks   +47.4         0         +5.1     0           0      n/a      Trim logic in A0, slew 29.2 ps, record r11
+r12    9855885     11       Routed, full sign-off     +47.4         0         +5.1     0           0      10,133   Clean make signoff of 093d541, record r12
+r13    9855885     11       Routed, full sign-off     +29.7         0         +5.5     0           0      10,131   Clean make signoff of 03cabd7, PASS, r12
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================
