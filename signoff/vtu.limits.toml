@@ -87,3 +87,13 @@ max    = 0
 [[goal]]
 figure = "bench_unit_extra_cycles"
 max    = 0
+
+# ------------------------------------------------------------------
+# Outline, frozen with the RTL
+# ------------------------------------------------------------------
+
+# Core 253.26 x 101.52 um in a die of 255.42 x 103.68 um (26,482 um2),
+# from 52% starting utilization including spares at 2.5:1.
+[[goal]]
+figure = "die_area_um2"
+max    = 26490
