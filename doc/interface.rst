@@ -49,10 +49,13 @@ starts at
 taken modulo 2^48, and covers the ``S`` bytes from ``VA(i)``. An element
 touches one page, or two adjacent pages when it is split by a page boundary.
 A *piece* is the part of one element on one page. Every element gives one or
-two pieces.
+two pieces. The two pieces of a split element are taken in *walk order*: the
+piece on the lower page first, except in a strided operation with a negative
+stride, where the piece on the higher page comes first.
 
 A strided operation is *overlapping* when ``|stride| < S`` (stride 0
-included). All other operations are *regular*.
+included), so that consecutive elements share bytes. All other operations are
+*regular*.
 
 2. Ports
 ========
@@ -331,9 +334,14 @@ those elements touches ``P``. Its fields are:
 * ``seg_device``: the device bit of page ``P``.
 * ``seg_last``: this is the last segment of the operation.
 
-In an overlapping operation, the elements between ``a`` and ``b`` may also be
-split; each is clipped at the page edge, and the consumer derives its bytes
-from the stride.
+Every element from ``a`` to ``b`` is clipped at the edges of page ``P``. In a
+regular operation only ``a`` and ``b`` can be split, and ``seg_head`` and
+``seg_tail`` give their bytes on ``P``. In an overlapping operation the
+elements between them may be split too, and the consumer finds their bytes
+from the stride. For example, a load with stride 1, ``eew`` 8, base 0x1FFA
+and ``vl`` 16 can send the elements 0 to 5 on page 0x1 as one segment
+(``seg_head`` 0, ``seg_tail`` 0), and the elements 0 to 15 on page 0x2 as
+another (``seg_head`` 6, ``seg_tail`` 7, ``seg_pa`` the PA of VA 0x2000).
 
 The rules below hold for every operation. The partition of the operation's
 pieces into segments is otherwise free: a run of pieces on one page may leave
@@ -344,9 +352,10 @@ in one segment or in several.
    operation is trimmed or raises an exception (section 4.3). No other piece
    is sent.
 2. The segments of an operation are sent in order of their first element.
-   Two segments with the same first element are sent in order of
-   ``seg_head``, the lower first. The empty segment of rule 4 is the
-   operation's last, whatever its fields.
+   Two segments with the same first element are sent in walk order: the one
+   on the lower page first, or, for a negative stride, the one on the higher
+   page first. The empty segment of rule 4 is the operation's last, whatever
+   its fields.
 3. Segments of different operations are sent in the order in which the
    operations were accepted.
 4. Exactly one segment of each operation has ``seg_last`` = 1, and it is the
@@ -356,15 +365,14 @@ in one segment or in several.
    operation with ``vstart >= vl`` sends only an empty segment.
 5. The operation's trim or fault report, if any, is transferred no later than
    its last segment.
-6. A regular operation sends at most two segments in one cycle, in one
-   transfer. An overlapping operation sends each element's pieces as
-   segments of one element.
+6. An operation sends at most two segments in one cycle, in one transfer.
 
 4.3 Faults, exceptions and trimming
 -----------------------------------
 
-The faulting piece of an operation is the first piece, in the order of rule 2
-of section 4.2, whose page has a walker fault or a permission fault. Let
+The faulting piece of an operation is the first piece whose page has a
+walker fault or a permission fault, with pieces taken in element order and
+the two pieces of one element in walk order. Let
 ``a`` be its element.
 
 * With ``desc_fof`` = 1 and ``a > vstart``, the operation is trimmed. A report
@@ -421,15 +429,13 @@ Walker response after a core reset          Dropped; no request is sent until ``
                                             been seen at 1
 Walker response that matches nothing        Dropped
 AXI write and read offered together         The write is done first
-Core domain reset alone                     ``desc_ready``, ``seg_valid``, ``trim_valid`` and
-                                            ``ptw_req_valid`` fall at once. Queued and in-flight
-                                            operations are dropped without output, the page TLB
-                                            and range entries are invalidated, and every register
-                                            returns to its reset value. A pending AXI access is
-                                            held and performed once the core domain leaves reset,
-                                            so a write in flight may take effect twice. So is an
-                                            access taken in the first two ``axi_clk`` edges after
-                                            ``rst_n`` falls
+Core domain reset alone                     ``desc_ready``, ``seg_valid``, ``trim_valid``,
+                                            ``ptw_req_valid`` and the AXI ready outputs fall at
+                                            once. Queued and in-flight operations are dropped
+                                            without output, the page TLB and range entries are
+                                            invalidated, and every register returns to its reset
+                                            value. An AXI access in flight ends as in the table
+                                            below
 AXI domain reset alone                      The AXI ready and valid outputs fall at once. An
                                             access in flight is dropped without a response, and
                                             may or may not have taken effect. The core domain
@@ -438,9 +444,36 @@ AXI domain reset alone                      The AXI ready and valid outputs fall
 
 No transfer completes at the first rising edge after a reset asserts, or
 while it is held. After ``rst_n`` rises, ``desc_ready`` rises within 8 ``clk``
-edges; after ``axi_rst_n`` rises, the AXI ready outputs rise within 8
-``axi_clk`` edges, provided the core domain is out of reset. The first access
-in the first cycle that a port accepts one is handled normally.
+edges and the AXI ready outputs within 8 ``axi_clk`` edges. After
+``axi_rst_n`` rises, the AXI ready outputs rise within 8 ``axi_clk`` edges,
+provided the core domain is out of reset. The first access in the first cycle
+that a port accepts one is handled normally.
+
+The AXI domain keeps running through a core domain reset, so an access in
+flight when ``rst_n`` falls always ends with one response or with none, as
+the table below gives for each point of the access. "Taken" means that its
+address (and data) were transferred on the AXI ports. An access is never
+performed after the core domain leaves reset, and whatever it did before the
+reset is cleared by the reset, so no write takes effect twice.
+
+==========================================  ===================================================
+Point of the access when ``rst_n`` falls    Outcome
+==========================================  ===================================================
+Offered, not yet taken                      Not taken while the core domain is in reset, since
+                                            the readies are low. It is taken after the reset
+                                            ends, if still offered, and handled normally
+Taken, not yet acknowledged by the core     One response, offered within 4 ``axi_clk`` edges
+domain                                      after ``rst_n`` falls: OKAY when the core domain
+                                            still acknowledges the access before its reset takes
+                                            hold, and SLVERR (read data 0) otherwise. An access
+                                            answered with SLVERR was not performed, or was
+                                            performed in the last cycle before the reset took
+                                            hold and is cleared by it
+Acknowledged by the core domain             One response with OKAY and, for a read, the data
+                                            read before the reset
+Response offered, not yet taken             Offered, unchanged, until it is taken
+==========================================  ===================================================
+
 
 6. Performance
 ==============
@@ -473,14 +506,13 @@ takes three cycles more, once, because its later pieces move to the longer
 path. A page is new for an element when the element touches it and the
 element before it does not.
 
-* A regular strided operation takes ``ceil((vl - vstart) / LANES)`` cycles
-  when each group of ``LANES`` elements touches at most two new pages, and
-  one further cycle for each further two new pages.
+* A strided operation takes ``ceil((vl - vstart) / LANES)`` cycles when each
+  group of ``LANES`` elements touches at most two new pages, and one further
+  cycle for each further two new pages. This holds for every stride:
+  overlapping strides and stride 0, negative strides, and elements split by
+  page boundaries.
 * A unit-stride operation takes ``ceil(P / 2)`` cycles, where ``P`` is the
   number of pages it touches.
-* An overlapping operation takes one cycle for each element.
-* A strided operation with a negative stride whose elements are split by
-  page boundaries may take further cycles. Its throughput is not specified.
 
 Two missing pages of one parity in one cycle add one cycle. The cycles of an
 operation are counted between the first segments of it and of the next
@@ -500,8 +532,8 @@ Figure                      Definition                                  Goal
 ``page_hit_latency``        The same, first page missing the range TLB  <= 15
                             and hitting the page TLB
 ``strided_extra_cycles``    Largest excess of the edges between the     <= 0
-                            first segments of a regular strided
-                            operation A and the next operation B
+                            first segments of a strided operation A,
+                            of any stride, and the next operation B
                             over ``ceil((vl - vstart) / LANES)`` of
                             A, over pairs where B was accepted before
                             A's first segment left, every page of A

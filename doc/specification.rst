@@ -64,12 +64,23 @@ register, is ORed into every clock-gate enable so that a stage held by a
 stall still resets, and is the only reset of the registers of the
 cross-domain handshake. A reset of one domain therefore reaches the running
 other domain only through registers clocked in its own domain, at a timed
-edge. Every register but the eight flops of each domain's reset wrapper can
-be a scan flop (ASAP7 has no scan flop with an asynchronous reset).
+edge. Every register but the eight flops of each reset wrapper can be a scan
+flop (ASAP7 has no scan flop with an asynchronous reset).
 
 While the core domain is in reset, ``desc_ready`` is low and the AXI slave
-accepts no access. While the AXI domain is in reset, the core domain keeps
-translating with its last configuration.
+accepts no access. The AXI domain has its own copy of the core reset, a third
+wrapper on ``rst_n`` clocked by ``axi_clk``. Its four-flop chain forces the
+AXI ready outputs low at once, so every path to those ports starts at an
+``axi_clk`` register and keeps the port's whole budget. The first flop after
+its synchronizer asserts at the first ``axi_clk`` edge after ``rst_n`` falls.
+An access taken internally at that edge, while the ports were already low,
+is dropped before it becomes a request to the core domain. At the second edge
+that flop also ends any request still outstanding, with an SLVERR response.
+The core domain's ``rst`` has asserted by then, so no acknowledge can arrive,
+and the request is never seen after the core domain's release. The ready
+registers rise again only once the copy has released, which is after the
+core domain's own release. While the AXI domain is in reset, the core domain
+keeps translating with its last configuration.
 
 2.3 Modes
 ---------
@@ -142,13 +153,27 @@ Edge    Range-TLB hit (short path)                  Page-TLB hit (long path)
 
 A strided operation is walked in groups of ``LANES`` elements that start at
 ``vstart``. Lane ``k`` computes the address of element ``e + k`` and the pages
-of its first and last byte. A page is new for an element when the element
-touches it and the element before does not. The page detector cuts a group
+of its first and last byte. Each lane's two pages are taken in walk order, the
+lower first, or the higher first for a negative stride. A page is new for an
+element when the element touches it and the element before does not, which
+takes four page compares with the lane before. The page detector cuts a group
 into sub-groups of at most two new pages each, never splitting one element's
 pages, so a group that touches at most two new pages takes one cycle and one
 further cycle for each further two. Each sub-group's new pages go to the two
-lookup ports. An overlapping operation (``|stride|`` below the element size)
-is walked one element a cycle.
+lookup ports.
+
+A sub-group becomes a packet of runs, each run the elements of the sub-group
+that touch one page, clipped at its edges. Elements move monotonically
+through memory, so the elements that touch a page are consecutive. In a
+regular operation two elements share at most one page, so the runs follow one
+another in walk order: a run on the page held from the sub-group before, and
+one run for each new page, at most three. In an overlapping operation
+(``|stride|`` below the element size, stride 0 included) a group spans less
+than 700 bytes with the element before it, so it touches at most two pages.
+The first page in walk order is always held, except at the operation's first
+element, and the runs are one on each page, overlapping in their elements. A
+run ends at the last lane that touches its page, which the lane page
+compares give without a further compare.
 
 A unit-stride operation is walked by pages instead of lanes, two pages a
 cycle. The element index at each page boundary comes from a reciprocal
@@ -182,13 +207,15 @@ time.
 3.5 Segment former
 ------------------
 
-The segment former takes one packet a cycle: the pieces of a sub-group, at
-most three for a regular operation, with the translations of its new pages.
-It checks the permissions of each new page, finds the first faulting piece and
-sets the trim point there, and cuts every later piece. A run on one page stays
-open across sub-groups while no output slot is free, and leaves in any cycle
-with a free slot, so the first segment of an operation always leaves in its
-first output cycle. Page ends add at most two runs a cycle. The end of an
+The segment former takes one packet a cycle: the runs of a sub-group, at
+most three for a regular operation and two for an overlapping one, with the
+translations of its new pages. It checks the permissions of each new page,
+finds the first faulting piece and sets the trim point there, and cuts every
+later piece. A run on one page stays open across sub-groups while no output
+slot is free, and leaves in any cycle with a free slot, so the first segment
+of an operation always leaves in its first output cycle. The two runs of an
+overlapping packet are never joined to an open run, because the two slots
+take them in the same cycle. Page ends add at most two runs a cycle. The end of an
 operation can make a third, which waits in a one-entry spill register and
 leaves in the next cycle, ahead of the next operation's runs, so at most one
 run ever waits and the spill never holds the sequencer.
@@ -197,7 +224,9 @@ Fault-only-first trimming cuts the operation at the trim point, which is an
 element index. In A0 the trim point is the first element of the first
 faulting piece, when that element is past ``vstart``. Every run is cut at the
 trim point, recomputing its last element, lane mask and byte range, exactly as
-the last run is cut at ``vl``. A fault at the first element, or in an
+the last run is cut at ``vl``. A run cut back to its first element ends at
+that element's last byte on the page, found from the element's offset, since
+the element can be split there. A fault at the first element, or in an
 operation without fault-only-first, raises an exception with its element, VA
 and cause. A piece of the trimmed element on an earlier page waits with the
 long path, so it is never sent before the fault is known. When the cut leaves
