@@ -103,19 +103,34 @@ module vtu #(
   logic rst;
   logic axi_rst_now;
   logic axi_rst;
+  logic core_rst_now_axi;
+  logic core_rst_first_axi;
+  logic core_rst_axi;
 
   vtu_reset_sync u_rst_core (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .rst_now (rst_now),
-    .rst     (rst)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rst_now   (rst_now),
+    .rst_first (),
+    .rst       (rst)
   );
 
   vtu_reset_sync u_rst_axi (
-    .clk     (axi_clk),
-    .rst_n   (axi_rst_n),
-    .rst_now (axi_rst_now),
-    .rst     (axi_rst)
+    .clk       (axi_clk),
+    .rst_n     (axi_rst_n),
+    .rst_now   (axi_rst_now),
+    .rst_first (),
+    .rst       (axi_rst)
+  );
+
+  // Copy of the core reset in the AXI domain, so that the AXI ports see a
+  // core reset through axi_clk registers alone
+  vtu_reset_sync u_rst_core_axi (
+    .clk       (axi_clk),
+    .rst_n     (rst_n),
+    .rst_now   (core_rst_now_axi),
+    .rst_first (core_rst_first_axi),
+    .rst       (core_rst_axi)
   );
 
   assign scan_out = '0;
@@ -154,7 +169,9 @@ module vtu #(
     .axi_clk     (axi_clk),
     .rst_now     (axi_rst_now),
     .rst         (axi_rst),
-    .core_rst    (rst),
+    .core_now    (core_rst_now_axi),
+    .core_first  (core_rst_first_axi),
+    .core_rst    (core_rst_axi),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
     .axi_awaddr  (axi_awaddr),

@@ -6,6 +6,8 @@ module vtu_axi_slave (
   input  logic        axi_clk,
   input  logic        rst_now,
   input  logic        rst,
+  input  logic        core_now,
+  input  logic        core_first,
   input  logic        core_rst,
 
   // AXI4-Lite
@@ -50,14 +52,15 @@ module vtu_axi_slave (
   logic write_take;
   logic read_take;
   logic done;
+  logic abort;
 
   // -------------------------------------------------------------------------
   // Core domain status
   // -------------------------------------------------------------------------
 
-  always_ff @(posedge axi_clk) begin
-    core_down <= rst | core_rst;
-  end
+  // Both terms are registers of this domain's copy of the core reset. The
+  // first rises at the first edge after rst_n falls.
+  assign core_down = core_first | core_rst;
 
   // -------------------------------------------------------------------------
   // Address and data channels
@@ -70,12 +73,12 @@ module vtu_axi_slave (
   assign read_take  = read_ready & axi_arvalid;
 
   always_ff @(posedge axi_clk) begin
-    if (rst) begin
+    if (rst | core_down) begin
       write_ready <= 1'b0;
       read_ready  <= 1'b0;
     end else begin
-      write_ready <= write_ready ? ~write_take : (idle & ~core_down & axi_awvalid & axi_wvalid);
-      read_ready  <= read_ready ? ~read_take : (idle & ~core_down & ~(axi_awvalid & axi_wvalid) & axi_arvalid);
+      write_ready <= write_ready ? ~write_take : (idle & axi_awvalid & axi_wvalid);
+      read_ready  <= read_ready ? ~read_take : (idle & ~(axi_awvalid & axi_wvalid) & axi_arvalid);
     end
   end
 
@@ -97,10 +100,13 @@ module vtu_axi_slave (
   // Request and acknowledge
   // -------------------------------------------------------------------------
   // The request rises one edge after the access is taken. A take at the first
-  // edge of an AXI reset is not a transfer, and by the next edge rst already
-  // masks the request.
+  // edge of a reset is not a transfer, since the ports were already low, and
+  // by the next edge the reset masks it. A core reset also ends a request
+  // still outstanding, with an error response. The core domain is in reset by
+  // then, so it can no longer acknowledge.
 
-  assign done = request & csr_ack;
+  assign done  = request & csr_ack;
+  assign abort = request & core_down;
 
   always_ff @(posedge axi_clk) begin
     if (rst) begin
@@ -108,7 +114,7 @@ module vtu_axi_slave (
       request <= 1'b0;
     end else begin
       held    <= write_take | read_take;
-      request <= held | (request & ~csr_ack);
+      request <= ~core_down & (held | (request & ~csr_ack));
     end
   end
 
@@ -125,13 +131,13 @@ module vtu_axi_slave (
       resp_error <= 1'b0;
       axi_rdata  <= '0;
     end else begin
-      write_resp <= write_resp ? ~axi_bready : (done & csr_write);
-      read_resp  <= read_resp ? ~axi_rready : (done & ~csr_write);
-      if (done) begin
-        resp_error <= csr_error;
+      write_resp <= write_resp ? ~axi_bready : ((done | abort) & csr_write);
+      read_resp  <= read_resp ? ~axi_rready : ((done | abort) & ~csr_write);
+      if (done | abort) begin
+        resp_error <= abort | csr_error;
       end
-      if (done & ~csr_write) begin
-        axi_rdata <= csr_rdata;
+      if ((done | abort) & ~csr_write) begin
+        axi_rdata <= csr_rdata & {32{~abort}};
       end
     end
   end
@@ -143,9 +149,9 @@ module vtu_axi_slave (
   // Port handshakes, forced low at once by reset
   // -------------------------------------------------------------------------
 
-  assign axi_awready = write_ready & ~rst_now;
-  assign axi_wready  = write_ready & ~rst_now;
-  assign axi_arready = read_ready & ~rst_now;
+  assign axi_awready = write_ready & ~rst_now & ~core_now;
+  assign axi_wready  = write_ready & ~rst_now & ~core_now;
+  assign axi_arready = read_ready & ~rst_now & ~core_now;
   assign axi_bvalid  = write_resp & ~rst_now;
   assign axi_rvalid  = read_resp & ~rst_now;
 

@@ -6,6 +6,7 @@ module vtu_reset_sync (
   input  logic clk,
   input  logic rst_n,
   output logic rst_now,
+  output logic rst_first,
   output logic rst
 );
 
@@ -32,7 +33,8 @@ module vtu_reset_sync (
     delay_2 <= delay_1;
   end
 
-  assign rst = delay_2;
+  assign rst_first = delay_1;
+  assign rst       = delay_2;
 
   // Port gate, a four-stage chain of its own. It asserts at once and releases
   // at the edge that releases rst, so a pulse on rst_n between two edges never
