@@ -6,6 +6,7 @@ export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/floorplan.tcl
 export CORE_UTILIZATION_FREE = 52
 export CORE_ASPECT           = 2.5
 export CORE_MARGIN           = 1.08
+export FROZEN_CORE           = 253.26 101.52
 export IO_CONSTRAINTS        = $(FLOW_SCRIPTS)/pins.tcl
 export PIN_BAND_LOW          = 0.30
 export PIN_BAND_HIGH         = 0.70

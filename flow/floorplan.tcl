@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# floorplan.tcl    Die and core from the synthesized area
+# floorplan.tcl    Core outline and its area derivation
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -71,6 +71,12 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set margin      $::env(CORE_MARGIN)
 
+# The outline was frozen with the RTL. Later netlists are placed in it, and
+# the derivation above is printed for comparison only.
+set derived_width  $core_width
+set derived_height $core_height
+lassign $::env(FROZEN_CORE) core_width core_height
+
 puts "Floorplan derivation"
 puts [format "  standard cells    %6d  %9.1f um2" $cell_count $cell_area]
 puts [format "  scan flop growth          %9.1f um2" $scan_area]
@@ -80,8 +86,11 @@ puts [format "  logic / %.2f               %9.1f um2" $utilization [expr {$logic
 puts [format "  macros                    %9.1f um2" $macro_area]
 puts [format "  macro pin channels        %9.1f um2" $channel_area]
 puts [format "  core                      %9.1f um2" $core_area]
-puts [format "  core %.3f x %.3f um (aspect %.2f), margin %.2f um" \
+puts [format "  derived core %.3f x %.3f um" $derived_width $derived_height]
+puts [format "  frozen core %.3f x %.3f um (aspect %.2f), margin %.2f um" \
     $core_width $core_height [expr {$core_width / $core_height}] $margin]
+puts [format "  utilization in the frozen core %.1f%%" \
+    [expr {100.0 * $logic_area / ($core_width * $core_height - $macro_area - $channel_area)}]]
 
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 set ::env(DIE_AREA)  [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
