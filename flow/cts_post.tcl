@@ -36,7 +36,10 @@ set index 0
 foreach entry $::sram_clock_pins {
     lassign $entry iterm old_name
     set macro [$iterm getInst]
-    set flop [nearest_inst [dict get $::leaf_candidates $old_name] {*}[$macro getLocation]]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set flop [nearest_inst [dict get $::leaf_candidates $old_name] $pin_x $pin_y]
     if {$flop eq ""} {
         error "no flop shares the clock of [$macro getName]"
     }
@@ -58,8 +61,7 @@ foreach entry $::sram_clock_pins {
         if {[$pin isOutputSignal]} { $pin connect $net }
     }
     $iterm connect $net
-    set box [$iterm getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     incr index
 }
