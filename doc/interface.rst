@@ -429,9 +429,11 @@ Walker response after a core reset          Dropped; no request is sent until ``
                                             been seen at 1
 Walker response that matches nothing        Dropped
 AXI write and read offered together         The write is done first
-Core domain reset alone                     ``desc_ready``, ``seg_valid``, ``trim_valid``,
-                                            ``ptw_req_valid`` and the AXI ready outputs fall at
-                                            once. Queued and in-flight operations are dropped
+Core domain reset alone                     ``desc_ready``, ``seg_valid``, ``trim_valid`` and
+                                            ``ptw_req_valid`` fall at once. The AXI ready outputs
+                                            fall at the second ``axi_clk`` edge after ``rst_n``
+                                            falls, and the core domain's registers reset after
+                                            that. Queued and in-flight operations are dropped
                                             without output, the page TLB and range entries are
                                             invalidated, and every register returns to its reset
                                             value. An AXI access in flight ends as in the table
@@ -442,33 +444,39 @@ AXI domain reset alone                      The AXI ready and valid outputs fall
                                             keeps translating with its configuration
 ==========================================  ===================================================
 
-No transfer completes at the first rising edge after a reset asserts, or
-while it is held. After ``rst_n`` rises, ``desc_ready`` rises within 8 ``clk``
-edges and the AXI ready outputs within 8 ``axi_clk`` edges. After
+A reset forces its own domain's ready and valid outputs low at once, so no
+transfer completes on them at the first rising edge after it asserts, or
+while it is held. The AXI ports stay in the running AXI domain during a core
+domain reset. They may still take an access at the first two ``axi_clk``
+edges after ``rst_n`` falls, while the core domain's registers are not yet in
+reset, and take none after that until the reset ends. After ``rst_n`` rises,
+``desc_ready`` rises within 8 ``clk`` edges and the AXI ready outputs within
+8 ``axi_clk`` edges. After
 ``axi_rst_n`` rises, the AXI ready outputs rise within 8 ``axi_clk`` edges,
 provided the core domain is out of reset. The first access in the first cycle
 that a port accepts one is handled normally.
 
-The AXI domain keeps running through a core domain reset, so an access in
-flight when ``rst_n`` falls always ends with one response or with none, as
-the table below gives for each point of the access. "Taken" means that its
-address (and data) were transferred on the AXI ports. An access is never
-performed after the core domain leaves reset, and whatever it did before the
-reset is cleared by the reset, so no write takes effect twice.
+An access in flight when ``rst_n`` falls ends with exactly one response,
+unless it was never taken, as the table below gives for each point of the
+access. "Taken" means that its address (and data) were transferred on the AXI
+ports, at the latest at the second ``axi_clk`` edge after ``rst_n`` falls. An
+access is never performed after the core domain leaves reset, and whatever it
+did before the reset is cleared by the reset, so no write takes effect twice.
 
 ==========================================  ===================================================
 Point of the access when ``rst_n`` falls    Outcome
 ==========================================  ===================================================
-Offered, not yet taken                      Not taken while the core domain is in reset, since
-                                            the readies are low. It is taken after the reset
-                                            ends, if still offered, and handled normally
-Taken, not yet acknowledged by the core     One response, offered within 4 ``axi_clk`` edges
-domain                                      after ``rst_n`` falls: OKAY when the core domain
-                                            still acknowledges the access before its reset takes
-                                            hold, and SLVERR (read data 0) otherwise. An access
-                                            answered with SLVERR was not performed, or was
-                                            performed in the last cycle before the reset took
-                                            hold and is cleared by it
+Offered, not yet taken                      Taken at one of the first two ``axi_clk`` edges if
+                                            the readies are up, and then as below. Otherwise not
+                                            taken until the reset ends, and handled normally
+                                            then if still offered
+Taken, not yet acknowledged by the core     One response, offered by the fourth ``axi_clk`` edge
+domain                                      after ``rst_n`` falls. It is OKAY, with the read
+                                            data, when the core domain acknowledges the access
+                                            before its registers reset, and SLVERR with read
+                                            data 0 otherwise. An access answered with SLVERR was
+                                            not performed, or was performed in the last cycle
+                                            before the reset and is cleared by it
 Acknowledged by the core domain             One response with OKAY and, for a read, the data
                                             read before the reset
 Response offered, not yet taken             Offered, unchanged, until it is taken
@@ -507,10 +515,12 @@ path. A page is new for an element when the element touches it and the
 element before it does not.
 
 * A strided operation takes ``ceil((vl - vstart) / LANES)`` cycles when each
-  group of ``LANES`` elements touches at most two new pages, and one further
-  cycle for each further two new pages. This holds for every stride:
-  overlapping strides and stride 0, negative strides, and elements split by
-  page boundaries.
+  group of ``LANES`` elements touches at most two new pages. This holds for
+  every stride: overlapping strides and stride 0, negative strides, and
+  elements split by page boundaries. A group that touches more new pages is
+  cut into sub-groups in element order, each as long as it can be with at
+  most two new pages and without parting the two pages of one element, and
+  takes one cycle for each sub-group.
 * A unit-stride operation takes ``ceil(P / 2)`` cycles, where ``P`` is the
   number of pages it touches.
 

@@ -54,33 +54,36 @@ handshake, so that neither side counts one transfer twice at the 2:1 ratio.
 ----------
 
 Each domain has its own active-low reset, asserted asynchronously and
-released through a two-flop synchronizer in that domain. Two further flops
-after the synchronizer give ``rst``, which asserts and releases at clock
-edges. A separate four-flop chain on the same reset gives ``rst_now``, which
-asserts at once and releases at the edge that releases ``rst``. It forces
-the domain's ready and valid port outputs low after their registers, so no
-transfer completes at the first edge of reset, and it drives nothing else. ``rst`` is the synchronous reset of every other
+released through a two-flop synchronizer in that domain. Further flops
+after the synchronizer (two in the AXI domain, four in the core domain) give
+``rst``, which asserts and releases at clock edges. A separate chain on the
+same reset gives ``rst_now``, which asserts at once and releases at the edge
+that releases ``rst``. It forces the domain's ready and valid port outputs
+low after their registers, so no transfer completes at the first edge of
+reset, and it drives nothing else. ``rst`` is the synchronous reset of every other
 register, is ORed into every clock-gate enable so that a stage held by a
 stall still resets, and is the only reset of the registers of the
 cross-domain handshake. A reset of one domain therefore reaches the running
 other domain only through registers clocked in its own domain, at a timed
-edge. Every register but the eight flops of each reset wrapper can be a scan
-flop (ASAP7 has no scan flop with an asynchronous reset).
+edge. Every register but the flops of the reset wrappers (twelve in the core
+domain's, eight in each of the other two) can be a scan flop (ASAP7 has no
+scan flop with an asynchronous reset).
 
 While the core domain is in reset, ``desc_ready`` is low and the AXI slave
-accepts no access. The AXI domain has its own copy of the core reset, a third
-wrapper on ``rst_n`` clocked by ``axi_clk``. Its four-flop chain forces the
-AXI ready outputs low at once, so every path to those ports starts at an
-``axi_clk`` register and keeps the port's whole budget. The first flop after
-its synchronizer asserts at the first ``axi_clk`` edge after ``rst_n`` falls.
-An access taken internally at that edge, while the ports were already low,
-is dropped before it becomes a request to the core domain. At the second edge
-that flop also ends any request still outstanding, with an SLVERR response.
-The core domain's ``rst`` has asserted by then, so no acknowledge can arrive,
-and the request is never seen after the core domain's release. The ready
-registers rise again only once the copy has released, which is after the
-core domain's own release. While the AXI domain is in reset, the core domain
-keeps translating with its last configuration.
+accepts no access. The AXI readies are registers with no asynchronous force,
+because the master samples them at an ``axi_clk`` edge and a force that falls
+between edges could be seen or not. The AXI domain has its own copy of the
+core reset instead, a third wrapper on ``rst_n`` clocked by ``axi_clk``. The
+first flop after its synchronizer rises at the first ``axi_clk`` edge after
+``rst_n`` falls and clears the ready registers at the second edge. The core
+domain's ``rst`` passes four flops after its synchronizer instead of two, so
+the core registers reset only after the fourth ``clk`` edge, which is never
+before the second ``axi_clk`` edge. No AXI access is therefore taken while the
+core registers are in reset. At the third ``axi_clk`` edge the copy's ``rst``
+ends any access still unanswered, with an SLVERR response, once no
+acknowledge can come. The ready registers rise again only once the copy has
+released, which is after the core domain's own release. While the AXI domain
+is in reset, the core domain keeps translating with its last configuration.
 
 2.3 Modes
 ---------
@@ -158,9 +161,9 @@ lower first, or the higher first for a negative stride. A page is new for an
 element when the element touches it and the element before does not, which
 takes four page compares with the lane before. The page detector cuts a group
 into sub-groups of at most two new pages each, never splitting one element's
-pages, so a group that touches at most two new pages takes one cycle and one
-further cycle for each further two. Each sub-group's new pages go to the two
-lookup ports.
+pages, so a group that touches at most two new pages takes one cycle, and
+any other group one cycle a sub-group. Each sub-group's new pages go to the
+two lookup ports.
 
 A sub-group becomes a packet of runs, each run the elements of the sub-group
 that touch one page, clipped at its edges. Elements move monotonically
@@ -168,8 +171,9 @@ through memory, so the elements that touch a page are consecutive. In a
 regular operation two elements share at most one page, so the runs follow one
 another in walk order: a run on the page held from the sub-group before, and
 one run for each new page, at most three. In an overlapping operation
-(``|stride|`` below the element size, stride 0 included) a group spans less
-than 700 bytes with the element before it, so it touches at most two pages.
+(``|stride|`` below the element size, stride 0 included) a group spans at
+most ``LANES * 63 + 64`` bytes with the element before it (757 at 11 lanes),
+so it touches at most two pages.
 The first page in walk order is always held, except at the operation's first
 element, and the runs are one on each page, overlapping in their elements. A
 run ends at the last lane that touches its page, which the lane page

@@ -103,11 +103,14 @@ module vtu #(
   logic rst;
   logic axi_rst_now;
   logic axi_rst;
-  logic core_rst_now_axi;
   logic core_rst_first_axi;
   logic core_rst_axi;
 
-  vtu_reset_sync u_rst_core (
+  // The core registers reset at the fourth clk edge after rst_n falls, by
+  // which time the AXI copy below has closed the AXI readies.
+  vtu_reset_sync #(
+    .DELAY     (4)
+  ) u_rst_core (
     .clk       (clk),
     .rst_n     (rst_n),
     .rst_now   (rst_now),
@@ -128,7 +131,7 @@ module vtu #(
   vtu_reset_sync u_rst_core_axi (
     .clk       (axi_clk),
     .rst_n     (rst_n),
-    .rst_now   (core_rst_now_axi),
+    .rst_now   (),
     .rst_first (core_rst_first_axi),
     .rst       (core_rst_axi)
   );
@@ -169,7 +172,6 @@ module vtu #(
     .axi_clk     (axi_clk),
     .rst_now     (axi_rst_now),
     .rst         (axi_rst),
-    .core_now    (core_rst_now_axi),
     .core_first  (core_rst_first_axi),
     .core_rst    (core_rst_axi),
     .axi_awvalid (axi_awvalid),

@@ -6,7 +6,6 @@ module vtu_axi_slave (
   input  logic        axi_clk,
   input  logic        rst_now,
   input  logic        rst,
-  input  logic        core_now,
   input  logic        core_first,
   input  logic        core_rst,
 
@@ -59,7 +58,8 @@ module vtu_axi_slave (
   // -------------------------------------------------------------------------
 
   // Both terms are registers of this domain's copy of the core reset. The
-  // first rises at the first edge after rst_n falls.
+  // first rises at the first edge after rst_n falls, and closes the readies
+  // at the second. The core registers reset only after that edge.
   assign core_down = core_first | core_rst;
 
   // -------------------------------------------------------------------------
@@ -100,13 +100,13 @@ module vtu_axi_slave (
   // Request and acknowledge
   // -------------------------------------------------------------------------
   // The request rises one edge after the access is taken. A take at the first
-  // edge of a reset is not a transfer, since the ports were already low, and
-  // by the next edge the reset masks it. A core reset also ends a request
-  // still outstanding, with an error response. The core domain is in reset by
-  // then, so it can no longer acknowledge.
+  // edge of an AXI reset is not a transfer, since the ports were already low,
+  // and by the next edge rst masks it. A core reset ends an access still
+  // unanswered at the third edge with an error response. The core registers
+  // are in reset by then, so no acknowledge can come.
 
   assign done  = request & csr_ack;
-  assign abort = request & core_down;
+  assign abort = (held | request) & core_rst;
 
   always_ff @(posedge axi_clk) begin
     if (rst) begin
@@ -114,7 +114,7 @@ module vtu_axi_slave (
       request <= 1'b0;
     end else begin
       held    <= write_take | read_take;
-      request <= ~core_down & (held | (request & ~csr_ack));
+      request <= ~core_rst & (held | (request & ~csr_ack));
     end
   end
 
@@ -149,9 +149,9 @@ module vtu_axi_slave (
   // Port handshakes, forced low at once by reset
   // -------------------------------------------------------------------------
 
-  assign axi_awready = write_ready & ~rst_now & ~core_now;
-  assign axi_wready  = write_ready & ~rst_now & ~core_now;
-  assign axi_arready = read_ready & ~rst_now & ~core_now;
+  assign axi_awready = write_ready & ~rst_now;
+  assign axi_wready  = write_ready & ~rst_now;
+  assign axi_arready = read_ready & ~rst_now;
   assign axi_bvalid  = write_resp & ~rst_now;
   assign axi_rvalid  = read_resp & ~rst_now;
 
