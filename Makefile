@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan globalplace place cts route gds views \
         ci-flow check-equivalence early check-floorplan check-cases check-floorplan-cases ci-checks-cases \
-        timing a1-slack picture eco signoff clean
+        timing a1-slack clock-report supply-report supply-report-case picture floorplan-picture eco signoff clean
 
 all: views
 
@@ -218,6 +218,28 @@ a1-slack: gds
 	cat $(BUILD)/a1_slack.txt
 	! grep -q FAIL $(BUILD)/a1_slack_6_final.txt
 
+# Clock insertion delay and skew at each corner, one session a corner, on
+# the views' parasitics
+CLOCK_CORNERS = slow typical fast
+clock-report: views
+	$(foreach corner,$(CLOCK_CORNERS),CLOCK_CORNER=$(corner) CLOCK_SPEF=$(abspath $(VIEWS))/vtu_$(corner).spef \
+		CLOCK_REPORT=$(abspath $(BUILD))/clock_report_$(corner).txt \
+		$(call layout_script,flow/clock_report.tcl,clock_report_$(corner)) > /dev/null$(newline))
+	cat $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/clock_report_$(corner).txt) > $(BUILD)/clock_report.txt
+	cat $(BUILD)/clock_report.txt
+
+# Power and static IR drop per rail from the sign-off runs of both
+# steppings, with what the chip grid above M8 may add
+SIGNOFF_RUNS ?= build/signoff/vtu build/signoff/vtu_a1
+supply-report:
+	python3 scripts/supply_figures.py $(SIGNOFF_RUNS) --out $(BUILD)/supply_report.txt
+
+# A run without the IR drop of VSS must fail.
+supply-report-case:
+	@mkdir -p $(BUILD)
+	@$(call expect_failure,python3 scripts/supply_figures.py tests/cases/supply_missing_vss,\
+		$(BUILD)/supply_report_case.log,no item ir:drop/VSS)
+
 # make picture DEF=...: a picture of a layout (the placed one by default);
 # PICTURE_RESOLUTION is in um a pixel, 0.45 for the datasheet's picture
 DEF ?= $(BUILD)/placed.def
@@ -228,6 +250,13 @@ picture:
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(DEF) PICTURE_FILE=$(basename $(DEF)).png \
 	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_init -exit flow/picture.tcl > $(basename $(DEF))_picture.log 2>&1
+
+# The floorplan of the final layout for the README: macro rows, pins by
+# interface and the standard-cell rows
+FLOORPLAN_DEF ?= $(BUILD)/final/vtu.def
+floorplan-picture: gds
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FLOORPLAN_DEF) --out doc/floorplan.png \
+		--lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_128x64.lef fakeregfile_32x46.lef)
 
 # make eco ECO_PATCH=eco/NAME.tcl: a metal-only change on the final layout
 eco: gds

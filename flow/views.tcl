@@ -35,6 +35,99 @@ read_sdc $view_sdc
 file delete $view_sdc
 
 # ---------------------------------------------------------------------------
+# Spare cell use
+# ---------------------------------------------------------------------------
+
+proc is_tie_net {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc is_spare {inst} {
+    regexp {^spare_\d+_} [$inst getName]
+}
+
+# Loads of a net, leaving out the spare inputs that a tie feeds or the scan
+# path that a spare flop drives. Hold repair puts buffers into the scan
+# path, so the path is followed through them to the next SI.
+proc loads {net skip} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set pin  [[$term getMTerm] getName]
+        if {$skip eq "spares" && [is_spare $inst]} continue
+        if {$skip eq "chain" && $pin eq "SI"} continue
+        if {$skip eq "chain" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[loads [$out getNet] chain]
+                }
+            }
+            continue
+        }
+        lappend found [$inst getName]/$pin
+    }
+    foreach port [$net getBTerms] {
+        if {$skip eq "chain" && [string match scan_out* [$port getName]]} continue
+        lappend found [$port getName]
+    }
+    return $found
+}
+
+# A spare is used once an input has left its tie or its output drives a
+# load. A spare flop sits in a scan chain, so its SI, SE and CLK inputs and
+# its output to the next SI never count. A tie counts as used only when it
+# feeds a cell that is not a spare.
+proc spare_use {inst} {
+    set master [[$inst getMaster] getName]
+    set skip [expr {[string match TIE* $master] ? "spares" : ([string match SDF* $master] ? "chain" : "")}]
+    set outputs {}
+    set moved 0
+    foreach term [$inst getITerms] {
+        if {[$term getSigType] ne "SIGNAL"} continue
+        set net [$term getNet]
+        if {[$term isOutputSignal]} {
+            if {$net ne "NULL" && [llength [loads $net $skip]]} { lappend outputs [$net getName] }
+        } elseif {!($skip eq "chain" && [[$term getMTerm] getName] in {SI SE CLK})} {
+            if {$net eq "NULL" || ![is_tie_net $net]} { set moved 1 }
+        }
+    }
+    if {![llength $outputs] && !$moved} { return "" }
+
+    # The respin's nets are named after their function by the ECO script.
+    foreach net $outputs {
+        if {[regexp {^a1_force_miss_valid_(\d+)$} $net -> port]} { return "force miss port $port" }
+        if {$net eq "a1_device_trim_en"} { return "device-trim enable" }
+    }
+    if {[llength $outputs]} { return "drives [join $outputs { }]" }
+    return "inputs moved"
+}
+
+proc write_spare_map {path} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set handle [open $path w]
+    puts $handle "name,type,x_um,y_um,clock_net,use"
+    foreach inst [$block getInsts] {
+        if {![is_spare $inst]} continue
+        lassign [$inst getLocation] x y
+        set clock ""
+        set pin [$inst findITerm CLK]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            set clock [[$pin getNet] getName]
+        }
+        puts $handle [format "%s,%s,%.3f,%.3f,%s,%s" [$inst getName] [[$inst getMaster] getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $clock [spare_use $inst]]
+    }
+    close $handle
+}
+
+# ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
 
@@ -58,20 +151,5 @@ if {$mode eq "func" && $corner eq "slow"} {
     # Spare cell map
     # -----------------------------------------------------------------------
 
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set handle [open $folder/vtu_spares.csv w]
-    puts $handle "name,type,x_um,y_um,clock_net"
-    foreach inst [$block getInsts] {
-        if {![regexp {^spare_\d+_} [$inst getName]]} continue
-        lassign [$inst getLocation] x y
-        set clock ""
-        set pin [$inst findITerm CLK]
-        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-            set clock [[$pin getNet] getName]
-        }
-        puts $handle [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $clock]
-    }
-    close $handle
+    write_spare_map $folder/vtu_spares.csv
 }
