@@ -197,6 +197,10 @@ signoff: gds views
 	$(MAKE) --no-print-directory check-scan NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-xprop NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-views VIEWS=$(VIEWS) || status=1; \
+	$(MAKE) --no-print-directory check-views VIEWS=build/vtu_a1/views || status=1; \
+	$(MAKE) --no-print-directory check-views-a1 A0_VIEWS=$(VIEWS) A1_VIEWS=build/vtu_a1/views || status=1; \
+	$(MAKE) --no-print-directory check-views-bad VIEWS=$(VIEWS) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# checks.mk    Scan shift, reset from X and base layer checks
+# checks.mk    Scan shift, reset from X, base layer and view checks
 # ---------------------------------------------------------------------------
 
 include tools/checks_sim.mk
@@ -17,7 +17,7 @@ NETLIST_MODELS = $(CELL_MODELS) $(CELL_MODEL_DIR)/empty.v
 MACRO_MODELS   = $(sort $(wildcard models/*.sv))
 
 .PHONY: check-scan check-scan-sample check-scan-broken check-xprop check-xprop-bad \
-        check-layers check-layers-bad
+        check-layers check-layers-bad check-views check-views-a1 check-views-bad
 
 # $(call expect_failure,COMMAND,LOG,PATTERN): COMMAND must fail with a line
 # that matches PATTERN
@@ -126,3 +126,88 @@ check-layers-bad:
 		$(LAYERS_BAD)/a1_m1.log,$(LAYERS_M1_DIFF))
 	@$(call expect_failure,$(LAYERS_CHECK) $(LAYERS_BAD)/a0.gds $(LAYERS_BAD)/a1_cell.gds --top vtu,\
 		$(LAYERS_BAD)/a1_cell.log,$(LAYERS_GATE_DIFF))
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Port environment and tolerances in ps and fF, as section 7 of the
+# Quillwort-VTU integration notes derives them
+VIEWS_CHECK       = python3 scripts/check_views.py
+VIEWS_CORNERS     = slow typical fast
+VIEWS_SLEW        = 20
+VIEWS_LOAD        = 5
+VIEWS_OPTIMISTIC  = 3
+VIEWS_PESSIMISTIC = 15
+VIEWS_TOLERANCE   = 3
+VIEWS_CELL_LEFS   = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+VIEWS_WORK       ?= $(CHECKS_DIR)/views/$(notdir $(patsubst %/views,%,$(abspath $(VIEWS))))
+VIEWS_A1_WORK    ?= $(CHECKS_DIR)/views-a1
+VIEWS_BAD         = $(CHECKS_DIR)/views-bad
+
+# Each session runs the layout tool on the flow's settings in a layout folder
+# of the check's own, so the build's layout is never touched.
+need_layout = test -n "$(LAYOUT_MAKE)" || { echo "$@: run it from the project's Makefile"; exit 1; }
+views_make  = $(patsubst WORK_HOME=%,WORK_HOME=$(abspath $(1))/layout,\
+	$(patsubst NUM_CORES=%,NUM_CORES=$(CHECK_THREADS),$(LAYOUT_MAKE)))
+
+# $(call views_session,VIEWS,WORK,SESSION[,CORNER]): a failed session leaves
+# no result, which the report names
+views_session = VIEWS_DIR=$(abspath $(1)) VIEWS_WORK=$(abspath $(2)) VIEWS_SESSION=$(3) VIEWS_CORNER=$(4) \
+	VIEWS_SLEW=$(VIEWS_SLEW) VIEWS_LOAD=$(VIEWS_LOAD) $(call views_make,$(2)) \
+	RUN_SCRIPT=$(abspath scripts/check_views.tcl) RUN_LOG_NAME_STEM=$(3)$(if $(4),_$(4)) run \
+	> $(2)/$(3)$(if $(4),_$(4)).log 2>&1 || echo "$(3) $(4): the session failed"
+
+# $(call views_check,VIEWS,WORK): the LEF, then each corner's model and
+# netlist, one session each
+views_check = ( rm -rf $(2) && mkdir -p $(2) && date +%s > $(2)/started && \
+	{ $(VIEWS_CHECK) prepare --views $(1) --work $(2) || true; } && \
+	$(call views_session,$(1),$(2),lef) ; \
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_session,$(1),$(2),model,$(corner)) ; \
+		$(call views_session,$(1),$(2),netlist,$(corner)) ;) \
+	$(VIEWS_CHECK) report --views $(1) --work $(2) --report $(2)/report.txt --slew $(VIEWS_SLEW) \
+		--load $(VIEWS_LOAD) --optimistic $(VIEWS_OPTIMISTIC) --pessimistic $(VIEWS_PESSIMISTIC) )
+
+# $(call views_compare,A0_VIEWS,A1_VIEWS,WORK)
+views_compare = ( rm -rf $(3) && mkdir -p $(3)/a0 $(3)/a1 && date +%s > $(3)/started && \
+	{ $(VIEWS_CHECK) prepare --views $(1) --work $(3)/a0 || true; } && \
+	{ $(VIEWS_CHECK) prepare --views $(2) --work $(3)/a1 || true; } && \
+	$(call views_session,$(1),$(3)/a0,lef) ; \
+	$(call views_session,$(2),$(3)/a1,lef) ; \
+	$(VIEWS_CHECK) compare --a0 $(1) --a1 $(2) --work $(3) --report $(3)/report.txt \
+		--tolerance $(VIEWS_TOLERANCE) --cell-lefs $(VIEWS_CELL_LEFS) )
+
+# VIEWS is the build's own A0 views unless given.
+check-views:
+	@test -n "$(VIEWS)" || { echo "check-views: give the views folder as VIEWS=DIR"; exit 1; }
+	@$(need_layout)
+	$(call views_check,$(VIEWS),$(VIEWS_WORK))
+
+check-views-a1:
+	@test -n "$(A0_VIEWS)" -a -n "$(A1_VIEWS)" || { echo "check-views-a1: give A0_VIEWS=DIR A1_VIEWS=DIR"; exit 1; }
+	@$(need_layout)
+	$(call views_compare,$(A0_VIEWS),$(A1_VIEWS),$(VIEWS_A1_WORK))
+
+# A copy of good views with a west pin moved east in the LEF, one setup arc
+# of the slow model 50 ps later and one input of a logic cell moved to
+# another net. The stepping check and the comparison with the good views
+# must both fail on them.
+VIEWS_BAD_EDGE    = ^FAIL: LEF: pin desc_base_va\[0\] on east edge, planned west$$
+VIEWS_BAD_ARC     = ^FAIL: timing slow: seg_ready setup (rise|fall) to clk: .* (49|50)[.][0-9]+ ps pessimistic$$
+VIEWS_BAD_MOVED   = ^FAIL: LEF A1: pin desc_base_va\[0\] moved
+VIEWS_BAD_TABLE   = ^FAIL: Liberty A1 slow: seg_ready setup_rising late (rise|fall)_constraint to clk differs by 50[.]00
+VIEWS_BAD_NETLIST = ^FAIL: netlist A1: .* which no spare drives$$
+
+check-views-bad:
+	@test -n "$(VIEWS)" || { echo "check-views-bad: give good views as VIEWS=DIR"; exit 1; }
+	@$(need_layout)
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	python3 tests/cases/views_bad.py $(VIEWS) $(VIEWS_BAD)/views
+	@$(call expect_failure,$(call views_check,$(VIEWS_BAD)/views,$(VIEWS_BAD)/check),\
+		$(VIEWS_BAD)/check.log,$(VIEWS_BAD_EDGE))
+	@grep -q -E '$(VIEWS_BAD_ARC)' $(VIEWS_BAD)/check.log || { echo "no line like '$(VIEWS_BAD_ARC)'"; exit 1; }
+	@$(call expect_failure,$(call views_compare,$(VIEWS),$(VIEWS_BAD)/views,$(VIEWS_BAD)/compare),\
+		$(VIEWS_BAD)/compare.log,$(VIEWS_BAD_NETLIST))
+	@for pattern in '$(VIEWS_BAD_MOVED)' '$(VIEWS_BAD_TABLE)'; do \
+		grep -q -E "$$pattern" $(VIEWS_BAD)/compare.log || { echo "no line like '$$pattern'"; exit 1; }; \
+	done
