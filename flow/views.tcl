@@ -143,7 +143,10 @@ if {$mode ne "func"} {
 }
 
 if {$mode eq "func" && $corner eq "slow"} {
-    write_abstract_lef $folder/vtu.lef
+    # Every layer that the block uses is obstructed over the whole block, so
+    # the chip routes over it on M9 alone and A1, whose new wires lie in A0's
+    # gaps, keeps the same abstract.
+    write_abstract_lef -bloat_occupied_layers $folder/vtu.lef
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $folder/vtu.v
     write_sdc -no_timestamp $folder/vtu_func.sdc
 
