@@ -24,12 +24,12 @@ built by ``make views`` (A0) and ``make a1-views`` (A1) under
 View                  Content
 ====================  ==============================================================
 GDS                   Full layout, standard cells and SRAM abstracts merged
-LEF                   Abstract with pins on their edges and obstructions to M7
+LEF                   Abstract with pins on their edges, M1 to M8 obstructed over the block
 Liberty               Timing models at the SS, TT and FF corners, one per corner
 Netlist               Final Verilog netlist with scan chains and spare cells
 SPEF                  Extracted parasitics, one per corner
 SDC                   Constraints by mode (``func``, ``shift``)
-Spare-cell map        Every spare cell with its type, place and clock leaf
+Spare-cell map        Every spare cell with its type, place, clock leaf and use in A1
 ====================  ==============================================================
 
 2. Clocks and resets
@@ -37,9 +37,49 @@ Spare-cell map        Every spare cell with its type, place and clock leaf
 
 ``clk`` (900 MHz) and ``axi_clk`` (450 MHz) must come from one source with
 their rising edges aligned, because every path between them is timed as a
-synchronous path. The block's timing views count from the mean clock arrival
-at its registers, so the chip's clock tree should deliver both clocks to the
-block's clock pins with equal latency.
+synchronous path. Both clock pins are on the south edge, near its middle.
+The block is signed off with both clocks arriving at its pins at the same
+time, so the chip's clock tree must deliver them to the two pins with equal
+latency.
+
+2.1 Insertion delay and skew
+----------------------------
+
+The insertion delay is the delay from a clock pin of the block to the clock
+pins of its flops. The chip tree balances the block at the mean. The figures
+are nominal, without the 5% OCV derate of sign-off, and the delay of each pin
+is taken midway between its early and late arrival. Skew is the largest less
+the smallest delay. Port registers are the flops that take a data input or
+drive a data output through logic alone (``desc_``, ``trim_``, ``seg_``,
+``ptw_`` and ``axi_`` ports); their spread is what the port budgets of
+section 3 see. The table below gives the figures of the r13 build in mode
+``func``, from ``make clock-report``.
+
+======  ===========  ======  ========  ========  ========  ========  ==============
+Corner  Clock        Flops   Min ps    Mean ps   Max ps    Skew ps   Port spread ps
+======  ===========  ======  ========  ========  ========  ========  ==============
+SS      ``clk``      12,956  310.1     322.2     354.5     44.4      41.8
+SS      ``axi_clk``  95      326.3     327.8     328.8     2.5       2.5
+TT      ``clk``      12,956  213.1     223.8     246.8     33.6      30.0
+TT      ``axi_clk``  95      226.6     228.5     229.6     3.0       3.0
+FF      ``clk``      12,956  157.4     168.1     185.8     28.4      25.4
+FF      ``axi_clk``  95      169.6     171.7     173.1     3.5       3.5
+======  ===========  ======  ========  ========  ========  ========  ==============
+
+The 20 SRAM macros are clocked by ``clk`` and are not counted above. Their
+clock pins are reached later than the flops, as the table below gives for the
+r13 build. The delay of each macro is listed by ``make clock-report``.
+
+======  ========  ========  ========
+Corner  Min ps    Mean ps   Max ps
+======  ========  ========  ========
+SS      363.3     385.9     411.8
+TT      248.2     265.4     279.6
+FF      183.4     197.4     206.0
+======  ========  ========  ========
+
+2.2 Resets
+----------
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each is released
 inside the block through its own synchronizer, so either may be asserted and
@@ -67,28 +107,235 @@ Every input is assumed to be driven by ``BUFx2_ASAP7_75t_R`` and every output
 to drive 5 fF. In mode ``shift`` both clocks run at 10 ns and every port has
 40% of the period each way.
 
+Pin positions are given by the LEF view and are not repeated here. Its
+origin is the lower-left corner of the die, and the die is 255.42 um by
+103.68 um. Each signal pin is one rectangle on the die edge, on M4 at the
+west and east edges and on M5 at the north and south edges, and its place
+along the edge is the centre of that rectangle. VDD and VSS are M8 straps
+across the whole width. Each interface keeps to its own stretch of its edge,
+as the table below gives.
+
+=====  ================================================  =====================
+Edge   Ports                                             Stretch of the edge
+=====  ================================================  =====================
+West   ``desc_``, ``trim_``                              30 to 70% of height
+East   ``seg_``                                          30 to 70% of height
+North  ``ptw_``                                          35 to 65% of width
+South  ``scan_``                                         20 to 46% of width
+South  ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``    47 to 53% of width
+South  ``axi_``                                          54 to 80% of width
+=====  ================================================  =====================
+
+The abstract obstructs every layer from M1 to M8 over the whole block, so the
+chip routes over the block on M9 only. A1 has the same abstract as A0.
+
 4. Power
 ========
 
-The block's supply pins are its M8 straps, VDD and VSS. Static IR drop inside
-the block stays within the specification's 3% per rail at SS (0.63 V), with
-1.5 mW for each 128x64 macro and 0.8 mW for each 32x46 macro. The chip's grid
-above M8 adds its own drop, so the chip budget must leave room for both.
+The block's supply pins are its M8 straps, VDD and VSS, which run the whole
+width of the block. Power is that of mode ``func`` at SS (0.63 V) with the
+activity of the testbench's workload run. It includes a fixed 1.5 mW for each
+128x64 macro and 0.8 mW for each 32x46 macro on top of the macros' own Liberty
+power. Static IR drop is computed with this power and with each rail fed
+without loss along its M8 straps. The budget is the specification's 3% of
+0.63 V per rail, so the chip grid above M8 may add what the block leaves of
+it. The table below gives the figures of the r13 build's sign-off run, which
+are the same for A0 and A1, from ``make supply-report``.
+
+======  ========  =========  ============  =========  ========  ================
+Rail    Power     Current    IR drop       IR drop    Budget    Chip grid may add
+======  ========  =========  ============  =========  ========  ================
+VDD     98.7 mW   156.7 mA   12.94 mV      2.05%      18.9 mV   5.96 mV
+VSS     98.7 mW   156.7 mA   12.84 mV      2.04%      18.9 mV   6.06 mV
+======  ========  =========  ============  =========  ========  ================
+
+The whole current enters on VDD and leaves on VSS. The macros draw 87.9 mW of
+the total and the standard cells 10.8 mW. The worst point of both rails is at
+the west queue macro of the north row, near (18.2, 94.3) um. The chip grid
+must hold every point of the block's M8 straps within the allowance of its
+rail at the block's full current.
 
 5. Test
 =======
 
 Scan has 17 chains: ``scan_in[15:0]`` and ``scan_out[15:0]`` are the 16
 chains of the core domain, and ``scan_in[16]`` and ``scan_out[16]`` the one of
-the AXI domain. ASAP7's scan flop has only an inverted output, so a chain
-inverts at every stage. ``scan_en`` is held at 1 for shift and 0 for capture
-and functional mode. The chain lengths and orders are in the netlist.
+the AXI domain. The table below gives their lengths in the final netlist of
+the r13 build, from ``make check-scan``, with 13,035 scan flops in all.
+ASAP7's scan flop has only an inverted output, so a chain inverts at every
+stage, and the last column tells whether ``scan_out`` carries the complement
+of the bit shifted in. The order of each chain is in the netlist.
+
+===================================  =============  =====  =======
+Chains                               Clock          Flops  Inverts
+===================================  =============  =====  =======
+0, 1, 4, 5, 6, 8, 9, 10, 12, 13, 14  ``clk``        809    yes
+2                                    ``clk``        809    no
+3                                    ``clk``        810    yes
+7, 11, 15                            ``clk``        810    no
+16                                   ``axi_clk``    87     yes
+===================================  =============  =====  =======
+
+A shift runs in mode ``shift``, as follows.
+
+1. Hold ``rst_n`` and ``axi_rst_n`` high. The flops of the reset
+   synchronizers are in no chain, and they release their domains within the
+   first 8 clock cycles.
+2. Set ``scan_en`` to 1 and run both clocks at 10 ns, edge aligned.
+3. Change ``scan_in`` and sample ``scan_out`` at the falling edge. A load
+   takes 810 cycles, the length of the longest chain, and the shorter chains
+   take leading bits that do not matter.
+4. For capture, set ``scan_en`` to 0 between two shift cycles, pulse the
+   clocks, and set it back to 1.
+
+``scan_en`` is a constant in both signed-off modes. The layout flow times its
+changes against ``clk`` with 40% of the period as input delay, but sign-off
+does not, so it should change only while the clocks run at the shift rate.
 
 6. Respin
 =========
 
 A1 changes only V1 and the layers above it. The same cells stand in the same
-places, the clock tree is unchanged, and only spare cells and metal
-connections change. A1 adds two functions, described in the design
-specification, section 7.3: device-memory trimming in fault-only-first
-operations, and ``CTRL[0]`` as a force-miss bit for the range TLB.
+places, the clock tree and the scan chains are unchanged, and only spare cells
+and metal connections change. A1 adds two functions, described in the design
+specification, section 7.3, and its ports and registers differ from A0's as
+the table below gives.
+
+============================================  ========================================  ========================================
+Item                                          A0                                        A1
+============================================  ========================================  ========================================
+``CTRL[0]``                                   Reserved, read-write, no function         ``force_miss``: every range TLB lookup
+                                                                                        misses
+``trim_cause``                                1 or 2                                    Also 3, a trim at device memory
+Device-memory trim enable register            Loads 0, so device memory never trims     Loads 1 from the first clock edge of
+(``u_seg_former.u_check.device_trim_en``)                                               reset on
+============================================  ========================================  ========================================
+
+No port is added, moved or removed. Both registers are scan flops and keep
+their places in the chains. A1 captures differently at the trim enable and,
+through ``CTRL[0]``, at the hit registers of the range lookup, so test
+patterns must be generated from the netlist of each stepping.
+
+A1 uses three spare cells of the r13 build, which the ``use`` column of the
+A1 spare-cell map names. The A0 map names none.
+
+==================  ============  ==========================================
+Spare               Type          Use in A1
+==================  ============  ==========================================
+``spare_64_nand2``  NAND2x1       Force miss, range lookup port 0
+``spare_98_nand2``  NAND2x1       Force miss, range lookup port 1
+``spare_123_inv``   INVx1         Device-memory trim enable, D input
+==================  ============  ==========================================
+
+7. Reading the views
+====================
+
+The views of each stepping are read back as the chip team reads them, each
+view or corner in a session of its own, and compared with the block's own
+timing. ``make check-views VIEWS=DIR`` reads one stepping, ``make
+check-views-a1 A0_VIEWS=DIR A1_VIEWS=DIR`` compares A1 with A0, and ``make
+check-views-bad VIEWS=DIR`` shows both failing on a copy of good views with a
+pin moved to the wrong edge, a setup arc of the SS model made 50 ps later and
+a logic input moved to another net. Each writes a report that ends with PASS
+or FAIL. A missing view, a session that stops and a line that cannot be read
+are failures.
+
+7.1 Abstract
+------------
+
+The abstract is placed in an empty floorplan. Every port of the netlist must
+be a pin of the same direction on the edge that section 3 gives for its
+prefix, on a layer from M2 to M7. ``clk`` and ``rst_n`` are on the south edge
+with ``axi_clk`` and ``axi_rst_n``. VDD and VSS must be present, and M1 to M7
+must carry obstructions. The obstructions are the block's merged metal rather
+than a blockage of whole layers, so the chip may route over the block where
+they leave room. They are also drawn on the threshold-voltage implant layers.
+
+7.2 Timing models
+-----------------
+
+A Liberty model must be timed with propagated clocks. With ideal clocks the
+timing tools take the block's own clock insertion delay out of its check arcs,
+which moves them by 270 to 390 ps at SS. The setup and hold arcs of the model
+hold the block's OCV derates (early 0.95, late 1.05), but its clock-to-output
+arcs are nominal. The chip must derate the block's cell delays as it derates
+its own, and by at least the block's figures. Without a derate the
+clock-to-output times are 22 to 35 ps optimistic at SS, the latest and the
+earliest alike. Each reset port has a recovery arc to its clock. The 500 ps
+budget that the block's own constraints give the resets is not in the model,
+and because both resets may be released at any time, the chip may leave these
+arcs untimed.
+
+Each corner is compared in two sessions. In one the model is read alone,
+under a top that instantiates it. In the other the block's netlist is read
+with that corner's SPEF, the cell libraries and the ``func`` constraints,
+less their port delays, clock uncertainty and reset budget, none of which the
+model carries. In both, every input has a 20 ps transition, clock pins
+included, and every output drives 5 fF. Each port is timed against one clock
+at a time with zero external delay, so that the model's arc and the
+netlist's worst path are read at the same point. A setup arc is the clock
+period less the setup slack, a hold arc is the hold slack negated, and a
+clock-to-output arc is the arrival at the port. The model's delay arcs get
+the derates of the constraints, as the chip gives them.
+
+7.3 Tolerance
+-------------
+
+The model and the netlist may differ for three reasons. The model's tables
+are sampled at a few transitions and loads, thinned where they are nearly
+linear, and rounded to 0.01 ps, so a value between two samples is
+interpolated. The model folds the wire of each port into its tables, while
+the netlist degrades the transition along the extracted wire, so the two part
+as the transition at the port grows. Last, the model takes the worst endpoint
+of a port in its own way. For ``axi_arvalid``, ``axi_awvalid`` and
+``axi_wvalid`` its hold arc lies above the netlist's by 3.8 ps at FF to
+8.8 ps at SS, on the safe side.
+
+A difference is optimistic where the model asks less of the chip than the
+block needs: a smaller setup or hold arc, an earlier latest output or a later
+earliest output. The table below gives the largest differences in ps on the
+r13 views of A0 and A1 at all three corners, at the check's point (20 ps,
+5 fF) and over a sweep of input transitions from 0 to 160 ps and output loads
+from 1 to 40 fF.
+
+===============  ==================  ===================  =================  ==================
+Arc              Optimistic, 20 ps   Pessimistic, 20 ps   Optimistic, sweep  Pessimistic, sweep
+===============  ==================  ===================  =================  ==================
+Setup            1.8                 0.0                  2.4                0.1
+Hold             0.0                 8.8                  0.0                8.8
+Latest output    0.6                 1.1                  0.8                1.2
+Earliest output  0.0                 0.8                  0.0                1.0
+===============  ==================  ===================  =================  ==================
+
+Optimism is held to 3 ps. That is above the largest seen, and below the 8 ps
+hold uncertainty of the block's constraints, so an error that passes is
+smaller than the margin that the uncertainty keeps. Pessimism costs the chip
+only port budget. It is held to 15 ps, 1.7 times the largest seen and 1.4% of
+the core period.
+
+Between the steppings, every table of the A1 model must lie within 3 ps of
+A0's at every sample point of either. The two differ only where the respin
+changed metal on the path of a port. In r13 the largest change is 1.5 ps, on
+the output transition of ``trim_tag[3]``, whose port wire gained 0.2 fF, and
+every other table agrees within 0.05 ps.
+
+The tolerances are summarized in the table below.
+
+=========================================  =========
+Comparison                                 Tolerance
+=========================================  =========
+Model against netlist, optimistic          3 ps
+Model against netlist, pessimistic         15 ps
+A1 model against A0 model, either way      3 ps
+=========================================  =========
+
+7.4 A1 against A0
+-----------------
+
+The abstract of A1 must match A0's in every pin, layer and rectangle, and in
+its obstructions, because the chip's wires over the block are routed against
+one abstract. The netlist of A1 must hold the same instances of the same
+cells. Only spare cells may change their connections. A cell that is not a
+spare may change only an input that moves onto the output of a spare, as the
+loads of the three spares of section 6 do. The spare-cell maps of both
+steppings must list the same spares, of the same type and in the same place.
