@@ -1,5 +1,5 @@
 diff --git a/tb/vtu_ref_model.sv b/tb/vtu_ref_model.sv
-index 71485b5..6e6caca 100644
+index 6c2be2c..4212258 100644
 --- a/tb/vtu_ref_model.sv
 +++ b/tb/vtu_ref_model.sv
 @@ -176,7 +176,7 @@ package vtu_ref_model_pkg;
@@ -11,16 +11,16 @@ index 71485b5..6e6caca 100644
        bit [35:0] offset;
        bit [35:0] high;
        x = '{default: 0};
-@@ -278,7 +278,7 @@ package vtu_ref_model_pkg;
+@@ -298,7 +298,7 @@ package vtu_ref_model_pkg;
          op.cycles_expected = (op.pages_touched + 1) / 2;
        end
  
--      // First faulting piece
-+      // First faulting or device piece
+-      // First faulting piece, by element and then in walk order
++      // First faulting or device piece, by element and then in walk order
        foreach (op.pieces[j]) begin
          xlate_t x     = translate(committed_version, op.pieces[j].vpn, d.asid);
          int     cause = x.fault ? 1 : (permitted(x, d) ? 0 : 2);
-@@ -301,6 +301,18 @@ package vtu_ref_model_pkg;
+@@ -321,6 +321,18 @@ package vtu_ref_model_pkg;
            op.cut(op.pieces[j].elem);
            break;
          end
@@ -40,10 +40,10 @@ index 71485b5..6e6caca 100644
  
        pending.push_back(op);
 diff --git a/tb/vtu_tb.sv b/tb/vtu_tb.sv
-index 669b186..928079c 100644
+index bcf0ddd..46094bc 100644
 --- a/tb/vtu_tb.sv
 +++ b/tb/vtu_tb.sv
-@@ -1624,10 +1624,10 @@ module vtu_tb;
+@@ -2072,10 +2072,10 @@ module vtu_tb;
      send_isolated(stim.make_desc(0, 1, VA_CLEAN + 48'h4_0000, 48'd8192, 16, 0, 3), op);
      expect_latency("stride 8192, first pages in one page TLB bank", op, 15);
  
@@ -57,7 +57,7 @@ index 669b186..928079c 100644
      reg_write('h000, 32'h0);
  
      // Empty operations
-@@ -1671,6 +1671,120 @@ module vtu_tb;
+@@ -2119,6 +2119,117 @@ module vtu_tb;
      end
    endtask
  
@@ -91,10 +91,7 @@ index 669b186..928079c 100644
 +    vtu_ref_op op;
 +    int        walks = u_walker.requests;
 +    bit [39:0] seen_ppn;
-+    log_tag.delete();
-+    log_edge.delete();
-+    log_first.delete();
-+    log_pa.delete();
++    clear_log();
 +    log_segments = 1;
 +    send_isolated(d, op);
 +    log_segments = 0;
@@ -178,7 +175,7 @@ index 669b186..928079c 100644
    // -------------------------------------------------------------------------
    // Run
    // -------------------------------------------------------------------------
-@@ -1727,6 +1841,7 @@ module vtu_tb;
+@@ -2175,6 +2286,7 @@ module vtu_tb;
        "axi_reset":    test_axi_reset();
        "directed":     test_directed();
        "random":       test_random();

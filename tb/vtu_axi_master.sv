@@ -48,6 +48,13 @@ module vtu_axi_master
   bit [31:0] r_taken_data;
   bit [1:0]  r_taken_resp;
 
+  // Levels seen at each rising edge of axi_clk
+  bit  aw_ready_now;
+  bit  w_ready_now;
+  bit  ar_ready_now;
+  bit  b_valid_now;
+  bit  r_valid_now;
+
   // Accesses taken and not yet answered
   bit  aw_seen;
   bit  w_seen;
@@ -66,6 +73,7 @@ module vtu_axi_master
     edge_count     = 0;
     aborted        = 0;
     {aw_done, w_done, b_done, ar_done, r_done} = '0;
+    {aw_ready_now, w_ready_now, ar_ready_now, b_valid_now, r_valid_now} = '0;
     b_edge         = 0;
     r_edge         = 0;
     b_taken_resp   = 0;
@@ -100,6 +108,11 @@ module vtu_axi_master
     b_done  = bvalid === 1'b1 && bready === 1'b1;
     ar_done = arvalid === 1'b1 && arready === 1'b1;
     r_done  = rvalid === 1'b1 && rready === 1'b1;
+    aw_ready_now = awready === 1'b1;
+    w_ready_now  = wready === 1'b1;
+    ar_ready_now = arready === 1'b1;
+    b_valid_now  = bvalid === 1'b1;
+    r_valid_now  = rvalid === 1'b1;
 
     if (axi_rst_n !== 1'b1) begin
       if (aw_done || w_done || b_done || ar_done || r_done)

@@ -223,13 +223,14 @@ package vtu_ref_model_pkg;
       bit        page_seen[bit [35:0]];
       bit        group_page[bit [95:0]];
       int        group_new[int];
+      bit        is_new[$];
 
       op.min_version      = committed_version;
       op.walks_at_accept  = walks;
       op.stalls_at_accept = seg_stalls;
       op.isolated         = (pending.size() == 0) && (last_complete_edge < at_edge);
 
-      // Pieces
+      // Pieces, the higher page of a split element first for a negative stride
       for (int i = d.vstart; i < d.vl; i++) begin
         bit [47:0] va   = elem_va(d, i);
         bit [47:0] last = va + 48'(op.size - 1);
@@ -237,8 +238,11 @@ package vtu_ref_model_pkg;
           op.add_piece(i, va[47:12], 0, op.size - 1, va);
         end else begin
           int split = 4096 - int'(va[11:0]);
+          if (op.walk_down)
+            op.add_piece(i, last[47:12], split, op.size - 1, {last[47:12], 12'h000});
           op.add_piece(i, va[47:12], 0, split - 1, va);
-          op.add_piece(i, last[47:12], split, op.size - 1, {last[47:12], 12'h000});
+          if (!op.walk_down)
+            op.add_piece(i, last[47:12], split, op.size - 1, {last[47:12], 12'h000});
         end
       end
 
@@ -258,27 +262,43 @@ package vtu_ref_model_pkg;
         end
         if (op.pieces[j].head != 0 && d.strided && d.stride[47])
           op.negative_split = 1;
+        is_new.push_back(!old);
         if (!old && !group_page.exists({32'(group), 28'h0, op.pieces[j].vpn})) begin
           group_page[{32'(group), 28'h0, op.pieces[j].vpn}] = 1;
           group_new[group] = group_new.exists(group) ? group_new[group] + 1 : 1;
+          if (group_new[group] > 2)
+            op.groups_ok = 0;
         end
       end
+
+      // A group with more than two new pages is cut in element order into
+      // sub-groups as long as they can be with at most two new pages each,
+      // never parting the two pages of one element. One cycle a sub-group.
       if (d.vl <= d.vstart) begin
         op.cycles_expected = 0;
-      end else if (op.overlapping) begin
-        op.cycles_expected = d.vl - d.vstart;
       end else if (d.strided) begin
-        for (int g = 0; g < (d.vl - d.vstart + lanes - 1) / lanes; g++) begin
-          int fresh = group_new.exists(g) ? group_new[g] : 0;
-          if (fresh > 2)
-            op.groups_ok = 0;
-          op.cycles_expected += (fresh > 2) ? (fresh + 1) / 2 : 1;
+        bit [35:0] held[$];
+        int        group = -1;
+        int        j     = 0;
+        while (j < op.pieces.size()) begin
+          int        elem = op.pieces[j].elem;
+          bit [35:0] fresh[$];
+          for (; j < op.pieces.size() && op.pieces[j].elem == elem; j++)
+            if (is_new[j] && !(op.pieces[j].vpn inside {held}))
+              fresh.push_back(op.pieces[j].vpn);
+          if ((elem - d.vstart) / lanes != group || held.size() + fresh.size() > 2) begin
+            group = (elem - d.vstart) / lanes;
+            held.delete();
+            op.cycles_expected++;
+          end
+          foreach (fresh[k])
+            held.push_back(fresh[k]);
         end
       end else begin
         op.cycles_expected = (op.pages_touched + 1) / 2;
       end
 
-      // First faulting piece
+      // First faulting piece, by element and then in walk order
       foreach (op.pieces[j]) begin
         xlate_t x     = translate(committed_version, op.pieces[j].vpn, d.asid);
         int     cause = x.fault ? 1 : (permitted(x, d) ? 0 : 2);
@@ -366,9 +386,6 @@ package vtu_ref_model_pkg;
         error($sformatf("%s: elements outside %0d..%0d", where, op.desc.vstart, op.vl_eff - 1));
         return;
       end
-      if (op.overlapping && a != b)
-        error({where, ": overlapping operation sent a segment of more than one element"});
-
       ja = op.piece_with_head(a, s.head);
       if (ja < 0) begin
         error($sformatf("%s: element %0d has no piece starting at byte %0d", where, a, s.head));
@@ -376,11 +393,12 @@ package vtu_ref_model_pkg;
       end
       page = op.pieces[ja].vpn;
 
-      // Order within the operation
-      if (a < op.last_elem_sent || (a == op.last_elem_sent && s.head <= op.last_head_sent))
-        error($sformatf("%s: out of order after element %0d head %0d", where, op.last_elem_sent, op.last_head_sent));
-      op.last_elem_sent = a;
-      op.last_head_sent = s.head;
+      // Order within the operation: pieces are listed by element and then
+      // in walk order, so the first pieces of the segments must rise
+      if (ja <= op.last_piece_sent)
+        error($sformatf("%s: out of order after the segment from element %0d on page %h",
+                        where, op.pieces[op.last_piece_sent].elem, op.pieces[op.last_piece_sent].vpn));
+      op.last_piece_sent = ja;
 
       // Translation of the page, in any version the op may have seen
       for (int v = op.min_version; v <= latest_version && !translated; v++) begin
@@ -496,27 +514,45 @@ package vtu_ref_model_pkg;
       return worst;
     endfunction
 
-    // Throughput excess: kind 0 regular strided, 1 unit-stride
+    // Strided pairs counted by kind of A: overlapping, stride 0, negative
+    // stride with split elements
+    int        class_count[3];
+    int        class_worst[3];
+
+    // Throughput excess: kind 0 strided of any stride, 1 unit-stride
     function int extra_figure(int kind, output int count);
       int worst = -100000;
       count = 0;
+      foreach (class_count[c]) begin
+        class_count[c] = 0;
+        class_worst[c] = -100000;
+      end
       for (int k = 0; k + 1 < history.size(); k++) begin
         vtu_ref_op a = history[k];
         vtu_ref_op b = history[k + 1];
         bit eligible = !a.faulted && !b.faulted && a.pieces.size() > 0 && b.pieces.size() > 0
                        && a.all_range_hit && b.first_range_hit
                        && b.accept_edge < a.first_seg_edge
-                       && a.stalls_at_first == b.stalls_at_first
-                       && !a.negative_split;
+                       && a.stalls_at_first == b.stalls_at_first;
         if (kind == 0)
-          eligible = eligible && a.desc.strided && !a.overlapping && a.groups_ok;
+          eligible = eligible && a.desc.strided && a.groups_ok;
         else
           eligible = eligible && !a.desc.strided;
         if (eligible) begin
           int extra = (b.first_seg_edge - a.first_seg_edge) - a.cycles_expected;
+          bit is_class[3];
           count++;
           if (extra > worst)
             worst = extra;
+          is_class[0] = a.overlapping;
+          is_class[1] = a.desc.strided && a.desc.stride == 0;
+          is_class[2] = a.negative_split;
+          foreach (is_class[c])
+            if (is_class[c]) begin
+              class_count[c]++;
+              if (extra > class_worst[c])
+                class_worst[c] = extra;
+            end
         end
       end
       return worst;

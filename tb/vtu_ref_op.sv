@@ -11,10 +11,11 @@ package vtu_ref_op_pkg;
     desc_t     desc;
     int        size;
     bit        overlapping;
+    bit        walk_down;
     int        accept_edge;
     int        min_version;
 
-    // Pieces of elements vstart to vl' - 1 in send order
+    // Pieces of elements vstart to vl' - 1, by element and then in walk order
     piece_t    pieces[$];
     bit        covered[$];
     int        first_piece[int];
@@ -28,8 +29,7 @@ package vtu_ref_op_pkg;
     // Progress
     int        first_seg_edge;
     int        last_seg_edge;
-    int        last_elem_sent;
-    int        last_head_sent;
+    int        last_piece_sent;
     int        segments;
 
     // Figure conditions
@@ -51,6 +51,7 @@ package vtu_ref_op_pkg;
       desc            = d;
       size            = elem_size(d.eew, d.nf);
       overlapping     = is_overlapping(d);
+      walk_down       = d.strided && d.stride[47];
       accept_edge     = at_edge;
       min_version     = 0;
       vl_eff          = d.vl;
@@ -59,8 +60,7 @@ package vtu_ref_op_pkg;
       report          = '{default: 0};
       first_seg_edge  = -1;
       last_seg_edge   = -1;
-      last_elem_sent  = -1;
-      last_head_sent  = -1;
+      last_piece_sent = -1;
       segments        = 0;
       faulted         = 0;
       first_range_hit  = 1;

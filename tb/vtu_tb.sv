@@ -14,14 +14,18 @@ module vtu_tb;
   // Clocks and resets
   // -------------------------------------------------------------------------
 
-  logic clk;
-  logic axi_clk;
-  logic rst_n;
-  logic axi_rst_n;
-  real  period_ns;
-  int   period_ps;
-  int   high_ps;
-  int   low_ps;
+  logic    clk;
+  logic    axi_clk;
+  logic    rst_n;
+  logic    axi_rst_n;
+  real     period_ns;
+  int      period_ps;
+  int      high_ps;
+  int      low_ps;
+  bit      reset_at_edge;
+  realtime rst_fall_time;
+  int      axi_edges_in_reset;
+  realtime release_time;
 
   initial begin
     period_ns = 1.111;
@@ -29,12 +33,26 @@ module vtu_tb;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps   = period_ps / 2;
     low_ps    = period_ps - high_ps;
-    clk       = 0;
-    axi_clk   = 0;
+    clk                = 0;
+    axi_clk            = 0;
+    reset_at_edge      = 0;
+    rst_fall_time      = 0;
+    axi_edges_in_reset = 0;
+    release_time       = 0;
     forever begin
       #(low_ps * 1ps);
-      clk     = 1;
-      axi_clk = !axi_clk;
+      // A reset that falls at the edge itself: the clocks rise in the same
+      // time step, so a handshake at this edge may still complete
+      if (reset_at_edge) begin
+        reset_at_edge = 0;
+        rst_n         = 0;
+        rst_fall_time = $realtime;
+        clk          <= 1;
+        axi_clk      <= !axi_clk;
+      end else begin
+        clk     = 1;
+        axi_clk = !axi_clk;
+      end
       #(high_ps * 1ps);
       clk     = 0;
     end
@@ -282,6 +300,9 @@ module vtu_tb;
   int           log_edge[$];
   int           log_first[$];
   bit [51:0]    log_pa[$];
+  int           log_last[$];
+  int           log_head[$];
+  int           log_tail[$];
 
   initial begin
     model              = new(LANES);
@@ -361,11 +382,18 @@ module vtu_tb;
       if (reset_seen && (desc_xfer || seg_xfer || trim_xfer || ptw_xfer))
         model.error($sformatf("transfer at an edge while rst_n is asserted (desc %0d seg %0d trim %0d ptw %0d)",
                               desc_xfer, seg_xfer, trim_xfer, ptw_xfer));
+      if (reset_seen && axi_edges_in_reset >= 2
+          && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
+        model.error($sformatf("AXI ready up at a clk edge after the second axi_clk edge of a core reset: aw %b w %b ar %b",
+                              axi_awready, axi_wready, axi_arready));
+      if (axi_clk === 1'b1 && $realtime > rst_fall_time)
+        axi_edges_in_reset++;
       reset_seen = 1;
       seg_held   = 0;
       trim_held  = 0;
       ptw_held   = 0;
     end else if (reset_seen) begin
+      axi_edges_in_reset = 0;
 
       // Unknown control outputs
       if ($isunknown({desc_ready, seg_valid, trim_valid, ptw_req_valid}))
@@ -449,6 +477,9 @@ module vtu_tb;
               log_edge.push_back(edge_count);
               log_first.push_back(int'(seg_first_elem[8*s +: 8]));
               log_pa.push_back(seg_pa[52*s +: 52]);
+              log_last.push_back(int'(seg_last_elem[8*s +: 8]));
+              log_head.push_back(int'(seg_head[6*s +: 6]));
+              log_tail.push_back(int'(seg_tail[6*s +: 6]));
             end
             model.check_segment(seg_slot(s), s, edge_count);
           end
@@ -507,6 +538,11 @@ module vtu_tb;
   // -------------------------------------------------------------------------
   // Helpers
   // -------------------------------------------------------------------------
+
+  // String literals in a ?: are padded to one width, so choose between strings
+  function automatic string pick(bit condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
 
   task automatic cycles(int n);
     repeat (n) @(posedge clk);
@@ -706,7 +742,35 @@ module vtu_tb;
   task automatic assert_core_reset(int before_ps);
     @(posedge clk);
     #((period_ps - before_ps) * 1ps);
-    rst_n = 0;
+    rst_n         = 0;
+    rst_fall_time = $realtime;
+    core_reset_asserted();
+  endtask
+
+  // Assert rst_n at a clk edge: phase 0 one picosecond before it, 1 at the
+  // edge, 2 one picosecond after it, 3 a third of a period after it. The
+  // edge is the first one after delay_ps from now.
+  task automatic assert_core_reset_at(int delay_ps, int phase, output realtime fall_time);
+    case (phase)
+      0: begin
+        #((delay_ps - 1) * 1ps);
+        rst_n = 0;
+      end
+      1: begin
+        #((delay_ps - 2) * 1ps);
+        reset_at_edge = 1;
+        @(posedge clk);
+      end
+      2: #((delay_ps + 1) * 1ps);
+      default: #((delay_ps + period_ps / 3) * 1ps);
+    endcase
+    rst_n         = 0;
+    fall_time     = $realtime;
+    rst_fall_time = fall_time;
+    core_reset_asserted();
+  endtask
+
+  task automatic core_reset_asserted();
     model.core_reset();
     send_queue.delete();
     #1ps;
@@ -718,8 +782,26 @@ module vtu_tb;
   task automatic release_core_reset();
     at_negedge();
     rst_n            = 1;
+    release_time     = $realtime;
     first_ready_edge = -1;
-    check_desc_ready_rises();
+    fork
+      check_desc_ready_rises();
+      check_axi_ready_rises();
+    join
+  endtask
+
+  // An access offered when rst_n rises is taken within 8 axi_clk edges. The
+  // slave may hold its readies low while nothing is offered.
+  task automatic check_axi_ready_rises();
+    bit offered = u_axi.awvalid || u_axi.wvalid || u_axi.arvalid;
+    bit taken   = 0;
+    for (int k = 1; k <= 8 && offered && !taken; k++) begin
+      @(posedge axi_clk);
+      #1ps;
+      taken = u_axi.aw_done || u_axi.w_done || u_axi.ar_done;
+    end
+    if (offered && !taken)
+      model.error("AXI access offered across the core reset not taken within 8 axi_clk edges of rst_n rising");
   endtask
 
   task automatic assert_axi_reset(int before_ps);
@@ -766,6 +848,11 @@ module vtu_tb;
       send(stim.workload_desc(k));
     wait_done(100000);
 
+    // Overlapping, stride 0 and negative split strides among the others
+    for (int k = 0; k < 60; k++)
+      send((k % 3 == 2) ? stim.workload_desc(k) : stim.workload_any_stride_desc(k));
+    wait_done(100000);
+
     // Page TLB hits back to back
     for (int k = 0; k < 24; k++)
       send(stim.make_desc(k % 3 == 0, 1, VA_CLEAN + 48'(k * 8), 48'd512, 256, 0, 3));
@@ -777,8 +864,19 @@ module vtu_tb;
     report_figure("page_hit_latency", value, count);
     value = model.extra_figure(0, count);
     report_figure("strided_extra_cycles", value, count);
+    report_classes();
     value = model.extra_figure(1, count);
     report_figure("unit_extra_cycles", value, count);
+  endtask
+
+  task automatic report_classes();
+    string names[3] = '{"overlapping", "stride 0", "negative stride, split elements"};
+    foreach (names[c]) begin
+      if (model.class_count[c] == 0)
+        model.error($sformatf("no %s pair qualified for figure strided_extra_cycles", names[c]));
+      else
+        $display("  (%s: %0d pairs, largest excess %0d)", names[c], model.class_count[c], model.class_worst[c]);
+    end
   endtask
 
   task automatic report_figure(string name, int value, int count);
@@ -939,12 +1037,50 @@ module vtu_tb;
     send(stim.make_desc(0, 0, 48'h2_0000, 0, 4, 9, 3, 0, 1, 2));
     drain();
 
+    // Overlapping and negative strides with split elements. In ASID 2 page
+    // 0x20 is unmapped; in every ASID pages 0xE and 0xF are unmapped.
+    expect_report("stride 40, 64-byte segments into page 0x20",
+                  stim.make_desc(0, 1, 48'h1_EF80, 48'd40, 256, 0, 3, 7, 1, 2), 0, 105, 48'h2_0000, 1);
+    expect_report("the same without fault-only-first",
+                  stim.make_desc(0, 1, 48'h1_EF80, 48'd40, 256, 0, 3, 7, 0, 2), 1, 105, 48'h2_0000, 1);
+    expect_report("stride 1, eew 8, into page 0x20",
+                  stim.make_desc(1, 1, 48'h1_FFF0, 48'd1, 64, 0, 3, 0, 1, 2), 0, 9, 48'h2_0000, 1);
+    expect_report("stride 0, element split onto page 0x20",
+                  stim.make_desc(0, 1, 48'h1_FFFC, 48'd0, 16, 0, 3, 0, 1, 2), 1, 0, 48'h2_0000, 1);
+    expect_report("stride -64, higher piece clean, lower piece faults",
+                  stim.make_desc(0, 1, 48'h1_1FFC, -48'd64, 200, 0, 3, 0, 1, 1), 0, 128, 48'h0_FFFC, 1);
+    expect_report("stride -8192, both pieces fault, higher first",
+                  stim.make_desc(0, 1, 48'h1_0FFC, -48'd8192, 4, 0, 3, 0, 1, 1), 0, 1, 48'h0_F000, 1);
+    expect_report("stride -64 from a split element on two faulting pages",
+                  stim.make_desc(0, 1, 48'h0_EFFC, -48'd64, 8, 0, 3, 0, 1, 1), 1, 0, 48'h0_F000, 1);
+    expect_report("stride -3, eew 4, into page 0xF",
+                  stim.make_desc(0, 1, 48'h1_0040, -48'd3, 64, 0, 2, 0, 1, 1), 0, 22, 48'h0_FFFE, 1);
+    expect_report("stride -3 from vstart 30",
+                  stim.make_desc(1, 1, 48'h1_0040, -48'd3, 64, 30, 2, 0, 1, 1), 1, 30, 48'h0_FFE6, 1);
+    expect_report("stride 8188, store onto read-only page 0x20 ahead of unmapped 0x21",
+                  stim.make_desc(1, 1, 48'h1_F000, 48'd8188, 4, 0, 3, 0, 1, 3), 0, 1, 48'h2_0FFC, 2);
+
     for (int k = 0; k < 60; k++) begin
       desc_t d = stim.random_desc(40);
       d.fof = ($urandom_range(3) != 0);
       send(d);
     end
     drain();
+  endtask
+
+  // The report is checked against the model; the model's own expectation is
+  // checked here against a value worked out by hand
+  task automatic expect_report(string what, desc_t d, bit exception, int vl, bit [47:0] va, int cause);
+    vtu_ref_op op;
+    send_isolated(d, op);
+    if (!op.report_expected || op.report.exception != exception || op.report.vl != vl
+        || op.report.va != va || op.report.cause != cause)
+      model.error($sformatf("%s: model expects report %0d exception %0d vl %0d va %h cause %0d, worked out %0d %0d %h %0d",
+                            what, op.report_expected, op.report.exception, op.report.vl, op.report.va,
+                            op.report.cause, exception, vl, va, cause));
+    else if (op.report_seen)
+      $display("%s: %s at %0d, va %h, cause %0d, %0d segments", what, pick(exception, "exception", "trim"),
+               vl, va, cause, op.segments);
   endtask
 
   // -------------------------------------------------------------------------
@@ -1309,6 +1445,265 @@ module vtu_tb;
       drain();
       setup_ranges();
     end
+
+    drain();
+    core_reset_sweep();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Core domain reset across one AXI access
+  // -------------------------------------------------------------------------
+
+  localparam int CUT_ADDR = 'h1F8;   // RANGE_OFFSET[15], every bit read-write
+
+  typedef struct {
+    realtime   start;
+    realtime   fall;
+    realtime   rise;
+    realtime   taken;        // AW and W both, for a write
+    realtime   offered;      // first edge with the response valid
+    int        taken_edge;   // axi_clk edges after the fall, 0 for none
+    int        offer_edge;
+    bit        partial;      // AW and W on either side of the second edge
+    int        responses;
+    bit [1:0]  resp;
+    bit [31:0] data;
+  } cut_t;
+
+  function automatic void offer_access(bit is_write, bit [31:0] value, bit take_response);
+    if (is_write) begin
+      u_axi.awaddr  = 12'(CUT_ADDR);
+      u_axi.wdata   = value;
+      u_axi.wstrb   = 4'hF;
+      u_axi.awvalid = 1;
+      u_axi.wvalid  = 1;
+      u_axi.bready  = take_response;
+    end else begin
+      u_axi.araddr  = 12'(CUT_ADDR);
+      u_axi.arvalid = 1;
+      u_axi.rready  = take_response;
+    end
+  endfunction
+
+  // Start at the negedge of clk after an axi_clk edge and offer one access
+  // offer_edges axi_clk edges later, held until taken. rst_n falls at clk
+  // edge fall_edge from the start (1 is the clk edge between axi_clk edges)
+  // in the given phase, and rises hold clk edges later. fall_edge 0 leaves
+  // rst_n alone. The response is taken at once, or wait_edges axi_clk edges
+  // after it is offered.
+  task automatic cut_access(bit is_write, bit [31:0] value, int offer_edges, int fall_edge, int phase,
+                            int hold, int wait_edges, output cut_t c);
+    bit aw_taken     = 0;
+    bit w_taken      = 0;
+    bit taken        = 0;
+    bit reset_done   = (fall_edge == 0);
+    int quiet        = 0;
+    int valid_edges  = 0;
+    int edges        = 0;
+    int fall_edges   = 0;
+    int address_edge = 0;
+    int data_edge    = 0;
+
+    c = '{start: 0, fall: 0, rise: 0, taken: 0, offered: 0, taken_edge: 0, offer_edge: 0, partial: 0,
+          responses: 0, resp: 0, data: 0};
+    @(posedge axi_clk);
+    at_negedge();
+    c.start = $realtime;
+    if (offer_edges == 0)
+      offer_access(is_write, value, wait_edges == 0);
+    fork
+      if (fall_edge > 0) begin
+        realtime fall_time;
+        assert_core_reset_at(low_ps + (fall_edge - 1) * period_ps, phase, fall_time);
+        c.fall = fall_time;
+        cycles(hold);
+        release_core_reset();
+        c.rise  = release_time;
+        reset_done = 1;
+      end
+      while (edges < 200 && !(reset_done && taken && c.responses > 0 && quiet >= 6)) begin
+        realtime at;
+        @(posedge axi_clk);
+        at = $realtime;
+        #1ps;
+        edges++;
+        if (c.fall > 0 && at > c.fall)
+          fall_edges++;
+        if (edges == offer_edges)
+          offer_access(is_write, value, wait_edges == 0);
+        if (u_axi.aw_done || u_axi.ar_done)
+          address_edge = fall_edges;
+        if (u_axi.aw_done) begin
+          aw_taken      = 1;
+          u_axi.awvalid = 0;
+        end
+        if (u_axi.w_done) begin
+          w_taken      = 1;
+          u_axi.wvalid = 0;
+        end
+        if (u_axi.ar_done) begin
+          taken         = 1;
+          u_axi.arvalid = 0;
+        end
+        if (u_axi.w_done)
+          data_edge = fall_edges;
+        if (is_write && aw_taken && w_taken)
+          taken = 1;
+        if (taken && c.taken == 0) begin
+          c.taken      = at;
+          c.taken_edge = fall_edges;
+        end
+        if ((is_write ? u_axi.b_valid_now : u_axi.r_valid_now) && c.offered == 0) begin
+          c.offered    = at;
+          c.offer_edge = fall_edges;
+        end
+        if (c.offered > 0)
+          valid_edges++;
+        if (valid_edges > wait_edges) begin
+          u_axi.bready = is_write;
+          u_axi.rready = !is_write;
+        end
+        if (u_axi.b_done || u_axi.r_done) begin
+          c.responses++;
+          c.resp = u_axi.b_done ? u_axi.b_taken_resp : u_axi.r_taken_resp;
+          c.data = u_axi.r_taken_data;
+        end
+        if (c.responses > 0)
+          quiet++;
+      end
+    join
+    at_negedge();
+    {u_axi.awvalid, u_axi.wvalid, u_axi.arvalid, u_axi.bready, u_axi.rready} = '0;
+
+    // AW and W on either side of the second axi_clk edge after the fall
+    if (is_write && taken && c.fall > 0)
+      c.partial = (address_edge <= 2) != (data_edge <= 2);
+    if (!taken)
+      model.error($sformatf("AXI %s never taken (rst_n at clk edge %0d phase %0d)",
+                            pick(is_write, "write", "read"), fall_edge, phase));
+  endtask
+
+  // One access cut by a core reset, and the checks of its outcome
+  task automatic cut_trial(bit is_write, int offer_edges, int fall_edge, int phase, int wait_edges);
+    bit [31:0] tag      = (offer_edges << 12) + (fall_edge << 4) + (phase << 1) + is_write;
+    bit [31:0] prior    = 32'hB000_0000 + tag;
+    bit [31:0] value    = 32'hA000_0000 + tag;
+    bit [31:0] expected = 0;
+    bit        either   = 0;
+    bit [31:0] data;
+    bit [1:0]  resp;
+    bit        ok;
+    cut_t      c;
+    string     what = $sformatf("%s offered at axi_clk edge %0d, rst_n at clk edge %0d phase %0d%s",
+                                pick(is_write, "write", "read"), offer_edges, fall_edge, phase,
+                                pick(wait_edges > 0, ", response held", ""));
+
+    reg_write(CUT_ADDR, prior);
+    cut_access(is_write, value, offer_edges, fall_edge, phase, ((fall_edge + phase) % 4 == 0) ? 1 : 8 + phase,
+               wait_edges, c);
+    cut_count++;
+
+    // Point of the access when rst_n fell. An access taken up to the second
+    // axi_clk edge after the fall is in flight.
+    if (c.taken == 0) begin
+      expected = 0;
+    end else if (c.partial) begin
+      cut_partial++;
+      either = is_write;
+    end else if (c.taken_edge <= 2) begin
+      cut_taken++;
+      if (c.taken > c.fall)
+        cut_late++;
+      if (c.responses != 1)
+        model.error($sformatf("%s: %0d responses, expected one", what, c.responses));
+      if (c.offered >= c.fall && c.offer_edge > 4)
+        model.error($sformatf("%s: response offered at axi_clk edge %0d after rst_n fell, expected 4 at the latest",
+                              what, c.offer_edge));
+      if (c.offered > 0 && c.offered < c.fall) begin
+        cut_held++;
+        if (c.resp != 0)
+          model.error($sformatf("%s: response offered before the reset is %0d, expected OKAY", what, c.resp));
+      end
+      if (c.resp != 0 && c.resp != 2)
+        model.error($sformatf("%s: response %0d, expected OKAY or SLVERR", what, c.resp));
+      if (c.resp == 2)
+        cut_slverr++;
+      if (!is_write && c.resp == 0 && c.data !== prior)
+        model.error($sformatf("%s: OKAY with %h, expected the value before the reset %h", what, c.data, prior));
+      if (!is_write && c.resp == 2 && c.data !== 0)
+        model.error($sformatf("%s: SLVERR with read data %h, expected 0", what, c.data));
+    end else if (c.taken <= c.rise) begin
+      model.error($sformatf("%s: access taken at axi_clk edge %0d of the core reset", what, c.taken_edge));
+      either = is_write;
+    end else begin
+      cut_after++;
+      expected = is_write ? value : 0;
+      if (c.responses != 1 || c.resp != 0 || (!is_write && c.data !== 0))
+        model.error($sformatf("%s: taken after the reset, %0d responses, last %0d data %h; expected one OKAY%s",
+                              what, c.responses, c.resp, c.data, pick(is_write, "", " with 0")));
+    end
+
+    // The register holds its reset value, or a write taken after the reset
+    u_axi.read(CUT_ADDR, data, resp, ok);
+    if (!ok || resp != 0)
+      model.error($sformatf("%s: read after the reset not answered OKAY", what));
+    else if (either) begin
+      if (data !== 0 && data !== value)
+        model.error($sformatf("%s: register reads %h after the reset, expected 0 or %h", what, data, value));
+    end else if (data !== expected)
+      model.error($sformatf("%s: register reads %h after the reset, expected %h%s", what, data, expected,
+                            pick(data === value, ": the write took effect after the reset", "")));
+    model.write_issued(CUT_ADDR, data, 4'hF);
+    model.write_done();
+    if (trace)
+      $display("%s: taken %0t fall %0t release %0t offered %0t (edge %0d) responses %0d resp %0d data %h register %h",
+               what, c.taken, c.fall, c.rise, c.offered, c.offer_edge, c.responses, c.resp, c.data, data);
+  endtask
+
+  int cut_count;
+  int cut_taken;
+  int cut_slverr;
+  int cut_after;
+  int cut_partial;
+  int cut_held;
+  int cut_late;
+
+  // rst_n falls at every clk edge of an access, in every phase
+  task automatic core_reset_sweep();
+    cut_t c;
+
+    u_axi.random_delays = 0;
+    {cut_count, cut_taken, cut_slverr, cut_after, cut_partial, cut_held, cut_late} = '0;
+
+    for (int is_write = 1; is_write >= 0; is_write--) begin
+      int edges;
+
+      // Length of the access in clk edges, from the offer to the response
+      cut_access(is_write, 32'h1234_5678, 0, 0, 0, 0, 0, c);
+      edges = $rtoi((c.offered - c.start) * 1000.0 / period_ps) + 3;
+      $display("AXI %s: response offered %0d clk edges after the access", pick(is_write, "write", "read"), edges - 3);
+
+      // rst_n falls at each clk edge of the access, in each phase
+      for (int fall_edge = 1; fall_edge <= edges; fall_edge++)
+        for (int phase = 0; phase < 4; phase++)
+          cut_trial(is_write, 0, fall_edge, phase, 0);
+
+      // The response waits to be taken
+      for (int fall_edge = 8; fall_edge <= edges + 8; fall_edge += 2)
+        for (int phase = 0; phase < 4; phase += 2)
+          cut_trial(is_write, 0, fall_edge, phase, 6);
+
+      // The access is offered after rst_n falls
+      for (int offer_edges = 1; offer_edges <= 3; offer_edges++)
+        for (int fall_edge = 1; fall_edge <= 2; fall_edge++)
+          for (int phase = 0; phase < 4; phase++)
+            cut_trial(is_write, offer_edges, fall_edge, phase, 0);
+    end
+    $display("AXI accesses cut by a core reset: %0d; in flight %0d (taken after the fall %0d, SLVERR %0d, response offered before the fall %0d); taken after the reset %0d; partly taken %0d",
+             cut_count, cut_taken, cut_late, cut_slverr, cut_held, cut_after, cut_partial);
+    if (cut_after == 0 || cut_slverr == 0 || cut_held == 0 || cut_taken - cut_slverr - cut_held == 0)
+      model.error("core reset sweep missed a point of the access");
+    u_axi.random_delays = 1;
   endtask
 
   // -------------------------------------------------------------------------
@@ -1532,6 +1927,41 @@ module vtu_tb;
     b = accepted_op[8'(tag + 1)];
   endtask
 
+  // A strided operation followed by two regular ones, spaced by its groups
+  task automatic expect_group_rate(string what, desc_t d);
+    vtu_ref_op a;
+    vtu_ref_op b;
+    send_pair(d, stim.make_desc(0, 1, VA_WORK + 48'h8_0000, 48'd800, 64, 0, 3),
+              stim.make_desc(1, 1, VA_WORK + 48'h9_0000, 48'd800, 64, 0, 3), a, b);
+    if (!a.groups_ok)
+      model.error($sformatf("%s: a group touches more than two new pages", what));
+    expect_spacing(what, a, b, a.cycles_expected);
+  endtask
+
+  function automatic void clear_log();
+    log_tag.delete();
+    log_edge.delete();
+    log_first.delete();
+    log_pa.delete();
+    log_last.delete();
+    log_head.delete();
+    log_tail.delete();
+  endfunction
+
+  // Print the segments of one operation; the model checks them
+  task automatic show_segments(string what, desc_t d);
+    vtu_ref_op op;
+    clear_log();
+    log_segments = 1;
+    send_isolated(d, op);
+    log_segments = 0;
+    $display("%s: %0d segments", what, op.segments);
+    foreach (log_tag[k])
+      if (log_tag[k] == op.desc.tag)
+        $display("  edge %0d  elements %0d..%0d  pa %h  head %0d  tail %0d", log_edge[k] - op.accept_edge,
+                 log_first[k], log_last[k], log_pa[k], log_head[k], log_tail[k]);
+  endtask
+
   task automatic test_directed();
     vtu_ref_op op;
     vtu_ref_op a;
@@ -1612,11 +2042,29 @@ module vtu_tb;
               stim.make_desc(0, 0, VA_WORK + 48'h30_0800, 0, 256, 0, 3, 1), a, b);
     expect_spacing("unit-stride 16 KB", a, b, a.cycles_expected);
 
-    // Overlapping strides: one element a segment and a cycle an element
+    // Overlapping strides
     send_pair(stim.make_desc(0, 1, VA_RANGE0 + 48'h0FF8, 48'd1, 16, 0, 3),
               stim.make_desc(0, 1, VA_RANGE0 + 48'h0FF0, 48'd0, 16, 0, 3),
               stim.make_desc(0, 1, VA_RANGE0 + 48'h2004, -48'd3, 16, 0, 2), a, b);
     expect_spacing("stride 1 across a page", a, b, a.cycles_expected);
+
+    // Every stride at one group a cycle
+    expect_group_rate("stride 0, eew 8, one page", stim.make_desc(0, 1, VA_WORK + 48'h100, 48'd0, 256, 0, 3));
+    expect_group_rate("stride 0, element split at a page end", stim.make_desc(1, 1, VA_WORK + 48'h1FFC, 48'd0, 256, 0, 3));
+    expect_group_rate("stride 0, segment of 32 bytes split", stim.make_desc(0, 1, VA_WORK + 48'h1FF0, 48'd0, 100, 3, 3, 3));
+    expect_group_rate("stride 1, eew 8, across a page end", stim.make_desc(0, 1, VA_WORK + 48'h2F80, 48'd1, 256, 0, 3));
+    expect_group_rate("segment load, stride 8 below 16 bytes", stim.make_desc(0, 1, VA_WORK + 48'h3C10, 48'd8, 256, 0, 2, 3));
+    expect_group_rate("stride -64, split elements", stim.make_desc(0, 1, VA_WORK + 48'h4_0FFC, -48'd64, 256, 0, 3));
+    expect_group_rate("stride -8, eew 8, base unaligned", stim.make_desc(1, 1, VA_WORK + 48'h5_0004, -48'd8, 256, 0, 3));
+    expect_group_rate("stride -3, eew 4, across a page end", stim.make_desc(0, 1, VA_WORK + 48'h6_0100, -48'd3, 256, 0, 2));
+    expect_group_rate("stride -40, 64-byte segments", stim.make_desc(0, 1, VA_WORK + 48'h7_0FE4, -48'd40, 256, 0, 3, 7));
+
+    // The example of the segment rules, and its mirror with a negative stride
+    model.set_pte(16'd1, 36'h1, stim.make_pte(stim.walk_ppn(36'h1, 1), 1, 1, 0, 1));
+    model.set_pte(16'd1, 36'h2, stim.make_pte(stim.walk_ppn(36'h2, 1), 1, 1, 0, 1));
+    show_segments("stride 1 from 0x1FFA", stim.make_desc(0, 1, 48'h1FFA, 48'd1, 16, 0, 3));
+    show_segments("stride -1 from 0x2002", stim.make_desc(0, 1, 48'h2002, -48'd1, 16, 0, 3));
+    show_segments("stride -64 from 0x2_0FFC", stim.make_desc(0, 1, VA_WORK + 48'h2_0FFC, -48'd64, 80, 60, 3));
 
     // Same-bank pages of the first two elements, both in the page TLB
     send(stim.make_desc(0, 1, VA_CLEAN + 48'h4_0000, 48'd8192, 16, 0, 3));
@@ -1638,7 +2086,7 @@ module vtu_tb;
 
     value = model.extra_figure(0, count);
     if (count > 0 && value > 0)
-      model.error($sformatf("regular strided pairs: %0d extra cycles over %0d pairs", value, count));
+      model.error($sformatf("strided pairs: %0d extra cycles over %0d pairs", value, count));
     value = model.extra_figure(1, count);
     if (count > 0 && value > 0)
       model.error($sformatf("unit-stride pairs: %0d extra cycles over %0d pairs", value, count));

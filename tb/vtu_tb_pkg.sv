@@ -275,6 +275,25 @@ package vtu_tb_pkg;
       endcase
     endfunction
 
+    // Overlapping, stride 0 and negative strides with split elements
+    function desc_t workload_any_stride_desc(int k);
+      bit [47:0] page_base = VA_WORK + 48'(($urandom_range(255)) * 4096);
+      int        vstart    = ($urandom_range(4) == 0) ? 8 * $urandom_range(2) : 0;
+      int        vl        = ($urandom_range(3) == 0) ? 64 + $urandom_range(192) : 256;
+      case (k % 10)
+        0:  return make_desc(0, 1, page_base + 48'($urandom_range(511) * 8), 48'd0, 256, 0, 3);
+        1:  return make_desc(k % 3 == 0, 1, page_base + 48'hFFC, 48'd0, vl, vstart, 3);
+        2:  return make_desc(0, 1, page_base + 48'hF80, 48'd1, 256, 0, 3);
+        3:  return make_desc(0, 1, page_base + 48'hC00 + 48'($urandom_range(255)), 48'd8, vl, vstart, 2, 3);
+        4:  return make_desc(0, 1, page_base + 48'h4_0FFC, -48'd64, 256, 0, 3);
+        5:  return make_desc(1, 1, page_base + 48'h4_0004, -48'd8, vl, vstart, 3);
+        6:  return make_desc(0, 1, page_base + 48'hFF0, 48'd0, vl, vstart, 3, 3);
+        7:  return make_desc(1, 1, page_base + 48'h4_0100 + 48'($urandom_range(255)), -48'd3, 256, 0, 2);
+        8:  return make_desc(0, 1, page_base + 48'h4_0FE0 + 48'($urandom_range(31)), -48'd40, vl, vstart, 3, 7);
+        default: return make_desc(0, 1, page_base + 48'hFE0 + 48'($urandom_range(31)), 48'd24, 256, 0, 2, 7);
+      endcase
+    endfunction
+
   endclass
 
 endpackage
