@@ -56,6 +56,7 @@ package vtu_front_pkg;
     logic        sum;
     logic        fof;
     logic        overlap;
+    logic        descend;
     logic [7:0]  vstart;
     logic [5:0]  size_m1;
     logic [12:0] step;
@@ -96,8 +97,8 @@ package vtu_front_pkg;
   } packet_t;
 
   // Where a packet is cut when the page of one lookup port misses the range
-  // TLB: the run of that port, and the piece of the cut element that lies on
-  // the run before it.
+  // TLB: the run of that port, and the start of the cut element's piece on
+  // the run before it. That piece ends where the run before ends.
   typedef struct packed {
     logic [1:0]  run;
     logic        second;
@@ -105,7 +106,6 @@ package vtu_front_pkg;
     logic [7:0]  elem;
     logic [5:0]  prev_tail;
     logic [5:0]  head;
-    logic [5:0]  tail;
     logic [47:0] va;
   } cut_t;
 

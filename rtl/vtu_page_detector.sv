@@ -105,9 +105,9 @@ module vtu_page_detector
   // -------------------------------------------------------------------------
   // New-page flags against the element before
   // -------------------------------------------------------------------------
-  // Pieces go in address order within an element. A piece is on a new page
-  // when its page differs from that of the piece before it. An overlapping
-  // operation compares against both pages of the element before instead.
+  // Each lane's pieces are taken in walk order: f on the first page and g on
+  // the second, which is the higher page unless the stride is negative. A
+  // piece is new when the element before touches neither of its pages.
 
   logic [35:0]      prev_lo_q;
   logic [35:0]      prev_hi_q;
@@ -118,13 +118,18 @@ module vtu_page_detector
   logic [LANES-1:0] eq_hh;
   logic [LANES-1:0] lane_new_f;
   logic [LANES-1:0] lane_new_g;
-  logic [LANES-1:0] lane_held1_f;
-  logic [LANES-1:0] lane_held1_g;
+  logic [LANES-1:1] lane_step;
+  logic             lane_held_first;
+  logic             descend;
+
+  assign descend = ln_op.descend;
 
   for (genvar k = 0; k < LANES; k++) begin : g_flag
     logic [35:0] before_lo;
     logic [35:0] before_hi;
     logic        first_elem;
+    logic        new_lo;
+    logic        new_hi;
 
     if (k == 0) begin : g_first
       assign before_lo  = prev_lo_q;
@@ -141,19 +146,22 @@ module vtu_page_detector
     assign eq_hl[k] = lane_hi[k] == before_lo;
     assign eq_hh[k] = lane_hi[k] == before_hi;
 
-    always_comb begin
-      if (ln_op.overlap) begin
-        lane_new_f[k] = ln_mask[k] & (first_elem | ~(eq_ll[k] | eq_lh[k]));
-        lane_new_g[k] = ln_mask[k] & lane_split[k] & (first_elem | ~(eq_hl[k] | eq_hh[k]));
-      end else begin
-        lane_new_f[k] = ln_mask[k] & (first_elem | ~eq_lh[k]);
-        lane_new_g[k] = ln_mask[k] & lane_split[k];
-      end
-    end
+    assign new_lo = first_elem | ~(eq_ll[k] | eq_lh[k]);
+    assign new_hi = first_elem | ~(eq_hl[k] | eq_hh[k]);
 
-    assign lane_held1_f[k] = ~eq_ll[k];
-    assign lane_held1_g[k] = ~eq_hl[k];
+    assign lane_new_f[k] = ln_mask[k] & (descend ? new_hi : new_lo);
+    assign lane_new_g[k] = ln_mask[k] & lane_split[k] & (descend ? new_lo : new_hi);
+
+    // First page differs from the lane before
+    if (k > 0) begin : g_step
+      assign lane_step[k] = ln_mask[k] & ~(descend ? eq_hh[k] : eq_ll[k]);
+    end
   end
+
+  // A held first page of lane 0 is the first page of the element before
+  // when it differs from that element's second page. Only an overlapping
+  // operation can do this.
+  assign lane_held_first = descend ? ~eq_hl[0] : ~eq_lh[0];
 
   // -------------------------------------------------------------------------
   // Group copy, held while its sub-groups leave
@@ -164,27 +172,27 @@ module vtu_page_detector
   logic [LANES-1:0]       dt_split;
   logic [LANES-1:0]       dt_new_f;
   logic [LANES-1:0]       dt_new_g;
-  logic [LANES-1:0]       dt_held1_f;
-  logic [LANES-1:0]       dt_held1_g;
+  logic [LANES-1:1]       dt_step;
+  logic                   dt_held_first;
   logic [LANES-1:0][5:0]  dt_bound;
   logic [7:0]             dt_gfirst;
   logic                   dt_last;
   op_info_t               dt_op;
 
   always_ff @(posedge gclk_det) begin
-    dt_va       <= lane_va;
-    dt_hi       <= lane_hi;
-    dt_split    <= lane_split;
-    dt_new_f    <= lane_new_f;
-    dt_new_g    <= lane_new_g;
-    dt_held1_f  <= lane_held1_f;
-    dt_held1_g  <= lane_held1_g;
-    dt_bound    <= lane_bound;
-    dt_gfirst   <= ln_gfirst;
-    dt_last     <= ln_last;
-    dt_op       <= ln_op;
-    prev_lo_q   <= lane_lo[LANES-1];
-    prev_hi_q   <= lane_hi[LANES-1];
+    dt_va         <= lane_va;
+    dt_hi         <= lane_hi;
+    dt_split      <= lane_split;
+    dt_new_f      <= lane_new_f;
+    dt_new_g      <= lane_new_g;
+    dt_step       <= lane_step;
+    dt_held_first <= lane_held_first;
+    dt_bound      <= lane_bound;
+    dt_gfirst     <= ln_gfirst;
+    dt_last       <= ln_last;
+    dt_op         <= ln_op;
+    prev_lo_q     <= lane_lo[LANES-1];
+    prev_hi_q     <= lane_hi[LANES-1];
   end
 
   // -------------------------------------------------------------------------
@@ -192,12 +200,13 @@ module vtu_page_detector
   // -------------------------------------------------------------------------
   // A fresh group is taken from the lane registers, and a group with pages
   // left over is continued from the copy. A sub-group holds whole elements
-  // with at most two new pages, or one element of an overlapping operation.
+  // with at most two new pages. A group of an overlapping operation never
+  // has more, so it always leaves whole.
 
   logic [LANES-1:0] det_rem_q;
   logic             take_fresh;
   logic             sub_valid;
-  logic             sel_overlap;
+  logic             sel_descend;
   logic [LANES-1:0] sel_rem;
   logic [LANES-1:0] sel_new_f;
   logic [LANES-1:0] sel_new_g;
@@ -206,7 +215,7 @@ module vtu_page_detector
 
   assign take_fresh  = ~det_more_q & ln_valid;
   assign sub_valid   = det_more_q | ln_valid;
-  assign sel_overlap = det_more_q ? dt_op.overlap : ln_op.overlap;
+  assign sel_descend = det_more_q ? dt_op.descend : ln_op.descend;
   assign sel_rem     = det_more_q ? det_rem_q : ((ln_valid & ~ln_unit) ? ln_mask : '0);
   assign sel_new_f   = det_more_q ? dt_new_f : lane_new_f;
   assign sel_new_g   = det_more_q ? dt_new_g : lane_new_g;
@@ -218,7 +227,6 @@ module vtu_page_detector
 
   logic [LANES-1:0]       first_lane;
   logic [SLOTS-1:0]       slot_new;
-  logic [SLOTS-1:0][35:0] slot_page;
   logic [SLOTS:0]         ge1;
   logic [SLOTS:0]         ge2;
   logic [SLOTS:0]         ge3;
@@ -234,10 +242,8 @@ module vtu_page_detector
     end else begin : g_next
       assign first_lane[k] = sel_rem[k] & ~(|sel_rem[k-1:0]);
     end
-    assign slot_new[2*k]      = sel_new_f[k] & sel_rem[k] & (~sel_overlap | first_lane[k]);
-    assign slot_new[2*k+1]    = sel_new_g[k] & sel_rem[k] & (~sel_overlap | first_lane[k]);
-    assign slot_page[2*k]     = sel_lo[k];
-    assign slot_page[2*k+1]   = sel_hi[k];
+    assign slot_new[2*k]   = sel_new_f[k] & sel_rem[k];
+    assign slot_new[2*k+1] = sel_new_g[k] & sel_rem[k];
   end
 
   // Counts of new slots before each slot, saturating at three
@@ -275,7 +281,7 @@ module vtu_page_detector
   assign port1_slot = slot_new & ge1[SLOTS-1:0] & ~ge2[SLOTS-1:0] & fits;
 
   for (genvar k = 0; k < LANES; k++) begin : g_sub
-    assign sub_lanes[k] = sel_rem[k] & (sel_overlap ? first_lane[k] : ~ge3[2*k+2]);
+    assign sub_lanes[k] = sel_rem[k] & ~ge3[2*k+2];
     if (k == LANES - 1) begin : g_top
       assign last_lane[k] = sub_lanes[k];
     end else begin : g_below
@@ -285,15 +291,20 @@ module vtu_page_detector
 
   assign rem_next = sel_rem & ~sub_lanes;
 
-  // Boundary pages for the two lookup ports
+  // Boundary pages for the two lookup ports. A negative stride swaps the
+  // page of each slot, which also holds for an element on one page.
   logic [1:0][35:0] port_page;
   logic [1:0]       port_used;
 
   always_comb begin
     port_page = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      port_page[0] = port_page[0] | ({36{port0_slot[s]}} & slot_page[s]);
-      port_page[1] = port_page[1] | ({36{port1_slot[s]}} & slot_page[s]);
+    for (int k = 0; k < LANES; k++) begin
+      logic [1:0] on_lo;
+      logic [1:0] on_hi;
+      on_lo        = sel_descend ? {port1_slot[2*k+1], port0_slot[2*k+1]} : {port1_slot[2*k], port0_slot[2*k]};
+      on_hi        = sel_descend ? {port1_slot[2*k], port0_slot[2*k]} : {port1_slot[2*k+1], port0_slot[2*k+1]};
+      port_page[0] = port_page[0] | ({36{on_lo[0]}} & sel_lo[k]) | ({36{on_hi[0]}} & sel_hi[k]);
+      port_page[1] = port_page[1] | ({36{on_lo[1]}} & sel_lo[k]) | ({36{on_hi[1]}} & sel_hi[k]);
     end
   end
 
@@ -323,6 +334,12 @@ module vtu_page_detector
   logic [LANES-1:0] dc_last_lane;
   logic [SLOTS-1:0] dc_port0;
   logic [SLOTS-1:0] dc_port1;
+  logic             dc_held_second;
+  logic             held_second;
+
+  // An overlapping group with no new page whose lane 0 is split sends its
+  // second run on a held page. That run takes port 0's run without a lookup.
+  assign held_second = take_fresh & ln_op.overlap & lane_split[0] & ~ge1[SLOTS];
 
   always_ff @(posedge gclk_sub) begin
     if (rst) begin
@@ -337,14 +354,15 @@ module vtu_page_detector
   end
 
   always_ff @(posedge gclk_sub) begin
-    dc_unit       <= take_fresh & ln_unit;
-    dc_empty      <= take_fresh & ln_empty;
-    dc_op_first   <= take_fresh & ln_first;
-    dc_op_end     <= (det_more_q ? dt_last : ln_last) & ~(|rem_next);
-    dc_first_lane <= first_lane;
-    dc_last_lane  <= last_lane;
-    dc_port0      <= port0_slot;
-    dc_port1      <= port1_slot;
+    dc_unit        <= take_fresh & ln_unit;
+    dc_empty       <= take_fresh & ln_empty;
+    dc_op_first    <= take_fresh & ln_first;
+    dc_op_end      <= (det_more_q ? dt_last : ln_last) & ~(|rem_next);
+    dc_first_lane  <= first_lane;
+    dc_last_lane   <= last_lane;
+    dc_port0       <= port0_slot | SLOTS'({held_second, 1'b0});
+    dc_port1       <= port1_slot;
+    dc_held_second <= held_second;
   end
 
   // -------------------------------------------------------------------------
@@ -402,7 +420,6 @@ module vtu_page_detector
     unit_cut[1].prev_tail = ln_op.size_m1;
     unit_cut[1].second    = ln_ur[1] != 6'd0;
     unit_cut[1].whole     = ln_uq[0] == ln_uq[1];
-    unit_cut[1].tail      = page0_pc.tail;
     unit_cut[1].va        = {ln_vpn, 12'd0 - 12'(ln_ur[1])};
     if (carry_in) begin
       unit_pc[0].valid = 1'b1;
@@ -433,42 +450,30 @@ module vtu_page_detector
   // -------------------------------------------------------------------------
   // Pieces of a strided sub-group
   // -------------------------------------------------------------------------
+  // A lane has a piece on its low page and, when split, one on its high
+  // page. Selects in walk order are mapped onto these two, so that the wide
+  // fields are never swapped by lane.
 
+  logic                   down;
   logic [LANES-1:0][7:0]  elem;
-  logic [LANES-1:0][5:0]  head_f;
+  logic [LANES-1:0][5:0]  tail_lo;
+  logic [LANES-1:0][47:0] hi_va;
   logic [LANES-1:0][5:0]  tail_f;
-  logic [LANES-1:0][47:0] va_f;
-  logic [LANES-1:0][5:0]  head_g;
-  logic [LANES-1:0][5:0]  tail_g;
-  logic [LANES-1:0][47:0] va_g;
   logic [LANES-1:0][5:0]  tail_end;
   logic [SLOTS-1:0][7:0]  before_elem;
   logic [SLOTS-1:0][5:0]  before_tail;
-  logic [SLOTS-1:0][7:0]  slot_elem;
-  logic [SLOTS-1:0][5:0]  slot_head;
-  logic [SLOTS-1:0][47:0] slot_va;
   logic [5:0]             size_m1;
 
+  assign down    = dt_op.descend;
   assign size_m1 = dt_op.size_m1;
 
   for (genvar k = 0; k < LANES; k++) begin : g_piece
-    logic [47:0] hi_va;
-    assign hi_va       = {dt_hi[k], 12'd0};
     assign elem[k]     = dt_gfirst + 8'(k);
-    assign head_f[k]   = 6'd0;
-    assign tail_f[k]   = dt_split[k] ? dt_bound[k] - 6'd1 : size_m1;
-    assign va_f[k]     = dt_va[k];
-    assign head_g[k]   = dt_bound[k];
-    assign tail_g[k]   = size_m1;
-    assign va_g[k]     = hi_va;
-    assign tail_end[k] = size_m1;
+    assign tail_lo[k]  = dt_split[k] ? dt_bound[k] - 6'd1 : size_m1;
+    assign hi_va[k]    = {dt_hi[k], 12'd0};
+    assign tail_f[k]   = down ? size_m1 : tail_lo[k];
+    assign tail_end[k] = down ? tail_lo[k] : size_m1;
 
-    assign slot_elem[2*k]     = elem[k];
-    assign slot_elem[2*k+1]   = elem[k];
-    assign slot_head[2*k]     = head_f[k];
-    assign slot_head[2*k+1]   = head_g[k];
-    assign slot_va[2*k]       = va_f[k];
-    assign slot_va[2*k+1]     = va_g[k];
     assign before_elem[2*k]   = elem[k] - 8'd1;
     assign before_elem[2*k+1] = elem[k];
     assign before_tail[2*k+1] = tail_f[k];
@@ -479,17 +484,45 @@ module vtu_page_detector
     end
   end
 
+  // Low and high piece of a slot select, and of the first piece of a lane
+  function automatic logic [2*LANES-1:0] slot_piece(input logic [SLOTS-1:0] sel,
+                                                    input logic [LANES-1:0] split,
+                                                    input logic             descend_op);
+    logic [LANES-1:0] lo;
+    logic [LANES-1:0] hi;
+    for (int k = 0; k < LANES; k++) begin
+      lo[k] = descend_op ? (sel[2*k+1] | (sel[2*k] & ~split[k])) : sel[2*k];
+      hi[k] = descend_op ? (sel[2*k] & split[k]) : sel[2*k+1];
+    end
+    return {hi, lo};
+  endfunction
+
+  function automatic logic [2*LANES-1:0] lane_piece(input logic [LANES-1:0] sel,
+                                                    input logic [LANES-1:0] split,
+                                                    input logic             descend_op);
+    logic [LANES-1:0] hi;
+    hi = sel & split & {LANES{descend_op}};
+    return {hi, sel & ~hi};
+  endfunction
+
   // Run starts and ends, selected by one-hot slot and lane vectors
-  logic       held_run;
-  logic [7:0] last_elem;
-  logic [5:0] last_tail;
-  piece_t     run_held;
-  piece_t     run_port0;
-  piece_t     run_port1;
-  logic [7:0] port0_before_elem;
-  logic [5:0] port0_before_tail;
-  logic [7:0] port1_before_elem;
-  logic [5:0] port1_before_tail;
+  logic                   held_run;
+  logic [7:0]             last_elem;
+  logic [5:0]             last_tail;
+  piece_t                 run_held;
+  piece_t                 run_port0;
+  piece_t                 run_port1;
+  logic [7:0]             port0_before_elem;
+  logic [5:0]             port0_before_tail;
+  logic [7:0]             port1_before_elem;
+  logic [5:0]             port1_before_tail;
+  logic [1:0][LANES-1:0]  held_piece;
+  logic [1:0][LANES-1:0]  port0_piece;
+  logic [1:0][LANES-1:0]  port1_piece;
+
+  assign held_piece  = lane_piece(dc_first_lane, dt_split, down);
+  assign port0_piece = slot_piece(dc_port0, dt_split, down);
+  assign port1_piece = slot_piece(dc_port1, dt_split, down);
 
   always_comb begin
     held_run          = ~(|(dc_first_lane & dt_new_f));
@@ -503,19 +536,19 @@ module vtu_page_detector
     port1_before_elem = '0;
     port1_before_tail = '0;
     for (int k = 0; k < LANES; k++) begin
-      last_elem      = last_elem | ({8{dc_last_lane[k]}} & elem[k]);
-      last_tail      = last_tail | ({6{dc_last_lane[k]}} & tail_end[k]);
-      run_held.first = run_held.first | ({8{dc_first_lane[k]}} & elem[k]);
-      run_held.head  = run_held.head | ({6{dc_first_lane[k]}} & head_f[k]);
-      run_held.va    = run_held.va | ({48{dc_first_lane[k]}} & va_f[k]);
+      last_elem       = last_elem | ({8{dc_last_lane[k]}} & elem[k]);
+      last_tail       = last_tail | ({6{dc_last_lane[k]}} & tail_end[k]);
+      run_held.first  = run_held.first | ({8{dc_first_lane[k]}} & elem[k]);
+      run_held.head   = run_held.head | ({6{held_piece[1][k]}} & dt_bound[k]);
+      run_held.va     = run_held.va | ({48{held_piece[0][k]}} & dt_va[k]) | ({48{held_piece[1][k]}} & hi_va[k]);
+      run_port0.first = run_port0.first | ({8{dc_port0[2*k] | dc_port0[2*k+1]}} & elem[k]);
+      run_port0.head  = run_port0.head | ({6{port0_piece[1][k]}} & dt_bound[k]);
+      run_port0.va    = run_port0.va | ({48{port0_piece[0][k]}} & dt_va[k]) | ({48{port0_piece[1][k]}} & hi_va[k]);
+      run_port1.first = run_port1.first | ({8{dc_port1[2*k] | dc_port1[2*k+1]}} & elem[k]);
+      run_port1.head  = run_port1.head | ({6{port1_piece[1][k]}} & dt_bound[k]);
+      run_port1.va    = run_port1.va | ({48{port1_piece[0][k]}} & dt_va[k]) | ({48{port1_piece[1][k]}} & hi_va[k]);
     end
     for (int s = 0; s < SLOTS; s++) begin
-      run_port0.first   = run_port0.first | ({8{dc_port0[s]}} & slot_elem[s]);
-      run_port0.head    = run_port0.head | ({6{dc_port0[s]}} & slot_head[s]);
-      run_port0.va      = run_port0.va | ({48{dc_port0[s]}} & slot_va[s]);
-      run_port1.first   = run_port1.first | ({8{dc_port1[s]}} & slot_elem[s]);
-      run_port1.head    = run_port1.head | ({6{dc_port1[s]}} & slot_head[s]);
-      run_port1.va      = run_port1.va | ({48{dc_port1[s]}} & slot_va[s]);
       port0_before_elem = port0_before_elem | ({8{dc_port0[s]}} & before_elem[s]);
       port0_before_tail = port0_before_tail | ({6{dc_port0[s]}} & before_tail[s]);
       port1_before_elem = port1_before_elem | ({8{dc_port1[s]}} & before_elem[s]);
@@ -523,9 +556,9 @@ module vtu_page_detector
     end
 
     run_held.valid  = held_run;
-    run_held.page   = 2'd2;
+    run_held.page   = {1'b1, dt_op.overlap & dt_held_first};
     run_port0.valid = |dc_port0;
-    run_port0.page  = 2'd0;
+    run_port0.page  = {dc_held_second, 1'b0};
     run_port1.valid = |dc_port1;
     run_port1.page  = 2'd1;
 
@@ -547,85 +580,67 @@ module vtu_page_detector
     run_port1.tail = last_tail;
   end
 
+  // In an overlapping group the run on the first page ends at the last lane
+  // whose first page it is, not where the second run starts.
+  logic [LANES-1:0] first_end;
+  logic             any_step;
+  logic [7:0]       first_last;
+  logic [5:0]       first_tail;
+
+  assign any_step = |dt_step;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_first_end
+    if (k == LANES - 1) begin : g_top
+      assign first_end[k] = dc_last_lane[k] & ~any_step;
+    end else begin : g_below
+      assign first_end[k] = dt_step[k+1] | (dc_last_lane[k] & ~any_step);
+    end
+  end
+
+  always_comb begin
+    first_last = '0;
+    first_tail = '0;
+    for (int k = 0; k < LANES; k++) begin
+      first_last = first_last | ({8{first_end[k]}} & elem[k]);
+      first_tail = first_tail | ({6{first_end[k]}} & tail_f[k]);
+    end
+  end
+
   // Cut points of the two ports
-  cut_t [1:0]       strided_cut;
+  cut_t [1:0]            strided_cut;
   logic [1:0][LANES-1:0] port_lane;
+  logic [1:0][LANES-1:0] cut_piece0;
+  logic [1:0][LANES-1:0] cut_piece1;
 
   for (genvar k = 0; k < LANES; k++) begin : g_port_lane
     assign port_lane[0][k] = dc_port0[2*k] | dc_port0[2*k+1];
     assign port_lane[1][k] = dc_port1[2*k] | dc_port1[2*k+1];
   end
 
+  assign cut_piece0 = lane_piece(port_lane[0], dt_split, down);
+  assign cut_piece1 = lane_piece(port_lane[1], dt_split, down);
+
   always_comb begin
     strided_cut = '0;
-    for (int p = 0; p < 2; p++) begin
-      for (int k = 0; k < LANES; k++) begin
-        strided_cut[p].elem = strided_cut[p].elem | ({8{port_lane[p][k]}} & elem[k]);
-        strided_cut[p].head = strided_cut[p].head | ({6{port_lane[p][k]}} & head_f[k]);
-        strided_cut[p].tail = strided_cut[p].tail | ({6{port_lane[p][k]}} & tail_f[k]);
-        strided_cut[p].va   = strided_cut[p].va | ({48{port_lane[p][k]}} & va_f[k]);
-        if (k > 0) begin
-          strided_cut[p].prev_tail = strided_cut[p].prev_tail | ({6{port_lane[p][k]}} & tail_end[k-1]);
-        end
-      end
-    end
     for (int k = 0; k < LANES; k++) begin
+      strided_cut[0].elem = strided_cut[0].elem | ({8{port_lane[0][k]}} & elem[k]);
+      strided_cut[0].head = strided_cut[0].head | ({6{cut_piece0[1][k]}} & dt_bound[k]);
+      strided_cut[0].va   = strided_cut[0].va | ({48{cut_piece0[0][k]}} & dt_va[k]) | ({48{cut_piece0[1][k]}} & hi_va[k]);
+      strided_cut[1].elem = strided_cut[1].elem | ({8{port_lane[1][k]}} & elem[k]);
+      strided_cut[1].head = strided_cut[1].head | ({6{cut_piece1[1][k]}} & dt_bound[k]);
+      strided_cut[1].va   = strided_cut[1].va | ({48{cut_piece1[0][k]}} & dt_va[k]) | ({48{cut_piece1[1][k]}} & hi_va[k]);
+      if (k > 0) begin
+        strided_cut[0].prev_tail = strided_cut[0].prev_tail | ({6{port_lane[0][k]}} & tail_end[k-1]);
+        strided_cut[1].prev_tail = strided_cut[1].prev_tail | ({6{port_lane[1][k]}} & tail_end[k-1]);
+      end
       strided_cut[0].second = strided_cut[0].second | dc_port0[2*k+1];
       strided_cut[1].second = strided_cut[1].second | dc_port1[2*k+1];
     end
 
-    if (dt_op.overlap) begin
-      strided_cut[0].run   = (|(dc_first_lane & dt_new_f)) ? 2'd0 : 2'd1;
-      strided_cut[1].run   = 2'd1;
-      strided_cut[0].whole = 1'b1;
-      strided_cut[1].whole = 1'b1;
-    end else begin
-      strided_cut[0].run   = held_run ? 2'd1 : 2'd0;
-      strided_cut[1].run   = held_run ? 2'd2 : 2'd1;
-      strided_cut[0].whole = strided_cut[0].second & (|(port_lane[0] & dc_first_lane));
-      strided_cut[1].whole = strided_cut[1].second & (|(port_lane[0] & port_lane[1]));
-    end
-  end
-
-  // Pieces of one overlapping element
-  piece_t [1:0] overlap_pc;
-  logic         overlap_new_f;
-  logic         overlap_new_g;
-  logic         overlap_held1_f;
-  logic         overlap_held1_g;
-  logic         overlap_split;
-
-  always_comb begin
-    overlap_pc      = '0;
-    overlap_new_f   = |(dc_first_lane & dt_new_f);
-    overlap_new_g   = |(dc_first_lane & dt_new_g);
-    overlap_held1_f = |(dc_first_lane & dt_held1_f);
-    overlap_held1_g = |(dc_first_lane & dt_held1_g);
-    overlap_split   = |(dc_first_lane & dt_split);
-    for (int k = 0; k < LANES; k++) begin
-      overlap_pc[0].first = overlap_pc[0].first | ({8{dc_first_lane[k]}} & elem[k]);
-      overlap_pc[0].head  = overlap_pc[0].head | ({6{dc_first_lane[k]}} & head_f[k]);
-      overlap_pc[0].tail  = overlap_pc[0].tail | ({6{dc_first_lane[k]}} & tail_f[k]);
-      overlap_pc[0].va    = overlap_pc[0].va | ({48{dc_first_lane[k]}} & va_f[k]);
-      overlap_pc[1].first = overlap_pc[1].first | ({8{dc_first_lane[k]}} & elem[k]);
-      overlap_pc[1].head  = overlap_pc[1].head | ({6{dc_first_lane[k]}} & head_g[k]);
-      overlap_pc[1].tail  = overlap_pc[1].tail | ({6{dc_first_lane[k]}} & tail_g[k]);
-      overlap_pc[1].va    = overlap_pc[1].va | ({48{dc_first_lane[k]}} & va_g[k]);
-    end
-    overlap_pc[0].last  = overlap_pc[0].first;
-    overlap_pc[1].last  = overlap_pc[1].first;
-    overlap_pc[0].valid = 1'b1;
-    overlap_pc[1].valid = overlap_split;
-    if (overlap_new_f) begin
-      overlap_pc[0].page = 2'd0;
-    end else begin
-      overlap_pc[0].page = overlap_held1_f ? 2'd3 : 2'd2;
-    end
-    if (overlap_new_g) begin
-      overlap_pc[1].page = overlap_new_f ? 2'd1 : 2'd0;
-    end else begin
-      overlap_pc[1].page = overlap_held1_g ? 2'd3 : 2'd2;
-    end
+    strided_cut[0].run   = held_run ? 2'd1 : 2'd0;
+    strided_cut[1].run   = held_run ? 2'd2 : 2'd1;
+    strided_cut[0].whole = strided_cut[0].second & (|(port_lane[0] & dc_first_lane));
+    strided_cut[1].whole = strided_cut[1].second & (|(port_lane[0] & port_lane[1]));
   end
 
   // -------------------------------------------------------------------------
@@ -651,11 +666,6 @@ module vtu_page_detector
       pkt.hd_valid = 2'b01;
       pkt.hd_page  = {2'd0, last_unit_page};
       cut          = du_cut;
-    end else if (dt_op.overlap) begin
-      pkt.pc[0]    = overlap_pc[0];
-      pkt.pc[1]    = overlap_pc[1];
-      pkt.hd_valid = 2'b11;
-      pkt.hd_page  = {overlap_split ? overlap_pc[1].page : overlap_pc[0].page, overlap_pc[0].page};
     end else begin
       if (held_run) begin
         pkt.pc[0] = run_held;
@@ -665,13 +675,23 @@ module vtu_page_detector
         pkt.pc[0] = run_port0;
         pkt.pc[1] = run_port1;
       end
-      pkt.hd_valid = 2'b01;
       if (pkt.pc[2].valid) begin
-        pkt.hd_page = {2'd0, pkt.pc[2].page};
+        pkt.hd_page[1:0] = pkt.pc[2].page;
       end else if (pkt.pc[1].valid) begin
-        pkt.hd_page = {2'd0, pkt.pc[1].page};
+        pkt.hd_page[1:0] = pkt.pc[1].page;
       end else begin
-        pkt.hd_page = {2'd0, pkt.pc[0].page};
+        pkt.hd_page[1:0] = pkt.pc[0].page;
+      end
+
+      // Overlapping runs share elements, and the held pages are both pages
+      // of the last element: slot 0 its second page, slot 1 its first.
+      if (dt_op.overlap) begin
+        pkt.pc[0].last   = first_last;
+        pkt.pc[0].tail   = first_tail;
+        pkt.hd_valid     = 2'b11;
+        pkt.hd_page[3:2] = any_step ? pkt.pc[1].page : pkt.pc[0].page;
+      end else begin
+        pkt.hd_valid     = 2'b01;
       end
     end
   end

@@ -70,14 +70,25 @@ module vtu_seg_runs (
   // Pieces cut at the trim point
   // -------------------------------------------------------------------------
 
+  // A run cut back to its first element ends at that element's last byte
+  // on the page, which is short of S - 1 when the element runs past the
+  // page end.
   logic [2:0][7:0]       piece_last;
   logic [2:0][5:0]       piece_tail;
+  logic [2:0][5:0]       cut_tail;
   logic [2:0][RUN_W-1:0] piece_run;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
+      logic [12:0] first_end;
+      first_end     = {1'b0, c_offset[i]} + 13'(c_size_m1 - c_head[i]);
+      if ((trim_elem_m1 == c_first[i]) & first_end[12]) begin
+        cut_tail[i] = c_head[i] + ~c_offset[i][5:0];
+      end else begin
+        cut_tail[i] = c_size_m1;
+      end
       piece_last[i] = c_cut[i] ? trim_elem_m1 : c_last[i];
-      piece_tail[i] = c_cut[i] ? c_size_m1 : c_tail[i];
+      piece_tail[i] = c_cut[i] ? cut_tail[i] : c_tail[i];
       piece_run[i]  = {c_ppn[i], c_offset[i], c_first[i], piece_last[i], c_head[i], piece_tail[i], c_device[i]};
     end
   end

@@ -166,6 +166,7 @@ module vtu_sequencer
     op_info_q.sum      <= rd_word.sum;
     op_info_q.fof      <= rd_word.fof;
     op_info_q.overlap  <= rd_word.overlap;
+    op_info_q.descend  <= rd_word.strided & rd_word.stride[47];
     op_info_q.vstart   <= rd_word.vstart;
     op_info_q.size_m1  <= 6'(rd_size - 7'd1);
     op_info_q.step     <= rd_word.strided ? rd_word.stride[12:0] : 13'(rd_size);

@@ -144,13 +144,13 @@ module vtu_xlate_path
     runs[1] = rng_pkt.pc[1];
     runs[2] = rng_pkt.pc[2];
 
-    carry_piece       = '0;
+    // The cut element's piece keeps the rest of the run before, which is
+    // more than one element only where runs overlap
+    carry_piece       = runs[cut.run - 2'd1];
     carry_piece.valid = 1'b1;
     carry_piece.page  = 2'd2;
     carry_piece.first = cut.elem;
-    carry_piece.last  = cut.elem;
     carry_piece.head  = cut.head;
-    carry_piece.tail  = cut.tail;
     carry_piece.va    = cut.va;
 
     part_short          = '0;
