@@ -449,12 +449,12 @@ transfer completes on them at the first rising edge after it asserts, or
 while it is held. The AXI ports stay in the running AXI domain during a core
 domain reset. They may still take an access at the first two ``axi_clk``
 edges after ``rst_n`` falls, while the core domain's registers are not yet in
-reset, and take none after that until the reset ends. After ``rst_n`` rises,
-``desc_ready`` rises within 8 ``clk`` edges and the AXI ready outputs within
-8 ``axi_clk`` edges. After
-``axi_rst_n`` rises, the AXI ready outputs rise within 8 ``axi_clk`` edges,
-provided the core domain is out of reset. The first access in the first cycle
-that a port accepts one is handled normally.
+reset, and take none after that until ``rst_n`` rises. After ``rst_n``
+rises, ``desc_ready`` rises within 8 ``clk`` edges, and an AXI access offered
+is taken within 8 ``axi_clk`` edges. After ``axi_rst_n`` rises, an AXI access
+offered is taken within 8 ``axi_clk`` edges, provided the core domain is out
+of reset. The AXI readies rise only for an access offered. The first access
+in the first cycle that a port accepts one is handled normally.
 
 An access in flight when ``rst_n`` falls ends with exactly one response,
 unless it was never taken, as the table below gives for each point of the
@@ -512,7 +512,7 @@ page after the first range miss hitting the page TLB, the figures below hold.
 An operation in which the first range miss falls after its first sub-group
 takes three cycles more, once, because its later pieces move to the longer
 path. A page is new for an element when the element touches it and the
-element before it does not.
+element before it does not. Every page of element ``vstart`` is new.
 
 * A strided operation takes ``ceil((vl - vstart) / LANES)`` cycles when each
   group of ``LANES`` elements touches at most two new pages. This holds for
