@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 326b33a..a1da7bc 100644
+index a382884..bc8e078 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -146,7 +146,7 @@ Port                Width  Description
+@@ -149,7 +149,7 @@ Port                Width  Description
  ``trim_exception``  1      1 for an exception, 0 for a fault-only-first trim
  ``trim_vl``         9      New vector length (trim), or faulting element
  ``trim_va``         48     VA of the first byte of the faulting piece
@@ -11,7 +11,7 @@ index 326b33a..a1da7bc 100644
  ==================  =====  ================================================
  
  2.5 Page walker interface (north)
-@@ -255,7 +255,8 @@ and ignore writes. Every field resets to 0.
+@@ -258,7 +258,8 @@ and ignore writes. Every field resets to 0.
  ===================  =======  ====================================================
  Register             Bits     Field
  ===================  =======  ====================================================
@@ -21,7 +21,7 @@ index 326b33a..a1da7bc 100644
  ``STATUS``           0        ``busy``: an operation is queued or in the pipeline
  ``STATUS``           1        ``flush_busy``: a flush by ASID is running
  ``STATUS``           2        ``walk_pending``: a walk request is outstanding
-@@ -281,6 +282,11 @@ A ``FLUSH`` write acts only when all four strobes are set; with ``all`` set,
+@@ -284,6 +285,11 @@ A ``FLUSH`` write acts only when all four strobes are set; with ``all`` set,
  ``flush_busy``. A ``FLUSH`` write while a flush by ASID runs waits until it
  ends.
  
@@ -33,7 +33,7 @@ index 326b33a..a1da7bc 100644
  4. Translation and segments
  ===========================
  
-@@ -383,8 +389,18 @@ reported.
+@@ -391,8 +397,18 @@ reported.
  4.4 Device memory
  -----------------
  
@@ -42,8 +42,8 @@ index 326b33a..a1da7bc 100644
 +The device bit of each page is reported with its segments. In an operation
 +with ``desc_fof`` = 1, a piece on a device-memory page whose element ``d`` is
 +past ``vstart`` is a device piece. When the first device piece comes before
-+the faulting piece, in the order of rule 2 of section 4.2, or the operation
-+has no faulting piece, the operation is trimmed at ``d``. A report with
++the faulting piece, in the order of section 4.3, or the operation has no
++faulting piece, the operation is trimmed at ``d``. A report with
 +``trim_exception`` = 0, ``trim_vl = d`` and ``trim_cause`` = 3 is sent,
 +``trim_va`` is the VA of the first byte of the device piece, and ``vl' = d``.
 +Later faults are not reported.
@@ -55,10 +55,10 @@ index 326b33a..a1da7bc 100644
  5. Requests that meet on one resource
  =====================================
 diff --git a/rtl/vtu.sv b/rtl/vtu.sv
-index f0cc8af..10e9d93 100644
+index acac77c..955576a 100644
 --- a/rtl/vtu.sv
 +++ b/rtl/vtu.sv
-@@ -378,6 +378,7 @@ module vtu #(
+@@ -397,6 +397,7 @@ module vtu #(
      .gclk_sub     (gclk_sub),
      .gclk_rng     (gclk_rng),
      .rst          (rst),
