@@ -28,7 +28,8 @@ signoff-function:
 # Each step runs even when an earlier one failed; the summary line counts
 # them, and any failure fails the whole.
 CI_STEPS = signoff-function ci-flow check-equivalence early check-floorplan check-cases \
-           check-xprop check-xprop-bad check-scan-placed check-scan-broken check-layers-bad
+           check-xprop check-xprop-bad check-scan-placed check-scan-broken check-layers-bad \
+           supply-report-case
 
 check-scan-placed: place
 	$(MAKE) --no-print-directory check-scan NETLIST=$(BUILD)/placed.v
