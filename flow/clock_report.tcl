@@ -46,6 +46,31 @@ proc sinks {clock} {
     return $found
 }
 
+proc pin_slew {pin} {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq ""} { error "no slew at [get_full_name $pin]" }
+    return $slew
+}
+
+# Distance from the buffer that drives an SRAM clock pin to the driver of
+# that buffer's input, the tree parent it hangs on
+proc parent_distance {pin} {
+    set buffer [[sta::sta_to_db_pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]] getInst]
+    lassign [$buffer getLocation] x y
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            foreach driver [[$term getNet] getITerms] {
+                if {[$driver isOutputSignal]} {
+                    lassign [[$driver getInst] getLocation] px py
+                    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+                    return [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+                }
+            }
+        }
+    }
+    error "no parent for the clock buffer of [get_full_name $pin]"
+}
+
 proc statistics {latencies} {
     set count [llength $latencies]
     set low   [tcl::mathfunc::min {*}$latencies]
@@ -95,7 +120,8 @@ foreach clock {clk axi_clk} {
         lassign $entry pin latency early late
         if {[is_macro [$pin instance]]} {
             lappend macros $latency
-            lappend macro_lines [format "%-52s %-8s %8.1f %8.1f %8.1f" $name $clock $latency $early $late]
+            lappend macro_lines [format "%-52s %-8s %8.1f %8.1f %8.1f %8.1f %9.1f" $name $clock \
+                $latency $early $late [pin_slew $pin] [parent_distance $pin]]
         } else {
             lappend flops $latency
             if {[dict exists $port_registers $name]} { lappend ports $latency }
@@ -114,8 +140,8 @@ foreach clock {clk axi_clk} {
 }
 
 puts $report ""
-puts $report "SRAM clock pins (ps)"
-puts $report [format "%-52s %-8s %8s %8s %8s" Macro Clock Latency Early Late]
+puts $report "SRAM clock pins (ps; parent is the distance in um from the pin's buffer to its tree parent)"
+puts $report [format "%-52s %-8s %8s %8s %8s %8s %9s" Macro Clock Latency Early Late Slew Parent]
 foreach line [lsort $macro_lines] {
     puts $report $line
 }
