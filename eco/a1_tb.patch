@@ -1,5 +1,5 @@
 diff --git a/tb/vtu_ref_model.sv b/tb/vtu_ref_model.sv
-index 6c2be2c..4212258 100644
+index 829ef70..d6143d7 100644
 --- a/tb/vtu_ref_model.sv
 +++ b/tb/vtu_ref_model.sv
 @@ -176,7 +176,7 @@ package vtu_ref_model_pkg;
@@ -11,7 +11,7 @@ index 6c2be2c..4212258 100644
        bit [35:0] offset;
        bit [35:0] high;
        x = '{default: 0};
-@@ -298,7 +298,7 @@ package vtu_ref_model_pkg;
+@@ -308,7 +308,7 @@ package vtu_ref_model_pkg;
          op.cycles_expected = (op.pages_touched + 1) / 2;
        end
  
@@ -20,7 +20,7 @@ index 6c2be2c..4212258 100644
        foreach (op.pieces[j]) begin
          xlate_t x     = translate(committed_version, op.pieces[j].vpn, d.asid);
          int     cause = x.fault ? 1 : (permitted(x, d) ? 0 : 2);
-@@ -321,6 +321,18 @@ package vtu_ref_model_pkg;
+@@ -331,6 +331,18 @@ package vtu_ref_model_pkg;
            op.cut(op.pieces[j].elem);
            break;
          end
@@ -40,10 +40,30 @@ index 6c2be2c..4212258 100644
  
        pending.push_back(op);
 diff --git a/tb/vtu_tb.sv b/tb/vtu_tb.sv
-index bcf0ddd..46094bc 100644
+index 07ed9c8..184504d 100644
 --- a/tb/vtu_tb.sv
 +++ b/tb/vtu_tb.sv
-@@ -2072,10 +2072,10 @@ module vtu_tb;
+@@ -1076,13 +1076,13 @@ module vtu_tb;
+                   stim.make_desc(1, 1, 48'h1_F000, 48'd8188, 4, 0, 3, 0, 1, 3), 0, 1, 48'h2_0FFC, 2);
+ 
+     // Runs cut back at the trim point. Stride -4096 from 0x808FFC splits
+-    // every element, higher piece first. Element 2's lower piece is the first
+-    // on supervisor page 0x806, so the run on page 0x807 keeps only element
+-    // 1, which ends there at its byte 3.
+-    expect_report("stride -4096, element 2 onto supervisor page 0x806",
+-                  stim.make_desc(0, 1, VA_WALK + 48'h8FFC, -48'd4096, 4, 0, 3, 0, 1), 0, 2, 48'h80_6FFC, 2);
++    // every element, higher piece first. Element 1's lower piece is the first
++    // on device page 0x807, ahead of supervisor page 0x806 under element 2,
++    // so the operation trims at element 1 and keeps element 0 alone.
++    expect_report("stride -4096, element 1 onto device page 0x807",
++                  stim.make_desc(0, 1, VA_WALK + 48'h8FFC, -48'd4096, 4, 0, 3, 0, 1), 0, 1, 48'h80_7FFC, 3);
+     expect_report("the same as a store",
+-                  stim.make_desc(1, 1, VA_WALK + 48'h8FFC, -48'd4096, 4, 0, 3, 0, 1), 0, 2, 48'h80_6FFC, 2);
++                  stim.make_desc(1, 1, VA_WALK + 48'h8FFC, -48'd4096, 4, 0, 3, 0, 1), 0, 1, 48'h80_7FFC, 3);
+     // Stride -1 from 0x100010: element 17 (0xFFFFF to 0x100006) is the first
+     // to reach page 0xFF, which the walker does not map
+     expect_report("stride -1 from 0x100010 into unmapped page 0xFF",
+@@ -2176,10 +2176,10 @@ module vtu_tb;
      send_isolated(stim.make_desc(0, 1, VA_CLEAN + 48'h4_0000, 48'd8192, 16, 0, 3), op);
      expect_latency("stride 8192, first pages in one page TLB bank", op, 15);
  
@@ -57,7 +77,7 @@ index bcf0ddd..46094bc 100644
      reg_write('h000, 32'h0);
  
      // Empty operations
-@@ -2119,6 +2119,117 @@ module vtu_tb;
+@@ -2223,6 +2223,117 @@ module vtu_tb;
      end
    endtask
  
@@ -175,7 +195,7 @@ index bcf0ddd..46094bc 100644
    // -------------------------------------------------------------------------
    // Run
    // -------------------------------------------------------------------------
-@@ -2175,6 +2286,7 @@ module vtu_tb;
+@@ -2279,6 +2390,7 @@ module vtu_tb;
        "axi_reset":    test_axi_reset();
        "directed":     test_directed();
        "random":       test_random();

@@ -271,6 +271,16 @@ package vtu_ref_model_pkg;
         end
       end
 
+      // Pages of the last group, one run each in a regular operation
+      if (d.strided && d.vl > d.vstart) begin
+        int        last_group = (d.vl - 1 - d.vstart) / lanes;
+        bit [35:0] last_pages[$];
+        foreach (op.pieces[j])
+          if ((op.pieces[j].elem - d.vstart) / lanes == last_group && !(op.pieces[j].vpn inside {last_pages}))
+            last_pages.push_back(op.pieces[j].vpn);
+        op.last_group_pages = last_pages.size();
+      end
+
       // A group with more than two new pages is cut in element order into
       // sub-groups as long as they can be with at most two new pages each,
       // never parting the two pages of one element. One cycle a sub-group.
@@ -515,9 +525,10 @@ package vtu_ref_model_pkg;
     endfunction
 
     // Strided pairs counted by kind of A: overlapping, stride 0, negative
-    // stride with split elements
-    int        class_count[3];
-    int        class_worst[3];
+    // stride with split elements, and a last group of three runs with an
+    // overlapping B behind it
+    int        class_count[4];
+    int        class_worst[4];
 
     // Throughput excess: kind 0 strided of any stride, 1 unit-stride
     function int extra_figure(int kind, output int count);
@@ -540,13 +551,14 @@ package vtu_ref_model_pkg;
           eligible = eligible && !a.desc.strided;
         if (eligible) begin
           int extra = (b.first_seg_edge - a.first_seg_edge) - a.cycles_expected;
-          bit is_class[3];
+          bit is_class[4];
           count++;
           if (extra > worst)
             worst = extra;
           is_class[0] = a.overlapping;
           is_class[1] = a.desc.strided && a.desc.stride == 0;
           is_class[2] = a.negative_split;
+          is_class[3] = a.last_group_pages > 2 && b.overlapping;
           foreach (is_class[c])
             if (is_class[c]) begin
               class_count[c]++;

@@ -40,6 +40,7 @@ package vtu_ref_op_pkg;
     bit        all_range_hit;
     bit        groups_ok;
     int        pages_touched;
+    int        last_group_pages;
     int        cycles_expected;
     bit        isolated;
     int        stalls_at_accept;
@@ -69,6 +70,7 @@ package vtu_ref_op_pkg;
       all_range_hit   = 1;
       groups_ok       = 1;
       pages_touched   = 0;
+      last_group_pages = 0;
       cycles_expected = 0;
       isolated        = 0;
     endfunction

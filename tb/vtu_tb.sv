@@ -853,6 +853,16 @@ module vtu_tb;
       send((k % 3 == 2) ? stim.workload_desc(k) : stim.workload_any_stride_desc(k));
     wait_done(100000);
 
+    // A run left in the spill as an overlapping operation starts
+    for (int k = 0; k < 12; k++) begin
+      desc_t a;
+      desc_t b;
+      stim.spill_pair(k, VA_WORK + 48'(($urandom_range(255)) * 4096), LANES, a, b);
+      send(a);
+      send(b);
+    end
+    wait_done();
+
     // Page TLB hits back to back
     for (int k = 0; k < 24; k++)
       send(stim.make_desc(k % 3 == 0, 1, VA_CLEAN + 48'(k * 8), 48'd512, 256, 0, 3));
@@ -870,7 +880,8 @@ module vtu_tb;
   endtask
 
   task automatic report_classes();
-    string names[3] = '{"overlapping", "stride 0", "negative stride, split elements"};
+    string names[4] = '{"overlapping", "stride 0", "negative stride, split elements",
+                        "three runs in the last group, overlapping next"};
     foreach (names[c]) begin
       if (model.class_count[c] == 0)
         model.error($sformatf("no %s pair qualified for figure strided_extra_cycles", names[c]));
@@ -982,7 +993,11 @@ module vtu_tb;
   // -------------------------------------------------------------------------
 
   task automatic test_fof();
+    vtu_ref_op a;
+    vtu_ref_op b;
+
     setup_ranges();
+    model.set_pte(16'd2, 36'h2000, stim.make_pte(stim.walk_ppn(36'h2000, 2), 1, 0, 0, 1));
     u_seg_ready.percent  = 90;
     u_trim_ready.percent = 60;
 
@@ -1059,6 +1074,45 @@ module vtu_tb;
                   stim.make_desc(1, 1, 48'h1_0040, -48'd3, 64, 30, 2, 0, 1, 1), 1, 30, 48'h0_FFE6, 1);
     expect_report("stride 8188, store onto read-only page 0x20 ahead of unmapped 0x21",
                   stim.make_desc(1, 1, 48'h1_F000, 48'd8188, 4, 0, 3, 0, 1, 3), 0, 1, 48'h2_0FFC, 2);
+
+    // Runs cut back at the trim point. Stride -4096 from 0x808FFC splits
+    // every element, higher piece first. Element 2's lower piece is the first
+    // on supervisor page 0x806, so the run on page 0x807 keeps only element
+    // 1, which ends there at its byte 3.
+    expect_report("stride -4096, element 2 onto supervisor page 0x806",
+                  stim.make_desc(0, 1, VA_WALK + 48'h8FFC, -48'd4096, 4, 0, 3, 0, 1), 0, 2, 48'h80_6FFC, 2);
+    expect_report("the same as a store",
+                  stim.make_desc(1, 1, VA_WALK + 48'h8FFC, -48'd4096, 4, 0, 3, 0, 1), 0, 2, 48'h80_6FFC, 2);
+    // Stride -1 from 0x100010: element 17 (0xFFFFF to 0x100006) is the first
+    // to reach page 0xFF, which the walker does not map
+    expect_report("stride -1 from 0x100010 into unmapped page 0xFF",
+                  stim.make_desc(0, 1, VA_RANGE0 + 48'h10, -48'd1, 40, 0, 3, 0, 1), 0, 17, 48'h0F_FFFF, 1);
+    // Stride 2 from 0x1FFFE0: element 13 (0x1FFFFA to 0x200001) is the first
+    // on read-only page 0x200
+    expect_report("store, stride 2 from 0x1FFFE0, vstart 4, onto read-only page 0x200",
+                  stim.make_desc(1, 1, VA_RANGE0 + 48'hF_FFE0, 48'd2, 60, 4, 3, 0, 1), 0, 13, VA_RDONLY, 2);
+
+    // Stride 1 from 0x1FFFF84 runs from range page 0x1FFF into page 0x2000
+    // of the walker at element 117, so group 10 (elements 110 to 120) is cut
+    // there between the short and long paths while its run on page 0x1FFF
+    // goes on to element 123. With page 0x2000 in the page TLB the operation
+    // takes its 24 groups and three cycles more, once.
+    u_seg_ready.percent  = 100;
+    u_trim_ready.percent = 100;
+    send_isolated(stim.make_desc(0, 0, VA_CLEAN, 0, 4, 0, 3), a);
+    send_pair(stim.make_desc(0, 1, VA_CLEAN - 48'h7C, 48'd1, 256, 0, 3, 0, 1),
+              stim.make_desc(0, 1, VA_WORK + 48'h8_0000, 48'd800, 64, 0, 3),
+              stim.make_desc(1, 1, VA_WORK + 48'h9_0000, 48'd800, 64, 0, 3), a, b);
+    if (a.cycles_expected != 24 || a.report_expected)
+      model.error($sformatf("stride 1 from 0x1FFFF84: model counts %0d cycles, report %0d; worked out 24, none",
+                            a.cycles_expected, a.report_expected));
+    expect_latency("stride 1 from range page 0x1FFF into page TLB page 0x2000", a, 12);
+    expect_spacing("stride 1 from range page 0x1FFF into page TLB page 0x2000", a, b, 24 + 3);
+    // In ASID 2 page 0x2000 is read-only, so a store trims at the cut
+    expect_report("store, stride 1 from 0x1FFFF84 onto read-only page 0x2000",
+                  stim.make_desc(1, 1, VA_CLEAN - 48'h7C, 48'd1, 256, 0, 3, 0, 1, 2), 0, 117, VA_CLEAN, 2);
+    u_seg_ready.percent  = 90;
+    u_trim_ready.percent = 60;
 
     for (int k = 0; k < 60; k++) begin
       desc_t d = stim.random_desc(40);
@@ -1938,6 +1992,36 @@ module vtu_tb;
     expect_spacing(what, a, b, a.cycles_expected);
   endtask
 
+  function automatic int group_cycles(vtu_ref_op op);
+    return (op.desc.vl - op.desc.vstart + LANES - 1) / LANES;
+  endfunction
+
+  // A's third run of its last group waits in the spill as B's first two
+  // runs arrive, and both operations still take one cycle a group
+  task automatic expect_spill_pair(string what, int variant);
+    desc_t     first;
+    desc_t     second;
+    vtu_ref_op a;
+    vtu_ref_op b;
+    bit [7:0]  tag = next_tag;
+
+    stim.spill_pair(variant, VA_WORK + 48'hA_0000, LANES, first, second);
+    clear_log();
+    log_segments = 1;
+    send_pair(first, second, stim.make_desc(0, 1, VA_WORK + 48'hC_0000, 48'd800, 64, 0, 3), a, b);
+    log_segments = 0;
+    if (a.last_group_pages != 3 || !a.groups_ok || !a.all_range_hit || !b.overlapping || !b.all_range_hit)
+      model.error($sformatf("%s: A's last group touches %0d pages (groups ok %0d), B overlapping %0d: not the spill case",
+                            what, a.last_group_pages, a.groups_ok, b.overlapping));
+    expect_spacing({what, ", A to B"}, a, b, group_cycles(a));
+    expect_spacing({what, ", B to the next"}, b, accepted_op[8'(tag + 2)], group_cycles(b));
+    foreach (log_tag[k])
+      if (log_tag[k] == a.desc.tag || log_tag[k] == b.desc.tag)
+        $display("  edge %0d  %s  elements %0d..%0d  pa %h  head %0d  tail %0d", log_edge[k] - a.first_seg_edge,
+                 pick(log_tag[k] == a.desc.tag, "A", "B"), log_first[k], log_last[k], log_pa[k], log_head[k],
+                 log_tail[k]);
+  endtask
+
   function automatic void clear_log();
     log_tag.delete();
     log_edge.delete();
@@ -2058,6 +2142,26 @@ module vtu_tb;
     expect_group_rate("stride -8, eew 8, base unaligned", stim.make_desc(1, 1, VA_WORK + 48'h5_0004, -48'd8, 256, 0, 3));
     expect_group_rate("stride -3, eew 4, across a page end", stim.make_desc(0, 1, VA_WORK + 48'h6_0100, -48'd3, 256, 0, 2));
     expect_group_rate("stride -40, 64-byte segments", stim.make_desc(0, 1, VA_WORK + 48'h7_0FE4, -48'd40, 256, 0, 3, 7));
+
+    // Stride 600 with 64-byte segments from page offset 0x600, vl 22: group 1
+    // holds element 11 split over pages 1 and 2 and a new page 3 from element 18
+    expect_spill_pair("spill, B stride 0 split at a page end", 0);
+    expect_spill_pair("spill, B stride 1 across a page end", 1);
+    expect_spill_pair("spill, B stride 0 of LANES elements", 2);
+
+    // The same stride from page offset 0xD20, vl 16: elements 2 and 8 bring
+    // pages 1 and 2 into group 0, which is cut after element 7, so A takes
+    // three cycles (0..7, 8..10, 11..15)
+    begin
+      bit [7:0] tag = next_tag;
+      send_pair(stim.make_desc(0, 1, VA_WORK + 48'hB_0D20, 48'd600, 16, 0, 3, 7),
+                stim.make_desc(0, 1, VA_WORK + 48'hB_5FFC, 48'd0, 16, 0, 3),
+                stim.make_desc(0, 1, VA_WORK + 48'hC_0000, 48'd800, 64, 0, 3), a, b);
+      if (a.cycles_expected != 3)
+        model.error($sformatf("stride 600 from 0xD20: model counts %0d cycles, worked out 3", a.cycles_expected));
+      expect_spacing("stride 600 from 0xD20, group 0 in two sub-groups", a, b, 3);
+      expect_spacing("stride 0 from 0x5FFC behind it, to the next", b, accepted_op[8'(tag + 2)], group_cycles(b));
+    end
 
     // The example of the segment rules, and its mirror with a negative stride
     model.set_pte(16'd1, 36'h1, stim.make_pte(stim.walk_ppn(36'h1, 1), 1, 1, 0, 1));

@@ -294,6 +294,19 @@ package vtu_tb_pkg;
       endcase
     endfunction
 
+    // With eleven lanes A ends its last group with three runs: element 11
+    // split from the page held since group 0 onto a new page, and a further
+    // new page at element 18. B behind it is overlapping, so its first packet
+    // brings two runs.
+    function void spill_pair(int variant, bit [47:0] page_base, int lanes, output desc_t a, output desc_t b);
+      a = make_desc(variant % 2, 1, page_base + 48'h600, 48'd600, 22, 0, 3, 7);
+      case (variant % 3)
+        0:       b = make_desc(0, 1, page_base + 48'h8_0FFC, 48'd0, 16, 0, 3);
+        1:       b = make_desc(0, 1, page_base + 48'h8_0FFA, 48'd1, 16, 0, 3);
+        default: b = make_desc(1, 1, page_base + 48'h8_0FFC, 48'd0, lanes, 0, 3);
+      endcase
+    endfunction
+
   endclass
 
 endpackage
