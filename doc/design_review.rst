@@ -105,10 +105,10 @@ by hand and not run. Open cases are listed in the README as well.
 =====  ===============================================  ========  ================================================  ==========================================
 Id     Failing case                                     Severity  Fix                                               Cover
 =====  ===============================================  ========  ================================================  ==========================================
-V1     Strided, stride 0, eew 8, vl 256 on one page:    High      Open. Overlapping operations are to be walked in  ``random`` runs (function only)
-       walked one element a cycle, 256 cycles against             groups, with a second open run in the segment
-       32. Stride 1 alike                                         former; until then they take one cycle an
-                                                                  element
+V1     Strided, stride 0, eew 8, vl 256 on one page:    High      Fixed. Segments clip every element at the page    ``workload`` (``strided_extra_cycles``
+       walked one element a cycle, 256 cycles against             edges, and an overlapping group, which touches    over stride 0 and overlapping
+       32. Stride 1 alike                                         at most two pages, leaves whole as two runs       operations), ``directed``, ``fof``
+                                                                  that overlap in their elements
 V2     Unit-stride store, S 64, base 0x1EFE0, vl 128,   High      Fixed. An element that crosses into the next      ``fof``, ``random``
        permission fault on page 0x20: element 64                  walk step travels whole in that step's sub-group
        straddles two walk steps and its piece on 0x1F
@@ -123,15 +123,16 @@ V4     Unit-stride, base 0x1FFFC, page 0x1F a range     Medium    Fixed in the s
 V5     Operation B reaches the range lookup in the      Medium    Fixed in the specification. The path of B is      ``random``
        cycle in which A's first miss is registered                chosen in its steering cycle, the cycle after
                                                                   its lookup, as the RTL does
-V6     Stride -64, eew 8, split elements: throughput    Medium    Open. The throughput of negative strides with     Not covered
-       stated as unspecified although the rules reach             split elements stays unspecified
-       32 cycles
-V7     ``rst_n`` falls 300 ps before edge k+1: the AXI  Medium    Open, stated in the interface specification. An   ``core_reset``
-       ready register still accepts at k+4, after the             access taken in the first two AXI edges after
-       CSRs were reset at k+3                                     rst_n falls is held and performed after the
-                                                                  reset. Gating the readies by the core reset
-                                                                  register would leave 11 ps of the port budget
-                                                                  when it is launched between two AXI edges
+V6     Stride -64, eew 8, split elements: throughput    Medium    Fixed. A split element's pieces go in walk        ``workload`` (negative split
+       stated as unspecified although the rules reach             order, higher page first, and a page is new only  operations in
+       32 cycles                                                  when the element before does not touch it, so     ``strided_extra_cycles``), ``fof``
+                                                                  the higher page no longer counts twice
+V7     ``rst_n`` falls 300 ps before edge k+1: the AXI  Medium    Fixed. An AXI copy of the core reset closes the   ``core_reset`` (reset at every edge
+       ready register still accepts at k+4, after the             readies from its registers at the second AXI      of a write and a read, four phases an
+       CSRs were reset at k+3                                     edge, the core registers reset after the fourth   edge)
+                                                                  ``clk`` edge, and an access still unanswered
+                                                                  gets SLVERR. Nothing is performed after the
+                                                                  reset (see W1)
 V8     ``axi_rst_n`` falls 300 ps before edge j+1 with  Medium    Already handled. The request rises one edge       ``axi_reset``
        a write offered: the slave takes it internally             after the take, and rst, which asserts at the
        although the ports are forced low, and the core            second edge, masks it, so the core never sees it
@@ -152,4 +153,44 @@ V12    A1 layout on the A0 database: the device-memory  High      Fixed in A0. T
 V13    A1 force-miss gating the lookup-valid register   Medium    Fixed in A1. Force-miss gates the lookup-valid    ``a1`` bench run
        input: that register also starts the page-TLB              term of the hit register instead
        lookup, so no miss reaches it
+=====  ===============================================  ========  ================================================  ==========================================
+
+4. Review of the stride and reset changes
+=========================================
+
+The changes for V1, V6 and V7 (segments clipped at page edges, runs of
+overlapping elements, walk order, and the AXI domain's copy of the core
+reset) were reviewed by a reader who had only the requirements and the
+changed specifications. The reader worked the cases below by hand and ran
+nothing.
+
+=====  ===============================================  ========  ================================================  ==========================================
+Id     Failing case                                     Severity  Fix                                               Cover
+=====  ===============================================  ========  ================================================  ==========================================
+W1     Write offered with the readies up, ``rst_n``     High      Fixed. The AXI readies are registers with no      ``core_reset`` (reset at each phase of a
+       falls 400 ps before an ``axi_clk`` edge: the               asynchronous force. The AXI copy of the core      write and a read)
+       asynchronous force may come too late for the               reset closes them at the second edge, the core
+       master, which counts the write as taken, while             registers reset only after the fourth ``clk``
+       the slave drops it without a response                      edge, and every access taken before gets one
+                                                                  response
+W2     Overlapping operation B behind an operation A    Medium    Already handled. The spilled run leaves with B's  ``workload`` (twelve such pairs in
+       whose last run waits in the spill: three runs              first run, and B's runs then leave one cycle      ``strided_extra_cycles``), ``directed``
+       for two slots in B's first output cycle                    behind their packets, two a cycle. The next       (A to B and B to the next operation
+                                                                  operation's first run still shares its first      each at the bound)
+                                                                  output cycle, so neither A nor B takes a cycle
+                                                                  more. At 11 lanes the case as given has three
+                                                                  new pages in A's first group, so the tests move
+                                                                  A to page offset 0x600 with vl 22
+W3     Stride 6144, S 64, base 0x7E0, vl 3: the middle  Medium    Fixed in the specification. A group with more     ``workload`` figure definition
+       element is split and each pair of elements                 than two new pages takes one cycle a sub-group,
+       holds three new pages, so three sub-groups                 cut greedily without parting one element's
+       against the two cycles that the count gave                 pages
+W4     A1 device-memory trim: cause, ``trim_va`` and    Medium    Already handled. The interface specification of   ``a1`` bench run
+       ``CTRL[0]`` are not defined in A0's interface              A1 defines cause 3, ``trim_va`` and
+       specification; the requirement says past                   ``force_miss``. Element ``vstart`` never trims,
+       element zero and the design past ``vstart``                as for faults, so that an operation restarted
+                                                                  at ``vstart`` always makes progress
+W5     Core acknowledge and the SLVERR of a reset at    Low       Fixed with W1. The error ends an access at the    ``core_reset``
+       the same ``axi_clk`` edge: which wins is not               third ``axi_clk`` edge, after the core registers
+       stated                                                     have reset, so no acknowledge can come then
 =====  ===============================================  ========  ================================================  ==========================================

@@ -303,8 +303,9 @@ connection can be changed from V1 upwards in the respin. The grid has M1 and
 M2 rails, M5 and M6 straps with a macro grid over the SRAMs' M4 supply pins,
 and M7 and M8 straps. The block's supply pins are its M8 straps. Static IR
 drop stays within the specification's 3% on each of VDD and VSS at the SS
-corner (0.63 V), where a fixed macro power draws the most current, with
-1.5 mW for each 128x64 macro and 0.8 mW for each 32x46 macro. At the chip
+corner (0.63 V), where a fixed macro power draws the most current. Each
+128x64 macro draws 1.5 mW and each 32x46 macro 0.8 mW of fixed power on top
+of the power of its timing model. At the chip
 level the block's share of the drop adds to that of the grid above it.
 
 6. Timing budget
