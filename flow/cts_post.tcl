@@ -30,30 +30,56 @@ proc driver_of {net} {
 # ---------------------------------------------------------------------------
 
 # An SRAM clock pin loads a leaf as much as some forty flops, so each pin
-# gets a buffer of its own beside it, a twin of the leaf buffer of the
-# nearest flop that was on the same clock net, fed from the same parent.
+# gets a buffer of its own beside it, a twin of a leaf buffer of the tree.
+# It hangs on the leaf parent nearest to the pin, among the parents of the
+# leaves of the flops that were on the same clock net; the leaf of the
+# nearest flop can have its parent far away.
+proc leaf_parents {flops} {
+    set parents {}
+    foreach flop $flops {
+        set leaf [driver_of [[$flop findITerm CLK] getNet]]
+        if {$leaf eq ""} continue
+        foreach pin [[$leaf getInst] getITerms] {
+            if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+            set net [$pin getNet]
+            if {[dict exists $parents [$net getName]]} continue
+            set driver [driver_of $net]
+            if {$driver eq ""} continue
+            lassign [[$driver getInst] getLocation] x y
+            dict set parents [$net getName] [list $net $x $y [[$leaf getInst] getMaster]]
+        }
+    }
+    return $parents
+}
+
 set index 0
+set parents_of {}
 foreach entry $::sram_clock_pins {
     lassign $entry iterm old_name
     set macro [$iterm getInst]
+    if {![dict exists $parents_of $old_name]} {
+        dict set parents_of $old_name [leaf_parents [dict get $::leaf_candidates $old_name]]
+    }
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set flop [nearest_inst [dict get $::leaf_candidates $old_name] $pin_x $pin_y]
-    if {$flop eq ""} {
-        error "no flop shares the clock of [$macro getName]"
-    }
-    set leaf [driver_of [[$flop findITerm CLK] getNet]]
     set input ""
-    foreach pin [[$leaf getInst] getITerms] {
-        if {[$pin isInputSignal]} { set input [$pin getNet] }
+    set best_distance 0
+    dict for {name parent} [dict get $parents_of $old_name] {
+        lassign $parent net x y master
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$input eq "" || $distance < $best_distance} {
+            set input $net
+            set leaf_master $master
+            set best_distance $distance
+        }
     }
     if {$input eq ""} {
-        error "the leaf of [$flop getName] has no parent"
+        error "no leaf parent shares the clock of [$macro getName]"
     }
 
     set name sram_clkbuf_$index
-    set buffer [odb::dbInst_create $block [[$leaf getInst] getMaster] $name]
+    set buffer [odb::dbInst_create $block $leaf_master $name]
     set net [odb::dbNet_create $block sram_clknet_$index]
     $net setSigType CLOCK
     foreach pin [$buffer getITerms] {
