@@ -40,7 +40,7 @@ index 829ef70..d6143d7 100644
  
        pending.push_back(op);
 diff --git a/tb/vtu_tb.sv b/tb/vtu_tb.sv
-index 07ed9c8..184504d 100644
+index c445a82..a936701 100644
 --- a/tb/vtu_tb.sv
 +++ b/tb/vtu_tb.sv
 @@ -1076,13 +1076,13 @@ module vtu_tb;
@@ -63,7 +63,7 @@ index 07ed9c8..184504d 100644
      // Stride -1 from 0x100010: element 17 (0xFFFFF to 0x100006) is the first
      // to reach page 0xFF, which the walker does not map
      expect_report("stride -1 from 0x100010 into unmapped page 0xFF",
-@@ -2176,10 +2176,10 @@ module vtu_tb;
+@@ -2274,10 +2274,10 @@ module vtu_tb;
      send_isolated(stim.make_desc(0, 1, VA_CLEAN + 48'h4_0000, 48'd8192, 16, 0, 3), op);
      expect_latency("stride 8192, first pages in one page TLB bank", op, 15);
  
@@ -77,7 +77,7 @@ index 07ed9c8..184504d 100644
      reg_write('h000, 32'h0);
  
      // Empty operations
-@@ -2223,6 +2223,117 @@ module vtu_tb;
+@@ -2321,6 +2321,117 @@ module vtu_tb;
      end
    endtask
  
@@ -195,7 +195,7 @@ index 07ed9c8..184504d 100644
    // -------------------------------------------------------------------------
    // Run
    // -------------------------------------------------------------------------
-@@ -2279,6 +2390,7 @@ module vtu_tb;
+@@ -2377,6 +2488,7 @@ module vtu_tb;
        "axi_reset":    test_axi_reset();
        "directed":     test_directed();
        "random":       test_random();

@@ -1807,6 +1807,85 @@ module vtu_tb;
                             addr, read_data, data));
   endtask
 
+  // axi_rst_n falls while the readies of an offered access are up, after_ps
+  // after the axi_clk edge that raised them, and is held over four axi_clk
+  // edges. A write that was cut may or may not have landed.
+  task automatic reset_with_readies_up(bit is_write, int after_ps);
+    bit [31:0] old_value;
+    bit [31:0] value = 32'hD000_0000 + (after_ps << 1) + is_write;
+    bit [31:0] data;
+    bit [1:0]  resp;
+    bit        ok;
+    bit        up = 0;
+    string     what = $sformatf("AXI %s, axi_rst_n %0d ps after the readies rose", pick(is_write, "write", "read"),
+                                after_ps);
+
+    u_axi.read(CUT_ADDR, old_value, resp, ok);
+    @(posedge axi_clk);
+    at_negedge();
+    offer_access(is_write, value, 0);
+
+    // Readies up
+    for (int k = 0; k < 8 && !up; k++) begin
+      @(posedge axi_clk);
+      #1ps;
+      if (u_axi.aw_done || u_axi.w_done || u_axi.ar_done)
+        model.error($sformatf("%s: taken at the edge that raised the readies", what));
+      up = is_write ? (axi_awready === 1'b1 && axi_wready === 1'b1) : axi_arready === 1'b1;
+    end
+    if (!up)
+      model.error($sformatf("%s: readies not up within 8 axi_clk edges of the offer", what));
+
+    // Reset while they are up. The check at once is left out when it would
+    // fall on the edge itself.
+    #((after_ps - 1) * 1ps);
+    axi_rst_n = 0;
+    fork
+      begin
+        @(posedge axi_clk);
+        #1ps;
+        if (u_axi.aw_ready_now || u_axi.w_ready_now || u_axi.ar_ready_now)
+          model.error($sformatf("%s: ready high at the first axi_clk edge after the fall: aw %b w %b ar %b", what,
+                                u_axi.aw_ready_now, u_axi.w_ready_now, u_axi.ar_ready_now));
+      end
+      if (after_ps + 1 < 2 * period_ps) begin
+        #1ps;
+        if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0
+            || axi_rvalid !== 1'b0)
+          model.error($sformatf("%s: AXI outputs not low at once: aw %b w %b ar %b b %b r %b", what,
+                                axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      end
+    join
+    at_negedge();
+    {u_axi.awvalid, u_axi.wvalid, u_axi.arvalid} = '0;
+    u_axi.bready = 1;
+    u_axi.rready = 1;
+    repeat (3)
+      @(posedge axi_clk);
+    at_negedge();
+    axi_rst_n = 1;
+
+    // No response to the dropped access
+    repeat (12) begin
+      @(posedge axi_clk);
+      #1ps;
+      if (u_axi.b_valid_now || u_axi.r_valid_now)
+        model.error($sformatf("%s: response after the reset to an access it dropped", what));
+    end
+    at_negedge();
+    {u_axi.bready, u_axi.rready} = '0;
+
+    u_axi.read(CUT_ADDR, data, resp, ok);
+    if (!ok || resp != 0)
+      model.error($sformatf("%s: read after the reset not answered OKAY", what));
+    else if (data !== old_value && !(is_write && data === value))
+      model.error($sformatf("%s: register reads %h after the reset, expected %h%s", what, data, old_value,
+                            pick(is_write, $sformatf(" or %h", value), "")));
+    model.write_issued(CUT_ADDR, data, 4'hF);
+    model.write_done();
+    $display("%s: no transfer and no response, register %h", what, data);
+  endtask
+
   task automatic test_axi_reset();
     bit [31:0] data;
     bit [31:0] old_value;
@@ -1944,6 +2023,17 @@ module vtu_tb;
           model.error($sformatf("read taken after the AXI reset returned %h", u_axi.r_taken_data));
       end
     join
+
+    // Readies up when axi_rst_n falls, from just after they rise to just
+    // before the edge that would take the access, with core traffic
+    for (int k = 0; k < 20; k++)
+      send(stim.random_desc(20));
+    for (int is_write = 1; is_write >= 0; is_write--) begin
+      reset_with_readies_up(is_write, 1);
+      reset_with_readies_up(is_write, period_ps);
+      reset_with_readies_up(is_write, 2 * period_ps - 1);
+    end
+    drain();
   endtask
 
   // -------------------------------------------------------------------------
@@ -2169,6 +2259,14 @@ module vtu_tb;
     show_segments("stride 1 from 0x1FFA", stim.make_desc(0, 1, 48'h1FFA, 48'd1, 16, 0, 3));
     show_segments("stride -1 from 0x2002", stim.make_desc(0, 1, 48'h2002, -48'd1, 16, 0, 3));
     show_segments("stride -64 from 0x2_0FFC", stim.make_desc(0, 1, VA_WORK + 48'h2_0FFC, -48'd64, 80, 60, 3));
+
+    // Sub-groups at the top of the VA space. Every element brings a new page,
+    // so group 0 leaves in sub-groups of two new pages, and every sub-group
+    // after the first looks up its pages from the held copy of the group. VA
+    // bits 47 to 20 are all set there.
+    show_segments("stride 4096 from the top entry", stim.make_desc(0, 1, VA_TOP + 48'h1_0000, 48'd4096, 16, 0, 3));
+    show_segments("stride -4096, split elements, from the top entry",
+                  stim.make_desc(1, 1, VA_TOP + 48'hF_0FFC, -48'd4096, 16, 0, 3));
 
     // Same-bank pages of the first two elements, both in the page TLB
     send(stim.make_desc(0, 1, VA_CLEAN + 48'h4_0000, 48'd8192, 16, 0, 3));
