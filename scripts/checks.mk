@@ -189,11 +189,12 @@ check-views-a1:
 	$(call views_compare,$(A0_VIEWS),$(A1_VIEWS),$(VIEWS_A1_WORK))
 
 # A copy of good views with a west pin moved east in the LEF, one setup arc
-# of the slow model 50 ps later and one input of a logic cell moved to
+# of the slow model 50 ps later (45 to 55 ps against the netlist, whose
+# own difference is a few ps) and one input of a logic cell moved to
 # another net. The stepping check and the comparison with the good views
 # must both fail on them.
 VIEWS_BAD_EDGE    = ^FAIL: LEF: pin desc_base_va\[0\] on east edge, planned west$$
-VIEWS_BAD_ARC     = ^FAIL: timing slow: seg_ready setup (rise|fall) to clk: .* (49|50)[.][0-9]+ ps pessimistic$$
+VIEWS_BAD_ARC     = ^FAIL: timing slow: seg_ready setup (rise|fall) to clk: .* (4[5-9]|5[0-5])[.][0-9]+ ps pessimistic$$
 VIEWS_BAD_MOVED   = ^FAIL: LEF A1: pin desc_base_va\[0\] moved
 VIEWS_BAD_TABLE   = ^FAIL: Liberty A1 slow: seg_ready setup_rising late (rise|fall)_constraint to clk differs by 50[.]00
 VIEWS_BAD_NETLIST = ^FAIL: netlist A1: .* which no spare drives$$
