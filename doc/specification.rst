@@ -277,7 +277,9 @@ The floorplan script computes the outline from the synthesized netlist by the
 same formula. At the RTL freeze (run r12) 8,112 um2 of synthesized cells,
 926 um2 of scan-flop growth and 224 um2 of spares give 9,263 um2 of logic,
 so the core is 25,652 um2, which the row and track grid rounds to 253.26 um
-by 101.52 um, in a die of 255.42 um by 103.68 um.
+by 101.52 um, in a die of 255.42 um by 103.68 um. The outline is frozen at
+that size. The RTL of run r15 gives 9,239 um2 of logic, which fills the frozen
+core to 51.7% at the floorplan.
 
 5.2 Placement
 -------------
@@ -345,8 +347,9 @@ Scan has 16 chains in the core domain and 1 in the AXI domain, stitched by
 location after global placement. A core-domain chain holds at most 820
 flops. The plan's 600 could not hold the registers of the full-size design
 (run r01). With the device-memory trim logic of section 7.3 and the spare
-flops, the core domain has 12,948 scan flops, or 810 a chain, and 820 leaves
-room for 172 more. The scan ports stand in the RTL, with outputs tied low,
+flops, the core domain had 12,948 scan flops at the freeze of run r12, or 810
+a chain. The final layout has 12,871, or at most 805 a chain (run r15), and
+820 leaves room for 249 more. The scan ports stand in the RTL, with outputs tied low,
 and are rewired in the layout. The flops of the reset wrappers are not in
 any chain.
 

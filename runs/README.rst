@@ -32,4 +32,6 @@ r10    a8c9ef7     11       Routed, full sign-off     +45.5         0         +9
 r11    9855885     11       Routed, sign-off checks   +47.4         0         +5.1     0           0      n/a      Trim logic in A0, slew 29.2 ps, record r11
 r12    9855885     11       Routed, full sign-off     +47.4         0         +5.1     0           0      10,133   Clean make signoff of 093d541, record r12
 r13    9855885     11       Routed, full sign-off     +29.7         0         +5.5     0           0      10,131   Clean make signoff of 03cabd7, PASS, r12
+r14    5f97244     11       Routed, sign-off timing   +34.7         0         +4.7     0           0      n/a      Every stride one group a cycle, record r15
+r15    5f97244     11       Routed, full sign-off     +60.5         0         +5.4     0           0      10,032   A0 and A1 fail record only, record r15
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================
