@@ -52,30 +52,30 @@ is taken midway between its early and late arrival. Skew is the largest less
 the smallest delay. Port registers are the flops that take a data input or
 drive a data output through logic alone (``desc_``, ``trim_``, ``seg_``,
 ``ptw_`` and ``axi_`` ports); their spread is what the port budgets of
-section 3 see. The table below gives the figures of the r13 build in mode
+section 3 see. The table below gives the figures of the r15 build in mode
 ``func``, from ``make clock-report``.
 
 ======  ===========  ======  ========  ========  ========  ========  ==============
 Corner  Clock        Flops   Min ps    Mean ps   Max ps    Skew ps   Port spread ps
 ======  ===========  ======  ========  ========  ========  ========  ==============
-SS      ``clk``      12,956  310.1     322.2     354.5     44.4      41.8
-SS      ``axi_clk``  95      326.3     327.8     328.8     2.5       2.5
-TT      ``clk``      12,956  213.1     223.8     246.8     33.6      30.0
-TT      ``axi_clk``  95      226.6     228.5     229.6     3.0       3.0
-FF      ``clk``      12,956  157.4     168.1     185.8     28.4      25.4
-FF      ``axi_clk``  95      169.6     171.7     173.1     3.5       3.5
+SS      ``clk``      12,883  310.9     328.0     342.1     31.3      29.8
+SS      ``axi_clk``  98      334.4     336.6     338.3     3.9       3.8
+TT      ``clk``      12,883  211.7     225.9     236.2     24.5      19.7
+TT      ``axi_clk``  98      229.2     230.8     232.1     2.9       2.8
+FF      ``clk``      12,883  153.1     168.0     178.6     25.4      15.6
+FF      ``axi_clk``  98      169.3     170.5     171.5     2.2       2.2
 ======  ===========  ======  ========  ========  ========  ========  ==============
 
 The 20 SRAM macros are clocked by ``clk`` and are not counted above. Their
 clock pins are reached later than the flops, as the table below gives for the
-r13 build. The delay of each macro is listed by ``make clock-report``.
+r15 build. The delay of each macro is listed by ``make clock-report``.
 
 ======  ========  ========  ========
 Corner  Min ps    Mean ps   Max ps
 ======  ========  ========  ========
-SS      363.3     385.9     411.8
-TT      248.2     265.4     279.6
-FF      183.4     197.4     206.0
+SS      339.5     369.8     384.8
+TT      233.8     252.8     263.9
+FF      173.3     186.9     196.3
 ======  ========  ========  ========
 
 2.2 Resets
@@ -139,14 +139,14 @@ activity of the testbench's workload run. It includes a fixed 1.5 mW for each
 power. Static IR drop is computed with this power and with each rail fed
 without loss along its M8 straps. The budget is the specification's 3% of
 0.63 V per rail, so the chip grid above M8 may add what the block leaves of
-it. The table below gives the figures of the r13 build's sign-off run, which
+it. The table below gives the figures of the r15 build's sign-off run, which
 are the same for A0 and A1, from ``make supply-report``.
 
 ======  ========  =========  ============  =========  ========  ================
 Rail    Power     Current    IR drop       IR drop    Budget    Chip grid may add
 ======  ========  =========  ============  =========  ========  ================
-VDD     98.7 mW   156.7 mA   12.94 mV      2.05%      18.9 mV   5.96 mV
-VSS     98.7 mW   156.7 mA   12.84 mV      2.04%      18.9 mV   6.06 mV
+VDD     98.7 mW   156.7 mA   12.96 mV      2.06%      18.9 mV   5.94 mV
+VSS     98.7 mW   156.7 mA   12.86 mV      2.04%      18.9 mV   6.04 mV
 ======  ========  =========  ============  =========  ========  ================
 
 The whole current enters on VDD and leaves on VSS. The macros draw 87.9 mW of
@@ -161,7 +161,7 @@ rail at the block's full current.
 Scan has 17 chains: ``scan_in[15:0]`` and ``scan_out[15:0]`` are the 16
 chains of the core domain, and ``scan_in[16]`` and ``scan_out[16]`` the one of
 the AXI domain. The table below gives their lengths in the final netlist of
-the r13 build, from ``make check-scan``, with 13,035 scan flops in all.
+the r15 build, from ``make check-scan``, with 12,957 scan flops in all.
 ASAP7's scan flop has only an inverted output, so a chain inverts at every
 stage, and the last column tells whether ``scan_out`` carries the complement
 of the bit shifted in. The order of each chain is in the netlist.
@@ -169,11 +169,9 @@ of the bit shifted in. The order of each chain is in the netlist.
 ===================================  =============  =====  =======
 Chains                               Clock          Flops  Inverts
 ===================================  =============  =====  =======
-0, 1, 4, 5, 6, 8, 9, 10, 12, 13, 14  ``clk``        809    yes
-2                                    ``clk``        809    no
-3                                    ``clk``        810    yes
-7, 11, 15                            ``clk``        810    no
-16                                   ``axi_clk``    87     yes
+0, 1, 3, 5, 7, 8, 10, 12, 14         ``clk``        804    no
+2, 4, 6, 9, 11, 13, 15               ``clk``        805    yes
+16                                   ``axi_clk``    86     no
 ===================================  =============  =====  =======
 
 A shift runs in mode ``shift``, as follows.
@@ -216,15 +214,15 @@ their places in the chains. A1 captures differently at the trim enable and,
 through ``CTRL[0]``, at the hit registers of the range lookup, so test
 patterns must be generated from the netlist of each stepping.
 
-A1 uses three spare cells of the r13 build, which the ``use`` column of the
+A1 uses three spare cells of the r15 build, which the ``use`` column of the
 A1 spare-cell map names. The A0 map names none.
 
 ==================  ============  ==========================================
 Spare               Type          Use in A1
 ==================  ============  ==========================================
-``spare_64_nand2``  NAND2x1       Force miss, range lookup port 0
-``spare_98_nand2``  NAND2x1       Force miss, range lookup port 1
-``spare_123_inv``   INVx1         Device-memory trim enable, D input
+``spare_95_nand2``  NAND2x1       Force miss, range lookup port 0
+``spare_96_ao22``   AO22x1        Force miss, range lookup port 1
+``spare_117_inv``   INVx1         Device-memory trim enable, D input
 ==================  ============  ==========================================
 
 7. Reading the views
@@ -247,9 +245,9 @@ The abstract is placed in an empty floorplan. Every port of the netlist must
 be a pin of the same direction on the edge that section 3 gives for its
 prefix, on a layer from M2 to M7. ``clk`` and ``rst_n`` are on the south edge
 with ``axi_clk`` and ``axi_rst_n``. VDD and VSS must be present, and M1 to M7
-must carry obstructions. The obstructions are the block's merged metal rather
-than a blockage of whole layers, so the chip may route over the block where
-they leave room. They are also drawn on the threshold-voltage implant layers.
+must carry obstructions. Every layer that the block uses, M1 to M8 and the
+threshold-voltage implant layers, is obstructed over the whole block, so the
+chip routes over it on M9 only and both steppings have the same abstract.
 
 7.2 Timing models
 -----------------
@@ -317,7 +315,8 @@ Between the steppings, every table of the A1 model must lie within 3 ps of
 A0's at every sample point of either. The two differ only where the respin
 changed metal on the path of a port. In r13 the largest change is 1.5 ps, on
 the output transition of ``trim_tag[3]``, whose port wire gained 0.2 fF, and
-every other table agrees within 0.05 ps.
+every other table agrees within 0.05 ps. The r15 views pass all three
+comparisons.
 
 The tolerances are summarized in the table below.
 
