@@ -1,5 +1,5 @@
 name,figure,value
-vtu,bench_cycles,8598
+vtu,bench_cycles,9933
 vtu,bench_page_hit_latency,15
 vtu,bench_range_hit_latency,12
 vtu,bench_strided_extra_cycles,0
@@ -7,7 +7,7 @@ vtu,bench_unit_extra_cycles,0
 vtu,cell_area_um2,10132.6
 vtu,core_area_um2,25711
 vtu,die_area_um2,26481.9
-vtu,excepted_endpoints,48
+vtu,excepted_endpoints,64
 vtu,exceptions,6
 vtu,hold_slack_ns,0.009025
 vtu,max_delays_ns,0.5
@@ -17,7 +17,7 @@ vtu,setup_slack_ns,0.045544
 vtu,synth_cells,53432
 vtu,timed_endpoints,54134
 vtu,wire_length_um,534761
-vtu_a1,bench_cycles,8598
+vtu_a1,bench_cycles,9933
 vtu_a1,bench_page_hit_latency,15
 vtu_a1,bench_range_hit_latency,12
 vtu_a1,bench_strided_extra_cycles,0
@@ -25,7 +25,7 @@ vtu_a1,bench_unit_extra_cycles,0
 vtu_a1,cell_area_um2,10132.6
 vtu_a1,core_area_um2,25711
 vtu_a1,die_area_um2,26481.9
-vtu_a1,excepted_endpoints,48
+vtu_a1,excepted_endpoints,64
 vtu_a1,exceptions,6
 vtu_a1,hold_slack_ns,0.00508
 vtu_a1,max_delays_ns,0.5
