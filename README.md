@@ -65,7 +65,8 @@ changed specifications found five faults, W1 to W5, each fixed or covered.
 In the full run the sign-off command passed every check of A0 (28) and A1
 (29, the frozen layers among them) except `record`, since the workload's
 cycle count and the reset wrappers' excepted endpoints moved with the
-change; they were recorded anew with `signoff run --record`. The layer
+change; they were recorded anew with `signoff run --record` (commit
+3ab6d07). The layer
 comparison, the view checks and the project's scan, reset and floorplan
 checks passed. `signoff/pending` is empty.
 
@@ -106,7 +107,7 @@ through global placement with its constraint, macro and supply gates, the
 equivalence check of that netlist, the early sign-off of the placed design,
 the floorplan and scan checks, and the project's own checks, each with its
 failing case, and ends with a line `ci: N passed, M failed`. A fresh
-clone of 03cabd7 printed `ci: 11 passed, 0 failed` in 12 minutes on four
+clone of bce316a printed `ci: 12 passed, 0 failed` in 12 minutes on four
 threads.
 
 | Target | Result |
