@@ -34,4 +34,5 @@ r12    9855885     11       Routed, full sign-off     +47.4         0         +5
 r13    9855885     11       Routed, full sign-off     +29.7         0         +5.5     0           0      10,131   Clean make signoff of 03cabd7, PASS, r12
 r14    5f97244     11       Routed, sign-off timing   +34.7         0         +4.7     0           0      n/a      Every stride one group a cycle, record r15
 r15    5f97244     11       Routed, full sign-off     +60.5         0         +5.4     0           0      10,032   A0 and A1 fail record only, record r15
+r16    5f97244     11       Routed, full sign-off     +60.5         0         +5.4     0           0      10,032   Release 1.0, dd5edb3, PASS and release PASS, r16
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================

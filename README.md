@@ -20,10 +20,12 @@ pins of each interface on its edge. The routed layout is in
 ## Targets and results
 
 The table gives each target of the specification against the result, with
-the run that measured it. "Full run" is run r15 in `runs/`: the sign-off
-command's whole run of A0 and of A1 on the RTL of 5f97244 with the flow of
-2d0e368, the layer comparison, the view checks and the project's own
-checks. Its console summaries are in `signoff/reports/`.
+the run that measured it. "Full run" is run r16 in `runs/`: `make signoff`
+from a clean checkout of dd5edb3, release 1.0, with the RTL of 5f97244. It
+holds the sign-off command's whole run of A0 and of A1, the layer
+comparison, the view checks and the project's own checks, and gave the same
+figures as run r15 on the same RTL and layout scripts. Its console summaries
+are in `signoff/reports/`.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -46,7 +48,7 @@ checks. Its console summaries are in `signoff/reports/`.
 | Size | about 50,000 instances, 20 macros | 52,856 synthesized at 11 lanes; 60,134 placed with taps and spares, 63,381 routed with tree and hold buffers; 20 macros | full run |
 | Scan chains | 16 core + 1 AXI (at most 820 flops, review S6) | 16 of 804 or 805 flops, AXI chain 86 | floorplan and scan checks |
 | DRC, LVS, routing | clean | clean, no router violation | full run |
-| Mutants, coverage | 26 of 30 and 14 of 20 control; 90% of lines and branches | 26 of 30, control 17 of 20; 27 of 30 and 18 of 20 with the tests of 6132df0; lines 99.6%, branches 99.2% | full run; function run of 6132df0 |
+| Mutants, coverage | 26 of 30 and 14 of 20 control; 90% of lines and branches | 27 of 30, control 18 of 20; lines 99.6%, branches 99.2% | full run |
 | Scan shift | every chain shifts | 17 chains, 12,957 flops, all pass | scan check on the final netlist |
 | Reset from X | no control output unknown after reset | none unknown | reset check on the RTL and the final netlist |
 | Views | read back as integration will | A0 and A1 pass; A1 equals A0 but for its three spare connections | view checks |
@@ -62,13 +64,34 @@ split elements included, takes one cycle a group of at most two new pages
 core domain is in reset, nor performed twice (V7). A fresh review of the
 changed specifications found five faults, W1 to W5, each fixed or covered.
 
-In the full run the sign-off command passed every check of A0 (28) and A1
-(29, the frozen layers among them) except `record`, since the workload's
-cycle count and the reset wrappers' excepted endpoints moved with the
-change; they were recorded anew with `signoff run --record` (commit
-3ab6d07). The layer
-comparison, the view checks and the project's scan, reset and floorplan
-checks passed. `signoff/pending` is empty.
+A0 and A1 are signed off. In the full run the sign-off command gave SIGNOFF
+PASS for A0 (29 checks) and for A1 (30 checks, the frozen layers among
+them), and the layer comparison, the view checks and the project's scan,
+reset and floorplan checks passed. The workload's cycle count and the reset
+wrappers' excepted endpoints, which moved with the change, were recorded
+anew with `signoff run --record` (commit 3ab6d07). `signoff/pending` is
+empty.
+
+## Release 1.0
+
+Release 1.0 is commit dd5edb3, tagged `v1.0`. It ships both steppings with
+their databases, netlists, abstracts, timing models per corner, parasitics,
+constraints and spare-cell maps, built by `make signoff` (A0 under
+`build/vtu/views`, A1 under `build/vtu_a1/views`) and described in the
+integration notes.
+
+| Check on dd5edb3 | Result |
+| --- | --- |
+| `make signoff` from a clean checkout | A0 and A1 SIGNOFF PASS, all project checks pass, 54 minutes (run r16) |
+| CI from a fresh clone | `ci: 12 passed, 0 failed`, 12 minutes |
+| `signoff run --release`, A0 | SIGNOFF PASS, 29 checks, release bars applied, 39 minutes |
+| `signoff run --release`, A1 | SIGNOFF PASS, 30 checks, release bars applied, 40 minutes |
+
+Closed in this release: every stride at one cycle a group, no AXI access
+taken or performed twice at a core reset, the frozen outline as a locked
+goal, the views read back and A1 compared with A0, and the integration
+notes from measured runs. Open: nothing in `signoff/pending`; the known
+weaknesses below stay listed.
 
 A1 carries both changes of the respin, built from three spare gates on the
 routed A0 database: force miss (a NAND2 and an AO22, one for each range
