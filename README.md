@@ -72,27 +72,6 @@ wrappers' excepted endpoints, which moved with the change, were recorded
 anew with `signoff run --record` (commit 3ab6d07). `signoff/pending` is
 empty.
 
-## Release 1.0
-
-Release 1.0 is commit dd5edb3, tagged `v1.0`. It ships both steppings with
-their databases, netlists, abstracts, timing models per corner, parasitics,
-constraints and spare-cell maps, built by `make signoff` (A0 under
-`build/vtu/views`, A1 under `build/vtu_a1/views`) and described in the
-integration notes.
-
-| Check on dd5edb3 | Result |
-| --- | --- |
-| `make signoff` from a clean checkout | A0 and A1 SIGNOFF PASS, all project checks pass, 54 minutes (run r16) |
-| CI from a fresh clone | `ci: 12 passed, 0 failed`, 12 minutes |
-| `signoff run --release`, A0 | SIGNOFF PASS, 29 checks, release bars applied, 39 minutes |
-| `signoff run --release`, A1 | SIGNOFF PASS, 30 checks, release bars applied, 40 minutes |
-
-Closed in this release: every stride at one cycle a group, no AXI access
-taken or performed twice at a core reset, the frozen outline as a locked
-goal, the views read back and A1 compared with A0, and the integration
-notes from measured runs. Open: nothing in `signoff/pending`; the known
-weaknesses below stay listed.
-
 A1 carries both changes of the respin, built from three spare gates on the
 routed A0 database: force miss (a NAND2 and an AO22, one for each range
 lookup port) and the device-memory trim, whose logic stands in A0 behind an
@@ -121,6 +100,27 @@ with the RTL at a core of 253.26 x 101.52 um in a die of 255.42 x 103.68 um
 growth and 224 um2 of spares at 52% with the macros and their pin channels
 (design specification, section 5.1). Later RTL changes need a reason from a
 report, a review or a failing test.
+
+## Release 1.0
+
+Release 1.0 is commit dd5edb3, tagged `v1.0`. It ships both steppings with
+their databases, netlists, abstracts, timing models per corner, parasitics,
+constraints and spare-cell maps, built by `make signoff` (A0 under
+`build/vtu/views`, A1 under `build/vtu_a1/views`) and described in the
+integration notes.
+
+| Check on dd5edb3 | Result |
+| --- | --- |
+| `make signoff` from a clean checkout | A0 and A1 SIGNOFF PASS, all project checks pass, 54 minutes (run r16) |
+| CI from a fresh clone | `ci: 12 passed, 0 failed`, 12 minutes |
+| `signoff run --release`, A0 | SIGNOFF PASS, 29 checks, release bars applied, 39 minutes |
+| `signoff run --release`, A1 | SIGNOFF PASS, 30 checks, release bars applied, 40 minutes |
+
+Closed in this release: every stride at one cycle a group, no AXI access
+taken or performed twice at a core reset, the frozen outline as a locked
+goal, the views read back and A1 compared with A0, and the integration
+notes from measured runs. Open: nothing in `signoff/pending`; the known
+weaknesses of the status above stay listed.
 
 ## Building and testing
 
