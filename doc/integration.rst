@@ -83,8 +83,10 @@ FF      173.3     186.9     196.3
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each is released
 inside the block through its own synchronizer, so either may be asserted and
-released at any time. Each reset alone affects only its domain, as the
-interface specification states.
+released at any time. Each reset alone affects only its domain, except that
+a core domain reset also closes the AXI readies from the second ``axi_clk``
+edge until it ends, and answers an access in flight with one response, as
+the interface specification states in section 5.
 
 3. Port budgets
 ===============
