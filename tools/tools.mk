@@ -14,7 +14,7 @@ EQCHECK := $(shell command -v eqcheck)
 # ---------------------------------------------------------------------------
 
 # $(call synthesize,OUT_DIR): netlist OUT_DIR/vtu.v with its reports
-SYNTH_VT = R L
+SYNTH_VT ?= R L
 SYNTH_SCRIPT ?= tools/synth.tcl
 synthesize = THREADS=$(THREADS) $(GATESYN) $(SYNTH_SCRIPT) $(1) $(LANES) \
 	$(FILE_LIST) constraints/func.sdc $(SYNTH_VT) > $(1)/synth.log 2>&1 \
@@ -51,7 +51,7 @@ write_verilog = ODB_FILE=$(abspath $(1)) VERILOG_FILE=$(abspath $(2)) \
 # Equivalence
 # ---------------------------------------------------------------------------
 
-EQCHECK_LIBS = $(foreach vt,R L,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+EQCHECK_LIBS = $(foreach vt,$(SYNTH_VT),$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
