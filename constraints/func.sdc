@@ -6,8 +6,20 @@
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name clk     -period 1111 -waveform {0 555.5} [get_ports clk]
-create_clock -name axi_clk -period 2222 -waveform {0 1111}  [get_ports axi_clk]
+# The core clock's period is 1111 ps (900 MHz) for A0 and A1. The 1 GHz
+# speed grade sets CLK_PERIOD to 1000, as a Tcl variable in sign-off and in
+# the environment in the layout flow. The AXI clock runs at half the rate.
+if {[info exists ::CLK_PERIOD]} {
+    set core_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+    set core_period $::env(CLK_PERIOD)
+} else {
+    set core_period 1111
+}
+set axi_period [expr {2 * $core_period}]
+
+create_clock -name clk     -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports clk]
+create_clock -name axi_clk -period $axi_period  -waveform [list 0 $core_period] [get_ports axi_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -97,20 +109,23 @@ set_output_delay {*}$axi_clock -max 1100 $axi_outputs
 set_output_delay {*}$axi_clock -min 0    $axi_outputs
 
 # ---------------------------------------------------------------------------
-# Scan (south), 40% of the chain's clock period
+# Scan (south), 40% of the chain's clock period, rounded up to the ps
 # ---------------------------------------------------------------------------
+
+set core_scan_budget [expr {(4 * $core_period + 9) / 10}]
+set axi_scan_budget  [expr {(4 * $axi_period + 9) / 10}]
 
 set core_scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
-set_input_delay  {*}$core_clock -max 445 $core_scan_inputs
+set_input_delay  {*}$core_clock -max $core_scan_budget $core_scan_inputs
 set_input_delay  {*}$core_clock -min 0   $core_scan_inputs
-set_output_delay {*}$core_clock -max 445 $core_scan_outputs
+set_output_delay {*}$core_clock -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0   $core_scan_outputs
 
-set_input_delay  {*}$axi_clock -max 889 [get_ports {scan_in[16]}]
+set_input_delay  {*}$axi_clock -max $axi_scan_budget [get_ports {scan_in[16]}]
 set_input_delay  {*}$axi_clock -min 0   [get_ports {scan_in[16]}]
-set_output_delay {*}$axi_clock -max 889 [get_ports {scan_out[16]}]
+set_output_delay {*}$axi_clock -max $axi_scan_budget [get_ports {scan_out[16]}]
 set_output_delay {*}$axi_clock -min 0   [get_ports {scan_out[16]}]
 
 # ---------------------------------------------------------------------------
