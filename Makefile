@@ -7,6 +7,21 @@ SHELL       := /usr/bin/env bash
 
 LANES      ?= 11
 THREADS    ?= 8
+
+# GRADE=1ghz builds the 1 GHz speed grade in build/vtu_1ghz: the same RTL,
+# outline and pins, with clk at 1000 ps and axi_clk at 2000 ps. Its own
+# settings stand in the flow's stage files under the same condition, so that
+# without GRADE the A0 build is unchanged.
+GRADE      ?=
+ifeq ($(GRADE),1ghz)
+BUILD      ?= build/vtu_1ghz
+export CLK_PERIOD := 1000
+SYNTH_VT   := R L SL
+else ifneq ($(GRADE),)
+$(error unknown GRADE '$(GRADE)': the grades are 1ghz, or none for A0)
+endif
+export GRADE
+
 BUILD      ?= build/vtu
 FILE_LIST  ?= rtl/files.f
 
@@ -19,7 +34,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan globalplace place cts route gds views \
         ci-flow check-equivalence early check-floorplan check-cases check-floorplan-cases ci-checks-cases \
-        timing a1-slack clock-report supply-report supply-report-case picture floorplan-picture eco signoff clean
+        timing path-groups a1-slack clock-report supply-report supply-report-case picture floorplan-picture eco signoff clean
 
 all: views
 
@@ -35,8 +50,8 @@ key = $(shell { echo '$(2)'; cat $(1); } 2>/dev/null | sha256sum | cut -c1-16)
 RTL_FILES = $(foreach file,$(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' $(FILE_LIST) 2>/dev/null),\
               $(or $(wildcard $(file)),$(dir $(FILE_LIST))$(file)))
 
-SYNTH_KEY       := $(call key,$(FILE_LIST) $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT),$(LANES) $(SYNTH_VT))
-FLOORPLAN_KEY   := $(call key,flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl \
+SYNTH_KEY       := $(call key,$(FILE_LIST) $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT),$(LANES) $(SYNTH_VT) $(GRADE))
+FLOORPLAN_KEY   := $(call key,flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pins_a0.tcl \
                      flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SYNTH_KEY))
 GLOBALPLACE_KEY := $(call key,flow/place.mk flow/after_first_placement.tcl flow/spares.tcl \
                      flow/scan_stitch.tcl,$(FLOORPLAN_KEY))
@@ -188,11 +203,17 @@ clean:
 FINAL_NETLIST    = $(RESULTS)/6_final.v
 A1_FINAL_NETLIST = build/vtu_a1/layout/results/asap7/vtu/base/6_final.v
 
+GRADE_BUILD      = build/vtu_1ghz
+GRADE_NETLIST    = $(GRADE_BUILD)/layout/results/asap7/vtu/base/6_final.v
+GRADE_MAKE       = $(MAKE) --no-print-directory GRADE=1ghz CHECKS_DIR=$(GRADE_BUILD)/checks
+
 signoff: gds views
 	$(MAKE) --no-print-directory a1-synth a1-eco a1-gds a1-views
+	$(GRADE_MAKE) grade-design gds views
 	status=0; \
 	signoff run signoff/vtu.toml -j $(THREADS) || status=1; \
 	signoff run signoff/vtu_a1.toml -j $(THREADS) || status=1; \
+	signoff run signoff/vtu_1ghz.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory a1-layers || status=1; \
 	$(MAKE) --no-print-directory check-scan NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-xprop NETLIST=$(FINAL_NETLIST) || status=1; \
@@ -201,7 +222,19 @@ signoff: gds views
 	$(MAKE) --no-print-directory check-views VIEWS=build/vtu_a1/views || status=1; \
 	$(MAKE) --no-print-directory check-views-a1 A0_VIEWS=$(VIEWS) A1_VIEWS=build/vtu_a1/views || status=1; \
 	$(MAKE) --no-print-directory check-views-bad VIEWS=$(VIEWS) || status=1; \
+	$(GRADE_MAKE) check-scan NETLIST=$(GRADE_NETLIST) || status=1; \
+	$(GRADE_MAKE) check-xprop NETLIST=$(GRADE_NETLIST) || status=1; \
+	$(GRADE_MAKE) check-floorplan || status=1; \
+	$(GRADE_MAKE) check-views VIEWS=$(GRADE_BUILD)/views || status=1; \
+	$(GRADE_MAKE) check-views-grade A0_VIEWS=$(VIEWS) GRADE_VIEWS=$(GRADE_BUILD)/views || status=1; \
 	exit $$status
+
+# The speed grade's design description: design.json with its clock periods
+.PHONY: grade-design
+grade-design:
+	@test -n "$(CLK_PERIOD)" || { echo "grade-design: give GRADE=NAME"; exit 1; }
+	mkdir -p $(BUILD)
+	python3 scripts/grade_design.py design.json $(CLK_PERIOD) $(BUILD)/design.json
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -221,6 +254,14 @@ a1-slack: gds
 	cat $(BUILD)/a1_slack_3_place.txt <(tail -n +2 $(BUILD)/a1_slack_6_final.txt) > $(BUILD)/a1_slack.txt
 	cat $(BUILD)/a1_slack.txt
 	! grep -q FAIL $(BUILD)/a1_slack_6_final.txt
+
+# Failing setup endpoints of the final layout by path group at the slow
+# corner, on the slow view's parasitics: make path-groups CLK_PERIOD=1000
+PATHS_SPEF ?= $(abspath $(VIEWS))/vtu_slow.spef
+path-groups:
+	PATHS_ODB=$(abspath $(RESULTS))/6_final.odb PATHS_SPEF=$(PATHS_SPEF) \
+	PATHS_REPORT=$(abspath $(BUILD))/path_groups.txt \
+		$(call layout_script,flow/path_groups.tcl,path_groups) > /dev/null
 
 # Clock insertion delay and skew at each corner, one session a corner, on
 # the views' parasitics

@@ -14,6 +14,12 @@ export PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
 # ---------------------------------------------------------------------------
 
 export ASAP7_USE_VT    = RVT LVT
+
+# The 1 GHz grade may also use SLVT (the specification's implementation
+# plan of the grade). RVT stays first, so flops, ties, fill and taps are RVT.
+ifeq ($(GRADE),1ghz)
+export ASAP7_USE_VT    = RVT LVT SLVT
+endif
 export CORNER          = WC
 export CORNERS         = slow fast
 

@@ -53,6 +53,7 @@ proc leaf_parents {flops} {
 }
 
 set index 0
+set relays 0
 set parents_of {}
 foreach entry $::sram_clock_pins {
     lassign $entry iterm old_name
@@ -78,6 +79,31 @@ foreach entry $::sram_clock_pins {
         error "no leaf parent shares the clock of [$macro getName]"
     }
 
+    # Relay buffers where the parent lies far (SRAM_RELAY_MAX, in um; the
+    # 1 GHz grade sets it): evenly on the way from the parent to the pin,
+    # so that no stage drives more than that distance.
+    if {[info exists ::env(SRAM_RELAY_MAX)] && $::env(SRAM_RELAY_MAX) ne ""} {
+        set dbu [$block getDbUnitsPerMicron]
+        set reach [expr {$::env(SRAM_RELAY_MAX) * $dbu}]
+        set parent_driver [driver_of $input]
+        lassign [[$parent_driver getInst] getLocation] px py
+        set stages [expr {int(ceil($best_distance / double($reach)))}]
+        for {set step 1} {$step < $stages} {incr step} {
+            set relay [odb::dbInst_create $block $leaf_master sram_clkrelay_${index}_$step]
+            set relay_net [odb::dbNet_create $block sram_clkrelnet_${index}_$step]
+            $relay_net setSigType CLOCK
+            foreach pin [$relay getITerms] {
+                if {[$pin isInputSignal]} { $pin connect $input }
+                if {[$pin isOutputSignal]} { $pin connect $relay_net }
+            }
+            set fraction [expr {double($step) / $stages}]
+            $relay setLocation [expr {int($px + ($pin_x - $px) * $fraction)}] [expr {int($py + ($pin_y - $py) * $fraction)}]
+            $relay setPlacementStatus PLACED
+            set input $relay_net
+            incr relays
+        }
+    }
+
     set name sram_clkbuf_$index
     set buffer [odb::dbInst_create $block $leaf_master $name]
     set net [odb::dbNet_create $block sram_clknet_$index]
@@ -91,7 +117,7 @@ foreach entry $::sram_clock_pins {
     $buffer setPlacementStatus PLACED
     incr index
 }
-puts "CTS: $index SRAM clock pins on buffers of their own"
+puts "CTS: $index SRAM clock pins on buffers of their own, with $relays relay buffers"
 
 # ---------------------------------------------------------------------------
 # Spare flops

@@ -23,3 +23,9 @@ export MACRO_ROWS_HALO_Y   = 0.54
 
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export PDN_TCL     = $(FLOW_SCRIPTS)/pdn.tcl
+
+# The 1 GHz grade keeps A0's pins: each is placed where the A0 layout has
+# it, after the tracks are made, and the pin placer is then left out.
+ifeq ($(GRADE),1ghz)
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_a0.tcl
+endif

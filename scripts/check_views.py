@@ -727,8 +727,8 @@ def read_spares(path, findings, label):
     return {row["name"]: row for row in rows}
 
 
-def compare_abstracts(old, new, findings):
-    section = "LEF A1"
+def compare_abstracts(old, new, findings, label="A1"):
+    section = f"LEF {label}"
     old_shapes, old_obstructions, old_size = old
     new_shapes, new_obstructions, new_size = new
     if old_size != new_size:
@@ -755,7 +755,7 @@ def compare_abstracts(old, new, findings):
         newly = (both - union_area(list(before))) / 1e6
         freed = (both - union_area(list(after))) / 1e6
         findings.fail(section, f"obstructions on {layer}: {len(before - after)} shapes of A0 gone, "
-                               f"{len(after - before)} new; A1 blocks {newly:.4f} um2 that A0 left free "
+                               f"{len(after - before)} new; {label} blocks {newly:.4f} um2 that A0 left free "
                                f"and frees {freed:.4f} um2")
     findings.say(f"  Obstructions compared on {len(set(old_obstructions) | set(new_obstructions))} layers")
 
@@ -862,37 +862,43 @@ def compare_netlists(old_views, new_views, cell_lefs, findings):
 
 
 def command_compare(arguments):
+    # A speed grade shares A0's abstract alone: its timing and netlist are
+    # its own.
+    label = arguments.label
     findings = Findings()
     findings.say(f"A0 views: {os.path.abspath(arguments.a0)}")
-    findings.say(f"A1 views: {os.path.abspath(arguments.a1)}")
-    findings.say(f"Tolerance on Liberty tables: {arguments.tolerance} ps")
+    findings.say(f"{label} views: {os.path.abspath(arguments.a1)}")
+    if not arguments.abstract_only:
+        findings.say(f"Tolerance on Liberty tables: {arguments.tolerance} ps")
     findings.say()
-    for label, views in (("A0", arguments.a0), ("A1", arguments.a1)):
+    for owner, views in (("A0", arguments.a0), (label, arguments.a1)):
         for name in VIEW_FILES + [f"vtu_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]:
             path = os.path.join(views, name)
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
-                findings.fail("files", f"{label} {name} missing or empty")
+                findings.fail("files", f"{owner} {name} missing or empty")
 
     abstracts = []
-    for label in ("a0", "a1"):
-        work = os.path.join(arguments.work, label)
-        records = read_result(os.path.join(work, "lef.txt"), findings, f"LEF {label.upper()}")
+    for folder, name in (("a0", "A0"), ("a1", label)):
+        work = os.path.join(arguments.work, folder)
+        records = read_result(os.path.join(work, "lef.txt"), findings, f"LEF {name}")
         log_summary(work, "lef", findings)
         if records:
             try:
-                netlist = Netlist(os.path.join(arguments.a0 if label == "a0" else arguments.a1, "vtu.v"))
+                netlist = Netlist(os.path.join(arguments.a0 if folder == "a0" else arguments.a1, "vtu.v"))
             except (OSError, ValueError) as error:
-                findings.fail(f"netlist {label.upper()}", str(error))
+                findings.fail(f"netlist {name}", str(error))
                 continue
             abstract = check_abstract(records, netlist.port_bits(), Findings())
             if abstract is None:
-                findings.fail(f"LEF {label.upper()}", "the session gave an empty abstract")
+                findings.fail(f"LEF {name}", "the session gave an empty abstract")
             else:
                 abstracts.append(abstract)
     findings.say("Abstract:")
     if len(abstracts) == 2:
-        compare_abstracts(abstracts[0], abstracts[1], findings)
+        compare_abstracts(abstracts[0], abstracts[1], findings, label)
     findings.say()
+    if arguments.abstract_only:
+        return findings.finish(f"check-views-{label}", arguments.report, arguments.work)
 
     findings.say("Liberty:")
     for corner in CORNERS:
@@ -929,6 +935,8 @@ def main():
     compare.add_argument("--report", required=True)
     compare.add_argument("--tolerance", type=float, required=True)
     compare.add_argument("--cell-lefs", nargs="+", required=True)
+    compare.add_argument("--label", default="A1")
+    compare.add_argument("--abstract-only", action="store_true")
 
     arguments = parser.parse_args()
     handler = {"prepare": command_prepare, "report": command_report, "compare": command_compare}

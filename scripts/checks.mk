@@ -17,7 +17,7 @@ NETLIST_MODELS = $(CELL_MODELS) $(CELL_MODEL_DIR)/empty.v
 MACRO_MODELS   = $(sort $(wildcard models/*.sv))
 
 .PHONY: check-scan check-scan-sample check-scan-broken check-xprop check-xprop-bad \
-        check-layers check-layers-bad check-views check-views-a1 check-views-bad
+        check-layers check-layers-bad check-views check-views-a1 check-views-grade check-views-bad
 
 # $(call expect_failure,COMMAND,LOG,PATTERN): COMMAND must fail with a line
 # that matches PATTERN
@@ -168,14 +168,14 @@ views_check = ( rm -rf $(2) && mkdir -p $(2) && date +%s > $(2)/started && \
 	$(VIEWS_CHECK) report --views $(1) --work $(2) --report $(2)/report.txt --slew $(VIEWS_SLEW) \
 		--load $(VIEWS_LOAD) --optimistic $(VIEWS_OPTIMISTIC) --pessimistic $(VIEWS_PESSIMISTIC) )
 
-# $(call views_compare,A0_VIEWS,A1_VIEWS,WORK)
+# $(call views_compare,A0_VIEWS,A1_VIEWS,WORK[,OPTIONS])
 views_compare = ( rm -rf $(3) && mkdir -p $(3)/a0 $(3)/a1 && date +%s > $(3)/started && \
 	{ $(VIEWS_CHECK) prepare --views $(1) --work $(3)/a0 || true; } && \
 	{ $(VIEWS_CHECK) prepare --views $(2) --work $(3)/a1 || true; } && \
 	$(call views_session,$(1),$(3)/a0,lef) ; \
 	$(call views_session,$(2),$(3)/a1,lef) ; \
 	$(VIEWS_CHECK) compare --a0 $(1) --a1 $(2) --work $(3) --report $(3)/report.txt \
-		--tolerance $(VIEWS_TOLERANCE) --cell-lefs $(VIEWS_CELL_LEFS) )
+		--tolerance $(VIEWS_TOLERANCE) --cell-lefs $(VIEWS_CELL_LEFS) $(4) )
 
 # VIEWS is the build's own A0 views unless given.
 check-views:
@@ -188,6 +188,14 @@ check-views-a1:
 	@$(need_layout)
 	$(call views_compare,$(A0_VIEWS),$(A1_VIEWS),$(VIEWS_A1_WORK))
 
+# The speed grade's abstract against A0's: the same size, pins and
+# obstructions, so that either fits the same place in the chip
+VIEWS_GRADE_WORK ?= $(CHECKS_DIR)/views-1ghz
+check-views-grade:
+	@test -n "$(A0_VIEWS)" -a -n "$(GRADE_VIEWS)" || { echo "check-views-grade: give A0_VIEWS=DIR GRADE_VIEWS=DIR"; exit 1; }
+	@$(need_layout)
+	$(call views_compare,$(A0_VIEWS),$(GRADE_VIEWS),$(VIEWS_GRADE_WORK),--label 1GHz --abstract-only)
+
 # A copy of good views with a west pin moved east in the LEF, one setup arc
 # of the slow model 50 ps later (45 to 55 ps against the netlist, whose
 # own difference is a few ps) and one input of a logic cell moved to
@@ -198,6 +206,7 @@ VIEWS_BAD_ARC     = ^FAIL: timing slow: seg_ready setup (rise|fall) to clk: .* (
 VIEWS_BAD_MOVED   = ^FAIL: LEF A1: pin desc_base_va\[0\] moved
 VIEWS_BAD_TABLE   = ^FAIL: Liberty A1 slow: seg_ready setup_rising late (rise|fall)_constraint to clk differs by 50[.]00
 VIEWS_BAD_NETLIST = ^FAIL: netlist A1: .* which no spare drives$$
+VIEWS_BAD_GRADE   = ^FAIL: LEF 1GHz: pin desc_base_va\[0\] moved
 
 check-views-bad:
 	@test -n "$(VIEWS)" || { echo "check-views-bad: give good views as VIEWS=DIR"; exit 1; }
@@ -212,3 +221,5 @@ check-views-bad:
 	@for pattern in '$(VIEWS_BAD_MOVED)' '$(VIEWS_BAD_TABLE)'; do \
 		grep -q -E "$$pattern" $(VIEWS_BAD)/compare.log || { echo "no line like '$$pattern'"; exit 1; }; \
 	done
+	@$(call expect_failure,$(call views_compare,$(VIEWS),$(VIEWS_BAD)/views,$(VIEWS_BAD)/grade,--label 1GHz --abstract-only),\
+		$(VIEWS_BAD)/grade.log,$(VIEWS_BAD_GRADE))
