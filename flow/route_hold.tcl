@@ -35,7 +35,10 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 unset_dont_use $::env(DELAY_CELLS)
-repair_timing -hold -setup_margin 0 -hold_margin 1 -verbose
+# The 1 GHz grade keeps more hold in hand here (ROUTED_HOLD_MARGIN), for
+# the flat timing of the chip, which reads hold a few ps worse.
+set routed_hold_margin [expr {[info exists ::env(ROUTED_HOLD_MARGIN)] ? $::env(ROUTED_HOLD_MARGIN) : 1}]
+repair_timing -hold -setup_margin 0 -hold_margin $routed_hold_margin -verbose
 set_dont_use $::env(DELAY_CELLS)
 detailed_placement
 
