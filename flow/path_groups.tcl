@@ -153,6 +153,23 @@ foreach group {ports axi page_tlb_macro_read page_tlb range_tlb lane_adders page
         $launch_latency $capture_latency $crpr]
 }
 
+# ---------------------------------------------------------------------------
+# SRAM paths, failing or not
+# ---------------------------------------------------------------------------
+
+# The SRAM clock pins arrive later than the flops, which helps the paths
+# into the macros and costs the paths out of them.
+set macros [get_cells -filter "ref_name =~ fake*"]
+say ""
+say [format "%-20s %9s %9s  %s" "SRAM paths" setup hold "worst setup path"]
+foreach {label side} {read -from write -to} {
+    set setup [lindex [sta::find_timing_paths -path_delay max $side $macros -group_path_count 1 -sort_by_slack] 0]
+    set hold  [lindex [sta::find_timing_paths -path_delay min $side $macros -group_path_count 1 -sort_by_slack] 0]
+    if {$setup eq "" || $hold eq ""} { error "no SRAM $label path" }
+    say [format "%-20s %9.1f %9.1f  %s -> %s" "SRAM $label" [get_property $setup slack] [get_property $hold slack] \
+        [get_full_name [get_property $setup startpoint]] [get_full_name [get_property $setup endpoint]]]
+}
+
 say ""
 say "Worst path of each group"
 foreach group [dict keys $groups] {

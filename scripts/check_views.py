@@ -746,10 +746,16 @@ def compare_abstracts(old, new, findings, label="A1"):
             pins += 1
     findings.say(f"  {pins} pins the same in name, layer and rectangles")
     # Area that A1 blocks and A0 left free is where a chip routed against A0's
-    # abstract can short to the respin's metal.
+    # abstract can short to the respin's metal. Only metal and cut layers
+    # carry the chip's wires; the implant layers of the thresholds used are
+    # obstructed too, and a speed grade may use one more.
     for layer in sorted(set(old_obstructions) | set(new_obstructions)):
-        before, after = set(old_obstructions[layer]), set(new_obstructions[layer])
+        before, after = set(old_obstructions.get(layer, [])), set(new_obstructions.get(layer, []))
         if before == after:
+            continue
+        if not re.match(r"^[MV]\d+$", layer):
+            findings.say(f"  note: obstructions on {layer}, not a routing layer, differ "
+                         f"({len(before)} shapes in A0, {len(after)} in {label})")
             continue
         both = union_area(list(before | after))
         newly = (both - union_area(list(before))) / 1e6
