@@ -17,12 +17,14 @@ ifeq ($(GRADE),1ghz)
 BUILD      ?= build/vtu_1ghz
 export CLK_PERIOD := 1000
 SYNTH_VT   := R L SL
+SIGNOFF_CONFIG := signoff/vtu_1ghz.toml
 else ifneq ($(GRADE),)
 $(error unknown GRADE '$(GRADE)': the grades are 1ghz, or none for A0)
 endif
 export GRADE
 
 BUILD      ?= build/vtu
+SIGNOFF_CONFIG ?= signoff/vtu.toml
 FILE_LIST  ?= rtl/files.f
 
 LAYOUT_DIR  = $(BUILD)/layout
@@ -168,7 +170,7 @@ ci-flow: place
 	CHECK_MODE=shift $(call layout_script,flow/ci_checks.tcl,ci_checks_shift)
 
 early: place
-	signoff run signoff/vtu.toml --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/early
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk \

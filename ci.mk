@@ -29,7 +29,11 @@ signoff-function:
 # them, and any failure fails the whole.
 CI_STEPS = signoff-function ci-flow check-equivalence early check-floorplan check-cases \
            check-xprop check-xprop-bad check-scan-placed check-scan-broken check-layers-bad \
-           supply-report-case
+           supply-report-case grade-early
+
+# The 1 GHz grade through placement, its early sign-off and floorplan check
+grade-early:
+	$(MAKE) --no-print-directory GRADE=1ghz grade-design early check-floorplan
 
 check-scan-placed: place
 	$(MAKE) --no-print-directory check-scan NETLIST=$(BUILD)/placed.v
