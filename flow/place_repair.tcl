@@ -23,8 +23,11 @@ foreach bterm [$block getBTerms] {
     if {[llength $loads] == 0} continue
     if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $master} continue
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-    set buffer [odb::dbInst_create $block $master input_buffer_[$bterm getName]]
-    set output [odb::dbNet_create $block [$net getName]_buffered]
+    # A bit of a bus gives its index after an underscore: a bracket inside
+    # an instance name is escaped differently by the netlist and the SPEF.
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master input_buffer_$name]
+    set output [odb::dbNet_create $block ${name}_buffered]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output
