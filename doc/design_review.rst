@@ -194,3 +194,44 @@ W5     Core acknowledge and the SLVERR of a reset at    Low       Fixed with W1.
        the same ``axi_clk`` edge: which wins is not               third ``axi_clk`` edge, after the core registers
        stated                                                     have reset, so no acknowledge can come then
 =====  ===============================================  ========  ================================================  ==========================================
+
+5. Review of the 1 GHz speed grade plan
+=======================================
+
+The implementation plan of the 1 GHz speed grade (design specification,
+section 8) was reviewed by a reader who had only the requirements and the
+plan. The reader worked paths and cases through it by hand and ran nothing.
+The figures in the fix and cover columns are from runs r17 and r20.
+
+=====  ===============================================  ========  ================================================  ==========================================
+Id     Failing case                                     Severity  Fix                                               Cover
+=====  ===============================================  ========  ================================================  ==========================================
+X1     Relay buffers on the SRAM clocks: 101.5 um       High      Measured, not rebuilt. The SRAM pins arrive       ``make path-groups`` (SRAM read and write
+       split into three hops makes that macro about               48.3 ps after the flops at SS and spread over     lines), ``make clock-report`` (SRAM
+       80 ps later, the reads out of it lose that, and            68.5 ps. The worst read path has +29.5 ps, the    table), hold buffers in the run record
+       the write pins need more hold buffers; no                  worst write +125.0 ps, and the run took 2,103
+       target arrival bounds the branches                         hold buffers against 2,256 in A0. A branch built
+                                                                  to one target arrival is left as a known
+                                                                  weakness
+X2     The clock share of section 8.1 is wrong: a       Medium    Fixed in the specification. Of the 42.9 ps that   r17 and r20 records; sign-off setup
+       5% derate on 337 ps of insertion can cost at               the worst range-TLB path loses to its clock,      +31.0 ps at SS
+       most 34 ps, not 50 to 55, so the tree alone                about 22 ps are derates and 21 ps skew. The
+       cannot close 50.6 ps and synthesis needs a                 netlist synthesized for 1000 ps with SLVT met
+       budget                                                     its own estimate by 86 ps, and the routed grade
+                                                                  meets at SS by 31.0 ps
+X3     Nothing holds SLVT to its budget: with three     High      The floorplan check counts SLVT at placement and  Floorplan check on the grade (6.0%
+       thresholds of one footprint, mapping and                   fails above 25%. Synthesis gave 8.6% and the      placed); run record (7.7% routed);
+       repair could pick SLVT almost everywhere, and              routed layout 7.7%. Sign-off computes power and   sign-off ``power`` and ``ir`` of the
+       IR drop is not recomputed at 1 GHz                         IR drop with the workload at 1000 ps              grade
+X4     The grade has no A1, and the A1 nets' 150 ps at  Medium    A respin of the grade is not in this release.     ``make GRADE=1ghz a1-slack``: at least
+       1111 ps may shrink to about 39 ps at 1000 ps;              The A1 nets keep at least 174.0 ps on the         174.0 ps routed
+       a threshold swap is no metal-only change                   grade's routed layout. The specification now
+                                                                  limits the threshold swap to the grade's own
+                                                                  ECO stage
+X5     Port budgets at the mean clock arrival: a        Medium    Already handled for the reference. Sign-off and   Sign-off ``clocks`` (port skew) and
+       single SS figure applied at FF would put hold              the flow compute the mean arrival in each         ``slack`` at every corner; port paths
+       buffers on port paths and give false setup                 corner's own session. The hold buffers on port    in the r20 record
+       slack; the worst A0 output path has four hold              paths follow from the budgets' minimum delay of
+       buffers                                                    0 at the mean arrival, and stay. Output paths
+                                                                  meet at SS by 19.0 ps in the flow's extraction
+=====  ===============================================  ========  ================================================  ==========================================

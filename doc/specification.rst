@@ -395,3 +395,114 @@ because a spare gate 18 um away costs about 80 ps. Timing analysis does not
 know the value of the trim enable register, so the paths that it starts are
 timed and repaired in A0 like any other. Its moved D input carries a
 constant and has no timing path.
+
+8. The 1 GHz speed grade
+========================
+
+The speed grade is the same RTL (the freeze of section 5.1), outline and
+pins as A0, closed with ``clk`` at 1.000 ns and ``axi_clk`` at 2.000 ns.
+Every other limit is A0's, port budgets in ps included. It builds beside A0
+and A1 in a folder of its own (``make GRADE=1ghz``), and its settings are a
+named variant in the flow's stage files that leaves A0's results unchanged.
+
+8.1 Where A0 stands at 1 GHz
+----------------------------
+
+The released A0 layout, timed at 1.000 ns at SS in mode ``func`` with the
+full derates and uncertainty (run r17), misses by 50.6 ps in sign-off's own
+timing: 429 register endpoints and 8 output ports fail. Classed by path
+group on the layout's own extraction (``make path-groups``):
+
+====================  =====  ==========  ===========================================================
+Group                 Ends   Worst (ps)  Worst path
+====================  =====  ==========  ===========================================================
+Range TLB             221    -68.3       CSR base byte to a port's offset register: the 32-bit
+                                         bound compare, a ripple of OA331 cells, then the offset mux
+Ports                 32     -65.0       Walker request VPN register to ``ptw_req_vpn``: the register
+                                         sits 61 um from its pin, behind four hold buffers
+Segment former        43     -61.9       Run head to the output stage's lane field
+Other                 109    -53.2       Queue input register to a queue macro's write data (an add
+                                         for the write pointer), sequencer offsets
+Lane adders           104    -43.1       Sequencer lane base to a lane's end page
+Page detector         18     -30.6       Lane VA to the operation-end flag
+Page-TLB              1      -17.3       Range hit to the bank's lookup register
+Page-TLB macro reads  0      --          The read data is registered beside the macros
+AXI                   0      --          Half-rate clock
+====================  =====  ==========  ===========================================================
+
+The clock takes a large share. Register clock pins arrive at a mean of
+353.8 ps at SS (late, derated), through five buffer levels of about 65 ps
+each. The worst range-TLB path launches at 362.2 ps and captures at
+308.3 ps (early, derated), 53.9 ps apart, and reconvergence gives back
+11.0 ps. Of the 42.9 ps that remain, about 22 ps are the derates on the
+branches that launch and capture do not share and about 21 ps are skew
+between the two leaves. Both shrink with the insertion delay. The 24 SRAM clock pins arrive 42.0 ps after the flops on
+average. That delay helps the queue's write paths, which capture at the
+macro, and costs no read path, since none fails. The even bank's way-0 tag
+macro hangs 101.5 um from the tree buffer that feeds its own buffer.
+
+8.2 Thresholds
+--------------
+
+Flops, ties, taps and fill stay RVT. Synthesis maps the logic to RVT, LVT
+and SLVT at the 1.000 ns target, and layout repair may use all three. The
+clock tree is built of SLVT buffers (BUFx4, x8 and x12), which cut the
+insertion delay and so the derated share of the unshared branches. SLVT
+must stay under the specification's 25% of instances. The floorplan check
+counts it at placement and fails above 25%, and each run record gives the
+routed count. Synthesis gave 4,515 SLVT cells of 52,797 (8.6%), and the
+routed layout of run r20 has 4,882 of 63,678 instances (7.7%), so about
+11,000 more may still be swapped before tape-out. A swap changes the
+implant layers, so it serves the grade's own ECO stage but never a
+metal-only respin.
+
+8.3 Clock tree
+--------------
+
+The clock enters at the middle of the south edge. The tree is built from
+the placement, its wires estimated on M5 where they run, and its leaves are
+clustered within 25 um, as in A0. With SLVT buffers the flops' mean
+insertion delay at SS falls from 328 ps in A0 to 232.1 ps, nominal
+(run r20). The SRAM clock pins leave the tree builder, as in A0, and each
+macro row gets a branch of its own after the tree stands. Each SRAM clock
+pin has a buffer beside it, fed from the nearest leaf parent of the same
+gated clock. Where that parent lies more than 40 um away, relay buffers
+are placed between them at most 40 um apart before legalization, and the
+longest hang after it is 42.7 um, against 101.5 um in A0. The relays make
+the SRAMs later still, 48.3 ps after the flops on average at SS. That helps
+the write paths into the macros (+125.0 ps) and costs the read paths out
+of them, whose worst, a queue read into the sequencer, has +29.5 ps. The
+branches are not built to one target arrival, and the SRAM pins spread over
+68.5 ps at SS.
+
+8.4 Placement
+-------------
+
+The pins are A0's, placed from the A0 layout's table before the first
+placement, and the abstract of the grade matches A0's in every pin.
+Repair starts from a netlist synthesized for the 1 GHz target, so that the
+bound compares, the run logic and the lane adds are built as faster
+structures rather than sized up after placement. Port paths keep the hold
+buffers that a minimum delay of 0 at the mean clock arrival needs. The
+walker registers are not moved into the pin channel, since the output
+paths meet with +19.0 ps at SS in the flow's extraction.
+
+8.5 Hold
+--------
+
+Hold is repaired at the slow and fast corners together, setup first and
+then hold with the delay cells freed, with 5 ps of margin beyond the 8 ps of
+uncertainty after the tree and 1 ps after global routing, as in A0. The
+last repair, on the extracted routed wires, keeps 6 ps in the grade where A0
+keeps 1 ps, so that the chip's flat timing, which reads hold 4 to 6 ps
+worse than the block alone, keeps a margin. Run r20 took 2,103 hold
+buffers in all, 131 of them in that last repair, and sign-off hold at FF
+is +9.1 ps.
+
+8.6 A1 provisions
+-----------------
+
+The grade carries A0's spares, the dormant trim logic and the reserved
+control bits. A respin of the grade is not part of this release, but the
+nets that A1 changes keep at least 174.0 ps of setup slack at SS on the
+grade's routed layout (run r20), so the 150 ps of section 7.3 holds.

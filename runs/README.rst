@@ -35,4 +35,10 @@ r13    9855885     11       Routed, full sign-off     +29.7         0         +5
 r14    5f97244     11       Routed, sign-off timing   +34.7         0         +4.7     0           0      n/a      Every stride one group a cycle, record r15
 r15    5f97244     11       Routed, full sign-off     +60.5         0         +5.4     0           0      10,032   A0 and A1 fail record only, record r15
 r16    5f97244     11       Routed, full sign-off     +60.5         0         +5.4     0           0      10,032   Release 1.0, dd5edb3, PASS and release PASS, r16
+r17    5f97244     11       A0 at 1000 ps, sign-off   -50.6         -8,349    +5.4     0           0      10,032   528 ends by path group, record r17
+r18    5f97244     11       Clock tree, 1000 ps       +14.6         0         +4.3     n/a         n/a    n/a      Synthesis at 1000 ps with SLVT, SLVT tree, r18
+r19    5f97244     11       Routed, sign-off timing   +31.0         0         +5.3     0           0      n/a      A0's pins, SRAM relay buffers, record r18
+r20    5f97244     11       Routed, sign-off timing   +31.0         0         +9.1     0           0      n/a      Routed hold margin 6 ps, record r18
+r21    5f97244     11       Routed, full sign-off     +31.0         0         +9.1     0           0      10,004   1 GHz FAIL: power, IR, parasitics, record r18
+r22    5f97244     11       Routed, full sign-off     +31.0         0         +9.1     0           0      10,004   1 GHz SIGNOFF PASS, 28 checks, record r18
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================

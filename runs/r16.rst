@@ -7,7 +7,7 @@
 r16: release 1.0, clean-checkout sign-off and the release bars
 ===============================================================
 
-Release 1.0 is commit dd5edb3, tagged ``v1.0``. A fresh clone of it, with an
+Release 1.0 is commit dd5edb3. A fresh clone of it, with an
 empty build folder under ``/var/cache``, ran ``make signoff`` with eight
 threads. The run built A0 from the RTL to GDS and its views, then A1 on A0's
 routed database and its views, and ran both sign-off runs, the layer

@@ -17,6 +17,24 @@ vtu,setup_slack_ns,0.045544
 vtu,synth_cells,53432
 vtu,timed_endpoints,54134
 vtu,wire_length_um,534761
+vtu_1ghz,bench_cycles,9933
+vtu_1ghz,bench_page_hit_latency,15
+vtu_1ghz,bench_range_hit_latency,12
+vtu_1ghz,bench_strided_extra_cycles,0
+vtu_1ghz,bench_unit_extra_cycles,0
+vtu_1ghz,cell_area_um2,10003.6
+vtu_1ghz,core_area_um2,25711
+vtu_1ghz,die_area_um2,26481.9
+vtu_1ghz,excepted_endpoints,64
+vtu_1ghz,exceptions,6
+vtu_1ghz,hold_slack_ns,0.009102
+vtu_1ghz,max_delays_ns,0.5
+vtu_1ghz,period_ns,1
+vtu_1ghz,power_mw,107.244
+vtu_1ghz,setup_slack_ns,0.030975
+vtu_1ghz,synth_cells,52777
+vtu_1ghz,timed_endpoints,54670
+vtu_1ghz,wire_length_um,552307
 vtu_a1,bench_cycles,9933
 vtu_a1,bench_page_hit_latency,15
 vtu_a1,bench_range_hit_latency,12
