@@ -16,9 +16,11 @@ specification.
 1. Hand-off views
 =================
 
-Both steppings, A0 and A1, are delivered with the views below. They are
-built by ``make views`` (A0) and ``make a1-views`` (A1) under
-``build/vtu/views`` and ``build/vtu_a1/views``.
+Both steppings, A0 and A1, and the 1 GHz speed grade are delivered with
+the views below. They are built by ``make views`` (A0), ``make a1-views``
+(A1) and ``make GRADE=1ghz views`` (the grade) under ``build/vtu/views``,
+``build/vtu_a1/views`` and ``build/vtu_1ghz/views``. Section 8 gives what
+differs for the grade.
 
 ====================  ==============================================================
 View                  Content
@@ -340,3 +342,98 @@ cells. Only spare cells may change their connections. A cell that is not a
 spare may change only an input that moves onto the output of a spare, as the
 loads of the three spares of section 6 do. The spare-cell maps of both
 steppings must list the same spares, of the same type and in the same place.
+
+8. The 1 GHz speed grade
+========================
+
+The speed grade is the same RTL, outline and pins as A0, closed with ``clk``
+at 1 GHz and ``axi_clk`` at 500 MHz. It fits the same place in the chip:
+its abstract has the same size, the same 727 pins and the same obstructions
+on every metal and cut layer as A0's (``make check-views-grade``). The
+port budgets of section 3 apply unchanged in ps, and in mode ``shift`` both
+clocks still run at 10 ns. Everything else in these notes holds for the
+grade but for the figures below, which are from the r22 build. The grade
+needs its own test patterns and its own timing model in the chip.
+
+8.1 What differs from A0
+------------------------
+
+The table below lists the differences. The cells, their places, the clock
+tree and the scan order are the grade's own, so no A0 database, netlist or
+parasitics file serves it.
+
+=====================  ==============================  ==============================
+Item                   A0 and A1                       1 GHz grade
+=====================  ==============================  ==============================
+``clk``, ``axi_clk``   900 and 450 MHz                 1000 and 500 MHz
+Thresholds             RVT and LVT                     RVT, LVT and SLVT (7.7% of
+                                                       instances routed)
+Clock tree buffers     RVT                             SLVT
+SRAM clock buffers     one buffer beside each pin      relay buffers at most about
+                                                       40 um apart where the parent
+                                                       is further
+Hold repair, routed    1 ps beyond the uncertainty     6 ps beyond the uncertainty
+Scan chains            804 or 805 flops, AXI 86        806 or 807 flops, AXI 86
+Spare cells            1,710                           1,938
+Pins, outline          A0's                            A0's
+=====================  ==============================  ==============================
+
+8.2 Insertion delay and skew
+----------------------------
+
+The table below gives the grade's clock figures as section 2.1 defines
+them, from ``make GRADE=1ghz clock-report``.
+
+======  ===========  ======  ========  ========  ========  ========  ==============
+Corner  Clock        Flops   Min ps    Mean ps   Max ps    Skew ps   Port spread ps
+======  ===========  ======  ========  ========  ========  ========  ==============
+SS      ``clk``      12,921  223.3     232.1     245.4     22.2      14.6
+SS      ``axi_clk``  98      226.6     227.3     227.9     1.4       1.4
+TT      ``clk``      12,921  162.2     170.8     182.8     20.7      11.9
+TT      ``axi_clk``  98      165.8     166.1     166.4     0.7       0.7
+FF      ``clk``      12,921  127.7     137.1     148.4     20.7      10.5
+FF      ``axi_clk``  98      131.1     131.6     132.2     1.1       1.1
+======  ===========  ======  ========  ========  ========  ========  ==============
+
+The SRAM clock pins arrive later than the flops, as the table below gives.
+
+======  ========  ========  ========
+Corner  Min ps    Mean ps   Max ps
+======  ========  ========  ========
+SS      258.8     280.4     327.3
+TT      190.1     207.5     243.3
+FF      152.1     167.1     196.6
+======  ========  ========  ========
+
+The chip tree balances the grade at its own mean, about 96 ps (SS) below
+A0's. A chip that takes either block in one slot must balance each at its
+own figure.
+
+8.3 Power and IR drop
+---------------------
+
+Power is computed as in section 4, with the workload run at 1 GHz. The
+table below gives the figures of the r22 sign-off run, from ``make
+GRADE=1ghz supply-report``.
+
+======  ========  =========  ============  =========  ========  ================
+Rail    Power     Current    IR drop       IR drop    Budget    Chip grid may add
+======  ========  =========  ============  =========  ========  ================
+VDD     107.2 mW  170.2 mA   14.19 mV      2.25%      18.9 mV   4.71 mV
+VSS     107.2 mW  170.2 mA   14.08 mV      2.23%      18.9 mV   4.82 mV
+======  ========  =========  ============  =========  ========  ================
+
+The macros draw 94.4 mW and the standard cells 12.8 mW, of which 3.3 mW is
+leakage at SS. The worst point of both rails is at the same west queue
+macro as in A0. The chip grid's allowance is about 1.2 mV smaller than for
+A0 on each rail.
+
+8.4 Timing model
+----------------
+
+The grade's Liberty models are read back as section 7 describes, at the
+same tolerances. One arc exceeds them: at FF, the model's setup arc of
+``trim_ready`` (falling) is 4.19 ps below the netlist's, where 3 ps is
+allowed. At SS the same arc is 0.04 ps pessimistic, and every other arc of
+the three corners is within the tolerance. A chip that times the grade by
+its model must add 5 ps to that arc at FF, or time the block flat.

@@ -7,7 +7,8 @@ stride, translates only the pages where elements cross a boundary (two a
 cycle, through a 16-entry range TLB in flops and a 4-way, 1,024-entry page
 TLB in sixteen SRAM macros), and sends physical segments, two a cycle, to
 the load-store unit. It is one flat ASAP7 block at 900 MHz, with 20 SRAM
-macros and spare cells, released as A0 and as a metal-only respin, A1.
+macros and spare cells, released as A0 and as a metal-only respin, A1, and
+as a 1 GHz speed grade of the same RTL, outline and pins.
 
 ![Floorplan of the block: macro rows, pins by interface and the standard-cell area](doc/floorplan.png)
 
@@ -20,62 +21,63 @@ pins of each interface on its edge. The routed layout is in
 ## Targets and results
 
 The table gives each target of the specification against the result, with
-the run that measured it. "Full run" is run r16 in `runs/`: `make signoff`
-from a clean checkout of dd5edb3, release 1.0, with the RTL of 5f97244. It
-holds the sign-off command's whole run of A0 and of A1, the layer
-comparison, the view checks and the project's own checks, and gave the same
-figures as run r15 on the same RTL and layout scripts. Its console summaries
-are in `signoff/reports/`.
+the run that measured it, for A0 and A1 at 900 MHz and for the 1 GHz grade.
+"Full run" is run r16 in `runs/`: `make signoff` from a clean checkout of
+dd5edb3, release 1.0, with the RTL of 5f97244. "r22" is the grade's whole
+sign-off run, on the layout of the grade's closing run r20, from commit
+6b05a37. The console summaries of both are in `signoff/reports/`.
 
-| Target | Specification | Result | Run |
+| Target | Specification | A0 and A1, 900 MHz | 1 GHz grade |
 | --- | --- | --- | --- |
-| Core clock, setup | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +60.5 ps in func, +411 ps in shift, at SS; TT and FF met | full run |
-| AXI clock | 450 MHz, related to the core clock | met in the same run | full run |
-| Hold | 8 ps uncertainty, FF and SS | +5.4 ps at FF, +20.2 ps at SS | full run |
-| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | slew 27.1 ps; port skew 16.5 ps | full run |
-| Port budgets | 500/450 ps west and east, 610 ps north, 1.1 ns south | constrained as stated, sdc check passes | full run |
-| Range-hit latency | at most 12 cycles | 12 | testbench workload |
-| Page-hit latency | at most 15 cycles | 15 | testbench workload |
-| Strided throughput | 0 extra cycles, every stride | 0 over 101 pairs, 60 of them stride 0, overlapping or negative with split elements | testbench workload |
-| Unit-stride throughput | 0 extra cycles | 0 | testbench workload |
-| AXI at a core reset | no access taken while the core domain is in reset | none taken; one response for each access in flight | testbench `core_reset` |
-| Outline | frozen core 253.26 x 101.52 um, die at most 26,490 um2 | die 255.42 x 103.68 um, 26,482 um2; 51.7% at the floorplan, 54.1% placed | floorplan check, full run |
-| Routing layers | signals on M1 to M7 (M2 to M7 by plan) | M2 to M7, no signal wire on M1 | floorplan check, full run |
-| SLVT share | at most 25% | 0% (RVT and LVT only) | floorplan check |
-| Static IR drop | within 3% per rail at SS | 2.06% (13.0 mV) | full run |
-| Power | (workload) | 98.7 mW, 87.9 mW of it in the macros | full run |
-| Spare cells | at least 2%, every 25 um square | 1,710 spares, 2.84% of 60,134 placed instances; every square holds each kind | floorplan check |
-| Size | about 50,000 instances, 20 macros | 52,856 synthesized at 11 lanes; 60,134 placed with taps and spares, 63,381 routed with tree and hold buffers; 20 macros | full run |
-| Scan chains | 16 core + 1 AXI (at most 820 flops, review S6) | 16 of 804 or 805 flops, AXI chain 86 | floorplan and scan checks |
-| DRC, LVS, routing | clean | clean, no router violation | full run |
-| Mutants, coverage | 26 of 30 and 14 of 20 control; 90% of lines and branches | 27 of 30, control 18 of 20; lines 99.6%, branches 99.2% | full run |
-| Scan shift | every chain shifts | 17 chains, 12,957 flops, all pass | scan check on the final netlist |
-| Reset from X | no control output unknown after reset | none unknown | reset check on the RTL and the final netlist |
-| Views | read back as integration will | A0 and A1 pass; A1 equals A0 but for its three spare connections | view checks |
-| A1 layers below V1 | unchanged | 0 of 19 layers differ | layer check |
-| A1 nets | at least 150 ps of setup slack | at least 209.3 ps in A1, 329.3 ps in A0 | ECO run |
+| Core clock, setup | at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +60.5 ps in func, +411 ps in shift; TT and FF met (full run) | +31.0 ps in func, +354 ps in shift; TT and FF met (r22) |
+| AXI clock | half the core clock, related to it | met (full run) | met (r22) |
+| Hold | 8 ps uncertainty, FF and SS | +5.4 ps at FF, +20.2 ps at SS (full run) | +9.1 ps at FF, +24.4 ps at SS (r22) |
+| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | slew 27.1 ps; port skew 16.5 ps (full run) | slew 33.4 ps; port skew 14.7 ps (r22) |
+| Insertion delay | (for the chip tree) | 328.0 ps mean at SS, nominal (r15) | 232.1 ps mean at SS, nominal (r20) |
+| Port budgets | 500/450 ps west and east, 610 ps north, 1.1 ns south | constrained as stated, sdc check passes (full run) | the same in ps, sdc check passes (r22) |
+| Range-hit latency | at most 12 cycles | 12 (testbench workload) | 12 (r22) |
+| Page-hit latency | at most 15 cycles | 15 (testbench workload) | 15 (r22) |
+| Strided throughput | 0 extra cycles, every stride | 0 over 101 pairs, 60 of them stride 0, overlapping or negative with split elements | 0 (r22) |
+| Unit-stride throughput | 0 extra cycles | 0 | 0 (r22) |
+| AXI at a core reset | no access taken while the core domain is in reset | none taken; one response for each access in flight (testbench `core_reset`) | the same RTL and bench (r22) |
+| Outline | frozen core 253.26 x 101.52 um, die at most 26,490 um2 | die 26,482 um2; 51.7% at the floorplan, 54.1% placed | die 26,482 um2, A0's pins; 51.7% at the floorplan, 54.4% placed (r22) |
+| Routing layers | signals on M1 to M7 (M2 to M7 by plan) | M2 to M7, no signal wire on M1 | M2 to M7 (r22) |
+| SLVT share | at most 25% | 0% | 6.0% placed, 7.7% routed (r22) |
+| Static IR drop | within 3% per rail at SS | 2.06% (13.0 mV) (full run) | 2.25% (14.2 mV) (r22) |
+| Power | (workload) | 98.7 mW, 87.9 mW of it in the macros (full run) | 107.2 mW, 94.4 mW of it in the macros (r22) |
+| Spare cells | at least 2%, every 25 um square | 1,710 spares, 2.84% of 60,134 placed instances | 1,938 spares, 3.17% of 61,130 (r22) |
+| Size | about 50,000 instances, 20 macros | 52,856 synthesized; 63,381 routed; 20 macros | 52,777 synthesized; 63,678 routed; 20 macros (r22) |
+| Scan chains | 16 core + 1 AXI, at most 820 flops | 16 of 804 or 805 flops, AXI chain 86 | 16 of 806 or 807, AXI 86 (r22) |
+| DRC, LVS, routing | clean | clean (full run) | clean (r22) |
+| Mutants, coverage | 26 of 30 and 14 of 20 control; 90% of lines and branches | 27 of 30, control 18 of 20; lines 99.6%, branches 99.2% | the same (r22) |
+| Scan shift | every chain shifts | 17 chains, 12,957 flops, all pass | 17 chains, 12,995 flops, all pass (r22) |
+| Reset from X | no control output unknown after reset | none unknown | none unknown (r22) |
+| Views | read back as integration will | A0 and A1 pass; A1 equals A0 but for its three spare connections | abstract equals A0's; one FF model arc 4.19 ps optimistic against 3 ps (r22, open) |
+| A1 layers below V1 | unchanged | 0 of 19 layers differ | (no respin of the grade) |
+| A1 nets | at least 150 ps of setup slack | at least 209.3 ps in A1, 329.3 ps in A0 | at least 174.0 ps (r20) |
 
 ## Status
 
-Both changes asked of the frozen RTL are closed. Every strided operation,
-stride 0, overlapping strides across page ends and negative strides with
-split elements included, takes one cycle a group of at most two new pages
-(design review record, V1 and V6), and no AXI access is taken while the
-core domain is in reset, nor performed twice (V7). A fresh review of the
-changed specifications found five faults, W1 to W5, each fixed or covered.
+The 1 GHz speed grade is closed in the sign-off command: run r22 gave
+SIGNOFF PASS for `vtu_1ghz` with 28 checks, with setup +31.0 ps at SS and
+hold +9.1 ps at FF, from the frozen RTL in A0's outline and pins. Its plan
+is section 8 of the design specification, measured from the released A0
+layout timed at 1000 ps (run r17, -50.6 ps) and reviewed by a fresh reader
+(design review record, X1 to X5). It took synthesis at the 1 GHz target
+with SLVT, a clock tree of SLVT buffers, relay buffers on the SRAM clocks,
+and hold repaired to 6 ps on the routed wires (runs r18 to r20). No
+violation was left after routing, so no ECO was needed. The grade's scan,
+reset, floorplan and abstract checks pass.
 
-A0 and A1 are signed off. In the full run the sign-off command gave SIGNOFF
-PASS for A0 (29 checks) and for A1 (30 checks, the frozen layers among
-them), and the layer comparison, the view checks and the project's scan,
-reset and floorplan checks passed. The workload's cycle count and the reset
-wrappers' excepted endpoints, which moved with the change, were recorded
-anew with `signoff run --record` (commit 3ab6d07). `signoff/pending` is
-empty.
+Open for the grade, in `signoff/pending`: the project's view check finds
+the FF timing model's setup arc of `trim_ready` 4.19 ps optimistic against
+the 3 ps that the integration notes allow (section 8.4 there gives the
+chip's allowance).
 
-A1 carries both changes of the respin, built from three spare gates on the
-routed A0 database: force miss (a NAND2 and an AO22, one for each range
-lookup port) and the device-memory trim, whose logic stands in A0 behind an
-enable register that loads 0 and that A1 sets from one spare inverter.
+A0 and A1 stay as released: their RTL, settings and results are those of
+release 1.0, and `make signoff` still builds and signs them off. The
+constraints now take the core period as a variable, and A0's synthesized
+netlist is byte for byte the same.
 
 Known weaknesses, none of which fails a check:
 
@@ -87,10 +89,14 @@ Known weaknesses, none of which fails a check:
 - The A0 testbench cannot reach the dormant device-memory trim logic, so
   its mutants there are proved equivalent in A0. The A1 testbench covers
   that logic.
-- The SRAM clock buffers now hang on the leaf parent nearest their clock
-  pin, but no parent of the tree stands nearer than 101.5 um to the even
-  bank's way-0 tag macro, whose clock pin has 48.6 ps of slew at TT
-  (run r15).
+- In A0 and A1, no parent of the clock tree stands nearer than 101.5 um to
+  the even bank's way-0 tag macro, whose clock pin has 48.6 ps of slew at
+  TT (run r15). The grade's relay buffers bring its longest hang to 42.7 um
+  and its SRAM clock slew to 38.1 ps at TT.
+- The grade's SRAM clock branches are not built to one arrival: the SRAM
+  pins spread over 68.5 ps at SS, and the worst read path out of a macro
+  has +29.5 ps of setup while the writes have +125.0 ps (design review
+  record, X1).
 
 The RTL is frozen at commit 5f97244, which walks every stride one group a
 cycle (design review record, V1 and V6), with the AXI reset change of
@@ -103,8 +109,8 @@ report, a review or a failing test.
 
 ## Release 1.0
 
-Release 1.0 is commit dd5edb3, tagged `v1.0`. It ships both steppings with
-their databases, netlists, abstracts, timing models per corner, parasitics,
+Release 1.0 is commit dd5edb3. It ships both steppings with their
+databases, netlists, abstracts, timing models per corner, parasitics,
 constraints and spare-cell maps, built by `make signoff` (A0 under
 `build/vtu/views`, A1 under `build/vtu_a1/views`) and described in the
 integration notes.
@@ -115,12 +121,6 @@ integration notes.
 | CI from a fresh clone | `ci: 12 passed, 0 failed`, 12 minutes |
 | `signoff run --release`, A0 | SIGNOFF PASS, 29 checks, release bars applied, 39 minutes |
 | `signoff run --release`, A1 | SIGNOFF PASS, 30 checks, release bars applied, 40 minutes |
-
-Closed in this release: every stride at one cycle a group, no AXI access
-taken or performed twice at a core reset, the frozen outline as a locked
-goal, the views read back and A1 compared with A0, and the integration
-notes from measured runs. Open: nothing in `signoff/pending`; the known
-weaknesses of the status above stay listed.
 
 ## Building and testing
 
@@ -136,10 +136,12 @@ threads.
 | Target | Result |
 | --- | --- |
 | `make synth`, `place`, `cts`, `route`, `gds` | The A0 layout stages, each saved as a database under `build/vtu` |
+| `make GRADE=1ghz ...` | The same targets for the 1 GHz grade, under `build/vtu_1ghz` |
+| `make path-groups` | Failing setup endpoints of a final layout by path group, and the SRAM paths |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC, spare-cell map |
 | `make check-views`, `check-views-a1` | The views read back as integration will, and A1's against A0's |
 | `make clock-report`, `supply-report` | Clock insertion and skew at each corner; power and IR drop per rail |
-| `make signoff` | A0 and A1 from a clean build, both sign-off runs, the layer comparison and the project's checks |
+| `make signoff` | A0, A1 and the 1 GHz grade from a clean build, their sign-off runs, the layer comparison and the project's checks |
 | `make a1-eco`, `a1-views`, `a1-signoff`, `a1-layers` | The A1 respin on A0's routed database, its views, sign-off and layer comparison |
 | `make sim` | The twelve testbench runs |
 | `make ci` | Everything CI runs |
@@ -163,4 +165,4 @@ repair scripts as hooks, in `flow/`.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [doc/design_review.rst](doc/design_review.rst): review findings and their cover
 - [runs/README.rst](runs/README.rst): the run table and run records
-- `signoff/pending`: every open sign-off item with its figure (none)
+- `signoff/pending`: every open item with its figure
