@@ -17,7 +17,8 @@ document gives the design behind it.
 
 The same database is released twice. A0 is the base stepping. A1 is a
 metal-only respin of A0 that carries two functional changes through spare
-cells, with every layer below V1 unchanged.
+cells, with every layer below V1 unchanged. A speed grade of the same RTL,
+outline and pins is closed at 1 GHz, as section 8 describes.
 
 1. Names
 ========
