@@ -16,7 +16,9 @@ The floorplan above is drawn by `make floorplan-picture` from the final
 layout: the page-TLB macros in rows along the north and south edges, the
 queue macros at their west ends, the standard cells between them, and the
 pins of each interface on its edge. The routed layout is in
-[doc/layout.png](doc/layout.png), drawn by `make picture`.
+[doc/layout.png](doc/layout.png), and the 1 GHz grade's in
+[doc/layout_1ghz.png](doc/layout_1ghz.png), each drawn by `make picture`
+from its final DEF.
 
 ## Targets and results
 
