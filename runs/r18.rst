@@ -106,3 +106,12 @@ The optimistic arc runs from ``trim_ready`` at the west edge through its
 input buffer, a 175 um wire and a carry chain to the skid counter of the
 output stage at the east. At SS the same arc is 0.04 ps pessimistic, and
 every other arc of the three corners is within 3 ps.
+
+r23 judged r22's build once more with ``signoff run --release``, from
+commit 6b05a37, whose records hold r22's figures and whose pending list
+holds the view-check row above. It passed all 29 checks, the record
+check among them, in 25 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS vtu_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
