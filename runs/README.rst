@@ -42,4 +42,5 @@ r20    5f97244     11       Routed, sign-off timing   +31.0         0         +9
 r21    5f97244     11       Routed, full sign-off     +31.0         0         +9.1     0           0      10,004   1 GHz FAIL: power, IR, parasitics, record r18
 r22    5f97244     11       Routed, full sign-off     +31.0         0         +9.1     0           0      10,004   1 GHz SIGNOFF PASS, 28 checks, record r18
 r23    5f97244     11       Routed, release bars      +31.0         0         +9.1     0           0      10,004   1 GHz release PASS, 29 checks, record r18
+r24    5f97244     11       Routed, full sign-off     +31.0         0         +9.1     0           0      10,004   Release 1.1, grade; A0 and A1 as r16, r24
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================

@@ -45,17 +45,17 @@ A fresh build of r19's settings in another folder gave the same timing to
 the picosecond, so the flow repeats. No violation was left after routing,
 so the grade needed no ECO on the routed database.
 
-=============================  ==========  ==========  ==========  ==========
-Figure                         r17 (A0)    r18         r19         r20
-=============================  ==========  ==========  ==========  ==========
-Setup at SS, ps                -50.6       +14.6 (CTS) +31.0       +31.0
-Hold at FF, ps                 +5.4        +4.3 (CTS)  +5.3        +9.1
-Flops' mean insertion, SS, ps  328.0       252 (est.)  232.1       232.1
-SRAM pins after flops, SS, ps  42.0        n/a         48.3        48.3
-Longest SRAM hang, um          101.5       n/a         42.7        42.7
-Hold buffers                   2,256       2,182       1,992       2,103
-SLVT, placed                   0%          6.6%        6.0%        6.0%
-=============================  ==========  ==========  ==========  ==========
+=============================  ==========  ============  ==========  ==========
+Figure                         r17 (A0)    r18           r19         r20
+=============================  ==========  ============  ==========  ==========
+Setup at SS, ps                -50.6       +14.6 (CTS)   +31.0       +31.0
+Hold at FF, ps                 +5.4        +4.3 (CTS)    +5.3        +9.1
+Flops' mean insertion, SS, ps  328.0       252 (est.)    232.1       232.1
+SRAM pins after flops, SS, ps  42.0        n/a           48.3        48.3
+Longest SRAM hang, um          101.5       n/a           42.7        42.7
+Hold buffers                   2,256       2,182         1,992       2,103
+SLVT, placed                   0%          6.6%          6.0%        6.0%
+=============================  ==========  ============  ==========  ==========
 
 On r20, ``make path-groups`` finds no failing endpoint. The worst SRAM
 read path has +29.5 ps of setup and the worst SRAM write +125.0 ps, at the

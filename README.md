@@ -109,6 +109,27 @@ growth and 224 um2 of spares at 52% with the macros and their pin channels
 (design specification, section 5.1). Later RTL changes need a reason from a
 report, a review or a failing test.
 
+## Release 1.1
+
+Release 1.1 is commit d00b284. It adds the 1 GHz grade, built by `make
+GRADE=1ghz views` under `build/vtu_1ghz/views` with the same views as A0
+and A1 and described in section 8 of the integration notes. A0 and A1 are
+as in release 1.0. Make signoff ran on a clean checkout of 6b05a37, whose
+build inputs are those of d00b284 (the commits between change documents,
+records, a picture and the tools' README).
+
+| Check | Result |
+| --- | --- |
+| `make signoff` from a clean checkout of 6b05a37 | SIGNOFF PASS for A0 (29 checks), A1 (30) and the grade (29); A0 and A1 with release 1.0's figures; layers, scan, reset, floorplan and abstract checks pass; the grade's view read-back fails on the one listed arc, so the target exits 2; 75 minutes (run r24) |
+| CI from a fresh clone of d00b284 | `ci: 13 passed, 0 failed`, 15 minutes |
+| `signoff run --release`, 1 GHz grade | SIGNOFF PASS, 29 checks, release bars applied, 25 minutes (run r23) |
+
+Closed in this release: the 1 GHz grade in A0's outline and pins, signed
+off and through the release bars, with its plan reviewed and its views,
+integration notes and figures. Open: the grade's one model arc over the
+view tolerance, listed in `signoff/pending`. The known weaknesses of the
+status above stay listed.
+
 ## Release 1.0
 
 Release 1.0 is commit dd5edb3. It ships both steppings with their
@@ -130,10 +151,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs the
 testbench, coverage and mutants through the sign-off command, the flow
 through global placement with its constraint, macro and supply gates, the
 equivalence check of that netlist, the early sign-off of the placed design,
-the floorplan and scan checks, and the project's own checks, each with its
-failing case, and ends with a line `ci: N passed, M failed`. A fresh
-clone of bce316a printed `ci: 12 passed, 0 failed` in 12 minutes on four
-threads.
+the floorplan and scan checks, the project's own checks, each with its
+failing case, and the 1 GHz grade through placement with its early
+sign-off and floorplan check, and ends with a line `ci: N passed, M
+failed`. A fresh clone of d00b284 printed `ci: 13 passed, 0 failed` in 15
+minutes on six threads.
 
 | Target | Result |
 | --- | --- |
