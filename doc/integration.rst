@@ -434,6 +434,9 @@ A0 on each rail.
 The grade's Liberty models are read back as section 7 describes, at the
 same tolerances. One arc exceeds them: at FF, the model's setup arc of
 ``trim_ready`` (falling) is 4.19 ps below the netlist's, where 3 ps is
-allowed. At SS the same arc is 0.04 ps pessimistic, and every other arc of
-the three corners is within the tolerance. A chip that times the grade by
-its model must add 5 ps to that arc at FF, or time the block flat.
+allowed. The model's rising arc of the same port, 91.55 ps, lies within
+1.2 ps of the netlist's falling figure of 92.73 ps. At SS the same arc is
+0.04 ps pessimistic, and every other arc of the three corners is within the
+tolerance. A chip that times the grade by its model must take the larger
+of the two arcs of ``trim_ready`` for both edges at FF, or add 5 ps to the
+falling one, or time the block flat.
