@@ -476,6 +476,11 @@ of them, whose worst, a queue read into the sequencer, has +29.5 ps. The
 branches are not built to one target arrival, and the SRAM pins spread over
 68.5 ps at SS.
 
+The grade uses no deliberate skew on its flops. The only designed skew is
+that of the SRAM clock pins, which arrive after the flops. It serves the
+paths into the macros, the queue's write data and the page TLB's fill and
+address, and costs the read paths, which start later by the same amount.
+
 8.4 Placement
 -------------
 

@@ -91,6 +91,10 @@ Known weaknesses, none of which fails a check:
 - The A0 testbench cannot reach the dormant device-memory trim logic, so
   its mutants there are proved equivalent in A0. The A1 testbench covers
   that logic.
+- A0's clock tree is tall: 328.0 ps of mean insertion at SS for a
+  1,111 ps period, through five buffer levels, with the SRAM clock pins
+  41.8 ps later on average (run r15). It stays as released; the grade's
+  SLVT tree has 232.1 ps (run r20).
 - In A0 and A1, no parent of the clock tree stands nearer than 101.5 um to
   the even bank's way-0 tag macro, whose clock pin has 48.6 ps of slew at
   TT (run r15). The grade's relay buffers bring its longest hang to 42.7 um
