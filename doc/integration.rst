@@ -437,6 +437,19 @@ same tolerances. One arc exceeds them: at FF, the model's setup arc of
 allowed. The model's rising arc of the same port, 91.55 ps, lies within
 1.2 ps of the netlist's falling figure of 92.73 ps. At SS the same arc is
 0.04 ps pessimistic, and every other arc of the three corners is within the
-tolerance. A chip that times the grade by its model must take the larger
-of the two arcs of ``trim_ready`` for both edges at FF, or add 5 ps to the
-falling one, or time the block flat.
+tolerance (runs r22 and r24).
+
+The falling path passes a full adder from its carry input to its inverted
+carry output CON and from there to its sum output SN; the cell library
+gives SN an arc from the output CON besides those from the inputs. The
+netlist timer follows that arc, and the layout tool's timing-model writer
+does not: with the arc disabled on that one cell, the netlist equals the
+model to 0.05 ps at port slews of 0 to 80 ps (run r25). Over those slews
+the falling arc is 3.89 to 4.25 ps optimistic at FF and 2.61 to 2.93 ps
+at TT. A chip timer that follows output-to-output cell arcs, as the
+netlist timer and the open timer both do, sees the netlist's figure when
+it times the block flat.
+
+A chip that times the grade by its model must take the larger of the two
+arcs of ``trim_ready`` for both edges at FF, or add 5 ps to the falling
+one, or time the block flat.

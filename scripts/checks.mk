@@ -223,3 +223,37 @@ check-views-bad:
 	done
 	@$(call expect_failure,$(call views_compare,$(VIEWS),$(VIEWS_BAD)/views,$(VIEWS_BAD)/grade,--label 1GHz --abstract-only),\
 		$(VIEWS_BAD)/grade.log,$(VIEWS_BAD_GRADE))
+
+# ---------------------------------------------------------------------------
+# Probe of one timing-model arc
+# ---------------------------------------------------------------------------
+
+# The model's setup arcs of PROBE_PORT at several port slews (the same slew
+# on the clock), against the routed netlist at the same slews, with and
+# without the output-to-output cell arcs on the netlist's worst path. An
+# investigation, not a check: it reports figures and fails only when a
+# session gives none.
+PROBE_PORT   ?= trim_ready
+PROBE_CLOCK  ?= clk
+PROBE_CORNER ?= fast
+PROBE_SLEWS  ?= 0 10 20 40 80
+PROBE_WORK   ?= $(CHECKS_DIR)/views-probe/$(notdir $(patsubst %/views,%,$(abspath $(VIEWS))))
+.PHONY: views-arc-probe
+views-arc-probe:
+	@test -n "$(VIEWS)" || { echo "views-arc-probe: give the views folder as VIEWS=DIR"; exit 1; }
+	@$(need_layout)
+	rm -rf $(PROBE_WORK) && mkdir -p $(PROBE_WORK)
+	$(VIEWS_CHECK) prepare --views $(VIEWS) --work $(PROBE_WORK)
+	$(foreach slew,$(PROBE_SLEWS),mkdir -p $(PROBE_WORK)/s$(slew) && cp $(PROBE_WORK)/top.v $(PROBE_WORK)/s$(slew)/ && \
+		VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_WORK=$(abspath $(PROBE_WORK))/s$(slew) VIEWS_SESSION=model \
+		VIEWS_CORNER=$(PROBE_CORNER) VIEWS_SLEW=$(slew) VIEWS_LOAD=$(VIEWS_LOAD) $(call views_make,$(PROBE_WORK)) \
+		RUN_SCRIPT=$(abspath scripts/check_views.tcl) RUN_LOG_NAME_STEM=model_s$(slew) run \
+		> $(PROBE_WORK)/s$(slew)/model.log 2>&1 $(newline))
+	VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_WORK=$(abspath $(PROBE_WORK)) VIEWS_SESSION=netlist \
+		VIEWS_CORNER=$(PROBE_CORNER) VIEWS_SLEW=$(VIEWS_SLEW) VIEWS_LOAD=$(VIEWS_LOAD) $(call views_make,$(PROBE_WORK)) \
+		RUN_SCRIPT=$(abspath scripts/check_views.tcl) RUN_LOG_NAME_STEM=netlist run > $(PROBE_WORK)/netlist.log 2>&1
+	VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_WORK=$(abspath $(PROBE_WORK)) VIEWS_CORNER=$(PROBE_CORNER) \
+		PROBE_PORT=$(PROBE_PORT) PROBE_CLOCK=$(PROBE_CLOCK) PROBE_SLEWS="$(PROBE_SLEWS)" $(call views_make,$(PROBE_WORK)) \
+		RUN_SCRIPT=$(abspath scripts/model_arc_probe.tcl) RUN_LOG_NAME_STEM=probe run > $(PROBE_WORK)/probe.log 2>&1
+	python3 scripts/model_arc_probe.py --work $(PROBE_WORK) --corner $(PROBE_CORNER) --port $(PROBE_PORT) \
+		--clock $(PROBE_CLOCK) --slews $(PROBE_SLEWS) --report $(PROBE_WORK)/report.txt

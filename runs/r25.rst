@@ -1,0 +1,70 @@
+..
+   ---------------------------------------------------------------------------
+   r25.rst    The grade's open model arc: where it comes from
+   ---------------------------------------------------------------------------
+
+====================================================
+r25: the grade's open model arc, probed slew by slew
+====================================================
+
+The grade was built again from commit 35973c0 (``make GRADE=1ghz
+grade-design gds views``, eight threads, empty build folder), whose build
+inputs are those of release 1.1. Its view check (``make GRADE=1ghz
+check-views VIEWS=build/vtu_1ghz/views``) gave r22's figures to the
+hundredth of a ps: at FF the model's setup arc of ``trim_ready`` (falling)
+is 88.54 ps and the netlist's 92.73 ps, 4.19 ps optimistic against the
+3 ps allowed, and every other arc is within the tolerance.
+
+``make GRADE=1ghz views-arc-probe VIEWS=build/vtu_1ghz/views`` then timed
+the same arc at five slews, with the view check's own sessions for the
+model and the netlist, and again on the netlist with the output-to-output
+cell arcs of its worst path disabled (``scripts/model_arc_probe.tcl``). At
+FF:
+
+.. code-block:: text
+
+    slew edge     model  netlist  model-netlist  netlist without  model-that
+       0 rise     91.56    91.56          -0.00            91.56       -0.00
+       0 fall     87.04    91.29          -4.25            87.04        0.00
+      10 fall     87.79    92.04          -4.25            87.84       -0.05
+      20 rise     91.55    91.60          -0.05            91.60       -0.05
+      20 fall     88.54    92.73          -4.19            88.58       -0.04
+      40 fall     89.72    93.78          -4.06            89.77       -0.05
+      80 fall     92.17    96.06          -3.89            92.22       -0.05
+
+   Output-to-output cell arcs on the netlist's worst paths:
+     fall: _093836_ (FAx1_ASAP7_75t_L) CON -> SN
+
+(rows of the rising edge at 10, 40 and 80 ps are within 0.05 ps and left
+out here; the full table is the probe's report.)
+
+The falling path runs from ``trim_ready`` through its input buffer, the
+175 um wire and a chain of AND-OR gates into the carry input of a full
+adder, leaves it at the inverted carry CON, and reaches the sum SN through
+the cell's arc from CON to SN, then ``skid_count[0]``. The cell library
+gives SN arcs from A, B and CI and also one from the output CON. The
+netlist timer chains CI to CON to SN (15.04 + 11.83 ps at 20 ps); with
+that one arc disabled it takes CI to SN directly (22.33 ps), and the
+netlist then equals the model to 0.05 ps at every slew. The layout
+tool's timing-model writer, which made the model in the views stage, so
+does not follow the arc from CON to SN. The miss is therefore a
+difference between the timer and the model writer of the same tool, on a
+cell arc that runs from one output to another, not a mistake of the
+layout or of the view check. The machine's open timer (OpenSTA's sta, in
+a session of its own on the views' netlist and FF parasitics, the probe's
+constraints file, 20 ps on every input and zero input delay) times the same falling path through
+CON to SN as well, to 0.11 ps of the netlist timer's slack (907.38 against
+907.27 ps), so a chip that times the block flat sees the netlist's figure.
+
+The same probe at TT gives the same cause, 2.61 to 2.93 ps optimistic
+(within the tolerance). At SS the worst falling path ends at ``credit[1]``
+with no such arc, and model and netlist agree to 0.04 ps.
+
+What this decides: the row ``grade_view_model_trim_ready`` stays open,
+now with its cause. The view is not edited by hand or raised to the
+netlist's figure, since the check would then compare the netlist with
+itself. The allowance in section 8.4 of the integration notes holds over
+the probed slews (at most 4.25 ps at FF, against the 5 ps it adds).
+
+CI on a fresh clone of 35973c0 printed ``ci: 13 passed, 0 failed`` in
+17 minutes.

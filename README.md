@@ -74,7 +74,12 @@ reset, floorplan and abstract checks pass.
 Open for the grade, in `signoff/pending`: the project's view check finds
 the FF timing model's setup arc of `trim_ready` 4.19 ps optimistic against
 the 3 ps that the integration notes allow (section 8.4 there gives the
-chip's allowance).
+chip's allowance). Run r25 found the cause: the falling path runs through
+a full adder's arc from its output CON to its output SN, which the netlist
+timer follows and the layout tool's timing-model writer does not; with
+that one arc disabled, netlist and model agree to 0.05 ps at every probed
+slew (`make GRADE=1ghz views-arc-probe VIEWS=build/vtu_1ghz/views`). The
+model is not edited to the netlist's figure, so the row stays open.
 
 A0 and A1 stay as released: their RTL, settings and results are those of
 release 1.0, and `make signoff` still builds and signs them off. The
@@ -159,7 +164,8 @@ the floorplan and scan checks, the project's own checks, each with its
 failing case, and the 1 GHz grade through placement with its early
 sign-off and floorplan check, and ends with a line `ci: N passed, M
 failed`. A fresh clone of d00b284 printed `ci: 13 passed, 0 failed` in 15
-minutes on six threads.
+minutes on six threads, and one of 35973c0 the same in 17 minutes (run
+r25).
 
 | Target | Result |
 | --- | --- |
@@ -168,6 +174,7 @@ minutes on six threads.
 | `make path-groups` | Failing setup endpoints of a final layout by path group, and the SRAM paths |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC, spare-cell map |
 | `make check-views`, `check-views-a1` | The views read back as integration will, and A1's against A0's |
+| `make views-arc-probe` | One port's model setup arcs against the netlist at several slews, with and without the output-to-output cell arcs of its worst path |
 | `make clock-report`, `supply-report` | Clock insertion and skew at each corner; power and IR drop per rail |
 | `make signoff` | A0, A1 and the 1 GHz grade from a clean build, their sign-off runs, the layer comparison and the project's checks |
 | `make a1-eco`, `a1-views`, `a1-signoff`, `a1-layers` | The A1 respin on A0's routed database, its views, sign-off and layer comparison |
