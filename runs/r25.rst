@@ -18,7 +18,8 @@ is 88.54 ps and the netlist's 92.73 ps, 4.19 ps optimistic against the
 ``make GRADE=1ghz views-arc-probe VIEWS=build/vtu_1ghz/views`` then timed
 the same arc at five slews, with the view check's own sessions for the
 model and the netlist, and again on the netlist with the output-to-output
-cell arcs of its worst path disabled (``scripts/model_arc_probe.tcl``). At
+cell arcs of its worst path disabled (``scripts/model_arc_probe.tcl``),
+at FF and, with ``PROBE_CORNER=typical`` and ``slow``, at TT and SS. At
 FF:
 
 .. code-block:: text
@@ -59,6 +60,16 @@ CON to SN as well, to 0.11 ps of the netlist timer's slack (907.38 against
 The same probe at TT gives the same cause, 2.61 to 2.93 ps optimistic
 (within the tolerance). At SS the worst falling path ends at ``credit[1]``
 with no such arc, and model and netlist agree to 0.04 ps.
+
+The probe then times the whole block at the view check's slew of 20 ps:
+the setup of each data input and the clock-to-output time of each output,
+per edge and clock (1,429 figures, those of the view check), first as it
+stands and then with the CON-to-SN arcs of all 1,076 full adders disabled
+(437 RVT, 451 LVT and 188 SLVT; no other cell of the block has an arc
+from one output to another). One figure changes at FF, the falling setup
+of ``trim_ready`` (92.73 to 88.58 ps), the same one at TT (120.23 to
+117.40 ps), and none at SS. So the cause touches no other arc of the
+three models.
 
 What this decides: the row ``grade_view_model_trim_ready`` stays open,
 now with its cause. The view is not edited by hand or raised to the

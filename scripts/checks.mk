@@ -230,9 +230,10 @@ check-views-bad:
 
 # The model's setup arcs of PROBE_PORT at several port slews (the same slew
 # on the clock), against the routed netlist at the same slews, with and
-# without the output-to-output cell arcs on the netlist's worst path. An
-# investigation, not a check: it reports figures and fails only when a
-# session gives none.
+# without the output-to-output cell arcs on the netlist's worst path; then
+# every port's setup and clock-to-output time with all such arcs of the
+# block enabled and disabled. An investigation, not a check: it reports
+# figures and fails only when a session gives none.
 PROBE_PORT   ?= trim_ready
 PROBE_CLOCK  ?= clk
 PROBE_CORNER ?= fast
@@ -252,7 +253,7 @@ views-arc-probe:
 	VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_WORK=$(abspath $(PROBE_WORK)) VIEWS_SESSION=netlist \
 		VIEWS_CORNER=$(PROBE_CORNER) VIEWS_SLEW=$(VIEWS_SLEW) VIEWS_LOAD=$(VIEWS_LOAD) $(call views_make,$(PROBE_WORK)) \
 		RUN_SCRIPT=$(abspath scripts/check_views.tcl) RUN_LOG_NAME_STEM=netlist run > $(PROBE_WORK)/netlist.log 2>&1
-	VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_WORK=$(abspath $(PROBE_WORK)) VIEWS_CORNER=$(PROBE_CORNER) \
+	VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_WORK=$(abspath $(PROBE_WORK)) VIEWS_CORNER=$(PROBE_CORNER) VIEWS_SLEW=$(VIEWS_SLEW) \
 		PROBE_PORT=$(PROBE_PORT) PROBE_CLOCK=$(PROBE_CLOCK) PROBE_SLEWS="$(PROBE_SLEWS)" $(call views_make,$(PROBE_WORK)) \
 		RUN_SCRIPT=$(abspath scripts/model_arc_probe.tcl) RUN_LOG_NAME_STEM=probe run > $(PROBE_WORK)/probe.log 2>&1
 	python3 scripts/model_arc_probe.py --work $(PROBE_WORK) --corner $(PROBE_CORNER) --port $(PROBE_PORT) \

@@ -40,6 +40,7 @@ def main():
                 model[(slew, record[4])] = float(record[5])
 
     netlist, without, arcs = {}, {}, []
+    master_arcs, changed, totals = [], [], {}
     for record in read_records(os.path.join(arguments.work, f"probe_{arguments.corner}.txt")):
         if record[0] in ("setup", "setup_without_output_arcs"):
             if record[3] == "":
@@ -48,6 +49,14 @@ def main():
             table[(record[1], record[2])] = (float(record[3]), record[4])
         elif record[0] == "output_arc":
             arcs.append(record[1:])
+        elif record[0] == "master_arc":
+            master_arcs.append(record[1:])
+        elif record[0] == "changed":
+            changed.append(record[1:])
+        elif record[0] in ("disabled_cells", "ports_timed"):
+            totals[record[0]] = int(record[1])
+    if "ports_timed" not in totals or "disabled_cells" not in totals:
+        sys.exit("model_arc_probe: the probe session gave no whole-block figures")
 
     lines = [f"Setup arcs of {arguments.port} to {arguments.clock} at {arguments.corner}, in ps,",
              "with the same slew on the port and the clock port",
@@ -66,6 +75,15 @@ def main():
     lines += ["", "Output-to-output cell arcs on the netlist's worst paths, disabled for the",
               "'netlist without' column:"]
     lines += [f"  {edge}: {cell} ({master}) {source} -> {sink}" for edge, cell, master, source, sink in arcs] \
+        or ["  none"]
+    lines += ["", f"The whole block at the view check's slew: {totals['ports_timed']} port figures "
+              "(setup of each data input and clock-to-output of each output, per edge and clock),",
+              f"timed with and then without the output-to-output arcs of {totals['disabled_cells']} cells:"]
+    lines += [f"  {master} {source} -> {sink}: {count} cells" for master, source, sink, count in master_arcs] \
+        or ["  no such arcs"]
+    lines += ["Figures that change, in ps (with, without):"]
+    lines += [f"  {clock} {kind} {port} {edge}: {float(before):.2f} {after if after == 'none' else f'{float(after):.2f}'}"
+              for clock, kind, port, edge, before, after in changed] \
         or ["  none"]
     os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
     with open(arguments.report, "w") as handle:

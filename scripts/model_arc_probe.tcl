@@ -85,6 +85,86 @@ foreach slew $slews {
     }
 }
 
+# ---------------------------------------------------------------------------
+# The whole block
+# ---------------------------------------------------------------------------
+
+# Every data input's setup and every output's clock-to-output time at the
+# view check's slew, to and from each clock in turn, with all output-to-output arcs of the block's cells
+# first enabled and then disabled. Such arcs are found from one instance of
+# each master, and every port whose figure changes is recorded.
+proc port_figures {} {
+    set figures {}
+    foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
+        set period [get_property [get_clocks $clock] period]
+        set_input_delay 0 -clock $clock [all_inputs -no_clocks]
+        set_output_delay 0 -clock $clock [all_outputs]
+        foreach port [all_inputs -no_clocks] {
+            foreach edge {rise fall} {
+                set path [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay max \
+                    -group_path_count 1 -endpoint_path_count 1]
+                if {$path ne ""} {
+                    dict set figures "$clock setup [get_full_name $port] $edge" \
+                        [expr {$period - [get_property $path slack]}]
+                }
+            }
+        }
+        foreach port [all_outputs] {
+            foreach edge {rise fall} {
+                set path [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay max \
+                    -group_path_count 1 -endpoint_path_count 1]
+                if {$path ne ""} {
+                    dict set figures "$clock out_max [get_full_name $port] $edge" [get_property $path arrival]
+                }
+            }
+        }
+    }
+    return $figures
+}
+
+foreach arc $disabled {
+    lassign $arc cell from to
+    unset_disable_timing -from $from -to $to $cell
+}
+set_input_transition $::env(VIEWS_SLEW) [all_inputs]
+set before [port_figures]
+
+set seen {}
+set output_arcs {}
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[dict exists $seen $master]} continue
+    dict set seen $master 1
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    foreach from $outputs {
+        foreach to $outputs {
+            if {$from eq $to} continue
+            if {![catch {get_timing_edges -from $from -to $to} edges] && [llength $edges]} {
+                lappend output_arcs [list $master [get_property $from lib_pin_name] [get_property $to lib_pin_name]]
+            }
+        }
+    }
+}
+set count 0
+foreach arc $output_arcs {
+    lassign $arc master from to
+    set cells [get_cells -quiet -filter "ref_name == $master" *]
+    incr count [llength $cells]
+    set_disable_timing -from $from -to $to $cells
+    record master_arc $master $from $to [llength $cells]
+}
+record disabled_cells $count
+set after [port_figures]
+
+foreach key [dict keys $before] {
+    if {![dict exists $after $key]} {
+        record changed {*}$key [dict get $before $key] none
+    } elseif {abs([dict get $before $key] - [dict get $after $key]) > 0.005} {
+        record changed {*}$key [dict get $before $key] [dict get $after $key]
+    }
+}
+record ports_timed [dict size $before]
+
 record end probe $corner
 set handle [open $result.part w]
 puts $handle [join $lines "\n"]
