@@ -448,7 +448,9 @@ model to 0.05 ps at port slews of 0 to 80 ps (run r25). Over those slews
 the falling arc is 3.89 to 4.25 ps optimistic at FF and 2.61 to 2.93 ps
 at TT. A chip timer that follows output-to-output cell arcs, as the
 netlist timer and the open timer both do, sees the netlist's figure when
-it times the block flat.
+it times the block flat. With the arc disabled on all of the grade's
+1,076 full adders, no other port figure of the three models changes; on
+A0's views, none changes at all (run r25).
 
 A chip that times the grade by its model must take the larger of the two
 arcs of ``trim_ready`` for both edges at FF, or add 5 ps to the falling

@@ -71,6 +71,13 @@ of ``trim_ready`` (92.73 to 88.58 ps), the same one at TT (120.23 to
 117.40 ps), and none at SS. So the cause touches no other arc of the
 three models.
 
+A0 was built from commit e4c6247 the same way (``make views``) and probed
+with ``make views-arc-probe VIEWS=build/vtu/views`` at each corner. Its
+1,059 full adders have the same arc, and none of A0's 1,429 port figures
+changes at FF, TT or SS with the arcs disabled: A0's worst ``trim_ready``
+paths, falling and rising, end at ``skid_count[1]`` with no such arc, and
+model and netlist agree there to 0.05 ps. A1 was not probed.
+
 What this decides: the row ``grade_view_model_trim_ready`` stays open,
 now with its cause. The view is not edited by hand or raised to the
 netlist's figure, since the check would then compare the netlist with
@@ -78,4 +85,5 @@ itself. The allowance in section 8.4 of the integration notes holds over
 the probed slews (at most 4.25 ps at FF, against the 5 ps it adds).
 
 CI on a fresh clone of 35973c0 printed ``ci: 13 passed, 0 failed`` in
-17 minutes.
+17 minutes, and on one of e4c6247, which adds the probe, the same in
+21 minutes, beside the A0 build.

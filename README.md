@@ -164,7 +164,7 @@ the floorplan and scan checks, the project's own checks, each with its
 failing case, and the 1 GHz grade through placement with its early
 sign-off and floorplan check, and ends with a line `ci: N passed, M
 failed`. A fresh clone of d00b284 printed `ci: 13 passed, 0 failed` in 15
-minutes on six threads, and one of 35973c0 the same in 17 minutes (run
+minutes on six threads, and one of e4c6247 the same in 21 minutes (run
 r25).
 
 | Target | Result |
