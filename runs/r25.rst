@@ -78,6 +78,18 @@ changes at FF, TT or SS with the arcs disabled: A0's worst ``trim_ready``
 paths, falling and rising, end at ``skid_count[1]`` with no such arc, and
 model and netlist agree there to 0.05 ps. A1 was not probed.
 
+The machine's open place-and-route tool (OpenROAD) was tried as a
+stand-in for the model writer at FF: a session of its own read the FF cell
+libraries and macro views, the technology and cell LEFs, the views'
+netlist, the views' constraints (mode ``func`` without the driving cells,
+as the views stage makes them) and the FF parasitics, and wrote
+``write_timing_model``. Its checks are single values, not tables over
+slew, and the view check's model session on that model, against the same
+netlist session, found every setup arc 5.35 to 17.84 ps optimistic and
+every hold arc 4.90 to 19.18 ps optimistic (``trim_ready``: 79.59 and
+77.51 ps of setup for rise and fall, against 91.60 and 92.73). It does
+not serve, and the views stay as the layout tool writes them.
+
 What this decides: the row ``grade_view_model_trim_ready`` stays open,
 now with its cause. The view is not edited by hand or raised to the
 netlist's figure, since the check would then compare the netlist with
