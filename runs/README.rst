@@ -44,4 +44,5 @@ r22    5f97244     11       Routed, full sign-off     +31.0         0         +9
 r23    5f97244     11       Routed, release bars      +31.0         0         +9.1     0           0      10,004   1 GHz release PASS, 29 checks, record r18
 r24    5f97244     11       Routed, full sign-off     +31.0         0         +9.1     0           0      10,004   Release 1.1, grade; A0 and A1 as r16, r24
 r25    5f97244     11       Routed, view probe        n/a           n/a       n/a      n/a         n/a    n/a      Grade's open model arc: its cause, r25
+r26    5f97244     11       Routed, full sign-off     +31.0         0         +9.1     0           0      10,004   Clean make signoff of b9f3542, as r24, r26
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================

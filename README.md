@@ -130,8 +130,11 @@ records, a picture and the tools' README).
 | Check | Result |
 | --- | --- |
 | `make signoff` from a clean checkout of 6b05a37 | SIGNOFF PASS for A0 (29 checks), A1 (30) and the grade (29); A0 and A1 with release 1.0's figures; layers, scan, reset, floorplan and abstract checks pass; the grade's view read-back fails on the one listed arc, so the target exits 2; 75 minutes (run r24) |
+| `make signoff` from a clean checkout of b9f3542 (later records and checks, same build inputs) | the same verdicts and figures, 132 minutes (run r26) |
 | CI from a fresh clone of d00b284 | `ci: 13 passed, 0 failed`, 15 minutes |
+| CI from a fresh clone of e4c6247 | `ci: 13 passed, 0 failed`, 21 minutes (run r25) |
 | `signoff run --release`, 1 GHz grade | SIGNOFF PASS, 29 checks, release bars applied, 25 minutes (run r23) |
+| `signoff run --release`, 1 GHz grade, on the r26 build | SIGNOFF PASS, 29 checks, 35 minutes (run r26) |
 
 Closed in this release: the 1 GHz grade in A0's outline and pins, signed
 off and through the release bars, with its plan reviewed and its views,
