@@ -316,3 +316,4 @@ eco: gds
 include scripts/checks.mk
 include ci.mk
 -include eco/a1.mk
+include scripts/reports.mk

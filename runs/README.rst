@@ -45,4 +45,5 @@ r23    5f97244     11       Routed, release bars      +31.0         0         +9
 r24    5f97244     11       Routed, full sign-off     +31.0         0         +9.1     0           0      10,004   Release 1.1, grade; A0 and A1 as r16, r24
 r25    5f97244     11       Routed, view probe        n/a           n/a       n/a      n/a         n/a    n/a      Grade's open model arc: its cause, r25
 r26    5f97244     11       Routed, full sign-off     +31.0         0         +9.1     0           0      10,004   Clean make signoff of b9f3542, as r24, r26
+r27    5f97244     11       Routed, layout reports    n/a           n/a       n/a      n/a         n/a    10,032   A0 area by origin, hold by cause, r27
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================
