@@ -23,6 +23,19 @@ $(error unknown GRADE '$(GRADE)': the grades are 1ghz, or none for A0)
 endif
 export GRADE
 
+# DERIVATIVE=compact builds the compact derivative in build/vtu_compact: the
+# same RTL, clocks and limits as A0 in a smaller die. Its settings stand in
+# flow/compact/, one file a stage, and each joins the key of its stage.
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),compact)
+BUILD      ?= build/vtu_compact
+SIGNOFF_CONFIG := signoff/vtu_compact.toml
+else ifneq ($(DERIVATIVE),)
+$(error unknown DERIVATIVE '$(DERIVATIVE)': the derivatives are compact, or none for A0)
+endif
+export DERIVATIVE
+variant = $(if $(DERIVATIVE),$(wildcard flow/$(DERIVATIVE)/$(1).mk))
+
 BUILD      ?= build/vtu
 SIGNOFF_CONFIG ?= signoff/vtu.toml
 FILE_LIST  ?= rtl/files.f
@@ -54,14 +67,14 @@ RTL_FILES = $(foreach file,$(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' $(F
 
 SYNTH_KEY       := $(call key,$(FILE_LIST) $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT),$(LANES) $(SYNTH_VT) $(GRADE))
 FLOORPLAN_KEY   := $(call key,flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pins_a0.tcl \
-                     flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SYNTH_KEY))
+                     flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pins_scaled.tcl $(call variant,floorplan),$(SYNTH_KEY))
 GLOBALPLACE_KEY := $(call key,flow/place.mk flow/after_first_placement.tcl flow/spares.tcl \
-                     flow/scan_stitch.tcl,$(FLOORPLAN_KEY))
+                     flow/scan_stitch.tcl $(call variant,place),$(FLOORPLAN_KEY))
 PLACE_KEY       := $(call key,flow/place.mk flow/place_repair.tcl,$(GLOBALPLACE_KEY))
 CTS_KEY         := $(call key,flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl \
-                     flow/clock_balance.tcl,$(PLACE_KEY))
+                     flow/clock_balance.tcl tools/estimate_rules.tcl $(call variant,cts),$(PLACE_KEY))
 ROUTE_KEY       := $(call key,flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl \
-                     flow/route_hold.tcl,$(CTS_KEY))
+                     flow/route_hold.tcl $(call variant,route),$(CTS_KEY))
 GDS_KEY         := $(call key,flow/finish.mk flow/final_report_pre.tcl,$(ROUTE_KEY))
 VIEWS_KEY       := $(call key,flow/views.tcl,$(GDS_KEY))
 
@@ -173,7 +186,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/early
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def \
+		$(addprefix --config ,flow/config.mk $(call variant,floorplan) $(call variant,place)) \
 		--reset-sync $(BUILD)/synth/reset_sync_instances.txt
 
 # Each gate is seen to fail once on a bad input.
@@ -199,9 +213,12 @@ clean:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Both steppings from the RTL to GDS, each signed off in a run of its own,
-# then the project's own checks on the final netlists and GDS. Every step
-# runs; the target fails if any of them failed.
+# Every level from the RTL to GDS, then each level signed off in a run of
+# its own, then the project's own checks on the final netlists and GDS.
+# The builds run in two streams of THREADS each (A0 and A1; the grade and
+# the derivative), and the four sign-off runs side by side with
+# SIGNOFF_RUN_JOBS each. Every step runs; the target fails if any of them
+# failed.
 FINAL_NETLIST    = $(RESULTS)/6_final.v
 A1_FINAL_NETLIST = build/vtu_a1/layout/results/asap7/vtu/base/6_final.v
 
@@ -209,13 +226,46 @@ GRADE_BUILD      = build/vtu_1ghz
 GRADE_NETLIST    = $(GRADE_BUILD)/layout/results/asap7/vtu/base/6_final.v
 GRADE_MAKE       = $(MAKE) --no-print-directory GRADE=1ghz CHECKS_DIR=$(GRADE_BUILD)/checks
 
-signoff: gds views
+COMPACT_BUILD    = build/vtu_compact
+COMPACT_NETLIST  = $(COMPACT_BUILD)/layout/results/asap7/vtu/base/6_final.v
+COMPACT_MAKE     = $(MAKE) --no-print-directory DERIVATIVE=compact CHECKS_DIR=$(COMPACT_BUILD)/checks
+
+SIGNOFF_LEVELS   = vtu vtu_a1 vtu_1ghz vtu_compact
+SIGNOFF_RUN_JOBS ?= 4
+SIGNOFF_LOGS     = build/signoff-logs
+
+.PHONY: signoff-build-a0 signoff-build-others
+
+signoff-build-a0: gds views
 	$(MAKE) --no-print-directory a1-synth a1-eco a1-gds a1-views
+
+signoff-build-others:
 	$(GRADE_MAKE) grade-design gds views
+	$(COMPACT_MAKE) gds views
+
+# $(call in_background,DIR,NAME,COMMAND): COMMAND as a shell job of the
+# recipe, with its log and exit code in DIR
+in_background = { $(3) > $(1)/$(2).log 2>&1; echo $$? > $(1)/$(2).status; } &
+
+# $(call background_status,DIR,NAMES): each job's exit code, and its log's
+# tail where it failed; sets status to 1 if any did
+background_status = for name in $(2); do \
+		code=$$(cat $(1)/$$name.status 2>/dev/null || echo missing); \
+		echo "$$name: exit $$code"; \
+		if [ "$$code" != 0 ]; then tail -20 $(1)/$$name.log; status=1; fi; \
+	done
+
+signoff:
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/vtu.toml -j $(THREADS) || status=1; \
-	signoff run signoff/vtu_a1.toml -j $(THREADS) || status=1; \
-	signoff run signoff/vtu_1ghz.toml -j $(THREADS) || status=1; \
+	$(call in_background,$(SIGNOFF_LOGS),build-a0,$(MAKE) --no-print-directory signoff-build-a0) \
+	$(call in_background,$(SIGNOFF_LOGS),build-others,$(MAKE) --no-print-directory signoff-build-others) \
+	wait; \
+	$(call background_status,$(SIGNOFF_LOGS),build-a0 build-others); \
+	$(foreach level,$(SIGNOFF_LEVELS),$(call in_background,$(SIGNOFF_LOGS),$(level),signoff run signoff/$(level).toml -j $(SIGNOFF_RUN_JOBS))) \
+	wait; \
+	$(call background_status,$(SIGNOFF_LOGS),$(SIGNOFF_LEVELS)); \
+	for level in $(SIGNOFF_LEVELS); do tail -1 $(SIGNOFF_LOGS)/$$level.log; done; \
 	$(MAKE) --no-print-directory a1-layers || status=1; \
 	$(MAKE) --no-print-directory check-scan NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-xprop NETLIST=$(FINAL_NETLIST) || status=1; \
@@ -229,6 +279,11 @@ signoff: gds views
 	$(GRADE_MAKE) check-floorplan || status=1; \
 	$(GRADE_MAKE) check-views VIEWS=$(GRADE_BUILD)/views || status=1; \
 	$(GRADE_MAKE) check-views-grade A0_VIEWS=$(VIEWS) GRADE_VIEWS=$(GRADE_BUILD)/views || status=1; \
+	$(COMPACT_MAKE) check-scan NETLIST=$(COMPACT_NETLIST) || status=1; \
+	$(COMPACT_MAKE) check-xprop NETLIST=$(COMPACT_NETLIST) || status=1; \
+	$(COMPACT_MAKE) check-floorplan || status=1; \
+	$(COMPACT_MAKE) check-views VIEWS=$(COMPACT_BUILD)/views || status=1; \
+	$(COMPACT_MAKE) a1-slack || status=1; \
 	exit $$status
 
 # The speed grade's design description: design.json with its clock periods

@@ -29,11 +29,24 @@ signoff-function:
 # them, and any failure fails the whole.
 CI_STEPS = signoff-function ci-flow check-equivalence early check-floorplan check-cases \
            check-xprop check-xprop-bad check-scan-placed check-scan-broken check-layers-bad \
-           supply-report-case grade-early
+           supply-report-case derivatives-early
 
-# The 1 GHz grade through placement, its early sign-off and floorplan check
+# The 1 GHz grade and the compact derivative through placement, with their
+# early sign-off and floorplan checks, side by side
 grade-early:
 	$(MAKE) --no-print-directory GRADE=1ghz grade-design early check-floorplan
+
+compact-early:
+	$(MAKE) --no-print-directory DERIVATIVE=compact early check-floorplan
+
+derivatives-early:
+	mkdir -p $(CI_DIR)
+	status=0; \
+	$(call in_background,$(CI_DIR),grade-early,$(MAKE) --no-print-directory grade-early) \
+	$(call in_background,$(CI_DIR),compact-early,$(MAKE) --no-print-directory compact-early) \
+	wait; \
+	$(call background_status,$(CI_DIR),grade-early compact-early); \
+	exit $$status
 
 check-scan-placed: place
 	$(MAKE) --no-print-directory check-scan NETLIST=$(BUILD)/placed.v

@@ -59,3 +59,8 @@ include $(FLOW_SCRIPTS)/place.mk
 include $(FLOW_SCRIPTS)/cts.mk
 include $(FLOW_SCRIPTS)/route.mk
 include $(FLOW_SCRIPTS)/finish.mk
+
+# A derivative's own settings come after A0's, one file a stage.
+ifneq ($(DERIVATIVE),)
+include $(wildcard $(foreach stage,floorplan place cts route,$(FLOW_SCRIPTS)/$(DERIVATIVE)/$(stage).mk))
+endif

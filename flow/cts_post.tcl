@@ -138,6 +138,69 @@ global_connect
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 # ---------------------------------------------------------------------------
+# SRAM clock pins level with the flops
+# ---------------------------------------------------------------------------
+
+# A buffer on a leaf parent puts its SRAM as much as 90 ps after the flops
+# that feed it, and every write input then takes hold buffers. With
+# SRAM_CLOCK_ALIGN set, each SRAM buffer is tried on its parent's net and on
+# the two nets above it, and stays where its pin comes closest to the mean
+# arrival of the flops of its clock. The climb stops at a clock gate's
+# output, so the SRAM keeps its gated clock. On a higher net the buffer
+# stands beside that net's driver and drives the wire to the pin itself;
+# hung at the pin, the long wire would load the net and make the leaves
+# beside it late, the port registers among them.
+proc clock_buffer {inst} {
+    expr {[string match BUF* [[$inst getMaster] getName]] && [string match *clk* [$inst getName]]}
+}
+
+if {[info exists ::env(SRAM_CLOCK_ALIGN)] && $::env(SRAM_CLOCK_ALIGN)} {
+    set moved_up 0
+    for {set index 0} {$index < [llength $::sram_clock_pins]} {incr index} {
+        lassign [lindex $::sram_clock_pins $index] iterm old_name
+        set buffer [$block findInst sram_clkbuf_$index]
+        set input [$buffer findITerm A]
+        set target [mean_latency [lmap flop [dict get $::leaf_candidates $old_name] {$flop findITerm CLK}]]
+
+        set candidates [list [$input getNet]]
+        set net [$input getNet]
+        for {set level 0} {$level < 2} {incr level} {
+            set driver [driver_of $net]
+            if {$driver eq "" || ![clock_buffer [$driver getInst]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+            lappend candidates $net
+        }
+
+        set places [list [$buffer getLocation]]
+        foreach net [lrange $candidates 1 end] {
+            lassign [[[driver_of $net] getInst] getLocation] x y
+            lappend places [list $x $y]
+        }
+        set best ""
+        foreach net $candidates place $places {
+            $input disconnect
+            $input connect $net
+            $buffer setLocation {*}$place
+            estimate_parasitics -placement
+            set offset [expr {[latency $iterm] - $target}]
+            if {$best eq "" || abs($offset) < abs($best_offset)} {
+                set best $net
+                set best_place $place
+                set best_offset $offset
+            }
+        }
+        $input disconnect
+        $input connect $best
+        $buffer setLocation {*}$best_place
+        if {$best ne [lindex $candidates 0]} { incr moved_up }
+        puts [format "CTS: %s clock %+.1f ps from its flops, %d levels up" [[$iterm getInst] getName] \
+            $best_offset [lsearch $candidates $best]]
+    }
+    estimate_parasitics -placement
+    puts "CTS: $moved_up SRAM clock buffers moved up the tree"
+}
+
+# ---------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ---------------------------------------------------------------------------
 

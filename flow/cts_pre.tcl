@@ -6,6 +6,11 @@
 # platform's average over all layers.
 set_wire_rc -clock -layer M5
 
+# A derivative may estimate every wire from the extraction rules instead.
+if {[info exists ::env(ESTIMATE_RULES_TCL)]} {
+    source $::env(ESTIMATE_RULES_TCL)
+}
+
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------

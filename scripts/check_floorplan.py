@@ -5,7 +5,7 @@
 """Check a placed DEF and the flow settings against the floorplan targets.
 
 Usage:
-    check_floorplan.py --def PLACED.def --config flow/config.mk [--reset-sync FILE]
+    check_floorplan.py --def PLACED.def --config flow/config.mk [--config MORE.mk ...] [--reset-sync FILE]
     check_floorplan.py --cases tests/cases
 """
 
@@ -564,8 +564,10 @@ def check_slvt(design, masters, report):
 # Runs
 # ---------------------------------------------------------------------------
 
-def run(def_path, config_path, reset_sync_path):
-    settings = read_settings(config_path)
+def run(def_path, config_paths, reset_sync_path):
+    settings = {}
+    for path in config_paths:
+        settings.update(read_settings(path))
     masters, sites = read_lefs(platform_lefs())
     design = read_def(def_path, sites)
     reset_sync = None
@@ -606,7 +608,7 @@ def run_cases(folder):
             continue
         print(f"--- {name}: must fail {match.group(1)}")
         config = os.path.splitext(path)[0] + ".mk"
-        report = run(path, config, None)
+        report = run(path, [config], None)
         if match.group(1) not in report.failures:
             missed.append(f"{name} did not fail {match.group(1)}")
     print()
@@ -619,7 +621,7 @@ def run_cases(folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_path")
-    parser.add_argument("--config")
+    parser.add_argument("--config", action="append", help="settings; a later file overrides an earlier one")
     parser.add_argument("--reset-sync")
     parser.add_argument("--cases")
     args = parser.parse_args()
@@ -627,7 +629,7 @@ def main():
         return run_cases(args.cases)
     if not args.def_path or not args.config:
         parser.error("--def and --config are needed")
-    for path in (args.def_path, args.config):
+    for path in [args.def_path] + args.config:
         if not os.path.exists(path):
             print(f"FAIL read              {path} is missing")
             return 1
