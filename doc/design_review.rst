@@ -235,3 +235,45 @@ X5     Port budgets at the mean clock arrival: a        Medium    Already handle
        buffers                                                    0 at the mean arrival, and stay. Output paths
                                                                   meet at SS by 19.0 ps in the flow's extraction
 =====  ===============================================  ========  ================================================  ==========================================
+
+6. Review of the compact derivative plan
+========================================
+
+The plan of the compact derivative (design specification, section 9) was
+reviewed by a reader who had only the requirements, the derivative's
+limits and the plan, and who ran nothing. The reader recomputed the outline
+on the row and site grid, the free core and the utilization, and found
+them right. The five findings are listed below. Runs r28 to r30 hold the
+figures of the fix and cover columns.
+
+=====  ===============================================  ========  ================================================  ==========================================
+Id     Failing case                                     Severity  Fix                                               Cover
+=====  ===============================================  ========  ================================================  ==========================================
+D1     The placer's target density of 0.62 lies below   High      Fixed. The derivative sets 0.65, the lowest       Floorplan check (utilization, keep-outs);
+       the fill of 63.2% at the floorplan and 66.4%               target the placer takes at this fill; it had      global-route overflow and detailed-route
+       after repair, so the placer must either stop               raised 0.62 to 0.65 itself in the first try,      violations in each run record
+       or spread logic into the channels                          and timing and routability take it to about
+                                                                  0.69. The channels' soft blockages keep logic
+                                                                  out of them. A target of 0.68 was tried and
+                                                                  cost 28 ps of setup at global route (r29)
+D2     A gated subtree one level deep: the climb of     Medium    Already handled in the script, now stated in      Sign-off ``equiv`` on the final layout:
+       the SRAM clock buffer can reach the clock                  the plan. The climb stops at a clock gate's       every macro input, clock pins among them,
+       gate's ungated input, so the macro would be                output. On a higher net the buffer stands         equal to the synthesized netlist
+       clocked every cycle, which the equivalence                 beside that net's driver, which also keeps the
+       check before the tree cannot see                           port registers' leaves on time (r29)
+D3     The scan and register buffers were put in with   Medium    Partly accepted. The margins stay: 5 ps after     Sign-off hold at FF and SS; the
+       the tree step's 5 ps margin, so counting ends              the tree, 1 ps on the routed wires. What goes     integration notes' hold allowance for
+       that miss at 0 ps as surplus drops that margin;            is the repair after global routing, which pads    the chip's flat timing
+       the chip's flat timing reads hold 4 to 6 ps                ends by wires it takes a little worse. The
+       worse, which A0's padding hid                              final hold slack is stated with the chip
+                                                                  allowance in the integration notes
+D4     The gains are overstated: the 128x64 inputs      Low       Fixed in the plan. Gains are counted per end,     Hold classes of the final layout against
+       ask 55 ps of hold beyond the derate and 63 ps              the SRAM item covers only the ends with 47 ps     r27 (``make hold-classes``); area report
+       with the uncertainty, so aligned clocks free              or more beyond the macros' hold time, and the     (``make area-report``)
+       only long paths; LVT buffers have RVT's                    LVT item gains count and insertion, not cell
+       footprints; 10,031.6 - 300 um2 is 66.0%, not 67%           size. The routed fill is given as a range
+D5     The IR-drop figure is not derived: the           Low       Fixed in the plan. The drop is derived from       Sign-off ``ir`` per rail
+       cells' current density rises 21% and each M8               A0's 2.06% (r16), the cells' 21% and the 9 M8
+       strap carries up to 8% more, and A0's drop is              straps a rail where A0's VSS had 10, to 2.1% to
+       not given                                                  2.3%
+=====  ===============================================  ========  ================================================  ==========================================

@@ -512,3 +512,179 @@ The grade carries A0's spares, the dormant trim logic and the reserved
 control bits. A respin of the grade is not part of this release, but the
 nets that A1 changes keep at least 174.0 ps of setup slack at SS on the
 grade's routed layout (run r20), so the 150 ps of section 7.3 holds.
+
+9. The compact derivative
+=========================
+
+The compact derivative is the same RTL (the freeze of section 5.1), clocks,
+constraints and limits as A0, in a die of at most 23,300 um2, 12% below
+A0's 26,482 um2. The die stays a rectangle near 2.5:1, long west to east,
+with each interface on A0's edge. It builds beside A0, A1 and the grade in
+a folder of its own (``make DERIVATIVE=compact``), and its settings stand in
+``flow/compact/``, one file a stage, so that the other builds are unchanged.
+It carries A0's A1 provisions, but no respin of it is part of the release.
+
+9.1 Where A0's area goes
+------------------------
+
+Run r27 takes the A0 layout apart. Its 10,031.6 um2 of standard cells
+(taps, fill and decaps left out) are made up as follows.
+
+==============================  ======  =========  ===================================================
+Part                            Cells   Area, um2  Cause
+==============================  ======  =========  ===================================================
+Synthesized logic, sized        51,688  8,032.7    The RTL. Sizing added 25.6 um2
+Scan-flop growth                12,672  923.8      SDFH in place of DFFHQN
+Spares                          1,995   236.9      Section 7.2, kept whole
+Clock tree                      1,089   179.7      RVT buffers, 328 ps mean insertion at SS
+Port buffers                    714     56.0       One at each port
+Repair buffers, remapped logic  5,036   408.7      3,892 of them on high-fanout nets in placement
+Hold buffers                    2,256   167.5      See below
+Ties                            603     26.4       One for each spare input group
+==============================  ======  =========  ===================================================
+
+The hold buffers fall into three groups by cause. The 457 on input ports
+pay for the derated gap between the mean arrival, at which the minimum
+input delay of 0 stands, and the late capture flop (21 ps at FF, 48 ps at
+SS). The 591 on SRAM inputs pay for macro clock pins that arrive 35 to
+47 ps after the flops that launch their data, on top of the macros' own
+hold time of up to 53 ps. The 1,208 on scan and register paths went in on
+estimated wires, after the tree and again after global routing, and on
+the extracted wires only 54 of their 1,097 ends would miss without them.
+
+9.2 Outline
+-----------
+
+With the formula of section 5.1 and the die at its limit, the core is
+239.544 um by 94.23 um (349 rows, 4,436 sites) in a die of 241.704 um by
+96.39 um, 23,297.8 um2 at 2.51:1. The macros and their channels take the
+same 7,838.2 um2 as in A0, so the free core falls from 17,872.7 um2 to
+14,734.0 um2, 17.6% less. The logic at the floorplan, 9,238.8 um2 of
+synthesized cells, scan growth and spares, fills it to 62.7%, and the
+taps take about 0.7 points more. Placement repair adds about 460 um2 of
+repair and port buffers, so about 66% is placed. The routed fill depends
+on the recovery of section 9.7: with none it would be A0's 10,031.6 um2,
+68.1%, and with the gains of that table about 66.5% to 67.5%. The
+specification's 52% starting utilization is that of A0's outline. The
+derivative's die is set by its own limit, so its utilization follows
+from it.
+
+9.3 Macros
+----------
+
+The macro rows are A0's: the even bank along the north edge and the odd
+bank along the south edge, four pairs of a tag and a data macro each, the
+queue pair at the west end of each row, and an 8 um pin channel inside
+each pair. A row is 189.16 um of macros and channels, so 50.38 um are left
+in it, 25.19 um on each side of the page TLB, where A0 has 32.05 um. The
+channel stays at 8 um, because it carries the 280 pin escapes of a pair of
+128x64 macros and their hold buffers. A narrower channel would save 206 um2
+a micron in all and crowd the mouths, which are already the tightest spots
+of global routing. The queue macros stay at the west end, next to the
+descriptor pins, since the queue is the first stage of the data flow.
+
+9.4 Power grid
+--------------
+
+The grid is A0's, with the same straps, pitches and M8 pins. The power is
+A0's (the same RTL, clock and workload), 98.7 mW at SS, of which 87.9 mW
+are in the macros. The macros and their grid are unchanged, so the drop
+that they cause is too. The standard cells draw about 11 mW on 17.6% less
+area, so their current density rises by 21%. The horizontal M8 straps
+follow the die height: each rail has 9 of them where A0's VSS had 10, so
+each carries up to 11% more current. A0's drop of 2.06% (run r16) then
+becomes about 2.1% to 2.3% per rail, against the specification's 3%. What
+the block leaves of the 3% goes to the chip grid above M8, as for A0
+(integration notes, section 5).
+
+9.5 Pins
+--------
+
+The pins keep A0's edges and A0's order along each edge. Each pin stands
+at A0's position scaled by the ratio of the edges, on the nearest free
+track, and never closer to the one before it than A0's 0.096 um spacing.
+The west and east pins then lie between 28.9 and 68.1 um, within the band
+between the macro rows (22.7 to 73.7 um), the walker pins on the north edge
+between 121.0 and 157.4 um, and the south pins between 48.3 and 193.7 um.
+
+9.6 Clock tree
+--------------
+
+The tree is built of LVT buffers (BUFx4, x8 and x12) where A0 uses RVT.
+They have RVT's footprints, so the gain is in the count, since each drives
+further, and in the insertion delay, which sets the derated gap that the
+port hold checks take between the mean arrival and each flop. Clock wires
+are estimated on M5 as in A0, and the leaves are clustered within 25 um.
+The expected mean insertion at SS is about 270 ps, against 328 ps in A0.
+
+Each SRAM clock pin keeps a buffer of its own. The buffer is tried on the
+net of the nearest leaf parent of its gated clock and on the two nets
+above it, and stays on the one where the pin's arrival comes closest to
+the mean arrival of the flops of that clock. The climb stops at a clock
+gate's output, so that no macro leaves its gated clock, and sign-off's
+equivalence check proves every macro clock pin of the final layout equal
+to the synthesized netlist's. On a higher net the buffer stands beside
+that net's driver and drives the wire to the pin itself, so that the net
+gains one pin and not a long wire, and the leaves beside it keep their
+arrival. The SRAMs then arrive with their launching flops rather than a
+stage after them, so their inputs need hold buffers only where the path
+from a flop is shorter than the macros' own hold time of 40 to 53 ps. The
+read paths out of the macros, which had 70 ps or more to spare in the
+first try at this die, gain what the write paths lose, and the write paths
+keep more than 100 ps.
+
+9.7 Placement and area recovery
+-------------------------------
+
+Logic between the rows runs west to east as in A0, in a band 50.98 um high
+where A0 has 58.27 um. Two known risks concentrate wires. Each port's page
+number fans out to all sixteen range entries' bound comparators, through
+the two copies of the VPN register of section 6, so the range TLB must
+stay in the middle of the band with the port registers beside it. The
+page-TLB reads cross the band twice, out to the tag compare beside each
+channel and back to the datapath, so the banks' hit registers must stay
+at the channel mouths. The placer is timing and routability driven, and
+the soft blockages over the channels keep logic out of them. Its target
+density is 0.65, the lowest that it takes for this fill, and timing and
+routability raise it to about 0.69 as they go. Global routing is judged at
+each trial, and detailed routing starts only with no overflow that the
+router cannot absorb.
+
+Recovery removes causes. The 8 ps hold uncertainty, the ports' minimum
+delays of 0, the 5 ps margin of the hold repair after the tree, the routed
+hold margin of 1 ps and the spares stay as in A0. Hold is repaired after
+the tree and then on the extracted wires, both with A0's margins. The
+repair after global routing is left out of hold: it pads ends that meet,
+since it takes the wires a little worse than they will be, and r27 found
+those buffers surplus on the extracted wires. The items and their
+expected gains are given below, counted per end against r27.
+
+======================================  ==========================================  ==========================
+Item                                    Cause removed                               Expected gain
+======================================  ==========================================  ==========================
+SRAM clock pins with their flops        Macro clocks 35 to 47 ps late (r27)         The SRAM ends whose path
+                                                                                    has 47 ps or more beyond
+                                                                                    the macros' hold time,
+                                                                                    about 300 of 591 buffers
+LVT clock tree                          Insertion delay and its derated gap         About a fifth of the
+                                                                                    clock buffers, and of the
+                                                                                    457 port hold buffers
+Wire estimates from the extraction      Repairs on estimates that differ from       Some of the 347 repair
+rules, from the tree on                 the extracted wires                         buffers of the tree step
+Hold repaired on extracted wires        Padding of ends that meet, after global     Most of the 1,237 hold
+after the tree step                     routing, on wires taken a little worse      buffers of that step
+======================================  ==========================================  ==========================
+
+The gains above come to about 100 um2 to 150 um2 of hold, clock and
+repair buffers. The final hold slack at FF comes closer to the routed
+margin than A0's +5.4 ps, so the chip's flat timing, which reads hold 4 to
+6 ps worse than the block alone, must be checked with the derivative's
+own views (integration notes, section 9).
+
+9.8 A1 provisions
+-----------------
+
+The derivative carries A0's spares at the same share and pitch, the
+dormant trim logic and the reserved control bits, and the nets that A1
+changes must keep at least 150 ps of setup slack at SS on its routed
+layout, as in section 7.3.
