@@ -53,3 +53,21 @@ vtu_a1,setup_slack_ns,0.047435
 vtu_a1,synth_cells,52388
 vtu_a1,timed_endpoints,54778
 vtu_a1,wire_length_um,534807
+vtu_compact,bench_cycles,9933
+vtu_compact,bench_page_hit_latency,15
+vtu_compact,bench_range_hit_latency,12
+vtu_compact,bench_strided_extra_cycles,0
+vtu_compact,bench_unit_extra_cycles,0
+vtu_compact,cell_area_um2,9864.32
+vtu_compact,core_area_um2,22572.2
+vtu_compact,die_area_um2,23297.8
+vtu_compact,excepted_endpoints,64
+vtu_compact,exceptions,6
+vtu_compact,hold_slack_ns,0.005992
+vtu_compact,max_delays_ns,0.5
+vtu_compact,period_ns,1.111
+vtu_compact,power_mw,98.4279
+vtu_compact,setup_slack_ns,0.029243
+vtu_compact,synth_cells,52856
+vtu_compact,timed_endpoints,54596
+vtu_compact,wire_length_um,535139
