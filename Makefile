@@ -355,9 +355,10 @@ picture:
 
 # The floorplan of the final layout for the README: macro rows, pins by
 # interface and the standard-cell rows
-FLOORPLAN_DEF ?= $(BUILD)/final/vtu.def
+FLOORPLAN_DEF     ?= $(BUILD)/final/vtu.def
+FLOORPLAN_PICTURE ?= doc/floorplan$(if $(DERIVATIVE),_$(DERIVATIVE)).png
 floorplan-picture: gds
-	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FLOORPLAN_DEF) --out doc/floorplan.png \
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FLOORPLAN_DEF) --out $(FLOORPLAN_PICTURE) \
 		--lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_128x64.lef fakeregfile_32x46.lef)
 
 # make eco ECO_PATCH=eco/NAME.tcl: a metal-only change on the final layout
