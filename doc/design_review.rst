@@ -255,7 +255,7 @@ D1     The placer's target density of 0.62 lies below   High      Fixed. The der
        or spread logic into the channels                          and timing and routability take it to about
                                                                   0.69. The channels' soft blockages keep logic
                                                                   out of them. A target of 0.68 was tried and
-                                                                  cost 28 ps of setup at global route (r29)
+                                                                  cost 28 ps of setup in the flow's timing (r29)
 D2     A gated subtree one level deep: the climb of     Medium    Already handled in the script, now stated in      Sign-off ``equiv`` on the final layout:
        the SRAM clock buffer can reach the clock                  the plan. The climb stops at a clock gate's       every macro input, clock pins among them,
        gate's ungated input, so the macro would be                output. On a higher net the buffer stands         equal to the synthesized netlist

@@ -676,10 +676,11 @@ after the tree step                     routing, on wires taken a little worse  
 ======================================  ==========================================  ==========================
 
 The gains above come to about 100 um2 to 150 um2 of hold, clock and
-repair buffers. The final hold slack at FF comes closer to the routed
-margin than A0's +5.4 ps, so the chip's flat timing, which reads hold 4 to
-6 ps worse than the block alone, must be checked with the derivative's
-own views (integration notes, section 9).
+repair buffers. Without the padding after global routing, no end keeps
+more hold than the extracted wires and the two margins give it, so the
+chip's flat timing, which reads hold 4 to 6 ps worse than the block
+alone, must be checked with the derivative's own views (integration
+notes, section 9.3).
 
 9.8 A1 provisions
 -----------------

@@ -46,4 +46,7 @@ r24    5f97244     11       Routed, full sign-off     +31.0         0         +9
 r25    5f97244     11       Routed, view probe        n/a           n/a       n/a      n/a         n/a    n/a      Grade's open model arc: its cause, r25
 r26    5f97244     11       Routed, full sign-off     +31.0         0         +9.1     0           0      10,004   Clean make signoff of b9f3542, as r24, r26
 r27    5f97244     11       Routed, layout reports    n/a           n/a       n/a      n/a         n/a    10,032   A0 area by origin, hold by cause, r27
+r28    5f97244     11       Routed, full sign-off     +42.7         0         +7.9     0           0      10,038   Compact die with A0's flow, record only, r28
+r29    5f97244     11       Routed, flow timing       +0.6 (GRT)    0         +1.6     0           0      n/a      Compact recovery trials c2 to c10, r29
+r30    5f97244     11       Routed, full sign-off     +29.2         0         +6.0     0           0      9,864    Compact SIGNOFF PASS, 28 checks, r30
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================
