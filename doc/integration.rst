@@ -16,11 +16,13 @@ specification.
 1. Hand-off views
 =================
 
-Both steppings, A0 and A1, and the 1 GHz speed grade are delivered with
-the views below. They are built by ``make views`` (A0), ``make a1-views``
-(A1) and ``make GRADE=1ghz views`` (the grade) under ``build/vtu/views``,
-``build/vtu_a1/views`` and ``build/vtu_1ghz/views``. Section 8 gives what
-differs for the grade.
+Both steppings, A0 and A1, the 1 GHz speed grade and the compact
+derivative are delivered with the views below. They are built by ``make
+views`` (A0), ``make a1-views`` (A1), ``make GRADE=1ghz views`` (the
+grade) and ``make DERIVATIVE=compact views`` (the derivative) under
+``build/vtu/views``, ``build/vtu_a1/views``, ``build/vtu_1ghz/views`` and
+``build/vtu_compact/views``. Sections 8 and 9 give what differs for the
+grade and the derivative.
 
 ====================  ==============================================================
 View                  Content
@@ -455,3 +457,125 @@ A0's views, none changes at all (run r25).
 A chip that times the grade by its model must take the larger of the two
 arcs of ``trim_ready`` for both edges at FF, or add 5 ps to the falling
 one, or time the block flat.
+
+9. The compact derivative
+=========================
+
+The compact derivative is the same RTL, constraints and port budgets as A0
+at 900 MHz, in a die of 241.704 um by 96.39 um (23,297.8 um2) where A0's is
+255.42 um by 103.68 um. It needs a slot of its own in the chip: its
+abstract is smaller, and its pins stand at other places on the same edges.
+Everything else in these notes holds for it but for the figures below,
+which are from the r30 build. Its views are written and read back as for
+A0 (section 7, ``make DERIVATIVE=compact views check-views``), at the same
+tolerances, and every arc of its three models is within them.
+
+9.1 Outline and pins
+--------------------
+
+Each pin keeps A0's edge and A0's order along it. Its place is A0's,
+scaled by the ratio of the edges and put on the nearest free track at
+least 0.096 um from the pin before it, so a chip whose top routes A0's
+pins in order routes the derivative's in the same order. The table below
+gives where each interface lies, in um from the lower-left corner of the
+die. Layers are those of A0: M4 on the west and east edges, M5 on the
+north and south edges.
+
+=====  ================================================  ===============
+Edge   Ports                                             Stretch, um
+=====  ================================================  ===============
+West   ``desc_``, ``trim_`` (220 pins)                   28.9 to 68.1
+East   ``seg_`` (205 pins)                               28.9 to 67.7
+North  ``ptw_`` (155 pins)                               121.0 to 157.4
+South  ``scan_``, clocks, resets, ``axi_`` (145 pins)    48.3 to 193.7
+=====  ================================================  ===============
+
+The abstract obstructs every layer from M1 to M8 over the whole block, as
+A0's does, and its supply pins are 9 M8 straps for each of VDD and VSS
+across the whole width.
+
+9.2 Insertion delay and skew
+----------------------------
+
+The derivative's tree is built of LVT buffers, and its SRAM clock pins
+arrive with the flops that launch their data. The table below gives its
+clock figures as section 2.1 defines them, from ``make DERIVATIVE=compact
+clock-report``.
+
+======  ===========  ======  ========  ========  ========  ========  ==============
+Corner  Clock        Flops   Min ps    Mean ps   Max ps    Skew ps   Port spread ps
+======  ===========  ======  ========  ========  ========  ========  ==============
+SS      ``clk``      12,884  252.8     267.6     282.9     30.0      29.7
+SS      ``axi_clk``  98      255.1     255.9     257.1     1.9       1.6
+TT      ``clk``      12,884  181.2     192.0     204.3     23.1      20.6
+TT      ``axi_clk``  98      181.5     182.3     183.8     2.3       1.6
+FF      ``clk``      12,884  139.6     149.6     159.8     20.3      15.8
+FF      ``axi_clk``  98      139.3     140.2     141.7     2.3       1.6
+======  ===========  ======  ========  ========  ========  ========  ==============
+
+The SRAM clock pins arrive as the table below gives, 7 ps after the flops
+on average at SS, where A0's arrive 42 ps after them.
+
+======  ========  ========  ========
+Corner  Min ps    Mean ps   Max ps
+======  ========  ========  ========
+SS      257.9     274.7     299.0
+TT      183.7     197.4     216.3
+FF      143.0     154.7     170.9
+======  ========  ========  ========
+
+The chip tree balances the derivative at its own mean, about 60 ps (SS)
+below A0's.
+
+9.3 Power and IR drop
+---------------------
+
+Power is A0's, computed as in section 4. The table below gives the
+figures of the r30 sign-off run, from ``make supply-report`` on it.
+
+======  ========  =========  ============  =========  ========  ================
+Rail    Power     Current    IR drop       IR drop    Budget    Chip grid may add
+======  ========  =========  ============  =========  ========  ================
+VDD     98.4 mW   156.2 mA   12.50 mV      1.98%      18.9 mV   6.40 mV
+VSS     98.4 mW   156.2 mA   14.01 mV      2.22%      18.9 mV   4.89 mV
+======  ========  =========  ============  =========  ========  ================
+
+The macros draw 87.9 mW and the standard cells 10.5 mW. Each rail enters
+on 9 M8 straps where A0's VSS has 10, so the VSS drop is 1.15 mV above
+A0's and the chip grid's allowance on VSS is that much smaller. The worst
+points are at the west queue macros, (18.2, 9.6) um on VDD and
+(18.2, 86.3) um on VSS.
+
+9.4 What differs from A0
+------------------------
+
+The table below lists the differences. The cells, their places, the clock
+tree and the scan order are the derivative's own, so no A0 database,
+netlist or parasitics file serves it, and it needs its own test patterns.
+
+=======================  ==============================  ==============================
+Item                     A0 and A1                       Compact derivative
+=======================  ==============================  ==============================
+Die                      255.42 x 103.68 um              241.704 x 96.39 um
+Pins                     placed by the pin placer        A0's, in order, scaled
+Clock tree buffers       RVT                             LVT
+SRAM clock buffers       on the nearest leaf parent      on the net where the pin
+                                                         arrives closest to its flops
+Hold repair              after the tree, after global    after the tree and on the
+                         routing, on the routed wires    routed wires
+Hold buffers             2,256                           1,039
+Scan chains              804 or 805 flops, AXI 86        804 or 805 flops, AXI 86
+Spare cells              1,710                           1,716
+Standard-cell area       10,031.6 um2                    9,864.3 um2
+=======================  ==============================  ==============================
+
+9.5 Hold at the chip
+--------------------
+
+The derivative repairs hold after the tree with 5 ps of margin and on the
+extracted wires with 1 ps, as A0 does, but leaves out the pass after
+global routing, which padded ends that met. Its hold slack at FF is +6.0 ps
+in the r30 sign-off run, against +5.4 ps for A0 and +9.1 ps for the grade.
+The chip's flat timing reads hold inside a block 4 to 6 ps worse than the
+block alone, so, as for A0, the chip must time the derivative flat, or
+from its views with that allowance, and repair any miss at the top.
