@@ -7,8 +7,9 @@ stride, translates only the pages where elements cross a boundary (two a
 cycle, through a 16-entry range TLB in flops and a 4-way, 1,024-entry page
 TLB in sixteen SRAM macros), and sends physical segments, two a cycle, to
 the load-store unit. It is one flat ASAP7 block at 900 MHz, with 20 SRAM
-macros and spare cells, released as A0 and as a metal-only respin, A1, and
-as a 1 GHz speed grade of the same RTL, outline and pins.
+macros and spare cells, released as A0 and as a metal-only respin, A1, as
+a 1 GHz speed grade of the same RTL, outline and pins, and as a compact
+derivative of the same RTL at 900 MHz in a die 12% smaller.
 
 ![Floorplan of the block: macro rows, pins by interface and the standard-cell area](doc/floorplan.png)
 
@@ -20,45 +21,72 @@ pins of each interface on its edge. The routed layout is in
 [doc/layout_1ghz.png](doc/layout_1ghz.png), each drawn by `make picture`
 from its final DEF.
 
+![Floorplan of the compact derivative: the same macro rows, pins and cell area in a die of 241.704 x 96.39 um](doc/floorplan_compact.png)
+
+The compact derivative's floorplan above is drawn the same way by `make
+DERIVATIVE=compact floorplan-picture`: A0's macro rows and channels, with
+less room beside the page TLB and a lower band of cells between the rows,
+and A0's pins in A0's order on the shorter edges.
+
 ## Targets and results
 
 The table gives each target of the specification against the result, with
-the run that measured it, for A0 and A1 at 900 MHz and for the 1 GHz grade.
+the run that measured it, for A0 and A1 at 900 MHz, for the 1 GHz grade and
+for the compact derivative.
 "Full run" is run r16 in `runs/`: `make signoff` from a clean checkout of
 dd5edb3, release 1.0, with the RTL of 5f97244. "r22" is the grade's whole
 sign-off run, on the layout of the grade's closing run r20, from commit
-6b05a37. The console summaries of both are in `signoff/reports/`.
+6b05a37. "r30" is the compact derivative's whole sign-off run, on the
+build of the settings committed in eec13aa. The console
+summaries are in `signoff/reports/`.
 
-| Target | Specification | A0 and A1, 900 MHz | 1 GHz grade |
-| --- | --- | --- | --- |
-| Core clock, setup | at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +60.5 ps in func, +411 ps in shift; TT and FF met (full run) | +31.0 ps in func, +354 ps in shift; TT and FF met (r22) |
-| AXI clock | half the core clock, related to it | met (full run) | met (r22) |
-| Hold | 8 ps uncertainty, FF and SS | +5.4 ps at FF, +20.2 ps at SS (full run) | +9.1 ps at FF, +24.4 ps at SS (r22) |
-| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | slew 27.1 ps; port skew 16.5 ps (full run) | slew 33.4 ps; port skew 14.7 ps (r22) |
-| Insertion delay | (for the chip tree) | 328.0 ps mean at SS, nominal (r15) | 232.1 ps mean at SS, nominal (r20) |
-| Port budgets | 500/450 ps west and east, 610 ps north, 1.1 ns south | constrained as stated, sdc check passes (full run) | the same in ps, sdc check passes (r22) |
-| Range-hit latency | at most 12 cycles | 12 (testbench workload) | 12 (r22) |
-| Page-hit latency | at most 15 cycles | 15 (testbench workload) | 15 (r22) |
-| Strided throughput | 0 extra cycles, every stride | 0 over 101 pairs, 60 of them stride 0, overlapping or negative with split elements | 0 (r22) |
-| Unit-stride throughput | 0 extra cycles | 0 | 0 (r22) |
-| AXI at a core reset | no access taken while the core domain is in reset | none taken; one response for each access in flight (testbench `core_reset`) | the same RTL and bench (r22) |
-| Outline | frozen core 253.26 x 101.52 um, die at most 26,490 um2 | die 26,482 um2; 51.7% at the floorplan, 54.1% placed | die 26,482 um2, A0's pins; 51.7% at the floorplan, 54.4% placed (r22) |
-| Routing layers | signals on M1 to M7 (M2 to M7 by plan) | M2 to M7, no signal wire on M1 | M2 to M7 (r22) |
-| SLVT share | at most 25% | 0% | 6.0% placed, 7.7% routed (r22) |
-| Static IR drop | within 3% per rail at SS | 2.06% (13.0 mV) (full run) | 2.25% (14.2 mV) (r22) |
-| Power | (workload) | 98.7 mW, 87.9 mW of it in the macros (full run) | 107.2 mW, 94.4 mW of it in the macros (r22) |
-| Spare cells | at least 2%, every 25 um square | 1,710 spares, 2.84% of 60,134 placed instances | 1,938 spares, 3.17% of 61,130 (r22) |
-| Size | about 50,000 instances, 20 macros | 52,856 synthesized; 63,381 routed; 20 macros | 52,777 synthesized; 63,678 routed; 20 macros (r22) |
-| Scan chains | 16 core + 1 AXI, at most 820 flops | 16 of 804 or 805 flops, AXI chain 86 | 16 of 806 or 807, AXI 86 (r22) |
-| DRC, LVS, routing | clean | clean (full run) | clean (r22) |
-| Mutants, coverage | 26 of 30 and 14 of 20 control; 90% of lines and branches | 27 of 30, control 18 of 20; lines 99.6%, branches 99.2% | the same (r22) |
-| Scan shift | every chain shifts | 17 chains, 12,957 flops, all pass | 17 chains, 12,995 flops, all pass (r22) |
-| Reset from X | no control output unknown after reset | none unknown | none unknown (r22) |
-| Views | read back as integration will | A0 and A1 pass; A1 equals A0 but for its three spare connections | abstract equals A0's; one FF model arc 4.19 ps optimistic against 3 ps (r22, open) |
-| A1 layers below V1 | unchanged | 0 of 19 layers differ | (no respin of the grade) |
-| A1 nets | at least 150 ps of setup slack | at least 209.3 ps in A1, 329.3 ps in A0 | at least 174.0 ps (r20) |
+| Target | Specification | A0 and A1, 900 MHz | 1 GHz grade | Compact derivative |
+| --- | --- | --- | --- | --- |
+| Core clock, setup | at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +60.5 ps in func, +411 ps in shift; TT and FF met (full run) | +31.0 ps in func, +354 ps in shift; TT and FF met (r22) | +29.2 ps in func, +465.9 ps in shift; TT and FF met (r30) |
+| AXI clock | half the core clock, related to it | met (full run) | met (r22) | met (r30) |
+| Hold | 8 ps uncertainty, FF and SS | +5.4 ps at FF, +20.2 ps at SS (full run) | +9.1 ps at FF, +24.4 ps at SS (r22) | +6.0 ps at FF, +24.2 ps at SS (r30) |
+| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | slew 27.1 ps; port skew 16.5 ps (full run) | slew 33.4 ps; port skew 14.7 ps (r22) | slew 35.6 ps; port skew 16.5 ps (r30) |
+| Insertion delay | (for the chip tree) | 328.0 ps mean at SS, nominal (r15) | 232.1 ps mean at SS, nominal (r20) | 267.6 ps mean at SS, nominal (r30) |
+| Port budgets | 500/450 ps west and east, 610 ps north, 1.1 ns south | constrained as stated, sdc check passes (full run) | the same in ps, sdc check passes (r22) | A0's, sdc check passes (r30) |
+| Range-hit latency | at most 12 cycles | 12 (testbench workload) | 12 (r22) | 12 (r30) |
+| Page-hit latency | at most 15 cycles | 15 (testbench workload) | 15 (r22) | 15 (r30) |
+| Strided throughput | 0 extra cycles, every stride | 0 over 101 pairs, 60 of them stride 0, overlapping or negative with split elements | 0 (r22) | 0 (r30) |
+| Unit-stride throughput | 0 extra cycles | 0 | 0 (r22) | 0 (r30) |
+| AXI at a core reset | no access taken while the core domain is in reset | none taken; one response for each access in flight (testbench `core_reset`) | the same RTL and bench (r22) | the same RTL and bench (r30) |
+| Outline | frozen core 253.26 x 101.52 um, die at most 26,490 um2 | die 26,482 um2; 51.7% at the floorplan, 54.1% placed | die 26,482 um2, A0's pins; 51.7% at the floorplan, 54.4% placed (r22) | die 23,297.8 um2 against at most 23,300, 241.704 x 96.39 um, A0's pins in order; 62.7% at the floorplan, 65.8% placed, 66.9% routed (r30) |
+| Routing layers | signals on M1 to M7 (M2 to M7 by plan) | M2 to M7, no signal wire on M1 | M2 to M7 (r22) | M2 to M7 (r30) |
+| SLVT share | at most 25% | 0% | 6.0% placed, 7.7% routed (r22) | 0% (r30) |
+| Static IR drop | within 3% per rail at SS | 2.06% (13.0 mV) (full run) | 2.25% (14.2 mV) (r22) | 2.22% (14.0 mV) (r30) |
+| Power | (workload) | 98.7 mW, 87.9 mW of it in the macros (full run) | 107.2 mW, 94.4 mW of it in the macros (r22) | 98.4 mW, 87.9 mW of it in the macros (r30) |
+| Spare cells | at least 2%, every 25 um square | 1,710 spares, 2.84% of 60,134 placed instances | 1,938 spares, 3.17% of 61,130 (r22) | 1,716 spares, 2.83% of 60,657 (r30) |
+| Size | about 50,000 instances, 20 macros | 52,856 synthesized; 63,381 routed; 20 macros | 52,777 synthesized; 63,678 routed; 20 macros (r22) | 52,856 synthesized; 62,144 routed; 20 macros (r30) |
+| Hold buffers | (area recovery) | 2,256, 167.5 um2 (r27) | 2,103 (r20) | 1,039, 70.6 um2 (r30) |
+| Scan chains | 16 core + 1 AXI, at most 820 flops | 16 of 804 or 805 flops, AXI chain 86 | 16 of 806 or 807, AXI 86 (r22) | 16 of 804 or 805, AXI 86 (r30) |
+| DRC, LVS, routing | clean | clean (full run) | clean (r22) | clean (r30) |
+| Mutants, coverage | 26 of 30 and 14 of 20 control; 90% of lines and branches | 27 of 30, control 18 of 20; lines 99.6%, branches 99.2% | the same (r22) | the same (r30) |
+| Scan shift | every chain shifts | 17 chains, 12,957 flops, all pass | 17 chains, 12,995 flops, all pass (r22) | 17 chains, 12,958 flops, all pass (r30) |
+| Reset from X | no control output unknown after reset | none unknown | none unknown (r22) | none unknown (r30) |
+| Views | read back as integration will | A0 and A1 pass; A1 equals A0 but for its three spare connections | abstract equals A0's; one FF model arc 4.19 ps optimistic against 3 ps (r22, open) | pass; every model arc within the tolerance (r30) |
+| A1 layers below V1 | unchanged | 0 of 19 layers differ | (no respin of the grade) | (no respin of the derivative) |
+| A1 nets | at least 150 ps of setup slack | at least 209.3 ps in A1, 329.3 ps in A0 | at least 174.0 ps (r20) | at least 252.1 ps (r30) |
 
 ## Status
+
+The compact derivative is closed in the sign-off command: run r30 gave
+SIGNOFF PASS for `vtu_compact` with 28 checks, with setup +29.2 ps at SS
+and hold +6.0 ps at FF, from the frozen RTL in a die of 23,297.8 um2
+against the limit of 23,300, 12% below A0's. Its plan is section 9 of the
+design specification, made from the released A0 layout taken apart by
+origin and by the cause of its hold buffers (run r27), and reviewed by a
+fresh reader (design review record, D1 to D5). A0's flow alone closed the
+die (run r28). The recovery then took the hold buffers from 2,329 to
+1,039, against A0's 2,256, with a tree of LVT buffers, SRAM clock pins
+level with their flops, wire estimates from the extraction rules, and
+hold repaired after the tree and on the extracted wires only (run r29).
+No violation was left after routing, so no ECO was needed. The
+derivative's scan, reset, floorplan, view and A1-net checks pass, and its
+view read-back shows no arc of the kind that the grade's open row lists.
+Nothing of the derivative is in `signoff/pending`.
 
 The 1 GHz speed grade is closed in the sign-off command: run r22 gave
 SIGNOFF PASS for `vtu_1ghz` with 28 checks, with setup +31.0 ps at SS and
@@ -108,6 +136,18 @@ Known weaknesses, none of which fails a check:
   pins spread over 68.5 ps at SS, and the worst read path out of a macro
   has +29.5 ps of setup while the writes have +125.0 ps (design review
   record, X1).
+- The derivative's hold at FF, +6.0 ps, rests on the two margins of the
+  repair alone, with no padding after global routing. The chip's flat
+  timing reads hold 4 to 6 ps worse than the block alone (integration
+  notes, section 9.5).
+- The derivative's setup at SS, +29.2 ps, is about half of A0's +60.5 ps.
+  Its west input register still takes 193 hold buffers for the derated
+  gap of 28 ps at FF between the mean arrival and the register, and the
+  4,144 repair buffers that global placement puts on high-fanout nets did
+  not fall (run r30).
+- The routed hold repair's log counts 0 nets to route again although it
+  puts in buffers (runs r27 and r30). The router routes the changed nets
+  all the same, and sign-off's routing and LVS checks pass.
 
 The RTL is frozen at commit 5f97244, which walks every stride one group a
 cycle (design review record, V1 and V6), with the AXI reset change of
@@ -164,9 +204,9 @@ testbench, coverage and mutants through the sign-off command, the flow
 through global placement with its constraint, macro and supply gates, the
 equivalence check of that netlist, the early sign-off of the placed design,
 the floorplan and scan checks, the project's own checks, each with its
-failing case, and the 1 GHz grade through placement with its early
-sign-off and floorplan check, and ends with a line `ci: N passed, M
-failed`. A fresh clone of d00b284 printed `ci: 13 passed, 0 failed` in 15
+failing case, and the 1 GHz grade and the compact derivative through
+placement side by side, each with its early sign-off and floorplan check,
+and ends with a line `ci: N passed, M failed`. A fresh clone of d00b284 printed `ci: 13 passed, 0 failed` in 15
 minutes on six threads, and one of e4c6247 the same in 21 minutes (run
 r25).
 
@@ -174,12 +214,14 @@ r25).
 | --- | --- |
 | `make synth`, `place`, `cts`, `route`, `gds` | The A0 layout stages, each saved as a database under `build/vtu` |
 | `make GRADE=1ghz ...` | The same targets for the 1 GHz grade, under `build/vtu_1ghz` |
+| `make DERIVATIVE=compact ...` | The same targets for the compact derivative, under `build/vtu_compact` |
+| `make area-report`, `hold-classes` | Standard-cell area of a final layout by origin, and its hold buffers by endpoint group and cause |
 | `make path-groups` | Failing setup endpoints of a final layout by path group, and the SRAM paths |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC, spare-cell map |
 | `make check-views`, `check-views-a1` | The views read back as integration will, and A1's against A0's |
 | `make views-arc-probe` | One port's model setup arcs against the netlist at several slews, with and without the output-to-output cell arcs of its worst path |
 | `make clock-report`, `supply-report` | Clock insertion and skew at each corner; power and IR drop per rail |
-| `make signoff` | A0, A1 and the 1 GHz grade from a clean build, their sign-off runs, the layer comparison and the project's checks |
+| `make signoff` | A0, A1, the 1 GHz grade and the compact derivative from a clean build, their sign-off runs side by side, the layer comparison and the project's checks |
 | `make a1-eco`, `a1-views`, `a1-signoff`, `a1-layers` | The A1 respin on A0's routed database, its views, sign-off and layer comparison |
 | `make sim` | The twelve testbench runs |
 | `make ci` | Everything CI runs |
