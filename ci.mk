@@ -27,25 +27,27 @@ signoff-function:
 
 # Each step runs even when an earlier one failed; the summary line counts
 # them, and any failure fails the whole.
-CI_STEPS = signoff-function ci-flow check-equivalence early check-floorplan check-cases \
+CI_STEPS = signoff-function ci-flow check-equivalence early-levels check-floorplan check-cases \
            check-xprop check-xprop-bad check-scan-placed check-scan-broken check-layers-bad \
-           supply-report-case derivatives-early
+           supply-report-case
 
-# The 1 GHz grade and the compact derivative through placement, with their
-# early sign-off and floorplan checks, side by side
+# The early sign-off of A0's placed design, and the 1 GHz grade and the
+# compact derivative through placement with their early sign-off and
+# floorplan checks, side by side
 grade-early:
 	$(MAKE) --no-print-directory GRADE=1ghz grade-design early check-floorplan
 
 compact-early:
 	$(MAKE) --no-print-directory DERIVATIVE=compact early check-floorplan
 
-derivatives-early:
+early-levels: place
 	mkdir -p $(CI_DIR)
 	status=0; \
+	$(call in_background,$(CI_DIR),a0-early,$(MAKE) --no-print-directory early) \
 	$(call in_background,$(CI_DIR),grade-early,$(MAKE) --no-print-directory grade-early) \
 	$(call in_background,$(CI_DIR),compact-early,$(MAKE) --no-print-directory compact-early) \
 	wait; \
-	$(call background_status,$(CI_DIR),grade-early compact-early); \
+	$(call background_status,$(CI_DIR),a0-early grade-early compact-early); \
 	exit $$status
 
 check-scan-placed: place

@@ -202,11 +202,11 @@ integration notes.
 The test command is `make ci`, which `.ci/run` calls. It runs the
 testbench, coverage and mutants through the sign-off command, the flow
 through global placement with its constraint, macro and supply gates, the
-equivalence check of that netlist, the early sign-off of the placed design,
-the floorplan and scan checks, the project's own checks, each with its
-failing case, and the 1 GHz grade and the compact derivative through
-placement side by side, each with its early sign-off and floorplan check,
-and ends with a line `ci: N passed, M failed`. A fresh clone of d00b284 printed `ci: 13 passed, 0 failed` in 15
+equivalence check of that netlist, the early sign-off of the placed design
+side by side with the 1 GHz grade and the compact derivative through
+placement, each with its early sign-off and floorplan check, the
+floorplan and scan checks, and the project's own checks, each with its
+failing case, and ends with a line `ci: N passed, M failed`. A fresh clone of d00b284 printed `ci: 13 passed, 0 failed` in 15
 minutes on six threads, and one of e4c6247 the same in 21 minutes (run
 r25).
 
