@@ -18,7 +18,9 @@ document gives the design behind it.
 The same database is released twice. A0 is the base stepping. A1 is a
 metal-only respin of A0 that carries two functional changes through spare
 cells, with every layer below V1 unchanged. A speed grade of the same RTL,
-outline and pins is closed at 1 GHz, as section 8 describes.
+outline and pins is closed at 1 GHz, as section 8 describes, and a compact
+derivative of the same RTL at 900 MHz in a die 12% smaller, as section 9
+describes.
 
 1. Names
 ========
