@@ -49,4 +49,5 @@ r27    5f97244     11       Routed, layout reports    n/a           n/a       n/
 r28    5f97244     11       Routed, full sign-off     +42.7         0         +7.9     0           0      10,038   Compact die with A0's flow, record only, r28
 r29    5f97244     11       Routed, flow timing       +0.6 (GRT)    0         +1.6     0           0      n/a      Compact recovery trials c2 to c10, r29
 r30    5f97244     11       Routed, full sign-off     +29.2         0         +6.0     0           0      9,864    Compact SIGNOFF PASS, 28 checks, r30
+r31    5f97244     11       Routed, full sign-off     +29.2         0         +6.0     0           0      9,864    Release 1.2, four levels PASS, r31
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================

@@ -158,6 +158,28 @@ growth and 224 um2 of spares at 52% with the macros and their pin channels
 (design specification, section 5.1). Later RTL changes need a reason from a
 report, a review or a failing test.
 
+## Release 1.2
+
+Release 1.2 is commit c3f8c78. It adds the compact derivative, built by
+`make DERIVATIVE=compact views` under `build/vtu_compact/views` with the
+same views as A0 and described in section 9 of the integration notes. A0,
+A1 and the 1 GHz grade are as in releases 1.0 and 1.1, and their record
+rows were not written again. Make signoff ran on a clean checkout of
+186f02b, whose build inputs are those of c3f8c78 (the commits between
+change documents, records, the picture's target and CI's order of steps).
+
+| Check | Result |
+| --- | --- |
+| `make signoff` from a clean checkout of 186f02b | SIGNOFF PASS for A0 (29 checks), A1 (30), the grade (29) and the derivative (29), each with its recorded figures; every layout byte for byte that of the builds signed off before; layers, scan, reset, floorplan, view and A1-net checks pass; the grade's view read-back fails on the one listed arc, so the target exits 2; 98 minutes (run r31) |
+| CI from a fresh clone of c3f8c78 | `ci: 12 passed, 0 failed`, 18 minutes (run r31) |
+| `signoff run --release`, compact derivative, on the r30 build | SIGNOFF PASS, 29 checks, release bars applied, 59 minutes beside the clean run and CI (run r31) |
+
+Closed in this release: the compact derivative in a die of 23,297.8 um2,
+signed off and through the release bars, with its plan reviewed, its area
+and hold buffers measured against A0's, and its views, integration notes
+and figures. Open: the grade's one model arc over the view tolerance, as
+in release 1.1. The known weaknesses of the status above stay listed.
+
 ## Release 1.1
 
 Release 1.1 is commit d00b284. It adds the 1 GHz grade, built by `make
@@ -206,9 +228,8 @@ equivalence check of that netlist, the early sign-off of the placed design
 side by side with the 1 GHz grade and the compact derivative through
 placement, each with its early sign-off and floorplan check, the
 floorplan and scan checks, and the project's own checks, each with its
-failing case, and ends with a line `ci: N passed, M failed`. A fresh clone of d00b284 printed `ci: 13 passed, 0 failed` in 15
-minutes on six threads, and one of e4c6247 the same in 21 minutes (run
-r25).
+failing case, and ends with a line `ci: N passed, M failed`. A fresh clone
+of c3f8c78 printed `ci: 12 passed, 0 failed` in 18 minutes (run r31).
 
 | Target | Result |
 | --- | --- |
