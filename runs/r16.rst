@@ -48,3 +48,8 @@ of port skew. With the tests of 6132df0 the mutants check caught 27 of 30 and
 The console summaries of the two sign-off runs and of the two release runs
 are in ``signoff/reports``. Nothing was waived, and ``signoff/pending`` was
 empty for all four.
+
+The release ships both steppings with their databases, netlists,
+abstracts, timing models per corner, parasitics, constraints and
+spare-cell maps, as ``make signoff`` builds them under ``build/vtu/views``
+and ``build/vtu_a1/views``. The integration notes describe them.

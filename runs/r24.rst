@@ -51,3 +51,37 @@ port skew.
 
 The view-check miss is the one of ``signoff/pending``, with the same
 figure as in r22.
+
+Release 1.1
+===========
+
+Release 1.1 is commit d00b284. It adds the 1 GHz grade, built by ``make
+GRADE=1ghz views`` under ``build/vtu_1ghz/views`` with the same views as
+A0 and A1, and described in section 8 of the integration notes. A0 and A1
+are as in release 1.0. The table gathers the release's checks, from this
+run and from the runs named.
+
+=============================================  =====  ==========================================
+Check                                          Run    Result
+=============================================  =====  ==========================================
+``make signoff``, clean checkout of 6b05a37    r24    SIGNOFF PASS for A0 (29 checks), A1 (30)
+                                                      and the grade (29), A0 and A1 with release
+                                                      1.0's figures. Layers, scan, reset,
+                                                      floorplan and abstract checks pass. The
+                                                      grade's view read-back fails on the one
+                                                      listed arc, so the target exits 2.
+                                                      75 minutes
+``make signoff``, clean checkout of b9f3542    r26    The same verdicts and figures, 132 minutes.
+                                                      The commit adds records and checks, with
+                                                      the same build inputs
+CI, fresh clone of d00b284                     r24    ``ci: 13 passed, 0 failed``, 15 minutes
+CI, fresh clone of e4c6247                     r25    ``ci: 13 passed, 0 failed``, 21 minutes
+``signoff run --release``, grade               r23    SIGNOFF PASS, 29 checks, release bars
+                                                      applied, 25 minutes
+``signoff run --release``, grade, r26 build    r26    SIGNOFF PASS, 29 checks, 35 minutes
+=============================================  =====  ==========================================
+
+Closed in this release: the 1 GHz grade in A0's outline and pins, signed
+off and through the release bars, with its plan reviewed and its views,
+integration notes and figures. Open: the grade's one model arc over the
+view tolerance, listed in ``signoff/pending``.

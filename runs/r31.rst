@@ -70,3 +70,39 @@ minutes.
 The console summaries of the derivative's sign-off and release runs are in
 ``signoff/reports``. Nothing was waived, and ``signoff/pending`` holds only
 the grade's row of release 1.1.
+
+Release 1.2
+===========
+
+Release 1.2 is commit c3f8c78. It adds the compact derivative, built by
+``make DERIVATIVE=compact views`` under ``build/vtu_compact/views`` with
+the same views as A0, and described in section 9 of the integration
+notes. A0, A1 and the 1 GHz grade are as in releases 1.0 and 1.1, and
+their record rows were not written again. The commits from 186f02b to
+c3f8c78 change documents, records, the picture's target and CI's order of
+steps, so the clean checkout of 186f02b has the build inputs of the
+release. The table gathers the release's checks.
+
+=============================================  =====  ==========================================
+Check                                          Run    Result
+=============================================  =====  ==========================================
+``make signoff``, clean checkout of 186f02b    r31    SIGNOFF PASS for A0 (29 checks), A1 (30),
+                                                      the grade (29) and the derivative (29),
+                                                      each with its recorded figures, and every
+                                                      layout byte for byte that of the builds
+                                                      signed off before. Layers, scan, reset,
+                                                      floorplan, view and A1-net checks pass.
+                                                      The grade's view read-back fails on the
+                                                      one listed arc, so the target exits 2.
+                                                      98 minutes
+CI, fresh clone of c3f8c78                     r31    ``ci: 12 passed, 0 failed``, 18 minutes
+``signoff run --release``, r30 build           r31    SIGNOFF PASS for the derivative, 29
+                                                      checks, release bars applied, 59 minutes
+                                                      beside the clean run and CI
+=============================================  =====  ==========================================
+
+Closed in this release: the compact derivative in a die of 23,297.8 um2,
+signed off and through the release bars, with its plan reviewed, its area
+and hold buffers measured against A0's, and its views, integration notes
+and figures. Open: the grade's one model arc over the view tolerance, as
+in release 1.1.
