@@ -27,11 +27,19 @@ export GRADE
 # same RTL, clocks and limits as A0 in a smaller die. Its settings stand in
 # flow/compact/, one file a stage, and each joins the key of its stage.
 DERIVATIVE ?=
+#
+# DERIVATIVE=lp builds the low-power version in build/vtu_lp: A0's function,
+# clocks, outline and pins, with the SRAM clocks gated (the RTL's own
+# copies of five files in rtl/lp/), and its settings in flow/lp/.
 ifeq ($(DERIVATIVE),compact)
 BUILD      ?= build/vtu_compact
 SIGNOFF_CONFIG := signoff/vtu_compact.toml
+else ifeq ($(DERIVATIVE),lp)
+BUILD      ?= build/vtu_lp
+SIGNOFF_CONFIG := signoff/vtu_lp.toml
+FILE_LIST  ?= rtl/lp/files.f
 else ifneq ($(DERIVATIVE),)
-$(error unknown DERIVATIVE '$(DERIVATIVE)': the derivatives are compact, or none for A0)
+$(error unknown DERIVATIVE '$(DERIVATIVE)': the derivatives are compact and lp, or none for A0)
 endif
 export DERIVATIVE
 variant = $(if $(DERIVATIVE),$(wildcard flow/$(DERIVATIVE)/$(1).mk))
@@ -353,8 +361,8 @@ picture:
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(DEF) PICTURE_FILE=$(basename $(DEF)).png \
 	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_init -exit flow/picture.tcl > $(basename $(DEF))_picture.log 2>&1
 
-# The floorplan of the final layout for the README: macro rows, pins by
-# interface and the standard-cell rows
+# The floorplan of the final layout, at one scale for every level: macro
+# rows, pins by interface and the standard-cell rows
 FLOORPLAN_DEF     ?= $(BUILD)/final/vtu.def
 FLOORPLAN_PICTURE ?= doc/floorplan$(if $(DERIVATIVE),_$(DERIVATIVE)).png
 floorplan-picture: gds

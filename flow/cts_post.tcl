@@ -54,6 +54,8 @@ proc leaf_parents {flops} {
 
 set index 0
 set relays 0
+set gates 0
+set ::sram_clock_inputs {}
 set parents_of {}
 foreach entry $::sram_clock_pins {
     lassign $entry iterm old_name
@@ -104,20 +106,33 @@ foreach entry $::sram_clock_pins {
         }
     }
 
-    set name sram_clkbuf_$index
-    set buffer [odb::dbInst_create $block $leaf_master $name]
-    set net [odb::dbNet_create $block sram_clknet_$index]
-    $net setSigType CLOCK
-    foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]} { $pin connect $input }
-        if {[$pin isOutputSignal]} { $pin connect $net }
+    # A gated SRAM keeps its gate, which takes the buffer's place. The gate
+    # drives the pin's wire itself, so it may be given a stronger drive
+    # (SRAM_CLOCK_GATE_MASTER).
+    if {[dict exists $::sram_clock_gates $index]} {
+        set buffer [dict get $::sram_clock_gates $index]
+        if {[info exists ::env(SRAM_CLOCK_GATE_MASTER)]} {
+            $buffer swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE_MASTER)]
+        }
+        [$buffer findITerm CLK] connect $input
+        lappend ::sram_clock_inputs [$buffer findITerm CLK]
+        incr gates
+    } else {
+        set buffer [odb::dbInst_create $block $leaf_master sram_clkbuf_$index]
+        set net [odb::dbNet_create $block sram_clknet_$index]
+        $net setSigType CLOCK
+        foreach pin [$buffer getITerms] {
+            if {[$pin isInputSignal]} { $pin connect $input }
+            if {[$pin isOutputSignal]} { $pin connect $net }
+        }
+        $iterm connect $net
+        lappend ::sram_clock_inputs [$buffer findITerm A]
     }
-    $iterm connect $net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     incr index
 }
-puts "CTS: $index SRAM clock pins on buffers of their own, with $relays relay buffers"
+puts "CTS: $index SRAM clock pins on buffers of their own or their gates ($gates), with $relays relay buffers"
 
 # ---------------------------------------------------------------------------
 # Spare flops
@@ -143,7 +158,7 @@ source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 # A buffer on a leaf parent puts its SRAM as much as 90 ps after the flops
 # that feed it, and every write input then takes hold buffers. With
-# SRAM_CLOCK_ALIGN set, each SRAM buffer is tried on its parent's net and on
+# SRAM_CLOCK_ALIGN set, each SRAM buffer or gate is tried on its parent's net and on
 # the two nets above it, and stays where its pin comes closest to the mean
 # arrival of the flops of its clock. The climb stops at a clock gate's
 # output, so the SRAM keeps its gated clock. On a higher net the buffer
@@ -158,8 +173,8 @@ if {[info exists ::env(SRAM_CLOCK_ALIGN)] && $::env(SRAM_CLOCK_ALIGN)} {
     set moved_up 0
     for {set index 0} {$index < [llength $::sram_clock_pins]} {incr index} {
         lassign [lindex $::sram_clock_pins $index] iterm old_name
-        set buffer [$block findInst sram_clkbuf_$index]
-        set input [$buffer findITerm A]
+        set input [lindex $::sram_clock_inputs $index]
+        set buffer [$input getInst]
         set target [mean_latency [lmap flop [dict get $::leaf_candidates $old_name] {$flop findITerm CLK}]]
 
         set candidates [list [$input getNet]]

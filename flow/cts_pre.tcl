@@ -20,7 +20,25 @@ set block [ord::get_db_block]
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the flops. Their clock pins come off here and go back onto the
 # register tree once it stands.
+#
+# A clock gate that drives SRAM clock pins alone stands in for the SRAM
+# clock buffer: the gate comes off its clock net instead of the pins, and
+# its own clock net gives the flops that the SRAM is kept level with.
+proc sram_clock_gate {net} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { set gate [$iterm getInst] }
+        } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+            return ""
+        }
+    }
+    return $gate
+}
+
 set ::sram_clock_pins {}
+set ::sram_clock_gates {}
+set gate_inputs {}
 set sram_nets {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -28,9 +46,20 @@ foreach inst [$block getInsts] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        lappend ::sram_clock_pins [list $iterm [$net getName]]
-        dict set sram_nets [$net getName] 1
-        $iterm disconnect
+        set gate [sram_clock_gate $net]
+        if {$gate eq ""} {
+            set name [$net getName]
+            $iterm disconnect
+        } elseif {[dict exists $gate_inputs [$gate getName]]} {
+            error "clock gate [$gate getName] drives more than one SRAM clock pin"
+        } else {
+            set name [[[$gate findITerm CLK] getNet] getName]
+            dict set gate_inputs [$gate getName] $name
+            [$gate findITerm CLK] disconnect
+            dict set ::sram_clock_gates [llength $::sram_clock_pins] $gate
+        }
+        lappend ::sram_clock_pins [list $iterm $name]
+        dict set sram_nets $name 1
     }
 }
 
@@ -45,7 +74,7 @@ foreach inst [$block getInsts] {
     set name [[$clock getNet] getName]
     if {[dict exists $sram_nets $name]} { dict lappend ::leaf_candidates $name $inst }
 }
-puts "CTS: [llength $::sram_clock_pins] SRAM clock pins held back from the tree"
+puts "CTS: [llength $::sram_clock_pins] SRAM clock pins held back from the tree, [dict size $::sram_clock_gates] of them behind gates"
 
 # ---------------------------------------------------------------------------
 # Spare flops
