@@ -42,18 +42,29 @@ repair_timing -hold -setup_margin 0 -hold_margin $routed_hold_margin -verbose
 set_dont_use $::env(DELAY_CELLS)
 detailed_placement
 
+# A net that the repair changed can reach here without its wires already,
+# so the count takes every changed or new net, with or without them.
 set changed 0
+set added 0
+set unwired 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] eq [net_state $net]} {
+        continue
+    } else {
+        incr changed
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr changed
+    } else {
+        incr unwired
     }
 }
-puts "Hold repair on routed wires: $changed nets to route again"
+puts "Hold repair on routed wires: [expr {$changed + $added}] nets to route again ($changed changed, $added new), $unwired of them already without wires"
 global_route -end_incremental
 
 # ---------------------------------------------------------------------------
