@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# reports.mk    Area and hold-buffer reports of the final layout
+# reports.mk    Area, hold, SRAM-gate and power reports of the final layout
 # ---------------------------------------------------------------------------
 
 # The build's results folder is taken now, before the layout folder of
@@ -12,12 +12,12 @@ REPORT_SPEF    ?= $(abspath $(VIEWS))
 REPORTS_DIR    ?= $(abspath $(BUILD))/reports
 HOLD_CORNERS   ?= fast slow
 
-.PHONY: area-report hold-classes
+.PHONY: area-report hold-classes sram-gates power-origin power-origin-case peak-supply
 
 # The flow's run step keeps its log under the layout folder, so these
 # sessions get a layout folder of their own in REPORTS_DIR, and the build
 # they read is left as it is.
-area-report hold-classes: LAYOUT_DIR = $(REPORTS_DIR)/layout
+area-report hold-classes sram-gates peak-supply: LAYOUT_DIR = $(REPORTS_DIR)/layout
 
 # Stage databases and their labels, in flow order
 AREA_STAGE_LIST = floorplan:2_1_floorplan global-placement:3_3_place_gp placement-repair:3_4_place_resized \
@@ -41,3 +41,37 @@ hold-classes:
 		HOLD_SPEF=$(REPORT_SPEF)/vtu_$(corner).spef HOLD_REPORT=$(REPORTS_DIR)/hold_classes_$(corner).txt \
 		$(call layout_script,flow/hold_classes.tcl,hold_classes_$(corner)) > /dev/null$(newline))
 	cat $(foreach corner,$(HOLD_CORNERS),$(REPORTS_DIR)/hold_classes_$(corner).txt)
+
+# SRAM enables and clock gates: setup at the slow corner, hold at the fast
+# one, each in a session of its own
+sram-gates:
+	mkdir -p $(REPORTS_DIR)
+	$(foreach corner,slow fast,GATES_CORNER=$(corner) GATES_ODB=$(REPORT_ODB) \
+		GATES_SPEF=$(REPORT_SPEF)/vtu_$(corner).spef GATES_REPORT=$(REPORTS_DIR)/sram_gates_$(corner).txt \
+		$(call layout_script,flow/sram_gates.tcl,sram_gates_$(corner)) > /dev/null$(newline))
+	cat $(foreach corner,slow fast,$(REPORTS_DIR)/sram_gates_$(corner).txt)
+
+# Workload power by origin and unit, from a sign-off run of this level
+POWER_RUN ?= build/signoff/$(notdir $(SIGNOFF_CONFIG:.toml=))
+power-origin:
+	mkdir -p $(REPORTS_DIR)
+	python3 scripts/power_origin.py $(POWER_RUN) --limits $(SIGNOFF_CONFIG:.toml=.limits.toml) \
+		--lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(REPORTS_DIR)/power_origin.txt
+
+# An instance table with a value that is not a number must fail.
+power-origin-case:
+	@mkdir -p $(BUILD)
+	@$(call expect_failure,python3 scripts/power_origin.py tests/cases/power_origin_unparsed \
+		--limits signoff/vtu.limits.toml --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM,\
+		$(BUILD)/power_origin_case.log,not a number)
+
+# Power and static drop per rail at the workload and with every SRAM
+# clocked in every cycle, from the activity of this level's sign-off run,
+# on the slow view's parasitics
+peak-supply:
+	mkdir -p $(REPORTS_DIR)
+	$(foreach case,workload:0 peak:1,SUPPLY_PEAK=$(word 2,$(subst :, ,$(case))) SUPPLY_ODB=$(REPORT_ODB) \
+		SUPPLY_SPEF=$(REPORT_SPEF)/vtu_slow.spef SUPPLY_ACTIVITY=$(abspath $(POWER_RUN))/activity/activity.tcl \
+		SUPPLY_REPORT=$(REPORTS_DIR)/supply_$(word 1,$(subst :, ,$(case))).txt \
+		$(call layout_script,flow/peak_supply.tcl,supply_$(word 1,$(subst :, ,$(case)))) > /dev/null$(newline))
+	cat $(REPORTS_DIR)/supply_workload.txt $(REPORTS_DIR)/supply_peak.txt
