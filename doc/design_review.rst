@@ -269,11 +269,43 @@ D3     The scan and register buffers were put in with   Medium    Partly accepte
                                                                   allowance in the integration notes
 D4     The gains are overstated: the 128x64 inputs      Low       Fixed in the plan. Gains are counted per end,     Hold classes of the final layout against
        ask 55 ps of hold beyond the derate and 63 ps              the SRAM item covers only the ends with 47 ps     r27 (``make hold-classes``); area report
-       with the uncertainty, so aligned clocks free              or more beyond the macros' hold time, and the     (``make area-report``)
+       with the uncertainty, so aligned clocks free               or more beyond the macros' hold time, and the     (``make area-report``)
        only long paths; LVT buffers have RVT's                    LVT item gains count and insertion, not cell
-       footprints; 10,031.6 - 300 um2 is 66.0%, not 67%           size. The routed fill is given as a range
+       footprints; 10,031.6 - 300 um2 is 66.0%,                   size. The routed fill is given as a range
+       not 67%
 D5     The IR-drop figure is not derived: the           Low       Fixed in the plan. The drop is derived from       Sign-off ``ir`` per rail
        cells' current density rises 21% and each M8               A0's 2.06% (r16), the cells' 21% and the 9 M8
        strap carries up to 8% more, and A0's drop is              straps a rail where A0's VSS had 10, to 2.1% to
        not given                                                  2.3%
+=====  ===============================================  ========  ================================================  ==========================================
+
+7. Review of the low-power version plan
+=======================================
+
+The plan of the low-power version (design specification, section 10) was
+reviewed by a reader who had only the requirements, the version's request
+and the plan, and who ran nothing. The reader recomputed the power budget
+(2.421 mW a clock pin, 2.77 mW left on the gated pins, 43.4 mW in all),
+the peak and the stand-in's 30.5 mW, and found them right. The gated
+clock's function, with each gate's enable equal to its port's enable, and
+the scan plan were found sound. The three findings are listed below.
+
+=====  ===============================================  ========  ================================================  ==========================================
+Id     Failing case                                     Severity  Fix                                               Cover
+=====  ===============================================  ========  ================================================  ==========================================
+L1     A gated pin up to 35 ps before its flops takes   Medium    Fixed in the plan. The climb aims at the flops'   Sign-off setup at SS on every macro
+       that much setup from the paths into the macro:             mean arrival and accepts a pin late rather than   input; SRAM input hold buffers in the
+       A0's queue write data keeps about 58 ps at SS              early; the setup of each macro input and its      hold classes of the final layout
+       with a pin 35 to 47 ps late, so a pin 35 ps                hold buffers are read on the routed layout
+       early leaves -12 to -24 ps
+L2     The enable margin is quoted at the macro pin     Medium    Fixed in the plan. The margin is judged at each   Sign-off gating setup and hold at SS and
+       (241.7 ps on A0), but the gate's clock comes up            gate's enable by the clock-gating check on the    FF; ``make sram-gates`` on the final
+       to about 200 ps earlier and its setup and a new            version's layout. A late fill enable would open   layout, gate by gate
+       wire come on top, which leaves as little as                all four ways' gates of the bank on any fill
+       40 ps
+L3     The hold repair after global routing is left     Medium    Fixed. The version keeps A0's three hold          Sign-off hold at FF and SS; hold classes
+       out, as in the compact derivative, although the            repairs with their margins; the item saved        of the final layout
+       repair margins must stay; the chip's flat                  under 0.1 mW
+       timing reads hold 4 to 6 ps worse than the
+       block alone
 =====  ===============================================  ========  ================================================  ==========================================

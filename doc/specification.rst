@@ -20,7 +20,8 @@ metal-only respin of A0 that carries two functional changes through spare
 cells, with every layer below V1 unchanged. A speed grade of the same RTL,
 outline and pins is closed at 1 GHz, as section 8 describes, and a compact
 derivative of the same RTL at 900 MHz in a die 12% smaller, as section 9
-describes.
+describes. A low-power version of A0's function, outline and pins gates
+the SRAM clocks, as section 10 describes.
 
 1. Names
 ========
@@ -691,3 +692,176 @@ The derivative carries A0's spares at the same share and pitch, the
 dormant trim logic and the reserved control bits, and the nets that A1
 changes must keep at least 150 ps of setup slack at SS on its routed
 layout, as in section 7.3.
+
+10. The low-power version
+=========================
+
+The low-power version ``vtu_lp`` has A0's function cycle for cycle, A0's
+clocks, limits, outline (the die of section 5.1) and pins, so that it takes
+A0's place in the core's tile. Its power in mode ``func`` at SS, with the
+activity of the testbench's workload run, must be at most 55 mW, where A0
+draws 98.7 mW. Its RTL is A0's but for five files in ``rtl/lp/``, which
+carry the SRAM clock gates of section 10.2. It builds in a folder of its own
+(``make DERIVATIVE=lp``), and its settings stand in ``flow/lp/``, one file a
+stage.
+
+10.1 Where A0's power goes
+--------------------------
+
+Run r32 takes the workload power of A0's released layout apart, from the
+sign-off command's power table of each instance and the activity of each
+pin. The macro models charge 1.345 pJ at each rising and each falling edge
+of each clock pin, whatever the enables, which is 2.42 mW a pin at
+900 MHz. There are 24 such pins: one on each of the sixteen 128x64 macros
+and a read and a write clock on each of the four 32x46 macros.
+
+====================  =======  =====
+Origin                mW       Share
+====================  =======  =====
+Macro clock pins      58.11    58.8%
+Macro other pins      0.02     0.0%
+Macro leakage         2.58     2.6%
+Macro fixed power     27.20    27.5%
+Clock tree            3.43     3.5%
+Registers             5.57     5.6%
+Spare cells           0.11     0.1%
+Other logic           1.49     1.5%
+Cell leakage          0.23     0.2%
+Total                 98.75
+====================  =======  =====
+
+The fixed macro power is the specification's 1.5 mW a 128x64 macro and
+0.8 mW a 32x46 macro. Of the 10.8 mW in standard cells, the registers
+(clock pins and state) take half and the tree a third.
+
+The macro ports are seldom enabled. The page TLB is read only on a range
+miss and written only on a fill, and the queue writes and reads each
+descriptor once. The enabled shares of the workload run are given below.
+
+==========================  ============  ==============
+Port                        Enabled       Clock power
+==========================  ============  ==============
+Page-TLB tag and data, 16   5.27% to      2.42 mW each
+                            5.28%
+Queue read clock, 4         3.77%         2.42 mW each
+Queue write clock, 4        3.77%         2.42 mW each
+==========================  ============  ==============
+
+The workload runs no flush walk, so the tag macros are enabled exactly as
+their data macros are.
+
+10.2 SRAM clock gates
+---------------------
+
+Each macro clock pin gets a clock gate of its own, inside the macro's
+wrapper, behind the block's clock-gate wrapper. Its enable is the port's
+own enable: ``ce`` of a 128x64 macro, ``ren`` for the read clock and
+``wen`` for the write clock of a 32x46 macro. A macro then sees a clock
+edge exactly in the cycles in which it is enabled, and the model's
+behaviour is unchanged, since a macro with its enable low keeps its
+contents and its read data. The gates add 24 cells, and no register or
+cycle.
+
+A gate's enable must settle before the clock reaches the gate, which is
+earlier than the macro's pin by the gate's own delay and its wire, and the
+gate's own setup time comes on top. On A0's layout (r32) the enables reach
+the macro pins with at least 241.7 ps of setup slack at SS. The worst
+starts at the walker's fill register and runs through the victim select
+into the tag macro's enable. The page TLB's lookup enable follows the
+range-TLB miss, whose hit is registered (the specification's known
+one-cycle path of the range TLB), so it comes a few gates after registers,
+with 485.3 ps to spare at the tag macros. The gate's clock can arrive up to
+about 200 ps before A0's macro pin, so the margin is judged at the gate's
+own enable, by the clock-gating setup check on the version's layout
+(``make sram-gates``), not at the macro pin.
+
+Where an enable comes late, a wider condition of earlier registers stands
+in, and the macro's own enable still selects the cycle. For the fill, any
+fill of the bank opens all four ways' gates in place of the victim's, which
+costs little since fills are rare (under 0.2% of a bank's cycles). For a lookup, the
+range stage's valid register would stand in. It is high in 84.2% of the
+workload's cycles, against 5.3% for the misses, and would cost about
+16 x 2.42 mW x 0.79 = 30.5 mW, so that it would break the limit.
+
+10.3 Gated SRAM branches of the tree
+------------------------------------
+
+Each gate takes the place of the SRAM clock buffer of section 9.6. Before
+the tree is built its clock pin comes off the clock net, and the flops on
+that net are those whose arrival its macro is to meet. Once the tree
+stands, the gate goes onto the nearest leaf parent of those flops and is
+tried on the two nets above it, and it stays where the macro's clock pin
+arrives closest to the flops' mean arrival. It stands beside the driver of
+that net and drives the wire to the pin itself, so it is an ICGx4 of the
+tree's LVT threshold in place of the wrapper's ICGx1. The gate and its
+wire add 60 ps to 120 ps between the tree net and the pin, against about
+40 ps for a leaf buffer at the pin, and the climb takes that back. A0's
+SRAMs were 35 ps to 47 ps after their flops and took 591 hold buffers
+(run r27). A pin before its flops takes setup from the paths into the
+macro: A0's queue write data has about 58 ps of setup to spare at SS, and
+its later pin gave part of it. The climb therefore aims at the flops' mean
+and accepts a pin late rather than early, and the setup of every macro
+input and the hold buffers on them are read on the routed layout. The
+tree itself is the compact derivative's (section 9.6), with LVT buffers.
+
+10.4 Scan
+---------
+
+The gates' test enable is ``scan_en``, as for the block's other gates.
+During shift every gate is open, so the macros see each shift clock as in
+A0. They hold no scan flop, and their outputs reach the chains only in
+capture. In capture, with ``scan_en`` low, each gate follows its port's
+enable, which is then driven by the scanned state. The chains are A0's
+(section 7.1).
+
+10.5 Peak power
+---------------
+
+The chip grid must carry the version's peak as well as its workload
+figure. With every macro enabled in every cycle, every gate is open and
+each clock pin draws its 2.42 mW, so the macros draw what they draw in
+A0, 87.9 mW, and the standard cells draw A0's 10.8 mW or somewhat more,
+since all lookups then run. The peak is therefore about A0's workload
+power, 99 mW, with A0's static drop of about 2.1% on each rail (run r32),
+on the same grid and macro places. The version's own figures at the peak
+come from its layout, with every macro clock pin at the clock's activity.
+
+10.6 Standard cells
+-------------------
+
+The standard cells draw 10.8 mW in A0, 11% of the whole and about a fifth
+of the version's budget. The macro gates alone are expected to bring the
+version to 98.75 - 58.11 x 0.95 = 43.5 mW, 11.5 mW under the limit, so no
+item is added for the registers or the logic: a further register gate
+would save at most a part of 5.6 mW and change RTL that the gates do not
+need. The derivative's tree carries over (section 9.6), since it takes
+clock buffers out without a change of RTL. Its hold measure, which leaves
+out the hold repair after global routing, does not: it saves well under
+0.1 mW, and A0's three hold repairs, each with its margin, stay.
+
+10.7 Recovery items
+-------------------
+
+Recovery removes causes, never margins. The 8 ps hold uncertainty, the
+ports' minimum delays of 0, A0's hold repairs after the tree, after global
+routing and on the extracted wires with their margins, and the spares stay
+as in A0. The items are given below.
+
+======================================  ==========================================  ===========================
+Item                                    Cause removed (r32)                         Expected gain
+======================================  ==========================================  ===========================
+Clock gate on each macro clock pin      Clock-pin energy at every edge, with ports  About 55 mW, 95% of the
+                                        enabled in 3.8% to 5.3% of the cycles       58.1 mW of macro clock pins
+LVT clock tree                          Insertion delay and clock buffers           A part of the 3.4 mW of the
+                                                                                    tree
+Gate at the tree net that meets the     Macro clocks after their flops              Hold buffers on the SRAM
+flops' mean arrival                                                                 inputs
+======================================  ==========================================  ===========================
+
+10.8 A1 provisions
+------------------
+
+The version carries A0's spares at the same share and pitch, the dormant
+trim logic and the reserved control bits, and the nets that A1 changes
+must keep at least 150 ps of setup slack at SS on its routed layout, as in
+section 7.3. No respin of the version is part of the release.
