@@ -223,10 +223,10 @@ clean:
 
 # Every level from the RTL to GDS, then each level signed off in a run of
 # its own, then the project's own checks on the final netlists and GDS.
-# The builds run in two streams of THREADS each (A0 and A1; the grade and
-# the derivative), and the four sign-off runs side by side with
-# SIGNOFF_RUN_JOBS each. Every step runs; the target fails if any of them
-# failed.
+# The builds run in two streams of THREADS each (A0, A1 and the low-power
+# version; the grade and the compact derivative), and the five sign-off
+# runs side by side with SIGNOFF_RUN_JOBS each. Every step runs; the target
+# fails if any of them failed.
 FINAL_NETLIST    = $(RESULTS)/6_final.v
 A1_FINAL_NETLIST = build/vtu_a1/layout/results/asap7/vtu/base/6_final.v
 
@@ -238,14 +238,19 @@ COMPACT_BUILD    = build/vtu_compact
 COMPACT_NETLIST  = $(COMPACT_BUILD)/layout/results/asap7/vtu/base/6_final.v
 COMPACT_MAKE     = $(MAKE) --no-print-directory DERIVATIVE=compact CHECKS_DIR=$(COMPACT_BUILD)/checks
 
-SIGNOFF_LEVELS   = vtu vtu_a1 vtu_1ghz vtu_compact
-SIGNOFF_RUN_JOBS ?= 4
+LP_BUILD         = build/vtu_lp
+LP_NETLIST       = $(LP_BUILD)/layout/results/asap7/vtu/base/6_final.v
+LP_MAKE          = $(MAKE) --no-print-directory DERIVATIVE=lp CHECKS_DIR=$(LP_BUILD)/checks
+
+SIGNOFF_LEVELS   = vtu vtu_a1 vtu_1ghz vtu_compact vtu_lp
+SIGNOFF_RUN_JOBS ?= 3
 SIGNOFF_LOGS     = build/signoff-logs
 
 .PHONY: signoff-build-a0 signoff-build-others
 
 signoff-build-a0: gds views
 	$(MAKE) --no-print-directory a1-synth a1-eco a1-gds a1-views
+	$(LP_MAKE) gds views
 
 signoff-build-others:
 	$(GRADE_MAKE) grade-design gds views
@@ -292,6 +297,16 @@ signoff:
 	$(COMPACT_MAKE) check-floorplan || status=1; \
 	$(COMPACT_MAKE) check-views VIEWS=$(COMPACT_BUILD)/views || status=1; \
 	$(COMPACT_MAKE) a1-slack || status=1; \
+	$(LP_MAKE) check-scan NETLIST=$(LP_NETLIST) || status=1; \
+	$(LP_MAKE) check-xprop NETLIST=$(LP_NETLIST) || status=1; \
+	$(LP_MAKE) check-floorplan || status=1; \
+	$(LP_MAKE) check-views VIEWS=$(LP_BUILD)/views || status=1; \
+	$(LP_MAKE) check-views-grade A0_VIEWS=$(VIEWS) GRADE_VIEWS=$(LP_BUILD)/views VIEWS_LABEL=LP || status=1; \
+	$(LP_MAKE) a1-slack || status=1; \
+	$(MAKE) --no-print-directory power-origin || status=1; \
+	$(LP_MAKE) power-origin || status=1; \
+	$(LP_MAKE) sram-gates || status=1; \
+	$(LP_MAKE) peak-supply || status=1; \
 	exit $$status
 
 # The speed grade's design description: design.json with its clock periods

@@ -29,16 +29,19 @@ signoff-function:
 # them, and any failure fails the whole.
 CI_STEPS = signoff-function ci-flow check-equivalence early-levels check-floorplan check-cases \
            check-xprop check-xprop-bad check-scan-placed check-scan-broken check-layers-bad \
-           supply-report-case
+           supply-report-case power-origin-case
 
-# The early sign-off of A0's placed design, and the 1 GHz grade and the
-# compact derivative through placement with their early sign-off and
-# floorplan checks, side by side
+# The early sign-off of A0's placed design, and the 1 GHz grade, the
+# compact derivative and the low-power version through placement with
+# their early sign-off and floorplan checks, side by side
 grade-early:
 	$(MAKE) --no-print-directory GRADE=1ghz grade-design early check-floorplan
 
 compact-early:
 	$(MAKE) --no-print-directory DERIVATIVE=compact early check-floorplan
+
+lp-early:
+	$(MAKE) --no-print-directory DERIVATIVE=lp early check-floorplan
 
 early-levels: place
 	mkdir -p $(CI_DIR)
@@ -46,8 +49,9 @@ early-levels: place
 	$(call in_background,$(CI_DIR),a0-early,$(MAKE) --no-print-directory early) \
 	$(call in_background,$(CI_DIR),grade-early,$(MAKE) --no-print-directory grade-early) \
 	$(call in_background,$(CI_DIR),compact-early,$(MAKE) --no-print-directory compact-early) \
+	$(call in_background,$(CI_DIR),lp-early,$(MAKE) --no-print-directory lp-early) \
 	wait; \
-	$(call background_status,$(CI_DIR),a0-early grade-early compact-early); \
+	$(call background_status,$(CI_DIR),a0-early grade-early compact-early lp-early); \
 	exit $$status
 
 check-scan-placed: place

@@ -188,13 +188,15 @@ check-views-a1:
 	@$(need_layout)
 	$(call views_compare,$(A0_VIEWS),$(A1_VIEWS),$(VIEWS_A1_WORK))
 
-# The speed grade's abstract against A0's: the same size, pins and
-# obstructions, so that either fits the same place in the chip
-VIEWS_GRADE_WORK ?= $(CHECKS_DIR)/views-1ghz
+# The speed grade's or the low-power version's abstract against A0's: the
+# same size, pins and obstructions, so that either fits the same place in
+# the chip
+VIEWS_LABEL      ?= 1GHz
+VIEWS_GRADE_WORK ?= $(CHECKS_DIR)/views-$(VIEWS_LABEL)
 check-views-grade:
 	@test -n "$(A0_VIEWS)" -a -n "$(GRADE_VIEWS)" || { echo "check-views-grade: give A0_VIEWS=DIR GRADE_VIEWS=DIR"; exit 1; }
 	@$(need_layout)
-	$(call views_compare,$(A0_VIEWS),$(GRADE_VIEWS),$(VIEWS_GRADE_WORK),--label 1GHz --abstract-only)
+	$(call views_compare,$(A0_VIEWS),$(GRADE_VIEWS),$(VIEWS_GRADE_WORK),--label $(VIEWS_LABEL) --abstract-only)
 
 # A copy of good views with a west pin moved east in the LEF, one setup arc
 # of the slow model 50 ps later (45 to 55 ps against the netlist, whose
