@@ -106,16 +106,27 @@ foreach entry $::sram_clock_pins {
         }
     }
 
-    # A gated SRAM keeps its gate, which takes the buffer's place. The gate
-    # drives the pin's wire itself, so it may be given a stronger drive
+    # A gated SRAM keeps its gate beside its pin, and the SRAM clock buffer
+    # goes in front of the gate. The tree then carries only the buffer's
+    # input, as for an ungated SRAM, and the gate's enable stays local. The
+    # gate drives the pin, so it may be given a stronger drive
     # (SRAM_CLOCK_GATE_MASTER).
     if {[dict exists $::sram_clock_gates $index]} {
-        set buffer [dict get $::sram_clock_gates $index]
+        set gate [dict get $::sram_clock_gates $index]
         if {[info exists ::env(SRAM_CLOCK_GATE_MASTER)]} {
-            $buffer swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE_MASTER)]
+            $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE_MASTER)]
         }
-        [$buffer findITerm CLK] connect $input
-        lappend ::sram_clock_inputs [$buffer findITerm CLK]
+        set buffer [odb::dbInst_create $block $leaf_master sram_clkbuf_$index]
+        set net [odb::dbNet_create $block sram_clknet_$index]
+        $net setSigType CLOCK
+        foreach pin [$buffer getITerms] {
+            if {[$pin isInputSignal]} { $pin connect $input }
+            if {[$pin isOutputSignal]} { $pin connect $net }
+        }
+        [$gate findITerm CLK] connect $net
+        $gate setLocation $pin_x $pin_y
+        $gate setPlacementStatus PLACED
+        lappend ::sram_clock_inputs [$buffer findITerm A]
         incr gates
     } else {
         set buffer [odb::dbInst_create $block $leaf_master sram_clkbuf_$index]
@@ -158,8 +169,9 @@ source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 # A buffer on a leaf parent puts its SRAM as much as 90 ps after the flops
 # that feed it, and every write input then takes hold buffers. With
-# SRAM_CLOCK_ALIGN set, each SRAM buffer or gate is tried on its parent's net and on
-# the two nets above it, and stays where its pin comes closest to the mean
+# SRAM_CLOCK_ALIGN set, each SRAM buffer is tried on its parent's
+# net and on the nets above it, two by default (SRAM_CLOCK_CLIMB), and
+# stays where its pin comes closest to the mean
 # arrival of the flops of its clock. The climb stops at a clock gate's
 # output, so the SRAM keeps its gated clock. On a higher net the buffer
 # stands beside that net's driver and drives the wire to the pin itself;
@@ -170,6 +182,7 @@ proc clock_buffer {inst} {
 }
 
 if {[info exists ::env(SRAM_CLOCK_ALIGN)] && $::env(SRAM_CLOCK_ALIGN)} {
+    set climb [expr {[info exists ::env(SRAM_CLOCK_CLIMB)] ? $::env(SRAM_CLOCK_CLIMB) : 2}]
     set moved_up 0
     for {set index 0} {$index < [llength $::sram_clock_pins]} {incr index} {
         lassign [lindex $::sram_clock_pins $index] iterm old_name
@@ -179,7 +192,7 @@ if {[info exists ::env(SRAM_CLOCK_ALIGN)] && $::env(SRAM_CLOCK_ALIGN)} {
 
         set candidates [list [$input getNet]]
         set net [$input getNet]
-        for {set level 0} {$level < 2} {incr level} {
+        for {set level 0} {$level < $climb} {incr level} {
             set driver [driver_of $net]
             if {$driver eq "" || ![clock_buffer [$driver getInst]]} break
             set net [[[$driver getInst] findITerm A] getNet]

@@ -51,10 +51,18 @@ foreach macro [get_cells -filter "ref_name =~ fake*" *] {
         set enable_slack [slack_to [get_pins "$name/$enable"] $delay $corner]
         set pin_arrival [get_property $clock_pin arrival_max_rise]
 
-        # The cell that drives the macro's clock pin: a gate, or a buffer
-        set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
-        set cell [get_cells -of_objects $driver]
-        set master [get_property $cell ref_name]
+        # The gate in front of the macro's clock pin, through the buffers
+        # between them, or else the buffer that drives it
+        set pin $clock_pin
+        for {set depth 0} {$depth < 4} {incr depth} {
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {![string match BUF* $master]} break
+            if {$depth == 0} { set buffer_master $master }
+            set pin [get_pins "[get_full_name $cell]/A"]
+        }
+        if {![string match ICG* $master]} { set master $buffer_master }
         if {[string match ICG* $master]} {
             set gate_slack [format %9.1f [slack_to [get_pins "[get_full_name $cell]/ENA"] $delay $corner]]
             set gate_arrival [format %8.1f [get_property [get_pins "[get_full_name $cell]/CLK"] arrival_max_rise]]
