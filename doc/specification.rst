@@ -786,17 +786,28 @@ workload's cycles, against 5.3% for the misses, and would cost about
 10.3 Gated SRAM branches of the tree
 ------------------------------------
 
-Each gate takes the place of the SRAM clock buffer of section 9.6. Before
-the tree is built its clock pin comes off the clock net, and the flops on
-that net are those whose arrival its macro is to meet. Once the tree
-stands, the gate goes onto the nearest leaf parent of those flops and is
-tried on the two nets above it, and it stays where the macro's clock pin
-arrives closest to the flops' mean arrival. It stands beside the driver of
-that net and drives the wire to the pin itself, so it is an ICGx4 of the
-tree's LVT threshold in place of the wrapper's ICGx1. The gate and its
-wire add 60 ps to 120 ps between the tree net and the pin, against about
-40 ps for a leaf buffer at the pin, and the climb takes that back. A0's
-SRAMs were 35 ps to 47 ps after their flops and took 591 hold buffers
+Each gate stands beside its macro's clock pin, behind an SRAM clock buffer
+of its own, and the buffer is placed as in section 9.6. Before the tree is
+built the gate's clock pin comes off the clock net, and the flops on that
+net are those whose arrival its macro is to meet. Once the tree stands, the
+buffer goes onto the nearest leaf parent of those flops and is tried on
+the nets above it, up to three for this version, and it stays where the
+macro's clock pin arrives closest to the flops' mean arrival. On a higher
+net it stands beside that net's driver and drives the wire to the gate.
+The tree nets then carry only the buffers' inputs, as for ungated SRAMs,
+and each gate's enable stays beside its macro. The gate drives the macro's
+clock pin, so it is an ICGx4 of the tree's LVT threshold in place of the
+wrapper's ICGx1, and it adds about 25 ps at SS to the buffer's delay, which
+the third net of climb takes back.
+
+Two other places were tried on the way (run r33). A gate on the tree net
+that drove the whole wire to its pin gave the queue macros up to 139 ps of
+clock slew at TT. A gate on the tree net with a buffer at the pin loaded
+the upper tree nets with sixteen gate clock pins, and the west input
+register then came 59 ps to 67 ps after the mean, past the port skew
+window.
+
+A0's SRAMs were 35 ps to 47 ps after their flops and took 591 hold buffers
 (run r27). A pin before its flops takes setup from the paths into the
 macro: A0's queue write data has about 58 ps of setup to spare at SS, and
 its later pin gave part of it. The climb therefore aims at the flops' mean
@@ -854,8 +865,8 @@ Clock gate on each macro clock pin      Clock-pin energy at every edge, with por
                                         enabled in 3.8% to 5.3% of the cycles       58.1 mW of macro clock pins
 LVT clock tree                          Insertion delay and clock buffers           A part of the 3.4 mW of the
                                                                                     tree
-Gate at the tree net that meets the     Macro clocks after their flops              Hold buffers on the SRAM
-flops' mean arrival                                                                 inputs
+Gate's buffer on the tree net that      Macro clocks after their flops              Hold buffers on the SRAM
+meets the flops' mean arrival                                                       inputs
 ======================================  ==========================================  ===========================
 
 10.8 A1 provisions
