@@ -705,6 +705,13 @@ carry the SRAM clock gates of section 10.2. It builds in a folder of its own
 (``make DERIVATIVE=lp``), and its settings stand in ``flow/lp/``, one file a
 stage.
 
+The die, the macro rows, the channels and the grid are A0's, and each pin
+is placed where A0's layout has it, as for the 1 GHz grade, so that the
+abstract is A0's. Synthesis gives this RTL 55,115 cells where it gives A0's
+52,876, since it keeps another of its builds for it, and they fill A0's
+frozen core to 52.7% at the floorplan (run r33), against A0's 51.7%. The
+floorplan check holds the placed design to that figure.
+
 10.1 Where A0's power goes
 --------------------------
 
