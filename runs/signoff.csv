@@ -71,3 +71,21 @@ vtu_compact,setup_slack_ns,0.029243
 vtu_compact,synth_cells,52856
 vtu_compact,timed_endpoints,54596
 vtu_compact,wire_length_um,535139
+vtu_lp,bench_cycles,9933
+vtu_lp,bench_page_hit_latency,15
+vtu_lp,bench_range_hit_latency,12
+vtu_lp,bench_strided_extra_cycles,0
+vtu_lp,bench_unit_extra_cycles,0
+vtu_lp,cell_area_um2,10106.9
+vtu_lp,core_area_um2,25711
+vtu_lp,die_area_um2,26481.9
+vtu_lp,excepted_endpoints,64
+vtu_lp,exceptions,6
+vtu_lp,hold_slack_ns,0.006134
+vtu_lp,max_delays_ns,0.5
+vtu_lp,period_ns,1.111
+vtu_lp,power_mw,43.0617
+vtu_lp,setup_slack_ns,0.041534
+vtu_lp,synth_cells,55095
+vtu_lp,timed_endpoints,54752
+vtu_lp,wire_length_um,558234
