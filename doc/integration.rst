@@ -16,13 +16,15 @@ specification.
 1. Hand-off views
 =================
 
-Both steppings, A0 and A1, the 1 GHz speed grade and the compact
-derivative are delivered with the views below. They are built by ``make
-views`` (A0), ``make a1-views`` (A1), ``make GRADE=1ghz views`` (the
-grade) and ``make DERIVATIVE=compact views`` (the derivative) under
-``build/vtu/views``, ``build/vtu_a1/views``, ``build/vtu_1ghz/views`` and
-``build/vtu_compact/views``. Sections 8 and 9 give what differs for the
-grade and the derivative.
+Both steppings, A0 and A1, the 1 GHz speed grade, the compact derivative
+and the low-power version are delivered with the views below. They are
+built by ``make views`` (A0), ``make a1-views`` (A1), ``make GRADE=1ghz
+views`` (the grade), ``make DERIVATIVE=compact views`` (the derivative) and
+``make DERIVATIVE=lp views`` (the low-power version) under
+``build/vtu/views``, ``build/vtu_a1/views``, ``build/vtu_1ghz/views``,
+``build/vtu_compact/views`` and ``build/vtu_lp/views``. Sections 8 to 10
+give what differs for the grade, the derivative and the low-power
+version.
 
 ====================  ==============================================================
 View                  Content
@@ -579,3 +581,129 @@ in the r30 sign-off run, against +5.4 ps for A0 and +9.1 ps for the grade.
 The chip's flat timing reads hold inside a block 4 to 6 ps worse than the
 block alone, so, as for A0, the chip must time the derivative flat, or
 from its views with that allowance, and repair any miss at the top.
+
+10. The low-power version
+=========================
+
+The low-power version has A0's function cycle for cycle, A0's constraints,
+port budgets, die, pins and abstract, so it takes A0's place in the chip
+with no change at the top. Its abstract was compared with A0's and found
+the same in size, pins and obstructions (``make DERIVATIVE=lp
+check-views-grade ... VIEWS_LABEL=LP``). Each SRAM clock pin is behind a
+clock gate of its own that opens only in the cycles in which its port is
+enabled. Everything else in these notes holds for it but for the figures
+below, which are from the run r34 build. Its views are written and read
+back as for A0 (section 7, ``make DERIVATIVE=lp views check-views``), at
+the same tolerances, and every arc of its three models is within them.
+
+10.1 Power and IR drop
+----------------------
+
+Power is computed as in section 4. At the workload the figures are those
+of the r34 sign-off run. At the peak every macro is enabled in every cycle,
+so every gate is open: ``make DERIVATIVE=lp peak-supply`` sets every SRAM
+clock pin and the gate in front of it to the clock's activity and every
+SRAM enable high, keeps the workload's activity elsewhere, and solves each
+rail fed along its M8 straps. It takes the layers' resistances from the
+database, so its drops are scaled by sign-off's over its own at the
+workload (VDD 3.30 over 4.21 mV, VSS 4.25 over 5.12 mV). Where A0's
+sign-off drop at the same macro power is larger, as on VSS (12.86 mV
+against 9.79 mV scaled), the table gives A0's. The table below gives the
+figures of run r34.
+
+==========  ======  =========  ==========  ==========  =========  =========  =================
+Case        Rail    Power      Current     IR drop     IR drop    Budget     Chip grid may add
+==========  ======  =========  ==========  ==========  =========  =========  =================
+Workload    VDD     43.1 mW    68.4 mA     3.30 mV     0.52%      18.9 mV    15.60 mV
+Workload    VSS     43.1 mW    68.4 mA     4.25 mV     0.68%      18.9 mV    14.65 mV
+Peak        VDD     98.7 mW    156.7 mA    14.46 mV    2.30%      18.9 mV    4.44 mV
+Peak        VSS     98.7 mW    156.7 mA    12.86 mV    2.04%      18.9 mV    6.04 mV
+==========  ======  =========  ==========  ==========  =========  =========  =================
+
+The chip grid must carry the peak, not the workload figure. At the peak the
+version draws what A0 draws, so the allowance above M8 is about A0's
+(section 4), and 4.44 mV on VDD by the version's own estimate. The
+standard cells draw 10.5 mW at the workload, against A0's 10.8 mW, and the
+worst points of the workload are at the middle of the block, at
+(101.3, 47.8) um on VDD and (138.1, 49.1) um on VSS.
+
+The gain is counted with the kit's macro models, which charge 1.345 pJ at
+each clock edge of each macro clock pin whatever the enable (2.42 mW a pin
+at 900 MHz). Of the 55.7 mW that the version saves against A0, 55.3 mW
+is that clock-pin energy on edges at which the port is not enabled. A
+memory whose model draws its clock energy only when enabled would show
+neither that energy in A0 nor that gain in the version: with such models
+A0 and the version would differ by well under 1 mW.
+
+A1's force-miss bit, in a respin of the version, would make every range
+lookup miss and read the page TLB in about 84% of the workload's cycles
+(run r32), which the plan estimates at about 74 mW. No respin of the
+version is part of the release.
+
+10.2 Insertion delay and skew
+-----------------------------
+
+The version's tree is the compact derivative's, of LVT buffers. The table
+below gives its clock figures as section 2.1 defines them, from ``make
+DERIVATIVE=lp clock-report``.
+
+======  ===========  ======  ========  ========  ========  ========  ==============
+Corner  Clock        Flops   Min ps    Mean ps   Max ps    Skew ps   Port spread ps
+======  ===========  ======  ========  ========  ========  ========  ==============
+SS      ``clk``      12,938  241.1     260.7     276.7     35.6      29.5
+SS      ``axi_clk``  98      260.6     261.8     265.1     4.5       3.3
+TT      ``clk``      12,938  174.0     189.2     198.6     24.6      17.6
+TT      ``axi_clk``  98      185.8     186.9     189.9     4.2       3.0
+FF      ``clk``      12,938  136.6     148.9     155.6     19.0      11.9
+FF      ``axi_clk``  98      142.8     144.0     146.6     3.8       2.6
+======  ===========  ======  ========  ========  ========  ========  ==============
+
+The SRAM clock pins arrive as the table below gives, 16.5 ps after the
+flops on average at SS, where A0's arrive 42 ps after them. Their slew is
+at most 55.9 ps at TT.
+
+======  ========  ========  ========
+Corner  Min ps    Mean ps   Max ps
+======  ========  ========  ========
+SS      258.4     277.2     299.8
+TT      186.1     198.2     213.8
+FF      145.4     153.9     165.7
+======  ========  ========  ========
+
+The chip tree balances the version at its own mean, about 67 ps (SS)
+below A0's.
+
+10.3 What differs from A0
+-------------------------
+
+The table below lists the differences. The RTL differs in five files, the
+cells, their places, the clock tree and the scan order are the version's
+own, so no A0 database, netlist or parasitics file serves it, and it needs
+its own test patterns. Scan shift is as in A0: ``scan_en`` opens every SRAM
+clock gate.
+
+=======================  ==============================  ==============================
+Item                     A0 and A1                       Low-power version
+=======================  ==============================  ==============================
+SRAM clocks              free running                    one clock gate for each pin,
+                                                         enabled by its port's enable
+Synthesized cells        52,856                          55,095
+Clock tree buffers       RVT                             LVT
+SRAM clock buffers       on the nearest leaf parent      on the net where the pin
+                                                         arrives closest to its flops,
+                                                         in front of the gate
+Hold buffers             2,256                           1,672
+Scan chains              804 or 805 flops, AXI 86        807 or 808 flops, AXI 86
+Spare cells              1,710                           2,040
+Standard-cell area       10,031.6 um2                    10,106.9 um2
+Workload power           98.7 mW                         43.1 mW
+=======================  ==============================  ==============================
+
+10.4 Hold at the chip
+---------------------
+
+The version repairs hold as A0 does, after the tree, after global routing
+and on the extracted wires, with A0's margins. Its hold slack at FF is
++6.1 ps in the r34 sign-off run, against +5.4 ps for A0. As for A0,
+the chip must time it flat, or from its views with the allowance of
+section 7.3, and repair any miss at the top.
