@@ -50,4 +50,7 @@ r28    5f97244     11       Routed, full sign-off     +42.7         0         +7
 r29    5f97244     11       Routed, flow timing       +0.6 (GRT)    0         +1.6     0           0      n/a      Compact recovery trials c2 to c10, r29
 r30    5f97244     11       Routed, full sign-off     +29.2         0         +6.0     0           0      9,864    Compact SIGNOFF PASS, 28 checks, r30
 r31    5f97244     11       Routed, full sign-off     +29.2         0         +6.0     0           0      9,864    Release 1.2, four levels PASS, r31
+r32    5f97244     11       Routed, power and drop    +60.5         0         +5.4     0           0      10,032   A0 power by origin, SRAM enables, r32
+r33    cfa11d3     11       Routed, full sign-off     +21.7         0         +5.3     0           0      10,014   Low-power build 1 FAIL record only, r33
+r34    cfa11d3     11       Routed, full sign-off     +41.5         0         +6.1     0           0      10,107   Low-power SIGNOFF PASS, 43.1 mW, r34
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================

@@ -8,8 +8,10 @@ through a 16-entry range TLB in flops and a 4-way, 1,024-entry page TLB in
 sixteen SRAM macros), and sends physical segments, two a cycle, to the
 load-store unit. It is one flat ASAP7 block with 20 SRAM macros and spare cells,
 signed off as A0 (`vtu`) at 900 MHz, its metal-only respin A1 (`vtu_a1`), a 1 GHz
-grade of the same RTL, outline and pins (`vtu_1ghz`), and a derivative of the
-same RTL at 900 MHz in a die 12% smaller (`vtu_compact`).
+grade of the same RTL, outline and pins (`vtu_1ghz`), a derivative of the
+same RTL at 900 MHz in a die 12% smaller (`vtu_compact`), and a low-power
+version of A0's function, die and pins whose SRAM clocks are gated
+(`vtu_lp`).
 
 ![Routed layout of A0](doc/layout.png)
 
@@ -20,29 +22,30 @@ The routed A0 layout of run r15, which release 1.0 ships, drawn by `make picture
 The table sets each target of the specification against each level's result,
 with the run that measured it. A0 and A1 are from run r16, `make signoff` on a
 clean checkout of dd5edb3 (RTL of 5f97244), the grade from r22 (commit 6b05a37)
-and the derivative from r30 (settings of eec13aa). A level's own limit comes first in its cell.
+the derivative from r30 (settings of eec13aa) and the low-power version from
+r34 (commit a71af97, its build 6 of run r33). A level's own limit comes first in its cell.
 
-| Target | Specification | `vtu` | `vtu_a1` | `vtu_1ghz` | `vtu_compact` |
-| --- | --- | --- | --- | --- | --- |
-| Setup | at SS, 0.63 V, 100 C, 5% OCV, 30 ps, the AXI clock at half the core clock | 1.111 ns: +60.5 ps in func, +411 ps in shift, TT and FF met (r16) | 1.111 ns: +60.5 ps in func (r16) | 1.000 ns: +31.0 ps in func, +354 ps in shift, TT and FF met (r22) | 1.111 ns: +29.2 ps in func, +465.9 ps in shift, TT and FF met (r30) |
-| Hold | 8 ps uncertainty, FF and SS | +5.4 ps at FF, +20.2 ps at SS (r16) | +5.4 ps at FF (r16) | +9.1 ps at FF, +24.4 ps at SS (r22) | +6.0 ps at FF, +24.2 ps at SS (r30) |
-| Clock tree | pin slew at most 60 ps at TT, port registers near the mean | slew 27.1 ps, port skew 16.5 ps (r16), mean insertion 328.0 ps at SS (r15) | A0's tree and figures (r24) | slew 33.4 ps, port skew 14.7 ps (r22), insertion 232.1 ps (r20) | slew 35.6 ps, port skew 16.5 ps, insertion 267.6 ps (r30) |
-| Port budgets | 500/450 ps west and east, 610 ps north, 1.1 ns south | as stated, sdc check passes (r16) | the same (r16) | the same in ps (r22) | A0's (r30) |
-| Latency, range / page hit | at most 12 / 15 cycles | 12 / 15 (r16) | 12 / 15 (r16) | 12 / 15 (r22) | 12 / 15 (r30) |
-| Extra cycles, strided / unit | 0 at every stride | 0 / 0, over 101 pairs with 60 of stride 0, overlapping or negative with split elements (r15) | 0 / 0 (r16) | 0 / 0 (r22) | 0 / 0 (r30) |
-| AXI at a core reset | no access taken while the core domain is in reset | none taken, one response for each access in flight (testbench `core_reset`, r16) | the same bench on A1's RTL (r16) | the same RTL and bench (r22) | the same RTL and bench (r30) |
-| Outline | die area at most the level's limit, utilization following from the die | at most 26,490 um2: 26,481.9 um2, core frozen at 253.26 x 101.52 um (r16), 51.7% at the floorplan against the plan's 52%, 54.1% placed (r15, the latter not reproduced in r27) | A0's limit and layout (r16) | A0's limit, die and pins (r22), 51.7% at the floorplan, 54.4% placed (r22) | at most 23,300 um2: 23,297.8 um2, 241.704 x 96.39 um, A0's pins in order, 62.7% at the floorplan, which follows from its smaller die (design specification, section 9.2), 65.8% placed, 66.9% routed (r30) |
-| SLVT share | at most 25% | 0% (r16) | 0% (r16) | 6.0% placed, 7.7% routed (r22) | 0% (r30) |
-| Static IR drop | within 3% per rail at SS | 2.06%, 13.0 mV (r16) | 2.06% (r24) | 2.25%, 14.2 mV (r22) | 2.22%, 14.0 mV (r30) |
-| Power | mode func at SS, workload activity | 98.7 mW, 87.9 mW in the macros (r16) | 98.7 mW (r16) | 107.2 mW, 94.4 mW in the macros (r22) | 98.4 mW, 87.9 mW in the macros (r30) |
-| Spare cells | at least 2%, in every 25 um square | 1,710, 2.84% of 60,134 placed instances (r15) | A0's, three of them used (r15) | 1,938, 3.17% of 61,130 (r22) | 1,716, 2.83% of 60,657 (r30) |
-| Size | about 50,000 instances, 20 macros (hold buffers for area recovery) | 52,856 synthesized, 63,381 routed (r16), 2,256 hold buffers of 167.5 um2 (r27) | 53,135 synthesized by sign-off (r16), hold buffers not measured (r27) | 52,777 synthesized, 63,678 routed (r22), 2,103 hold buffers (r20) | 52,856 synthesized, 62,144 routed, 1,039 hold buffers of 70.6 um2 (r30) |
-| Scan | 16 core chains and 1 AXI, at most 820 flops, every chain shifts | 804 or 805 flops, AXI 86, 12,957 flops shift (r16) | A0's chains, not shifted (r16) | 806 or 807 flops, AXI 86, 12,995 flops shift (r22) | 804 or 805 flops, AXI 86, 12,958 flops shift (r30) |
-| Routing, DRC, LVS | signals on M1 to M7 (M2 to M7 by plan), clean | M2 to M7, clean (r16) | M2 to M7, clean (r16) | M2 to M7, clean (r22) | M2 to M7, clean (r30) |
-| Mutants, coverage | 26 of 30, control 14 of 20, 90% of lines and branches | 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r16) | the same (r16) | the same (r22) | the same (r30) |
-| Reset from X | no control output unknown after reset | none unknown (r16) | not run on A1 (r16) | none unknown (r22) | none unknown (r30) |
-| Views | read back as integration will | pass (r16) | pass, equal to A0's but for three spare connections (r16) | abstract equals A0's, one FF model arc 4.19 ps optimistic against 3 ps (r22, open) | pass, every model arc within the tolerance (r30) |
-| A1 respin | layers below V1 unchanged, A1 nets at least 150 ps of setup slack | A1 nets 329.3 ps (r15) | 0 of 19 layers differ (r16), A1 nets at least 209.3 ps (r15) | A1 nets at least 174.0 ps, no respin (r20) | A1 nets at least 252.1 ps, no respin (r30) |
+| Target | Specification | `vtu` | `vtu_a1` | `vtu_1ghz` | `vtu_compact` | `vtu_lp` |
+| --- | --- | --- | --- | --- | --- | --- |
+| Setup | at SS, 0.63 V, 100 C, 5% OCV, 30 ps, the AXI clock at half the core clock | 1.111 ns: +60.5 ps in func, +411 ps in shift, TT and FF met (r16) | 1.111 ns: +60.5 ps in func (r16) | 1.000 ns: +31.0 ps in func, +354 ps in shift, TT and FF met (r22) | 1.111 ns: +29.2 ps in func, +465.9 ps in shift, TT and FF met (r30) | 1.111 ns: +41.5 ps in func, +336 ps in shift, TT and FF met (r34) |
+| Hold | 8 ps uncertainty, FF and SS | +5.4 ps at FF, +20.2 ps at SS (r16) | +5.4 ps at FF (r16) | +9.1 ps at FF, +24.4 ps at SS (r22) | +6.0 ps at FF, +24.2 ps at SS (r30) | +6.1 ps at FF, +25.2 ps at SS (r34) |
+| Clock tree | pin slew at most 60 ps at TT, port registers near the mean | slew 27.1 ps, port skew 16.5 ps (r16), mean insertion 328.0 ps at SS (r15) | A0's tree and figures (r24) | slew 33.4 ps, port skew 14.7 ps (r22), insertion 232.1 ps (r20) | slew 35.6 ps, port skew 16.5 ps, insertion 267.6 ps (r30) | slew 38.3 ps, port skew 17.4 ps, insertion 260.7 ps, SRAM clock pins 55.9 ps of slew at most (r34) |
+| Port budgets | 500/450 ps west and east, 610 ps north, 1.1 ns south | as stated, sdc check passes (r16) | the same (r16) | the same in ps (r22) | A0's (r30) | A0's (r34) |
+| Latency, range / page hit | at most 12 / 15 cycles | 12 / 15 (r16) | 12 / 15 (r16) | 12 / 15 (r22) | 12 / 15 (r30) | 12 / 15 (r34) |
+| Extra cycles, strided / unit | 0 at every stride | 0 / 0, over 101 pairs with 60 of stride 0, overlapping or negative with split elements (r15) | 0 / 0 (r16) | 0 / 0 (r22) | 0 / 0 (r30) | 0 / 0 (r34) |
+| AXI at a core reset | no access taken while the core domain is in reset | none taken, one response for each access in flight (testbench `core_reset`, r16) | the same bench on A1's RTL (r16) | the same RTL and bench (r22) | the same RTL and bench (r30) | the same bench on its RTL (r34) |
+| Outline | die area at most the level's limit, utilization following from the die | at most 26,490 um2: 26,481.9 um2, core frozen at 253.26 x 101.52 um (r16), 51.7% at the floorplan against the plan's 52%, 54.1% placed (r15, the latter not reproduced in r27) | A0's limit and layout (r16) | A0's limit, die and pins (r22), 51.7% at the floorplan, 54.4% placed (r22) | at most 23,300 um2: 23,297.8 um2, 241.704 x 96.39 um, A0's pins in order, 62.7% at the floorplan, which follows from its smaller die (design specification, section 9.2), 65.8% placed, 66.9% routed (r30) | A0's limit, die and pins, abstract equal to A0's; 52.7% at the floorplan, which A0's die gives for its netlist (design specification, section 10), 55.3% placed (r34) |
+| SLVT share | at most 25% | 0% (r16) | 0% (r16) | 6.0% placed, 7.7% routed (r22) | 0% (r30) | 0% (r34) |
+| Static IR drop | within 3% per rail at SS | 2.06%, 13.0 mV (r16) | 2.06% (r24) | 2.25%, 14.2 mV (r22) | 2.22%, 14.0 mV (r30) | 0.52% VDD, 0.68% VSS at the workload; 2.30% and 2.04% at the peak, every SRAM clocked (r34) |
+| Power | mode func at SS, workload activity | 98.7 mW, 87.9 mW in the macros (r16) | 98.7 mW (r16) | 107.2 mW, 94.4 mW in the macros (r22) | 98.4 mW, 87.9 mW in the macros (r30) | at most 55 mW: 43.1 mW, 32.6 mW in the macros; 98.7 mW at the peak (r34) |
+| Spare cells | at least 2%, in every 25 um square | 1,710, 2.84% of 60,134 placed instances (r15) | A0's, three of them used (r15) | 1,938, 3.17% of 61,130 (r22) | 1,716, 2.83% of 60,657 (r30) | 2,040, 3.25% of 62,689 (r34) |
+| Size | about 50,000 instances, 20 macros (hold buffers for area recovery) | 52,856 synthesized, 63,381 routed (r16), 2,256 hold buffers of 167.5 um2 (r27) | 53,135 synthesized by sign-off (r16), hold buffers not measured (r27) | 52,777 synthesized, 63,678 routed (r22), 2,103 hold buffers (r20) | 52,856 synthesized, 62,144 routed, 1,039 hold buffers of 70.6 um2 (r30) | 55,095 synthesized, 64,874 routed, 1,672 hold buffers of 123.2 um2 (r34) |
+| Scan | 16 core chains and 1 AXI, at most 820 flops, every chain shifts | 804 or 805 flops, AXI 86, 12,957 flops shift (r16) | A0's chains, not shifted (r16) | 806 or 807 flops, AXI 86, 12,995 flops shift (r22) | 804 or 805 flops, AXI 86, 12,958 flops shift (r30) | 807 or 808 flops, AXI 86, 13,012 flops shift (r34) |
+| Routing, DRC, LVS | signals on M1 to M7 (M2 to M7 by plan), clean | M2 to M7, clean (r16) | M2 to M7, clean (r16) | M2 to M7, clean (r22) | M2 to M7, clean (r30) | M2 to M7, clean (r34) |
+| Mutants, coverage | 26 of 30, control 14 of 20, 90% of lines and branches | 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r16) | the same (r16) | the same (r22) | the same (r30) | 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r34) |
+| Reset from X | no control output unknown after reset | none unknown (r16) | not run on A1 (r16) | none unknown (r22) | none unknown (r30) | none unknown (r34) |
+| Views | read back as integration will | pass (r16) | pass, equal to A0's but for three spare connections (r16) | abstract equals A0's, one FF model arc 4.19 ps optimistic against 3 ps (r22, open) | pass, every model arc within the tolerance (r30) | pass, every model arc within the tolerance (r34) |
+| A1 respin | layers below V1 unchanged, A1 nets at least 150 ps of setup slack | A1 nets 329.3 ps (r15) | 0 of 19 layers differ (r16), A1 nets at least 209.3 ps (r15) | A1 nets at least 174.0 ps, no respin (r20) | A1 nets at least 252.1 ps, no respin (r30) | A1 nets at least 262.9 ps, no respin (r34) |
 
 ## Status
 
@@ -54,6 +57,8 @@ The table gives what is closed and what is open, each with its runs.
 | A0 and A1 | SIGNOFF PASS with 29 and 30 checks, and through the release bars | r16 |
 | 1 GHz grade | SIGNOFF PASS with 29 checks, and through the release bars | r22, r23, r24 |
 | Compact derivative | SIGNOFF PASS with 29 checks, and through the release bars | r30, r31 |
+| Low-power version | SIGNOFF PASS with 28 checks and its record written; 43.1 mW against the specification's 55 mW | r33, r34 |
+| Routed hold repair count | The log now gives every net that the repair changed or added, and how many had lost their wires already | r33 |
 | `grade_view_model_trim_ready` | Open in `signoff/pending`. The grade's FF model has the setup arc of `trim_ready` 4.19 ps optimistic against the 3 ps that the integration notes allow (section 8.4 there). The path runs through a full adder's arc from CON to SN, which the netlist timer follows and the layout tool's model writer does not (`make GRADE=1ghz views-arc-probe VIEWS=build/vtu_1ghz/views`). The model is not edited to the netlist's figure | r22, r24, r25 |
 
 Known weaknesses, none of which fails a check:
@@ -63,7 +68,8 @@ Known weaknesses, none of which fails a check:
 - A0's clock tree is tall, 328.0 ps of mean insertion at SS through five buffer levels, with the SRAM clock pins 41.8 ps later on average. In A0 and A1 the even bank's way-0 tag macro hangs on a tree parent 101.5 um away, with 48.6 ps of slew at TT (r15). The grade's relay buffers cut the longest hang to 42.7 um and the SRAM clock slew to 38.1 ps.
 - The grade's SRAM clock pins spread over 68.5 ps at SS, and its worst macro read path has +29.5 ps of setup against +125.0 ps for the writes (design review record, X1).
 - The derivative's hold at FF, +6.0 ps, rests on the repair's two margins alone, and the chip's flat timing reads hold 4 to 6 ps worse than the block alone (integration notes, section 9.5). Its setup at SS is about half of A0's. Its west input register still takes 193 hold buffers for a derated gap of 28 ps at FF, and the 4,144 repair buffers of global placement did not fall (r30).
-- The routed hold repair logs 0 nets to route again while it adds buffers (r27, r30). The router routes them all the same, and routing and LVS pass.
+- The low-power version's SRAM clock pins arrive 16.5 ps after its flops on average at SS, the queue's up to 40 ps, and its west input register still takes 346 hold buffers (r34). Its saving rests on the kit's macro models, which charge clock energy at every edge (integration notes, section 10.1).
+- `runs/signoff.csv` holds, for `vtu` and `vtu_a1`, the figures of the runs that first recorded them (r10 and r12), which the record check still accepts within its tolerance. They are not written again, so that the released levels' records stay as released.
 
 ## Releases
 
@@ -74,6 +80,7 @@ Each release is one commit, and its run record holds the release's checks.
 | 1.0 | dd5edb3 | A0 and A1 with their views | r16 |
 | 1.1 | d00b284 | The 1 GHz grade | r24, r26 |
 | 1.2 | c3f8c78 | The compact derivative | r31 |
+| 1.3 | (pending) | The low-power version | r35 |
 
 ## Tools, building and testing
 
@@ -85,23 +92,25 @@ that each runs. The flow is OpenROAD-flow-scripts with the project's own scripts
 The test command is `make ci`, which `.ci/run` calls, and the make targets are listed below. It runs the testbench,
 coverage and mutants, the flow through global placement with its gates and
 equivalence check, the early sign-off of A0, the grade and the derivative side by
-side, and the project's checks with their failing cases, and ends with `ci: N passed, M failed`.
+side with the low-power version's, and the project's checks with their failing cases, and ends with `ci: N passed, M failed`.
 CI starts from an empty `build/`, which is best made a link to a folder under `/var/cache`.
 
 | Target | Result |
 | --- | --- |
-| `make synth`, `place`, `cts`, `route`, `gds`, `views` | A0's stages and views under `build/vtu`, the grade's with `GRADE=1ghz` and the derivative's with `DERIVATIVE=compact` |
+| `make synth`, `place`, `cts`, `route`, `gds`, `views` | A0's stages and views under `build/vtu`, the grade's with `GRADE=1ghz`, the derivative's with `DERIVATIVE=compact` and the low-power version's with `DERIVATIVE=lp` |
 | `make signoff`, and `a1-eco`, `a1-views`, `a1-signoff`, `a1-layers` | Every level from a clean build signed off side by side with the project's checks, and the A1 respin's steps on A0's routed database |
 | `make check-views`, `check-views-a1`, `views-arc-probe` | The views read back as integration will, and one port's model arcs probed |
 | `make clock-report`, `supply-report`, `area-report`, `hold-classes`, `path-groups` | Clock, supply, area, hold-buffer and path-group reports on a final layout |
+| `make power-origin`, `sram-gates`, `peak-supply` | Workload power by origin and SRAM port, SRAM enables and clock gates, and power and drop with every SRAM clocked |
 | `make picture`, `floorplan-picture` | The pictures in `doc/`, the floorplans at one scale |
 | `make sim`, `make ci` | The twelve testbench runs, and everything CI runs |
 
 ## Where things are
 
 The RTL, SRAM models, testbench and constraints are in `rtl/`, `models/`, `tb/`
-and `constraints/`, the layout scripts and settings in `flow/` (the derivative's
-in `flow/compact/`) and the A1 respin in `eco/`. `signoff/` holds each level's
+and `constraints/` (the low-power version's own RTL files in `rtl/lp/`), the
+layout scripts and settings in `flow/` (the derivative's in `flow/compact/`,
+the low-power version's in `flow/lp/`) and the A1 respin in `eco/`. `signoff/` holds each level's
 sign-off configuration and limits, `pending` and the console summaries, and `runs/`
 the run table, run records and `signoff.csv`. The project's checks are in `scripts/`
 with the inputs they must fail on in `tests/cases/`, the specifications, integration
