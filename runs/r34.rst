@@ -82,6 +82,13 @@ least 280.3 ps of setup and 33.7 ps of hold. ``make DERIVATIVE=lp
 hold-classes`` counts 1,672 hold buffers (A0 2,256), of which 282 on the
 SRAM inputs (A0 591), 346 on the west inputs and 173 on the north inputs.
 
+Global routing ended with 13 gcell edges over their adjusted capacity by
+one track each, none short of tracks (4 after the repair at global
+routing), with the tightest spot at 104% of what detailed routing can
+fill, and detailed routing left no violation. Utilization is 52.7% at the
+floorplan, 55.3% placed and, with 10,106.9 um2 of standard cells, 56.5%
+routed.
+
 3. Project checks
 =================
 
