@@ -19,7 +19,8 @@ the version's row of ``runs/signoff.csv``:
             hold_slack_ns=0.006134 ...
    SIGNOFF PASS vtu_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The worst setup path at SS, +41.5 ps, runs from a queue macro's read data
+No violation was left after routing, so the scripted ECO stage had
+nothing to mend. The worst setup path at SS, +41.5 ps, runs from a queue macro's read data
 into the sequencer's divider, and the worst hold at FF, +6.1 ps, is a scan
 path into the AXI slave. In shift the least slack is the reset recovery,
 +336 ps. Clock-pin slew is 38.3 ps at TT and the port registers lie within
