@@ -21,7 +21,7 @@ The routed A0 layout of run r15, which release 1.0 ships, drawn by `make picture
 
 The table sets each target of the specification against each level's result,
 with the run that measured it. A0 and A1 are from run r16, `make signoff` on a
-clean checkout of dd5edb3 (RTL of 5f97244), the grade from r22 (commit 6b05a37)
+clean checkout of dd5edb3 (RTL of 5f97244), the grade from r22 (commit 6b05a37),
 the derivative from r30 (settings of eec13aa) and the low-power version from
 r34 (commit a71af97, its build 6 of run r33). A level's own limit comes first in its cell.
 
