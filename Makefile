@@ -224,9 +224,10 @@ clean:
 # Every level from the RTL to GDS, then each level signed off in a run of
 # its own, then the project's own checks on the final netlists and GDS.
 # The builds run in two streams of THREADS each (A0, A1 and the low-power
-# version; the grade and the compact derivative), and the five sign-off
-# runs side by side with SIGNOFF_RUN_JOBS each. Every step runs; the target
-# fails if any of them failed.
+# version; the grade and the compact derivative). The sign-off runs follow,
+# at most SIGNOFF_RUN_PARALLEL at a time with SIGNOFF_RUN_JOBS each: five
+# side by side ran out of the machine's 47 GB (run r35). Every step runs;
+# the target fails if any of them failed.
 FINAL_NETLIST    = $(RESULTS)/6_final.v
 A1_FINAL_NETLIST = build/vtu_a1/layout/results/asap7/vtu/base/6_final.v
 
@@ -243,7 +244,8 @@ LP_NETLIST       = $(LP_BUILD)/layout/results/asap7/vtu/base/6_final.v
 LP_MAKE          = $(MAKE) --no-print-directory DERIVATIVE=lp CHECKS_DIR=$(LP_BUILD)/checks
 
 SIGNOFF_LEVELS   = vtu vtu_a1 vtu_1ghz vtu_compact vtu_lp
-SIGNOFF_RUN_JOBS ?= 3
+SIGNOFF_RUN_JOBS ?= 5
+SIGNOFF_RUN_PARALLEL ?= 3
 SIGNOFF_LOGS     = build/signoff-logs
 
 .PHONY: signoff-build-a0 signoff-build-others
@@ -275,8 +277,8 @@ signoff:
 	$(call in_background,$(SIGNOFF_LOGS),build-others,$(MAKE) --no-print-directory signoff-build-others) \
 	wait; \
 	$(call background_status,$(SIGNOFF_LOGS),build-a0 build-others); \
-	$(foreach level,$(SIGNOFF_LEVELS),$(call in_background,$(SIGNOFF_LOGS),$(level),signoff run signoff/$(level).toml -j $(SIGNOFF_RUN_JOBS))) \
-	wait; \
+	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_RUN_PARALLEL) -I LEVEL sh -c \
+		'signoff run signoff/LEVEL.toml -j $(SIGNOFF_RUN_JOBS) > $(SIGNOFF_LOGS)/LEVEL.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/LEVEL.status' || true; \
 	$(call background_status,$(SIGNOFF_LOGS),$(SIGNOFF_LEVELS)); \
 	for level in $(SIGNOFF_LEVELS); do tail -1 $(SIGNOFF_LOGS)/$$level.log; done; \
 	$(MAKE) --no-print-directory a1-layers || status=1; \
