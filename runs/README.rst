@@ -53,4 +53,5 @@ r31    5f97244     11       Routed, full sign-off     +29.2         0         +6
 r32    5f97244     11       Routed, power and drop    +60.5         0         +5.4     0           0      10,032   A0 power by origin, SRAM enables, r32
 r33    cfa11d3     11       Routed, full sign-off     +21.7         0         +5.3     0           0      10,014   Low-power build 1 FAIL record only, r33
 r34    cfa11d3     11       Routed, full sign-off     +41.5         0         +6.1     0           0      10,107   Low-power SIGNOFF PASS, 43.1 mW, r34
+r35    cfa11d3     11       Routed, full sign-off     +41.5         0         +6.1     0           0      10,107   Release 1.3, five levels PASS, r35
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================

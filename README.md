@@ -54,11 +54,11 @@ The table gives what is closed and what is open, each with its runs.
 | Item | State | Runs |
 | --- | --- | --- |
 | RTL | Frozen at 5f97244 (design review record, V1 and V6), with the AXI reset change of 811cf66 (V7) on the freeze of 9855885 (V12). A later change needs a reason from a report, a review or a failing test | r15 |
-| A0 and A1 | SIGNOFF PASS with 29 and 30 checks, and through the release bars | r16 |
-| 1 GHz grade | SIGNOFF PASS with 29 checks, and through the release bars | r22, r23, r24 |
-| Compact derivative | SIGNOFF PASS with 29 checks, and through the release bars | r30, r31 |
-| Low-power version | SIGNOFF PASS with 28 checks and its record written; 43.1 mW against the specification's 55 mW | r33, r34 |
-| Routed hold repair count | The log now gives every net that the repair changed or added, and how many had lost their wires already | r33 |
+| A0 and A1 | SIGNOFF PASS with 29 and 30 checks, and through the release bars; again from a clean checkout of 25dfe15 | r16, r35 |
+| 1 GHz grade | SIGNOFF PASS with 29 checks, and through the release bars; again from a clean checkout of 25dfe15 | r22, r23, r24, r35 |
+| Compact derivative | SIGNOFF PASS with 29 checks, and through the release bars; again from a clean checkout of 25dfe15 | r30, r31, r35 |
+| Low-power version | SIGNOFF PASS with 28 checks, and through the release bars with 29; 43.1 mW against the specification's 55 mW | r33, r34, r35 |
+| Routed hold repair count | The log now gives every net that the repair changed or added (141 for A0), and how many had lost their wires already; every level's layout is unchanged | r33, r35 |
 | `grade_view_model_trim_ready` | Open in `signoff/pending`. The grade's FF model has the setup arc of `trim_ready` 4.19 ps optimistic against the 3 ps that the integration notes allow (section 8.4 there). The path runs through a full adder's arc from CON to SN, which the netlist timer follows and the layout tool's model writer does not (`make GRADE=1ghz views-arc-probe VIEWS=build/vtu_1ghz/views`). The model is not edited to the netlist's figure | r22, r24, r25 |
 
 Known weaknesses, none of which fails a check:
@@ -80,7 +80,7 @@ Each release is one commit, and its run record holds the release's checks.
 | 1.0 | dd5edb3 | A0 and A1 with their views | r16 |
 | 1.1 | d00b284 | The 1 GHz grade | r24, r26 |
 | 1.2 | c3f8c78 | The compact derivative | r31 |
-| 1.3 | (pending) | The low-power version | r35 |
+| 1.3 | 25dfe15 | The low-power version | r35 |
 
 ## Tools, building and testing
 
