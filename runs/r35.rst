@@ -112,4 +112,4 @@ failed`` in 24 minutes.
 
 A fresh clone of b2a383b, the commit that records this run, then ran CI
 alone with an empty home folder. It printed ``ci: 13 passed, 0 failed``
-in 18 minutes (00:09 to 00:27).
+in 17 minutes (00:09 to 00:26).
