@@ -29,7 +29,7 @@ signoff-function:
 # them, and any failure fails the whole.
 CI_STEPS = signoff-function ci-flow check-equivalence early-levels check-floorplan check-cases \
            check-xprop check-xprop-bad check-scan-placed check-scan-broken check-layers-bad \
-           supply-report-case power-origin-case
+           supply-report-case power-origin-case lp-copies lp-copies-bad
 
 # The early sign-off of A0's placed design, and the 1 GHz grade, the
 # compact derivative and the low-power version through placement with

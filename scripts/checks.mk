@@ -17,7 +17,8 @@ NETLIST_MODELS = $(CELL_MODELS) $(CELL_MODEL_DIR)/empty.v
 MACRO_MODELS   = $(sort $(wildcard models/*.sv))
 
 .PHONY: check-scan check-scan-sample check-scan-broken check-xprop check-xprop-bad \
-        check-layers check-layers-bad check-views check-views-a1 check-views-grade check-views-bad
+        check-layers check-layers-bad check-views check-views-a1 check-views-grade check-views-bad \
+        lp-copies lp-copies-bad write-checksums check-checksums check-checksums-bad
 
 # $(call expect_failure,COMMAND,LOG,PATTERN): COMMAND must fail with a line
 # that matches PATTERN
@@ -99,6 +100,56 @@ check-xprop-bad:
 	@$(call expect_failure,$(XPROP_CHECK) --files $(FILE_LIST) --cells $(CELL_MODELS) \
 		--replace rtl/vtu_axi_slave.sv=$(XPROP_BAD)/vtu_axi_slave.sv --out $(XPROP_BAD)/run,\
 		$(XPROP_BAD)/run.log,^unknown axi_arready)
+
+# ---------------------------------------------------------------------------
+# Low-power RTL copies
+# ---------------------------------------------------------------------------
+
+RTL_COPIES_BAD = $(CHECKS_DIR)/rtl-copies-bad
+
+lp-copies:
+	python3 scripts/rtl_copies.py check
+
+# A fix to A0's file that its copy lacks, and a change to a copy that the
+# patch does not list, must each fail.
+lp-copies-bad:
+	rm -rf $(RTL_COPIES_BAD) && mkdir -p $(RTL_COPIES_BAD)/a0_fix $(RTL_COPIES_BAD)/unlisted
+	cp -r rtl $(RTL_COPIES_BAD)/a0_fix/ && cp -r rtl $(RTL_COPIES_BAD)/unlisted/
+	sed -i 's/^endmodule$$/endmodule \/\/ fixed/' $(RTL_COPIES_BAD)/a0_fix/rtl/vtu_queue.sv
+	sed -i 's/^endmodule$$/endmodule \/\/ changed/' $(RTL_COPIES_BAD)/unlisted/rtl/lp/vtu.sv
+	@$(call expect_failure,python3 scripts/rtl_copies.py check --root $(RTL_COPIES_BAD)/a0_fix,\
+		$(RTL_COPIES_BAD)/a0_fix.log,^FAIL: rtl/lp/vtu_queue.sv: differs from rtl/vtu_queue.sv)
+	@$(call expect_failure,python3 scripts/rtl_copies.py check --root $(RTL_COPIES_BAD)/unlisted,\
+		$(RTL_COPIES_BAD)/unlisted.log,^FAIL: rtl/lp/vtu.sv: differs from rtl/vtu.sv)
+
+# ---------------------------------------------------------------------------
+# Release checksums
+# ---------------------------------------------------------------------------
+
+RELEASE_CHECKSUMS = runs/release_checksums.txt
+CHECKSUM_LEVELS   = vtu=build/vtu vtu_a1=build/vtu_a1 vtu_1ghz=build/vtu_1ghz \
+                    vtu_compact=build/vtu_compact vtu_lp=build/vtu_lp vtu_lp_a1=build/vtu_lp_a1
+CHECKSUMS_BAD     = $(CHECKS_DIR)/checksums-bad
+
+write-checksums:
+	python3 scripts/release_checksums.py write $(RELEASE_CHECKSUMS) $(CHECKSUM_LEVELS)
+
+check-checksums:
+	python3 scripts/release_checksums.py check $(RELEASE_CHECKSUMS) $(CHECKSUM_LEVELS)
+
+# A0 against a table with one digit of its DEF's checksum changed, and a
+# GDS cut short, must each fail.
+check-checksums-bad:
+	rm -rf $(CHECKSUMS_BAD) && mkdir -p $(CHECKSUMS_BAD)/short/final $(CHECKSUMS_BAD)/short/views
+	awk '$$1 == "vtu" && $$2 == "def" { $$3 = (substr($$3, 1, 1) == "0" ? "1" : "0") substr($$3, 2) } { print }' \
+		$(RELEASE_CHECKSUMS) > $(CHECKSUMS_BAD)/table.txt
+	cp build/vtu/final/vtu.def $(CHECKSUMS_BAD)/short/final/
+	cp build/vtu/views/vtu.v $(CHECKSUMS_BAD)/short/views/
+	head -c 100000 build/vtu/final/vtu.gds > $(CHECKSUMS_BAD)/short/final/vtu.gds
+	@$(call expect_failure,python3 scripts/release_checksums.py check $(CHECKSUMS_BAD)/table.txt vtu=build/vtu,\
+		$(CHECKSUMS_BAD)/table.log,^FAIL: vtu def: [0-9a-f]+$(comma) recorded)
+	@$(call expect_failure,python3 scripts/release_checksums.py check $(RELEASE_CHECKSUMS) vtu=$(CHECKSUMS_BAD)/short,\
+		$(CHECKSUMS_BAD)/short.log,^FAIL: .*vtu.gds: record of [0-9]+ bytes at byte [0-9]+ runs past the end)
 
 # ---------------------------------------------------------------------------
 # Base layers
