@@ -264,8 +264,8 @@ D2     A gated subtree one level deep: the climb of     Medium    Already handle
 D3     The scan and register buffers were put in with   Medium    Partly accepted. The margins stay: 5 ps after     Sign-off hold at FF and SS; the
        the tree step's 5 ps margin, so counting ends              the tree, 1 ps on the routed wires. What goes     integration notes' hold allowance for
        that miss at 0 ps as surplus drops that margin;            is the repair after global routing, which pads    the chip's flat timing
-       the chip's flat timing reads hold 4 to 6 ps                ends by wires it takes a little worse. The
-       worse, which A0's padding hid                              final hold slack is stated with the chip
+       the chip's flat timing can read hold worse                 ends by wires it takes a little worse. The
+       than the block alone, which A0's padding hid               final hold slack is stated with the chip
                                                                   allowance in the integration notes
 D4     The gains are overstated: the 128x64 inputs      Low       Fixed in the plan. Gains are counted per end,     Hold classes of the final layout against
        ask 55 ps of hold beyond the derate and 63 ps              the SRAM item covers only the ends with 47 ps     r27 (``make hold-classes``); area report
@@ -306,6 +306,6 @@ L2     The enable margin is quoted at the macro pin     Medium    Fixed in the p
 L3     The hold repair after global routing is left     Medium    Fixed. The version keeps A0's three hold          Sign-off hold at FF and SS; hold classes
        out, as in the compact derivative, although the            repairs with their margins; the item saved        of the final layout
        repair margins must stay; the chip's flat                  under 0.1 mW
-       timing reads hold 4 to 6 ps worse than the
-       block alone
+       timing can read hold worse than the block
+       alone
 =====  ===============================================  ========  ================================================  ==========================================

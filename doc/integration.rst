@@ -578,9 +578,10 @@ The derivative repairs hold after the tree with 5 ps of margin and on the
 extracted wires with 1 ps, as A0 does, but leaves out the pass after
 global routing, which padded ends that met. Its hold slack at FF is +6.0 ps
 in the r30 sign-off run, against +5.4 ps for A0 and +9.1 ps for the grade.
-The chip's flat timing reads hold inside a block 4 to 6 ps worse than the
-block alone, so, as for A0, the chip must time the derivative flat, or
-from its views with that allowance, and repair any miss at the top.
+The chip's flat timing can read hold inside a block worse than the block
+alone, by an amount that no run of this project has measured, so, as for
+A0, the chip must time the derivative flat, or from its views with an
+allowance of its own, and repair any miss at the top.
 
 10. The low-power version
 =========================

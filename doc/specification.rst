@@ -503,8 +503,9 @@ Hold is repaired at the slow and fast corners together, setup first and
 then hold with the delay cells freed, with 5 ps of margin beyond the 8 ps of
 uncertainty after the tree and 1 ps after global routing, as in A0. The
 last repair, on the extracted routed wires, keeps 6 ps in the grade where A0
-keeps 1 ps, so that the chip's flat timing, which reads hold 4 to 6 ps
-worse than the block alone, keeps a margin. Run r20 took 2,103 hold
+keeps 1 ps, as a margin for the chip's flat timing, which can read hold
+inside a block worse than the block alone. No run of this project has
+measured by how much. Run r20 took 2,103 hold
 buffers in all, 131 of them in that last repair, and sign-off hold at FF
 is +9.1 ps.
 
@@ -680,10 +681,9 @@ after the tree step                     routing, on wires taken a little worse  
 
 The gains above come to about 100 um2 to 150 um2 of hold, clock and
 repair buffers. Without the padding after global routing, no end keeps
-more hold than the extracted wires and the two margins give it, so the
-chip's flat timing, which reads hold 4 to 6 ps worse than the block
-alone, must be checked with the derivative's own views (integration
-notes, section 9.3).
+more hold than the extracted wires and the two margins give it, so hold
+inside the derivative must be checked at the chip, flat or with the
+derivative's own views (integration notes, section 9.3).
 
 9.8 A1 provisions
 -----------------

@@ -67,7 +67,7 @@ Known weaknesses, none of which fails a check:
 - A0's testbench cannot reach the dormant device-memory trim logic, so its mutants there are proved equivalent in A0. A1's testbench covers it.
 - A0's clock tree is tall, 328.0 ps of mean insertion at SS through five buffer levels, with the SRAM clock pins 41.8 ps later on average. In A0 and A1 the even bank's way-0 tag macro hangs on a tree parent 101.5 um away, with 48.6 ps of slew at TT (r15). The grade's relay buffers cut the longest hang to 42.7 um and the SRAM clock slew to 38.1 ps.
 - The grade's SRAM clock pins spread over 68.5 ps at SS, and its worst macro read path has +29.5 ps of setup against +125.0 ps for the writes (design review record, X1).
-- The derivative's hold at FF, +6.0 ps, rests on the repair's two margins alone, and the chip's flat timing reads hold 4 to 6 ps worse than the block alone (integration notes, section 9.5). Its setup at SS is about half of A0's. Its west input register still takes 193 hold buffers for a derated gap of 28 ps at FF, and the 4,144 repair buffers of global placement did not fall (r30).
+- The derivative's hold at FF, +6.0 ps, rests on the repair's two margins alone, and the chip's flat timing can read hold inside the block worse than the block alone, by an amount that no run has measured (integration notes, section 9.5). Its setup at SS is about half of A0's. Its west input register still takes 193 hold buffers for a derated gap of 28 ps at FF, and the 4,144 repair buffers of global placement did not fall (r30).
 - The low-power version's SRAM clock pins arrive 16.5 ps after its flops on average at SS, the queue's up to 40 ps, and its west input register still takes 346 hold buffers (r34). Its saving rests on the kit's macro models, which charge clock energy at every edge (integration notes, section 10.1).
 - `runs/signoff.csv` holds, for `vtu` and `vtu_a1`, the figures of the runs that first recorded them (r10 and r12), which the record check still accepts within its tolerance. They are not written again, so that the released levels' records stay as released.
 
