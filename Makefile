@@ -38,6 +38,7 @@ else ifeq ($(DERIVATIVE),lp)
 BUILD      ?= build/vtu_lp
 SIGNOFF_CONFIG := signoff/vtu_lp.toml
 FILE_LIST  ?= rtl/lp/files.f
+DESIGN_JSON ?= design_lp.json
 else ifneq ($(DERIVATIVE),)
 $(error unknown DERIVATIVE '$(DERIVATIVE)': the derivatives are compact and lp, or none for A0)
 endif
@@ -47,6 +48,7 @@ variant = $(if $(DERIVATIVE),$(wildcard flow/$(DERIVATIVE)/$(1).mk))
 BUILD      ?= build/vtu
 SIGNOFF_CONFIG ?= signoff/vtu.toml
 FILE_LIST  ?= rtl/files.f
+DESIGN_JSON ?= design.json
 
 LAYOUT_DIR  = $(BUILD)/layout
 RESULTS     = $(LAYOUT_DIR)/results/asap7/vtu/base
@@ -223,13 +225,13 @@ clean:
 
 # Every level from the RTL to GDS, then each level signed off in a run of
 # its own, then the project's own checks on the final netlists and GDS.
-# The builds run in two streams of THREADS each (A0, A1 and the low-power
-# version; the grade and the compact derivative). The sign-off runs follow,
+# The builds run in two streams of THREADS each (A0, A1, the low-power
+# version and its A1; the grade and the compact derivative). The sign-off runs follow,
 # at most SIGNOFF_RUN_PARALLEL at a time with SIGNOFF_RUN_JOBS each: five
 # side by side ran out of the machine's 47 GB (run r35). Every step runs;
 # the target fails if any of them failed.
 FINAL_NETLIST    = $(RESULTS)/6_final.v
-A1_FINAL_NETLIST = build/vtu_a1/layout/results/asap7/vtu/base/6_final.v
+A1_NETLIST       = build/vtu_a1/views/vtu.v
 
 GRADE_BUILD      = build/vtu_1ghz
 GRADE_NETLIST    = $(GRADE_BUILD)/layout/results/asap7/vtu/base/6_final.v
@@ -243,7 +245,11 @@ LP_BUILD         = build/vtu_lp
 LP_NETLIST       = $(LP_BUILD)/layout/results/asap7/vtu/base/6_final.v
 LP_MAKE          = $(MAKE) --no-print-directory DERIVATIVE=lp CHECKS_DIR=$(LP_BUILD)/checks
 
-SIGNOFF_LEVELS   = vtu vtu_a1 vtu_1ghz vtu_compact vtu_lp
+LP_A1_BUILD      = build/vtu_lp_a1
+LP_A1_NETLIST    = $(LP_A1_BUILD)/views/vtu.v
+LP_A1_MAKE       = $(MAKE) --no-print-directory DERIVATIVE=lp CHECKS_DIR=$(LP_A1_BUILD)/checks
+
+SIGNOFF_LEVELS   = vtu vtu_a1 vtu_1ghz vtu_compact vtu_lp vtu_lp_a1
 SIGNOFF_RUN_JOBS ?= 5
 SIGNOFF_RUN_PARALLEL ?= 3
 SIGNOFF_LOGS     = build/signoff-logs
@@ -253,6 +259,7 @@ SIGNOFF_LOGS     = build/signoff-logs
 signoff-build-a0: gds views
 	$(MAKE) --no-print-directory a1-synth a1-eco a1-gds a1-views
 	$(LP_MAKE) gds views
+	$(LP_MAKE) a1-synth a1-eco a1-gds a1-views
 
 signoff-build-others:
 	$(GRADE_MAKE) grade-design gds views
@@ -289,6 +296,8 @@ signoff:
 	$(MAKE) --no-print-directory check-views VIEWS=build/vtu_a1/views || status=1; \
 	$(MAKE) --no-print-directory check-views-a1 A0_VIEWS=$(VIEWS) A1_VIEWS=build/vtu_a1/views || status=1; \
 	$(MAKE) --no-print-directory check-views-bad VIEWS=$(VIEWS) || status=1; \
+	$(MAKE) --no-print-directory check-xprop NETLIST=$(A1_NETLIST) FILE_LIST=build/vtu_a1/src/rtl/files.f \
+		CHECKS_DIR=build/vtu_a1/checks || status=1; \
 	$(GRADE_MAKE) check-scan NETLIST=$(GRADE_NETLIST) || status=1; \
 	$(GRADE_MAKE) check-xprop NETLIST=$(GRADE_NETLIST) || status=1; \
 	$(GRADE_MAKE) check-floorplan || status=1; \
@@ -309,6 +318,14 @@ signoff:
 	$(LP_MAKE) power-origin || status=1; \
 	$(LP_MAKE) sram-gates || status=1; \
 	$(LP_MAKE) peak-supply || status=1; \
+	$(LP_MAKE) a1-layers || status=1; \
+	$(LP_A1_MAKE) check-scan NETLIST=$(LP_A1_NETLIST) || status=1; \
+	$(LP_A1_MAKE) check-xprop NETLIST=$(LP_A1_NETLIST) FILE_LIST=$(LP_A1_BUILD)/src/rtl/lp/files.f || status=1; \
+	$(LP_A1_MAKE) check-views VIEWS=$(LP_A1_BUILD)/views || status=1; \
+	$(LP_A1_MAKE) check-views-a1 A0_VIEWS=$(LP_BUILD)/views A1_VIEWS=$(LP_A1_BUILD)/views || status=1; \
+	$(LP_MAKE) a1-reports || status=1; \
+	$(MAKE) --no-print-directory check-checksums || status=1; \
+	$(MAKE) --no-print-directory check-checksums-bad || status=1; \
 	exit $$status
 
 # The speed grade's design description: design.json with its clock periods
@@ -322,6 +339,9 @@ grade-design:
 # Reports
 # ---------------------------------------------------------------------------
 
+# REPORT_ONLY=1 reports on a build as it stands, without bringing it up to
+# date first, as for a respin, whose layout the stage keys do not cover.
+
 # make timing STAGE=3_place: slack of a saved stage in the functional mode
 STAGE ?= 3_place
 timing:
@@ -330,7 +350,7 @@ timing:
 # Setup slack of the nets that respin A1 changes, placed and routed. The
 # routed figures are held to the specification's 150 ps; the placed ones,
 # with ideal clocks, are for comparison.
-a1-slack: gds
+a1-slack: $(if $(REPORT_ONLY),,gds)
 	$(foreach stage,3_place 6_final,A1_STAGE=$(stage) A1_REPORT=$(abspath $(BUILD))/a1_slack_$(stage).txt \
 		$(call layout_script,flow/a1_slack.tcl,a1_slack_$(stage)) > /dev/null$(newline))
 	cat $(BUILD)/a1_slack_3_place.txt <(tail -n +2 $(BUILD)/a1_slack_6_final.txt) > $(BUILD)/a1_slack.txt
@@ -348,7 +368,7 @@ path-groups:
 # Clock insertion delay and skew at each corner, one session a corner, on
 # the views' parasitics
 CLOCK_CORNERS = slow typical fast
-clock-report: views
+clock-report: $(if $(REPORT_ONLY),,views)
 	$(foreach corner,$(CLOCK_CORNERS),CLOCK_CORNER=$(corner) CLOCK_SPEF=$(abspath $(VIEWS))/vtu_$(corner).spef \
 		CLOCK_REPORT=$(abspath $(BUILD))/clock_report_$(corner).txt \
 		$(call layout_script,flow/clock_report.tcl,clock_report_$(corner)) > /dev/null$(newline))

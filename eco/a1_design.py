@@ -43,15 +43,16 @@ def main():
         sys.exit(f"{design_path}: {len(runs)} runs and no random run to replace")
     design_path.write_text(json.dumps(design, indent=2) + "\n")
 
-    # The synthesis list names files from the root too
-    files_list = Path(src) / "rtl" / "files.f"
-    lines = []
-    for line in files_list.read_text().splitlines():
-        entry = line.strip()
-        if entry and not entry.startswith(("//", "#", "+")):
-            line = moved(entry, src)
-        lines.append(line)
-    files_list.write_text("\n".join(lines) + "\n")
+    # The synthesis lists, A0's and the low-power version's, name files
+    # from the root too
+    for files_list in (Path(src) / "rtl" / "files.f", Path(src) / "rtl" / "lp" / "files.f"):
+        lines = []
+        for line in files_list.read_text().splitlines():
+            entry = line.strip()
+            if entry and not entry.startswith(("//", "#", "+")):
+                line = moved(entry, src)
+            lines.append(line)
+        files_list.write_text("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":
