@@ -104,6 +104,21 @@ def unit(name):
     return head if "." in name and head.startswith("u_") else "(no unit name)"
 
 
+def macro_power(path):
+    """[power] macro_mw of a limits file, or of the file that it includes."""
+    seen = []
+    while path not in seen:
+        seen.append(path)
+        limits = tomllib.loads(path.read_text())
+        fixed = limits.get("power", {}).get("macro_mw", {})
+        if fixed:
+            return fixed
+        if "include" not in limits:
+            break
+        path = Path(limits["include"])
+    raise Unreadable(f"{seen[0]}: no [power] macro_mw" + (f", nor in {', '.join(map(str, seen[1:]))}" if seen[1:] else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run", type=Path, help="folder of a sign-off run with power and activity")
@@ -115,10 +130,7 @@ def main():
     try:
         rows = read_instances(arguments.run / "power" / "instances.tsv")
         activity = read_activity(arguments.run / "activity" / "activity.tcl")
-        limits = tomllib.loads(arguments.limits.read_text())
-        fixed = limits.get("power", {}).get("macro_mw", {})
-        if not fixed:
-            raise Unreadable(f"{arguments.limits}: no [power] macro_mw")
+        fixed = macro_power(arguments.limits)
         energies = {cell: clock_pin_energy(arguments.lib_dir / f"{cell}.lib") for cell in fixed}
         report = json.loads((arguments.run / "report.json").read_text())
         total = report.get("figures", {}).get("power_mw")
