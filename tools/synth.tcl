@@ -24,8 +24,13 @@ read_liberty $lib_dir/fakeram7_128x64.lib
 read_liberty $lib_dir/fakeregfile_32x46.lib
 
 # Fractional drives crowd the pins. DFFHQx4 and the low-active and latch
-# cells have no scan twin, and scan flops go in after the floorplan.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+# cells have no scan twin, and scan flops go in after the floorplan. A level
+# can bar more cells through SYNTH_DONT_USE.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+if {[info exists env(SYNTH_DONT_USE)]} {
+    lappend dont_use {*}$env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 
 # ---------------------------------------------------------------------------
 # Design

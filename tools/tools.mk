@@ -15,8 +15,9 @@ EQCHECK := $(shell command -v eqcheck)
 
 # $(call synthesize,OUT_DIR): netlist OUT_DIR/vtu.v with its reports
 SYNTH_VT ?= R L
+SYNTH_DONT_USE ?=
 SYNTH_SCRIPT ?= tools/synth.tcl
-synthesize = THREADS=$(THREADS) $(GATESYN) $(SYNTH_SCRIPT) $(1) $(LANES) \
+synthesize = THREADS=$(THREADS) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' $(GATESYN) $(SYNTH_SCRIPT) $(1) $(LANES) \
 	$(FILE_LIST) constraints/func.sdc $(SYNTH_VT) > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
