@@ -18,6 +18,10 @@ BUILD      ?= build/vtu_1ghz
 export CLK_PERIOD := 1000
 SYNTH_VT   := R L SL
 SIGNOFF_CONFIG := signoff/vtu_1ghz.toml
+# The timing model drops the full adder's arc from one output to the other,
+# which the netlist timer follows, so the grade is synthesized without full
+# adders (run r38).
+SYNTH_DONT_USE := FAx1*
 else ifneq ($(GRADE),)
 $(error unknown GRADE '$(GRADE)': the grades are 1ghz, or none for A0)
 endif
@@ -75,7 +79,7 @@ key = $(shell { echo '$(2)'; cat $(1); } 2>/dev/null | sha256sum | cut -c1-16)
 RTL_FILES = $(foreach file,$(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' $(FILE_LIST) 2>/dev/null),\
               $(or $(wildcard $(file)),$(dir $(FILE_LIST))$(file)))
 
-SYNTH_KEY       := $(call key,$(FILE_LIST) $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT),$(LANES) $(SYNTH_VT) $(GRADE))
+SYNTH_KEY       := $(call key,$(FILE_LIST) $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT),$(LANES) $(SYNTH_VT) $(GRADE)$(if $(SYNTH_DONT_USE), $(SYNTH_DONT_USE)))
 FLOORPLAN_KEY   := $(call key,flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pins_a0.tcl \
                      flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pins_scaled.tcl $(call variant,floorplan),$(SYNTH_KEY))
 GLOBALPLACE_KEY := $(call key,flow/place.mk flow/after_first_placement.tcl flow/spares.tcl \
