@@ -54,4 +54,7 @@ r32    5f97244     11       Routed, power and drop    +60.5         0         +5
 r33    cfa11d3     11       Routed, full sign-off     +21.7         0         +5.3     0           0      10,014   Low-power build 1 FAIL record only, r33
 r34    cfa11d3     11       Routed, full sign-off     +41.5         0         +6.1     0           0      10,107   Low-power SIGNOFF PASS, 43.1 mW, r34
 r35    cfa11d3     11       Routed, full sign-off     +41.5         0         +6.1     0           0      10,107   Release 1.3, five levels PASS, r35
+r36    5f97244     11       Routed, full sign-off     +60.5         0         +5.4     0           0      10,032   A0 and A1 record rows rewritten, r36
+r37    cfa11d3     11       Routed, release bars      +41.5         0         +6.1     0           0      10,107   Low-power A1 SIGNOFF PASS, release PASS, r37
+r38    5f97244     11       Routed, full sign-off     +24.9         0         +9.2     0           0      10,118   Grade without full adders, arc closed, r38
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================

@@ -4,55 +4,55 @@ vtu,bench_page_hit_latency,15
 vtu,bench_range_hit_latency,12
 vtu,bench_strided_extra_cycles,0
 vtu,bench_unit_extra_cycles,0
-vtu,cell_area_um2,10132.6
+vtu,cell_area_um2,10031.6
 vtu,core_area_um2,25711
 vtu,die_area_um2,26481.9
 vtu,excepted_endpoints,64
 vtu,exceptions,6
-vtu,hold_slack_ns,0.009025
+vtu,hold_slack_ns,0.005445
 vtu,max_delays_ns,0.5
 vtu,period_ns,1.111
-vtu,power_mw,98.4591
-vtu,setup_slack_ns,0.045544
-vtu,synth_cells,53432
-vtu,timed_endpoints,54134
-vtu,wire_length_um,534761
+vtu,power_mw,98.7469
+vtu,setup_slack_ns,0.06045
+vtu,synth_cells,52856
+vtu,timed_endpoints,54594
+vtu,wire_length_um,542214
 vtu_1ghz,bench_cycles,9933
 vtu_1ghz,bench_page_hit_latency,15
 vtu_1ghz,bench_range_hit_latency,12
 vtu_1ghz,bench_strided_extra_cycles,0
 vtu_1ghz,bench_unit_extra_cycles,0
-vtu_1ghz,cell_area_um2,10003.6
+vtu_1ghz,cell_area_um2,10117.6
 vtu_1ghz,core_area_um2,25711
 vtu_1ghz,die_area_um2,26481.9
 vtu_1ghz,excepted_endpoints,64
 vtu_1ghz,exceptions,6
-vtu_1ghz,hold_slack_ns,0.009102
+vtu_1ghz,hold_slack_ns,0.009243
 vtu_1ghz,max_delays_ns,0.5
 vtu_1ghz,period_ns,1
-vtu_1ghz,power_mw,107.244
-vtu_1ghz,setup_slack_ns,0.030975
-vtu_1ghz,synth_cells,52777
-vtu_1ghz,timed_endpoints,54670
-vtu_1ghz,wire_length_um,552307
+vtu_1ghz,power_mw,107.738
+vtu_1ghz,setup_slack_ns,0.024875
+vtu_1ghz,synth_cells,53684
+vtu_1ghz,timed_endpoints,54598
+vtu_1ghz,wire_length_um,557365
 vtu_a1,bench_cycles,9933
 vtu_a1,bench_page_hit_latency,15
 vtu_a1,bench_range_hit_latency,12
 vtu_a1,bench_strided_extra_cycles,0
 vtu_a1,bench_unit_extra_cycles,0
-vtu_a1,cell_area_um2,10132.6
+vtu_a1,cell_area_um2,10031.6
 vtu_a1,core_area_um2,25711
 vtu_a1,die_area_um2,26481.9
 vtu_a1,excepted_endpoints,64
 vtu_a1,exceptions,6
-vtu_a1,hold_slack_ns,0.00508
+vtu_a1,hold_slack_ns,0.005445
 vtu_a1,max_delays_ns,0.5
 vtu_a1,period_ns,1.111
-vtu_a1,power_mw,98.687
-vtu_a1,setup_slack_ns,0.047435
-vtu_a1,synth_cells,52388
-vtu_a1,timed_endpoints,54778
-vtu_a1,wire_length_um,534807
+vtu_a1,power_mw,98.7474
+vtu_a1,setup_slack_ns,0.060534
+vtu_a1,synth_cells,53135
+vtu_a1,timed_endpoints,54594
+vtu_a1,wire_length_um,542336
 vtu_compact,bench_cycles,9933
 vtu_compact,bench_page_hit_latency,15
 vtu_compact,bench_range_hit_latency,12
@@ -89,3 +89,21 @@ vtu_lp,setup_slack_ns,0.041534
 vtu_lp,synth_cells,55095
 vtu_lp,timed_endpoints,54752
 vtu_lp,wire_length_um,558234
+vtu_lp_a1,bench_cycles,9933
+vtu_lp_a1,bench_page_hit_latency,15
+vtu_lp_a1,bench_range_hit_latency,12
+vtu_lp_a1,bench_strided_extra_cycles,0
+vtu_lp_a1,bench_unit_extra_cycles,0
+vtu_lp_a1,cell_area_um2,10106.9
+vtu_lp_a1,core_area_um2,25711
+vtu_lp_a1,die_area_um2,26481.9
+vtu_lp_a1,excepted_endpoints,64
+vtu_lp_a1,exceptions,6
+vtu_lp_a1,hold_slack_ns,0.006134
+vtu_lp_a1,max_delays_ns,0.5
+vtu_lp_a1,period_ns,1.111
+vtu_lp_a1,power_mw,43.0621
+vtu_lp_a1,setup_slack_ns,0.041534
+vtu_lp_a1,synth_cells,53329
+vtu_lp_a1,timed_endpoints,54752
+vtu_lp_a1,wire_length_um,558325

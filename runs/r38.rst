@@ -1,0 +1,72 @@
+..
+   ---------------------------------------------------------------------------
+   r38.rst    1 GHz grade without full adders: the model arc closes
+   ---------------------------------------------------------------------------
+
+==============================================================
+r38: the 1 GHz grade without full adders, its model arc closed
+==============================================================
+
+Release 1.1's grade had one open row, ``grade_view_model_trim_ready``: at
+FF its model's falling setup arc of ``trim_ready`` was 4.19 ps optimistic
+against the netlist, because the path ran through a full adder's arc from
+CON to SN, which the netlist timer follows and the layout tool's model
+writer drops (run r25). The attempt took that arc out of the grade's
+netlist: synthesis of the grade alone was told not to use FAx1
+(``SYNTH_DONT_USE``), so no cell of the block has an arc from one output
+to another. Neither the model, nor the view check's tolerance, nor the RTL
+was changed.
+
+1. Build
+========
+
+``make GRADE=1ghz BUILD=build/vtu_1ghz_fa THREADS=4 SYNTH_DONT_USE='FAx1*'
+grade-design gds views`` built the grade from the work tree in six
+minutes. A0 synthesized with the changed script was byte-identical to its
+netlist before.
+
+====================================  ====================  ====================
+Figure                                Release 1.1 (r22)     Without full adders
+====================================  ====================  ====================
+Synthesized cells                     52,797                53,704
+Synthesized area                      13,920.3 um2          14,053.0 um2
+Full adders (FAx1)                    1,078                 0
+Majority cells (MAJx2, MAJx3)         309                   1,093
+XOR2 and XNOR2                        1,116                 2,594
+Synthesis's own worst slack           -214.5 ps             -27.3 ps
+Routed standard cells                 63,678                64,306
+SLVT, placed and routed               6.0%, 7.7%            10.4%, 12.3%
+Spare cells                           1,938                 1,722 (2.81%)
+====================================  ====================  ====================
+
+``make GRADE=1ghz check-equivalence`` proved the synthesized and the
+placed netlists equivalent to the RTL. The floorplan check passed (54.7%
+utilization, 17 chains, every 25 um square with its spares), and the
+scan check shifted all 17 chains (804 or 805 flops, AXI 86).
+
+2. Views
+========
+
+``make GRADE=1ghz check-views`` passed: every arc of the three models is
+within the tolerances, the worst optimism 1.95 ps (``scan_in[14]`` setup
+at FF). The ``trim_ready`` arcs, model against netlist, in ps:
+
+.. code-block:: text
+
+   corner  arc    model   netlist  difference  edge
+   slow    setup  164.53  164.62   -0.09       rise
+   typical setup  106.41  106.51   -0.10       rise
+   fast    setup   79.13   79.24   -0.11       fall   (release 1.1: 88.54 / 92.73 / -4.19)
+
+``check-views-grade`` found the abstract equal to A0's in all 727 pins and
+the obstructions.
+
+3. Sign-off
+===========
+
+``signoff run signoff/vtu_1ghz.toml -D build=build/vtu_1ghz_fa`` passed,
+29 checks, in 50 minutes: setup +24.9 ps at SS (release 1.1: +31.0 ps),
+hold +9.2 ps at FF and +24.5 ps at SS, 107.7 mW, IR drop 2.25% on VDD and
+2.23% on VSS, clock-pin slew 27.2 ps at TT, port skew 20.1 ps at SS. The
+worst setup path runs from ``u_sequencer.seq_steps_q[22]`` to
+``seq_qa_q[13]``. The row left ``signoff/pending`` (4e5d099).
