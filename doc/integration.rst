@@ -356,8 +356,10 @@ its abstract has the same size, the same 727 pins and the same obstructions
 on every metal and cut layer as A0's (``make check-views-grade``). The
 port budgets of section 3 apply unchanged in ps, and in mode ``shift`` both
 clocks still run at 10 ns. Everything else in these notes holds for the
-grade but for the figures below, which are from the r22 build. The grade
-needs its own test patterns and its own timing model in the chip.
+grade but for the figures below, which are from the run r38 build. The
+grade is synthesized without full adders (section 8.4), so its cells and
+views differ from those of release 1.1. The grade needs its own test
+patterns and its own timing model in the chip.
 
 8.1 What differs from A0
 ------------------------
@@ -370,15 +372,16 @@ parasitics file serves it.
 Item                   A0 and A1                       1 GHz grade
 =====================  ==============================  ==============================
 ``clk``, ``axi_clk``   900 and 450 MHz                 1000 and 500 MHz
-Thresholds             RVT and LVT                     RVT, LVT and SLVT (7.7% of
+Thresholds             RVT and LVT                     RVT, LVT and SLVT (12.3% of
                                                        instances routed)
+Full adders            1,059                           none
 Clock tree buffers     RVT                             SLVT
 SRAM clock buffers     one buffer beside each pin      relay buffers at most about
                                                        40 um apart where the parent
                                                        is further
 Hold repair, routed    1 ps beyond the uncertainty     6 ps beyond the uncertainty
-Scan chains            804 or 805 flops, AXI 86        806 or 807 flops, AXI 86
-Spare cells            1,710                           1,938
+Scan chains            804 or 805 flops, AXI 86        804 or 805 flops, AXI 86
+Spare cells            1,710                           1,722
 Pins, outline          A0's                            A0's
 =====================  ==============================  ==============================
 
@@ -391,12 +394,12 @@ them, from ``make GRADE=1ghz clock-report``.
 ======  ===========  ======  ========  ========  ========  ========  ==============
 Corner  Clock        Flops   Min ps    Mean ps   Max ps    Skew ps   Port spread ps
 ======  ===========  ======  ========  ========  ========  ========  ==============
-SS      ``clk``      12,921  223.3     232.1     245.4     22.2      14.6
-SS      ``axi_clk``  98      226.6     227.3     227.9     1.4       1.4
-TT      ``clk``      12,921  162.2     170.8     182.8     20.7      11.9
-TT      ``axi_clk``  98      165.8     166.1     166.4     0.7       0.7
-FF      ``clk``      12,921  127.7     137.1     148.4     20.7      10.5
-FF      ``axi_clk``  98      131.1     131.6     132.2     1.1       1.1
+SS      ``clk``      12,885  227.7     235.1     253.5     25.7      22.8
+SS      ``axi_clk``  98      244.3     246.5     247.4     3.2       3.2
+TT      ``clk``      12,885  166.7     176.3     191.8     25.0      20.0
+TT      ``axi_clk``  98      176.4     178.4     179.4     2.9       2.5
+FF      ``clk``      12,885  132.6     143.9     157.3     24.7      19.7
+FF      ``axi_clk``  98      138.2     140.1     141.4     3.3       2.5
 ======  ===========  ======  ========  ========  ========  ========  ==============
 
 The SRAM clock pins arrive later than the flops, as the table below gives.
@@ -404,12 +407,12 @@ The SRAM clock pins arrive later than the flops, as the table below gives.
 ======  ========  ========  ========
 Corner  Min ps    Mean ps   Max ps
 ======  ========  ========  ========
-SS      258.8     280.4     327.3
-TT      190.1     207.5     243.3
-FF      152.1     167.1     196.6
+SS      253.7     281.8     329.7
+TT      191.6     211.3     247.8
+FF      157.6     172.0     201.8
 ======  ========  ========  ========
 
-The chip tree balances the grade at its own mean, about 96 ps (SS) below
+The chip tree balances the grade at its own mean, about 93 ps (SS) below
 A0's. A chip that takes either block in one slot must balance each at its
 own figure.
 
@@ -417,17 +420,16 @@ own figure.
 ---------------------
 
 Power is computed as in section 4, with the workload run at 1 GHz. The
-table below gives the figures of the r22 sign-off run, from ``make
-GRADE=1ghz supply-report``.
+table below gives the figures of the r38 sign-off run.
 
 ======  ========  =========  ============  =========  ========  ================
 Rail    Power     Current    IR drop       IR drop    Budget    Chip grid may add
 ======  ========  =========  ============  =========  ========  ================
-VDD     107.2 mW  170.2 mA   14.19 mV      2.25%      18.9 mV   4.71 mV
-VSS     107.2 mW  170.2 mA   14.08 mV      2.23%      18.9 mV   4.82 mV
+VDD     107.7 mW  171.0 mA   14.19 mV      2.25%      18.9 mV   4.71 mV
+VSS     107.7 mW  171.0 mA   14.07 mV      2.23%      18.9 mV   4.83 mV
 ======  ========  =========  ============  =========  ========  ================
 
-The macros draw 94.4 mW and the standard cells 12.8 mW, of which 3.3 mW is
+The macros draw 94.4 mW and the standard cells 13.4 mW, of which 3.5 mW is
 leakage at SS. The worst point of both rails is at the same west queue
 macro as in A0. The chip grid's allowance is about 1.2 mV smaller than for
 A0 on each rail.
@@ -436,29 +438,21 @@ A0 on each rail.
 ----------------
 
 The grade's Liberty models are read back as section 7 describes, at the
-same tolerances. One arc exceeds them: at FF, the model's setup arc of
-``trim_ready`` (falling) is 4.19 ps below the netlist's, where 3 ps is
-allowed. The model's rising arc of the same port, 91.55 ps, lies within
-1.2 ps of the netlist's falling figure of 92.73 ps. At SS the same arc is
-0.04 ps pessimistic, and every other arc of the three corners is within the
-tolerance (runs r22 and r24).
+same tolerances, and every arc of the three corners is within them (run
+r38). The setup arc of ``trim_ready`` at FF, the one that release 1.1's
+model had 4.19 ps optimistic, is within 0.11 ps of the netlist's.
 
-The falling path passes a full adder from its carry input to its inverted
-carry output CON and from there to its sum output SN; the cell library
-gives SN an arc from the output CON besides those from the inputs. The
-netlist timer follows that arc, and the layout tool's timing-model writer
-does not: with the arc disabled on that one cell, the netlist equals the
-model to 0.05 ps at port slews of 0 to 80 ps (run r25). Over those slews
-the falling arc is 3.89 to 4.25 ps optimistic at FF and 2.61 to 2.93 ps
-at TT. A chip timer that follows output-to-output cell arcs, as the
-netlist timer and the open timer both do, sees the netlist's figure when
-it times the block flat. With the arc disabled on all of the grade's
-1,076 full adders, no other port figure of the three models changes; on
-A0's views, none changes at all (run r25).
-
-A chip that times the grade by its model must take the larger of the two
-arcs of ``trim_ready`` for both edges at FF, or add 5 ps to the falling
-one, or time the block flat.
+Release 1.1's falling path passed a full adder from its carry input to its
+inverted carry output CON and from there to its sum output SN. The cell
+library gives SN an arc from the output CON besides those from the inputs,
+and the netlist timer follows that arc where the layout tool's
+timing-model writer does not (run r25). The grade is therefore synthesized
+without full adders, whose sums and carries map to XOR, XNOR and majority
+cells, so that no arc from one output to another lies in the block. The
+netlist grew by 907 cells and 0.95% of synthesized area, and setup at SS
+fell from +31.0 to +24.9 ps. A0 and the other levels keep their full
+adders. None of A0's port figures changes with the adders' arc disabled
+(run r25), and their models were read back within the tolerances.
 
 9. The compact derivative
 =========================
@@ -638,8 +632,8 @@ A0 and the version would differ by well under 1 mW.
 
 A1's force-miss bit, in a respin of the version, would make every range
 lookup miss and read the page TLB in about 84% of the workload's cycles
-(run r32), which the plan estimates at about 74 mW. No respin of the
-version is part of the release.
+(run r32), which the plan estimates at about 74 mW. Section 11 gives the
+version's respin.
 
 10.2 Insertion delay and skew
 -----------------------------
@@ -708,3 +702,100 @@ and on the extracted wires, with A0's margins. Its hold slack at FF is
 +6.1 ps in the r34 sign-off run, against +5.4 ps for A0. As for A0,
 the chip must time it flat, or from its views with the allowance of
 section 7.3, and repair any miss at the top.
+
+11. The A1 stepping of the low-power version
+============================================
+
+The low-power version ships in two steppings, as A0 and A1 do. Its A1
+stepping (``vtu_lp_a1``) adds A1's two functions of section 6 to the
+version's released layout by spare cells and metal alone, so its ports,
+registers and test differ from the version's as A1's differ from A0's
+(section 6). Its die, pins, abstract, clock tree, SRAM clock gates, scan
+chains and every cell are the version's, and the figures below are from
+run r37. Its views are written and read back as for A0 (section 7), and
+against the version's as A1's against A0's (section 7.4).
+
+11.1 What differs
+-----------------
+
+The change takes three spares of the version's layout, each the free spare
+of its type nearest to the cell that it drives, as the ``use`` column of
+the stepping's spare-cell map names them. In the version the hit gate of
+each range lookup port takes the lookup valid inverted, so both ports take
+a NAND2, where A1 on A0 takes a NAND2 and an AO22.
+
+====================  ============  ======================================  ============
+Spare                 Type          Use                                     Distance
+====================  ============  ======================================  ============
+``spare_198_nand2``   NAND2x1       Force miss, range lookup port 0         3.5 um
+``spare_163_nand2``   NAND2x1       Force miss, range lookup port 1         4.7 um
+``spare_121_inv``     INVx1         Device-memory trim enable, D input      2.6 um
+====================  ============  ======================================  ============
+
+The table below sets the stepping against the version and against A1.
+
+=========================  ==============================  ==============================  ==============================
+Item                       Low-power version               A1                              Low-power A1
+=========================  ==============================  ==============================  ==============================
+Functions                  A0's                            A0's, trim at device memory,    A1's
+                                                           force miss
+Layout                     its own                         A0's, three spares connected    the version's, three spares
+                                                                                           connected
+Spares used                none                            NAND2, AO22, INV                NAND2, NAND2, INV
+SRAM clocks                gated                           free running                    gated
+Setup at SS                +41.5 ps                        +60.5 ps                        +41.5 ps
+Hold at FF                 +6.1 ps                         +5.4 ps                         +6.1 ps
+Workload power             43.1 mW                         98.7 mW                         43.1 mW
+=========================  ==============================  ==============================  ==============================
+
+11.2 Changed connections and arcs
+---------------------------------
+
+The table below gives each net whose connections change, with its routed
+length and its setup slack at SS from the change's own extraction
+(``make DERIVATIVE=lp a1-reports``). The other five changed nets are the
+two spares' tie nets, the trim enable's old tie net and the nets that lose
+the moved inputs.
+
+==========================  ============  ============  ===========
+Net                         Before, um    After, um     Slack, ps
+==========================  ============  ============  ===========
+``CTRL[0]`` inverted        9.0           79.5          512.8
+Valid of port 0, to NAND2   0.9           54.2          401.4
+Valid of port 1, to NAND2   0.7           56.3          392.1
+``a1_force_miss_valid_0``   new           5.0           401.4
+``a1_force_miss_valid_1``   new           6.2           392.1
+``a1_device_trim_en``       new           3.0           constant
+==========================  ============  ============  ===========
+
+No port arc passes through a changed net. Of the 4,399 tables of each
+model, none differs from the version's by more than 0.44 ps (the early
+clock-to-output time of ``ptw_req_vpn[25]`` at SS), which the extraction
+of the rerouted neighbourhood gives, so the version's arcs serve for both
+steppings at the tolerances of section 7.3.
+
+11.3 Power, IR drop and clock
+-----------------------------
+
+With ``CTRL[0]`` clear, power and drop are the version's, as the table
+below gives. The peak figures are made as in section 10.1.
+
+==========  ======  =========  ==========  ==========  =========
+Case        Rail    Power      Current     IR drop     IR drop
+==========  ======  =========  ==========  ==========  =========
+Workload    VDD     43.1 mW    68.4 mA     3.30 mV     0.52%
+Workload    VSS     43.1 mW    68.4 mA     4.25 mV     0.68%
+Peak        VDD     98.7 mW    156.7 mA    14.46 mV    2.30%
+Peak        VSS     98.7 mW    156.7 mA    12.86 mV    2.04%
+==========  ======  =========  ==========  ==========  =========
+
+Power by origin equals the version's to 0.01 mW in every row. With
+``CTRL[0]`` set, every range lookup misses and the page TLB is looked up
+whenever the range stage holds a group, in about 84% of the workload's
+cycles, which the design specification (section 10.9) estimates at about
+74 mW. That figure is above the version's 55 mW and has not been measured,
+so the chip's supply must allow for it wherever software sets the bit.
+
+Clock insertion, skew and slew are the version's (section 10.2) to 0.1 ps.
+Hold at FF is +6.1 ps and at SS +25.2 ps, as in the version, so section
+10.4 holds unchanged.

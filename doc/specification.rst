@@ -454,11 +454,17 @@ clock tree is built of SLVT buffers (BUFx4, x8 and x12), which cut the
 insertion delay and so the derated share of the unshared branches. SLVT
 must stay under the specification's 25% of instances. The floorplan check
 counts it at placement and fails above 25%, and each run record gives the
-routed count. Synthesis gave 4,515 SLVT cells of 52,797 (8.6%), and the
-routed layout of run r20 has 4,882 of 63,678 instances (7.7%), so about
-11,000 more may still be swapped before tape-out. A swap changes the
-implant layers, so it serves the grade's own ECO stage but never a
-metal-only respin.
+routed count. The routed layout of run r38 has 7,940 SLVT cells of 64,326
+instances (12.3%), so about 8,000 more may still be swapped before
+tape-out. A swap changes the implant layers, so it serves the grade's own
+ECO stage but never a metal-only respin.
+
+Synthesis does not use the full adder (FAx1). Its arc from the inverted
+carry output to the sum output is followed by the netlist timer and
+dropped by the layout tool's timing-model writer, which left release
+1.1's FF model 4.19 ps optimistic on a port path (runs r25 and r38).
+Without it the adders map to XOR, XNOR and majority cells, for 907 more
+cells and 0.95% more synthesized area.
 
 8.3 Clock tree
 --------------
@@ -882,4 +888,26 @@ meets the flops' mean arrival                                                   
 The version carries A0's spares at the same share and pitch, the dormant
 trim logic and the reserved control bits, and the nets that A1 changes
 must keep at least 150 ps of setup slack at SS on its routed layout, as in
-section 7.3. No respin of the version is part of the release.
+section 7.3.
+
+10.9 A1 stepping of the version
+-------------------------------
+
+The version's A1 stepping (``vtu_lp_a1``) makes A1's two changes of
+section 7.3 on the version's released routed layout, by spare cells and
+metal alone. Its RTL is A1's patch applied to A0's files, and the
+version's own copies take the change through their listed changes, so of
+those copies only the top level differs, by the force-miss connection. A1's
+scripts run unchanged on the version's database: they find the registers
+and spares by query, and each gate takes the free spare of its type
+nearest to the cell that it drives on the spare-cell map. The clock tree,
+the SRAM clock gates, the scan chains and every cell keep their places, and
+only V1 and the layers above it change.
+
+The force-miss bit keeps the page TLB enabled. With ``CTRL[0]`` set,
+every range lookup misses, so the page TLB is looked up whenever the range
+stage holds a valid group, in 84.2% of the workload's cycles (run r32).
+That costs about 30.5 mW on top of the version's 43 mW, about 74 mW in
+all, above the version's 55 mW. The limit is met at the workload, with the
+bit clear. The figure with the bit set is this estimate and has not been
+measured.

@@ -11,7 +11,7 @@ signed off as A0 (`vtu`) at 900 MHz, its metal-only respin A1 (`vtu_a1`), a 1 GH
 grade of the same RTL, outline and pins (`vtu_1ghz`), a derivative of the
 same RTL at 900 MHz in a die 12% smaller (`vtu_compact`), and a low-power
 version of A0's function, die and pins whose SRAM clocks are gated
-(`vtu_lp`).
+(`vtu_lp`), which also has an A1 stepping (`vtu_lp_a1`).
 
 ![Routed layout of A0](doc/layout.png)
 
@@ -21,31 +21,31 @@ The routed A0 layout of run r15, which release 1.0 ships, drawn by `make picture
 
 The table sets each target of the specification against each level's result,
 with the run that measured it. A0 and A1 are from run r16, `make signoff` on a
-clean checkout of dd5edb3 (RTL of 5f97244), the grade from r22 (commit 6b05a37),
-the derivative from r30 (settings of eec13aa) and the low-power version from
-r34 (commit a71af97, its build 6 of run r33). A level's own limit comes first in its cell.
+clean checkout of dd5edb3 (RTL of 5f97244), the grade from r38 (commit 4e5d099),
+the derivative from r30 (settings of eec13aa), the low-power version from
+r34 (commit a71af97, its build 6 of run r33) and its A1 stepping from r37 (commit e193e24). A level's own limit comes first in its cell.
 
-| Target | Specification | `vtu` | `vtu_a1` | `vtu_1ghz` | `vtu_compact` | `vtu_lp` |
-| --- | --- | --- | --- | --- | --- | --- |
-| Setup | at SS, 0.63 V, 100 C, 5% OCV, 30 ps, the AXI clock at half the core clock | 1.111 ns: +60.5 ps in func, +411 ps in shift, TT and FF met (r16) | 1.111 ns: +60.5 ps in func (r16) | 1.000 ns: +31.0 ps in func, +354 ps in shift, TT and FF met (r22) | 1.111 ns: +29.2 ps in func, +465.9 ps in shift, TT and FF met (r30) | 1.111 ns: +41.5 ps in func, +336 ps in shift, TT and FF met (r34) |
-| Hold | 8 ps uncertainty, FF and SS | +5.4 ps at FF, +20.2 ps at SS (r16) | +5.4 ps at FF (r16) | +9.1 ps at FF, +24.4 ps at SS (r22) | +6.0 ps at FF, +24.2 ps at SS (r30) | +6.1 ps at FF, +25.2 ps at SS (r34) |
-| Clock tree | pin slew at most 60 ps at TT, port registers near the mean | slew 27.1 ps, port skew 16.5 ps (r16), mean insertion 328.0 ps at SS (r15) | A0's tree and figures (r24) | slew 33.4 ps, port skew 14.7 ps (r22), insertion 232.1 ps (r20) | slew 35.6 ps, port skew 16.5 ps, insertion 267.6 ps (r30) | slew 38.3 ps, port skew 17.4 ps, insertion 260.7 ps, SRAM clock pins 55.9 ps of slew at most (r34) |
-| Port budgets | 500/450 ps west and east, 610 ps north, 1.1 ns south | as stated, sdc check passes (r16) | the same (r16) | the same in ps (r22) | A0's (r30) | A0's (r34) |
-| Latency, range / page hit | at most 12 / 15 cycles | 12 / 15 (r16) | 12 / 15 (r16) | 12 / 15 (r22) | 12 / 15 (r30) | 12 / 15 (r34) |
-| Extra cycles, strided / unit | 0 at every stride | 0 / 0, over 101 pairs with 60 of stride 0, overlapping or negative with split elements (r15) | 0 / 0 (r16) | 0 / 0 (r22) | 0 / 0 (r30) | 0 / 0 (r34) |
-| AXI at a core reset | no access taken while the core domain is in reset | none taken, one response for each access in flight (testbench `core_reset`, r16) | the same bench on A1's RTL (r16) | the same RTL and bench (r22) | the same RTL and bench (r30) | the same bench on its RTL (r34) |
-| Outline | die area at most the level's limit, utilization following from the die | at most 26,490 um2: 26,481.9 um2, core frozen at 253.26 x 101.52 um (r16), 51.7% at the floorplan against the plan's 52%, 54.1% placed (r15, the latter not reproduced in r27) | A0's limit and layout (r16) | A0's limit, die and pins (r22), 51.7% at the floorplan, 54.4% placed (r22) | at most 23,300 um2: 23,297.8 um2, 241.704 x 96.39 um, A0's pins in order, 62.7% at the floorplan, which follows from its smaller die (design specification, section 9.2), 65.8% placed, 66.9% routed (r30) | A0's limit, die and pins, abstract equal to A0's; 52.7% at the floorplan, which A0's die gives for its netlist (design specification, section 10), 55.3% placed (r34) |
-| SLVT share | at most 25% | 0% (r16) | 0% (r16) | 6.0% placed, 7.7% routed (r22) | 0% (r30) | 0% (r34) |
-| Static IR drop | within 3% per rail at SS | 2.06%, 13.0 mV (r16) | 2.06% (r24) | 2.25%, 14.2 mV (r22) | 2.22%, 14.0 mV (r30) | 0.52% VDD, 0.68% VSS at the workload; 2.30% and 2.04% at the peak, every SRAM clocked (r34) |
-| Power | mode func at SS, workload activity | 98.7 mW, 87.9 mW in the macros (r16) | 98.7 mW (r16) | 107.2 mW, 94.4 mW in the macros (r22) | 98.4 mW, 87.9 mW in the macros (r30) | at most 55 mW: 43.1 mW, 32.6 mW in the macros; 98.7 mW at the peak (r34) |
-| Spare cells | at least 2%, in every 25 um square | 1,710, 2.84% of 60,134 placed instances (r15) | A0's, three of them used (r15) | 1,938, 3.17% of 61,130 (r22) | 1,716, 2.83% of 60,657 (r30) | 2,040, 3.25% of 62,689 (r34) |
-| Size | about 50,000 instances, 20 macros (hold buffers for area recovery) | 52,856 synthesized, 63,381 routed (r16), 2,256 hold buffers of 167.5 um2 (r27) | 53,135 synthesized by sign-off (r16), hold buffers not measured (r27) | 52,777 synthesized, 63,678 routed (r22), 2,103 hold buffers (r20) | 52,856 synthesized, 62,144 routed, 1,039 hold buffers of 70.6 um2 (r30) | 55,095 synthesized, 64,874 routed, 1,672 hold buffers of 123.2 um2 (r34) |
-| Scan | 16 core chains and 1 AXI, at most 820 flops, every chain shifts | 804 or 805 flops, AXI 86, 12,957 flops shift (r16) | A0's chains, not shifted (r16) | 806 or 807 flops, AXI 86, 12,995 flops shift (r22) | 804 or 805 flops, AXI 86, 12,958 flops shift (r30) | 807 or 808 flops, AXI 86, 13,012 flops shift (r34) |
-| Routing, DRC, LVS | signals on M1 to M7 (M2 to M7 by plan), clean | M2 to M7, clean (r16) | M2 to M7, clean (r16) | M2 to M7, clean (r22) | M2 to M7, clean (r30) | M2 to M7, clean (r34) |
-| Mutants, coverage | 26 of 30, control 14 of 20, 90% of lines and branches | 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r16) | the same (r16) | the same (r22) | the same (r30) | 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r34) |
-| Reset from X | no control output unknown after reset | none unknown (r16) | not run on A1 (r16) | none unknown (r22) | none unknown (r30) | none unknown (r34) |
-| Views | read back as integration will | pass (r16) | pass, equal to A0's but for three spare connections (r16) | abstract equals A0's, one FF model arc 4.19 ps optimistic against 3 ps (r22, open) | pass, every model arc within the tolerance (r30) | pass, every model arc within the tolerance (r34) |
-| A1 respin | layers below V1 unchanged, A1 nets at least 150 ps of setup slack | A1 nets 329.3 ps (r15) | 0 of 19 layers differ (r16), A1 nets at least 209.3 ps (r15) | A1 nets at least 174.0 ps, no respin (r20) | A1 nets at least 252.1 ps, no respin (r30) | A1 nets at least 262.9 ps, no respin (r34) |
+| Target | Specification | `vtu` | `vtu_a1` | `vtu_1ghz` | `vtu_compact` | `vtu_lp` | `vtu_lp_a1` |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Setup | at SS, 0.63 V, 100 C, 5% OCV, 30 ps, the AXI clock at half the core clock | 1.111 ns: +60.5 ps in func, +411 ps in shift, TT and FF met (r16) | 1.111 ns: +60.5 ps in func (r16) | 1.000 ns: +24.9 ps in func, +373 ps in shift, TT and FF met (r38) | 1.111 ns: +29.2 ps in func, +465.9 ps in shift, TT and FF met (r30) | 1.111 ns: +41.5 ps in func, +336 ps in shift, TT and FF met (r34) | 1.111 ns: +41.5 ps in func, +336 ps in shift, TT and FF met (r37) |
+| Hold | 8 ps uncertainty, FF and SS | +5.4 ps at FF, +20.2 ps at SS (r16) | +5.4 ps at FF (r16) | +9.2 ps at FF, +24.5 ps at SS (r38) | +6.0 ps at FF, +24.2 ps at SS (r30) | +6.1 ps at FF, +25.2 ps at SS (r34) | +6.1 ps at FF, +25.2 ps at SS (r37) |
+| Clock tree | pin slew at most 60 ps at TT, port registers near the mean | slew 27.1 ps, port skew 16.5 ps (r16), mean insertion 328.0 ps at SS (r15) | A0's tree and figures (r24) | slew 27.2 ps, port skew 20.1 ps, insertion 235.1 ps (r38) | slew 35.6 ps, port skew 16.5 ps, insertion 267.6 ps (r30) | slew 38.3 ps, port skew 17.4 ps, insertion 260.7 ps, SRAM clock pins 55.9 ps of slew at most (r34) | the version's tree and SRAM clock gates, unchanged: slew 38.3 ps, port skew 17.4 ps (r37) |
+| Port budgets | 500/450 ps west and east, 610 ps north, 1.1 ns south | as stated, sdc check passes (r16) | the same (r16) | the same in ps (r38) | A0's (r30) | A0's (r34) | A0's (r37) |
+| Latency, range / page hit | at most 12 / 15 cycles | 12 / 15 (r16) | 12 / 15 (r16) | 12 / 15 (r38) | 12 / 15 (r30) | 12 / 15 (r34) | 12 / 15 (r37) |
+| Extra cycles, strided / unit | 0 at every stride | 0 / 0, over 101 pairs with 60 of stride 0, overlapping or negative with split elements (r15) | 0 / 0 (r16) | 0 / 0 (r38) | 0 / 0 (r30) | 0 / 0 (r34) | 0 / 0 (r37) |
+| AXI at a core reset | no access taken while the core domain is in reset | none taken, one response for each access in flight (testbench `core_reset`, r16) | the same bench on A1's RTL (r16) | the same RTL and bench (r38) | the same RTL and bench (r30) | the same bench on its RTL (r34) | the same bench on its RTL (r37) |
+| Outline | die area at most the level's limit, utilization following from the die | at most 26,490 um2: 26,481.9 um2, core frozen at 253.26 x 101.52 um (r16), 51.7% at the floorplan against the plan's 52%, 54.1% placed (r15, the latter not reproduced in r27) | A0's limit and layout (r16) | A0's limit, die and pins, 54.7% placed (r38) | at most 23,300 um2: 23,297.8 um2, 241.704 x 96.39 um, A0's pins in order, 62.7% at the floorplan, which follows from its smaller die (design specification, section 9.2), 65.8% placed, 66.9% routed (r30) | A0's limit, die and pins, abstract equal to A0's; 52.7% at the floorplan, which A0's die gives for its netlist (design specification, section 10), 55.3% placed (r34) | the version's layout, 0 changes in placement, outline and pins (r37) |
+| SLVT share | at most 25% | 0% (r16) | 0% (r16) | 10.4% placed, 12.3% routed (r38) | 0% (r30) | 0% (r34) | 0% (r37) |
+| Static IR drop | within 3% per rail at SS | 2.06%, 13.0 mV (r16) | 2.06% (r24) | 2.25%, 14.2 mV (r38) | 2.22%, 14.0 mV (r30) | 0.52% VDD, 0.68% VSS at the workload; 2.30% and 2.04% at the peak, every SRAM clocked (r34) | 0.52% VDD, 0.68% VSS at the workload; 2.30% and 2.04% at the peak (r37) |
+| Power | mode func at SS, workload activity | 98.7 mW, 87.9 mW in the macros (r16) | 98.7 mW (r16) | 107.7 mW, 94.4 mW in the macros (r38) | 98.4 mW, 87.9 mW in the macros (r30) | at most 55 mW: 43.1 mW, 32.6 mW in the macros; 98.7 mW at the peak (r34) | at most 55 mW: 43.1 mW with `CTRL[0]` clear; about 74 mW estimated with force miss set, not measured (r37) |
+| Spare cells | at least 2%, in every 25 um square | 1,710, 2.84% of 60,134 placed instances (r15) | A0's, three of them used (r15) | 1,722, 2.81% of 61,333 (r38) | 1,716, 2.83% of 60,657 (r30) | 2,040, 3.25% of 62,689 (r34) | the version's, three of them used, at least 9 left in every 25 um square (r37) |
+| Size | about 50,000 instances, 20 macros (hold buffers for area recovery) | 52,856 synthesized, 63,381 routed (r16), 2,256 hold buffers of 167.5 um2 (r27) | 53,135 synthesized by sign-off (r16), hold buffers not measured (r27) | 53,704 synthesized without full adders, 64,306 routed (r38) | 52,856 synthesized, 62,144 routed, 1,039 hold buffers of 70.6 um2 (r30) | 55,095 synthesized, 64,874 routed, 1,672 hold buffers of 123.2 um2 (r34) | 53,329 synthesized by sign-off, the version's 64,874 routed (r37) |
+| Scan | 16 core chains and 1 AXI, at most 820 flops, every chain shifts | 804 or 805 flops, AXI 86, 12,957 flops shift (r16) | A0's chains, not shifted (r16) | 804 or 805 flops, AXI 86, every chain shifts (r38) | 804 or 805 flops, AXI 86, 12,958 flops shift (r30) | 807 or 808 flops, AXI 86, 13,012 flops shift (r34) | the version's chains, 13,012 flops shift (r37) |
+| Routing, DRC, LVS | signals on M1 to M7 (M2 to M7 by plan), clean | M2 to M7, clean (r16) | M2 to M7, clean (r16) | M2 to M7, clean (r38) | M2 to M7, clean (r30) | M2 to M7, clean (r34) | M2 to M7, clean (r37) |
+| Mutants, coverage | 26 of 30, control 14 of 20, 90% of lines and branches | 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r16) | the same (r16) | the same (r38) | the same (r30) | 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r34) | 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r37) |
+| Reset from X | no control output unknown after reset | none unknown (r16) | none unknown (r37) | none unknown (r38) | none unknown (r30) | none unknown (r34) | none unknown (r37) |
+| Views | read back as integration will | pass (r16) | pass, equal to A0's but for three spare connections (r16) | abstract equals A0's, every model arc within the tolerance, `trim_ready` within 0.11 ps (r38) | pass, every model arc within the tolerance (r30) | pass, every model arc within the tolerance (r34) | pass, equal to the version's within 0.44 ps but for three spare connections (r37) |
+| A1 respin | layers below V1 unchanged, A1 nets at least 150 ps of setup slack | A1 nets 329.3 ps (r15) | 0 of 19 layers differ (r16), A1 nets at least 209.3 ps (r15) | A1 nets at least 190.6 ps, no respin (r38) | A1 nets at least 252.1 ps, no respin (r30) | A1 nets at least 262.9 ps, no respin (r34) | 0 of 19 layers below V1 differ from the version's (r37), changed nets at least 392.1 ps |
 
 ## Status
 
@@ -53,23 +53,26 @@ The table gives what is closed and what is open, each with its runs.
 
 | Item | State | Runs |
 | --- | --- | --- |
-| RTL | Frozen at 5f97244 (design review record, V1 and V6), with the AXI reset change of 811cf66 (V7) on the freeze of 9855885 (V12). A later change needs a reason from a report, a review or a failing test | r15 |
-| A0 and A1 | SIGNOFF PASS with 29 and 30 checks, and through the release bars; again from a clean checkout of 25dfe15 | r16, r35 |
-| 1 GHz grade | SIGNOFF PASS with 29 checks, and through the release bars; again from a clean checkout of 25dfe15 | r22, r23, r24, r35 |
+| RTL | Frozen at 5f97244 (design review record, V1 and V6), with the AXI reset change of 811cf66 (V7) on the freeze of 9855885 (V12). A later change needs a reason from a report, a review or a failing test. The low-power version's copies in `rtl/lp/` equal A0's files but for the changes that `rtl/lp/changes.patch` lists (`make lp-copies`, in CI) | r15 |
+| A0 and A1 | SIGNOFF PASS with 29 and 30 checks, and through the release bars; again from a clean checkout of 25dfe15. Their record rows are now written from sign-off runs of the released layout | r16, r35, r36 |
+| 1 GHz grade | Synthesized without full adders since release 1.4, which closes the open model arc of release 1.1 (`grade_view_model_trim_ready`): every arc of its three models is within the tolerance. SIGNOFF PASS with 28 checks, record written | r25, r38 |
 | Compact derivative | SIGNOFF PASS with 29 checks, and through the release bars; again from a clean checkout of 25dfe15 | r30, r31, r35 |
 | Low-power version | SIGNOFF PASS with 28 checks, and through the release bars with 29; 43.1 mW against the specification's 55 mW | r33, r34, r35 |
+| Low-power A1 stepping | SIGNOFF PASS with 29 checks, and through the release bars with 30. A1's scripts on the version's routed database, three spares, 0 of 19 layers below V1 changed, 43.1 mW | r37 |
+| A1 steppings | A0 and the low-power version have an A1 stepping. The grade and the compact derivative have none, though both carry the spares and provisions | r37 |
+| Release checksums | `runs/release_checksums.txt` holds each level's final DEF, netlist and GDS checksum, the GDS with its header dates zeroed, since the writer stamps the time of writing. `make signoff` compares them | r36, r37, r38 |
 | Routed hold repair count | The log now gives every net that the repair changed or added (141 for A0), and how many had lost their wires already; every level's layout is unchanged | r33, r35 |
-| `grade_view_model_trim_ready` | Open in `signoff/pending`. The grade's FF model has the setup arc of `trim_ready` 4.19 ps optimistic against the 3 ps that the integration notes allow (section 8.4 there). The path runs through a full adder's arc from CON to SN, which the netlist timer follows and the layout tool's model writer does not (`make GRADE=1ghz views-arc-probe VIEWS=build/vtu_1ghz/views`). The model is not edited to the netlist's figure | r22, r24, r25 |
+| `signoff/pending` | Empty | r38 |
 
 Known weaknesses, none of which fails a check:
 
 - Three mutants of the main draw and two of the control draw survive with no effect that the interface specification rules out (runs r11 and r15).
 - A0's testbench cannot reach the dormant device-memory trim logic, so its mutants there are proved equivalent in A0. A1's testbench covers it.
 - A0's clock tree is tall, 328.0 ps of mean insertion at SS through five buffer levels, with the SRAM clock pins 41.8 ps later on average. In A0 and A1 the even bank's way-0 tag macro hangs on a tree parent 101.5 um away, with 48.6 ps of slew at TT (r15). The grade's relay buffers cut the longest hang to 42.7 um and the SRAM clock slew to 38.1 ps.
-- The grade's SRAM clock pins spread over 68.5 ps at SS, and its worst macro read path has +29.5 ps of setup against +125.0 ps for the writes (design review record, X1).
+- The grade's SRAM clock pins spread over 75.9 ps at SS (r38; design review record, X1), and its setup at SS fell from +31.0 to +24.9 ps without full adders.
 - The derivative's hold at FF, +6.0 ps, rests on the repair's two margins alone, and the chip's flat timing can read hold inside the block worse than the block alone, by an amount that no run has measured (integration notes, section 9.5). Its setup at SS is about half of A0's. Its west input register still takes 193 hold buffers for a derated gap of 28 ps at FF, and the 4,144 repair buffers of global placement did not fall (r30).
 - The low-power version's SRAM clock pins arrive 16.5 ps after its flops on average at SS, the queue's up to 40 ps, and its west input register still takes 346 hold buffers (r34). Its saving rests on the kit's macro models, which charge clock energy at every edge (integration notes, section 10.1).
-- `runs/signoff.csv` holds, for `vtu` and `vtu_a1`, the figures of the runs that first recorded them (r10 and r12), which the record check still accepts within its tolerance. They are not written again, so that the released levels' records stay as released.
+- With `CTRL[0]` set, the low-power A1 stepping looks up the page TLB in about 84% of the workload's cycles, estimated at about 74 mW, above the 55 mW limit, which holds with the bit clear. The figure has not been measured (design specification, section 10.9).
 
 ## Releases
 
@@ -98,7 +101,8 @@ CI starts from an empty `build/`, which is best made a link to a folder under `/
 | Target | Result |
 | --- | --- |
 | `make synth`, `place`, `cts`, `route`, `gds`, `views` | A0's stages and views under `build/vtu`, the grade's with `GRADE=1ghz`, the derivative's with `DERIVATIVE=compact` and the low-power version's with `DERIVATIVE=lp` |
-| `make signoff`, and `a1-eco`, `a1-views`, `a1-signoff`, `a1-layers` | Every level from a clean build signed off side by side with the project's checks, and the A1 respin's steps on A0's routed database |
+| `make signoff`, and `a1-eco`, `a1-views`, `a1-signoff`, `a1-layers`, `a1-reports` | Every level from a clean build signed off side by side with the project's checks, and the A1 respin's steps and reports on A0's routed database, or with `DERIVATIVE=lp` on the low-power version's |
+| `make check-checksums`, `lp-copies` | Each level's final files against `runs/release_checksums.txt`, and the low-power RTL copies against A0's files with their listed changes |
 | `make check-views`, `check-views-a1`, `views-arc-probe` | The views read back as integration will, and one port's model arcs probed |
 | `make clock-report`, `supply-report`, `area-report`, `hold-classes`, `path-groups` | Clock, supply, area, hold-buffer and path-group reports on a final layout |
 | `make power-origin`, `sram-gates`, `peak-supply` | Workload power by origin and SRAM port, SRAM enables and clock gates, and power and drop with every SRAM clocked |
@@ -108,7 +112,7 @@ CI starts from an empty `build/`, which is best made a link to a folder under `/
 ## Where things are
 
 The RTL, SRAM models, testbench and constraints are in `rtl/`, `models/`, `tb/`
-and `constraints/` (the low-power version's own RTL files in `rtl/lp/`), the
+and `constraints/` (the low-power version's own RTL files in `rtl/lp/`, with their changes listed in `changes.patch`), the
 layout scripts and settings in `flow/` (the derivative's in `flow/compact/`,
 the low-power version's in `flow/lp/`) and the A1 respin in `eco/`. `signoff/` holds each level's
 sign-off configuration and limits, `pending` and the console summaries, and `runs/`
