@@ -307,6 +307,7 @@ signoff:
 	$(GRADE_MAKE) check-floorplan || status=1; \
 	$(GRADE_MAKE) check-views VIEWS=$(GRADE_BUILD)/views || status=1; \
 	$(GRADE_MAKE) check-views-grade A0_VIEWS=$(VIEWS) GRADE_VIEWS=$(GRADE_BUILD)/views || status=1; \
+	$(GRADE_MAKE) a1-slack || status=1; \
 	$(COMPACT_MAKE) check-scan NETLIST=$(COMPACT_NETLIST) || status=1; \
 	$(COMPACT_MAKE) check-xprop NETLIST=$(COMPACT_NETLIST) || status=1; \
 	$(COMPACT_MAKE) check-floorplan || status=1; \
