@@ -57,4 +57,5 @@ r35    cfa11d3     11       Routed, full sign-off     +41.5         0         +6
 r36    5f97244     11       Routed, full sign-off     +60.5         0         +5.4     0           0      10,032   A0 and A1 record rows rewritten, r36
 r37    cfa11d3     11       Routed, release bars      +41.5         0         +6.1     0           0      10,107   Low-power A1 SIGNOFF PASS, release PASS, r37
 r38    5f97244     11       Routed, full sign-off     +24.9         0         +9.2     0           0      10,118   Grade without full adders, arc closed, r38
+r39    5f97244     11       Routed, full sign-off     +24.9         0         +5.4     0           0      n/a      Release 1.4, six levels PASS, two rerun, r39
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================

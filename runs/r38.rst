@@ -70,3 +70,31 @@ hold +9.2 ps at FF and +24.5 ps at SS, 107.7 mW, IR drop 2.25% on VDD and
 2.23% on VSS, clock-pin slew 27.2 ps at TT, port skew 20.1 ps at SS. The
 worst setup path runs from ``u_sequencer.seq_steps_q[22]`` to
 ``seq_qa_q[13]``. The row left ``signoff/pending`` (4e5d099).
+
+4. Record and release bars
+==========================
+
+The grade's record row was written by a run of its own, since a release
+run compares the record and must not write it (``signoff run --release
+--record`` stops with ``SIGNOFF ERROR: CI and releases compare figures with
+the record; write it in a run of your own``). ``signoff run
+signoff/vtu_1ghz.toml -D build=build/vtu_1ghz_fa --record`` passed, 28
+checks, in 28 minutes, with the figures above:
+
+.. code-block:: text
+
+   figures: ... synth_cells=53684 cell_area_um2=10118 wire_length_um=5.5737e+05 power_mw=107.74
+            period_ns=1 setup_slack_ns=0.024875 hold_slack_ns=0.009243 timed_endpoints=54598 ...
+   SIGNOFF PASS vtu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With the row committed (0754825) and ``signoff/pending`` empty, ``signoff
+run signoff/vtu_1ghz.toml -D build=build/vtu_1ghz_fa --release`` passed,
+29 checks, in 68 minutes:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vtu_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It ran beside the first sign-off wave of run r39, and the machine ran out
+of memory with four runs side by side: r39 lost two of its runs to it.

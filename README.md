@@ -54,15 +54,16 @@ The table gives what is closed and what is open, each with its runs.
 | Item | State | Runs |
 | --- | --- | --- |
 | RTL | Frozen at 5f97244 (design review record, V1 and V6), with the AXI reset change of 811cf66 (V7) on the freeze of 9855885 (V12). A later change needs a reason from a report, a review or a failing test. The low-power version's copies in `rtl/lp/` equal A0's files but for the changes that `rtl/lp/changes.patch` lists (`make lp-copies`, in CI) | r15 |
-| A0 and A1 | SIGNOFF PASS with 29 and 30 checks, and through the release bars; again from a clean checkout of 25dfe15. Their record rows are now written from sign-off runs of the released layout | r16, r35, r36 |
-| 1 GHz grade | Synthesized without full adders since release 1.4, which closes the open model arc of release 1.1 (`grade_view_model_trim_ready`): every arc of its three models is within the tolerance. SIGNOFF PASS with 28 checks, record written | r25, r38 |
-| Compact derivative | SIGNOFF PASS with 29 checks, and through the release bars; again from a clean checkout of 25dfe15 | r30, r31, r35 |
-| Low-power version | SIGNOFF PASS with 28 checks, and through the release bars with 29; 43.1 mW against the specification's 55 mW | r33, r34, r35 |
-| Low-power A1 stepping | SIGNOFF PASS with 29 checks, and through the release bars with 30. A1's scripts on the version's routed database, three spares, 0 of 19 layers below V1 changed, 43.1 mW | r37 |
+| A0 and A1 | SIGNOFF PASS with 29 and 30 checks, and through the release bars; again from a clean checkout of 9d64ee1, with their release layouts byte for byte. Their record rows are now written from sign-off runs of the released layout | r16, r36, r39 |
+| 1 GHz grade | Synthesized without full adders since release 1.4, which closes the open model arc of release 1.1 (`grade_view_model_trim_ready`): every arc of its three models is within the tolerance. SIGNOFF PASS with 28 checks, and through the release bars with 29; again from a clean checkout of 9d64ee1 | r25, r38, r39 |
+| Compact derivative | SIGNOFF PASS with 29 checks, and through the release bars; again from a clean checkout of 9d64ee1 | r30, r31, r39 |
+| Low-power version | SIGNOFF PASS with 28 checks, and through the release bars with 29; 43.1 mW against the specification's 55 mW; again from a clean checkout of 9d64ee1 | r34, r35, r39 |
+| Low-power A1 stepping | SIGNOFF PASS with 29 checks, and through the release bars with 30. A1's scripts on the version's routed database, three spares, 0 of 19 layers below V1 changed, 43.1 mW; again from a clean checkout of 9d64ee1 | r37, r39 |
 | A1 steppings | A0 and the low-power version have an A1 stepping. The grade and the compact derivative have none, though both carry the spares and provisions | r37 |
-| Release checksums | `runs/release_checksums.txt` holds each level's final DEF, netlist and GDS checksum, the GDS with its header dates zeroed, since the writer stamps the time of writing. `make signoff` compares them | r36, r37, r38 |
+| Release checksums | `runs/release_checksums.txt` holds each level's final DEF, netlist and GDS checksum, the GDS with its header dates zeroed, since the writer stamps the time of writing. `make signoff` compares them: 18 of 18 equal from a clean checkout | r39 |
 | Routed hold repair count | The log now gives every net that the repair changed or added (141 for A0), and how many had lost their wires already; every level's layout is unchanged | r33, r35 |
 | `signoff/pending` | Empty | r38 |
+| Clean-checkout `make signoff` of 9d64ee1 | Every level's verdict is SIGNOFF PASS and every project check passed, but the target exits 2: the runs of `vtu` and `vtu_1ghz` were killed when a release run beside them took the machine's memory, and were started again in the same build with the target's command. CI passes (15 steps, 15 minutes) | r39 |
 
 Known weaknesses, none of which fails a check:
 
@@ -84,6 +85,7 @@ Each release is one commit, and its run record holds the release's checks.
 | 1.1 | d00b284 | The 1 GHz grade | r24, r26 |
 | 1.2 | c3f8c78 | The compact derivative | r31 |
 | 1.3 | 25dfe15 | The low-power version | r35 |
+| 1.4 | 9d64ee1 | The low-power version's A1 stepping, the grade without full adders, release checksums | r39 |
 
 ## Tools, building and testing
 
