@@ -22,6 +22,11 @@ foreach vt $vt_list {
 }
 read_liberty $lib_dir/fakeram7_128x64.lib
 read_liberty $lib_dir/fakeregfile_32x46.lib
+if {[info exists env(SYNTH_MACROS)]} {
+    foreach macro $env(SYNTH_MACROS) {
+        read_liberty $lib_dir/$macro.lib
+    }
+}
 
 # Fractional drives crowd the pins. DFFHQx4 and the low-active and latch
 # cells have no scan twin, and scan flops go in after the floorplan. A level

@@ -16,8 +16,9 @@ EQCHECK := $(shell command -v eqcheck)
 # $(call synthesize,OUT_DIR): netlist OUT_DIR/vtu.v with its reports
 SYNTH_VT ?= R L
 SYNTH_DONT_USE ?=
+SYNTH_MACROS ?=
 SYNTH_SCRIPT ?= tools/synth.tcl
-synthesize = THREADS=$(THREADS) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' $(GATESYN) $(SYNTH_SCRIPT) $(1) $(LANES) \
+synthesize = THREADS=$(THREADS) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_MACROS='$(SYNTH_MACROS)' $(GATESYN) $(SYNTH_SCRIPT) $(1) $(LANES) \
 	$(FILE_LIST) constraints/func.sdc $(SYNTH_VT) > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
@@ -58,7 +59,8 @@ EQCHECK_LIBS = $(foreach vt,$(SYNTH_VT),$(FLOW_HOME)/platforms/asap7/lib/NLDM/as
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib \
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib \
+	$(foreach macro,$(SYNTH_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 # $(call equivalence,ODB,STAGES,WORK_DIR): the netlist of a database against
 # the RTL. The checker takes no path through a link and no input in its own
