@@ -18,7 +18,7 @@ MACRO_MODELS   = $(sort $(wildcard models/*.sv))
 
 .PHONY: check-scan check-scan-sample check-scan-broken check-xprop check-xprop-bad \
         check-layers check-layers-bad check-views check-views-a1 check-views-grade check-views-bad \
-        lp-copies lp-copies-bad write-checksums check-checksums check-checksums-bad
+        lp-copies lp-copies-bad rf-copies rf-copies-bad write-checksums check-checksums check-checksums-bad
 
 # $(call expect_failure,COMMAND,LOG,PATTERN): COMMAND must fail with a line
 # that matches PATTERN
@@ -121,6 +121,31 @@ lp-copies-bad:
 		$(RTL_COPIES_BAD)/a0_fix.log,^FAIL: rtl/lp/vtu_queue.sv: differs from rtl/vtu_queue.sv)
 	@$(call expect_failure,python3 scripts/rtl_copies.py check --root $(RTL_COPIES_BAD)/unlisted,\
 		$(RTL_COPIES_BAD)/unlisted.log,^FAIL: rtl/lp/vtu.sv: differs from rtl/vtu.sv)
+
+# ---------------------------------------------------------------------------
+# Register-file RTL copy
+# ---------------------------------------------------------------------------
+
+# The register-file version takes the low-power version's file list with
+# its own page-TLB memory wrapper in place of that version's.
+RF_FILE_LIST_FROM_LP = { sed 's|^rtl/lp/vtu_ram_128x64[.]sv$$|rtl/rf/vtu_ram_128x64.sv|' $(1)/rtl/lp/files.f \
+	| diff - $(1)/rtl/rf/files.f && echo "pass: rtl/rf/files.f = rtl/lp/files.f with the register-file wrapper"; }
+
+rf-copies:
+	python3 scripts/rtl_copies.py --copies rtl/rf check
+	@$(call RF_FILE_LIST_FROM_LP,.)
+
+# A fix to A0's wrapper that the copy lacks, and a file of the low-power
+# list that the register-file list leaves out, must each fail.
+rf-copies-bad:
+	rm -rf $(RTL_COPIES_BAD)-rf && mkdir -p $(RTL_COPIES_BAD)-rf/a0_fix $(RTL_COPIES_BAD)-rf/list
+	cp -r rtl $(RTL_COPIES_BAD)-rf/a0_fix/ && cp -r rtl $(RTL_COPIES_BAD)-rf/list/
+	sed -i 's/^endmodule$$/endmodule \/\/ fixed/' $(RTL_COPIES_BAD)-rf/a0_fix/rtl/vtu_ram_128x64.sv
+	sed -i '/vtu_queue/d' $(RTL_COPIES_BAD)-rf/list/rtl/rf/files.f
+	@$(call expect_failure,python3 scripts/rtl_copies.py --copies rtl/rf check --root $(RTL_COPIES_BAD)-rf/a0_fix,\
+		$(RTL_COPIES_BAD)-rf/a0_fix.log,^FAIL: rtl/rf/vtu_ram_128x64.sv: (differs from|the listed changes do not apply to) rtl/vtu_ram_128x64.sv)
+	@$(call expect_failure,$(call RF_FILE_LIST_FROM_LP,$(RTL_COPIES_BAD)-rf/list),\
+		$(RTL_COPIES_BAD)-rf/list.log,^< rtl/lp/vtu_queue.sv)
 
 # ---------------------------------------------------------------------------
 # Release checksums

@@ -2,14 +2,18 @@
 # ---------------------------------------------------------------------------
 # rtl_copies.py    Low-power RTL copies against A0's files
 # ---------------------------------------------------------------------------
-"""Check, write or apply the listed changes of the RTL copies in rtl/lp/.
+"""Check, write or apply the listed changes of a version's RTL copies.
 
-Each copy in rtl/lp/ must equal A0's file of the same name in rtl/ with the
-changes of rtl/lp/changes.patch applied, and nothing else.
+Each copy in the version's folder (rtl/lp/ for the low-power version, the
+default, or rtl/rf/ for the register-file version) must equal A0's file of
+the same name in rtl/ with the changes of the folder's changes.patch
+applied, and nothing else.
 
     rtl_copies.py check [--root DIR]   every copy against A0's file and the patch
     rtl_copies.py write                the patch from the copies as they stand
     rtl_copies.py apply --root DIR     DIR/rtl/lp/NAME from DIR/rtl/NAME and the patch
+
+--copies rtl/rf names the register-file version's folder in place of rtl/lp.
 """
 
 import argparse
@@ -18,12 +22,20 @@ import sys
 import tempfile
 from pathlib import Path
 
-PATCH = Path("rtl/lp/changes.patch")
-HEADER = (
-    "Changes of the low-power version's RTL copies against A0's files.\n"
-    "Written by scripts/rtl_copies.py write; checked by make lp-copies.\n"
-    "\n"
-)
+COPIES = Path("rtl/lp")
+PATCH = COPIES / "changes.patch"
+VERSIONS = {
+    "lp": ("the low-power version", "make lp-copies"),
+    "rf": ("the register-file version", "make rf-copies"),
+}
+
+
+def header():
+    version, target = VERSIONS[COPIES.name]
+    option = "" if COPIES.name == "lp" else f" --copies {COPIES}"
+    return (f"Changes of {version}'s RTL copies against A0's files.\n"
+            f"Written by scripts/rtl_copies.py{option} write; checked by {target}.\n"
+            "\n")
 
 
 def sections(text):
@@ -43,8 +55,8 @@ def sections(text):
         found[name] = "".join(lines)
     for name, section in found.items():
         second = section.splitlines()[1] if len(section.splitlines()) > 1 else ""
-        if second.split()[:2] != ["+++", f"b/rtl/lp/{name}"]:
-            sys.exit(f"{PATCH}: the section of rtl/{name} does not name rtl/lp/{name}")
+        if second.split()[:2] != ["+++", f"b/{COPIES}/{name}"]:
+            sys.exit(f"{PATCH}: the section of rtl/{name} does not name {COPIES}/{name}")
     return found
 
 
@@ -69,41 +81,41 @@ def check(root):
     if not patch.is_file():
         sys.exit(f"FAIL: no {PATCH}")
     found = sections(patch.read_text())
-    copies = sorted(path.name for path in (root / "rtl/lp").glob("*.sv"))
+    copies = sorted(path.name for path in (root / COPIES).glob("*.sv"))
     failed = 0
     for name in sorted(set(found) | set(copies)):
         if name not in copies:
-            print(f"FAIL: rtl/lp/{name}: listed in the patch, but no such copy")
+            print(f"FAIL: {COPIES}/{name}: listed in the patch, but no such copy")
             failed += 1
             continue
         if name not in found:
-            print(f"FAIL: rtl/lp/{name}: a copy with no listed changes")
+            print(f"FAIL: {COPIES}/{name}: a copy with no listed changes")
             failed += 1
             continue
         expected = patched(root / "rtl" / name, found[name])
         if expected is None:
-            print(f"FAIL: rtl/lp/{name}: the listed changes do not apply to rtl/{name}")
+            print(f"FAIL: {COPIES}/{name}: the listed changes do not apply to rtl/{name}")
             failed += 1
             continue
-        actual = (root / "rtl/lp" / name).read_text()
+        actual = (root / COPIES / name).read_text()
         if actual != expected:
             line = next(k for k, (a, b) in enumerate(zip(actual.splitlines() + [""], expected.splitlines() + [""]), 1)
                         if a != b)
-            print(f"FAIL: rtl/lp/{name}: differs from rtl/{name} with its listed changes, first at line {line}")
+            print(f"FAIL: {COPIES}/{name}: differs from rtl/{name} with its listed changes, first at line {line}")
             failed += 1
             continue
         changed = sum(1 for line in found[name].splitlines()[2:] if line[:1] in "+-")
-        print(f"pass: rtl/lp/{name} = rtl/{name} with {changed} changed lines")
+        print(f"pass: {COPIES}/{name} = rtl/{name} with {changed} changed lines")
     print(f"RTL copies: {len(copies) - failed} of {len(copies)} as listed" if not failed
           else f"RTL copies: FAIL, {failed} of {len(copies)}")
     return 1 if failed else 0
 
 
 def write():
-    text = HEADER
-    for copy in sorted(Path("rtl/lp").glob("*.sv")):
+    text = header()
+    for copy in sorted(COPIES.glob("*.sv")):
         run = subprocess.run(
-            ["diff", "-u", "--label", f"a/rtl/{copy.name}", "--label", f"b/rtl/lp/{copy.name}",
+            ["diff", "-u", "--label", f"a/rtl/{copy.name}", "--label", f"b/{COPIES}/{copy.name}",
              f"rtl/{copy.name}", str(copy)],
             capture_output=True, text=True)
         if run.returncode > 1:
@@ -119,8 +131,8 @@ def apply(root):
         result = patched(root / "rtl" / name, section)
         if result is None:
             sys.exit(f"{root}/rtl/{name}: the listed changes do not apply")
-        (root / "rtl/lp" / name).write_text(result)
-        print(f"wrote {root}/rtl/lp/{name}")
+        (root / COPIES / name).write_text(result)
+        print(f"wrote {root}/{COPIES}/{name}")
     return 0
 
 
@@ -128,7 +140,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("action", choices=["check", "write", "apply"])
     parser.add_argument("--root", type=Path, default=Path("."))
+    parser.add_argument("--copies", type=Path, default=Path("rtl/lp"), choices=[Path("rtl/lp"), Path("rtl/rf")],
+                        help="the version's folder of copies")
     args = parser.parse_args()
+    global COPIES, PATCH
+    COPIES = args.copies
+    PATCH = COPIES / "changes.patch"
     if args.action == "check":
         return check(args.root)
     if args.action == "write":

@@ -1,0 +1,54 @@
+// ---------------------------------------------------------------------------
+// rdata_from_write.sv    Bad copy of rtl/rf/vtu_ram_128x64.sv for rf-ram-test-bad
+// ---------------------------------------------------------------------------
+//
+// In a write cycle rdata is taken from the write port's data, not held.
+
+module vtu_ram_128x64 (
+  input  logic        clk,
+  input  logic        test_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic ren;
+  logic wen;
+  logic rgclk;
+  logic wgclk;
+  logic [63:0] rf_rdata;
+
+  assign rdata = wen ? wdata : rf_rdata;
+
+  assign ren = ce & ~we;
+  assign wen = ce & we;
+
+  vtu_clock_gate u_cg_read (
+    .clk     (clk),
+    .en      (ren),
+    .test_en (test_en),
+    .gclk    (rgclk)
+  );
+
+  vtu_clock_gate u_cg_write (
+    .clk     (clk),
+    .en      (wen),
+    .test_en (test_en),
+    .gclk    (wgclk)
+  );
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (rgclk),
+    .ren_in    (ren),
+    .raddr_in  (addr),
+    .rdata_out (rf_rdata),
+    .wclk      (wgclk),
+    .wen_in    (wen),
+    .waddr_in  (addr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
