@@ -35,6 +35,10 @@ DERIVATIVE ?=
 # DERIVATIVE=lp builds the low-power version in build/vtu_lp: A0's function,
 # clocks, outline and pins, with the SRAM clocks gated (the RTL's own
 # copies of five files in rtl/lp/), and its settings in flow/lp/.
+#
+# DERIVATIVE=rf builds the register-file version in build/vtu_rf: the
+# low-power RTL with the page TLB on two-port register files (rtl/rf/), in
+# A0's outline and pins, with its settings in flow/rf/.
 ifeq ($(DERIVATIVE),compact)
 BUILD      ?= build/vtu_compact
 SIGNOFF_CONFIG := signoff/vtu_compact.toml
@@ -43,11 +47,17 @@ BUILD      ?= build/vtu_lp
 SIGNOFF_CONFIG := signoff/vtu_lp.toml
 FILE_LIST  ?= rtl/lp/files.f
 DESIGN_JSON ?= design_lp.json
+else ifeq ($(DERIVATIVE),rf)
+BUILD      ?= build/vtu_rf
+SIGNOFF_CONFIG := signoff/vtu_rf.toml
+FILE_LIST  ?= rtl/rf/files.f
+DESIGN_JSON ?= design_rf.json
+SYNTH_MACROS := fakeregfile_128x64
 else ifneq ($(DERIVATIVE),)
-$(error unknown DERIVATIVE '$(DERIVATIVE)': the derivatives are compact and lp, or none for A0)
+$(error unknown DERIVATIVE '$(DERIVATIVE)': the derivatives are compact, lp and rf, or none for A0)
 endif
 export DERIVATIVE
-variant = $(if $(DERIVATIVE),$(wildcard flow/$(DERIVATIVE)/$(1).mk))
+variant = $(if $(DERIVATIVE),$(wildcard flow/$(DERIVATIVE)/$(1).mk flow/$(DERIVATIVE)/$(1)_*.tcl))
 
 BUILD      ?= build/vtu
 SIGNOFF_CONFIG ?= signoff/vtu.toml
@@ -79,7 +89,7 @@ key = $(shell { echo '$(2)'; cat $(1); } 2>/dev/null | sha256sum | cut -c1-16)
 RTL_FILES = $(foreach file,$(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' $(FILE_LIST) 2>/dev/null),\
               $(or $(wildcard $(file)),$(dir $(FILE_LIST))$(file)))
 
-SYNTH_KEY       := $(call key,$(FILE_LIST) $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT),$(LANES) $(SYNTH_VT) $(GRADE)$(if $(SYNTH_DONT_USE), $(SYNTH_DONT_USE)))
+SYNTH_KEY       := $(call key,$(FILE_LIST) $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT),$(LANES) $(SYNTH_VT) $(GRADE)$(if $(SYNTH_DONT_USE), $(SYNTH_DONT_USE))$(if $(SYNTH_MACROS), $(SYNTH_MACROS)))
 FLOORPLAN_KEY   := $(call key,flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pins_a0.tcl \
                      flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pins_scaled.tcl $(call variant,floorplan),$(SYNTH_KEY))
 GLOBALPLACE_KEY := $(call key,flow/place.mk flow/after_first_placement.tcl flow/spares.tcl \
@@ -253,7 +263,11 @@ LP_A1_BUILD      = build/vtu_lp_a1
 LP_A1_NETLIST    = $(LP_A1_BUILD)/views/vtu.v
 LP_A1_MAKE       = $(MAKE) --no-print-directory DERIVATIVE=lp CHECKS_DIR=$(LP_A1_BUILD)/checks
 
-SIGNOFF_LEVELS   = vtu vtu_a1 vtu_1ghz vtu_compact vtu_lp vtu_lp_a1
+RF_BUILD         = build/vtu_rf
+RF_NETLIST       = $(RF_BUILD)/layout/results/asap7/vtu/base/6_final.v
+RF_MAKE          = $(MAKE) --no-print-directory DERIVATIVE=rf CHECKS_DIR=$(RF_BUILD)/checks
+
+SIGNOFF_LEVELS   = vtu vtu_a1 vtu_1ghz vtu_compact vtu_lp vtu_lp_a1 vtu_rf
 SIGNOFF_RUN_JOBS ?= 5
 SIGNOFF_RUN_PARALLEL ?= 3
 SIGNOFF_LOGS     = build/signoff-logs
@@ -268,6 +282,7 @@ signoff-build-a0: gds views
 signoff-build-others:
 	$(GRADE_MAKE) grade-design gds views
 	$(COMPACT_MAKE) gds views
+	$(RF_MAKE) gds views
 
 # $(call in_background,DIR,NAME,COMMAND): COMMAND as a shell job of the
 # recipe, with its log and exit code in DIR
@@ -289,9 +304,16 @@ signoff:
 	wait; \
 	$(call background_status,$(SIGNOFF_LOGS),build-a0 build-others); \
 	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_RUN_PARALLEL) -I LEVEL sh -c \
-		'signoff run signoff/LEVEL.toml -j $(SIGNOFF_RUN_JOBS) > $(SIGNOFF_LOGS)/LEVEL.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/LEVEL.status' || true; \
+		'$(PEAK_MEMORY) --out $(SIGNOFF_LOGS)/LEVEL.memory -- signoff run signoff/LEVEL.toml -j $(SIGNOFF_RUN_JOBS) \
+			> $(SIGNOFF_LOGS)/LEVEL.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/LEVEL.status' || true; \
 	$(call background_status,$(SIGNOFF_LOGS),$(SIGNOFF_LEVELS)); \
 	for level in $(SIGNOFF_LEVELS); do tail -1 $(SIGNOFF_LOGS)/$$level.log; done; \
+	{ printf '%-12s %12s %12s %10s %18s\n' Level 'Peak RSS MB' 'Peak PSS MB' 'Wall s' 'Least free MB'; \
+	  for level in $(SIGNOFF_LEVELS); do \
+		awk -v level=$$level '{ value[$$1] = $$2 } END { printf "%-12s %12s %12s %10s %18s\n", level, \
+			value["peak_rss_mb"], value["peak_pss_mb"], value["wall_s"], value["min_available_mb"] }' \
+			$(SIGNOFF_LOGS)/$$level.memory || status=1; \
+	  done; } | tee $(SIGNOFF_LOGS)/memory.txt; \
 	$(MAKE) --no-print-directory a1-layers || status=1; \
 	$(MAKE) --no-print-directory check-scan NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-xprop NETLIST=$(FINAL_NETLIST) || status=1; \
@@ -329,6 +351,16 @@ signoff:
 	$(LP_A1_MAKE) check-views VIEWS=$(LP_A1_BUILD)/views || status=1; \
 	$(LP_A1_MAKE) check-views-a1 A0_VIEWS=$(LP_BUILD)/views A1_VIEWS=$(LP_A1_BUILD)/views || status=1; \
 	$(LP_MAKE) a1-reports || status=1; \
+	$(RF_MAKE) check-scan NETLIST=$(RF_NETLIST) || status=1; \
+	$(RF_MAKE) check-xprop NETLIST=$(RF_NETLIST) || status=1; \
+	$(RF_MAKE) check-floorplan || status=1; \
+	$(RF_MAKE) check-views VIEWS=$(RF_BUILD)/views || status=1; \
+	$(RF_MAKE) check-views-grade A0_VIEWS=$(VIEWS) GRADE_VIEWS=$(RF_BUILD)/views VIEWS_LABEL=RF || status=1; \
+	$(RF_MAKE) a1-slack || status=1; \
+	$(RF_MAKE) power-origin || status=1; \
+	$(RF_MAKE) sram-gates || status=1; \
+	$(RF_MAKE) peak-supply || status=1; \
+	$(RF_MAKE) REPORT_ONLY=1 crossings || status=1; \
 	$(MAKE) --no-print-directory check-checksums || status=1; \
 	$(MAKE) --no-print-directory check-checksums-bad || status=1; \
 	exit $$status
@@ -397,7 +429,8 @@ supply-report-case:
 DEF ?= $(BUILD)/placed.def
 PICTURE_RESOLUTION ?= 0.15
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
-	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_32x46.lef)
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_128x64.lef \
+	fakeregfile_32x46.lef)
 picture:
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(DEF) PICTURE_FILE=$(basename $(DEF)).png \
@@ -409,7 +442,7 @@ FLOORPLAN_DEF     ?= $(BUILD)/final/vtu.def
 FLOORPLAN_PICTURE ?= doc/floorplan$(if $(DERIVATIVE),_$(DERIVATIVE)).png
 floorplan-picture: gds
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FLOORPLAN_DEF) --out $(FLOORPLAN_PICTURE) \
-		--lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_128x64.lef fakeregfile_32x46.lef)
+		--lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_128x64.lef fakeregfile_128x64.lef fakeregfile_32x46.lef)
 
 # make eco ECO_PATCH=eco/NAME.tcl: a metal-only change on the final layout
 eco: gds
@@ -420,6 +453,8 @@ eco: gds
 # ---------------------------------------------------------------------------
 
 include scripts/checks.mk
+include scripts/memory.mk
+include scripts/rf.mk
 include ci.mk
 -include eco/a1.mk
 include scripts/reports.mk

@@ -29,11 +29,13 @@ signoff-function:
 # them, and any failure fails the whole.
 CI_STEPS = signoff-function ci-flow check-equivalence early-levels check-floorplan check-cases \
            check-xprop check-xprop-bad check-scan-placed check-scan-broken check-layers-bad \
-           supply-report-case power-origin-case lp-copies lp-copies-bad
+           supply-report-case power-origin-case lp-copies lp-copies-bad rf-copies rf-copies-bad \
+           rf-ram-test rf-ram-test-bad peak-memory-case
 
 # The early sign-off of A0's placed design, and the 1 GHz grade, the
-# compact derivative and the low-power version through placement with
-# their early sign-off and floorplan checks, side by side
+# compact derivative, the low-power version and the register-file version
+# through placement with their early sign-off and floorplan checks, side
+# by side
 grade-early:
 	$(MAKE) --no-print-directory GRADE=1ghz grade-design early check-floorplan
 
@@ -43,6 +45,9 @@ compact-early:
 lp-early:
 	$(MAKE) --no-print-directory DERIVATIVE=lp early check-floorplan
 
+rf-early:
+	$(MAKE) --no-print-directory DERIVATIVE=rf early check-floorplan
+
 early-levels: place
 	mkdir -p $(CI_DIR)
 	status=0; \
@@ -50,8 +55,9 @@ early-levels: place
 	$(call in_background,$(CI_DIR),grade-early,$(MAKE) --no-print-directory grade-early) \
 	$(call in_background,$(CI_DIR),compact-early,$(MAKE) --no-print-directory compact-early) \
 	$(call in_background,$(CI_DIR),lp-early,$(MAKE) --no-print-directory lp-early) \
+	$(call in_background,$(CI_DIR),rf-early,$(MAKE) --no-print-directory rf-early) \
 	wait; \
-	$(call background_status,$(CI_DIR),a0-early grade-early compact-early lp-early); \
+	$(call background_status,$(CI_DIR),a0-early grade-early compact-early lp-early rf-early); \
 	exit $$status
 
 check-scan-placed: place

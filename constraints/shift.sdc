@@ -25,8 +25,8 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have typical views only.
-set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeregfile_32x46}]
+# The SRAM and register-file macros have typical views only.
+set sram_cells [get_lib_cells */fake*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 

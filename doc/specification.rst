@@ -21,7 +21,8 @@ cells, with every layer below V1 unchanged. A speed grade of the same RTL,
 outline and pins is closed at 1 GHz, as section 8 describes, and a compact
 derivative of the same RTL at 900 MHz in a die 12% smaller, as section 9
 describes. A low-power version of A0's function, outline and pins gates
-the SRAM clocks, as section 10 describes.
+the SRAM clocks, as section 10 describes, and a register-file version of it
+puts the page TLB on two-port register files, as section 11 describes.
 
 1. Names
 ========
@@ -911,3 +912,153 @@ That costs about 30.5 mW on top of the version's 43 mW, about 74 mW in
 all, above the version's 55 mW. The limit is met at the workload, with the
 bit clear. The figure with the bit set is this estimate and has not been
 measured.
+
+11. The register-file version
+=============================
+
+The register-file version ``vtu_rf`` is the low-power version with the page
+TLB's sixteen 128x64 single-port SRAMs replaced by the kit's 128x64 two-port
+register file. It keeps A0's function cycle for cycle, A0's clocks, outline
+and pins, so that it drops into A0's place in the tile, and it signs off at
+the low-power version's limits: power at most 55 mW at the workload, and a
+static drop within 3% on each rail with 1.5 mW a 128x64 macro and 0.8 mW a
+32x46 macro. The queue's four 32x46 register files stay as they are. Its RTL
+is the low-power RTL with one file of its own, the page-TLB memory wrapper in
+``rtl/rf/``, and its settings stand in ``flow/rf/``. It builds with
+``make DERIVATIVE=rf`` in a folder of its own.
+
+11.1 Memories
+-------------
+
+The two page-TLB macros are compared below from their LEF and Liberty views.
+Both views are typical only and give the same clock-to-output time (218 ps),
+input setup time (50 ps), leakage (128.9 uW) and energy of 1.345 pJ at each
+edge of each clock pin.
+
+======================  ======================  ==========================
+Item                    fakeram7_128x64         fakeregfile_128x64
+======================  ======================  ==========================
+Size                    16.72 x 21.6 um         8.36 x 33.6 um
+Area                    361.2 um2               280.9 um2 (22% less)
+Ports                   one, clk, ce, we        read on rclk with ren,
+                                                write on wclk with wen and
+                                                a 64-bit write mask
+Pins                    left edge, M4           left edge, M4: read data at
+                                                0 to 9.1 um, write data,
+                                                addresses, mask, enables,
+                                                clocks at 31.4 to 31.8 um
+======================  ======================  ==========================
+
+The sixteen register files take 4,494 um2 of the core where the SRAMs took
+5,779 um2.
+
+11.2 Memory wrapper
+-------------------
+
+The page TLB uses each memory as a single port, reading or writing the word
+at one address in an enabled cycle. The wrapper puts a read cycle (``ce``
+high, ``we`` low) on the read port and a write cycle (``ce`` and ``we``
+high) on the write port, both at the same address. The two ports are
+therefore never enabled in one cycle, so a read never meets a write of the
+same word, and the macro's undefined case cannot arise. The register file's
+simulation model stops the run with an error if it does. In a write cycle,
+and in a cycle that is not enabled, the read port is idle and the read data
+holds the word last read, which is what the SRAM's read data does. The read
+data therefore equals A0's in every cycle, whether or not the RTL uses it.
+
+Every page-TLB write stores a whole tag or data word, as on the SRAM, so the
+write mask is held at all ones by tie cells. It then carries no timing and
+no switching, and the macro behaves as the SRAM in every write.
+
+Each clock pin gets a clock gate behind the block's clock-gate wrapper, with
+its own port's enable, as in section 10.2: the read clock sees an edge only
+in a read cycle and the write clock only in a write cycle. ``scan_en`` opens
+both gates during shift, so the macros see every shift clock as in A0. The
+wrapper adds two gates and two logic gates a macro, and no register or
+cycle. A unit test (``make rf-ram-test``) drives the wrapper and A0's SRAM
+model with the same 40,022 cycles of random and directed stimulus and
+compares the read data in every cycle, the port enables, the edges at each
+clock pin and the write mask.
+
+11.3 Floorplan
+--------------
+
+A page-TLB lookup leaves the range stage of the translation path, whose
+registers the low-power version places near the middle of the core (about
+x = 142 um), and its read data returns through each bank's tag compare to
+the bank's hit registers and then to the segment check (about x = 165 um).
+In A0 and the low-power version the banks line the north and south edges
+from x = 53 um to 222 um, so the lookup crosses half the core's height and
+up to 90 um of its width to reach the outer macros, and their read data
+crosses back.
+
+The register files are half as wide and half again as tall, so a bank of
+four pairs takes 106 um of width in place of 169 um. Each bank stands as a
+row of four tag and data pairs, even bank north and odd bank south as in
+A0, centred near 60% of the core width (x = 102.6 um to 208.3 um), between
+the translation path and the segment check. Each pair faces its 8 um pin
+channel as in A0. The read data pins lie at the foot of each macro's pin
+column, so the north bank stands upright (MY and R0) and the south bank is
+turned over (R180 and MX), and the read data of both banks faces the logic
+between the rows. The queue keeps A0's places at the west end. The logic
+between the rows is 34.3 um high over the banks and the full core height
+west and east of them. The row of each bank is 33.6 um high, so the rows
+leave about a third of the core's height over 106 um of its width.
+
+Pairs stand 27 um apart, five periods of the 5.4 um M5 strap pattern, and
+each pin edge stands 1.4 um from the nearest strap pair. The first layout
+spaced the pairs 25.8 um apart, as A0 does, and a VDD strap then fell on the
+pin edge of one macro in each bank. Its via stacks down to the rails hemmed
+the pins in, and the router left 566 of its 584 violations there (run r41).
+
+The utilization of the frozen core at the floorplan is 51.1% where the
+low-power version's is 52.7%, since the macros take 1,285 um2 less. The
+floorplan check holds the placed design to 51% within 3 points.
+
+The floorplan was judged at placement, against the low-power version, by the
+worst arrival of the lookup address at each macro's address pins and the
+worst delay from each macro's read data to its first register, at SS with
+ideal clocks (``make crossings``). The alternative with both banks upright,
+so that the south bank's read data faces the die edge, was placed as well.
+The figures are in run r41.
+
+11.4 Power grid
+---------------
+
+The core grid is A0's (section 5.3). The macro grid's M5 straps at 1.08 um
+pick up the register files' M4 supply bars in all four orientations, and the
+rows beside the taller macros keep their M1 and M2 rails up to the macro's
+halo. At the peak, with every macro clock running, the register files have
+two clock pins each, so the 32 page-TLB clock pins draw 77.5 mW where A0's
+16 drew 38.7 mW. A functional cycle clocks at most one port of each macro,
+so the functional peak equals A0's. Both figures come from the version's
+layout.
+
+11.5 Clock tree
+---------------
+
+The tree and the gated macro branches are the low-power version's (sections
+10.3 and 9.6). The gated macro clock pins are now 40: a read and a write
+clock on each of the sixteen register files and on each of the four queue
+macros. Each gate stands beside its pin behind an SRAM clock buffer of its
+own, and the buffer climbs to the net whose flops it meets. The slew at the
+macro clock pins must stay within 60 ps at TT, and the pins' insertion delay
+is reported against that of the flops, with the skew of the port registers.
+
+11.6 Power
+----------
+
+The workload enables each page-TLB macro's read port in about 5.3% of the
+cycles and its write port only on fills, under 0.2%, so the gated read and
+write clocks together draw about what the low-power version's single gated
+clock draws. The version is therefore expected near that version's 43 mW,
+12 mW under the limit. Power by origin splits the macro clock pins into read
+and write clocks.
+
+11.7 A1 provisions
+------------------
+
+The version carries the spares at A0's share and pitch, the dormant trim
+logic and the reserved control bits, and the nets that A1 changes keep at
+least 150 ps of setup slack at SS on its routed layout, as in section 7.3.
+The version has no A1 stepping.

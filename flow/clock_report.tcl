@@ -31,7 +31,8 @@ proc is_macro {inst} {
     [[sta::sta_to_db_inst $inst] getMaster] isBlock
 }
 
-# {instance {pin latency early late}} of the registers on the rising edge
+# {pin name {pin latency early late}} of the registers on the rising edge.
+# Keyed by pin, since a register file has a read and a write clock pin.
 proc sinks {clock} {
     set found {}
     foreach pin [all_registers -rise_clock $clock -clock_pins] {
@@ -40,7 +41,7 @@ proc sinks {clock} {
         if {$early eq "" || $late eq ""} {
             error "no clock arrival at [get_full_name $pin]"
         }
-        dict set found [get_full_name [$pin instance]] \
+        dict set found [get_full_name $pin] \
             [list $pin [expr {($early + $late) / 2.0}] $early $late]
     }
     return $found
@@ -120,11 +121,11 @@ foreach clock {clk axi_clk} {
         lassign $entry pin latency early late
         if {[is_macro [$pin instance]]} {
             lappend macros $latency
-            lappend macro_lines [format "%-52s %-8s %8.1f %8.1f %8.1f %8.1f %9.1f" $name $clock \
+            lappend macro_lines [format "%-58s %-8s %8.1f %8.1f %8.1f %8.1f %9.1f" $name $clock \
                 $latency $early $late [pin_slew $pin] [parent_distance $pin]]
         } else {
             lappend flops $latency
-            if {[dict exists $port_registers $name]} { lappend ports $latency }
+            if {[dict exists $port_registers [get_full_name [$pin instance]]]} { lappend ports $latency }
         }
     }
     if {![llength $flops]} {
@@ -141,7 +142,7 @@ foreach clock {clk axi_clk} {
 
 puts $report ""
 puts $report "SRAM clock pins (ps; parent is the distance in um from the pin's buffer to its tree parent)"
-puts $report [format "%-52s %-8s %8s %8s %8s %8s %9s" Macro Clock Latency Early Late Slew Parent]
+puts $report [format "%-58s %-8s %8s %8s %8s %8s %9s" "Macro pin" Clock Latency Early Late Slew Parent]
 foreach line [lsort $macro_lines] {
     puts $report $line
 }

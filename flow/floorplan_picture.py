@@ -27,7 +27,7 @@ INTERFACES = [
     ("rst_n", "Clocks, resets (south)", 0x000000),
 ]
 CELL_AREA = 0xE8E8E8
-MACRO_COLOURS = {"fakeram7_128x64": 0x8C8C8C, "fakeregfile_32x46": 0x5A5A5A}
+MACRO_COLOURS = {"fakeram7_128x64": 0x8C8C8C, "fakeregfile_128x64": 0x8C8C8C, "fakeregfile_32x46": 0x5A5A5A}
 
 # Pins are a few tens of nm wide, far below a pixel, so each is drawn as a
 # marker reaching this far into the die.

@@ -117,7 +117,7 @@ proc port_group {name} {
 }
 
 proc sram_group {macro pin} {
-    set kind [expr {[string match fakeram* $macro] ? "128x64" : "32x46"}]
+    set kind [expr {[string match *128x64 $macro] ? "128x64" : "32x46"}]
     foreach {pattern label} {
         {addr_in}                   address
         {wd_in|wdata_in}            "write data"

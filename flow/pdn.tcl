@@ -39,8 +39,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 # The macros' supply pins are M4 bars across their width, so M5 straps
 # above them pick the pins up. The grid's halo stays inside the row cut, so
 # that the core straps still reach the rails next to each macro.
-define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} \
-    -halo {0.1 0.1} -cells {fakeram7_128x64 fakeregfile_32x46}
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY MX R180} \
+    -halo {0.1 0.1} -cells {fakeram7_128x64 fakeregfile_128x64 fakeregfile_32x46}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -35,7 +35,7 @@ namespace eval ::so {}
 source $::env(SUPPLY_ACTIVITY)
 
 set peak [expr {[info exists ::env(SUPPLY_PEAK)] && $::env(SUPPLY_PEAK)}]
-set fixed_mw [dict create fakeram7_128x64 1.5 fakeregfile_32x46 0.8]
+set fixed_mw [dict create fakeram7_128x64 1.5 fakeregfile_128x64 1.5 fakeregfile_32x46 0.8]
 lassign $::so::activity(clk) clock_rate clock_duty
 
 if {$peak} {

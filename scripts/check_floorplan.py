@@ -28,7 +28,7 @@ SPARE_SQUARE = 25.0
 SPARE_STEP = 5.0
 SCAN_CHAINS = 17
 SCAN_CHAIN_LIMIT = 820
-ALLOWED_MACRO_ORIENTS = {"N", "FN"}
+DEF_ORIENTS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SPARE_KINDS = {
     "sdfh": "SDFHx1",
@@ -250,17 +250,19 @@ def macros_of(design, masters):
 
 
 def channels_of(design, masters, width):
-    """Pin channels: gaps of about the set width between a mirrored macro
-    and an upright one to its right in the same row."""
+    """Pin channels: gaps of about the set width between a macro with its
+    pins on the right (MY, or R180 where a row is turned over) and one with
+    its pins on the left (R0, or MX) to its right in the same row."""
+    facing = {"FN": "N", "S": "FS"}
     boxes = {name: box_of(design, masters, name) for name in macros_of(design, masters)}
     channels = []
     for left, left_box in boxes.items():
-        if design.components[left][3] != "FN":
+        if design.components[left][3] not in facing:
             continue
         for right, right_box in boxes.items():
             gap = right_box[0] - left_box[2]
-            if design.components[right][3] == "N" and abs(right_box[1] - left_box[1]) < 0.01 \
-                    and abs(gap - width) < 0.5:
+            if design.components[right][3] == facing[design.components[left][3]] \
+                    and abs(right_box[1] - left_box[1]) < 0.01 and abs(gap - width) < 0.5:
                 top = min(left_box[3], right_box[3])
                 channels.append((left_box[2], left_box[1], right_box[0], top))
     return channels
@@ -355,10 +357,11 @@ def check_keepouts(design, masters, settings, report):
                   f"{len(macros)} macros, {len(channels)} pin channels" + "".join(f"; {p}" for p in problems[:5]))
 
 
-def check_orientation(design, masters, report):
+def check_orientation(design, masters, settings, report):
+    allowed = settings.get("MACRO_ORIENTS", "R0 MY").split()
     wrong = [f"{name} {design.components[name][3]}" for name in macros_of(design, masters)
-             if design.components[name][3] not in ALLOWED_MACRO_ORIENTS]
-    report.result("macro-orient", not wrong, "R0 and MY only" + "".join(f"; {w}" for w in wrong[:5]))
+             if design.components[name][3] not in {DEF_ORIENTS.get(orient) for orient in allowed}]
+    report.result("macro-orient", not wrong, f"{' and '.join(allowed)} only" + "".join(f"; {w}" for w in wrong[:5]))
 
 
 def check_pins(design, report):
@@ -585,7 +588,7 @@ def run(def_path, config_paths, reset_sync_path):
     check_utilization(design, masters, settings, report)
     check_aspect(design, settings, report)
     check_keepouts(design, masters, settings, report)
-    check_orientation(design, masters, report)
+    check_orientation(design, masters, settings, report)
     check_pins(design, report)
     check_layers(design, settings, report)
     check_scan(design, masters, settings, reset_sync, report)

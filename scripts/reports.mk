@@ -75,3 +75,11 @@ peak-supply:
 		SUPPLY_REPORT=$(REPORTS_DIR)/supply_$(word 1,$(subst :, ,$(case))).txt \
 		$(call layout_script,flow/peak_supply.tcl,supply_$(word 1,$(subst :, ,$(case)))) > /dev/null$(newline))
 	cat $(REPORTS_DIR)/supply_workload.txt $(REPORTS_DIR)/supply_peak.txt
+
+# Page-TLB crossings at placement: arrival of the lookup address at each
+# macro and delay from its read data to the first register
+.PHONY: crossings
+crossings: $(if $(REPORT_ONLY),,place)
+	CROSSING_STAGE=3_place CROSSING_REPORT=$(abspath $(BUILD))/crossings_3_place.txt \
+		$(call layout_script,flow/crossing_report.tcl,crossings_3_place) > /dev/null
+	cat $(BUILD)/crossings_3_place.txt
