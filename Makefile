@@ -454,6 +454,7 @@ eco: gds
 
 include scripts/checks.mk
 include scripts/memory.mk
+include scripts/force_miss.mk
 include scripts/rf.mk
 include ci.mk
 -include eco/a1.mk
