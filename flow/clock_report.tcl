@@ -44,6 +44,22 @@ proc sinks {clock} {
         dict set found [get_full_name $pin] \
             [list $pin [expr {($early + $late) / 2.0}] $early $late]
     }
+
+    # The timer names one clock pin a macro; a register file has two.
+    foreach cell [all_registers -rise_clock $clock -cells] {
+        if {![is_macro $cell]} continue
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] ni {clk rclk wclk}} continue
+            if {[dict exists $found [get_full_name $pin]]} continue
+            set early [get_property $pin arrival_min_rise]
+            set late  [get_property $pin arrival_max_rise]
+            if {$early eq "" || $late eq ""} {
+                error "no clock arrival at [get_full_name $pin]"
+            }
+            dict set found [get_full_name $pin] \
+                [list $pin [expr {($early + $late) / 2.0}] $early $late]
+        }
+    }
     return $found
 }
 

@@ -146,6 +146,7 @@ def main():
     origins = {}
     units = {}
     ports = []
+    clock_pins = {}
     macro_count = 0
     for name, cell, internal, switching, leakage, _ in rows:
         kind = origin(name, cell, fixed)
@@ -165,6 +166,7 @@ def main():
                     print(f"power-origin: FAIL: no activity of {name}.{MACRO_ENABLES[pin]}")
                     return 1
                 ports.append((name, pin, enable[1], rate / clock_rate[0], rate / 2 * (rise + fall)))
+                clock_pins[pin] = clock_pins.get(pin, 0.0) + rate / 2 * (rise + fall)
             parts = {"macro clock pins": clock, "macro other pins": internal - clock + switching,
                      "macro leakage": leakage, "macro fixed": fixed[cell] * 1e-3}
         else:
@@ -187,6 +189,11 @@ def main():
         lines.append(f"{key:<20} {value:8.2f} {100 * value / summed:6.1f}%")
     lines.append(f"{'sum':<20} {summed:8.2f}")
     lines.append(f"{'sign-off power_mw':<20} {total:8.2f}")
+    lines.append("")
+    lines.append("Macro clock pins by port, mW")
+    for pin, label in (("rclk", "read clocks"), ("wclk", "write clocks"), ("clk", "single-port clocks")):
+        if pin in clock_pins:
+            lines.append(f"{label + ' (' + pin + ')':<26} {clock_pins[pin] * 1e3:8.2f}")
     lines.append("")
     lines.append("Power by unit, mW. Synthesized gates and the cells of the layout steps carry no unit name.")
     kinds = ["clock tree", "registers", "logic", "hold buffers", "spares", "cell leakage"]
