@@ -98,3 +98,43 @@ run signoff/vtu_1ghz.toml -D build=build/vtu_1ghz_fa --release`` passed,
 
 It ran beside the first sign-off wave of run r39, and the machine ran out
 of memory with four runs side by side: r39 lost two of its runs to it.
+
+5. Spare cells
+==============
+
+The spares fell from 1,938 to 1,722 because of the step of the spare grid,
+not the netlist. The sets wanted follow the instances at the first placement
+(3.2% over six types), 282 sets for release 1.1's 52,838 instances (r22) and
+287 for the 53,735 here. The pitch starts from the row area over the sets
+wanted and shrinks by 5% until the grid finds enough places. Release 1.1 found
+276 places at 7.77 um, took the next step and placed every one of the 323
+found at 7.38 um, while this netlist found exactly 287 at 7.70 um. The place
+counts come from repeating the script's grid on the two placed DEFs, and agree
+with the placement logs:
+
+.. code-block:: text
+
+   release 1.1  Spares: 323 sets, 1938 cells for 52838 instances (3.67%), grid pitch 7.4 um
+   r38          Spares: 287 sets, 1722 cells for 53735 instances (3.20%), grid pitch 7.7 um
+
+Both placed DEFs hold whole sets, 323 and 287 each of SDFHx1, NAND2x1, NOR2x1,
+INVx1, AO22x1, BUFx2 and the TIELOx1 tie. Neither has sets beside the A1 nets.
+
+The stage keys of the work tree no longer match this build's stamps, so
+``make GRADE=1ghz BUILD=build/vtu_1ghz_fa check-floorplan`` would have rebuilt
+the grade from synthesis. The check was run directly with the target's
+arguments instead:
+
+.. code-block:: text
+
+   python3 scripts/check_floorplan.py --def build/vtu_1ghz_fa/placed.def --config flow/config.mk \
+       --reset-sync build/vtu_1ghz_fa/synth/reset_sync_instances.txt
+   PASS spare-count       1722 spares in 61333 instances, 2.81% (at least 2%), 6 of 6 kinds
+   PASS spare-spacing     25 um squares, 5 um steps
+   FLOORPLAN CHECK PASS
+
+On the final DEF both spare checks pass as well (1,722 in 64,306 instances,
+2.68%). The check as a whole fails there on utilization (56.6% routed) and on
+routing layers, which counts the V1 vias onto M1 pins, since it is written
+for a placed DEF. Every 25 um square of either DEF holds at least three spares
+of each type, as release 1.1's placement does.

@@ -39,13 +39,17 @@ r34 (commit a71af97, its build 6 of run r33) and its A1 stepping from r37 (commi
 | Static IR drop | within 3% per rail at SS | 2.06%, 13.0 mV (r16) | 2.06% (r24) | 2.25%, 14.2 mV (r38) | 2.22%, 14.0 mV (r30) | 0.52% VDD, 0.68% VSS at the workload; 2.30% and 2.04% at the peak, every SRAM clocked (r34) | 0.52% VDD, 0.68% VSS at the workload; 2.30% and 2.04% at the peak (r37) |
 | Power | mode func at SS, workload activity | 98.7 mW, 87.9 mW in the macros (r16) | 98.7 mW (r16) | 107.7 mW, 94.4 mW in the macros (r38) | 98.4 mW, 87.9 mW in the macros (r30) | at most 55 mW: 43.1 mW, 32.6 mW in the macros; 98.7 mW at the peak (r34) | at most 55 mW: 43.1 mW with `CTRL[0]` clear; about 74 mW estimated with force miss set, not measured (r37) |
 | Spare cells | at least 2%, in every 25 um square | 1,710, 2.84% of 60,134 placed instances (r15) | A0's, three of them used (r15) | 1,722, 2.81% of 61,333 (r38) | 1,716, 2.83% of 60,657 (r30) | 2,040, 3.25% of 62,689 (r34) | the version's, three of them used, at least 9 left in every 25 um square (r37) |
-| Size | about 50,000 instances, 20 macros (hold buffers for area recovery) | 52,856 synthesized, 63,381 routed (r16), 2,256 hold buffers of 167.5 um2 (r27) | 53,135 synthesized by sign-off (r16), hold buffers not measured (r27) | 53,704 synthesized without full adders, 64,306 routed (r38) | 52,856 synthesized, 62,144 routed, 1,039 hold buffers of 70.6 um2 (r30) | 55,095 synthesized, 64,874 routed, 1,672 hold buffers of 123.2 um2 (r34) | 53,329 synthesized by sign-off, the version's 64,874 routed (r37) |
+| Size, synthesized cells from the sign-off record | about 50,000 instances, 20 macros (hold buffers for area recovery) | 52,856 synthesized, 63,381 routed (r16), 2,256 hold buffers of 167.5 um2 (r27) | 53,135 synthesized (r16), hold buffers not measured (r27) | 53,684 synthesized without full adders, 64,306 routed (r38) | 52,856 synthesized, 62,144 routed, 1,039 hold buffers of 70.6 um2 (r30) | 55,095 synthesized, 64,874 routed, 1,672 hold buffers of 123.2 um2 (r34) | 53,329 synthesized, the version's 64,874 routed (r37) |
 | Scan | 16 core chains and 1 AXI, at most 820 flops, every chain shifts | 804 or 805 flops, AXI 86, 12,957 flops shift (r16) | A0's chains, not shifted (r16) | 804 or 805 flops, AXI 86, every chain shifts (r38) | 804 or 805 flops, AXI 86, 12,958 flops shift (r30) | 807 or 808 flops, AXI 86, 13,012 flops shift (r34) | the version's chains, 13,012 flops shift (r37) |
 | Routing, DRC, LVS | signals on M1 to M7 (M2 to M7 by plan), clean | M2 to M7, clean (r16) | M2 to M7, clean (r16) | M2 to M7, clean (r38) | M2 to M7, clean (r30) | M2 to M7, clean (r34) | M2 to M7, clean (r37) |
 | Mutants, coverage | 26 of 30, control 14 of 20, 90% of lines and branches | 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r16) | the same (r16) | the same (r38) | the same (r30) | 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r34) | 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r37) |
 | Reset from X | no control output unknown after reset | none unknown (r16) | none unknown (r37) | none unknown (r38) | none unknown (r30) | none unknown (r34) | none unknown (r37) |
 | Views | read back as integration will | pass (r16) | pass, equal to A0's but for three spare connections (r16) | abstract equals A0's, every model arc within the tolerance, `trim_ready` within 0.11 ps (r38) | pass, every model arc within the tolerance (r30) | pass, every model arc within the tolerance (r34) | pass, equal to the version's within 0.44 ps but for three spare connections (r37) |
 | A1 respin | layers below V1 unchanged, A1 nets at least 150 ps of setup slack | A1 nets 329.3 ps (r15) | 0 of 19 layers differ (r16), A1 nets at least 209.3 ps (r15) | A1 nets at least 190.6 ps, no respin (r38) | A1 nets at least 252.1 ps, no respin (r30) | A1 nets at least 262.9 ps, no respin (r34) | 0 of 19 layers below V1 differ from the version's (r37), changed nets at least 392.1 ps |
+
+The synthesized cells are those of the sign-off record (`synth_cells`), which
+counts standard cells alone. The synthesis report of the flow also counts the
+20 macros, and gives 20 more for every level (53,704 for the grade in run r38).
 
 ## Status
 
