@@ -309,3 +309,49 @@ L3     The hold repair after global routing is left     Medium    Fixed. The ver
        timing can read hold worse than the block
        alone
 =====  ===============================================  ========  ================================================  ==========================================
+
+8. Review of the register-file version plan
+===========================================
+
+The plan of the register-file version (design specification, section 11)
+was read by a reviewer who had the version's request, the plan, the
+repository and the reports of the first builds, and who ran no tool. The
+reviewer found the wrapper equal to A0's SRAM in every cycle, including the
+read data of write and idle cycles and scan shift with both gates open, and
+the figures taken from the macro views, the clock-pin power, the band and
+bank sizes, the strap spacing and the workload power estimate right. The
+findings are listed below.
+
+=====  ===============================================  ========  ================================================  ==========================================
+Id     Failing case                                     Severity  Fix                                               Cover
+=====  ===============================================  ========  ================================================  ==========================================
+F1     The plan claims the narrower macros sit closer   High      Fixed in the plan and the run record. The         ``make crossings`` on the low-power
+       to the logic, but gives no figures; the first              crossing figures of both orientations and the     version and builds 1 and 2 (run r41)
+       placement's address arrival was 30 ps worse                low-power version stand in run r41. The
+       than the low-power version's. The pin table                crossings are mostly logic, so the floorplan
+       misplaced the addresses and mask                           gains little from the shorter wires; the
+                                                                  orientation is kept for its read-data slack.
+                                                                  The pin table gives each group
+F2     With every macro clock running the block draws   High      Fixed in the plan. The limit is the workload's;   ``make DERIVATIVE=rf peak-supply`` on the
+       about 138 mW, whose drop scales to about 3.2%,             the peak with every clock running and the         routed layout (run r42)
+       and the plan gave no estimate                              functional peak, one port a macro, are
+                                                                  reported from the layout
+F3     Congestion in the 34.3 um band between the       Medium    None needed: the layout routed with no            Router violations and global-route
+       rows is not analysed; alternate pairs sit                  violation, and global routing started with        overflow of build 3 (run r41), sign-off
+       differently under the 10.8 um M7 pattern, and              fewer overflowed tracks than the low-power        ``routing`` and ``drc`` (run r42)
+       cells fill the gaps between pairs                          version's
+F4     A macro's read and write gates may hang on       Medium    Fixed. The clock report lists each pin (40),      ``make DERIVATIVE=rf clock-report``;
+       different nets; the clock report listed one                and sign-off times the shared address against     sign-off ``slack`` at every corner in
+       clock pin a macro (20 of 40); no skew window               both clocks at every corner. The port registers   both modes (run r42)
+       was set for the port registers                             keep the low-power version's window
+F5     Hold buffers by class, utilization by stage      Medium    Fixed. Each is reported against the low-power     ``make hold-classes``, ``area-report``,
+       and the gate enables' setup are not planned                version                                           ``sram-gates``, run r41 section 3 and
+                                                                                                                    run r42
+F6     The model's check never fires, since the         Low       Fixed in the plan's wording. The check reports    ``make rf-ram-test-bad``: the wrapper
+       enables are exclusive, and an error report                an error, which fails the run; it was seen to     that keeps the read port enabled in
+       does not stop the run                                      fail on a wrapper that enables both ports         write cycles
+F7     1,284 um2, not 1,285; the utilization falls      Low       Fixed in the plan                                 Design specification, section 11
+       because the free core grows by 516 um2 while
+       the channels grow by 768 um2; the 1,024 tie
+       cells are not mentioned
+=====  ===============================================  ========  ================================================  ==========================================

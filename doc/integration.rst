@@ -630,10 +630,9 @@ memory whose model draws its clock energy only when enabled would show
 neither that energy in A0 nor that gain in the version: with such models
 A0 and the version would differ by well under 1 mW.
 
-A1's force-miss bit, in a respin of the version, would make every range
-lookup miss and read the page TLB in about 84% of the workload's cycles
-(run r32), which the plan estimates at about 74 mW. Section 11 gives the
-version's respin.
+A1's force-miss bit makes every range lookup miss. On the version's A1
+stepping it was measured at 50.9 mW at the workload (run r40). Section 11
+gives the version's respin.
 
 10.2 Insertion delay and skew
 -----------------------------
@@ -790,11 +789,31 @@ Peak        VSS     98.7 mW    156.7 mA    12.86 mV    2.04%
 ==========  ======  =========  ==========  ==========  =========
 
 Power by origin equals the version's to 0.01 mW in every row. With
-``CTRL[0]`` set, every range lookup misses and the page TLB is looked up
-whenever the range stage holds a group, in about 84% of the workload's
-cycles, which the design specification (section 10.9) estimates at about
-74 mW. That figure is above the version's 55 mW and has not been measured,
-so the chip's supply must allow for it wherever software sets the bit.
+``CTRL[0]`` set, every range lookup misses. Run r40 measured the stepping
+at the workload with the bit set, on its own layout, with the activity of
+a workload run that sets the bit first. The page TLB is then enabled in
+30.3% of the cycles, against 5.3% with the bit clear, and the stepping
+draws 50.9 mW, against 43.1 mW. The limit of 55 mW is set at the workload
+with the bit clear, so the figure with the bit set is a property of the
+validation mode. The table below gives power by origin for both runs.
+
+====================  ==============  ==============
+Origin                Bit clear, mW   Bit set, mW
+====================  ==============  ==============
+Macro clock pins      2.77            12.18
+Macro fixed power     27.20           27.20
+Macro leakage         2.58            2.58
+Macro other pins      0.02            0.06
+Clock tree            2.96            2.61
+Registers             5.60            4.53
+Logic and others      1.94            1.73
+Total                 43.06           50.89
+====================  ==============  ==============
+
+The same operations take 16,780 cycles with the bit set, against 9,933,
+since every page is walked, so the registers and the tree draw less for
+each cycle. The IR drop with the bit set was not computed. It lies between
+the workload's and the peak's (98.7 mW, table above).
 
 Clock insertion, skew and slew are the version's (section 10.2) to 0.1 ps.
 Hold at FF is +6.1 ps and at SS +25.2 ps, as in the version, so section

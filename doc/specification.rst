@@ -906,12 +906,15 @@ the SRAM clock gates, the scan chains and every cell keep their places, and
 only V1 and the layers above it change.
 
 The force-miss bit keeps the page TLB enabled. With ``CTRL[0]`` set,
-every range lookup misses, so the page TLB is looked up whenever the range
-stage holds a valid group, in 84.2% of the workload's cycles (run r32).
-That costs about 30.5 mW on top of the version's 43 mW, about 74 mW in
-all, above the version's 55 mW. The limit is met at the workload, with the
-bit clear. The figure with the bit set is this estimate and has not been
-measured.
+every range lookup misses, and the page TLB is enabled in 30.3% of the
+cycles of a workload run that sets the bit first, against 5.3% with the bit
+clear. The stepping then draws 50.9 mW, against 43.1 mW (run r40). The
+estimate of about 74 mW had taken the page TLB to be looked up whenever
+the range stage holds a valid group (84.2% of the cycles), but a lookup is
+presented only for a port that the range TLB looked up, in a cycle in which
+the stage is not held. The limit is met at the workload, with the bit
+clear, and the figure with the bit set is a property of the validation
+mode.
 
 11. The register-file version
 =============================
@@ -943,14 +946,17 @@ Area                    361.2 um2               280.9 um2 (22% less)
 Ports                   one, clk, ce, we        read on rclk with ren,
                                                 write on wclk with wen and
                                                 a 64-bit write mask
-Pins                    left edge, M4           left edge, M4: read data at
-                                                0 to 9.1 um, write data,
-                                                addresses, mask, enables,
-                                                clocks at 31.4 to 31.8 um
+Pins                    left edge, M4           left edge, M4, from the
+                                                foot: read data 0 to 9.1 um,
+                                                write data 9.6 to 18.7 um,
+                                                addresses 19.2 to 21.4 um,
+                                                mask 21.8 to 30.9 um,
+                                                enables and clocks 31.4 to
+                                                31.8 um
 ======================  ======================  ==========================
 
 The sixteen register files take 4,494 um2 of the core where the SRAMs took
-5,779 um2.
+5,778 um2.
 
 11.2 Memory wrapper
 -------------------
@@ -961,21 +967,23 @@ high, ``we`` low) on the read port and a write cycle (``ce`` and ``we``
 high) on the write port, both at the same address. The two ports are
 therefore never enabled in one cycle, so a read never meets a write of the
 same word, and the macro's undefined case cannot arise. The register file's
-simulation model stops the run with an error if it does. In a write cycle,
+simulation model checks this at every read edge and reports an error, which
+fails the run, so every testbench run carries the check. In a write cycle,
 and in a cycle that is not enabled, the read port is idle and the read data
 holds the word last read, which is what the SRAM's read data does. The read
 data therefore equals A0's in every cycle, whether or not the RTL uses it.
 
 Every page-TLB write stores a whole tag or data word, as on the SRAM, so the
 write mask is held at all ones by tie cells. It then carries no timing and
-no switching, and the macro behaves as the SRAM in every write.
+no switching, and the macro behaves as the SRAM in every write. The masks
+take 1,024 tie cells in the pin channels.
 
 Each clock pin gets a clock gate behind the block's clock-gate wrapper, with
 its own port's enable, as in section 10.2: the read clock sees an edge only
 in a read cycle and the write clock only in a write cycle. ``scan_en`` opens
 both gates during shift, so the macros see every shift clock as in A0. The
-wrapper adds two gates and two logic gates a macro, and no register or
-cycle. A unit test (``make rf-ram-test``) drives the wrapper and A0's SRAM
+wrapper adds a second clock gate and two logic gates a macro, and no
+register or cycle. A unit test (``make rf-ram-test``) drives the wrapper and A0's SRAM
 model with the same 40,022 cycles of random and directed stimulus and
 compares the read data in every cycle, the port enables, the edges at each
 clock pin and the write mask.
@@ -1007,20 +1015,30 @@ leave about a third of the core's height over 106 um of its width.
 
 Pairs stand 27 um apart, five periods of the 5.4 um M5 strap pattern, and
 each pin edge stands 1.4 um from the nearest strap pair. The first layout
-spaced the pairs 25.8 um apart, as A0 does, and a VDD strap then fell on the
-pin edge of one macro in each bank. Its via stacks down to the rails hemmed
-the pins in, and the router left 566 of its 584 violations there (run r41).
+spaced the pairs 25.8 um apart, with A0's 1.08 um gap between pairs, and a
+VDD strap then fell on the pin edge of one macro in each bank. Its via
+stacks down to the rails hemmed the pins in, and the router left 566 of its
+584 violations there (run r41).
 
-The utilization of the frozen core at the floorplan is 51.1% where the
-low-power version's is 52.7%, since the macros take 1,285 um2 less. The
-floorplan check holds the placed design to 51% within 3 points.
+The macros take 1,284 um2 less than the SRAMs, and their pin channels, 33.6
+um long in place of 21.6 um, take 768 um2 more, so the free core grows by
+516 um2. The utilization of the frozen core at the floorplan is 51.1% where
+the low-power version's is 52.7%. The floorplan check holds the placed
+design to 51% within 3 points.
 
 The floorplan was judged at placement, against the low-power version, by the
 worst arrival of the lookup address at each macro's address pins and the
 worst delay from each macro's read data to its first register, at SS with
 ideal clocks (``make crossings``). The alternative with both banks upright,
 so that the south bank's read data faces the die edge, was placed as well.
-The figures are in run r41.
+Turning the south bank over took 16 ps off its worst read-data delay and
+gave that path 42 ps more slack, against a spread of 35 ps between two
+placements of the same bank. Against the low-power version the worst
+read-data path has 11 ps more slack and the worst address path 12 ps to 31
+ps less (run r41). Both crossings are mostly logic, about 650 ps of lookup
+selection before the address pins and 500 ps of tag compare and way select
+after the read data, so the shorter wires gain little. The layout meets
+timing with this floorplan (run r42).
 
 11.4 Power grid
 ---------------
@@ -1030,9 +1048,12 @@ pick up the register files' M4 supply bars in all four orientations, and the
 rows beside the taller macros keep their M1 and M2 rails up to the macro's
 halo. At the peak, with every macro clock running, the register files have
 two clock pins each, so the 32 page-TLB clock pins draw 77.5 mW where A0's
-16 drew 38.7 mW. A functional cycle clocks at most one port of each macro,
-so the functional peak equals A0's. Both figures come from the version's
-layout.
+16 drew 38.7 mW, and the block about 138 mW where A0 draws 98.7 mW. Scaled
+from the low-power version's drop at the peak (2.30% on VDD, run r34), that
+is about 3.2%, above the 3% that the limit sets at the workload. A
+functional cycle clocks at most one port of each macro, so the functional
+peak is A0's, with A0's drop. The limit applies at the workload, and both
+peak figures are reported from the version's layout.
 
 11.5 Clock tree
 ---------------
@@ -1041,9 +1062,13 @@ The tree and the gated macro branches are the low-power version's (sections
 10.3 and 9.6). The gated macro clock pins are now 40: a read and a write
 clock on each of the sixteen register files and on each of the four queue
 macros. Each gate stands beside its pin behind an SRAM clock buffer of its
-own, and the buffer climbs to the net whose flops it meets. The slew at the
-macro clock pins must stay within 60 ps at TT, and the pins' insertion delay
-is reported against that of the flops, with the skew of the port registers.
+own, and the buffer climbs to the net whose flops it meets. The read and
+write gates of one macro may hang on different nets, so the address that
+both ports share must meet setup to the earlier clock and hold to the later
+one, which sign-off times at every corner. The slew at the macro clock pins
+must stay within 60 ps at TT, and each pin's insertion delay is reported
+against that of the flops, with the skew of the port registers, which must
+stay within the window that the low-power version keeps.
 
 11.6 Power
 ----------

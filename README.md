@@ -37,7 +37,7 @@ r34 (commit a71af97, its build 6 of run r33) and its A1 stepping from r37 (commi
 | Outline | die area at most the level's limit, utilization following from the die | at most 26,490 um2: 26,481.9 um2, core frozen at 253.26 x 101.52 um (r16), 51.7% at the floorplan against the plan's 52%, 54.1% placed (r15, the latter not reproduced in r27) | A0's limit and layout (r16) | A0's limit, die and pins, 54.7% placed (r38) | at most 23,300 um2: 23,297.8 um2, 241.704 x 96.39 um, A0's pins in order, 62.7% at the floorplan, which follows from its smaller die (design specification, section 9.2), 65.8% placed, 66.9% routed (r30) | A0's limit, die and pins, abstract equal to A0's; 52.7% at the floorplan, which A0's die gives for its netlist (design specification, section 10), 55.3% placed (r34) | the version's layout, 0 changes in placement, outline and pins (r37) |
 | SLVT share | at most 25% | 0% (r16) | 0% (r16) | 10.4% placed, 12.3% routed (r38) | 0% (r30) | 0% (r34) | 0% (r37) |
 | Static IR drop | within 3% per rail at SS | 2.06%, 13.0 mV (r16) | 2.06% (r24) | 2.25%, 14.2 mV (r38) | 2.22%, 14.0 mV (r30) | 0.52% VDD, 0.68% VSS at the workload; 2.30% and 2.04% at the peak, every SRAM clocked (r34) | 0.52% VDD, 0.68% VSS at the workload; 2.30% and 2.04% at the peak (r37) |
-| Power | mode func at SS, workload activity | 98.7 mW, 87.9 mW in the macros (r16) | 98.7 mW (r16) | 107.7 mW, 94.4 mW in the macros (r38) | 98.4 mW, 87.9 mW in the macros (r30) | at most 55 mW: 43.1 mW, 32.6 mW in the macros; 98.7 mW at the peak (r34) | at most 55 mW: 43.1 mW with `CTRL[0]` clear; about 74 mW estimated with force miss set, not measured (r37) |
+| Power | mode func at SS, workload activity | 98.7 mW, 87.9 mW in the macros (r16) | 98.7 mW (r16) | 107.7 mW, 94.4 mW in the macros (r38) | 98.4 mW, 87.9 mW in the macros (r30) | at most 55 mW: 43.1 mW, 32.6 mW in the macros; 98.7 mW at the peak (r34) | at most 55 mW: 43.1 mW with `CTRL[0]` clear (r37); 50.9 mW with it set (r40) |
 | Spare cells | at least 2%, in every 25 um square | 1,710, 2.84% of 60,134 placed instances (r15) | A0's, three of them used (r15) | 1,722, 2.81% of 61,333 (r38) | 1,716, 2.83% of 60,657 (r30) | 2,040, 3.25% of 62,689 (r34) | the version's, three of them used, at least 9 left in every 25 um square (r37) |
 | Size, synthesized cells from the sign-off record | about 50,000 instances, 20 macros (hold buffers for area recovery) | 52,856 synthesized, 63,381 routed (r16), 2,256 hold buffers of 167.5 um2 (r27) | 53,135 synthesized (r16), hold buffers not measured (r27) | 53,684 synthesized without full adders, 64,306 routed (r38) | 52,856 synthesized, 62,144 routed, 1,039 hold buffers of 70.6 um2 (r30) | 55,095 synthesized, 64,874 routed, 1,672 hold buffers of 123.2 um2 (r34) | 53,329 synthesized, the version's 64,874 routed (r37) |
 | Scan | 16 core chains and 1 AXI, at most 820 flops, every chain shifts | 804 or 805 flops, AXI 86, 12,957 flops shift (r16) | A0's chains, not shifted (r16) | 804 or 805 flops, AXI 86, every chain shifts (r38) | 804 or 805 flops, AXI 86, 12,958 flops shift (r30) | 807 or 808 flops, AXI 86, 13,012 flops shift (r34) | the version's chains, 13,012 flops shift (r37) |
@@ -77,7 +77,7 @@ Known weaknesses, none of which fails a check:
 - The grade's SRAM clock pins spread over 75.9 ps at SS (r38; design review record, X1), and its setup at SS fell from +31.0 to +24.9 ps without full adders.
 - The derivative's hold at FF, +6.0 ps, rests on the repair's two margins alone, and the chip's flat timing can read hold inside the block worse than the block alone, by an amount that no run has measured (integration notes, section 9.5). Its setup at SS is about half of A0's. Its west input register still takes 193 hold buffers for a derated gap of 28 ps at FF, and the 4,144 repair buffers of global placement did not fall (r30).
 - The low-power version's SRAM clock pins arrive 16.5 ps after its flops on average at SS, the queue's up to 40 ps, and its west input register still takes 346 hold buffers (r34). Its saving rests on the kit's macro models, which charge clock energy at every edge (integration notes, section 10.1).
-- With `CTRL[0]` set, the low-power A1 stepping looks up the page TLB in about 84% of the workload's cycles, estimated at about 74 mW, above the 55 mW limit, which holds with the bit clear. The figure has not been measured (design specification, section 10.9).
+- With `CTRL[0]` set, the low-power A1 stepping draws 50.9 mW at the workload, measured on its layout with a workload run that sets the bit (r40). The limit of 55 mW is set with the bit clear; the IR drop with the bit set was not computed (integration notes, section 11.3).
 
 ## Releases
 
