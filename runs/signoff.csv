@@ -107,3 +107,21 @@ vtu_lp_a1,setup_slack_ns,0.041534
 vtu_lp_a1,synth_cells,53329
 vtu_lp_a1,timed_endpoints,54752
 vtu_lp_a1,wire_length_um,558325
+vtu_rf,bench_cycles,9933
+vtu_rf,bench_page_hit_latency,15
+vtu_rf,bench_range_hit_latency,12
+vtu_rf,bench_strided_extra_cycles,0
+vtu_rf,bench_unit_extra_cycles,0
+vtu_rf,cell_area_um2,10096.1
+vtu_rf,core_area_um2,25711
+vtu_rf,die_area_um2,26481.9
+vtu_rf,excepted_endpoints,64
+vtu_rf,exceptions,6
+vtu_rf,hold_slack_ns,0.00782
+vtu_rf,max_delays_ns,0.5
+vtu_rf,period_ns,1.111
+vtu_rf,power_mw,43.2363
+vtu_rf,setup_slack_ns,0.017386
+vtu_rf,synth_cells,54617
+vtu_rf,timed_endpoints,54936
+vtu_rf,wire_length_um,519854

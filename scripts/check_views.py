@@ -911,6 +911,8 @@ def command_compare(arguments):
         compare_models(corner, os.path.join(arguments.a0, f"vtu_{corner}.lib"),
                        os.path.join(arguments.a1, f"vtu_{corner}.lib"), arguments.tolerance, findings)
     findings.say()
+    if arguments.models_only:
+        return findings.finish(f"check-views-{label}-models", arguments.report, arguments.work)
 
     findings.say("Netlist:")
     compare_netlists(arguments.a0, arguments.a1, arguments.cell_lefs, findings)
@@ -943,6 +945,8 @@ def main():
     compare.add_argument("--cell-lefs", nargs="+", required=True)
     compare.add_argument("--label", default="A1")
     compare.add_argument("--abstract-only", action="store_true")
+    compare.add_argument("--models-only", action="store_true",
+                         help="abstract and Liberty, no netlist: for a version with a netlist of its own")
 
     arguments = parser.parse_args()
     handler = {"prepare": command_prepare, "report": command_report, "compare": command_compare}

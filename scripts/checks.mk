@@ -17,7 +17,7 @@ NETLIST_MODELS = $(CELL_MODELS) $(CELL_MODEL_DIR)/empty.v
 MACRO_MODELS   = $(sort $(wildcard models/*.sv))
 
 .PHONY: check-scan check-scan-sample check-scan-broken check-xprop check-xprop-bad \
-        check-layers check-layers-bad check-views check-views-a1 check-views-grade check-views-bad \
+        check-layers check-layers-bad check-views check-views-a1 check-views-grade check-views-bad views-models-report \
         lp-copies lp-copies-bad rf-copies rf-copies-bad write-checksums check-checksums check-checksums-bad
 
 # $(call expect_failure,COMMAND,LOG,PATTERN): COMMAND must fail with a line
@@ -153,7 +153,8 @@ rf-copies-bad:
 
 RELEASE_CHECKSUMS = runs/release_checksums.txt
 CHECKSUM_LEVELS   = vtu=build/vtu vtu_a1=build/vtu_a1 vtu_1ghz=build/vtu_1ghz \
-                    vtu_compact=build/vtu_compact vtu_lp=build/vtu_lp vtu_lp_a1=build/vtu_lp_a1
+                    vtu_compact=build/vtu_compact vtu_lp=build/vtu_lp vtu_lp_a1=build/vtu_lp_a1 \
+                    vtu_rf=build/vtu_rf
 CHECKSUMS_BAD     = $(CHECKS_DIR)/checksums-bad
 
 write-checksums:
@@ -273,6 +274,18 @@ check-views-grade:
 	@test -n "$(A0_VIEWS)" -a -n "$(GRADE_VIEWS)" || { echo "check-views-grade: give A0_VIEWS=DIR GRADE_VIEWS=DIR"; exit 1; }
 	@$(need_layout)
 	$(call views_compare,$(A0_VIEWS),$(GRADE_VIEWS),$(VIEWS_GRADE_WORK),--label $(VIEWS_LABEL) --abstract-only)
+
+# The register-file version's models against the low-power version's:
+# every arc that differs by more than the tolerance is listed. Arcs may
+# differ, since the layouts differ, so the target fails only when the
+# comparison gives no Liberty section.
+VIEWS_MODELS_WORK ?= $(CHECKS_DIR)/views-models-$(VIEWS_LABEL)
+views-models-report:
+	@test -n "$(A0_VIEWS)" -a -n "$(GRADE_VIEWS)" || { echo "views-models-report: give A0_VIEWS=DIR GRADE_VIEWS=DIR"; exit 1; }
+	@$(need_layout)
+	$(call views_compare,$(A0_VIEWS),$(GRADE_VIEWS),$(VIEWS_MODELS_WORK),--label $(VIEWS_LABEL) --models-only) || true
+	@grep -q '^Liberty:' $(VIEWS_MODELS_WORK)/report.txt || { echo "$(VIEWS_MODELS_WORK)/report.txt: no Liberty section"; exit 1; }
+	@echo "Arcs beyond the tolerance: $$(grep -c '^FAIL: Liberty' $(VIEWS_MODELS_WORK)/report.txt)"
 
 # A copy of good views with a west pin moved east in the LEF, one setup arc
 # of the slow model 50 ps later (45 to 55 ps against the netlist, whose
