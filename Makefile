@@ -242,8 +242,13 @@ clean:
 # The builds run in two streams of THREADS each (A0, A1, the low-power
 # version and its A1; the grade and the compact derivative). The sign-off runs follow,
 # at most SIGNOFF_RUN_PARALLEL at a time with SIGNOFF_RUN_JOBS each: five
-# side by side ran out of the machine's 47 GB (run r35). Every step runs;
-# the target fails if any of them failed.
+# side by side ran out of the machine's 47 GB (run r35), and one sign-off
+# run of the register-file version peaked at 15.0 GB resident with 5 jobs
+# (run r42). Three runs start together and reach their peaks
+# together, so three would need about 45 GB; two at 6 jobs each keep within
+# the machine and leave its cores for nothing else. Each run's peak is
+# measured into build/signoff-logs/memory.txt. Every step runs; the target
+# fails if any of them failed.
 FINAL_NETLIST    = $(RESULTS)/6_final.v
 A1_NETLIST       = build/vtu_a1/views/vtu.v
 
@@ -268,8 +273,8 @@ RF_NETLIST       = $(RF_BUILD)/layout/results/asap7/vtu/base/6_final.v
 RF_MAKE          = $(MAKE) --no-print-directory DERIVATIVE=rf CHECKS_DIR=$(RF_BUILD)/checks
 
 SIGNOFF_LEVELS   = vtu vtu_a1 vtu_1ghz vtu_compact vtu_lp vtu_lp_a1 vtu_rf
-SIGNOFF_RUN_JOBS ?= 5
-SIGNOFF_RUN_PARALLEL ?= 3
+SIGNOFF_RUN_JOBS ?= 6
+SIGNOFF_RUN_PARALLEL ?= 2
 SIGNOFF_LOGS     = build/signoff-logs
 
 .PHONY: signoff-build-a0 signoff-build-others
