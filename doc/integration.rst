@@ -16,15 +16,17 @@ specification.
 1. Hand-off views
 =================
 
-Both steppings, A0 and A1, the 1 GHz speed grade, the compact derivative
-and the low-power version are delivered with the views below. They are
-built by ``make views`` (A0), ``make a1-views`` (A1), ``make GRADE=1ghz
-views`` (the grade), ``make DERIVATIVE=compact views`` (the derivative) and
-``make DERIVATIVE=lp views`` (the low-power version) under
+Both steppings, A0 and A1, the 1 GHz speed grade, the compact derivative,
+the low-power version and the register-file version are delivered with the
+views below. They are built by ``make views`` (A0), ``make a1-views`` (A1),
+``make GRADE=1ghz views`` (the grade), ``make DERIVATIVE=compact views``
+(the derivative), ``make DERIVATIVE=lp views`` (the low-power version) and
+``make DERIVATIVE=rf views`` (the register-file version) under
 ``build/vtu/views``, ``build/vtu_a1/views``, ``build/vtu_1ghz/views``,
-``build/vtu_compact/views`` and ``build/vtu_lp/views``. Sections 8 to 10
-give what differs for the grade, the derivative and the low-power
-version.
+``build/vtu_compact/views``, ``build/vtu_lp/views`` and
+``build/vtu_rf/views``. Sections 8 to 12 give what differs for the grade,
+the derivative, the low-power version, its A1 stepping and the
+register-file version.
 
 ====================  ==============================================================
 View                  Content
@@ -818,3 +820,137 @@ the workload's and the peak's (98.7 mW, table above).
 Clock insertion, skew and slew are the version's (section 10.2) to 0.1 ps.
 Hold at FF is +6.1 ps and at SS +25.2 ps, as in the version, so section
 10.4 holds unchanged.
+
+12. The register-file version
+=============================
+
+The register-file version (``vtu_rf``) has A0's function cycle for cycle,
+A0's constraints, port budgets, die and pins, so it takes A0's place in the
+chip with no change at the top. Its page TLB stands in sixteen two-port
+128x64 register files in place of A0's single-port SRAMs, and, as in the
+low-power version, every macro clock pin is behind a clock gate of its own.
+Its abstract was compared with A0's: the 727 pins are the same, and the
+obstructions of all 12 obstructed layers are the same (``make
+DERIVATIVE=rf check-views-grade ... VIEWS_LABEL=RF``). Its views are built
+by ``make DERIVATIVE=rf views`` under ``build/vtu_rf/views`` and read back
+as for A0 (section 7, ``check-views``). The figures below are from the
+version's sign-off run, r42, on the layout of run r41, unless a row names
+another run.
+
+12.1 What differs
+-----------------
+
+The table below sets the version against A0 and the low-power version. The
+cells, their places, the clock tree and the scan order are the version's
+own, so no database, netlist, parasitics file or timing model of another
+level serves it, and it needs its own test patterns.
+
+=======================  ======================  ======================  ======================
+Item                     A0                      Low-power version       Register-file version
+=======================  ======================  ======================  ======================
+Page-TLB macros          16 single-port SRAMs,   as A0                   16 two-port register
+                         16.72 x 21.6 um                                 files, 8.36 x 33.6 um
+Macro area               6,187 um2               6,187 um2               4,903 um2
+Macro clock pins         20, free running        20, each gated by its   40, each gated by its
+                                                 port's enable           port's enable
+Synthesized cells        52,856                  55,095                  54,617
+Standard-cell area       10,031.6 um2            10,106.9 um2            10,096.1 um2
+Hold buffers             2,256                   1,672                   1,695
+Spare cells              1,710                   2,040                   1,824
+Tie cells                not counted             194                     1,628
+Setup at SS, func        +60.5 ps                +41.5 ps                +17.4 ps
+Hold at FF               +5.4 ps                 +6.1 ps                 +7.8 ps
+Workload power           98.7 mW                 43.1 mW                 43.2 mW
+A1 stepping              ``vtu_a1``              ``vtu_lp_a1``           none
+=======================  ======================  ======================  ======================
+
+The 1,024 more tie cells hold the register files' write masks high (section
+12.2). The macros' pin columns are 33.6 um long, so the eight pin channels
+take 2,419 um2 of the core where the low-power version's take 1,651 um2.
+The version's setup margin at SS is the smallest of the block's levels; the
+chip must time it with its own models (section 12.4).
+
+12.2 Macros and clock gating
+----------------------------
+
+The page TLB reads or writes one word of a memory in an enabled cycle. The
+version's memory wrapper puts a read cycle on the register file's read port
+and a write cycle on its write port, at the same address, so the two ports
+are never enabled in one cycle and a read never meets a write of the same
+word. In a write cycle and in an idle cycle the read data holds the word
+last read, as the SRAM's does. Every write stores a whole word, so the
+write mask is tied high and carries neither timing nor switching.
+
+Each register file's read clock and write clock has its own clock gate,
+behind the block's clock-gate wrapper, enabled by its own port's enable;
+``scan_en`` opens every gate during shift, so the macros see every shift
+clock as in A0. The queue's four 32x46 register files are gated as in the
+low-power version. The clock tree thus reaches 40 gated macro clock pins.
+At SS the macro clock pins arrive at 263.1 ps on average, 5.3 ps after the
+flops' mean of 257.8 ps, and at TT their slew is at most 42.3 ps. The port
+registers lie within 18.6 ps of their mean at SS. The gates' enables have
+at least 222.9 ps of clock-gating setup at SS and 133.4 ps of hold at FF.
+The chip tree balances the version at its own mean, as for the low-power
+version (section 10.2).
+
+12.3 Power and IR drop
+----------------------
+
+Power and drop are computed as in section 10.1. At the workload the figures
+are those of the sign-off run. At the peak, ``make DERIVATIVE=rf
+peak-supply`` sets every macro clock pin and the gate in front of it to the
+clock's activity, both clocks of every register file included, and its
+drops are scaled by sign-off's over its own at the workload.
+
+==========  ======  =========  ==========  ==========  =========  =========  =================
+Case        Rail    Power      Current     IR drop     IR drop    Budget     Chip grid may add
+==========  ======  =========  ==========  ==========  =========  =========  =================
+Workload    VDD     43.2 mW    68.6 mA     2.52 mV     0.40%      18.9 mV    16.38 mV
+Workload    VSS     43.2 mW    68.6 mA     2.65 mV     0.42%      18.9 mV    16.25 mV
+Peak        VDD     137.8 mW   218.7 mA    12.9 mV     2.05%      18.9 mV    6.0 mV
+Peak        VSS     137.8 mW   218.7 mA    11.1 mV     1.77%      18.9 mV    7.8 mV
+==========  ======  =========  ==========  ==========  =========  =========  =================
+
+The peak with every macro clock running draws more than A0, 137.8 mW with
+126.6 mW in the macros, since each register file has two clock pins and
+the kit's models charge 1.345 pJ at each edge of each of them. No
+functional cycle clocks both ports of one macro, so the functional peak
+lies below this figure. The chip grid must carry the peak. As for the
+low-power version, the saving against A0 rests on the kit's macro models,
+which charge clock energy at every edge whatever the enable.
+
+The workload power splits by origin as below (``make DERIVATIVE=rf
+power-origin``), against the low-power version's of run r34.
+
+====================  ==================  ======================
+Origin                Low-power, mW       Register-file, mW
+====================  ==================  ======================
+Macro clock pins      2.77                2.77 (read 2.39, write 0.38)
+Clock tree            2.96                3.25
+Registers             5.60                5.54
+Total                 43.06               43.24
+====================  ==================  ======================
+
+12.4 Timing models
+------------------
+
+The version's three models were compared table by table with the low-power
+version's (``make DERIVATIVE=rf views-models-report``). About 4,000 tables
+of each corner differ by more than 3 ps (4,040 at SS, 3,936 at TT and 3,811
+at FF), up to 389 ps on the output transitions of ``trim_vl`` and
+``trim_tag``. The cause is the version's own placement and buffering: the
+cells that drive the ports and take them in stand elsewhere and are sized
+differently. The low-power version's models therefore do not serve the
+version, and the chip must time it with its own.
+
+12.5 Steppings
+--------------
+
+Of the block's levels, A0 and the low-power version have an A1 stepping
+(``vtu_a1``, ``vtu_lp_a1``). The 1 GHz grade, the compact derivative and
+the register-file version have none. The register-file version carries
+the spares at A0's share and pitch, the dormant trim logic and the
+reserved control bits, and the nets that A1 changes have at least 248.9 ps
+of setup slack at SS on its routed layout against the specification's
+150 ps. No respin of it was made, so no change by metal alone has been
+checked on its layout.

@@ -1050,10 +1050,21 @@ halo. At the peak, with every macro clock running, the register files have
 two clock pins each, so the 32 page-TLB clock pins draw 77.5 mW where A0's
 16 drew 38.7 mW, and the block about 138 mW where A0 draws 98.7 mW. Scaled
 from the low-power version's drop at the peak (2.30% on VDD, run r34), that
-is about 3.2%, above the 3% that the limit sets at the workload. A
-functional cycle clocks at most one port of each macro, so the functional
-peak is A0's, with A0's drop. The limit applies at the workload, and both
-peak figures are reported from the version's layout.
+was estimated at about 3.2%, above the 3% that the limit sets at the
+workload. A functional cycle clocks at most one port of each macro, so the
+functional peak is A0's, with A0's drop. The limit applies at the workload,
+and both peak figures are reported from the version's layout.
+
+Measured on the routed layout (``make DERIVATIVE=rf peak-supply``, run
+r42), the block draws 137.8 mW with every macro clock running, 126.6 mW of
+it in the macros. The project's solver gives 18.47 mV (2.93%) on VDD and
+11.77 mV (1.87%) on VSS; scaled by sign-off's drop over the solver's at the
+workload, as in section 10.1, that is about 12.9 mV (2.05%) and 11.1 mV
+(1.77%). The solver's worst drop is within 0.1 mV of the low-power
+version's at its peak (18.45 mV and 11.79 mV at 98.7 mW, run r34), so the
+estimate, which scaled the whole drop with the macro power, was high; where
+the extra macro current flows was not analysed further. At the workload sign-off gives 0.40% (2.52 mV) on
+VDD and 0.42% on VSS.
 
 11.5 Clock tree
 ---------------
@@ -1070,6 +1081,12 @@ must stay within 60 ps at TT, and each pin's insertion delay is reported
 against that of the flops, with the skew of the port registers, which must
 stay within the window that the low-power version keeps.
 
+On the routed layout (run r42) the macro clock pins have at most 42.3 ps of
+slew at TT and arrive at 263.1 ps on average at SS, 5.3 ps after the flops'
+mean of 257.8 ps; the port registers lie within 18.6 ps of their mean at SS,
+against 17.4 ps in the low-power version. The gates' enables have at least
+222.9 ps of clock-gating setup at SS and 133.4 ps of hold at FF.
+
 11.6 Power
 ----------
 
@@ -1079,6 +1096,10 @@ write clocks together draw about what the low-power version's single gated
 clock draws. The version is therefore expected near that version's 43 mW,
 12 mW under the limit. Power by origin splits the macro clock pins into read
 and write clocks.
+
+Sign-off gives 43.24 mW at the workload (run r42), 32.57 mW of it in the
+macros, against the low-power version's 43.06 mW. The macro clock pins draw
+2.77 mW, 2.39 mW on the read clocks and 0.38 mW on the write clocks.
 
 11.7 A1 provisions
 ------------------
