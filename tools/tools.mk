@@ -82,7 +82,7 @@ equivalence = \
 	  echo "  - ['candidate/vtu.v', 'golden/vtu.v.boxes']"; \
 	  echo "verilog_design1_top: 'vtu'"; \
 	  echo "verilog_design2_top: 'vtu'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(EQCHECK_LIBS))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_LIBS)))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
