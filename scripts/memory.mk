@@ -37,7 +37,7 @@ peak-memory-case:
 		$(PEAK_CASE_DIR)/small.log,: peak_rss_mb [0-9]+ outside)
 	@$(call expect_failure,$(PEAK_CASE_NONE),$(PEAK_CASE_DIR)/none.log,^peak_memory: cannot start no-such-command-here)
 	@test ! -e $(PEAK_CASE_DIR)/none.txt || { echo "$(PEAK_CASE_DIR)/none.txt: written for a command that never ran"; exit 1; }
-	@$(PEAK_CASE_EXIT) > $(PEAK_CASE_DIR)/exit.log 2>&1; code=$$?; cat $(PEAK_CASE_DIR)/exit.log; \
+	@code=0; $(PEAK_CASE_EXIT) > $(PEAK_CASE_DIR)/exit.log 2>&1 || code=$$?; cat $(PEAK_CASE_DIR)/exit.log; \
 	test $$code = 3 || { echo "$(PEAK_CASE_DIR)/exit.log: exit $$code, expected 3"; exit 1; }; \
 	grep -q -E '^exit +3$$' $(PEAK_CASE_DIR)/exit.txt || { echo "$(PEAK_CASE_DIR)/exit.txt: no line 'exit 3'"; exit 1; }; \
 	echo "Exit code passed on: 3"
