@@ -906,9 +906,9 @@ drops are scaled by sign-off's over its own at the workload.
 Case        Rail    Power      Current     IR drop     IR drop    Budget     Chip grid may add
 ==========  ======  =========  ==========  ==========  =========  =========  =================
 Workload    VDD     43.2 mW    68.6 mA     2.52 mV     0.40%      18.9 mV    16.38 mV
-Workload    VSS     43.2 mW    68.6 mA     2.65 mV     0.42%      18.9 mV    16.25 mV
+Workload    VSS     43.2 mW    68.6 mA     2.66 mV     0.42%      18.9 mV    16.24 mV
 Peak        VDD     137.8 mW   218.7 mA    12.9 mV     2.05%      18.9 mV    6.0 mV
-Peak        VSS     137.8 mW   218.7 mA    11.1 mV     1.77%      18.9 mV    7.8 mV
+Peak        VSS     137.8 mW   218.7 mA    11.2 mV     1.77%      18.9 mV    7.7 mV
 ==========  ======  =========  ==========  ==========  =========  =========  =================
 
 The peak with every macro clock running draws more than A0, 137.8 mW with
@@ -937,7 +937,7 @@ Total                 43.06               43.24
 The version's three models were compared table by table with the low-power
 version's (``make DERIVATIVE=rf views-models-report``). About 4,000 tables
 of each corner differ by more than 3 ps (4,040 at SS, 3,936 at TT and 3,811
-at FF), up to 389 ps on the output transitions of ``trim_vl`` and
+at FF), up to 398 ps on the output transitions of ``trim_vl`` and
 ``trim_tag``. The cause is the version's own placement and buffering: the
 cells that drive the ports and take them in stand elsewhere and are sized
 differently. The low-power version's models therefore do not serve the

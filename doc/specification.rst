@@ -1059,7 +1059,7 @@ Measured on the routed layout (``make DERIVATIVE=rf peak-supply``, run
 r42), the block draws 137.8 mW with every macro clock running, 126.6 mW of
 it in the macros. The project's solver gives 18.47 mV (2.93%) on VDD and
 11.77 mV (1.87%) on VSS; scaled by sign-off's drop over the solver's at the
-workload, as in section 10.1, that is about 12.9 mV (2.05%) and 11.1 mV
+workload, as in section 10.1, that is about 12.9 mV (2.05%) and 11.2 mV
 (1.77%). The solver's worst drop is within 0.1 mV of the low-power
 version's at its peak (18.45 mV and 11.79 mV at 98.7 mW, run r34), so the
 estimate, which scaled the whole drop with the macro power, was high; where

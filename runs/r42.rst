@@ -38,7 +38,7 @@ Item                Low-power (r34)     Register-file
 Setup, func, SS     +41.5 ps            +17.4 ps
 Setup, func, TT     n/a                 +209 ps
 Setup, func, FF     n/a                 +300 ps
-Setup, shift, SS    +336 ps             +5.44 ns
+Recovery, shift, SS +336 ps             +385 ps
 Hold, FF            +6.1 ps             +7.8 ps
 Hold, SS            +25.2 ps            +25.3 ps
 Hold, TT            n/a                 +12.8 ps
@@ -52,7 +52,7 @@ SS is the smallest of the block's levels.
 
 Sign-off gives 43.24 mW at the workload, 32.57 mW of it in the macros,
 against the low-power version's 43.06 mW, and a static drop of 0.40%
-(2.52 mV) on VDD and 0.42% on VSS. Power by origin (``make DERIVATIVE=rf
+(2.52 mV) on VDD and 0.42% (2.66 mV) on VSS. Power by origin (``make DERIVATIVE=rf
 power-origin``) splits the macro clock pins by port: 2.77 mW, 2.39 mW on
 the read clocks and 0.38 mW on the write clocks, where the low-power
 version's single gated clocks draw 2.77 mW. The clock tree draws 3.25 mW
@@ -68,7 +68,7 @@ version's single gated clocks draw 2.77 mW. The clock tree draws 3.25 mW
    VSS: worst static drop 11.77 mV, 1.87% of 0.63 V
 
 Scaled by sign-off's drop over the solver's at the workload, the peak is
-about 12.9 mV (2.05%) on VDD and 11.1 mV (1.77%) on VSS, against the
+about 12.9 mV (2.05%) on VDD and 11.2 mV (1.77%) on VSS, against the
 low-power version's 14.46 mV and 12.86 mV at 98.7 mW (run r34).
 
 3. Clocks, gates and hold
@@ -111,7 +111,7 @@ at SS against 150 ps).
 ``make DERIVATIVE=rf views-models-report`` compares the version's three
 models with the low-power version's. About 4,000 tables of each corner
 differ by more than 3 ps (4,040 at SS, 3,936 at TT, 3,811 at FF), up to
-389 ps, on the output transitions of ``trim_vl`` and ``trim_tag``. The
+398 ps, on the output transitions of ``trim_vl`` and ``trim_tag``. The
 cause is the version's own placement and buffering of the port cells.
 
 5. Memory
