@@ -143,7 +143,10 @@ build folder, after the target had ended:
   failed``. ``peak-memory-case`` stopped at the command that it wraps on
   purpose to fail with exit 3, since the recipe shell runs with ``-e``,
   before it could compare the code.
-* 253f180, with the case fixed, from 18:33: not ended when this record was first committed; its result follows in the next commit of the records.
+* 253f180, with the case fixed, from 18:33 to 18:50: ``ci: 20 passed, 0
+  failed``, exit 0, in 17 minutes. The new steps since release 1.4 are
+  ``rf-copies``, ``rf-copies-bad``, ``rf-ram-test``, ``rf-ram-test-bad`` and
+  ``peak-memory-case``.
 
 Release 1.5 is 253f180. It differs from 1fb9279, which the target built
 and signed off, only in those two CI checks, which ``make signoff`` does

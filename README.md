@@ -67,22 +67,23 @@ The table gives what is closed and what is open, each with its runs.
 | Item | State | Runs |
 | --- | --- | --- |
 | RTL | Frozen at 5f97244 (design review record, V1 and V6), with the AXI reset change of 811cf66 (V7) on the freeze of 9855885 (V12). A later change needs a reason from a report, a review or a failing test. The low-power version's copies in `rtl/lp/` equal A0's files but for the changes that `rtl/lp/changes.patch` lists (`make lp-copies`, in CI) | r15 |
-| A0 and A1 | SIGNOFF PASS with 29 and 30 checks, and through the release bars; again from a clean checkout of 9d64ee1, with their release layouts byte for byte. Their record rows are now written from sign-off runs of the released layout | r16, r36, r39 |
-| 1 GHz grade | Synthesized without full adders since release 1.4, which closes the open model arc of release 1.1 (`grade_view_model_trim_ready`): every arc of its three models is within the tolerance. SIGNOFF PASS with 28 checks, and through the release bars with 29; again from a clean checkout of 9d64ee1 | r25, r38, r39 |
-| Compact derivative | SIGNOFF PASS with 29 checks, and through the release bars; again from a clean checkout of 9d64ee1 | r30, r31, r39 |
-| Low-power version | SIGNOFF PASS with 28 checks, and through the release bars with 29; 43.1 mW against the specification's 55 mW; again from a clean checkout of 9d64ee1 | r34, r35, r39 |
-| Low-power A1 stepping | SIGNOFF PASS with 29 checks, and through the release bars with 30. A1's scripts on the version's routed database, three spares, 0 of 19 layers below V1 changed, 43.1 mW; again from a clean checkout of 9d64ee1 | r37, r39 |
+| A0 and A1 | SIGNOFF PASS with 29 and 30 checks, and through the release bars; again from clean checkouts of 9d64ee1 and 1fb9279, with their release layouts byte for byte. Their record rows are now written from sign-off runs of the released layout | r16, r36, r39, r43 |
+| 1 GHz grade | Synthesized without full adders since release 1.4, which closes the open model arc of release 1.1 (`grade_view_model_trim_ready`): every arc of its three models is within the tolerance. SIGNOFF PASS with 28 checks, and through the release bars with 29; again from clean checkouts of 9d64ee1 and 1fb9279 | r25, r38, r39, r43 |
+| Compact derivative | SIGNOFF PASS with 29 checks, and through the release bars; again from clean checkouts of 9d64ee1 and 1fb9279 | r30, r31, r39, r43 |
+| Low-power version | SIGNOFF PASS with 28 checks, and through the release bars with 29; 43.1 mW against the specification's 55 mW; again from clean checkouts of 9d64ee1 and 1fb9279 | r34, r35, r39, r43 |
+| Low-power A1 stepping | SIGNOFF PASS with 29 checks, and through the release bars with 30. A1's scripts on the version's routed database, three spares, 0 of 19 layers below V1 changed, 43.1 mW; again from clean checkouts of 9d64ee1 and 1fb9279 | r37, r39, r43 |
 | Register-file version | SIGNOFF PASS with 28 checks, and through the release bars; 43.2 mW against the specification's 55 mW, +17.4 ps of setup at SS. Its RTL is the low-power RTL with one memory wrapper in `rtl/rf/`, held to A0's file by `rtl/rf/changes.patch` (`make rf-copies`, in CI), and the wrapper is compared with A0's SRAM in every cycle (`make rf-ram-test`, in CI). Its abstract equals A0's; again from a clean checkout of 1fb9279 | r41, r42, r43 |
 | A1 steppings | A0 and the low-power version have an A1 stepping. The grade, the compact derivative and the register-file version have none, though all three carry the spares and provisions | r37, r42 |
 | Release checksums | `runs/release_checksums.txt` holds each level's final DEF, netlist and GDS checksum, the GDS with its header dates zeroed, since the writer stamps the time of writing. `make signoff` compares them: 21 of 21 equal from a clean checkout of 1fb9279 | r43 |
 | Routed hold repair count | The log now gives every net that the repair changed or added (141 for A0), and how many had lost their wires already; every level's layout is unchanged | r33, r35 |
 | `signoff/pending` | Empty | r38 |
-| Clean-checkout `make signoff` of 1fb9279 | With the machine to itself: every level's verdict is SIGNOFF PASS, every project check passed and the target exits 0. Each sign-off run's peak memory is in the table below. CI of release 1.5 (253f180) was running when this row was written; the runs of 1fb9279 and bc54545 each failed one step, fixed since (r43) | r43 |
+| Clean-checkout `make signoff` of 1fb9279 | With the machine to itself: every level's verdict is SIGNOFF PASS, every project check passed and the target exits 0. Each sign-off run's peak memory is in the table below. CI of release 1.5 (253f180) passes, 20 steps in 17 minutes; its runs on 1fb9279 and bc54545 had each failed one step, fixed since (r43) | r43 |
 
 `make signoff` runs the seven levels' sign-off runs two at a time with six
-jobs each (`SIGNOFF_RUN_PARALLEL`, `SIGNOFF_RUN_JOBS`). A run reaches its
-peak a few minutes after it starts, so the runs that start together peak
-together, and three at a time would need about 45 GB of the machine's 47 GB.
+jobs each (`SIGNOFF_RUN_PARALLEL`, `SIGNOFF_RUN_JOBS`). Each run peaks 5 to
+14 minutes after it starts, so the peaks of runs side by side may meet, and
+three at a time would need 44.6 to 55.6 GB where they met, against the
+machine's 47 GB.
 With the defaults the target needs about 38 GB, the two largest runs side by side,
 and 3 hours 17 minutes on 15 cores with nothing else on the machine; the least free
 memory seen was 16.7 GB (r43, `build/signoff-logs/memory.txt`):
