@@ -430,16 +430,20 @@ supply-report-case:
 		$(BUILD)/supply_report_case.log,no item ir:drop/VSS)
 
 # make picture DEF=...: a picture of a layout (the placed one by default);
-# PICTURE_RESOLUTION is in um a pixel, 0.45 for the datasheet's picture
+# PICTURE_RESOLUTION is in um a pixel, and PICTURE_LAYERS the routing and
+# cut layers drawn, empty for all. The pictures in doc/ take the defaults:
+# 0.3 um a pixel, the macros and the wiring on M1 and M2 alone.
 DEF ?= $(BUILD)/placed.def
-PICTURE_RESOLUTION ?= 0.15
+PICTURE_RESOLUTION ?= 0.3
+PICTURE_LAYERS ?= M1 V1 M2
+PICTURE_FILE ?= $(basename $(DEF)).png
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_128x64.lef \
 	fakeregfile_32x46.lef)
 picture:
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(DEF) PICTURE_FILE=$(basename $(DEF)).png \
-	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_init -exit flow/picture.tcl > $(basename $(DEF))_picture.log 2>&1
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(DEF) PICTURE_FILE=$(PICTURE_FILE) \
+	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_LAYERS="$(PICTURE_LAYERS)" openroad -no_init -exit flow/picture.tcl > $(basename $(DEF))_picture.log 2>&1
 
 # The floorplan of the final layout, at one scale for every level: macro
 # rows, pins by interface and the standard-cell rows
