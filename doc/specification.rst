@@ -302,6 +302,12 @@ pins are on the north edge above the miss logic, and the AXI pins on the
 south edge below the CSRs. The macros block M1 to M4, so signals cross them
 on M5 to M7.
 
+.. figure:: floorplan.png
+
+   A0's floorplan, drawn from its final layout (``make floorplan-picture``,
+   run r45): the macro rows, the standard-cell rows, the pins by interface
+   and the span of each macro's read-data pins.
+
 5.3 Power grid
 --------------
 
@@ -579,6 +585,12 @@ on the recovery of section 9.7: with none it would be A0's 10,031.6 um2,
 specification's 52% starting utilization is that of A0's outline. The
 derivative's die is set by its own limit, so its utilization follows
 from it.
+
+.. figure:: floorplan_compact.png
+
+   The derivative's floorplan, drawn from its final layout at the scale of
+   A0's floorplan picture (``make DERIVATIVE=compact floorplan-picture``,
+   run r45).
 
 9.3 Macros
 ----------
@@ -1012,6 +1024,15 @@ between the rows. The queue keeps A0's places at the west end. The logic
 between the rows is 34.3 um high over the banks and the full core height
 west and east of them. The row of each bank is 33.6 um high, so the rows
 leave about a third of the core's height over 106 um of its width.
+
+.. figure:: floorplan_rf.png
+
+   The register-file version's floorplan, drawn from its final layout at
+   the scale of A0's floorplan picture (``make DERIVATIVE=rf
+   floorplan-picture``, run r45). The read-data pins of each register file
+   lie at the foot of its pin column, on the edge that faces the logic
+   between the rows: the north bank's at its south end, the south bank's,
+   turned over, at its north end.
 
 Pairs stand 27 um apart, five periods of the 5.4 um M5 strap pattern, and
 each pin edge stands 1.4 um from the nearest strap pair. The first layout

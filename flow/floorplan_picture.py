@@ -28,6 +28,8 @@ INTERFACES = [
 ]
 CELL_AREA = 0xE8E8E8
 MACRO_COLOURS = {"fakeram7_128x64": 0x8C8C8C, "fakeregfile_128x64": 0x8C8C8C, "fakeregfile_32x46": 0x5A5A5A}
+READ_DATA = "Read-data pins"
+READ_DATA_COLOUR = 0xE6B800
 
 # Pins are a few tens of nm wide, far below a pixel, so each is drawn as a
 # marker reaching this far into the die.
@@ -41,13 +43,43 @@ SCALE_BAR_UM = 50
 
 
 def read_sizes(lef_paths):
+    """Size of each macro, and the box around its output (read-data) pins"""
     sizes = {}
+    outputs = {}
     for path in lef_paths:
         text = open(path).read()
-        for name, width, height in re.findall(
-                r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M | re.S):
-            sizes[name] = (float(width), float(height))
-    return sizes
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+            if not size:
+                raise SystemExit(f"{path}: macro {name} has no SIZE")
+            sizes[name] = (float(size[1]), float(size[2]))
+            boxes = []
+            for pin in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                if re.search(r"DIRECTION\s+OUTPUT", pin[1]):
+                    boxes += [tuple(float(v) for v in rect)
+                              for rect in re.findall(r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", pin[1])]
+            if not boxes:
+                raise SystemExit(f"{path}: macro {name} has no output pin")
+            outputs[name] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                             max(b[2] for b in boxes), max(b[3] for b in boxes))
+    return sizes, outputs
+
+
+def read_data_marker(box, width, height, orient, x, y):
+    """The macro's read-data pin span, as a band reaching into the macro from
+    its pin edge, in die coordinates after the DEF orientation"""
+    x0, y0, x1, y1 = box
+    x1 = max(x1, x0 + MARKER_DEPTH_UM / 2) if x0 < width / 2 else x1
+    x0 = min(x0, x1 - MARKER_DEPTH_UM / 2) if x0 >= width / 2 else x0
+    if orient in ("FN", "MY"):
+        x0, x1 = width - x1, width - x0
+    elif orient in ("FS", "MX"):
+        y0, y1 = height - y1, height - y0
+    elif orient in ("S", "R180"):
+        x0, x1, y0, y1 = width - x1, width - x0, height - y1, height - y0
+    elif orient not in ("N", "R0"):
+        raise SystemExit(f"orientation {orient} is not drawn")
+    return db.DBox(x + x0, y + y0, x + x1, y + y1)
 
 
 def read_def(path, sizes):
@@ -71,7 +103,7 @@ def read_def(path, sizes):
             width, height = sizes[master]
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
-            macros.append((master, int(x) / unit, int(y) / unit, width, height))
+            macros.append((master, int(x) / unit, int(y) / unit, width, height, orient))
 
     pins = []
     section = text[text.index("\nPINS"):text.index("\nEND PINS")]
@@ -131,7 +163,7 @@ def main():
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
-    sizes = read_sizes(options.lef)
+    sizes, outputs = read_sizes(options.lef)
     die, rows, row_height, macros, pins = read_def(options.def_file, sizes)
     if not macros or not pins or not rows:
         raise SystemExit(f"{options.def_file}: {len(macros)} macros, {len(pins)} pins, {len(rows)} rows")
@@ -152,10 +184,13 @@ def main():
         cells.insert(db.DBox(x, y, x + length, y + row_height).to_itype(layout.dbu))
     cells.merge()
     blocked = db.Region()
-    for master, x, y, width, height in macros:
+    for master, x, y, width, height, orient in macros:
         box = db.DBox(x, y, x + width, y + height)
         blocked.insert(box.to_itype(layout.dbu))
         shapes(master).insert(box)
+    # Drawn over the macros, so after them
+    for master, x, y, width, height, orient in macros:
+        shapes(READ_DATA).insert(read_data_marker(outputs[master], width, height, orient, x, y))
     shapes("cells").insert(cells - blocked)
 
     left, bottom, right, top_edge = die
@@ -169,7 +204,9 @@ def main():
 
     # Legend below the die
     legend = [("cells", "Standard cells")]
-    legend += [(name, f"{name} ({sum(1 for m in macros if m[0] == name)})") for name in MACRO_COLOURS]
+    legend += [(name, f"{name} ({sum(1 for m in macros if m[0] == name)})") for name in MACRO_COLOURS
+               if any(m[0] == name for m in macros)]
+    legend.append((READ_DATA, READ_DATA))
     for _, label, _ in INTERFACES:
         if label not in [key for key, _ in legend]:
             count = sum(1 for pin in pins if interface(pin[0])[0] == label)
@@ -203,6 +240,7 @@ def main():
     view.clear_layers()
     colours = {"die": 0x000000, "cells": CELL_AREA, "text": 0x000000, "scale": 0x000000, **MACRO_COLOURS}
     colours.update({label: colour for _, label, colour in INTERFACES})
+    colours[READ_DATA] = READ_DATA_COLOUR
     for key, layer in layers.items():
         info = layout.get_info(layer)
         properties = lay.LayerPropertiesNode()
