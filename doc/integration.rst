@@ -814,8 +814,36 @@ Total                 43.06           50.89
 
 The same operations take 16,780 cycles with the bit set, against 9,933,
 since every page is walked, so the registers and the tree draw less for
-each cycle. The IR drop with the bit set was not computed. It lies between
-the workload's and the peak's (98.7 mW, table above).
+each cycle.
+
+Run r44 computed the static drop with the bit set on the stepping's
+layout, from the activity of the workload run that sets the bit, which
+gives r40's power again (``make DERIVATIVE=lp force-miss-supply``). Sign-off's
+power and ir checks ran on the run with the bit set and, for the scale, on
+the stepping's own workload, each in a run of its own. The project's solver
+then took the activity of each, as for the peak figures, and its drop with
+the bit set was scaled by sign-off's drop over its own with the bit clear
+(VDD 0.784, VSS 0.830, the same as in section 10.1):
+
+======================  =========  ==========  ==========  ==========  ==========
+Case                    Power      VDD drop    VDD         VSS drop    VSS
+======================  =========  ==========  ==========  ==========  ==========
+Bit clear, sign-off     43.1 mW    3.30 mV     0.52%       4.25 mV     0.68%
+Bit set, sign-off       50.9 mW    3.30 mV     0.52%       4.37 mV     0.69%
+Bit set, solver scaled  51.0 mW    3.30 mV     0.52%       4.35 mV     0.69%
+======================  =========  ==========  ==========  ==========  ==========
+
+The scaled figure is an estimate; sign-off's own drop with the bit set
+stands, and the two agree within 0.02 mV. The worst points are the same
+cells in both cases, a clock leaf buffer at (101.3, 47.8) um on VDD and an
+SRAM clock buffer at (138.1, 49.1) um on VSS. The 7.8 mW that the bit adds
+is drawn by the page-TLB macros, whose power rises from 32.6 to 42.0 mW,
+while the registers and the tree draw 1.4 mW less (table above), so the
+worst drop on VDD moves by less than 0.01 mV and on VSS by 0.12 mV. Within
+the budget of 18.9 mV of section 10.1, the chip grid may then add 15.60 mV
+on VDD and 14.53 mV on VSS. The peak with every SRAM clocked (98.7 mW,
+table above), which leaves it 4.44 and 6.04 mV, remains the case that the
+chip grid must carry.
 
 Clock insertion, skew and slew are the version's (section 10.2) to 0.1 ps.
 Hold at FF is +6.1 ps and at SS +25.2 ps, as in the version, so section

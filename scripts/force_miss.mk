@@ -24,7 +24,8 @@ define force_miss_tables
 	@grep -H 'sign-off power_mw' $(FORCE_MISS_BUILD)/power_origin.txt $(FORCE_MISS_BUILD)/power_origin_clear.txt
 endef
 
-.PHONY: force-miss-src force-miss-power force-miss-origin force-miss-case
+.PHONY: force-miss-src force-miss-power force-miss-origin force-miss-case \
+        force-miss-ir-set force-miss-ir-clear force-miss-supply
 
 # ---------------------------------------------------------------------------
 # Sources and configuration
@@ -61,3 +62,34 @@ force-miss-case:
 		--copy $(FORCE_MISS_BUILD)/case --config signoff/vtu_lp_a1.toml --run '+test=workload_force_miss' \
 		--replace '+test=random +seed=9' --out-config $(FORCE_MISS_BUILD)/case.toml,\
 		$(FORCE_MISS_BUILD)/force_miss_case.log,no run ..test=random .seed=9. to replace)
+
+# ---------------------------------------------------------------------------
+# Static drop
+# ---------------------------------------------------------------------------
+
+# Sign-off's power and static drop with the bit set, and with it clear on
+# the same layout, each in a run of its own (make -j2 runs them side by
+# side). The project's solver then takes the activity of each run, as the
+# peak figures do, and its drop with the bit set is scaled by sign-off's
+# drop over its own with the bit clear. Run with DERIVATIVE=lp, so that
+# the version's layout settings read the stepping's database.
+FORCE_MISS_IR_SET   = $(FORCE_MISS_BUILD)/signoff_ir_set
+FORCE_MISS_IR_CLEAR = $(FORCE_MISS_BUILD)/signoff_ir_clear
+FORCE_MISS_ODB      = $(abspath $(FORCE_MISS_LEVEL))/layout/results/asap7/vtu/base/6_final.odb
+FORCE_MISS_SPEF     = $(abspath $(FORCE_MISS_LEVEL))/views/vtu_slow.spef
+
+force-miss-ir-set: force-miss-src
+	signoff run $(FORCE_MISS_CONFIG) --only power,ir --out $(FORCE_MISS_IR_SET) -j $(FORCE_MISS_JOBS)
+
+force-miss-ir-clear:
+	signoff run signoff/vtu_lp_a1.toml --only power,ir --out $(FORCE_MISS_IR_CLEAR) -j $(FORCE_MISS_JOBS)
+
+force-miss-supply: LAYOUT_DIR = $(abspath $(FORCE_MISS_BUILD))/layout
+force-miss-supply: $(if $(REPORT_ONLY),,force-miss-ir-set force-miss-ir-clear)
+	$(foreach case,set clear,SUPPLY_PEAK=0 SUPPLY_ODB=$(FORCE_MISS_ODB) SUPPLY_SPEF=$(FORCE_MISS_SPEF) \
+		SUPPLY_ACTIVITY=$(abspath $(FORCE_MISS_BUILD))/signoff_ir_$(case)/activity/activity.tcl \
+		SUPPLY_REPORT=$(abspath $(FORCE_MISS_BUILD))/supply_$(case).txt \
+		$(call layout_script,flow/peak_supply.tcl,supply_$(case)) > /dev/null$(newline))
+	python3 scripts/force_miss_supply.py --set-run $(FORCE_MISS_IR_SET) --clear-run $(FORCE_MISS_IR_CLEAR) \
+		--set-solver $(FORCE_MISS_BUILD)/supply_set.txt --clear-solver $(FORCE_MISS_BUILD)/supply_clear.txt \
+		--out $(FORCE_MISS_BUILD)/supply.txt
