@@ -982,3 +982,271 @@ reserved control bits, and the nets that A1 changes have at least 248.9 ps
 of setup slack at SS on its routed layout against the specification's
 150 ps. No respin of it was made, so no change by metal alone has been
 checked on its layout.
+
+13. Results by level
+====================
+
+This section gives each level's result against each target of the
+specification, with the run that measured it, as they stood at release
+1.5; the one figure added since, the static drop of the low-power A1
+stepping with ``CTRL[0]`` set, is marked with its run. The repository's
+front page gives A0 and A1 against the targets and one row a level; the
+detail is kept here.
+
+13.1 Targets
+------------
+
+* Setup: at SS, 0.63 V, 100 C, 5% OCV, 30 ps, the AXI clock at half the core clock.
+* Hold: 8 ps uncertainty, FF and SS.
+* Clock tree: pin slew at most 60 ps at TT, port registers near the mean.
+* Port budgets: 500/450 ps west and east, 610 ps north, 1.1 ns south.
+* Latency, range / page hit: at most 12 / 15 cycles.
+* Extra cycles, strided / unit: 0 at every stride.
+* AXI at a core reset: no access taken while the core domain is in reset.
+* Outline: die area at most the level's limit, utilization following from the die.
+* SLVT share: at most 25%.
+* Static IR drop: within 3% per rail at SS.
+* Power: mode func at SS, workload activity.
+* Spare cells: at least 2%, in every 25 um square.
+* Size, synthesized cells from the sign-off record: about 50,000 instances, 20 macros (hold buffers for area recovery).
+* Scan: 16 core chains and 1 AXI, at most 820 flops, every chain shifts.
+* Routing, DRC, LVS: signals on M1 to M7 (M2 to M7 by plan), clean.
+* Mutants, coverage: 26 of 30, control 14 of 20, 90% of lines and branches.
+* Reset from X: no control output unknown after reset.
+* Views: read back as integration will.
+* A1 respin: layers below V1 unchanged, A1 nets at least 150 ps of setup slack.
+
+13.2 A0, ``vtu``
+----------------
+
+* Setup: 1.111 ns: +60.5 ps in func, +411 ps in shift, TT and FF met (r16).
+* Hold: +5.4 ps at FF, +20.2 ps at SS (r16).
+* Clock tree: slew 27.1 ps, port skew 16.5 ps (r16), mean insertion 328.0 ps at SS (r15).
+* Port budgets: as stated, sdc check passes (r16).
+* Latency, range / page hit: 12 / 15 (r16).
+* Extra cycles, strided / unit: 0 / 0, over 101 pairs with 60 of stride 0, overlapping or negative with split elements (r15).
+* AXI at a core reset: none taken, one response for each access in flight (testbench ``core_reset``, r16).
+* Outline: at most 26,490 um2: 26,481.9 um2, core frozen at 253.26 x 101.52 um (r16), 51.7% at the floorplan against the plan's 52%, 54.1% placed (r15, the latter not reproduced in r27).
+* SLVT share: 0% (r16).
+* Static IR drop: 2.06%, 13.0 mV (r16).
+* Power: 98.7 mW, 87.9 mW in the macros (r16).
+* Spare cells: 1,710, 2.84% of 60,134 placed instances (r15).
+* Size, synthesized cells from the sign-off record: 52,856 synthesized, 63,381 routed (r16), 2,256 hold buffers of 167.5 um2 (r27).
+* Scan: 804 or 805 flops, AXI 86, 12,957 flops shift (r16).
+* Routing, DRC, LVS: M2 to M7, clean (r16).
+* Mutants, coverage: 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r16).
+* Reset from X: none unknown (r16).
+* Views: pass (r16).
+* A1 respin: A1 nets 329.3 ps (r15).
+
+13.3 A1, ``vtu_a1``
+-------------------
+
+* Setup: 1.111 ns: +60.5 ps in func (r16).
+* Hold: +5.4 ps at FF (r16).
+* Clock tree: A0's tree and figures (r24).
+* Port budgets: the same (r16).
+* Latency, range / page hit: 12 / 15 (r16).
+* Extra cycles, strided / unit: 0 / 0 (r16).
+* AXI at a core reset: the same bench on A1's RTL (r16).
+* Outline: A0's limit and layout (r16).
+* SLVT share: 0% (r16).
+* Static IR drop: 2.06% (r24).
+* Power: 98.7 mW (r16).
+* Spare cells: A0's, three of them used (r15).
+* Size, synthesized cells from the sign-off record: 53,135 synthesized (r16), hold buffers not measured (r27).
+* Scan: A0's chains, not shifted (r16).
+* Routing, DRC, LVS: M2 to M7, clean (r16).
+* Mutants, coverage: the same (r16).
+* Reset from X: none unknown (r37).
+* Views: pass, equal to A0's but for three spare connections (r16).
+* A1 respin: 0 of 19 layers differ (r16), A1 nets at least 209.3 ps (r15).
+
+13.4 The 1 GHz grade, ``vtu_1ghz``
+----------------------------------
+
+* Setup: 1.000 ns: +24.9 ps in func, +373 ps in shift, TT and FF met (r38).
+* Hold: +9.2 ps at FF, +24.5 ps at SS (r38).
+* Clock tree: slew 27.2 ps, port skew 20.1 ps, insertion 235.1 ps (r38).
+* Port budgets: the same in ps (r38).
+* Latency, range / page hit: 12 / 15 (r38).
+* Extra cycles, strided / unit: 0 / 0 (r38).
+* AXI at a core reset: the same RTL and bench (r38).
+* Outline: A0's limit, die and pins, 54.7% placed (r38).
+* SLVT share: 10.4% placed, 12.3% routed (r38).
+* Static IR drop: 2.25%, 14.2 mV (r38).
+* Power: 107.7 mW, 94.4 mW in the macros (r38).
+* Spare cells: 1,722, 2.81% of 61,333 (r38).
+* Size, synthesized cells from the sign-off record: 53,684 synthesized without full adders, 64,306 routed (r38).
+* Scan: 804 or 805 flops, AXI 86, every chain shifts (r38).
+* Routing, DRC, LVS: M2 to M7, clean (r38).
+* Mutants, coverage: the same (r38).
+* Reset from X: none unknown (r38).
+* Views: abstract equals A0's, every model arc within the tolerance, ``trim_ready`` within 0.11 ps (r38).
+* A1 respin: A1 nets at least 190.6 ps, no respin (r38).
+
+13.5 The compact derivative, ``vtu_compact``
+--------------------------------------------
+
+* Setup: 1.111 ns: +29.2 ps in func, +465.9 ps in shift, TT and FF met (r30).
+* Hold: +6.0 ps at FF, +24.2 ps at SS (r30).
+* Clock tree: slew 35.6 ps, port skew 16.5 ps, insertion 267.6 ps (r30).
+* Port budgets: A0's (r30).
+* Latency, range / page hit: 12 / 15 (r30).
+* Extra cycles, strided / unit: 0 / 0 (r30).
+* AXI at a core reset: the same RTL and bench (r30).
+* Outline: at most 23,300 um2: 23,297.8 um2, 241.704 x 96.39 um, A0's pins in order, 62.7% at the floorplan, which follows from its smaller die (design specification, section 9.2), 65.8% placed, 66.9% routed (r30).
+* SLVT share: 0% (r30).
+* Static IR drop: 2.22%, 14.0 mV (r30).
+* Power: 98.4 mW, 87.9 mW in the macros (r30).
+* Spare cells: 1,716, 2.83% of 60,657 (r30).
+* Size, synthesized cells from the sign-off record: 52,856 synthesized, 62,144 routed, 1,039 hold buffers of 70.6 um2 (r30).
+* Scan: 804 or 805 flops, AXI 86, 12,958 flops shift (r30).
+* Routing, DRC, LVS: M2 to M7, clean (r30).
+* Mutants, coverage: the same (r30).
+* Reset from X: none unknown (r30).
+* Views: pass, every model arc within the tolerance (r30).
+* A1 respin: A1 nets at least 252.1 ps, no respin (r30).
+
+13.6 The low-power version, ``vtu_lp``
+--------------------------------------
+
+* Setup: 1.111 ns: +41.5 ps in func, +336 ps in shift, TT and FF met (r34).
+* Hold: +6.1 ps at FF, +25.2 ps at SS (r34).
+* Clock tree: slew 38.3 ps, port skew 17.4 ps, insertion 260.7 ps, SRAM clock pins 55.9 ps of slew at most (r34).
+* Port budgets: A0's (r34).
+* Latency, range / page hit: 12 / 15 (r34).
+* Extra cycles, strided / unit: 0 / 0 (r34).
+* AXI at a core reset: the same bench on its RTL (r34).
+* Outline: A0's limit, die and pins, abstract equal to A0's; 52.7% at the floorplan, which A0's die gives for its netlist (design specification, section 10), 55.3% placed (r34).
+* SLVT share: 0% (r34).
+* Static IR drop: 0.52% VDD, 0.68% VSS at the workload; 2.30% and 2.04% at the peak, every SRAM clocked (r34).
+* Power: at most 55 mW: 43.1 mW, 32.6 mW in the macros; 98.7 mW at the peak (r34).
+* Spare cells: 2,040, 3.25% of 62,689 (r34).
+* Size, synthesized cells from the sign-off record: 55,095 synthesized, 64,874 routed, 1,672 hold buffers of 123.2 um2 (r34).
+* Scan: 807 or 808 flops, AXI 86, 13,012 flops shift (r34).
+* Routing, DRC, LVS: M2 to M7, clean (r34).
+* Mutants, coverage: 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r34).
+* Reset from X: none unknown (r34).
+* Views: pass, every model arc within the tolerance (r34).
+* A1 respin: A1 nets at least 262.9 ps, no respin (r34).
+
+13.7 The low-power A1 stepping, ``vtu_lp_a1``
+---------------------------------------------
+
+* Setup: 1.111 ns: +41.5 ps in func, +336 ps in shift, TT and FF met (r37).
+* Hold: +6.1 ps at FF, +25.2 ps at SS (r37).
+* Clock tree: the version's tree and SRAM clock gates, unchanged: slew 38.3 ps, port skew 17.4 ps (r37).
+* Port budgets: A0's (r37).
+* Latency, range / page hit: 12 / 15 (r37).
+* Extra cycles, strided / unit: 0 / 0 (r37).
+* AXI at a core reset: the same bench on its RTL (r37).
+* Outline: the version's layout, 0 changes in placement, outline and pins (r37).
+* SLVT share: 0% (r37).
+* Static IR drop: 0.52% VDD, 0.68% VSS at the workload; 2.30% and 2.04% at the peak (r37); 0.52% VDD, 0.69% VSS at the workload with ``CTRL[0]`` set (r44, section 11.3).
+* Power: at most 55 mW: 43.1 mW with ``CTRL[0]`` clear (r37); 50.9 mW with it set (r40).
+* Spare cells: the version's, three of them used, at least 9 left in every 25 um square (r37).
+* Size, synthesized cells from the sign-off record: 53,329 synthesized, the version's 64,874 routed (r37).
+* Scan: the version's chains, 13,012 flops shift (r37).
+* Routing, DRC, LVS: M2 to M7, clean (r37).
+* Mutants, coverage: 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r37).
+* Reset from X: none unknown (r37).
+* Views: pass, equal to the version's within 0.44 ps but for three spare connections (r37).
+* A1 respin: 0 of 19 layers below V1 differ from the version's (r37), changed nets at least 392.1 ps.
+
+13.8 The register-file version, ``vtu_rf``
+------------------------------------------
+
+* Setup: 1.111 ns: +17.4 ps in func, +385 ps in shift, TT and FF met (r42).
+* Hold: +7.8 ps at FF, +25.3 ps at SS (r42).
+* Clock tree: slew 31.5 ps, port skew 18.6 ps, insertion 257.8 ps, 40 macro clock pins 42.3 ps of slew at most (r42).
+* Port budgets: A0's (r42).
+* Latency, range / page hit: 12 / 15 (r42).
+* Extra cycles, strided / unit: 0 / 0 (r42).
+* AXI at a core reset: the same bench on its RTL (r42).
+* Outline: A0's limit, die and pins, abstract pins equal to A0's; 51.1% at the floorplan, 53.5% placed, 54.9% routed (r41).
+* SLVT share: 0% (r42).
+* Static IR drop: 0.40% VDD, 0.42% VSS at the workload; 2.05% and 1.77% at the peak, every macro clock running (r42).
+* Power: at most 55 mW: 43.2 mW, 32.6 mW in the macros; 137.8 mW at the peak (r42).
+* Spare cells: 1,824, 2.90% of 62,912 placed instances (r42).
+* Size, synthesized cells from the sign-off record: 54,617 synthesized, 65,290 routed, 1,695 hold buffers of 124.6 um2 (r42).
+* Scan: 805 or 806 flops, AXI 86, 12,976 flops shift (r42).
+* Routing, DRC, LVS: M2 to M7, clean (r42).
+* Mutants, coverage: 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r42).
+* Reset from X: none unknown (r42).
+* Views: pass, abstract pins and obstructions equal to A0's; about 4,000 tables a corner differ from the low-power version's by more than 3 ps, up to 398 ps, from its own placement and buffering (r42).
+* A1 respin: A1 nets at least 248.9 ps, no respin (r42).
+
+14. Known weaknesses
+====================
+
+None of these fails a check. Each is listed with the run that showed it;
+the repository's front page gives each in one line.
+
+* Three mutants of the main draw and two of the control draw survive with
+  no effect that the interface specification rules out (runs r11 and r15).
+* A0's testbench cannot reach the dormant device-memory trim logic, so its
+  mutants there are proved equivalent in A0. A1's testbench covers it.
+* A0's clock tree is tall, 328.0 ps of mean insertion at SS through five
+  buffer levels, with the SRAM clock pins 41.8 ps later on average. In A0
+  and A1 the even bank's way-0 tag macro hangs on a tree parent 101.5 um
+  away, with 48.6 ps of slew at TT (r15). The grade's relay buffers cut
+  the longest hang to 42.7 um and the SRAM clock slew to 38.1 ps.
+* The grade's SRAM clock pins spread over 75.9 ps at SS (r38; design
+  review record, X1), and its setup at SS fell from +31.0 to +24.9 ps
+  without full adders.
+* The derivative's hold at FF, +6.0 ps, rests on the repair's two margins
+  alone, and the chip's flat timing can read hold inside the block worse
+  than the block alone, by an amount that no run has measured (section
+  9.5). Its setup at SS is about half of A0's. Its west
+  input register still takes 193 hold buffers for a derated gap of 28 ps
+  at FF, and the 4,144 repair buffers of global placement did not fall
+  (r30).
+* The low-power version's SRAM clock pins arrive 16.5 ps after its flops
+  on average at SS, the queue's up to 40 ps, and its west input register
+  still takes 346 hold buffers (r34). Its saving rests on the kit's macro
+  models, which charge clock energy at every edge (section
+  10.1).
+* With ``CTRL[0]`` set, the low-power A1 stepping draws 50.9 mW at the
+  workload, measured on its layout with a workload run that sets the bit
+  (r40). The limit of 55 mW is set with the bit clear. Its static drop
+  with the bit set, 0.52% on VDD and 0.69% on VSS, is sign-off's on that
+  run; the project's solver, scaled as for the peak figures, gives the
+  same within 0.02 mV (r44, section 11.3).
+* The register-file version's setup at SS, +17.4 ps, is the smallest of
+  the block's levels (r42), and its models differ from the low-power
+  version's by up to 398 ps (section 12.4).
+* The register-file version's peak with every macro clock running, 137.8 mW,
+  is 39 mW above A0's, since each register file has two clock pins;
+  its drop at the peak rests on the project's own solver scaled by sign-off's
+  ratio at the workload (r42).
+* The grade's placement, as release 1.1's, holds no spare sets placed
+  beside the A1 nets, only the grid's own sets, so a respin of the grade
+  would take the nearest grid sets; none has been made (r38).
+
+15. Pictures
+============
+
+The pictures in ``doc/`` are generated from the final DEF of a level's
+build, and each is drawn again by the command below. Run r45 drew them all
+from builds whose final DEF, netlist and GDS equal the release checksums.
+The layout pictures are drawn at 0.3 um a pixel with the macros and the
+wiring on M1 and M2 alone, which shows where the standard cells stand; the
+upper layers cover the whole core at that scale. The floorplan pictures
+are drawn at 0.36 um a pixel, so that they can be set side by side, with
+the macros, the standard-cell rows, the pins by interface and the span of
+each macro's read-data pins.
+The layout pictures read the level's final DEF, so the level's build must
+stand first (``make gds``, with its ``GRADE`` or ``DERIVATIVE``); the
+floorplan target brings the build up to date itself.
+
+=============================  =======================================================================
+Picture                        Command
+=============================  =======================================================================
+``layout.png``                 ``make picture DEF=build/vtu/final/vtu.def PICTURE_FILE=doc/layout.png``
+``layout_1ghz.png``            ``make picture DEF=build/vtu_1ghz/final/vtu.def PICTURE_FILE=doc/layout_1ghz.png``
+``layout_rf.png``              ``make picture DEF=build/vtu_rf/final/vtu.def PICTURE_FILE=doc/layout_rf.png``
+``floorplan.png``              ``make floorplan-picture``
+``floorplan_compact.png``      ``make DERIVATIVE=compact floorplan-picture``
+``floorplan_rf.png``           ``make DERIVATIVE=rf floorplan-picture``
+=============================  =======================================================================
