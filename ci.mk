@@ -30,7 +30,7 @@ signoff-function:
 CI_STEPS = signoff-function ci-flow check-equivalence early-levels check-floorplan check-cases \
            check-xprop check-xprop-bad check-scan-placed check-scan-broken check-layers-bad \
            supply-report-case power-origin-case lp-copies lp-copies-bad rf-copies rf-copies-bad \
-           rf-ram-test rf-ram-test-bad peak-memory-case
+           rf-ram-test rf-ram-test-bad peak-memory-case readme-levels readme-levels-bad
 
 # The early sign-off of A0's placed design, and the 1 GHz grade, the
 # compact derivative, the low-power version and the register-file version

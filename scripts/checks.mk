@@ -18,7 +18,8 @@ MACRO_MODELS   = $(sort $(wildcard models/*.sv))
 
 .PHONY: check-scan check-scan-sample check-scan-broken check-xprop check-xprop-bad \
         check-layers check-layers-bad check-views check-views-a1 check-views-grade check-views-bad views-models-report \
-        lp-copies lp-copies-bad rf-copies rf-copies-bad write-checksums check-checksums check-checksums-bad
+        lp-copies lp-copies-bad rf-copies rf-copies-bad write-checksums check-checksums check-checksums-bad \
+        readme-levels readme-levels-bad
 
 # $(call expect_failure,COMMAND,LOG,PATTERN): COMMAND must fail with a line
 # that matches PATTERN
@@ -349,3 +350,18 @@ views-arc-probe:
 		RUN_SCRIPT=$(abspath scripts/model_arc_probe.tcl) RUN_LOG_NAME_STEM=probe run > $(PROBE_WORK)/probe.log 2>&1
 	python3 scripts/model_arc_probe.py --work $(PROBE_WORK) --corner $(PROBE_CORNER) --port $(PROBE_PORT) \
 		--clock $(PROBE_CLOCK) --slews $(PROBE_SLEWS) --report $(PROBE_WORK)/report.txt
+
+# ---------------------------------------------------------------------------
+# The README's table of levels
+# ---------------------------------------------------------------------------
+
+# Each level's setup, hold, power and synthesized cells on the README must
+# be its row of runs/signoff.csv, rounded as shown, each with its run.
+readme-levels:
+	python3 scripts/readme_levels.py --readme README.md --record runs/signoff.csv
+
+# A table with one setup slack changed must fail.
+readme-levels-bad:
+	@mkdir -p $(BUILD)
+	@$(call expect_failure,python3 scripts/readme_levels.py --readme tests/cases/readme_levels_bad.md \
+		--record runs/signoff.csv,$(BUILD)/readme_levels_bad.log,FAIL: vtu_rf: Setup 27.4 against)

@@ -114,7 +114,7 @@ each run's peak).
 | --- | --- |
 | `make synth`, `place`, `cts`, `route`, `gds`, `views` | A0's stages under `build/vtu`; `GRADE=1ghz` or `DERIVATIVE=compact`, `lp`, `rf` for the others |
 | `make signoff`; `a1-eco`, `a1-views`, `a1-signoff` | Every level signed off with the project's checks; the A1 respin, with `DERIVATIVE=lp` for the low-power one |
-| `make check-checksums`, `lp-copies`, `rf-copies`, `rf-ram-test` | Final files against the release checksums; RTL copies; the register-file wrapper |
+| `make check-checksums`, `readme-levels`, `lp-copies`, `rf-copies`, `rf-ram-test` | Final files against the release checksums; this page's levels against `runs/signoff.csv`; RTL copies; the register-file wrapper |
 | `make check-views`, `check-views-a1`, `views-arc-probe`, `views-models-report` | Views read back as integration will; one port's arcs; one level's models against another's |
 | `make clock-report`, `supply-report`, `area-report`, `hold-classes`, `path-groups`, `power-origin`, `sram-gates`, `peak-supply`, `crossings` | Reports on a final layout: clock, supply, area, hold buffers, path groups, power by origin, macro enables and gates, every macro clock running, page-TLB crossings |
 | `make DERIVATIVE=lp force-miss-power`, `force-miss-supply`; `picture`, `floorplan-picture` | The low-power A1 stepping with `CTRL[0]` set: power, IR drop; the pictures in `doc/` |
