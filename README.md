@@ -95,7 +95,7 @@ Open, and known weaknesses, none failing a check (integration notes, section 14)
 | 1.3 | 25dfe15 | The low-power version | r35 |
 | 1.4 | 9d64ee1 | The low-power A1 stepping, the grade without full adders, release checksums | r39 |
 | 1.5 | 253f180 | The register-file version, force-miss power, sign-off memory | r42, r43 |
-| 1.6 | the commit that adds this row | This page, the pictures, the force-miss IR drop; no build input changed | r44, r45 |
+| 1.6 | the commit of this page | This page, the pictures, the force-miss IR drop; no build input changed | r44, r45 |
 
 ## Building, testing and signing off
 
