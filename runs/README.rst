@@ -63,4 +63,5 @@ r41    273822f     11       Routed, GDS and views     n/a           n/a       n/
 r42    273822f     11       Routed, full sign-off     +17.4         0         +7.8     3           0      10,096   Register-file SIGNOFF PASS, 43.2 mW, r42
 r43    5f97244     11       Routed, full sign-off     +17.4         0         +5.4     0           0      n/a      Release 1.5, seven levels PASS, exit 0, r43
 r44    cfa11d3     11       Routed, power and drop    +41.5         0         +6.1     0           0      10,107   LP A1 with CTRL[0] set, IR 0.69%, r44
+r45    5f97244     11       Routed, rebuilt, CI       n/a           n/a       n/a      n/a         n/a    n/a      Release 1.6, 21 of 21 checksums, CI, r45
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================

@@ -63,14 +63,15 @@ section 13 for every target.
 
 ## Status
 
-Closed at release 1.6 (see Releases): every level has SIGNOFF PASS and the release bars, and a
-clean checkout of 1fb9279 rebuilt all seven with exit 0, release checksums 21 of 21 equal (r43).
-The builds of run r45, from the build inputs of release 1.5, gave the same 21 checksums.
+Closed at release 1.6, 257681f: every level has SIGNOFF PASS and the release bars, and a clean
+checkout of 1fb9279 rebuilt all seven with exit 0, release checksums 21 of 21 equal (r43). The
+builds of run r45, from the build inputs of release 1.5, gave the same 21 checksums.
 `signoff/pending` is empty. The RTL is frozen at 5f97244 with the AXI reset change of 811cf66
 (design review record, V1, V6, V7 and V12); `rtl/lp/` and `rtl/rf/` hold only the changes that
 their `changes.patch` lists, checked in CI. Each figure on this page is that of the run it
 names, and the run table gives each run's commit; the release 1.5 figures stand for release 1.6
-since no build input changed (r45), and r44's is the one figure added.
+since no build input changed (r45), and r44's is the one figure added. CI of 257681f passes, 22
+steps in 8 minutes (r45).
 
 Open, and known weaknesses, none failing a check (integration notes, section 14):
 
@@ -95,7 +96,7 @@ Open, and known weaknesses, none failing a check (integration notes, section 14)
 | 1.3 | 25dfe15 | The low-power version | r35 |
 | 1.4 | 9d64ee1 | The low-power A1 stepping, the grade without full adders, release checksums | r39 |
 | 1.5 | 253f180 | The register-file version, force-miss power, sign-off memory | r42, r43 |
-| 1.6 | the commit of this page | This page, the pictures, the force-miss IR drop; no build input changed | r44, r45 |
+| 1.6 | 257681f | This page, the pictures, the force-miss IR drop; no build input changed | r44, r45 |
 
 ## Building, testing and signing off
 
