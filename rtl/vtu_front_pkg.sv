@@ -112,6 +112,8 @@ package vtu_front_pkg;
   // -------------------------------------------------------------------------
   // Item on the page TLB path
   // -------------------------------------------------------------------------
+  // second_cut is the cut at the second lookup port's run. It holds only for
+  // an item that entered the path whole, as second_cut_ok marks.
 
   typedef struct packed {
     op_info_t          op;
@@ -122,6 +124,8 @@ package vtu_front_pkg;
     logic [1:0]        bank;
     logic              paired;
     logic [1:0][35:0]  vpn;
+    cut_t              second_cut;
+    logic              second_cut_ok;
   } long_item_t;
 
   typedef struct packed {
@@ -132,6 +136,8 @@ package vtu_front_pkg;
     logic [1:0]        pending;
     logic [1:0]        stale;
     logic [1:0][35:0]  vpn;
+    cut_t              second_cut;
+    logic              second_cut_ok;
   } long_entry_t;
 
 endpackage

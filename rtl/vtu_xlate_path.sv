@@ -131,67 +131,83 @@ module vtu_xlate_path
   // -------------------------------------------------------------------------
   // Cut at the first missing page
   // -------------------------------------------------------------------------
+  // The range path cuts at the first port that misses. The head of the page
+  // TLB path cuts an item whose second page alone waits for a walk.
 
-  piece_t [7:0] runs;
-  piece_t       carry_piece;
-  packet_t      part_short;
-  packet_t      part_long;
-  logic         short_empty;
+  typedef struct packed {
+    packet_t front;
+    packet_t rest;
+    logic    front_empty;
+  } cut_parts_t;
 
-  always_comb begin
+  function automatic cut_parts_t cut_packet(input packet_t pkt, input cut_t at, input logic overlap);
+    piece_t [7:0] runs;
+    piece_t       carry_piece;
+    cut_parts_t   parts;
+
     runs    = '0;
-    runs[0] = rng_pkt.pc[0];
-    runs[1] = rng_pkt.pc[1];
-    runs[2] = rng_pkt.pc[2];
+    runs[0] = pkt.pc[0];
+    runs[1] = pkt.pc[1];
+    runs[2] = pkt.pc[2];
 
     // The cut element's piece keeps the rest of the run before, which is
     // more than one element only where runs overlap
-    carry_piece       = runs[cut.run - 2'd1];
+    carry_piece       = runs[at.run - 2'd1];
     carry_piece.valid = 1'b1;
     carry_piece.page  = 2'd2;
-    carry_piece.first = cut.elem;
-    carry_piece.head  = cut.head;
-    carry_piece.va    = cut.va;
+    carry_piece.first = at.elem;
+    carry_piece.head  = at.head;
+    carry_piece.va    = at.va;
 
-    part_short          = '0;
-    part_short.op_first = rng_pkt.op_first;
+    parts                = '0;
+    parts.front.op_first = pkt.op_first;
     for (int i = 0; i < 3; i++) begin
-      if (2'(i) < cut.run) begin
-        part_short.pc[i] = runs[i];
-        if ((2'(i) == cut.run - 2'd1) & cut.second) begin
-          if (cut.whole) begin
-            part_short.pc[i].valid = 1'b0;
+      if (2'(i) < at.run) begin
+        parts.front.pc[i] = runs[i];
+        if ((2'(i) == at.run - 2'd1) & at.second) begin
+          if (at.whole) begin
+            parts.front.pc[i].valid = 1'b0;
           end else begin
-            part_short.pc[i].last = cut.elem - 8'd1;
-            part_short.pc[i].tail = cut.prev_tail;
+            parts.front.pc[i].last = at.elem - 8'd1;
+            parts.front.pc[i].tail = at.prev_tail;
           end
         end
       end
     end
-    short_empty           = ~part_short.pc[0].valid;
-    part_short.hd_valid   = 2'b01;
-    part_short.hd_page    = {2'd0, last_page(part_short.pc)};
+    parts.front_empty    = ~parts.front.pc[0].valid;
+    parts.front.hd_valid = 2'b01;
+    parts.front.hd_page  = {2'd0, last_page(parts.front.pc)};
 
-    part_long          = '0;
-    part_long.op_first = rng_pkt.op_first & short_empty;
-    part_long.op_end   = rng_pkt.op_end;
-    if (~cut.second) begin
-      part_long.pc[0] = runs[cut.run];
-      part_long.pc[1] = runs[cut.run + 3'd1];
-      part_long.pc[2] = runs[cut.run + 3'd2];
+    parts.rest.op_first = pkt.op_first & parts.front_empty;
+    parts.rest.op_end   = pkt.op_end;
+    if (~at.second) begin
+      parts.rest.pc[0] = runs[at.run];
+      parts.rest.pc[1] = runs[at.run + 3'd1];
+      parts.rest.pc[2] = runs[at.run + 3'd2];
     end else begin
-      part_long.pc[0] = cut.whole ? runs[cut.run - 2'd1] : carry_piece;
-      part_long.pc[1] = runs[cut.run];
-      part_long.pc[2] = runs[cut.run + 3'd1];
+      parts.rest.pc[0] = at.whole ? runs[at.run - 2'd1] : carry_piece;
+      parts.rest.pc[1] = runs[at.run];
+      parts.rest.pc[2] = runs[at.run + 3'd1];
     end
-    if (rng_op.overlap) begin
-      part_long.hd_valid = rng_pkt.hd_valid;
-      part_long.hd_page  = rng_pkt.hd_page;
+    if (overlap) begin
+      parts.rest.hd_valid = pkt.hd_valid;
+      parts.rest.hd_page  = pkt.hd_page;
     end else begin
-      part_long.hd_valid = 2'b01;
-      part_long.hd_page  = {2'd0, last_page(part_long.pc)};
+      parts.rest.hd_valid = 2'b01;
+      parts.rest.hd_page  = {2'd0, last_page(parts.rest.pc)};
     end
-  end
+    return parts;
+  endfunction
+
+  cut_parts_t range_parts;
+  packet_t    part_short;
+  packet_t    part_long;
+  logic       short_empty;
+
+  assign range_parts = cut_packet(rng_pkt, cut, rng_op.overlap);
+  assign part_short  = range_parts.front;
+  assign part_long   = range_parts.rest;
+  assign short_empty = range_parts.front_empty;
 
   // -------------------------------------------------------------------------
   // Split at a bank conflict
@@ -207,20 +223,20 @@ module vtu_xlate_path
   always_comb begin
     part_early          = '0;
     part_early.op_first = rng_pkt.op_first;
-    part_early.pc[0]    = runs[0];
+    part_early.pc[0]    = rng_pkt.pc[0];
     part_early.hd_valid = 2'b01;
-    part_early.hd_page  = {2'd0, runs[0].page};
+    part_early.hd_page  = {2'd0, rng_pkt.pc[0].page};
 
     part_late          = '0;
     part_late.op_end   = rng_pkt.op_end;
-    part_late.pc[0]    = runs[1];
-    part_late.pc[1]    = runs[2];
+    part_late.pc[0]    = rng_pkt.pc[1];
+    part_late.pc[1]    = rng_pkt.pc[2];
     part_late.hd_valid = 2'b01;
     part_late.hd_page  = {2'd0, last_page(part_late.pc)};
   end
 
   // Element-aligned split only
-  assign split_ok = ~rng_op.overlap & (whole_long | short_empty) & (bcut.run == 2'd1) & ~bcut.second & runs[0].valid & (runs[0].page == 2'd0) & (runs[1].page == 2'd1);
+  assign split_ok = ~rng_op.overlap & (whole_long | short_empty) & (bcut.run == 2'd1) & ~bcut.second & rng_pkt.pc[0].valid & (rng_pkt.pc[0].page == 2'd0) & (rng_pkt.pc[1].page == 2'd1);
 
   // What leaves the range stage
   logic     to_short;
@@ -391,14 +407,16 @@ module vtu_xlate_path
   end
 
   always_ff @(posedge gclk_l1) begin
-    l1_q.op       <= rng_op;
-    l1_q.pkt      <= l1_pkt;
-    l1_q.tr_valid <= pages_used(l1_pkt.pc);
-    l1_q.tr       <= rng_xlate;
-    l1_q.lookup   <= l1_lookup;
-    l1_q.bank     <= bank;
-    l1_q.paired   <= double_cond & double_phase_q & ~split_sent_q;
-    l1_q.vpn      <= rng_vpn;
+    l1_q.op            <= rng_op;
+    l1_q.pkt           <= l1_pkt;
+    l1_q.tr_valid      <= pages_used(l1_pkt.pc);
+    l1_q.tr            <= rng_xlate;
+    l1_q.lookup        <= l1_lookup;
+    l1_q.bank          <= bank;
+    l1_q.paired        <= double_cond & double_phase_q & ~split_sent_q;
+    l1_q.vpn           <= rng_vpn;
+    l1_q.second_cut    <= rng_cut[1];
+    l1_q.second_cut_ok <= ~split_try & ~split_sent_q & (whole_long | (miss[0] & (cut.run == 2'd0) & ~cut.second));
   end
 
   xlate_t [1:0] bank_result;
@@ -424,13 +442,15 @@ module vtu_xlate_path
   long_entry_t push_entry;
 
   always_comb begin
-    push_entry.op       = l2_q.op;
-    push_entry.pkt      = l2_q.pkt;
-    push_entry.tr_valid = l2_q.tr_valid;
-    push_entry.vpn      = l2_q.vpn;
-    push_entry.tr       = l2_q.tr;
-    push_entry.pending  = '0;
-    push_entry.stale    = {2{l2_stale_q | fill_valid}};
+    push_entry.op            = l2_q.op;
+    push_entry.pkt           = l2_q.pkt;
+    push_entry.tr_valid      = l2_q.tr_valid;
+    push_entry.vpn           = l2_q.vpn;
+    push_entry.tr            = l2_q.tr;
+    push_entry.pending       = '0;
+    push_entry.stale         = {2{l2_stale_q | fill_valid}};
+    push_entry.second_cut    = l2_q.second_cut;
+    push_entry.second_cut_ok = l2_q.second_cut_ok;
     for (int p = 0; p < 2; p++) begin
       if (l2_q.lookup[p]) begin
         if (l2_q.paired & (p == 0)) begin
@@ -474,6 +494,15 @@ module vtu_xlate_path
   assign in_flight  = 3'(l1_valid_q) + 3'(l2_valid_q) + 3'(lq_count_q);
   assign lq_room    = (in_flight <= 3'd2) | ((in_flight == 3'd3) & pop);
   assign long_busy  = l1_valid_q | l2_valid_q | (lq_count_q != 2'd0);
+
+  // Front of the head item, sent while its second page is walked
+  cut_parts_t head_parts;
+  logic       front_ready;
+  logic       front_pop;
+
+  assign head_parts  = cut_packet(head.pkt, head.second_cut, head.op.overlap);
+  assign front_ready = (lq_count_q != 2'd0) & (head.pending == 2'b10) & head.second_cut_ok & ~head_parts.front_empty;
+  assign front_pop   = front_ready & ~pk_stall;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -578,7 +607,7 @@ module vtu_xlate_path
     logic gclk_entry;
 
     assign write  = push & (lq_wr_q == 2'(i));
-    assign update = ((lq_rd_q == 2'(i)) & (resolve | relook_miss)) | fill_valid;
+    assign update = ((lq_rd_q == 2'(i)) & (resolve | relook_miss | front_pop)) | fill_valid;
 
     vtu_clock_gate u_gate (
       .clk     (clk),
@@ -601,6 +630,11 @@ module vtu_xlate_path
           entry_q.stale[head_port] <= 1'b0;
         end else if (fill_valid) begin
           entry_q.stale <= 2'b11;
+        end
+        if ((lq_rd_q == 2'(i)) & front_pop) begin
+          entry_q.pkt           <= head_parts.rest;
+          entry_q.tr_valid      <= pages_used(head_parts.rest.pc);
+          entry_q.second_cut_ok <= 1'b0;
         end
       end
     end
@@ -638,7 +672,7 @@ module vtu_xlate_path
     if (rst) begin
       t_valid_q <= 1'b0;
     end else begin
-      t_valid_q <= take_short | pop;
+      t_valid_q <= take_short | pop | front_pop;
     end
   end
 
@@ -657,6 +691,10 @@ module vtu_xlate_path
       t_pkt_q      <= short_pkt;
       t_tr_valid_q <= pages_used(short_pkt.pc);
       t_tr_q       <= rng_xlate;
+    end else if (front_ready) begin
+      t_pkt_q      <= head_parts.front;
+      t_tr_valid_q <= pages_used(head_parts.front.pc);
+      t_tr_q       <= head.tr;
     end else begin
       t_pkt_q      <= head.pkt;
       t_tr_valid_q <= head.tr_valid;

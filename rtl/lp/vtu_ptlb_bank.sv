@@ -96,23 +96,12 @@ module vtu_ptlb_bank (
   end
 
   // -------------------------------------------------------------------------
-  // Round-robin victim
-  // -------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      victim <= 2'd0;
-    end else if (fill_valid) begin
-      victim <= victim + 2'd1;
-    end
-  end
-
-  // -------------------------------------------------------------------------
   // Valid bits
   // -------------------------------------------------------------------------
 
   logic [WAYS-1:0] clear_way;
   logic [WAYS-1:0] set_live;
+  logic [WAYS-1:0] fill_live;
   logic [SETS-1:0] fill_set;
   logic [SETS-1:0] clear_set;
 
@@ -143,7 +132,62 @@ module vtu_ptlb_bank (
       end
     end
 
-    assign set_live[w] = entry_valid[lk_vpn[7:1]];
+    assign set_live[w]  = entry_valid[lk_vpn[7:1]];
+    assign fill_live[w] = entry_valid[fill_vpn[7:1]];
+  end
+
+  // -------------------------------------------------------------------------
+  // Victim select
+  // -------------------------------------------------------------------------
+  // The fill's VPN is held from the walk request to the fill, and a flush
+  // during the walk drops its response, so the way can be chosen a cycle
+  // early from registers. The first free way of the set is taken, else the
+  // way after the set's last fill.
+
+  logic [SETS-1:0] next_low;
+  logic [SETS-1:0] next_high;
+  logic [1:0]      next_way;
+  logic [1:0]      pick;
+  logic            next_gclk;
+
+  assign next_way = {next_high[fill_vpn[7:1]], next_low[fill_vpn[7:1]]};
+
+  always_comb begin
+    pick = next_way;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (~fill_live[w]) begin
+        pick = 2'(w);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim <= 2'd0;
+    end else begin
+      victim <= pick;
+    end
+  end
+
+  vtu_clock_gate u_cg_next (
+    .clk     (clk),
+    .en      (rst | fill_valid),
+    .test_en (scan_en),
+    .gclk    (next_gclk)
+  );
+
+  always_ff @(posedge next_gclk) begin
+    if (rst) begin
+      next_low  <= '0;
+      next_high <= '0;
+    end else begin
+      for (int s = 0; s < SETS; s++) begin
+        if (fill_set[s]) begin
+          next_low[s]  <= ~victim[0];
+          next_high[s] <= victim[1] ^ victim[0];
+        end
+      end
+    end
   end
 
   // -------------------------------------------------------------------------
