@@ -51,7 +51,9 @@ touches one page, or two adjacent pages when it is split by a page boundary.
 A *piece* is the part of one element on one page. Every element gives one or
 two pieces. The two pieces of a split element are taken in *walk order*: the
 piece on the lower page first, except in a strided operation with a negative
-stride, where the piece on the higher page comes first.
+stride, where the piece on the higher page comes first. For an element that
+wraps from VA 2^48 - 1 to 0, the page of its first byte counts as the lower
+page.
 
 A strided operation is *overlapping* when ``|stride| < S`` (stride 0
 included), so that consecutive elements share bytes. All other operations are
@@ -105,16 +107,19 @@ Port              Width  Description
 ================  =====  ==================================================
 
 ``desc_ready`` is 0 while the core domain is in reset and while the
-descriptor queue is full. The block holds 32 queued operations plus those in
-its pipeline. Values of ``desc_vl`` above 256 are not allowed.
+descriptor queue holds 32 operations. It is 1 at all other times. Operations
+in the pipeline are held in addition to the 32 in the queue. Values of
+``desc_vl`` above 256 are not allowed.
 
 2.3 Segment interface (east)
 ----------------------------
 
-Two segment slots are offered together. Slot ``s`` (0 or 1) uses bit ``s`` of
-each one-bit field and bits ``[w*s +: w]`` of each ``w``-bit field. Both
-slots are transferred at an edge where ``seg_ready`` is 1. Slot 1 is valid
-only when slot 0 is valid, and holds the later segment.
+The segment interface has two slots that share one ready. Slot ``s`` (0 or
+1) uses bit ``s`` of each one-bit field and bits ``[w*s +: w]`` of each
+``w``-bit field. Both slots are transferred at an edge where ``seg_ready``
+is 1. Slot 1 is valid only when slot 0 is valid, and holds the later
+segment. Slot 1 may become valid while slot 0 waits, and slot 0 stays
+unchanged.
 
 ==================  ==========  ===========================================
 Port                Width/slot  Description
@@ -184,9 +189,11 @@ Port                 Width  Description
 A walk is outstanding from the transfer of its request until a response with
 the same VPN and ASID arrives. A response that matches no outstanding walk is
 dropped. After a core domain reset, no request is sent until ``ptw_idle`` has
-been sampled at 1 at a rising edge of ``clk`` after the reset has ended. This
-keeps a response to a walk from before the reset, which may carry a stale
-mapping, from matching a new walk for the same page.
+been sampled at 1 at a rising edge of ``clk`` after the core domain has left
+reset, from the edge at which ``desc_ready`` rises. Samples taken between the
+rise of ``rst_n`` and that edge do not count. This keeps a response to a walk
+from before the reset, which may carry a stale mapping, from matching a new
+walk for the same page.
 
 2.6 AXI4-Lite slave (south)
 ---------------------------
@@ -217,12 +224,13 @@ Port              Width  Description
 ``axi_rresp``     2      Output. 0 OKAY, 2 SLVERR
 ================  =====  =================================================
 
-The slave handles one access at a time. When a write (both AW and W present)
-and a read are offered at the same edge, the write is done first. Every access
-is performed in the core domain, so a response comes several ``clk`` cycles
-after the request. A write response or read data is given only after the
-access has taken effect, so a read that follows the response of a write
-returns the written value.
+The slave handles one access at a time. It picks the next access at an edge
+where it is idle, and raises the readies of that access only. A write with AW
+and W both present wins over a read at that edge, and an access already picked
+goes first. Every access is performed in the core domain, so a response comes
+several ``clk`` cycles after the request. A write response or read data is
+given only after the access has taken effect, so a read that follows the
+response of a write returns the written value.
 
 3. Registers
 ============
@@ -259,9 +267,11 @@ and ignore writes. Every field resets to 0.
 Register             Bits     Field
 ===================  =======  ====================================================
 ``CTRL``             7:0      Reserved, read-write. No function in this stepping
-``STATUS``           0        ``busy``: an operation is queued or in the pipeline
+``STATUS``           0        ``busy``: an operation is queued, in the pipeline
+                              or waiting for a walk
 ``STATUS``           1        ``flush_busy``: a flush by ASID is running
-``STATUS``           2        ``walk_pending``: a walk request is outstanding
+``STATUS``           2        ``walk_pending``: a walk request is offered or
+                              outstanding
 ``STATUS``           3        ``walker_wait``: waiting for ``ptw_idle`` after reset
 ``FLUSH``            0        ``all``: invalidate every page TLB entry
 ``FLUSH``            1        ``by_asid``: invalidate the non-global entries of ``asid``
@@ -278,10 +288,15 @@ Register             Bits     Field
 ``RANGE_ATTR[n]``    11:8     Offset bits 35 to 32
 ===================  =======  ====================================================
 
-A ``FLUSH`` write acts only when all four strobes are set; with ``all`` set,
-``by_asid`` is ignored. A full flush takes one cycle. A flush by ASID walks the
-128 sets of both page TLB banks together and takes at least 128 cycles, shown by
-``flush_busy``. A ``FLUSH`` write while a flush by ASID runs waits until it
+``STATUS`` gives the state at the ``clk`` edge at which the core domain
+performs the read, between the read's address transfer and its data. Each bit
+falls up to two ``clk`` edges after the event that ends it.
+
+A ``FLUSH`` write without all four strobes is answered OKAY and does nothing.
+With ``all`` set, ``by_asid`` is ignored. A full flush takes one cycle. A flush
+by ASID walks the 128 sets of both page TLB banks together and takes at least
+128 cycles. It is answered when it starts, and ``flush_busy`` is 1 from then
+until it ends. A ``FLUSH`` write while a flush by ASID runs waits until it
 ends.
 
 4. Translation and segments
@@ -305,8 +320,8 @@ the order below.
 3. **Walk.** On a page TLB miss the block sends a walk request. A response
    with ``ptw_resp_fault`` = 1 gives a walker fault (cause 1) and fills
    nothing. Any other response is filled into the page TLB and used, except
-   that a response to a walk that was outstanding when a flush started is
-   dropped, and the walk is sent again after the flush.
+   that a response to a walk whose request was offered or outstanding when a
+   flush started is dropped, and the walk is sent again after the flush.
 
 The page is then checked for permission. With ``R``, ``W``, ``X`` and ``U``
 from the translation, an access is allowed when
@@ -416,10 +431,10 @@ Lookup and range-entry write                The write takes effect at one ``clk`
                                             which value is free. Software that changes an entry
                                             in use clears its valid bit first, or waits for
                                             ``STATUS.busy`` = 0
-Full flush and a walk in flight             The response is dropped unfilled and the walk is sent
-                                            again
-Flush by ASID and a walk in flight          The same, with the walk sent again once the flush
-                                            ends
+Full flush and a walk request offered or    The response is dropped unfilled and the walk is sent
+outstanding                                 again
+Flush by ASID and a walk request offered    The same, with the walk sent again once the flush
+or outstanding                              ends
 Lookup during a full flush                  Lookups compared after the flush edge miss; earlier
                                             ones may hit. Which one a page of an operation in
                                             flight sees is free
@@ -428,7 +443,9 @@ Lookup during a flush by ASID               Page TLB lookups wait until the flus
 Walker response after a core reset          Dropped; no request is sent until ``ptw_idle`` has
                                             been seen at 1
 Walker response that matches nothing        Dropped
-AXI write and read offered together         The write is done first
+AXI write and read offered together         The write is done first when AW and W are both
+                                            present at the edge where the slave picks (section
+                                            2.6)
 Core domain reset alone                     ``desc_ready``, ``seg_valid``, ``trim_valid`` and
                                             ``ptw_req_valid`` fall at once. The AXI ready outputs
                                             fall at the second ``axi_clk`` edge after ``rst_n``
@@ -512,7 +529,10 @@ page after the first range miss hitting the page TLB, the figures below hold.
 An operation in which the first range miss falls after its first sub-group
 takes three cycles more, once, because its later pieces move to the longer
 path. A page is new for an element when the element touches it and the
-element before it does not. Every page of element ``vstart`` is new.
+element before it does not. Every page of element ``vstart`` is new. A page
+that is new for several elements of a group counts once for each, so a stride
+that alternates between two pages takes one cycle for each sub-group of two
+elements.
 
 * A strided operation takes ``ceil((vl - vstart) / LANES)`` cycles when each
   group of ``LANES`` elements touches at most two new pages. This holds for
@@ -524,9 +544,10 @@ element before it does not. Every page of element ``vstart`` is new.
 * A unit-stride operation takes ``ceil(P / 2)`` cycles, where ``P`` is the
   number of pages it touches.
 
-Two missing pages of one parity in one cycle add one cycle. The cycles of an
-operation are counted between the first segments of it and of the next
-operation, which must have been accepted before the first segment left.
+An operation with ``vstart >= vl`` takes one cycle. Two missing pages of one
+parity in one cycle add one cycle. The cycles of an operation are counted
+between the first segments of it and of the next operation, which must have
+been accepted before the first segment left.
 
 6.3 Measured figures
 --------------------

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index a382884..bc8e078 100644
+index 388269c..277effa 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -149,7 +149,7 @@ Port                Width  Description
+@@ -154,7 +154,7 @@ Port                Width  Description
  ``trim_exception``  1      1 for an exception, 0 for a fault-only-first trim
  ``trim_vl``         9      New vector length (trim), or faulting element
  ``trim_va``         48     VA of the first byte of the faulting piece
@@ -11,18 +11,18 @@ index a382884..bc8e078 100644
  ==================  =====  ================================================
  
  2.5 Page walker interface (north)
-@@ -258,7 +258,8 @@ and ignore writes. Every field resets to 0.
+@@ -266,7 +266,8 @@ and ignore writes. Every field resets to 0.
  ===================  =======  ====================================================
  Register             Bits     Field
  ===================  =======  ====================================================
 -``CTRL``             7:0      Reserved, read-write. No function in this stepping
 +``CTRL``             0        ``force_miss``: every range TLB lookup misses
 +``CTRL``             7:1      Reserved, read-write. No function in this stepping
- ``STATUS``           0        ``busy``: an operation is queued or in the pipeline
+ ``STATUS``           0        ``busy``: an operation is queued, in the pipeline
+                               or waiting for a walk
  ``STATUS``           1        ``flush_busy``: a flush by ASID is running
- ``STATUS``           2        ``walk_pending``: a walk request is outstanding
-@@ -284,6 +285,11 @@ A ``FLUSH`` write acts only when all four strobes are set; with ``all`` set,
- ``flush_busy``. A ``FLUSH`` write while a flush by ASID runs waits until it
+@@ -299,6 +300,11 @@ by ASID walks the 128 sets of both page TLB banks together and takes at least
+ until it ends. A ``FLUSH`` write while a flush by ASID runs waits until it
  ends.
  
 +While ``force_miss`` is 1, every page is translated by the page TLB and the
@@ -33,7 +33,7 @@ index a382884..bc8e078 100644
  4. Translation and segments
  ===========================
  
-@@ -391,8 +397,18 @@ reported.
+@@ -406,8 +412,18 @@ reported.
  4.4 Device memory
  -----------------
  
