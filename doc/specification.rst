@@ -207,11 +207,31 @@ without holding the front end. The long path costs three cycles of latency
 and no throughput.
 
 A page-TLB miss holds the long path at that item, and everything behind it,
-until the walker answers. The response is written into the next way of its
-bank by round robin, and used directly as the item's translation. A lookup
-that had read the macros before the fill is read again. Two missing pages of
-one parity in one sub-group take two cycles. One walk is outstanding at a
-time.
+until the walker answers. When the first page of the item at the head is
+translated, by a page-TLB hit or a returned walk, and only its second page
+waits for the walker, the item is cut at the first element of its second
+page, in the same way that the range path cuts a sub-group at its first
+missing page. The part before the cut goes to the packet register at once,
+and the rest stays at the head until the walk returns. Everything behind the
+head still waits. The cut is taken only for an item that entered the long
+path whole, not for either half of an item split because its two missing
+pages fall in one bank, nor for the part of a sub-group that the range path
+has already cut. An operation whose first element hits the page TLB
+therefore sends its first segment at edge 15 even when a later page of its
+first sub-group is walked.
+
+The walker's response is used directly as the item's translation and filled
+into the page TLB. A fill takes the lowest-numbered way of its set whose
+valid bit is clear. When all four ways are valid, it takes the way named by
+the set's two-bit replacement pointer. Every fill sets the pointer of its set
+to the way after the one that it filled, so a full set is replaced in the
+order in which it was filled. Every set can thus hold four pages, and a
+stream of consecutive pages fills all four ways of each set. The way is
+chosen and registered one cycle before the fill, from the fill's VPN, which
+is held from the walk request to the fill. A flush during the walk drops the
+response, so the registered choice is always current. A lookup that had read
+the macros before the fill is read again. Two missing pages of one parity in
+one sub-group take two cycles. One walk is outstanding at a time.
 
 3.5 Segment former
 ------------------
@@ -257,9 +277,11 @@ Macros                        Use                         Words      Contents
 
 A set is indexed by VPN[7:1], and VPN[0] selects the bank. Valid bits are
 1,024 flops, so a full flush takes one cycle. A flush by ASID walks the 128
-sets of both banks together. Replacement is round robin per bank. The macros
-have only typical timing views, so every figure that rests on them is an
-estimate, and sign-off derates them by 10%.
+sets of both banks together. Each set has a two-bit replacement pointer, so
+the pointers take 256 flops a bank, and they reset to way 0. Replacement
+fills an invalid way first, and otherwise follows the set's pointer (section
+3.4). The macros have only typical timing views, so every figure that rests
+on them is an estimate, and sign-off derates them by 10%.
 
 5. Floorplan and power
 ======================
