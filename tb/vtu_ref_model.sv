@@ -42,7 +42,8 @@ package vtu_ref_model_pkg;
     int        empty_segments;
     int        reports_seen;
     int        seg_stalls;
-    int        walks;
+    bit        walk_open;
+    bit [51:0] walk_key;
     int        last_complete_edge;
 
     function new(int lanes);
@@ -59,7 +60,8 @@ package vtu_ref_model_pkg;
       empty_segments     = 0;
       reports_seen       = 0;
       seg_stalls         = 0;
-      walks              = 0;
+      walk_open          = 0;
+      walk_key           = 0;
       last_complete_edge = -1;
       for (int k = 0; k < 64; k++)
         range_word[k] = 0;
@@ -215,6 +217,22 @@ package vtu_ref_model_pkg;
     endfunction
 
     // -----------------------------------------------------------------------
+    // Walker port
+    // -----------------------------------------------------------------------
+
+    function void walk_requested(bit [35:0] vpn, bit [15:0] asid);
+      walk_open = 1;
+      walk_key  = {asid, vpn};
+      foreach (pending[k])
+        if (pending[k].first_seg_edge < 0 && pending[k].desc.asid == asid && vpn inside {pending[k].first_pages})
+          pending[k].first_walked = 1;
+    endfunction
+
+    function void walk_answered();
+      walk_open = 0;
+    endfunction
+
+    // -----------------------------------------------------------------------
     // Operation accept
     // -----------------------------------------------------------------------
 
@@ -226,7 +244,6 @@ package vtu_ref_model_pkg;
       bit        is_new[$];
 
       op.min_version      = committed_version;
-      op.walks_at_accept  = walks;
       op.stalls_at_accept = seg_stalls;
       op.isolated         = (pending.size() == 0) && (last_complete_edge < at_edge);
 
@@ -245,6 +262,14 @@ package vtu_ref_model_pkg;
             op.add_piece(i, last[47:12], split, op.size - 1, {last[47:12], 12'h000});
         end
       end
+
+      // Pages of element vstart, and a walk of one of them already in flight
+      foreach (op.pieces[j])
+        if (op.pieces[j].elem == d.vstart) begin
+          op.first_pages.push_back(op.pieces[j].vpn);
+          if (walk_open && walk_key == {d.asid, op.pieces[j].vpn})
+            op.first_walked = 1;
+        end
 
       // New pages and groups, for the throughput figures. A page is new for
       // an element when the element before it does not touch it; groups of
@@ -361,7 +386,6 @@ package vtu_ref_model_pkg;
       if (op.first_seg_edge < 0) begin
         op.first_seg_edge  = at_edge;
         op.stalls_at_first = seg_stalls;
-        op.walks_at_first  = walks;
       end
       op.segments++;
 
@@ -503,7 +527,11 @@ package vtu_ref_model_pkg;
     // Figures
     // -----------------------------------------------------------------------
 
-    // Latency: kind 0 first element on range hits, 1 on page TLB hits
+    // Latency: kind 0 every page of element vstart on a range hit, kind 1
+    // every page of it missing the range TLB and found in the page TLB. A
+    // walk for a later element does not take an operation out of kind 1.
+    // The two pages of a split element are adjacent, so they always sit in
+    // different banks.
     function int latency_figure(int kind, output int count);
       int worst = -1;
       count = 0;
@@ -514,7 +542,7 @@ package vtu_ref_model_pkg;
         if (kind == 0)
           eligible = eligible && op.first_range_hit;
         else
-          eligible = eligible && op.first_range_miss && op.walks_at_first == op.walks_at_accept;
+          eligible = eligible && op.first_range_miss && !op.first_walked;
         if (eligible) begin
           count++;
           if (op.first_seg_edge - op.accept_edge > worst)

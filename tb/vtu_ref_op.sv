@@ -45,8 +45,8 @@ package vtu_ref_op_pkg;
     bit        isolated;
     int        stalls_at_accept;
     int        stalls_at_first;
-    int        walks_at_accept;
-    int        walks_at_first;
+    bit [35:0] first_pages[$];
+    bit        first_walked;
 
     function new(desc_t d, int at_edge);
       desc            = d;
@@ -73,6 +73,7 @@ package vtu_ref_op_pkg;
       last_group_pages = 0;
       cycles_expected = 0;
       isolated        = 0;
+      first_walked    = 0;
     endfunction
 
     function void add_piece(int elem, bit [35:0] vpn, int head, int tail, bit [47:0] va);

@@ -112,8 +112,10 @@ module vtu_walker_model
 
     // A response presented in this cycle arrives now
     if (presenting && resp_valid === 1'b1)
-      if (busy && resp_vpn == walk_vpn && resp_asid == walk_asid)
+      if (busy && resp_vpn == walk_vpn && resp_asid == walk_asid) begin
         busy = 0;
+        model.walk_answered();
+      end
 
     if (rst_n !== 1'b1) begin
       idle_seen = 0;
@@ -130,7 +132,7 @@ module vtu_walker_model
         walk_pte  = model.walk(req_vpn, req_asid);
         walk_due  = edge_count + pick(latency_min, latency_max);
         requests++;
-        model.walks++;
+        model.walk_requested(req_vpn, req_asid);
         request_log.push_back({req_asid, req_vpn});
       end
       if (idle === 1'b1)
