@@ -843,6 +843,20 @@ module vtu_tb;
       send_isolated(stim.make_desc(0, 0, VA_CLEAN + 48'h2_0000 + 48'(k * 64), 0, 128, 0, 3, 3), op);
     end
 
+    // First element on a page TLB hit, later elements of its sub-group on
+    // the adjacent page, which is walked
+    for (int k = 0; k < 6; k++) begin
+      bit [47:0] low = VA_CLEAN + 48'h8_0000 + 48'(k * 8192);
+      desc_t     d;
+      case (k % 3)
+        0:       d = stim.make_desc(k % 2, 1, low + 48'h800, 48'h808, 3, 0, 3);
+        1:       d = stim.make_desc(k % 2, 0, low + 48'hFF0, 0, 8, 0, 3);
+        default: d = stim.make_desc(k % 2, 1, low + 48'h1100, -48'h808, 3, 0, 3);
+      endcase
+      send_isolated(stim.make_desc(0, 0, d.base_va, 0, 1, 0, 3), op);
+      send_isolated(d, op);
+    end
+
     // Back to back on range hits
     for (int k = 0; k < 240; k++)
       send(stim.workload_desc(k));
