@@ -2150,6 +2150,20 @@ module vtu_tb;
                  log_first[k], log_last[k], log_pa[k], log_head[k], log_tail[k]);
   endtask
 
+  // Latency check with the operation's segments listed by edge
+  task automatic expect_first_segment(string what, desc_t d, int limit);
+    vtu_ref_op op;
+    clear_log();
+    log_segments = 1;
+    send_isolated(d, op);
+    log_segments = 0;
+    expect_latency(what, op, limit);
+    foreach (log_tag[k])
+      if (log_tag[k] == op.desc.tag)
+        $display("  edge %0d  elements %0d..%0d  pa %h", log_edge[k] - op.accept_edge, log_first[k], log_last[k],
+                 log_pa[k]);
+  endtask
+
   task automatic test_directed();
     vtu_ref_op op;
     vtu_ref_op a;
@@ -2172,6 +2186,23 @@ module vtu_tb;
     expect_latency("unit-stride, range hit", op, 12);
     send_isolated(stim.make_desc(0, 1, VA_RANGE0 + 48'h8, 48'd0, 5, 0, 3), op);
     expect_latency("stride 0, range hit", op, 12);
+
+    // Element 0 on a translated page, elements 1 and 2 on the next page,
+    // which is walked. The walker answers 40 cycles after each request, so a
+    // first segment that waits for the walk misses the limit by far.
+    u_walker.latency_min = 39;
+    u_walker.latency_max = 39;
+    expect_first_segment("stride 0x808 from range page 0x1F onto walked page 0x20",
+                         stim.make_desc(0, 1, 48'h1_F800, 48'h808, 3, 0, 3, 0, 0, 1, 0, 0, 1), 12);
+    model.set_pte(16'd1, 36'h5_5591, stim.make_pte(stim.walk_ppn(36'h5_5591, 1), 1, 1, 0, 1));
+    model.set_pte(16'd1, 36'h5_5592, stim.make_pte(stim.walk_ppn(36'h5_5592, 1), 1, 1, 0, 1));
+    send_isolated(stim.make_desc(0, 1, 48'h5559_1800, 48'h808, 1, 0, 3, 0, 0, 1, 0, 0, 1), op);
+    expect_first_segment("stride 0x808 from page TLB page 0x55591 onto walked page 0x55592",
+                         stim.make_desc(0, 1, 48'h5559_1800, 48'h808, 3, 0, 3, 0, 0, 1, 0, 0, 1), 15);
+    expect_walks("page 0x55591 filled before the operation", 36'h5_5591, 1, 1);
+    expect_walks("page 0x55592 walked behind element 0", 36'h5_5592, 1, 1);
+    u_walker.latency_min = 3;
+    u_walker.latency_max = 3;
 
     // Range-hit page ahead of a page TLB page in one group
     send(stim.make_desc(0, 0, 48'h2_0000, 0, 64, 0, 2, 0, 0, 1));
