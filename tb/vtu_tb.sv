@@ -915,6 +915,8 @@ module vtu_tb;
   // Test: page TLB misses and walker
   // -------------------------------------------------------------------------
 
+  localparam bit [35:0] STREAM_VPN = 36'h12_0000;   // 1,024 pages behind the walker, no range entry
+
   task automatic test_walks();
     int        walks_before;
     bit [35:0] set_pages[3] = '{36'h931, 36'h2031, 36'h631};
@@ -1000,6 +1002,58 @@ module vtu_tb;
     for (int k = 0; k < 12; k++)
       send(stim.random_desc(100));
     drain();
+
+    // Page TLB capacity: four ways a set in each bank
+    for (int k = 0; k < 1024; k++)
+      model.set_pte(16'd1, STREAM_VPN + 36'(k), stim.make_pte(stim.walk_ppn(STREAM_VPN + 36'(k), 1), 1, 1, 0, 1));
+    u_seg_ready.percent  = 100;
+    u_trim_ready.percent = 100;
+    u_walker.latency_min = 1;
+    u_walker.latency_max = 4;
+    stream_passes(2);
+    stream_passes(4);
+    same_page_two_asids(36'h13_0000);
+  endtask
+
+  // A full flush, then loads of 256 consecutive pages each from STREAM_VPN,
+  // two passes. The second pass finds every page.
+  task automatic stream_passes(int loads);
+    int walks[2];
+    flush_all();
+    for (int pass = 0; pass < 2; pass++) begin
+      int start = u_walker.requests;
+      for (int k = 0; k < loads; k++)
+        send(stim.make_desc(0, 1, {STREAM_VPN + 36'(k * 256), 12'h000}, 48'd4096, 256, 0, 0));
+      drain();
+      walks[pass] = u_walker.requests - start;
+    end
+    if (walks[0] != 256 * loads || walks[1] != 0)
+      model.error($sformatf("%0d pages from vpn %h: %0d walks in the first pass, %0d in the second; expected %0d and 0",
+                            256 * loads, STREAM_VPN, walks[0], walks[1], 256 * loads));
+    else
+      $display("%0d pages from vpn %h: %0d walks in the first pass, none in the second", 256 * loads, STREAM_VPN,
+               walks[0]);
+  endtask
+
+  // A page filled in ASID 1, six other pages, then the same page in ASID 2.
+  // Two of the six share its set, so the set still has a free way for ASID 2
+  // and the ASID 1 entry must stay. Of the other four, one lies in the same
+  // bank and three in the other bank.
+  task automatic same_page_two_asids(bit [35:0] page);
+    bit [35:0] others[6] = '{page + 36'h100, page + 36'h1, page + 36'h200, page + 36'h3, page + 36'h2, page + 36'h5};
+    flush_all();
+    model.set_pte(16'd1, page, stim.make_pte(stim.walk_ppn(page, 1), 1, 1, 0, 1));
+    model.set_pte(16'd2, page, stim.make_pte(stim.walk_ppn(page, 2), 1, 1, 0, 1));
+    foreach (others[k])
+      model.set_pte(16'd1, others[k], stim.make_pte(stim.walk_ppn(others[k], 1), 1, 1, 0, 1));
+    send(stim.make_desc(0, 0, {page, 12'h000}, 0, 1, 0, 3, 0, 0, 1));
+    foreach (others[k])
+      send(stim.make_desc(0, 0, {others[k], 12'h000}, 0, 1, 0, 3, 0, 0, 1));
+    send(stim.make_desc(0, 0, {page, 12'h000}, 0, 1, 0, 3, 0, 0, 2));
+    drain();
+    send(stim.make_desc(0, 0, {page, 12'h008}, 0, 1, 0, 3, 0, 0, 1));
+    drain();
+    expect_walks("page in ASID 1 after six fills and the same page in ASID 2", page, 1, 1);
   endtask
 
   // -------------------------------------------------------------------------
