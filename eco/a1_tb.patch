@@ -1,8 +1,8 @@
 diff --git a/tb/vtu_ref_model.sv b/tb/vtu_ref_model.sv
-index 829ef70..d6143d7 100644
+index e42ef1d..2099af9 100644
 --- a/tb/vtu_ref_model.sv
 +++ b/tb/vtu_ref_model.sv
-@@ -176,7 +176,7 @@ package vtu_ref_model_pkg;
+@@ -178,7 +178,7 @@ package vtu_ref_model_pkg;
      function xlate_t translate(int version, bit [35:0] vpn, bit [15:0] asid);
        xlate_t    x;
        pte_t      pte;
@@ -11,7 +11,7 @@ index 829ef70..d6143d7 100644
        bit [35:0] offset;
        bit [35:0] high;
        x = '{default: 0};
-@@ -308,7 +308,7 @@ package vtu_ref_model_pkg;
+@@ -333,7 +333,7 @@ package vtu_ref_model_pkg;
          op.cycles_expected = (op.pages_touched + 1) / 2;
        end
  
@@ -20,7 +20,7 @@ index 829ef70..d6143d7 100644
        foreach (op.pieces[j]) begin
          xlate_t x     = translate(committed_version, op.pieces[j].vpn, d.asid);
          int     cause = x.fault ? 1 : (permitted(x, d) ? 0 : 2);
-@@ -331,6 +331,18 @@ package vtu_ref_model_pkg;
+@@ -356,6 +356,18 @@ package vtu_ref_model_pkg;
            op.cut(op.pieces[j].elem);
            break;
          end
@@ -40,10 +40,10 @@ index 829ef70..d6143d7 100644
  
        pending.push_back(op);
 diff --git a/tb/vtu_tb.sv b/tb/vtu_tb.sv
-index c445a82..a936701 100644
+index 909957f..14dd2a0 100644
 --- a/tb/vtu_tb.sv
 +++ b/tb/vtu_tb.sv
-@@ -1076,13 +1076,13 @@ module vtu_tb;
+@@ -1144,13 +1144,13 @@ module vtu_tb;
                    stim.make_desc(1, 1, 48'h1_F000, 48'd8188, 4, 0, 3, 0, 1, 3), 0, 1, 48'h2_0FFC, 2);
  
      // Runs cut back at the trim point. Stride -4096 from 0x808FFC splits
@@ -63,7 +63,7 @@ index c445a82..a936701 100644
      // Stride -1 from 0x100010: element 17 (0xFFFFF to 0x100006) is the first
      // to reach page 0xFF, which the walker does not map
      expect_report("stride -1 from 0x100010 into unmapped page 0xFF",
-@@ -2274,10 +2274,10 @@ module vtu_tb;
+@@ -2373,10 +2373,10 @@ module vtu_tb;
      send_isolated(stim.make_desc(0, 1, VA_CLEAN + 48'h4_0000, 48'd8192, 16, 0, 3), op);
      expect_latency("stride 8192, first pages in one page TLB bank", op, 15);
  
@@ -77,7 +77,7 @@ index c445a82..a936701 100644
      reg_write('h000, 32'h0);
  
      // Empty operations
-@@ -2321,6 +2321,117 @@ module vtu_tb;
+@@ -2420,6 +2420,117 @@ module vtu_tb;
      end
    endtask
  
@@ -195,7 +195,7 @@ index c445a82..a936701 100644
    // -------------------------------------------------------------------------
    // Run
    // -------------------------------------------------------------------------
-@@ -2377,6 +2488,7 @@ module vtu_tb;
+@@ -2476,6 +2587,7 @@ module vtu_tb;
        "axi_reset":    test_axi_reset();
        "directed":     test_directed();
        "random":       test_random();
