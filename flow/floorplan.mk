@@ -24,8 +24,7 @@ export MACRO_ROWS_HALO_Y   = 0.54
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export PDN_TCL     = $(FLOW_SCRIPTS)/pdn.tcl
 
-# The 1 GHz grade keeps A0's pins: each is placed where the A0 layout has
-# it, after the tracks are made, and the pin placer is then left out.
-ifeq ($(GRADE),1ghz)
+# Every level keeps the pins of release 1.0's A0 layout: each is placed
+# where that layout has it, after the tracks are made, and the pin placer
+# is then left out. A new netlist would otherwise move them.
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_a0.tcl
-endif
