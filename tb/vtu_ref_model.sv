@@ -600,4 +600,89 @@ package vtu_ref_model_pkg;
 
   endclass
 
+  // -------------------------------------------------------------------------
+  // Page TLB replacement
+  // -------------------------------------------------------------------------
+
+  // Entries of both banks by the replacement rule: a fill takes the lowest
+  // free way of its set, else the way named by the set's pointer, and sets
+  // the pointer to the way after it. A flush clears the valid bits only.
+  class vtu_ref_page_tlb;
+
+    bit        valid[256][4];
+    bit [35:0] vpn[256][4];
+    bit [15:0] asid[256][4];
+    bit        global_page[256][4];
+    int        filled_at[256][4];
+    bit [1:0]  pointer[256];
+    int        fills;
+
+    function new();
+      fills = 0;
+      foreach (valid[s, w]) begin
+        valid[s][w]       = 0;
+        vpn[s][w]         = 0;
+        asid[s][w]        = 0;
+        global_page[s][w] = 0;
+        filled_at[s][w]   = 0;
+      end
+      foreach (pointer[s])
+        pointer[s] = 0;
+    endfunction
+
+    // Bank in bit 0, set in bits 7 to 1
+    static function int set_of(bit [35:0] page);
+      return int'(page[7:0]);
+    endfunction
+
+    function void flush();
+      foreach (valid[s, w])
+        valid[s][w] = 0;
+    endfunction
+
+    function bit hit(bit [35:0] page, bit [15:0] page_asid);
+      int s = set_of(page);
+      for (int w = 0; w < 4; w++)
+        if (valid[s][w] && vpn[s][w] == page && (global_page[s][w] || asid[s][w] == page_asid))
+          return 1;
+      return 0;
+    endfunction
+
+    function void fill(bit [35:0] page, bit [15:0] page_asid, bit g);
+      int s   = set_of(page);
+      int way = pointer[s];
+      for (int w = 3; w >= 0; w--)
+        if (!valid[s][w])
+          way = w;
+      valid[s][way]       = 1;
+      vpn[s][way]         = page;
+      asid[s][way]        = page_asid;
+      global_page[s][way] = g;
+      filled_at[s][way]   = fills++;
+      pointer[s]          = 2'(way + 1);
+    endfunction
+
+    // Look a page up and fill it on a miss; 1 when it is walked
+    function bit access(bit [35:0] page, bit [15:0] page_asid, bit g = 0);
+      if (hit(page, page_asid))
+        return 0;
+      fill(page, page_asid, g);
+      return 1;
+    endfunction
+
+    // Valid pages of the set that holds a page, newest fill first
+    function void held(bit [35:0] page, ref bit [35:0] pages[$]);
+      int s = set_of(page);
+      int order[$];
+      pages.delete();
+      for (int w = 0; w < 4; w++)
+        if (valid[s][w])
+          order.push_back(w);
+      order.rsort() with (filled_at[s][item]);
+      foreach (order[k])
+        pages.push_back(vpn[s][order[k]]);
+    endfunction
+
+  endclass
+
 endpackage

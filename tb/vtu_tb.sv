@@ -1013,6 +1013,7 @@ module vtu_tb;
     stream_passes(2);
     stream_passes(4);
     same_page_two_asids(36'h13_0000);
+    replacement_order();
   endtask
 
   // A full flush, then loads of 256 consecutive pages each from STREAM_VPN,
@@ -1054,6 +1055,114 @@ module vtu_tb;
     send(stim.make_desc(0, 0, {page, 12'h008}, 0, 1, 0, 3, 0, 0, 1));
     drain();
     expect_walks("page in ASID 1 after six fills and the same page in ASID 2", page, 1, 1);
+  endtask
+
+  localparam bit [35:0] VICTIM_VPN = 36'h14_0000;   // 2,560 pages behind the walker, no range entry
+
+  // Load one byte of each page in list order, merging runs of one page step
+  // into strided loads, and compare the walks of every page with the model's
+  task automatic touch_pages(string step, bit [35:0] pages[$], vtu_ref_page_tlb tlb);
+    int        expected[bit [35:0]];
+    int        walked[bit [35:0]];
+    int        start = u_walker.request_log.size();
+    int        total = 0;
+    int        wrong = 0;
+    int        first = 0;
+
+    foreach (pages[k])
+      if (tlb.access(pages[k], 16'd1)) begin
+        expected[pages[k]] = expected.exists(pages[k]) ? expected[pages[k]] + 1 : 1;
+        total++;
+      end
+
+    while (first < pages.size()) begin
+      int     count;
+      longint step_pages;
+      count      = 1;
+      step_pages = (first + 1 < pages.size()) ? longint'(pages[first + 1]) - longint'(pages[first]) : 1;
+      while (first + count < pages.size() && count < 256
+             && longint'(pages[first + count]) - longint'(pages[first + count - 1]) == step_pages)
+        count++;
+      send(stim.make_desc(0, 1, {pages[first], 12'h000}, 48'(step_pages * 4096), count, 0, 0));
+      first += count;
+    end
+    drain();
+
+    for (int k = start; k < u_walker.request_log.size(); k++) begin
+      bit [35:0] vpn = u_walker.request_log[k][35:0];
+      walked[vpn] = walked.exists(vpn) ? walked[vpn] + 1 : 1;
+    end
+    foreach (walked[vpn])
+      if (!expected.exists(vpn) || expected[vpn] != walked[vpn]) begin
+        wrong++;
+        if (wrong <= 8)
+          model.error($sformatf("%s: page %h (bank %0d, set %0d) walked %0d times, expected %0d", step, vpn,
+                                vpn[0], vpn[7:1], walked[vpn], expected.exists(vpn) ? expected[vpn] : 0));
+      end
+    foreach (expected[vpn])
+      if (!walked.exists(vpn)) begin
+        wrong++;
+        if (wrong <= 8)
+          model.error($sformatf("%s: page %h (bank %0d, set %0d) walked 0 times, expected %0d", step, vpn,
+                                vpn[0], vpn[7:1], expected[vpn]));
+      end
+    if (wrong == 0)
+      $display("%s: %0d pages, %0d walks, as predicted", step, pages.size(), total);
+    else
+      model.error($sformatf("%s: %0d pages walked other than predicted", step, wrong));
+  endtask
+
+  // Every set of both banks is filled, then given one to three new pages,
+  // and its four earlier pages are loaded again newest first, so that the
+  // walks are exactly the pages that the new ones replaced. The count varies
+  // from set to set in both rounds, so each pointer is met in every state,
+  // and fills of sets with other pointers fall between two fills of one set.
+  task automatic replacement_order();
+    vtu_ref_page_tlb tlb = new();
+    bit [35:0]       pages[$];
+    bit [35:0]       earlier[256][$];
+    bit [35:0]       next_page = VICTIM_VPN;
+
+    for (int k = 0; k < 2560; k++)
+      model.set_pte(16'd1, VICTIM_VPN + 36'(k), stim.make_pte(stim.walk_ppn(VICTIM_VPN + 36'(k), 1), 1, 1, 0, 1));
+    flush_all();
+    tlb.flush();
+
+    // Four pages a set
+    for (int k = 0; k < 1024; k++)
+      pages.push_back(next_page + 36'(k));
+    next_page += 1024;
+    touch_pages("replacement, four pages a set", pages, tlb);
+
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 256; i++)
+        tlb.held(VICTIM_VPN + 36'(i), earlier[i]);
+
+      // One to three new pages a set
+      pages.delete();
+      for (int j = 0; j < 3; j++)
+        for (int i = 0; i < 256; i++)
+          if (j < 1 + (i + round) % 3)
+            pages.push_back(next_page + 36'(256 * j + i));
+      next_page += 768;
+      touch_pages($sformatf("replacement round %0d, new pages", round), pages, tlb);
+
+      // Earlier pages, newest first
+      pages.delete();
+      for (int r = 0; r < 4; r++)
+        for (int i = 255; i >= 0; i--)
+          pages.push_back(earlier[i][r]);
+      touch_pages($sformatf("replacement round %0d, earlier pages newest first", round), pages, tlb);
+    end
+
+    // Nothing held is walked
+    pages.delete();
+    for (int i = 0; i < 256; i++)
+      tlb.held(VICTIM_VPN + 36'(i), earlier[i]);
+    for (int r = 0; r < 4; r++)
+      for (int i = 255; i >= 0; i--)
+        pages.push_back(earlier[i][r]);
+    touch_pages("replacement, pages held at the end", pages, tlb);
   endtask
 
   // -------------------------------------------------------------------------
