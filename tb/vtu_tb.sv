@@ -292,6 +292,7 @@ module vtu_tb;
   logic         trim_valid_before;
   logic         ptw_valid_before;
   bit           ready_checks;
+  logic         desc_ready_before;
   int           last_progress_edge;
   int           first_ready_edge;
   bit           log_segments;
@@ -332,6 +333,7 @@ module vtu_tb;
     trim_valid_before  = 0;
     ptw_valid_before   = 0;
     ready_checks       = 0;
+    desc_ready_before  = 0;
     last_progress_edge = 0;
     first_ready_edge   = -1;
     log_segments       = 0;
@@ -388,10 +390,11 @@ module vtu_tb;
                               axi_awready, axi_wready, axi_arready));
       if (axi_clk === 1'b1 && $realtime > rst_fall_time)
         axi_edges_in_reset++;
-      reset_seen = 1;
-      seg_held   = 0;
-      trim_held  = 0;
-      ptw_held   = 0;
+      reset_seen        = 1;
+      seg_held          = 0;
+      trim_held         = 0;
+      ptw_held          = 0;
+      desc_ready_before = 0;
     end else if (reset_seen) begin
       axi_edges_in_reset = 0;
 
@@ -427,6 +430,13 @@ module vtu_tb;
         model.error("walk request dropped or changed before it was taken");
       if (seg_valid === 2'b10)
         model.error("segment slot 1 valid without slot 0");
+
+      // The queue fills only by an accept, so desc_ready may fall at the
+      // edge of one or the edge after it, and at no other edge
+      if (desc_ready_before === 1'b1 && desc_ready === 1'b0 && edge_count - last_accept_edge > 2)
+        model.error($sformatf("desc_ready fell %0d edges after the last descriptor was accepted",
+                              edge_count - 1 - last_accept_edge));
+      desc_ready_before = desc_ready;
 
       // Descriptor accepted
       if (desc_valid === 1'b1 && desc_ready === 1'b1 && first_ready_edge < 0)
@@ -1473,6 +1483,7 @@ module vtu_tb;
     int accepted_before;
     int accepted;
     bit saw_full = 0;
+    bit queue_full = 0;
 
     setup_ranges();
     u_seg_ready.percent  = 35;
@@ -1500,6 +1511,33 @@ module vtu_tb;
     if (accepted < 32)
       model.error($sformatf("only %0d descriptors accepted with the output stopped, the queue holds 32", accepted));
     $display("Output stopped: %0d descriptors accepted before desc_ready fell", accepted);
+    u_seg_ready.stall_cycles  = 0;
+    u_trim_ready.stall_cycles = 0;
+    drain();
+
+    // Queue filled one descriptor at a time with the output stopped, eight
+    // idle cycles after each accept
+    u_seg_ready.stall_cycles  = 1500;
+    u_trim_ready.stall_cycles = 1500;
+    accepted_before = model.ops_accepted;
+    for (int k = 0; k < 60 && !queue_full; k++) begin
+      int waited;
+      waited = 0;
+      send(stim.make_desc(0, 0, VA_RANGE0 + 48'(k * 64), 0, 4, 0, 3));
+      while ((send_queue.size() > 0 || desc_valid) && waited < 40) begin
+        @(posedge clk);
+        waited++;
+      end
+      queue_full = waited >= 40;
+      cycles(8);
+    end
+    accepted = model.ops_accepted - accepted_before;
+    if (!queue_full)
+      model.error("desc_ready never stayed low with the output stopped and descriptors offered one at a time");
+    if (accepted < 32)
+      model.error($sformatf("only %0d descriptors accepted one at a time with the output stopped, the queue holds 32",
+                            accepted));
+    $display("Output stopped, one descriptor at a time: %0d accepted before desc_ready stayed low", accepted);
     u_seg_ready.stall_cycles  = 0;
     u_trim_ready.stall_cycles = 0;
     drain();
