@@ -1,5 +1,5 @@
 diff --git a/tb/vtu_ref_model.sv b/tb/vtu_ref_model.sv
-index e42ef1d..2099af9 100644
+index aab88e4..f4a98a5 100644
 --- a/tb/vtu_ref_model.sv
 +++ b/tb/vtu_ref_model.sv
 @@ -178,7 +178,7 @@ package vtu_ref_model_pkg;
@@ -40,10 +40,10 @@ index e42ef1d..2099af9 100644
  
        pending.push_back(op);
 diff --git a/tb/vtu_tb.sv b/tb/vtu_tb.sv
-index 909957f..14dd2a0 100644
+index 65ef38f..00c1e06 100644
 --- a/tb/vtu_tb.sv
 +++ b/tb/vtu_tb.sv
-@@ -1144,13 +1144,13 @@ module vtu_tb;
+@@ -1263,13 +1263,13 @@ module vtu_tb;
                    stim.make_desc(1, 1, 48'h1_F000, 48'd8188, 4, 0, 3, 0, 1, 3), 0, 1, 48'h2_0FFC, 2);
  
      // Runs cut back at the trim point. Stride -4096 from 0x808FFC splits
@@ -63,7 +63,7 @@ index 909957f..14dd2a0 100644
      // Stride -1 from 0x100010: element 17 (0xFFFFF to 0x100006) is the first
      // to reach page 0xFF, which the walker does not map
      expect_report("stride -1 from 0x100010 into unmapped page 0xFF",
-@@ -2373,10 +2373,10 @@ module vtu_tb;
+@@ -2520,10 +2520,10 @@ module vtu_tb;
      send_isolated(stim.make_desc(0, 1, VA_CLEAN + 48'h4_0000, 48'd8192, 16, 0, 3), op);
      expect_latency("stride 8192, first pages in one page TLB bank", op, 15);
  
@@ -77,7 +77,7 @@ index 909957f..14dd2a0 100644
      reg_write('h000, 32'h0);
  
      // Empty operations
-@@ -2420,6 +2420,117 @@ module vtu_tb;
+@@ -2567,6 +2567,117 @@ module vtu_tb;
      end
    endtask
  
@@ -195,7 +195,7 @@ index 909957f..14dd2a0 100644
    // -------------------------------------------------------------------------
    // Run
    // -------------------------------------------------------------------------
-@@ -2476,6 +2587,7 @@ module vtu_tb;
+@@ -2623,6 +2734,7 @@ module vtu_tb;
        "axi_reset":    test_axi_reset();
        "directed":     test_directed();
        "random":       test_random();
