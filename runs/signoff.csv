@@ -4,19 +4,19 @@ vtu,bench_page_hit_latency,15
 vtu,bench_range_hit_latency,12
 vtu,bench_strided_extra_cycles,0
 vtu,bench_unit_extra_cycles,0
-vtu,cell_area_um2,11060.7
+vtu,cell_area_um2,11069
 vtu,core_area_um2,25711
 vtu,die_area_um2,26481.9
 vtu,excepted_endpoints,64
 vtu,exceptions,6
-vtu,hold_slack_ns,0.006842
+vtu,hold_slack_ns,0.008961
 vtu,max_delays_ns,0.5
 vtu,period_ns,1.111
-vtu,power_mw,98.9128
-vtu,setup_slack_ns,0.049477
+vtu,power_mw,98.8277
+vtu,setup_slack_ns,0.036564
 vtu,synth_cells,60277
-vtu,timed_endpoints,58198
-vtu,wire_length_um,585713
+vtu,timed_endpoints,58216
+vtu,wire_length_um,617144
 vtu_1ghz,bench_cycles,10341
 vtu_1ghz,bench_page_hit_latency,15
 vtu_1ghz,bench_range_hit_latency,12
@@ -40,19 +40,19 @@ vtu_a1,bench_page_hit_latency,15
 vtu_a1,bench_range_hit_latency,12
 vtu_a1,bench_strided_extra_cycles,0
 vtu_a1,bench_unit_extra_cycles,0
-vtu_a1,cell_area_um2,11060.7
+vtu_a1,cell_area_um2,11069
 vtu_a1,core_area_um2,25711
 vtu_a1,die_area_um2,26481.9
 vtu_a1,excepted_endpoints,64
 vtu_a1,exceptions,6
-vtu_a1,hold_slack_ns,0.006842
+vtu_a1,hold_slack_ns,0.008961
 vtu_a1,max_delays_ns,0.5
 vtu_a1,period_ns,1.111
-vtu_a1,power_mw,98.913
-vtu_a1,setup_slack_ns,0.049493
+vtu_a1,power_mw,98.8279
+vtu_a1,setup_slack_ns,0.036564
 vtu_a1,synth_cells,60314
-vtu_a1,timed_endpoints,58198
-vtu_a1,wire_length_um,585781
+vtu_a1,timed_endpoints,58216
+vtu_a1,wire_length_um,617184
 vtu_compact,bench_cycles,10341
 vtu_compact,bench_page_hit_latency,15
 vtu_compact,bench_range_hit_latency,12
