@@ -321,13 +321,15 @@ before it returns to the datapath. Logic between the rows runs west to east
 in the order of section 3: queue and sequencer, lanes and page detector,
 range TLB in the middle, then segment former and output stage. The walker
 pins are on the north edge above the miss logic, and the AXI pins on the
-south edge below the CSRs. The macros block M1 to M4, so signals cross them
+south edge below the CSRs. Every pin stands where release 1.0's layout
+placed it, from a pin table that the floorplan reads, so that a new netlist
+leaves the pins in place. The macros block M1 to M4, so signals cross them
 on M5 to M7.
 
 .. figure:: floorplan.png
 
    A0's floorplan, drawn from its final layout (``make floorplan-picture``,
-   run r45): the macro rows, the standard-cell rows, the pins by interface
+   run r46): the macro rows, the standard-cell rows, the pins by interface
    and the span of each macro's read-data pins.
 
 5.3 Power grid
@@ -612,7 +614,7 @@ from it.
 
    The derivative's floorplan, drawn from its final layout at the scale of
    A0's floorplan picture (``make DERIVATIVE=compact floorplan-picture``,
-   run r45).
+   run r46).
 
 9.3 Macros
 ----------
@@ -1051,7 +1053,7 @@ leave about a third of the core's height over 106 um of its width.
 
    The register-file version's floorplan, drawn from its final layout at
    the scale of A0's floorplan picture (``make DERIVATIVE=rf
-   floorplan-picture``, run r45). The read-data pins of each register file
+   floorplan-picture``, run r46). The read-data pins of each register file
    lie at the foot of its pin column, on the edge that faces the logic
    between the rows: the north bank's at its south end, the south bank's,
    turned over, at its north end.
