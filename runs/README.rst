@@ -64,4 +64,12 @@ r42    273822f     11       Routed, full sign-off     +17.4         0         +7
 r43    5f97244     11       Routed, full sign-off     +17.4         0         +5.4     0           0      n/a      Release 1.5, seven levels PASS, exit 0, r43
 r44    cfa11d3     11       Routed, power and drop    +41.5         0         +6.1     0           0      10,107   LP A1 with CTRL[0] set, IR 0.69%, r44
 r45    5f97244     11       Routed, rebuilt, CI       n/a           n/a       n/a      n/a         n/a    n/a      Release 1.6, 21 of 21 checksums, CI, r45
+r46    a301f2f     11       Routed, sign-off checks   +49.5         0         +6.8     15          0      11,061   A0 with moved pins, replaced, record r46
+r46    a301f2f     11       Routed, sign-off checks   +36.6         0         +9.0     23          0      11,069   A0 with release 1.0's pins, record r46
+r46    a301f2f     11       Routed, sign-off checks   +36.6         0         +9.0     n/a         0      11,069   A1 on the new A0, 0 of 19 layers, r46
+r46    a301f2f     11       Routed, sign-off checks   +18.1         0         +8.3     7           0      11,017   1 GHz grade, record r46
+r46    a301f2f     11       Routed, sign-off checks   +27.9         0         +4.5     80          0      10,885   Compact derivative, record r46
+r46    a301f2f     11       Routed, sign-off checks   +52.2         0         +6.0     39          0      10,979   Low-power version, record r46
+r46    a301f2f     11       Routed, sign-off checks   +52.9         0         +6.0     n/a         0      10,979   Low-power A1 stepping, record r46
+r46    a301f2f     11       Routed, sign-off checks   +41.3         0         +4.3     74          0      11,006   Register-file version, record r46
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================
