@@ -212,7 +212,8 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def \
 		$(addprefix --config ,flow/config.mk $(call variant,floorplan) $(call variant,place)) \
-		--reset-sync $(BUILD)/synth/reset_sync_instances.txt
+		--reset-sync $(BUILD)/synth/reset_sync_instances.txt \
+		--level $(basename $(notdir $(SIGNOFF_CONFIG))) --pending signoff/pending
 
 # Each gate is seen to fail once on a bad input.
 check-cases: check-floorplan-cases ci-checks-cases

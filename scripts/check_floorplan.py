@@ -6,7 +6,12 @@
 
 Usage:
     check_floorplan.py --def PLACED.def --config flow/config.mk [--config MORE.mk ...] [--reset-sync FILE]
+                       [--level NAME --pending signoff/pending]
     check_floorplan.py --cases tests/cases
+
+A failing item that signoff/pending lists as floorplan.NAME.ITEM is open, not
+failed, and the check ends OPEN. A listed item that passes fails the check,
+since its row must then be removed.
 """
 
 import argparse
@@ -273,13 +278,34 @@ def channels_of(design, masters, width):
 # ---------------------------------------------------------------------------
 
 class Report:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.failures = []
+        self.open = []
+        self.listed = set(listed)
 
     def result(self, check, passed, text):
-        print(f"{'PASS' if passed else 'FAIL'} {check:17s} {text}")
-        if not passed:
-            self.failures.append(check)
+        if not passed and check in self.listed:
+            print(f"OPEN {check:17s} {text} (listed in signoff/pending)")
+            self.open.append(check)
+        else:
+            print(f"{'PASS' if passed else 'FAIL'} {check:17s} {text}")
+            if not passed:
+                self.failures.append(check)
+            elif check in self.listed:
+                print(f"FAIL pending          {check} passes but signoff/pending lists it")
+                self.failures.append("pending")
+
+
+def read_pending(path, level):
+    """Items of this check and level that the pending list holds."""
+    items = []
+    prefix = f"floorplan.{level}."
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and not fields[0].startswith("#") and fields[0].startswith(prefix):
+                items.append(fields[0][len(prefix):])
+    return items
 
 
 def logic_cells(design, masters):
@@ -567,7 +593,7 @@ def check_slvt(design, masters, report):
 # Runs
 # ---------------------------------------------------------------------------
 
-def run(def_path, config_paths, reset_sync_path):
+def run(def_path, config_paths, reset_sync_path, listed=()):
     settings = {}
     for path in config_paths:
         settings.update(read_settings(path))
@@ -580,7 +606,7 @@ def run(def_path, config_paths, reset_sync_path):
             with open(reset_sync_path) as handle:
                 reset_sync = handle.read().split()
     unknown = sorted({c[0] for c in design.components.values() if c[0] not in masters})
-    report = Report()
+    report = Report(listed)
     if design.die is None or unknown:
         report.result("read", False, f"{def_path}: die {'found' if design.die else 'missing'},"
                       f" unknown cells {' '.join(unknown[:5])}")
@@ -611,7 +637,9 @@ def run_cases(folder):
             continue
         print(f"--- {name}: must fail {match.group(1)}")
         config = os.path.splitext(path)[0] + ".mk"
-        report = run(path, [config], None)
+        pending = os.path.splitext(path)[0] + ".pending"
+        listed = read_pending(pending, "case") if os.path.exists(pending) else ()
+        report = run(path, [config], None, listed)
         if match.group(1) not in report.failures:
             missed.append(f"{name} did not fail {match.group(1)}")
     print()
@@ -627,6 +655,8 @@ def main():
     parser.add_argument("--config", action="append", help="settings; a later file overrides an earlier one")
     parser.add_argument("--reset-sync")
     parser.add_argument("--cases")
+    parser.add_argument("--level", help="the level's name in signoff/pending")
+    parser.add_argument("--pending", help="the pending list")
     args = parser.parse_args()
     if args.cases:
         return run_cases(args.cases)
@@ -636,8 +666,21 @@ def main():
         if not os.path.exists(path):
             print(f"FAIL read              {path} is missing")
             return 1
-    report = run(args.def_path, args.config, args.reset_sync)
-    print("FLOORPLAN CHECK " + ("PASS" if not report.failures else "FAIL: " + " ".join(report.failures)))
+    if bool(args.level) != bool(args.pending):
+        parser.error("--level and --pending go together")
+    listed = ()
+    if args.pending:
+        if not os.path.exists(args.pending):
+            print(f"FAIL read              {args.pending} is missing")
+            return 1
+        listed = read_pending(args.pending, args.level)
+    report = run(args.def_path, args.config, args.reset_sync, listed)
+    if report.failures:
+        print("FLOORPLAN CHECK FAIL: " + " ".join(report.failures))
+    elif report.open:
+        print("FLOORPLAN CHECK OPEN: " + " ".join(report.open) + " (listed in signoff/pending)")
+    else:
+        print("FLOORPLAN CHECK PASS")
     return 1 if report.failures else 0
 
 
