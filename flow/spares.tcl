@@ -88,6 +88,29 @@ proc ::spare::find_slot {x y reach} {
     return {}
 }
 
+# The nearest place left of x, within reach, where a whole set fits and ends
+# before the next fixed cell; it is marked taken. Returns {x y orient} or {}.
+proc ::spare::find_slot_west {x y reach} {
+    dict for {row_y row_list} $::spare::rows {
+        set height [[[lindex $row_list 0] getBBox] dy]
+        if {$y < $row_y || $y >= $row_y + $height} continue
+        foreach row $row_list {
+            set box  [$row getBBox]
+            set site [[$row getSite] getWidth]
+            set at [expr {min($x, [$box xMax] - $::spare::width)}]
+            set at [expr {[$box xMin] + (($at - [$box xMin]) / $site) * $site}]
+            for {} {$at >= [$box xMin] && $at >= $x - $reach} {incr at -$site} {
+                set end [expr {$at + $::spare::width}]
+                if {[::spare::free $row_y $at $end]} {
+                    dict lappend ::spare::taken $row_y [list $at $end]
+                    return [list $at $row_y [$row getOrient]]
+                }
+            }
+        }
+    }
+    return {}
+}
+
 # ---------------------------------------------------------------------------
 # One set: a tie cell and one cell of each spare type
 # ---------------------------------------------------------------------------
@@ -184,12 +207,20 @@ set dbu   [$::spare::block getDbUnitsPerMicron]
 set core  [$::spare::block getCoreArea]
 set pitch [expr {min(sqrt($row_area / $wanted), $::env(SPARE_PITCH) * $dbu)}]
 set taken_before $::spare::taken
+
+# Where a grid place falls on a macro, SPARE_WEST_REACH lets the set take
+# the free place just west of it, so that the standard cells at a macro's
+# west edge are not left without spares.
+set ::spare::west_reach [expr {[info exists ::env(SPARE_WEST_REACH)] && $::env(SPARE_WEST_REACH)}]
 while 1 {
     set slots {}
     set ::spare::taken $taken_before
     for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
         for {set x [expr {[$core xMin] + $pitch / 4}]} {$x < [$core xMax]} {set x [expr {$x + $pitch}]} {
             set slot [::spare::find_slot [expr {int($x)}] [expr {int($y)}] [expr {int($pitch / 2)}]]
+            if {![llength $slot] && $::spare::west_reach} {
+                set slot [::spare::find_slot_west [expr {int($x)}] [expr {int($y)}] [expr {int($pitch / 2)}]]
+            }
             if {[llength $slot]} { lappend slots $slot }
         }
     }
