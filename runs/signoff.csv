@@ -112,16 +112,16 @@ vtu_rf,bench_page_hit_latency,15
 vtu_rf,bench_range_hit_latency,12
 vtu_rf,bench_strided_extra_cycles,0
 vtu_rf,bench_unit_extra_cycles,0
-vtu_rf,cell_area_um2,11006.4
+vtu_rf,cell_area_um2,11070.9
 vtu_rf,core_area_um2,25711
 vtu_rf,die_area_um2,26481.9
 vtu_rf,excepted_endpoints,64
 vtu_rf,exceptions,6
-vtu_rf,hold_slack_ns,0.004337
+vtu_rf,hold_slack_ns,0.006313
 vtu_rf,max_delays_ns,0.5
 vtu_rf,period_ns,1.111
-vtu_rf,power_mw,43.3478
-vtu_rf,setup_slack_ns,0.041319
+vtu_rf,power_mw,43.1588
+vtu_rf,setup_slack_ns,0.047421
 vtu_rf,synth_cells,60324
-vtu_rf,timed_endpoints,58504
-vtu_rf,wire_length_um,585369
+vtu_rf,timed_endpoints,58554
+vtu_rf,wire_length_um,582965
