@@ -60,30 +60,30 @@ is taken midway between its early and late arrival. Skew is the largest less
 the smallest delay. Port registers are the flops that take a data input or
 drive a data output through logic alone (``desc_``, ``trim_``, ``seg_``,
 ``ptw_`` and ``axi_`` ports); their spread is what the port budgets of
-section 3 see. The table below gives the figures of the r15 build in mode
+section 3 see. The table below gives the figures of the r46 build in mode
 ``func``, from ``make clock-report``.
 
 ======  ===========  ======  ========  ========  ========  ========  ==============
 Corner  Clock        Flops   Min ps    Mean ps   Max ps    Skew ps   Port spread ps
 ======  ===========  ======  ========  ========  ========  ========  ==============
-SS      ``clk``      12,883  310.9     328.0     342.1     31.3      29.8
-SS      ``axi_clk``  98      334.4     336.6     338.3     3.9       3.8
-TT      ``clk``      12,883  211.7     225.9     236.2     24.5      19.7
-TT      ``axi_clk``  98      229.2     230.8     232.1     2.9       2.8
-FF      ``clk``      12,883  153.1     168.0     178.6     25.4      15.6
-FF      ``axi_clk``  98      169.3     170.5     171.5     2.2       2.2
+SS      ``clk``      13,806  313.3     324.5     347.2     33.9      30.6
+SS      ``axi_clk``  98      336.1     337.3     337.9     1.8       1.8
+TT      ``clk``      13,806  216.3     225.5     240.8     24.5      22.2
+TT      ``axi_clk``  98      233.9     234.9     235.4     1.5       1.3
+FF      ``clk``      13,806  159.4     169.7     183.2     23.8      18.9
+FF      ``axi_clk``  98      175.0     176.1     176.5     1.5       1.0
 ======  ===========  ======  ========  ========  ========  ========  ==============
 
 The 20 SRAM macros are clocked by ``clk`` and are not counted above. Their
 clock pins are reached later than the flops, as the table below gives for the
-r15 build. The delay of each macro is listed by ``make clock-report``.
+r46 build. The delay of each macro is listed by ``make clock-report``.
 
 ======  ========  ========  ========
 Corner  Min ps    Mean ps   Max ps
 ======  ========  ========  ========
-SS      339.5     369.8     384.8
-TT      233.8     252.8     263.9
-FF      173.3     186.9     196.3
+SS      336.3     350.4     361.3
+TT      233.3     243.6     253.4
+FF      175.4     183.8     193.2
 ======  ========  ========  ========
 
 2.2 Resets
@@ -149,18 +149,18 @@ activity of the testbench's workload run. It includes a fixed 1.5 mW for each
 power. Static IR drop is computed with this power and with each rail fed
 without loss along its M8 straps. The budget is the specification's 3% of
 0.63 V per rail, so the chip grid above M8 may add what the block leaves of
-it. The table below gives the figures of the r15 build's sign-off run, which
+it. The table below gives the figures of the r46 build's sign-off run, which
 are the same for A0 and A1, from ``make supply-report``.
 
 ======  ========  =========  ============  =========  ========  ================
 Rail    Power     Current    IR drop       IR drop    Budget    Chip grid may add
 ======  ========  =========  ============  =========  ========  ================
-VDD     98.7 mW   156.7 mA   12.96 mV      2.06%      18.9 mV   5.94 mV
-VSS     98.7 mW   156.7 mA   12.86 mV      2.04%      18.9 mV   6.04 mV
+VDD     98.9 mW   157.0 mA   13.00 mV      2.06%      18.9 mV   5.90 mV
+VSS     98.9 mW   157.0 mA   12.89 mV      2.05%      18.9 mV   6.01 mV
 ======  ========  =========  ============  =========  ========  ================
 
 The whole current enters on VDD and leaves on VSS. The macros draw 87.9 mW of
-the total and the standard cells 10.8 mW. The worst point of both rails is at
+the total and the standard cells 11.0 mW. The worst point of both rails is at
 the west queue macro of the north row, near (18.2, 94.3) um. The chip grid
 must hold every point of the block's M8 straps within the allowance of its
 rail at the block's full current.
@@ -171,7 +171,7 @@ rail at the block's full current.
 Scan has 17 chains: ``scan_in[15:0]`` and ``scan_out[15:0]`` are the 16
 chains of the core domain, and ``scan_in[16]`` and ``scan_out[16]`` the one of
 the AXI domain. The table below gives their lengths in the final netlist of
-the r15 build, from ``make check-scan``, with 12,957 scan flops in all.
+the r46 build, from ``make check-scan``, with 13,880 scan flops in all.
 ASAP7's scan flop has only an inverted output, so a chain inverts at every
 stage, and the last column tells whether ``scan_out`` carries the complement
 of the bit shifted in. The order of each chain is in the netlist.
@@ -179,9 +179,11 @@ of the bit shifted in. The order of each chain is in the netlist.
 ===================================  =============  =====  =======
 Chains                               Clock          Flops  Inverts
 ===================================  =============  =====  =======
-0, 1, 3, 5, 7, 8, 10, 12, 14         ``clk``        804    no
-2, 4, 6, 9, 11, 13, 15               ``clk``        805    yes
-16                                   ``axi_clk``    86     no
+0 to 6, 8, 9, 10, 12, 13             ``clk``        862    no
+11, 14                               ``clk``        862    yes
+7                                    ``clk``        863    yes
+15                                   ``clk``        863    no
+16                                   ``axi_clk``    86     yes
 ===================================  =============  =====  =======
 
 A shift runs in mode ``shift``, as follows.
@@ -191,7 +193,7 @@ A shift runs in mode ``shift``, as follows.
    first 8 clock cycles.
 2. Set ``scan_en`` to 1 and run both clocks at 10 ns, edge aligned.
 3. Change ``scan_in`` and sample ``scan_out`` at the falling edge. A load
-   takes 810 cycles, the length of the longest chain, and the shorter chains
+   takes 863 cycles, the length of the longest chain, and the shorter chains
    take leading bits that do not matter.
 4. For capture, set ``scan_en`` to 0 between two shift cycles, pulse the
    clocks, and set it back to 1.
@@ -224,15 +226,15 @@ their places in the chains. A1 captures differently at the trim enable and,
 through ``CTRL[0]``, at the hit registers of the range lookup, so test
 patterns must be generated from the netlist of each stepping.
 
-A1 uses three spare cells of the r15 build, which the ``use`` column of the
+A1 uses three spare cells of the r46 build, which the ``use`` column of the
 A1 spare-cell map names. The A0 map names none.
 
 ==================  ============  ==========================================
 Spare               Type          Use in A1
 ==================  ============  ==========================================
-``spare_95_nand2``  NAND2x1       Force miss, range lookup port 0
-``spare_96_ao22``   AO22x1        Force miss, range lookup port 1
-``spare_117_inv``   INVx1         Device-memory trim enable, D input
+``spare_98_nand2``  NAND2x1       Force miss, range lookup port 0
+``spare_132_ao22``  AO22x1        Force miss, range lookup port 1
+``spare_124_inv``   INVx1         Device-memory trim enable, D input
 ==================  ============  ==========================================
 
 7. Reading the views
@@ -295,22 +297,22 @@ linear, and rounded to 0.01 ps, so a value between two samples is
 interpolated. The model folds the wire of each port into its tables, while
 the netlist degrades the transition along the extracted wire, so the two part
 as the transition at the port grows. Last, the model takes the worst endpoint
-of a port in its own way. For ``axi_arvalid``, ``axi_awvalid`` and
-``axi_wvalid`` its hold arc lies above the netlist's by 3.8 ps at FF to
-8.8 ps at SS, on the safe side.
+of a port in its own way. For ``axi_awvalid`` and ``axi_wvalid`` its hold
+arc lies above the netlist's by 2.6 ps at FF to 5.7 ps at SS, on the safe
+side.
 
 A difference is optimistic where the model asks less of the chip than the
 block needs: a smaller setup or hold arc, an earlier latest output or a later
-earliest output. The table below gives the largest differences in ps on the
-r13 views of A0 and A1 at all three corners, at the check's point (20 ps,
-5 fF) and over a sweep of input transitions from 0 to 160 ps and output loads
-from 1 to 40 fF.
+earliest output. The table below gives the largest differences in ps at
+all three corners, on the r46 views of A0 and A1 at the check's point
+(20 ps, 5 fF), and on the r13 views over a sweep of input transitions from 0
+to 160 ps and output loads from 1 to 40 fF.
 
 ===============  ==================  ===================  =================  ==================
 Arc              Optimistic, 20 ps   Pessimistic, 20 ps   Optimistic, sweep  Pessimistic, sweep
 ===============  ==================  ===================  =================  ==================
-Setup            1.8                 0.0                  2.4                0.1
-Hold             0.0                 8.8                  0.0                8.8
+Setup            2.0                 0.0                  2.4                0.1
+Hold             0.0                 5.7                  0.0                8.8
 Latest output    0.6                 1.1                  0.8                1.2
 Earliest output  0.0                 0.8                  0.0                1.0
 ===============  ==================  ===================  =================  ==================
@@ -323,10 +325,12 @@ the core period.
 
 Between the steppings, every table of the A1 model must lie within 3 ps of
 A0's at every sample point of either. The two differ only where the respin
-changed metal on the path of a port. In r13 the largest change is 1.5 ps, on
-the output transition of ``trim_tag[3]``, whose port wire gained 0.2 fF, and
-every other table agrees within 0.05 ps. The r15 views pass all three
-comparisons.
+changed metal on the path of a port. In r46 the largest change is 5.57 ps,
+on the clock-to-output tables of ``seg_tail[1]`` at SS (3.55 ps at TT,
+2.26 ps at FF), whose port wire has 0.04 fF less in A1, and every other
+table agrees within 0.31 ps. The r46 views of each stepping pass their own
+check, but A1's fail the comparison with A0's on the eight tables of
+``seg_tail[1]`` at SS and TT that exceed 3 ps.
 
 The tolerances are summarized in the table below.
 
