@@ -356,16 +356,19 @@ steppings must list the same spares, of the same type and in the same place.
 8. The 1 GHz speed grade
 ========================
 
-The speed grade is the same RTL, outline and pins as A0, closed with ``clk``
-at 1 GHz and ``axi_clk`` at 500 MHz. It fits the same place in the chip:
-its abstract has the same size, the same 727 pins and the same obstructions
-on every metal and cut layer as A0's (``make check-views-grade``). The
-port budgets of section 3 apply unchanged in ps, and in mode ``shift`` both
-clocks still run at 10 ns. Everything else in these notes holds for the
-grade but for the figures below, which are from the run r38 build. The
-grade is synthesized without full adders (section 8.4), so its cells and
-views differ from those of release 1.1. The grade needs its own test
-patterns and its own timing model in the chip.
+The speed grade is the same RTL and outline as A0, closed with ``clk`` at
+1 GHz and ``axi_clk`` at 500 MHz. Its abstract has the same size and the same
+obstructions on every metal and cut layer as A0's, and its 727 pins are
+those of release 1.0's A0 layout. The r46 A0 layout has placed its own pins,
+so 689 of the grade's pins stand elsewhere on the same edges and ``make
+check-views-grade`` fails on them. A chip that takes the grade in A0's slot
+must route its top to the grade's own pins. The port budgets of section 3
+apply unchanged in ps, and in mode ``shift`` both clocks still run at 10 ns.
+Everything else in these notes holds for the grade but for the figures
+below, which are from the run r46 build. The grade is synthesized without
+full adders (section 8.4), so its cells and views differ from those of
+release 1.1. The grade needs its own test patterns and its own timing model
+in the chip.
 
 8.1 What differs from A0
 ------------------------
@@ -378,17 +381,18 @@ parasitics file serves it.
 Item                   A0 and A1                       1 GHz grade
 =====================  ==============================  ==============================
 ``clk``, ``axi_clk``   900 and 450 MHz                 1000 and 500 MHz
-Thresholds             RVT and LVT                     RVT, LVT and SLVT (12.3% of
+Thresholds             RVT and LVT                     RVT, LVT and SLVT (9.0% of
                                                        instances routed)
-Full adders            1,059                           none
+Full adders            1,002                           none
 Clock tree buffers     RVT                             SLVT
 SRAM clock buffers     one buffer beside each pin      relay buffers at most about
                                                        40 um apart where the parent
                                                        is further
 Hold repair, routed    1 ps beyond the uncertainty     6 ps beyond the uncertainty
-Scan chains            804 or 805 flops, AXI 86        804 or 805 flops, AXI 86
-Spare cells            1,710                           1,722
-Pins, outline          A0's                            A0's
+Scan chains            862 or 863 flops, AXI 86        862 or 863 flops, AXI 86
+Spare cells            1,986                           2,040
+Pins                   placed by the pin placer        release 1.0's A0 pins
+Outline                A0's                            A0's
 =====================  ==============================  ==============================
 
 8.2 Insertion delay and skew
@@ -400,12 +404,12 @@ them, from ``make GRADE=1ghz clock-report``.
 ======  ===========  ======  ========  ========  ========  ========  ==============
 Corner  Clock        Flops   Min ps    Mean ps   Max ps    Skew ps   Port spread ps
 ======  ===========  ======  ========  ========  ========  ========  ==============
-SS      ``clk``      12,885  227.7     235.1     253.5     25.7      22.8
-SS      ``axi_clk``  98      244.3     246.5     247.4     3.2       3.2
-TT      ``clk``      12,885  166.7     176.3     191.8     25.0      20.0
-TT      ``axi_clk``  98      176.4     178.4     179.4     2.9       2.5
-FF      ``clk``      12,885  132.6     143.9     157.3     24.7      19.7
-FF      ``axi_clk``  98      138.2     140.1     141.4     3.3       2.5
+SS      ``clk``      13,815  223.8     235.2     250.9     27.1      24.9
+SS      ``axi_clk``  98      238.0     239.1     239.7     1.8       1.8
+TT      ``clk``      13,815  164.6     174.6     189.2     24.6      22.9
+TT      ``axi_clk``  98      171.0     172.0     172.6     1.6       1.6
+FF      ``clk``      13,815  131.7     141.7     156.1     24.4      22.9
+FF      ``axi_clk``  98      133.1     134.2     135.0     1.9       1.8
 ======  ===========  ======  ========  ========  ========  ========  ==============
 
 The SRAM clock pins arrive later than the flops, as the table below gives.
@@ -413,12 +417,12 @@ The SRAM clock pins arrive later than the flops, as the table below gives.
 ======  ========  ========  ========
 Corner  Min ps    Mean ps   Max ps
 ======  ========  ========  ========
-SS      253.7     281.8     329.7
-TT      191.6     211.3     247.8
-FF      157.6     172.0     201.8
+SS      257.4     287.5     331.6
+TT      190.9     214.2     248.3
+FF      154.1     174.1     202.8
 ======  ========  ========  ========
 
-The chip tree balances the grade at its own mean, about 93 ps (SS) below
+The chip tree balances the grade at its own mean, about 89 ps (SS) below
 A0's. A chip that takes either block in one slot must balance each at its
 own figure.
 
@@ -426,27 +430,27 @@ own figure.
 ---------------------
 
 Power is computed as in section 4, with the workload run at 1 GHz. The
-table below gives the figures of the r38 sign-off run.
+table below gives the figures of the r46 sign-off run.
 
 ======  ========  =========  ============  =========  ========  ================
 Rail    Power     Current    IR drop       IR drop    Budget    Chip grid may add
 ======  ========  =========  ============  =========  ========  ================
-VDD     107.7 mW  171.0 mA   14.19 mV      2.25%      18.9 mV   4.71 mV
-VSS     107.7 mW  171.0 mA   14.07 mV      2.23%      18.9 mV   4.83 mV
+VDD     107.6 mW  170.8 mA   14.21 mV      2.26%      18.9 mV   4.69 mV
+VSS     107.6 mW  170.8 mA   14.09 mV      2.24%      18.9 mV   4.81 mV
 ======  ========  =========  ============  =========  ========  ================
 
-The macros draw 94.4 mW and the standard cells 13.4 mW, of which 3.5 mW is
-leakage at SS. The worst point of both rails is at the same west queue
-macro as in A0. The chip grid's allowance is about 1.2 mV smaller than for
-A0 on each rail.
+The macros draw 94.4 mW and the standard cells 13.2 mW, of which 0.87 mW is
+leakage at SS (``make GRADE=1ghz power-origin``). The worst point of both
+rails is at the same west queue macro as in A0. The chip grid's allowance is
+about 1.2 mV smaller than for A0 on each rail.
 
 8.4 Timing model
 ----------------
 
 The grade's Liberty models are read back as section 7 describes, at the
 same tolerances, and every arc of the three corners is within them (run
-r38). The setup arc of ``trim_ready`` at FF, the one that release 1.1's
-model had 4.19 ps optimistic, is within 0.11 ps of the netlist's.
+r46). The setup arc of ``trim_ready`` at FF, the one that release 1.1's
+model had 4.19 ps optimistic, is within 0.05 ps of the netlist's.
 
 Release 1.1's falling path passed a full adder from its carry input to its
 inverted carry output CON and from there to its sum output SN. The cell
@@ -468,20 +472,21 @@ at 900 MHz, in a die of 241.704 um by 96.39 um (23,297.8 um2) where A0's is
 255.42 um by 103.68 um. It needs a slot of its own in the chip: its
 abstract is smaller, and its pins stand at other places on the same edges.
 Everything else in these notes holds for it but for the figures below,
-which are from the r30 build. Its views are written and read back as for
+which are from the r46 build. Its views are written and read back as for
 A0 (section 7, ``make DERIVATIVE=compact views check-views``), at the same
 tolerances, and every arc of its three models is within them.
 
 9.1 Outline and pins
 --------------------
 
-Each pin keeps A0's edge and A0's order along it. Its place is A0's,
-scaled by the ratio of the edges and put on the nearest free track at
-least 0.096 um from the pin before it, so a chip whose top routes A0's
-pins in order routes the derivative's in the same order. The table below
-gives where each interface lies, in um from the lower-left corner of the
-die. Layers are those of A0: M4 on the west and east edges, M5 on the
-north and south edges.
+Each pin keeps the edge and the order along it of release 1.0's A0 layout.
+Its place is that layout's, scaled by the ratio of the edges and put on the
+nearest free track at least 0.096 um from the pin before it, so a chip whose
+top routes release 1.0's A0 pins in order routes the derivative's in the
+same order. The r46 A0 layout has placed its own pins, in another order
+along each edge. The table below gives where each interface lies, in um from
+the lower-left corner of the die. Layers are those of A0: M4 on the west and
+east edges, M5 on the north and south edges.
 
 =====  ================================================  ===============
 Edge   Ports                                             Stretch, um
@@ -507,43 +512,43 @@ clock-report``.
 ======  ===========  ======  ========  ========  ========  ========  ==============
 Corner  Clock        Flops   Min ps    Mean ps   Max ps    Skew ps   Port spread ps
 ======  ===========  ======  ========  ========  ========  ========  ==============
-SS      ``clk``      12,884  252.8     267.6     282.9     30.0      29.7
-SS      ``axi_clk``  98      255.1     255.9     257.1     1.9       1.6
-TT      ``clk``      12,884  181.2     192.0     204.3     23.1      20.6
-TT      ``axi_clk``  98      181.5     182.3     183.8     2.3       1.6
-FF      ``clk``      12,884  139.6     149.6     159.8     20.3      15.8
-FF      ``axi_clk``  98      139.3     140.2     141.7     2.3       1.6
+SS      ``clk``      13,814  236.7     254.3     280.0     43.3      39.1
+SS      ``axi_clk``  98      260.8     261.4     261.8     1.1       1.1
+TT      ``clk``      13,814  170.8     182.8     200.7     29.8      26.2
+TT      ``axi_clk``  98      182.2     182.8     183.7     1.5       1.5
+FF      ``clk``      13,814  131.9     142.9     157.5     25.6      20.3
+FF      ``axi_clk``  98      137.6     138.3     139.7     2.0       2.0
 ======  ===========  ======  ========  ========  ========  ========  ==============
 
-The SRAM clock pins arrive as the table below gives, 7 ps after the flops
-on average at SS, where A0's arrive 42 ps after them.
+The SRAM clock pins arrive as the table below gives, 17 ps after the flops
+on average at SS, where A0's arrive 26 ps after them.
 
 ======  ========  ========  ========
 Corner  Min ps    Mean ps   Max ps
 ======  ========  ========  ========
-SS      257.9     274.7     299.0
-TT      183.7     197.4     216.3
-FF      143.0     154.7     170.9
+SS      251.1     271.6     293.1
+TT      176.4     195.2     216.4
+FF      136.0     153.9     175.5
 ======  ========  ========  ========
 
-The chip tree balances the derivative at its own mean, about 60 ps (SS)
+The chip tree balances the derivative at its own mean, about 70 ps (SS)
 below A0's.
 
 9.3 Power and IR drop
 ---------------------
 
 Power is A0's, computed as in section 4. The table below gives the
-figures of the r30 sign-off run, from ``make supply-report`` on it.
+figures of the r46 sign-off run, from ``make supply-report`` on it.
 
 ======  ========  =========  ============  =========  ========  ================
 Rail    Power     Current    IR drop       IR drop    Budget    Chip grid may add
 ======  ========  =========  ============  =========  ========  ================
-VDD     98.4 mW   156.2 mA   12.50 mV      1.98%      18.9 mV   6.40 mV
-VSS     98.4 mW   156.2 mA   14.01 mV      2.22%      18.9 mV   4.89 mV
+VDD     98.5 mW   156.4 mA   12.51 mV      1.99%      18.9 mV   6.39 mV
+VSS     98.5 mW   156.4 mA   14.02 mV      2.23%      18.9 mV   4.88 mV
 ======  ========  =========  ============  =========  ========  ================
 
-The macros draw 87.9 mW and the standard cells 10.5 mW. Each rail enters
-on 9 M8 straps where A0's VSS has 10, so the VSS drop is 1.15 mV above
+The macros draw 87.9 mW and the standard cells 10.6 mW. Each rail enters
+on 9 M8 straps where A0's VSS has 10, so the VSS drop is 1.13 mV above
 A0's and the chip grid's allowance on VSS is that much smaller. The worst
 points are at the west queue macros, (18.2, 9.6) um on VDD and
 (18.2, 86.3) um on VSS.
@@ -559,16 +564,17 @@ netlist or parasitics file serves it, and it needs its own test patterns.
 Item                     A0 and A1                       Compact derivative
 =======================  ==============================  ==============================
 Die                      255.42 x 103.68 um              241.704 x 96.39 um
-Pins                     placed by the pin placer        A0's, in order, scaled
+Pins                     placed by the pin placer        release 1.0's A0 pins, in
+                                                         order, scaled
 Clock tree buffers       RVT                             LVT
 SRAM clock buffers       on the nearest leaf parent      on the net where the pin
                                                          arrives closest to its flops
 Hold repair              after the tree, after global    after the tree and on the
                          routing, on the routed wires    routed wires
-Hold buffers             2,256                           1,039
-Scan chains              804 or 805 flops, AXI 86        804 or 805 flops, AXI 86
-Spare cells              1,710                           1,716
-Standard-cell area       10,031.6 um2                    9,864.3 um2
+Hold buffers             3,020                           1,507
+Scan chains              862 or 863 flops, AXI 86        862 or 863 flops, AXI 86
+Spare cells              1,986                           2,034
+Standard-cell area       11,060.7 um2                    10,884.8 um2
 =======================  ==============================  ==============================
 
 9.5 Hold at the chip
@@ -576,8 +582,8 @@ Standard-cell area       10,031.6 um2                    9,864.3 um2
 
 The derivative repairs hold after the tree with 5 ps of margin and on the
 extracted wires with 1 ps, as A0 does, but leaves out the pass after
-global routing, which padded ends that met. Its hold slack at FF is +6.0 ps
-in the r30 sign-off run, against +5.4 ps for A0 and +9.1 ps for the grade.
+global routing, which padded ends that met. Its hold slack at FF is +4.5 ps
+in the r46 sign-off run, against +6.8 ps for A0 and +8.3 ps for the grade.
 The chip's flat timing can read hold inside a block worse than the block
 alone, by an amount that no run of this project has measured, so, as for
 A0, the chip must time the derivative flat, or from its views with an
