@@ -593,57 +593,61 @@ allowance of its own, and repair any miss at the top.
 =========================
 
 The low-power version has A0's function cycle for cycle, A0's constraints,
-port budgets, die, pins and abstract, so it takes A0's place in the chip
-with no change at the top. Its abstract was compared with A0's and found
-the same in size, pins and obstructions (``make DERIVATIVE=lp
-check-views-grade ... VIEWS_LABEL=LP``). Each SRAM clock pin is behind a
-clock gate of its own that opens only in the cycles in which its port is
-enabled. Everything else in these notes holds for it but for the figures
-below, which are from the run r34 build. Its views are written and read
-back as for A0 (section 7, ``make DERIVATIVE=lp views check-views``), at
-the same tolerances, and every arc of its three models is within them.
+port budgets and die, and the pins of release 1.0's A0 layout. Its abstract
+was compared with A0's (``make DERIVATIVE=lp check-views-grade ...
+VIEWS_LABEL=LP``) and found the same in size and obstructions, with every
+pin on the same edge. The r46 A0 layout has placed its own pins, so 689 of
+the version's 727 pins stand elsewhere and the comparison fails on them. The
+version takes A0's slot in the chip only with its top routed to the
+version's own pins. Each SRAM clock pin is behind a clock gate of its own
+that opens only in the cycles in which its port is enabled. Everything else
+in these notes holds for it but for the figures below, which are from the
+run r46 build. Its views are written and read back as for A0 (section 7,
+``make DERIVATIVE=lp views check-views``), at the same tolerances, and every
+arc of its three models is within them.
 
 10.1 Power and IR drop
 ----------------------
 
 Power is computed as in section 4. At the workload the figures are those
-of the r34 sign-off run. At the peak every macro is enabled in every cycle,
+of the r46 sign-off run. At the peak every macro is enabled in every cycle,
 so every gate is open: ``make DERIVATIVE=lp peak-supply`` sets every SRAM
 clock pin and the gate in front of it to the clock's activity and every
 SRAM enable high, keeps the workload's activity elsewhere, and solves each
 rail fed along its M8 straps. It takes the layers' resistances from the
 database, so its drops are scaled by sign-off's over its own at the
-workload (VDD 3.30 over 4.21 mV, VSS 4.25 over 5.12 mV). Where A0's
-sign-off drop at the same macro power is larger, as on VSS (12.86 mV
-against 9.79 mV scaled), the table gives A0's. The table below gives the
-figures of run r34.
+workload (VDD 3.07 over 3.61 mV, VSS 2.54 over 2.81 mV). Where A0's
+sign-off drop at the same macro power is larger, as on VSS (12.89 mV
+against 10.71 mV scaled), the table gives A0's. The table below gives the
+figures of run r46.
 
 ==========  ======  =========  ==========  ==========  =========  =========  =================
 Case        Rail    Power      Current     IR drop     IR drop    Budget     Chip grid may add
 ==========  ======  =========  ==========  ==========  =========  =========  =================
-Workload    VDD     43.1 mW    68.4 mA     3.30 mV     0.52%      18.9 mV    15.60 mV
-Workload    VSS     43.1 mW    68.4 mA     4.25 mV     0.68%      18.9 mV    14.65 mV
-Peak        VDD     98.7 mW    156.7 mA    14.46 mV    2.30%      18.9 mV    4.44 mV
-Peak        VSS     98.7 mW    156.7 mA    12.86 mV    2.04%      18.9 mV    6.04 mV
+Workload    VDD     43.2 mW    68.6 mA     3.07 mV     0.49%      18.9 mV    15.83 mV
+Workload    VSS     43.2 mW    68.6 mA     2.54 mV     0.40%      18.9 mV    16.36 mV
+Peak        VDD     99.0 mW    157.1 mA    15.71 mV    2.49%      18.9 mV    3.19 mV
+Peak        VSS     99.0 mW    157.1 mA    12.89 mV    2.05%      18.9 mV    6.01 mV
 ==========  ======  =========  ==========  ==========  =========  =========  =================
 
 The chip grid must carry the peak, not the workload figure. At the peak the
 version draws what A0 draws, so the allowance above M8 is about A0's
-(section 4), and 4.44 mV on VDD by the version's own estimate. The
-standard cells draw 10.5 mW at the workload, against A0's 10.8 mW, and the
-worst points of the workload are at the middle of the block, at
-(101.3, 47.8) um on VDD and (138.1, 49.1) um on VSS.
+(section 4), and 3.19 mV on VDD by the version's own estimate. The
+standard cells draw 10.7 mW at the workload, against A0's 11.0 mW. The
+worst point of the workload on VDD is a clock leaf buffer near the middle
+of the block, at (73.8, 54.8) um, and on VSS the west queue macro of the
+north row, at (18.2, 93.6) um, as in A0.
 
 The gain is counted with the kit's macro models, which charge 1.345 pJ at
 each clock edge of each macro clock pin whatever the enable (2.42 mW a pin
-at 900 MHz). Of the 55.7 mW that the version saves against A0, 55.3 mW
+at 900 MHz). Of the 55.7 mW that the version saves against A0, 55.4 mW
 is that clock-pin energy on edges at which the port is not enabled. A
 memory whose model draws its clock energy only when enabled would show
 neither that energy in A0 nor that gain in the version: with such models
 A0 and the version would differ by well under 1 mW.
 
 A1's force-miss bit makes every range lookup miss. On the version's A1
-stepping it was measured at 50.9 mW at the workload (run r40). Section 11
+stepping it was measured at 52.4 mW at the workload (run r46). Section 11
 gives the version's respin.
 
 10.2 Insertion delay and skew
@@ -656,27 +660,27 @@ DERIVATIVE=lp clock-report``.
 ======  ===========  ======  ========  ========  ========  ========  ==============
 Corner  Clock        Flops   Min ps    Mean ps   Max ps    Skew ps   Port spread ps
 ======  ===========  ======  ========  ========  ========  ========  ==============
-SS      ``clk``      12,938  241.1     260.7     276.7     35.6      29.5
-SS      ``axi_clk``  98      260.6     261.8     265.1     4.5       3.3
-TT      ``clk``      12,938  174.0     189.2     198.6     24.6      17.6
-TT      ``axi_clk``  98      185.8     186.9     189.9     4.2       3.0
-FF      ``clk``      12,938  136.6     148.9     155.6     19.0      11.9
-FF      ``axi_clk``  98      142.8     144.0     146.6     3.8       2.6
+SS      ``clk``      13,815  249.2     259.3     288.1     38.9      32.8
+SS      ``axi_clk``  98      266.6     267.2     268.0     1.4       1.2
+TT      ``clk``      13,815  179.2     188.1     209.3     30.1      22.7
+TT      ``axi_clk``  98      185.4     186.0     186.8     1.4       1.4
+FF      ``clk``      13,815  139.0     147.9     164.6     25.5      17.1
+FF      ``axi_clk``  98      139.3     139.9     140.9     1.6       1.5
 ======  ===========  ======  ========  ========  ========  ========  ==============
 
-The SRAM clock pins arrive as the table below gives, 16.5 ps after the
-flops on average at SS, where A0's arrive 42 ps after them. Their slew is
-at most 55.9 ps at TT.
+The SRAM clock pins arrive as the table below gives, 13.7 ps after the
+flops on average at SS, where A0's arrive 26 ps after them. Their slew is
+at most 47.5 ps at TT.
 
 ======  ========  ========  ========
 Corner  Min ps    Mean ps   Max ps
 ======  ========  ========  ========
-SS      258.4     277.2     299.8
-TT      186.1     198.2     213.8
-FF      145.4     153.9     165.7
+SS      245.5     273.0     292.4
+TT      176.8     195.6     209.0
+FF      138.4     152.2     163.6
 ======  ========  ========  ========
 
-The chip tree balances the version at its own mean, about 67 ps (SS)
+The chip tree balances the version at its own mean, about 65 ps (SS)
 below A0's.
 
 10.3 What differs from A0
@@ -693,16 +697,16 @@ Item                     A0 and A1                       Low-power version
 =======================  ==============================  ==============================
 SRAM clocks              free running                    one clock gate for each pin,
                                                          enabled by its port's enable
-Synthesized cells        52,856                          55,095
+Synthesized cells        60,277                          60,284
 Clock tree buffers       RVT                             LVT
 SRAM clock buffers       on the nearest leaf parent      on the net where the pin
                                                          arrives closest to its flops,
                                                          in front of the gate
-Hold buffers             2,256                           1,672
-Scan chains              804 or 805 flops, AXI 86        807 or 808 flops, AXI 86
-Spare cells              1,710                           2,040
-Standard-cell area       10,031.6 um2                    10,106.9 um2
-Workload power           98.7 mW                         43.1 mW
+Hold buffers             3,020                           1,970
+Scan chains              862 or 863 flops, AXI 86        862 or 863 flops, AXI 86
+Spare cells              1,986                           2,040
+Standard-cell area       11,060.7 um2                    10,978.8 um2
+Workload power           98.9 mW                         43.2 mW
 =======================  ==============================  ==============================
 
 10.4 Hold at the chip
@@ -710,7 +714,7 @@ Workload power           98.7 mW                         43.1 mW
 
 The version repairs hold as A0 does, after the tree, after global routing
 and on the extracted wires, with A0's margins. Its hold slack at FF is
-+6.1 ps in the r34 sign-off run, against +5.4 ps for A0. As for A0,
++6.0 ps in the r46 sign-off run, against +6.8 ps for A0. As for A0,
 the chip must time it flat, or from its views with the allowance of
 section 7.3, and repair any miss at the top.
 
@@ -723,7 +727,7 @@ version's released layout by spare cells and metal alone, so its ports,
 registers and test differ from the version's as A1's differ from A0's
 (section 6). Its die, pins, abstract, clock tree, SRAM clock gates, scan
 chains and every cell are the version's, and the figures below are from
-run r37. Its views are written and read back as for A0 (section 7), and
+run r46. Its views are written and read back as for A0 (section 7), and
 against the version's as A1's against A0's (section 7.4).
 
 11.1 What differs
@@ -731,16 +735,15 @@ against the version's as A1's against A0's (section 7.4).
 
 The change takes three spares of the version's layout, each the free spare
 of its type nearest to the cell that it drives, as the ``use`` column of
-the stepping's spare-cell map names them. In the version the hit gate of
-each range lookup port takes the lookup valid inverted, so both ports take
-a NAND2, where A1 on A0 takes a NAND2 and an AO22.
+the stepping's spare-cell map names them. As in A1 on A0, port 0 takes a
+NAND2 and port 1 an AO22.
 
 ====================  ============  ======================================  ============
 Spare                 Type          Use                                     Distance
 ====================  ============  ======================================  ============
-``spare_198_nand2``   NAND2x1       Force miss, range lookup port 0         3.5 um
-``spare_163_nand2``   NAND2x1       Force miss, range lookup port 1         4.7 um
-``spare_121_inv``     INVx1         Device-memory trim enable, D input      2.6 um
+``spare_164_nand2``   NAND2x1       Force miss, range lookup port 0         0.8 um
+``spare_164_ao22``    AO22x1        Force miss, range lookup port 1         2.7 um
+``spare_225_inv``     INVx1         Device-memory trim enable, D input      3.4 um
 ====================  ============  ======================================  ============
 
 The table below sets the stepping against the version and against A1.
@@ -752,11 +755,11 @@ Functions                  A0's                            A0's, trim at device 
                                                            force miss
 Layout                     its own                         A0's, three spares connected    the version's, three spares
                                                                                            connected
-Spares used                none                            NAND2, AO22, INV                NAND2, NAND2, INV
+Spares used                none                            NAND2, AO22, INV                NAND2, AO22, INV
 SRAM clocks                gated                           free running                    gated
-Setup at SS                +41.5 ps                        +60.5 ps                        +41.5 ps
-Hold at FF                 +6.1 ps                         +5.4 ps                         +6.1 ps
-Workload power             43.1 mW                         98.7 mW                         43.1 mW
+Setup at SS                +52.2 ps                        +49.5 ps                        +52.9 ps
+Hold at FF                 +6.0 ps                         +6.8 ps                         +6.0 ps
+Workload power             43.2 mW                         98.9 mW                         43.2 mW
 =========================  ==============================  ==============================  ==============================
 
 11.2 Changed connections and arcs
@@ -764,24 +767,24 @@ Workload power             43.1 mW                         98.7 mW              
 
 The table below gives each net whose connections change, with its routed
 length and its setup slack at SS from the change's own extraction
-(``make DERIVATIVE=lp a1-reports``). The other five changed nets are the
-two spares' tie nets, the trim enable's old tie net and the nets that lose
-the moved inputs.
+(``make DERIVATIVE=lp a1-reports``). The other three changed nets are the
+two spares' shared tie net, the trim enable's old tie net and the net that
+loses the moved inputs of port 0.
 
 ==========================  ============  ============  ===========
 Net                         Before, um    After, um     Slack, ps
 ==========================  ============  ============  ===========
-``CTRL[0]`` inverted        9.0           79.5          512.8
-Valid of port 0, to NAND2   0.9           54.2          401.4
-Valid of port 1, to NAND2   0.7           56.3          392.1
-``a1_force_miss_valid_0``   new           5.0           401.4
-``a1_force_miss_valid_1``   new           6.2           392.1
-``a1_device_trim_en``       new           3.0           constant
+``CTRL[0]`` inverted        13.3          55.1          620.5
+Valid of port 0, to NAND2   0.9           61.5          456.8
+Valid of port 1, to AO22    74.7          78.6          546.8
+``a1_force_miss_valid_0``   new           0.9           456.8
+``a1_force_miss_valid_1``   new           3.0           546.8
+``a1_device_trim_en``       new           3.9           constant
 ==========================  ============  ============  ===========
 
 No port arc passes through a changed net. Of the 4,399 tables of each
-model, none differs from the version's by more than 0.44 ps (the early
-clock-to-output time of ``ptw_req_vpn[25]`` at SS), which the extraction
+model, none differs from the version's by more than 0.33 ps (the late
+clock-to-output time of ``scan_out[8]`` at SS), which the extraction
 of the rerouted neighbourhood gives, so the version's arcs serve for both
 steppings at the tolerances of section 7.3.
 
@@ -794,70 +797,70 @@ below gives. The peak figures are made as in section 10.1.
 ==========  ======  =========  ==========  ==========  =========
 Case        Rail    Power      Current     IR drop     IR drop
 ==========  ======  =========  ==========  ==========  =========
-Workload    VDD     43.1 mW    68.4 mA     3.30 mV     0.52%
-Workload    VSS     43.1 mW    68.4 mA     4.25 mV     0.68%
-Peak        VDD     98.7 mW    156.7 mA    14.46 mV    2.30%
-Peak        VSS     98.7 mW    156.7 mA    12.86 mV    2.04%
+Workload    VDD     43.2 mW    68.6 mA     3.07 mV     0.49%
+Workload    VSS     43.2 mW    68.6 mA     2.54 mV     0.40%
+Peak        VDD     99.0 mW    157.1 mA    15.71 mV    2.49%
+Peak        VSS     99.0 mW    157.1 mA    12.89 mV    2.05%
 ==========  ======  =========  ==========  ==========  =========
 
 Power by origin equals the version's to 0.01 mW in every row. With
-``CTRL[0]`` set, every range lookup misses. Run r40 measured the stepping
+``CTRL[0]`` set, every range lookup misses. Run r46 measured the stepping
 at the workload with the bit set, on its own layout, with the activity of
 a workload run that sets the bit first. The page TLB is then enabled in
-30.3% of the cycles, against 5.3% with the bit clear, and the stepping
-draws 50.9 mW, against 43.1 mW. The limit of 55 mW is set at the workload
+31.5% of the cycles, against 5.2% with the bit clear, and the stepping
+draws 52.4 mW, against 43.2 mW. The limit of 55 mW is set at the workload
 with the bit clear, so the figure with the bit set is a property of the
 validation mode. The table below gives power by origin for both runs.
 
 ====================  ==============  ==============
 Origin                Bit clear, mW   Bit set, mW
 ====================  ==============  ==============
-Macro clock pins      2.77            12.18
+Macro clock pins      2.72            12.65
 Macro fixed power     27.20           27.20
 Macro leakage         2.58            2.58
-Macro other pins      0.02            0.06
-Clock tree            2.96            2.61
-Registers             5.60            4.53
-Logic and others      1.94            1.73
-Total                 43.06           50.89
+Macro other pins      0.02            0.05
+Clock tree            3.13            2.94
+Registers             5.59            4.93
+Logic and others      2.00            2.06
+Total                 43.24           52.41
 ====================  ==============  ==============
 
-The same operations take 16,780 cycles with the bit set, against 9,933,
+The same operations take 16,088 cycles with the bit set, against 10,341,
 since every page is walked, so the registers and the tree draw less for
 each cycle.
 
-Run r44 computed the static drop with the bit set on the stepping's
-layout, from the activity of the workload run that sets the bit, which
-gives r40's power again (``make DERIVATIVE=lp force-miss-supply``). Sign-off's
-power and ir checks ran on the run with the bit set and, for the scale, on
-the stepping's own workload, each in a run of its own. The project's solver
-then took the activity of each, as for the peak figures, and its drop with
-the bit set was scaled by sign-off's drop over its own with the bit clear
-(VDD 0.784, VSS 0.830, the same as in section 10.1):
+Run r46 computed the static drop with the bit set on the stepping's layout,
+from the activity of the workload run that sets the bit, which gives the
+power above (``make DERIVATIVE=lp force-miss-supply``). Sign-off's power and
+ir checks ran on the run with the bit set in a run of its own and, for the
+scale, on the stepping's own workload in its sign-off run. The project's
+solver then took the activity of each, as for the peak figures, and its drop
+with the bit set was scaled by sign-off's drop over its own with the bit
+clear (VDD 0.850, VSS 0.904, as in section 10.1):
 
 ======================  =========  ==========  ==========  ==========  ==========
 Case                    Power      VDD drop    VDD         VSS drop    VSS
 ======================  =========  ==========  ==========  ==========  ==========
-Bit clear, sign-off     43.1 mW    3.30 mV     0.52%       4.25 mV     0.68%
-Bit set, sign-off       50.9 mW    3.30 mV     0.52%       4.37 mV     0.69%
-Bit set, solver scaled  51.0 mW    3.30 mV     0.52%       4.35 mV     0.69%
+Bit clear, sign-off     43.2 mW    3.07 mV     0.49%       2.54 mV     0.40%
+Bit set, sign-off       52.4 mW    2.91 mV     0.46%       2.43 mV     0.39%
+Bit set, solver scaled  52.5 mW    2.87 mV     0.46%       2.41 mV     0.38%
 ======================  =========  ==========  ==========  ==========  ==========
 
 The scaled figure is an estimate; sign-off's own drop with the bit set
-stands, and the two agree within 0.02 mV. The worst points are the same
-cells in both cases, a clock leaf buffer at (101.3, 47.8) um on VDD and an
-SRAM clock buffer at (138.1, 49.1) um on VSS. The 7.8 mW that the bit adds
-is drawn by the page-TLB macros, whose power rises from 32.6 to 42.0 mW,
-while the registers and the tree draw 1.4 mW less (table above), so the
-worst drop on VDD moves by less than 0.01 mV and on VSS by 0.12 mV. Within
-the budget of 18.9 mV of section 10.1, the chip grid may then add 15.60 mV
-on VDD and 14.53 mV on VSS. The peak with every SRAM clocked (98.7 mW,
-table above), which leaves it 4.44 and 6.04 mV, remains the case that the
-chip grid must carry.
+stands, and the two agree within 0.04 mV. On VDD the worst point is the same
+clock leaf buffer in both cases, at (73.8, 54.8) um. On VSS it is the west
+queue macro of the north row, at (18.2, 93.6) um, with the bit clear, and a
+page-TLB macro of the odd bank, at (171.4, 11.5) um, with the bit set. The
+9.2 mW that the bit adds is drawn by the page-TLB macros, and the macros'
+power rises from 32.5 to 42.5 mW, while the registers and the tree draw
+0.9 mW less (table above). The worst drop falls by 0.16 mV on VDD and by 0.11 mV
+on VSS. Within the budget of 18.9 mV of section 10.1, the chip grid may then
+add 15.99 mV on VDD and 16.47 mV on VSS. The peak with every SRAM clocked
+(99.0 mW, table above), which leaves it 3.19 and 6.01 mV, remains the case
+that the chip grid must carry.
 
 Clock insertion, skew and slew are the version's (section 10.2) to 0.1 ps.
-Hold at FF is +6.1 ps and at SS +25.2 ps, as in the version, so section
-10.4 holds unchanged.
+Hold at FF is +6.0 ps, as in the version, so section 10.4 holds unchanged.
 
 12. The register-file version
 =============================
