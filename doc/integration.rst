@@ -866,17 +866,19 @@ Hold at FF is +6.0 ps, as in the version, so section 10.4 holds unchanged.
 =============================
 
 The register-file version (``vtu_rf``) has A0's function cycle for cycle,
-A0's constraints, port budgets, die and pins, so it takes A0's place in the
-chip with no change at the top. Its page TLB stands in sixteen two-port
-128x64 register files in place of A0's single-port SRAMs, and, as in the
-low-power version, every macro clock pin is behind a clock gate of its own.
-Its abstract was compared with A0's: the 727 pins are the same, and the
-obstructions of all 12 obstructed layers are the same (``make
-DERIVATIVE=rf check-views-grade ... VIEWS_LABEL=RF``). Its views are built
-by ``make DERIVATIVE=rf views`` under ``build/vtu_rf/views`` and read back
-as for A0 (section 7, ``check-views``). The figures below are from the
-version's sign-off run, r42, on the layout of run r41, unless a row names
-another run.
+A0's constraints, port budgets and die, and the pins of release 1.0's A0
+layout, as the low-power version has. Its page TLB stands in sixteen
+two-port 128x64 register files in place of A0's single-port SRAMs, and, as
+in the low-power version, every macro clock pin is behind a clock gate of
+its own. Its abstract was compared with A0's (``make DERIVATIVE=rf
+check-views-grade ... VIEWS_LABEL=RF``). The obstructions of all 12
+obstructed layers are the same and every pin is on the same edge, but 689 of
+the 727 pins stand elsewhere than on the r46 A0 layout, which has placed its
+own pins, so the comparison fails and the chip's top must be routed to the
+version's own pins. Its views are built by ``make DERIVATIVE=rf views``
+under ``build/vtu_rf/views`` and read back as for A0 (section 7,
+``check-views``). The figures below are from the version's layout and
+sign-off run of r46.
 
 12.1 What differs
 -----------------
@@ -892,24 +894,25 @@ Item                     A0                      Low-power version       Registe
 Page-TLB macros          16 single-port SRAMs,   as A0                   16 two-port register
                          16.72 x 21.6 um                                 files, 8.36 x 33.6 um
 Macro area               6,187 um2               6,187 um2               4,903 um2
-Macro clock pins         20, free running        20, each gated by its   40, each gated by its
+Macro clock pins         24, free running        24, each gated by its   40, each gated by its
                                                  port's enable           port's enable
-Synthesized cells        52,856                  55,095                  54,617
-Standard-cell area       10,031.6 um2            10,106.9 um2            10,096.1 um2
-Hold buffers             2,256                   1,672                   1,695
-Spare cells              1,710                   2,040                   1,824
-Tie cells                not counted             194                     1,628
-Setup at SS, func        +60.5 ps                +41.5 ps                +17.4 ps
-Hold at FF               +5.4 ps                 +6.1 ps                 +7.8 ps
-Workload power           98.7 mW                 43.1 mW                 43.2 mW
+Synthesized cells        60,277                  60,284                  60,324
+Standard-cell area       11,060.7 um2            10,978.8 um2            11,006.4 um2
+Hold buffers             3,020                   1,970                   2,006
+Spare cells              1,986                   2,040                   1,992
+Tie cells                603                     603                     1,627
+Setup at SS, func        +49.5 ps                +52.2 ps                +41.3 ps
+Hold at FF               +6.8 ps                 +6.0 ps                 +4.3 ps
+Workload power           98.9 mW                 43.2 mW                 43.3 mW
 A1 stepping              ``vtu_a1``              ``vtu_lp_a1``           none
 =======================  ======================  ======================  ======================
 
 The 1,024 more tie cells hold the register files' write masks high (section
 12.2). The macros' pin columns are 33.6 um long, so the eight pin channels
-take 2,419 um2 of the core where the low-power version's take 1,651 um2.
-The version's setup margin at SS is the smallest of the block's levels; the
-chip must time it with its own models (section 12.4).
+take 2,419 um2 of the core where the low-power version's take 1,651 um2. The
+version's setup margin at SS is below A0's and the low-power version's, and
+its hold margin at FF is the smallest of the block's levels. The chip must
+time it with its own models (section 12.4).
 
 12.2 Macros and clock gating
 ----------------------------
@@ -927,10 +930,10 @@ behind the block's clock-gate wrapper, enabled by its own port's enable;
 ``scan_en`` opens every gate during shift, so the macros see every shift
 clock as in A0. The queue's four 32x46 register files are gated as in the
 low-power version. The clock tree thus reaches 40 gated macro clock pins.
-At SS the macro clock pins arrive at 263.1 ps on average, 5.3 ps after the
-flops' mean of 257.8 ps, and at TT their slew is at most 42.3 ps. The port
-registers lie within 18.6 ps of their mean at SS. The gates' enables have
-at least 222.9 ps of clock-gating setup at SS and 133.4 ps of hold at FF.
+At SS the macro clock pins arrive at 276.2 ps on average, 9.9 ps after the
+flops' mean of 266.3 ps, and at TT their slew is at most 41.9 ps. The port
+registers lie within 14.8 ps of their mean at SS. The gates' enables have
+at least 196.7 ps of clock-gating setup at SS and 127.5 ps of hold at FF.
 The chip tree balances the version at its own mean, as for the low-power
 version (section 10.2).
 
@@ -946,13 +949,13 @@ drops are scaled by sign-off's over its own at the workload.
 ==========  ======  =========  ==========  ==========  =========  =========  =================
 Case        Rail    Power      Current     IR drop     IR drop    Budget     Chip grid may add
 ==========  ======  =========  ==========  ==========  =========  =========  =================
-Workload    VDD     43.2 mW    68.6 mA     2.52 mV     0.40%      18.9 mV    16.38 mV
-Workload    VSS     43.2 mW    68.6 mA     2.66 mV     0.42%      18.9 mV    16.24 mV
-Peak        VDD     137.8 mW   218.7 mA    12.9 mV     2.05%      18.9 mV    6.0 mV
-Peak        VSS     137.8 mW   218.7 mA    11.2 mV     1.77%      18.9 mV    7.7 mV
+Workload    VDD     43.3 mW    68.8 mA     2.82 mV     0.45%      18.9 mV    16.08 mV
+Workload    VSS     43.3 mW    68.8 mA     2.71 mV     0.43%      18.9 mV    16.19 mV
+Peak        VDD     138.0 mW   219.0 mA    14.4 mV     2.29%      18.9 mV    4.5 mV
+Peak        VSS     138.0 mW   219.0 mA    9.2 mV      1.46%      18.9 mV    9.7 mV
 ==========  ======  =========  ==========  ==========  =========  =========  =================
 
-The peak with every macro clock running draws more than A0, 137.8 mW with
+The peak with every macro clock running draws more than A0, 138.0 mW with
 126.6 mW in the macros, since each register file has two clock pins and
 the kit's models charge 1.345 pJ at each edge of each of them. No
 functional cycle clocks both ports of one macro, so the functional peak
@@ -961,25 +964,25 @@ low-power version, the saving against A0 rests on the kit's macro models,
 which charge clock energy at every edge whatever the enable.
 
 The workload power splits by origin as below (``make DERIVATIVE=rf
-power-origin``), against the low-power version's of run r34.
+power-origin``), against the low-power version's of run r46.
 
 ====================  ==================  ======================
 Origin                Low-power, mW       Register-file, mW
 ====================  ==================  ======================
-Macro clock pins      2.77                2.77 (read 2.39, write 0.38)
-Clock tree            2.96                3.25
-Registers             5.60                5.54
-Total                 43.06               43.24
+Macro clock pins      2.72                2.72 (read 2.34, write 0.38)
+Clock tree            3.13                3.27
+Registers             5.59                5.61
+Total                 43.24               43.35
 ====================  ==================  ======================
 
 12.4 Timing models
 ------------------
 
 The version's three models were compared table by table with the low-power
-version's (``make DERIVATIVE=rf views-models-report``). About 4,000 tables
-of each corner differ by more than 3 ps (4,040 at SS, 3,936 at TT and 3,811
-at FF), up to 398 ps on the output transitions of ``trim_vl`` and
-``trim_tag``. The cause is the version's own placement and buffering: the
+version's (``make DERIVATIVE=rf views-models-report``). About 4,200 tables
+of each corner differ by more than 3 ps (4,204 at SS, 4,171 at TT and 4,112
+at FF), up to 374 ps on the output transitions of ``trim_va``. The cause is
+the version's own placement and buffering: the
 cells that drive the ports and take them in stand elsewhere and are sized
 differently. The low-power version's models therefore do not serve the
 version, and the chip must time it with its own.
@@ -988,12 +991,14 @@ version, and the chip must time it with its own.
 --------------
 
 Of the block's levels, A0 and the low-power version have an A1 stepping
-(``vtu_a1``, ``vtu_lp_a1``). The 1 GHz grade, the compact derivative and
-the register-file version have none. The register-file version carries
-the spares at A0's share and pitch, the dormant trim logic and the
-reserved control bits, and the nets that A1 changes have at least 248.9 ps
-of setup slack at SS on its routed layout against the specification's
-150 ps. No respin of it was made, so no change by metal alone has been
+(``vtu_a1``, ``vtu_lp_a1``). The 1 GHz grade, the compact derivative and the
+register-file version have none. The register-file version carries spares at
+about A0's share (2.88% of its placed instances against 2.93%), the dormant
+trim logic and the reserved control bits, and the nets that A1 changes have
+at least 248.0 ps of setup slack at SS on its routed layout against the
+specification's 150 ps. Its spares do not keep A0's pitch, since the
+floorplan check finds 25 um squares without a spare scan flop (the first at
+x = 96 um). No respin of it was made, so no change by metal alone has been
 checked on its layout.
 
 13. Results by level
