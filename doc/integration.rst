@@ -66,12 +66,12 @@ section 3 see. The table below gives the figures of the r46 build in mode
 ======  ===========  ======  ========  ========  ========  ========  ==============
 Corner  Clock        Flops   Min ps    Mean ps   Max ps    Skew ps   Port spread ps
 ======  ===========  ======  ========  ========  ========  ========  ==============
-SS      ``clk``      13,806  313.3     324.5     347.2     33.9      30.6
-SS      ``axi_clk``  98      336.1     337.3     337.9     1.8       1.8
-TT      ``clk``      13,806  216.3     225.5     240.8     24.5      22.2
-TT      ``axi_clk``  98      233.9     234.9     235.4     1.5       1.3
-FF      ``clk``      13,806  159.4     169.7     183.2     23.8      18.9
-FF      ``axi_clk``  98      175.0     176.1     176.5     1.5       1.0
+SS      ``clk``      13,815  315.6     325.7     354.6     39.0      32.7
+SS      ``axi_clk``  98      336.4     339.5     343.3     6.9       5.9
+TT      ``clk``      13,815  217.0     226.1     245.2     28.2      20.5
+TT      ``axi_clk``  98      233.7     236.5     241.0     7.4       6.0
+FF      ``clk``      13,815  161.3     170.1     185.0     23.7      15.6
+FF      ``axi_clk``  98      174.6     177.4     182.5     7.9       6.4
 ======  ===========  ======  ========  ========  ========  ========  ==============
 
 The 20 SRAM macros are clocked by ``clk`` and are not counted above. Their
@@ -81,9 +81,9 @@ r46 build. The delay of each macro is listed by ``make clock-report``.
 ======  ========  ========  ========
 Corner  Min ps    Mean ps   Max ps
 ======  ========  ========  ========
-SS      336.3     350.4     361.3
-TT      233.3     243.6     253.4
-FF      175.4     183.8     193.2
+SS      359.5     370.8     392.6
+TT      247.6     255.7     269.3
+FF      184.9     191.1     200.4
 ======  ========  ========  ========
 
 2.2 Resets
@@ -117,13 +117,15 @@ Every input is assumed to be driven by ``BUFx2_ASAP7_75t_R`` and every output
 to drive 5 fF. In mode ``shift`` both clocks run at 10 ns and every port has
 40% of the period each way.
 
-Pin positions are given by the LEF view and are not repeated here. Its
-origin is the lower-left corner of the die, and the die is 255.42 um by
-103.68 um. Each signal pin is one rectangle on the die edge, on M4 at the
-west and east edges and on M5 at the north and south edges, and its place
-along the edge is the centre of that rectangle. VDD and VSS are M8 straps
-across the whole width. Each interface keeps to its own stretch of its edge,
-as the table below gives.
+Pin positions are given by the LEF view and are not repeated here. They
+are the pins of release 1.0's A0 layout, which the layout places from a pin
+table at every level in A0's outline, so A0's pins have not moved since that
+release. The LEF's origin is the lower-left corner of the die, and the die
+is 255.42 um by 103.68 um. Each signal pin is one rectangle on the die edge,
+on M4 at the west and east edges and on M5 at the north and south edges, and
+its place along the edge is the centre of that rectangle. VDD and VSS are M8
+straps across the whole width. Each interface keeps to its own stretch of
+its edge, as the table below gives.
 
 =====  ================================================  =====================
 Edge   Ports                                             Stretch of the edge
@@ -155,12 +157,12 @@ are the same for A0 and A1, from ``make supply-report``.
 ======  ========  =========  ============  =========  ========  ================
 Rail    Power     Current    IR drop       IR drop    Budget    Chip grid may add
 ======  ========  =========  ============  =========  ========  ================
-VDD     98.9 mW   157.0 mA   13.00 mV      2.06%      18.9 mV   5.90 mV
-VSS     98.9 mW   157.0 mA   12.89 mV      2.05%      18.9 mV   6.01 mV
+VDD     98.8 mW   156.9 mA   13.00 mV      2.06%      18.9 mV   5.90 mV
+VSS     98.8 mW   156.9 mA   12.88 mV      2.04%      18.9 mV   6.02 mV
 ======  ========  =========  ============  =========  ========  ================
 
 The whole current enters on VDD and leaves on VSS. The macros draw 87.9 mW of
-the total and the standard cells 11.0 mW. The worst point of both rails is at
+the total and the standard cells 10.9 mW. The worst point of both rails is at
 the west queue macro of the north row, near (18.2, 94.3) um. The chip grid
 must hold every point of the block's M8 straps within the allowance of its
 rail at the block's full current.
@@ -171,7 +173,7 @@ rail at the block's full current.
 Scan has 17 chains: ``scan_in[15:0]`` and ``scan_out[15:0]`` are the 16
 chains of the core domain, and ``scan_in[16]`` and ``scan_out[16]`` the one of
 the AXI domain. The table below gives their lengths in the final netlist of
-the r46 build, from ``make check-scan``, with 13,880 scan flops in all.
+the r46 build, from ``make check-scan``, with 13,889 scan flops in all.
 ASAP7's scan flop has only an inverted output, so a chain inverts at every
 stage, and the last column tells whether ``scan_out`` carries the complement
 of the bit shifted in. The order of each chain is in the netlist.
@@ -179,11 +181,11 @@ of the bit shifted in. The order of each chain is in the netlist.
 ===================================  =============  =====  =======
 Chains                               Clock          Flops  Inverts
 ===================================  =============  =====  =======
-0 to 6, 8, 9, 10, 12, 13             ``clk``        862    no
-11, 14                               ``clk``        862    yes
-7                                    ``clk``        863    yes
-15                                   ``clk``        863    no
-16                                   ``axi_clk``    86     yes
+0, 6, 9, 12                          ``clk``        862    no
+3                                    ``clk``        862    yes
+1                                    ``clk``        863    no
+2, 4, 5, 7, 8, 10, 11, 13, 14, 15    ``clk``        863    yes
+16                                   ``axi_clk``    86     no
 ===================================  =============  =====  =======
 
 A shift runs in mode ``shift``, as follows.
@@ -232,9 +234,9 @@ A1 spare-cell map names. The A0 map names none.
 ==================  ============  ==========================================
 Spare               Type          Use in A1
 ==================  ============  ==========================================
-``spare_98_nand2``  NAND2x1       Force miss, range lookup port 0
-``spare_132_ao22``  AO22x1        Force miss, range lookup port 1
-``spare_124_inv``   INVx1         Device-memory trim enable, D input
+``spare_92_nand2``  NAND2x1       Force miss, range lookup port 0
+``spare_90_ao22``   AO22x1        Force miss, range lookup port 1
+``spare_121_inv``   INVx1         Device-memory trim enable, D input
 ==================  ============  ==========================================
 
 7. Reading the views
@@ -311,26 +313,35 @@ to 160 ps and output loads from 1 to 40 fF.
 ===============  ==================  ===================  =================  ==================
 Arc              Optimistic, 20 ps   Pessimistic, 20 ps   Optimistic, sweep  Pessimistic, sweep
 ===============  ==================  ===================  =================  ==================
-Setup            2.0                 0.0                  2.4                0.1
+Setup            3.1                 0.0                  2.4                0.1
 Hold             0.0                 5.7                  0.0                8.8
-Latest output    0.6                 1.1                  0.8                1.2
-Earliest output  0.0                 0.8                  0.0                1.0
+Latest output    0.7                 1.1                  0.8                1.2
+Earliest output  0.1                 0.8                  0.0                1.0
 ===============  ==================  ===================  =================  ==================
 
-Optimism is held to 3 ps. That is above the largest seen, and below the 8 ps
-hold uncertainty of the block's constraints, so an error that passes is
-smaller than the margin that the uncertainty keeps. Pessimism costs the chip
-only port budget. It is held to 15 ps, 1.7 times the largest seen and 1.4% of
-the core period.
+Optimism is held to 3 ps. That is above the largest of the sweep, and below
+the 8 ps hold uncertainty of the block's constraints, so an error that passes
+is smaller than the margin that the uncertainty keeps. Pessimism costs the
+chip only port budget. It is held to 15 ps, 1.7 times the largest seen and
+1.4% of the core period.
+
+The r46 views of A0 and A1 exceed the optimism tolerance on one arc, so
+``make check-views`` fails on both. The setup arc of ``seg_ready``, falling,
+at SS is 3.04 ps optimistic in A0 (model 39.62 ps, netlist 42.66 ps) and
+3.05 ps in A1. At TT and FF the arc is 2.0 ps optimistic, and every other
+arc of the three corners is within the tolerances. A chip that times the
+block from these models must add at least 3.05 ps to the setup requirement
+of ``seg_ready`` at SS.
 
 Between the steppings, every table of the A1 model must lie within 3 ps of
 A0's at every sample point of either. The two differ only where the respin
-changed metal on the path of a port. In r46 the largest change is 5.57 ps,
-on the clock-to-output tables of ``seg_tail[1]`` at SS (3.55 ps at TT,
-2.26 ps at FF), whose port wire has 0.04 fF less in A1, and every other
-table agrees within 0.31 ps. The r46 views of each stepping pass their own
-check, but A1's fail the comparison with A0's on the eight tables of
-``seg_tail[1]`` at SS and TT that exceed 3 ps.
+changed metal on or beside the path of a port. In r46 the largest change is
+2.25 ps, on the late clock-to-output table of ``trim_valid`` at SS (1.44 ps
+at TT, 0.94 ps at FF). The port's own wire is the same in both steppings,
+and the output net of its launching flop
+(``u_seg_former.u_report.out_valid``) is extracted with 0.25 fF more in A1.
+Every other table agrees within 0.06 ps, and A1's views pass the comparison
+with A0's (``make check-views-a1``).
 
 The tolerances are summarized in the table below.
 
