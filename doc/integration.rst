@@ -367,19 +367,16 @@ steppings must list the same spares, of the same type and in the same place.
 8. The 1 GHz speed grade
 ========================
 
-The speed grade is the same RTL and outline as A0, closed with ``clk`` at
-1 GHz and ``axi_clk`` at 500 MHz. Its abstract has the same size and the same
-obstructions on every metal and cut layer as A0's, and its 727 pins are
-those of release 1.0's A0 layout. The r46 A0 layout has placed its own pins,
-so 689 of the grade's pins stand elsewhere on the same edges and ``make
-check-views-grade`` fails on them. A chip that takes the grade in A0's slot
-must route its top to the grade's own pins. The port budgets of section 3
-apply unchanged in ps, and in mode ``shift`` both clocks still run at 10 ns.
-Everything else in these notes holds for the grade but for the figures
-below, which are from the run r46 build. The grade is synthesized without
-full adders (section 8.4), so its cells and views differ from those of
-release 1.1. The grade needs its own test patterns and its own timing model
-in the chip.
+The speed grade is the same RTL, outline and pins as A0, closed with
+``clk`` at 1 GHz and ``axi_clk`` at 500 MHz. It takes A0's slot in the chip
+with no change at the top: its abstract has the same size, the same 727
+pins and the same obstructions on every metal and cut layer as A0's (``make
+check-views-grade``). The port budgets of section 3 apply unchanged in ps,
+and in mode ``shift`` both clocks still run at 10 ns. Everything else in
+these notes holds for the grade but for the figures below, which are from
+the run r46 build. The grade is synthesized without full adders (section
+8.4), so its cells and views differ from those of release 1.1. The grade
+needs its own test patterns and its own timing model in the chip.
 
 8.1 What differs from A0
 ------------------------
@@ -401,9 +398,8 @@ SRAM clock buffers     one buffer beside each pin      relay buffers at most abo
                                                        is further
 Hold repair, routed    1 ps beyond the uncertainty     6 ps beyond the uncertainty
 Scan chains            862 or 863 flops, AXI 86        862 or 863 flops, AXI 86
-Spare cells            1,986                           2,040
-Pins                   placed by the pin placer        release 1.0's A0 pins
-Outline                A0's                            A0's
+Spare cells            2,040                           2,040
+Pins, outline          A0's                            A0's
 =====================  ==============================  ==============================
 
 8.2 Insertion delay and skew
@@ -433,7 +429,7 @@ TT      190.9     214.2     248.3
 FF      154.1     174.1     202.8
 ======  ========  ========  ========
 
-The chip tree balances the grade at its own mean, about 89 ps (SS) below
+The chip tree balances the grade at its own mean, about 90 ps (SS) below
 A0's. A chip that takes either block in one slot must balance each at its
 own figure.
 
@@ -490,14 +486,13 @@ tolerances, and every arc of its three models is within them.
 9.1 Outline and pins
 --------------------
 
-Each pin keeps the edge and the order along it of release 1.0's A0 layout.
-Its place is that layout's, scaled by the ratio of the edges and put on the
-nearest free track at least 0.096 um from the pin before it, so a chip whose
-top routes release 1.0's A0 pins in order routes the derivative's in the
-same order. The r46 A0 layout has placed its own pins, in another order
-along each edge. The table below gives where each interface lies, in um from
-the lower-left corner of the die. Layers are those of A0: M4 on the west and
-east edges, M5 on the north and south edges.
+Each pin keeps A0's edge and A0's order along it. Its place is A0's,
+scaled by the ratio of the edges and put on the nearest free track at least
+0.096 um from the pin before it, so a chip whose top routes A0's pins in
+order routes the derivative's in the same order. The table below gives
+where each interface lies, in um from the lower-left corner of the die.
+Layers are those of A0: M4 on the west and east edges, M5 on the north and
+south edges.
 
 =====  ================================================  ===============
 Edge   Ports                                             Stretch, um
@@ -532,7 +527,7 @@ FF      ``axi_clk``  98      137.6     138.3     139.7     2.0       2.0
 ======  ===========  ======  ========  ========  ========  ========  ==============
 
 The SRAM clock pins arrive as the table below gives, 17 ps after the flops
-on average at SS, where A0's arrive 26 ps after them.
+on average at SS, where A0's arrive 45 ps after them.
 
 ======  ========  ========  ========
 Corner  Min ps    Mean ps   Max ps
@@ -542,7 +537,7 @@ TT      176.4     195.2     216.4
 FF      136.0     153.9     175.5
 ======  ========  ========  ========
 
-The chip tree balances the derivative at its own mean, about 70 ps (SS)
+The chip tree balances the derivative at its own mean, about 71 ps (SS)
 below A0's.
 
 9.3 Power and IR drop
@@ -559,7 +554,7 @@ VSS     98.5 mW   156.4 mA   14.02 mV      2.23%      18.9 mV   4.88 mV
 ======  ========  =========  ============  =========  ========  ================
 
 The macros draw 87.9 mW and the standard cells 10.6 mW. Each rail enters
-on 9 M8 straps where A0's VSS has 10, so the VSS drop is 1.13 mV above
+on 9 M8 straps where A0's VSS has 10, so the VSS drop is 1.14 mV above
 A0's and the chip grid's allowance on VSS is that much smaller. The worst
 points are at the west queue macros, (18.2, 9.6) um on VDD and
 (18.2, 86.3) um on VSS.
@@ -575,17 +570,16 @@ netlist or parasitics file serves it, and it needs its own test patterns.
 Item                     A0 and A1                       Compact derivative
 =======================  ==============================  ==============================
 Die                      255.42 x 103.68 um              241.704 x 96.39 um
-Pins                     placed by the pin placer        release 1.0's A0 pins, in
-                                                         order, scaled
+Pins                     release 1.0's A0 pins           A0's, in order, scaled
 Clock tree buffers       RVT                             LVT
 SRAM clock buffers       on the nearest leaf parent      on the net where the pin
                                                          arrives closest to its flops
 Hold repair              after the tree, after global    after the tree and on the
                          routing, on the routed wires    routed wires
-Hold buffers             3,020                           1,507
+Hold buffers             2,459                           1,507
 Scan chains              862 or 863 flops, AXI 86        862 or 863 flops, AXI 86
-Spare cells              1,986                           2,034
-Standard-cell area       11,060.7 um2                    10,884.8 um2
+Spare cells              2,040                           2,034
+Standard-cell area       11,069.0 um2                    10,884.8 um2
 =======================  ==============================  ==============================
 
 9.5 Hold at the chip
@@ -594,7 +588,7 @@ Standard-cell area       11,060.7 um2                    10,884.8 um2
 The derivative repairs hold after the tree with 5 ps of margin and on the
 extracted wires with 1 ps, as A0 does, but leaves out the pass after
 global routing, which padded ends that met. Its hold slack at FF is +4.5 ps
-in the r46 sign-off run, against +6.8 ps for A0 and +8.3 ps for the grade.
+in the r46 sign-off run, against +9.0 ps for A0 and +8.3 ps for the grade.
 The chip's flat timing can read hold inside a block worse than the block
 alone, by an amount that no run of this project has measured, so, as for
 A0, the chip must time the derivative flat, or from its views with an
@@ -604,18 +598,15 @@ allowance of its own, and repair any miss at the top.
 =========================
 
 The low-power version has A0's function cycle for cycle, A0's constraints,
-port budgets and die, and the pins of release 1.0's A0 layout. Its abstract
-was compared with A0's (``make DERIVATIVE=lp check-views-grade ...
-VIEWS_LABEL=LP``) and found the same in size and obstructions, with every
-pin on the same edge. The r46 A0 layout has placed its own pins, so 689 of
-the version's 727 pins stand elsewhere and the comparison fails on them. The
-version takes A0's slot in the chip only with its top routed to the
-version's own pins. Each SRAM clock pin is behind a clock gate of its own
-that opens only in the cycles in which its port is enabled. Everything else
-in these notes holds for it but for the figures below, which are from the
-run r46 build. Its views are written and read back as for A0 (section 7,
-``make DERIVATIVE=lp views check-views``), at the same tolerances, and every
-arc of its three models is within them.
+port budgets, die, pins and abstract, so it takes A0's slot in the chip with
+no change at the top. Its abstract was compared with A0's and found the same
+in size, in each of its 727 pins and in its obstructions (``make
+DERIVATIVE=lp check-views-grade ... VIEWS_LABEL=LP``). Each SRAM clock pin
+is behind a clock gate of its own that opens only in the cycles in which its
+port is enabled. Everything else in these notes holds for it but for the
+figures below, which are from the run r46 build. Its views are written and
+read back as for A0 (section 7, ``make DERIVATIVE=lp views check-views``),
+at the same tolerances, and every arc of its three models is within them.
 
 10.1 Power and IR drop
 ----------------------
@@ -628,7 +619,7 @@ SRAM enable high, keeps the workload's activity elsewhere, and solves each
 rail fed along its M8 straps. It takes the layers' resistances from the
 database, so its drops are scaled by sign-off's over its own at the
 workload (VDD 3.07 over 3.61 mV, VSS 2.54 over 2.81 mV). Where A0's
-sign-off drop at the same macro power is larger, as on VSS (12.89 mV
+sign-off drop at the same macro power is larger, as on VSS (12.88 mV
 against 10.71 mV scaled), the table gives A0's. The table below gives the
 figures of run r46.
 
@@ -638,20 +629,20 @@ Case        Rail    Power      Current     IR drop     IR drop    Budget     Chi
 Workload    VDD     43.2 mW    68.6 mA     3.07 mV     0.49%      18.9 mV    15.83 mV
 Workload    VSS     43.2 mW    68.6 mA     2.54 mV     0.40%      18.9 mV    16.36 mV
 Peak        VDD     99.0 mW    157.1 mA    15.71 mV    2.49%      18.9 mV    3.19 mV
-Peak        VSS     99.0 mW    157.1 mA    12.89 mV    2.05%      18.9 mV    6.01 mV
+Peak        VSS     99.0 mW    157.1 mA    12.88 mV    2.04%      18.9 mV    6.02 mV
 ==========  ======  =========  ==========  ==========  =========  =========  =================
 
 The chip grid must carry the peak, not the workload figure. At the peak the
 version draws what A0 draws, so the allowance above M8 is about A0's
 (section 4), and 3.19 mV on VDD by the version's own estimate. The
-standard cells draw 10.7 mW at the workload, against A0's 11.0 mW. The
+standard cells draw 10.7 mW at the workload, against A0's 10.9 mW. The
 worst point of the workload on VDD is a clock leaf buffer near the middle
 of the block, at (73.8, 54.8) um, and on VSS the west queue macro of the
 north row, at (18.2, 93.6) um, as in A0.
 
 The gain is counted with the kit's macro models, which charge 1.345 pJ at
 each clock edge of each macro clock pin whatever the enable (2.42 mW a pin
-at 900 MHz). Of the 55.7 mW that the version saves against A0, 55.4 mW
+at 900 MHz). Of the 55.6 mW that the version saves against A0, 55.4 mW
 is that clock-pin energy on edges at which the port is not enabled. A
 memory whose model draws its clock energy only when enabled would show
 neither that energy in A0 nor that gain in the version: with such models
@@ -680,7 +671,7 @@ FF      ``axi_clk``  98      139.3     139.9     140.9     1.6       1.5
 ======  ===========  ======  ========  ========  ========  ========  ==============
 
 The SRAM clock pins arrive as the table below gives, 13.7 ps after the
-flops on average at SS, where A0's arrive 26 ps after them. Their slew is
+flops on average at SS, where A0's arrive 45 ps after them. Their slew is
 at most 47.5 ps at TT.
 
 ======  ========  ========  ========
@@ -691,7 +682,7 @@ TT      176.8     195.6     209.0
 FF      138.4     152.2     163.6
 ======  ========  ========  ========
 
-The chip tree balances the version at its own mean, about 65 ps (SS)
+The chip tree balances the version at its own mean, about 66 ps (SS)
 below A0's.
 
 10.3 What differs from A0
@@ -713,11 +704,11 @@ Clock tree buffers       RVT                             LVT
 SRAM clock buffers       on the nearest leaf parent      on the net where the pin
                                                          arrives closest to its flops,
                                                          in front of the gate
-Hold buffers             3,020                           1,970
+Hold buffers             2,459                           1,970
 Scan chains              862 or 863 flops, AXI 86        862 or 863 flops, AXI 86
-Spare cells              1,986                           2,040
-Standard-cell area       11,060.7 um2                    10,978.8 um2
-Workload power           98.9 mW                         43.2 mW
+Spare cells              2,040                           2,040
+Standard-cell area       11,069.0 um2                    10,978.8 um2
+Workload power           98.8 mW                         43.2 mW
 =======================  ==============================  ==============================
 
 10.4 Hold at the chip
@@ -725,7 +716,7 @@ Workload power           98.9 mW                         43.2 mW
 
 The version repairs hold as A0 does, after the tree, after global routing
 and on the extracted wires, with A0's margins. Its hold slack at FF is
-+6.0 ps in the r46 sign-off run, against +6.8 ps for A0. As for A0,
++6.0 ps in the r46 sign-off run, against +9.0 ps for A0. As for A0,
 the chip must time it flat, or from its views with the allowance of
 section 7.3, and repair any miss at the top.
 
@@ -768,9 +759,9 @@ Layout                     its own                         A0's, three spares co
                                                                                            connected
 Spares used                none                            NAND2, AO22, INV                NAND2, AO22, INV
 SRAM clocks                gated                           free running                    gated
-Setup at SS                +52.2 ps                        +49.5 ps                        +52.9 ps
-Hold at FF                 +6.0 ps                         +6.8 ps                         +6.0 ps
-Workload power             43.2 mW                         98.9 mW                         43.2 mW
+Setup at SS                +52.2 ps                        +36.6 ps                        +52.9 ps
+Hold at FF                 +6.0 ps                         +9.0 ps                         +6.0 ps
+Workload power             43.2 mW                         98.8 mW                         43.2 mW
 =========================  ==============================  ==============================  ==============================
 
 11.2 Changed connections and arcs
@@ -811,7 +802,7 @@ Case        Rail    Power      Current     IR drop     IR drop
 Workload    VDD     43.2 mW    68.6 mA     3.07 mV     0.49%
 Workload    VSS     43.2 mW    68.6 mA     2.54 mV     0.40%
 Peak        VDD     99.0 mW    157.1 mA    15.71 mV    2.49%
-Peak        VSS     99.0 mW    157.1 mA    12.89 mV    2.05%
+Peak        VSS     99.0 mW    157.1 mA    12.88 mV    2.04%
 ==========  ======  =========  ==========  ==========  =========
 
 Power by origin equals the version's to 0.01 mW in every row. With
@@ -867,7 +858,7 @@ power rises from 32.5 to 42.5 mW, while the registers and the tree draw
 0.9 mW less (table above). The worst drop falls by 0.16 mV on VDD and by 0.11 mV
 on VSS. Within the budget of 18.9 mV of section 10.1, the chip grid may then
 add 15.99 mV on VDD and 16.47 mV on VSS. The peak with every SRAM clocked
-(99.0 mW, table above), which leaves it 3.19 and 6.01 mV, remains the case
+(99.0 mW, table above), which leaves it 3.19 and 6.02 mV, remains the case
 that the chip grid must carry.
 
 Clock insertion, skew and slew are the version's (section 10.2) to 0.1 ps.
@@ -877,19 +868,16 @@ Hold at FF is +6.0 ps, as in the version, so section 10.4 holds unchanged.
 =============================
 
 The register-file version (``vtu_rf``) has A0's function cycle for cycle,
-A0's constraints, port budgets and die, and the pins of release 1.0's A0
-layout, as the low-power version has. Its page TLB stands in sixteen
-two-port 128x64 register files in place of A0's single-port SRAMs, and, as
-in the low-power version, every macro clock pin is behind a clock gate of
-its own. Its abstract was compared with A0's (``make DERIVATIVE=rf
-check-views-grade ... VIEWS_LABEL=RF``). The obstructions of all 12
-obstructed layers are the same and every pin is on the same edge, but 689 of
-the 727 pins stand elsewhere than on the r46 A0 layout, which has placed its
-own pins, so the comparison fails and the chip's top must be routed to the
-version's own pins. Its views are built by ``make DERIVATIVE=rf views``
-under ``build/vtu_rf/views`` and read back as for A0 (section 7,
-``check-views``). The figures below are from the version's layout and
-sign-off run of r46.
+A0's constraints, port budgets, die and pins, so it takes A0's slot in the
+chip with no change at the top. Its page TLB stands in sixteen two-port
+128x64 register files in place of A0's single-port SRAMs, and, as in the
+low-power version, every macro clock pin is behind a clock gate of its own.
+Its abstract was compared with A0's: the 727 pins are the same in name,
+layer and rectangle, and so are the obstructions of all 12 obstructed
+layers (``make DERIVATIVE=rf check-views-grade ... VIEWS_LABEL=RF``). Its
+views are built by ``make DERIVATIVE=rf views`` under ``build/vtu_rf/views``
+and read back as for A0 (section 7, ``check-views``). The figures below are
+from the version's layout and sign-off run of r46.
 
 12.1 What differs
 -----------------
@@ -908,22 +896,22 @@ Macro area               6,187 um2               6,187 um2               4,903 u
 Macro clock pins         24, free running        24, each gated by its   40, each gated by its
                                                  port's enable           port's enable
 Synthesized cells        60,277                  60,284                  60,324
-Standard-cell area       11,060.7 um2            10,978.8 um2            11,006.4 um2
-Hold buffers             3,020                   1,970                   2,006
-Spare cells              1,986                   2,040                   1,992
+Standard-cell area       11,069.0 um2            10,978.8 um2            11,006.4 um2
+Hold buffers             2,459                   1,970                   2,006
+Spare cells              2,040                   2,040                   1,992
 Tie cells                603                     603                     1,627
-Setup at SS, func        +49.5 ps                +52.2 ps                +41.3 ps
-Hold at FF               +6.8 ps                 +6.0 ps                 +4.3 ps
-Workload power           98.9 mW                 43.2 mW                 43.3 mW
+Setup at SS, func        +36.6 ps                +52.2 ps                +41.3 ps
+Hold at FF               +9.0 ps                 +6.0 ps                 +4.3 ps
+Workload power           98.8 mW                 43.2 mW                 43.3 mW
 A1 stepping              ``vtu_a1``              ``vtu_lp_a1``           none
 =======================  ======================  ======================  ======================
 
 The 1,024 more tie cells hold the register files' write masks high (section
 12.2). The macros' pin columns are 33.6 um long, so the eight pin channels
 take 2,419 um2 of the core where the low-power version's take 1,651 um2. The
-version's setup margin at SS is below A0's and the low-power version's, and
-its hold margin at FF is the smallest of the block's levels. The chip must
-time it with its own models (section 12.4).
+version's setup margin at SS lies between A0's and the low-power version's,
+and its hold margin at FF is the smallest of the block's levels. The chip
+must time it with its own models (section 12.4).
 
 12.2 Macros and clock gating
 ----------------------------
@@ -1004,7 +992,7 @@ version, and the chip must time it with its own.
 Of the block's levels, A0 and the low-power version have an A1 stepping
 (``vtu_a1``, ``vtu_lp_a1``). The 1 GHz grade, the compact derivative and the
 register-file version have none. The register-file version carries spares at
-about A0's share (2.88% of its placed instances against 2.93%), the dormant
+about A0's share (2.88% of its placed instances against 2.97%), the dormant
 trim logic and the reserved control bits, and the nets that A1 changes have
 at least 248.0 ps of setup slack at SS on its routed layout against the
 specification's 150 ps. Its spares do not keep A0's pitch, since the
