@@ -1198,55 +1198,68 @@ detail is kept here.
 ====================
 
 None of these fails a check. Each is listed with the run that showed it;
-the repository's front page gives each in one line.
+the repository's front page gives each in one line. The misses that
+``signoff/pending`` lists (utilization, scan-chain length and the views'
+``seg_ready`` setup arc) are given in the front page's status, not here.
 
-* Three mutants of the main draw and two of the control draw survive with
-  no effect that the interface specification rules out (runs r11 and r15).
+* Three mutants of the main draw survive, and none of the control draw
+  (r46). With ``~taken`` stuck at 1 in the CSR request (``u_csr.start``),
+  the core domain repeats an access for at most three more ``clk`` edges
+  before the response is offered: a repeated write stores the same value,
+  a repeated ``STATUS`` read samples a later edge still between the read's
+  address transfer and its data, and a repeated flush changes nothing that
+  the interface specification rules out. With ``c_valid & ~advance`` stuck
+  at 1 in the segment former's packet register (``packet_next``), a packet
+  waits one more cycle after a cycle in which the last stage took nothing,
+  which happens only while ``seg_ready`` is low or a report waits; the
+  specification gives cycle counts only with ``seg_ready`` held at 1. The
+  inverted constant bit of the sequencer's step table lies in the entry
+  for 3-byte elements (eew 0, nf 2), whose two-page count an operation of
+  at most 768 bytes never uses, and the one-page count reaches the page
+  detector through its low eight bits only.
 * A0's testbench cannot reach the dormant device-memory trim logic, so its
   mutants there are proved equivalent in A0. A1's testbench covers it.
-* A0's clock tree is tall, 328.0 ps of mean insertion at SS through five
-  buffer levels, with the SRAM clock pins 41.8 ps later on average. In A0
-  and A1 the even bank's way-0 tag macro hangs on a tree parent 101.5 um
-  away, with 48.6 ps of slew at TT (r15). The grade's relay buffers cut
-  the longest hang to 42.7 um and the SRAM clock slew to 38.1 ps.
-* The grade's SRAM clock pins spread over 75.9 ps at SS (r38; design
-  review record, X1), and its setup at SS fell from +31.0 to +24.9 ps
-  without full adders.
-* The derivative's hold at FF, +6.0 ps, rests on the repair's two margins
-  alone, and the chip's flat timing can read hold inside the block worse
-  than the block alone, by an amount that no run has measured (section
-  9.5). Its setup at SS is about half of A0's. Its west
-  input register still takes 193 hold buffers for a derated gap of 28 ps
-  at FF, and the 4,144 repair buffers of global placement did not fall
-  (r30).
-* The low-power version's SRAM clock pins arrive 16.5 ps after its flops
-  on average at SS, the queue's up to 40 ps, and its west input register
-  still takes 346 hold buffers (r34). Its saving rests on the kit's macro
-  models, which charge clock energy at every edge (section
-  10.1).
-* With ``CTRL[0]`` set, the low-power A1 stepping draws 50.9 mW at the
+* A0's clock tree is tall, 325.7 ps of mean insertion at SS, with the SRAM
+  clock pins 45 ps later on average. In A0 and A1 the even bank's way-1 tag
+  macro hangs on a tree parent 58.7 um away, with 48.7 ps of slew at TT
+  (r46). The grade's relay buffers cut the longest hang to 49.4 um.
+* The grade's SRAM clock pins spread over 74.2 ps at SS (r46; design
+  review record, X1), and its setup at SS is the smallest of the levels,
+  +18.1 ps (r46).
+* The derivative's hold at FF, +4.5 ps, the smallest of the levels, rests
+  on the repair's two margins alone, and the chip's flat timing can read
+  hold inside the block worse than the block alone, by an amount that no
+  run has measured (section 9.5). Its queue macros' clock pins have 114 to
+  152 ps of slew at TT, and eight page-TLB macros' 62 to 87 ps, above the
+  60 ps that sign-off's clock check holds the register clock pins to; that
+  check does not judge macro pins (r46, ``make DERIVATIVE=compact
+  clock-report``).
+* The low-power version's saving rests on the kit's macro models, which
+  charge clock energy at every edge (section 10.1).
+* With ``CTRL[0]`` set, the low-power A1 stepping draws 52.4 mW at the
   workload, measured on its layout with a workload run that sets the bit
-  (r40). The limit of 55 mW is set with the bit clear. Its static drop
-  with the bit set, 0.52% on VDD and 0.69% on VSS, is sign-off's on that
-  run; the project's solver, scaled as for the peak figures, gives the
-  same within 0.02 mV (r44, section 11.3).
-* The register-file version's setup at SS, +17.4 ps, is the smallest of
-  the block's levels (r42), and its models differ from the low-power
-  version's by up to 398 ps (section 12.4).
-* The register-file version's peak with every macro clock running, 137.8 mW,
-  is 39 mW above A0's, since each register file has two clock pins;
-  its drop at the peak rests on the project's own solver scaled by sign-off's
-  ratio at the workload (r42).
+  (r46). The limit of 55 mW is set with the bit clear. Its static drop
+  with the bit set, 0.46% on VDD and 0.39% on VSS, is sign-off's on that
+  run (section 11.3).
+* The register-file version's models differ from the low-power version's
+  by more than 3 ps in about 4,200 tables a corner, up to 374 ps
+  (section 12.4).
+* The register-file version's peak with every macro clock running is well
+  above A0's, since each register file has two clock pins, and its drop at
+  the peak rests on the project's own solver scaled by sign-off's ratio at
+  the workload (section 12.3).
 * The grade's placement, as release 1.1's, holds no spare sets placed
   beside the A1 nets, only the grid's own sets, so a respin of the grade
-  would take the nearest grid sets; none has been made (r38).
+  would take the nearest grid sets; none has been made. The derivative and
+  the register-file version have no A1 stepping either.
 
 15. Pictures
 ============
 
 The pictures in ``doc/`` are generated from the final DEF of a level's
-build, and each is drawn again by the command below. Run r45 drew them all
-from builds whose final DEF, netlist and GDS equal the release checksums.
+build, and each is drawn again by the command below. Run r46 drew them all
+from builds whose final DEF, netlist and GDS the release checksums hold; its
+floorplan pictures are pixel for pixel those of run r45.
 The layout pictures are drawn at 0.3 um a pixel with the macros and the
 wiring on M1 and M2 alone, which shows where the standard cells stand; the
 upper layers cover the whole core at that scale. The floorplan pictures
