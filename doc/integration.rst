@@ -896,22 +896,22 @@ Macro area               6,187 um2               6,187 um2               4,903 u
 Macro clock pins         24, free running        24, each gated by its   40, each gated by its
                                                  port's enable           port's enable
 Synthesized cells        60,277                  60,284                  60,324
-Standard-cell area       11,069.0 um2            10,978.8 um2            11,006.4 um2
-Hold buffers             2,459                   1,970                   2,006
-Spare cells              2,040                   2,040                   1,992
-Tie cells                603                     603                     1,627
-Setup at SS, func        +36.6 ps                +52.2 ps                +41.3 ps
-Hold at FF               +9.0 ps                 +6.0 ps                 +4.3 ps
-Workload power           98.8 mW                 43.2 mW                 43.3 mW
+Standard-cell area       11,069.0 um2            10,978.8 um2            11,070.9 um2
+Hold buffers             2,459                   1,970                   1,954
+Spare cells              2,040                   2,040                   2,142
+Tie cells                603                     603                     1,626
+Setup at SS, func        +36.6 ps                +52.2 ps                +47.4 ps
+Hold at FF               +9.0 ps                 +6.0 ps                 +6.3 ps
+Workload power           98.8 mW                 43.2 mW                 43.2 mW
 A1 stepping              ``vtu_a1``              ``vtu_lp_a1``           none
 =======================  ======================  ======================  ======================
 
-The 1,024 more tie cells hold the register files' write masks high (section
-12.2). The macros' pin columns are 33.6 um long, so the eight pin channels
-take 2,419 um2 of the core where the low-power version's take 1,651 um2. The
-version's setup margin at SS lies between A0's and the low-power version's,
-and its hold margin at FF is the smallest of the block's levels. The chip
-must time it with its own models (section 12.4).
+Of its 1,626 tie cells, 1,024 hold the register files' write masks high
+(section 12.2). The macros' pin columns are 33.6 um long, so the eight pin
+channels take 2,419 um2 of the core where the low-power version's take
+1,651 um2. The version's setup margin at SS and its hold margin at FF both
+lie between A0's and the low-power version's. The chip must time it with
+its own models (section 12.4).
 
 12.2 Macros and clock gating
 ----------------------------
@@ -929,12 +929,12 @@ behind the block's clock-gate wrapper, enabled by its own port's enable;
 ``scan_en`` opens every gate during shift, so the macros see every shift
 clock as in A0. The queue's four 32x46 register files are gated as in the
 low-power version. The clock tree thus reaches 40 gated macro clock pins.
-At SS the macro clock pins arrive at 276.2 ps on average, 9.9 ps after the
-flops' mean of 266.3 ps, and at TT their slew is at most 41.9 ps. The port
-registers lie within 14.8 ps of their mean at SS. The gates' enables have
-at least 196.7 ps of clock-gating setup at SS and 127.5 ps of hold at FF.
-The chip tree balances the version at its own mean, as for the low-power
-version (section 10.2).
+At SS the macro clock pins arrive at 266.1 ps on average, 11.5 ps after the
+flops' mean of 254.6 ps, and at TT their slew is at most 41.9 ps. The port
+registers lie within 16.6 ps of the flops' mean at SS. The gates' enables
+have at least 156.6 ps of clock-gating setup at SS and 137.3 ps of hold at
+FF. The chip tree balances the version at its own mean, as for the
+low-power version (section 10.2).
 
 12.3 Power and IR drop
 ----------------------
@@ -948,13 +948,13 @@ drops are scaled by sign-off's over its own at the workload.
 ==========  ======  =========  ==========  ==========  =========  =========  =================
 Case        Rail    Power      Current     IR drop     IR drop    Budget     Chip grid may add
 ==========  ======  =========  ==========  ==========  =========  =========  =================
-Workload    VDD     43.3 mW    68.8 mA     2.82 mV     0.45%      18.9 mV    16.08 mV
-Workload    VSS     43.3 mW    68.8 mA     2.71 mV     0.43%      18.9 mV    16.19 mV
-Peak        VDD     138.0 mW   219.0 mA    14.4 mV     2.29%      18.9 mV    4.5 mV
-Peak        VSS     138.0 mW   219.0 mA    9.2 mV      1.46%      18.9 mV    9.7 mV
+Workload    VDD     43.2 mW    68.5 mA     3.40 mV     0.54%      18.9 mV    15.50 mV
+Workload    VSS     43.2 mW    68.5 mA     3.65 mV     0.58%      18.9 mV    15.25 mV
+Peak        VDD     137.8 mW   218.7 mA    14.5 mV     2.31%      18.9 mV    4.4 mV
+Peak        VSS     137.8 mW   218.7 mA    11.5 mV     1.83%      18.9 mV    7.4 mV
 ==========  ======  =========  ==========  ==========  =========  =========  =================
 
-The peak with every macro clock running draws more than A0, 138.0 mW with
+The peak with every macro clock running draws more than A0, 137.8 mW with
 126.6 mW in the macros, since each register file has two clock pins and
 the kit's models charge 1.345 pJ at each edge of each of them. No
 functional cycle clocks both ports of one macro, so the functional peak
@@ -969,22 +969,22 @@ power-origin``), against the low-power version's of run r46.
 Origin                Low-power, mW       Register-file, mW
 ====================  ==================  ======================
 Macro clock pins      2.72                2.72 (read 2.34, write 0.38)
-Clock tree            3.13                3.27
-Registers             5.59                5.61
-Total                 43.24               43.35
+Clock tree            3.13                3.14
+Registers             5.59                5.57
+Total                 43.24               43.16
 ====================  ==================  ======================
 
 12.4 Timing models
 ------------------
 
 The version's three models were compared table by table with the low-power
-version's (``make DERIVATIVE=rf views-models-report``). About 4,200 tables
-of each corner differ by more than 3 ps (4,204 at SS, 4,171 at TT and 4,112
-at FF), up to 374 ps on the output transitions of ``trim_va``. The cause is
-the version's own placement and buffering: the
-cells that drive the ports and take them in stand elsewhere and are sized
-differently. The low-power version's models therefore do not serve the
-version, and the chip must time it with its own.
+version's (``make DERIVATIVE=rf views-models-report``). About 4,300 tables
+of each corner differ by more than 3 ps (4,325 at SS, 4,305 at TT and 4,246
+at FF), up to 439 ps on the output transition of ``scan_out[15]``. The
+cause is the version's own placement and buffering: the cells that drive
+the ports and take them in stand elsewhere and are sized differently. The
+low-power version's models therefore do not serve the version, and the
+chip must time it with its own.
 
 12.5 Steppings
 --------------
@@ -992,13 +992,13 @@ version, and the chip must time it with its own.
 Of the block's levels, A0 and the low-power version have an A1 stepping
 (``vtu_a1``, ``vtu_lp_a1``). The 1 GHz grade, the compact derivative and the
 register-file version have none. The register-file version carries spares at
-about A0's share (2.88% of its placed instances against 2.97%), the dormant
+about A0's share (3.06% of its placed instances against 2.97%), the dormant
 trim logic and the reserved control bits, and the nets that A1 changes have
-at least 248.0 ps of setup slack at SS on its routed layout against the
-specification's 150 ps. Its spares do not keep A0's pitch, since the
-floorplan check finds 25 um squares without a spare scan flop (the first at
-x = 96 um). No respin of it was made, so no change by metal alone has been
-checked on its layout.
+at least 241.4 ps of setup slack at SS on its routed layout against the
+specification's 150 ps. Its spares keep A0's pitch, since the floorplan
+check finds a spare of each kind in every 25 um square of its rows. No
+respin of it was made, so no change by metal alone has been checked on its
+layout.
 
 13. Results by level
 ====================
