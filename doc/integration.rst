@@ -1242,7 +1242,7 @@ the repository's front page gives each in one line. The misses that
   with the bit set, 0.46% on VDD and 0.39% on VSS, is sign-off's on that
   run (section 11.3).
 * The register-file version's models differ from the low-power version's
-  by more than 3 ps in about 4,200 tables a corner, up to 374 ps
+  by more than 3 ps in about 4,300 tables a corner, up to 439 ps
   (section 12.4).
 * The register-file version's peak with every macro clock running is well
   above A0's, since each register file has two clock pins, and its drop at

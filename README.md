@@ -92,7 +92,7 @@ Known weaknesses, none failing a check (integration notes, section 14):
 - The derivative's hold, +4.5 ps, rests on the repair's margins; its queue macros' clock pins have up to 152 ps of slew at TT, which sign-off's clock check does not judge (r46).
 - The low-power version's saving rests on the kit's macro models.
 - With `CTRL[0]` set, the low-power A1 stepping draws 52.4 mW, with 0.46% of IR drop (r46).
-- The register-file version's models differ from the low-power version's by up to 374 ps, and its drop at its peak is the project's solver, scaled (r46).
+- The register-file version's models differ from the low-power version's by up to 439 ps, and its drop at its peak is the project's solver, scaled (r46).
 - The grade has no spare sets beside its A1 nets but the grid's; the grade, the derivative and the register-file version have no A1 stepping.
 
 ## Releases
