@@ -71,5 +71,6 @@ r46    a301f2f     11       Routed, sign-off checks   +18.1         0         +8
 r46    a301f2f     11       Routed, sign-off checks   +27.9         0         +4.5     80          0      10,885   Compact derivative, record r46
 r46    a301f2f     11       Routed, sign-off checks   +52.2         0         +6.0     39          0      10,979   Low-power version, record r46
 r46    a301f2f     11       Routed, sign-off checks   +52.9         0         +6.0     n/a         0      10,979   Low-power A1 stepping, record r46
-r46    a301f2f     11       Routed, sign-off checks   +41.3         0         +4.3     74          0      11,006   Register-file version, record r46
+r46    a301f2f     11       Routed, sign-off checks   +41.3         0         +4.3     74          0      11,006   Register-file, spare squares empty, r46
+r46    a301f2f     11       Routed, sign-off checks   +47.4         0         +6.3     62          0      11,071   Register-file, spares mended, r46
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================

@@ -76,8 +76,19 @@ netlist. The other levels take release 1.0's pins from a pin table, so A0
 now takes it too (c83b71e), and A0 and A1 were laid out again. With its
 pins back in place, A0's setup at SS fell from +49.5 ps to +36.6 ps.
 
+The register-file version's first layout failed the project's
+spare-spacing target: five 25 um squares at x = 96 um, beside its first
+macros, held no spare flop. The spare grid's column there stood at
+x = 95.5 um, and the next grid place fell on a macro, where no set fitted
+within reach. With the version's new setting, such a place takes the free
+place just west of the macro (21e79a1); the version was laid out again,
+with 2,142 spares, and passes the target. A0's placed design with the
+changed script is byte for byte that of its build before.
+
 The table gives sign-off's figures (setup at SS and hold at FF in mode
-``func``, workload power, synthesized cells), against run r43.
+``func``, workload power, synthesized cells), against run r43. The
+register-file row is its second layout (+41.3 ps, +4.3 ps and 43.35 mW in
+the first).
 
 =============  ==============  ==============  ===============  ================
 Level          Setup, ps       Hold, ps        Power, mW        Cells
@@ -88,17 +99,34 @@ Level          Setup, ps       Hold, ps        Power, mW        Cells
 ``vtu_compact`` +29.2 / +27.9  +6.0 / +4.5     98.43 / 98.51    52,856 / 60,277
 ``vtu_lp``     +41.5 / +52.2   +6.1 / +6.0     43.06 / 43.24    55,095 / 60,284
 ``vtu_lp_a1``  +41.5 / +52.9   +6.1 / +6.0     43.06 / 43.24    53,329 / 59,160
-``vtu_rf``     +17.4 / +41.3   +7.8 / +4.3     43.24 / 43.35    54,617 / 60,324
+``vtu_rf``     +17.4 / +47.4   +7.8 / +6.3     43.24 / 43.16    54,617 / 60,324
 =============  ==============  ==============  ===============  ================
 
 The static drop of the worst rail is 2.06% for A0 and A1, 2.26% for the
 grade, 2.23% for the derivative, 0.49% for the low-power version and its
-stepping and 0.45% for the register-file version. A1 and the low-power A1
+stepping and 0.58% for the register-file version. A1 and the low-power A1
 stepping were made on their new A0s by the respin's scripts, unchanged,
 and neither changes a layer below V1 (0 of 19 differ). The register-file
-version now has more setup margin than the grade and the derivative.
+version now has more setup margin than A0, the grade and the derivative.
 
-4. Runs
+4. Project checks and open items
+================================
+
+The project's floorplan check fails on every level for utilization and
+scan-chain length. In dies held to the specification's areas the added
+logic takes utilization at placement to 58.7% to 60.0% against 52%, 53%
+or 51% +- 3, and to 72.6% in the derivative's die against 63% +- 3, and the
+16 core-domain chains of the port list hold 862 to 864 flops against 820.
+Neither can be met at full size without a larger die or more chains. Both
+are listed in ``signoff/pending`` with their figures, and the check now
+reports a listed item as open (27eea31). The views check finds the setup
+arc of ``seg_ready`` at SS 3.04 ps optimistic in A0's views and 3.05 ps in
+A1's, against its 3 ps, where the first A0 layout's worst arc was 1.95 ps;
+both are listed too. The scan shift simulation passes on A0 (13,889
+flops), and sign-off's gatesim, equiv, rtl, structure and crossings checks
+pass on the new A0 (``--only gatesim,equiv,rtl,structure,crossings``).
+
+5. Runs
 =======
 
 Each level ran ``signoff run signoff/LEVEL.toml --record -j 4 --only
@@ -106,6 +134,8 @@ lock,design,bench,goals,size,placement,macros,grid,routing,power,ir,parasitics,c
 The steppings' bench, goals, power and IR drop were run again on sources
 copied with the current testbench. The rows of ``runs/signoff.csv`` and the
 release checksums of the seven layouts were committed from these runs
-(65b5062, d58365b). Not run here: coverage, mutants (but on A0, above),
-gatesim, equiv, rtl, structure, crossings, antenna, DRC and LVS, which run
-r47 runs on every level.
+(65b5062, d58365b, b0ffd1b). Not run here: coverage and mutants but on
+A0 (above), gatesim, equiv, rtl, structure and crossings but on A0
+(section 4), antenna, DRC and LVS, and the clocks check on the
+register-file version's second layout. Run r47 runs every check on every
+level.
