@@ -1004,11 +1004,11 @@ layout.
 ====================
 
 This section gives each level's result against each target of the
-specification, with the run that measured it, as they stood at release
-1.5; the one figure added since, the static drop of the low-power A1
-stepping with ``CTRL[0]`` set, is marked with its run. The repository's
-front page gives A0 and A1 against the targets and one row a level; the
-detail is kept here.
+specification on the layouts of release 1.7, which are those of run r46,
+with the run that measured each figure. The clean-checkout sign-off of the
+same layouts is run r47, and a result that only it gives is marked (r47).
+The repository's front page gives A0 and A1 against the targets and one row
+a level; the detail is kept here.
 
 13.1 Targets
 ------------
@@ -1020,7 +1020,7 @@ detail is kept here.
 * Latency, range / page hit: at most 12 / 15 cycles.
 * Extra cycles, strided / unit: 0 at every stride.
 * AXI at a core reset: no access taken while the core domain is in reset.
-* Outline: die area at most the level's limit, utilization following from the die.
+* Outline: die area at most the level's limit, utilization at placement within 3 points of the level's own figure (52% for A0).
 * SLVT share: at most 25%.
 * Static IR drop: within 3% per rail at SS.
 * Power: mode func at SS, workload activity.
@@ -1036,163 +1036,163 @@ detail is kept here.
 13.2 A0, ``vtu``
 ----------------
 
-* Setup: 1.111 ns: +60.5 ps in func, +411 ps in shift, TT and FF met (r16).
-* Hold: +5.4 ps at FF, +20.2 ps at SS (r16).
-* Clock tree: slew 27.1 ps, port skew 16.5 ps (r16), mean insertion 328.0 ps at SS (r15).
-* Port budgets: as stated, sdc check passes (r16).
-* Latency, range / page hit: 12 / 15 (r16).
-* Extra cycles, strided / unit: 0 / 0, over 101 pairs with 60 of stride 0, overlapping or negative with split elements (r15).
-* AXI at a core reset: none taken, one response for each access in flight (testbench ``core_reset``, r16).
-* Outline: at most 26,490 um2: 26,481.9 um2, core frozen at 253.26 x 101.52 um (r16), 51.7% at the floorplan against the plan's 52%, 54.1% placed (r15, the latter not reproduced in r27).
-* SLVT share: 0% (r16).
-* Static IR drop: 2.06%, 13.0 mV (r16).
-* Power: 98.7 mW, 87.9 mW in the macros (r16).
-* Spare cells: 1,710, 2.84% of 60,134 placed instances (r15).
-* Size, synthesized cells from the sign-off record: 52,856 synthesized, 63,381 routed (r16), 2,256 hold buffers of 167.5 um2 (r27).
-* Scan: 804 or 805 flops, AXI 86, 12,957 flops shift (r16).
-* Routing, DRC, LVS: M2 to M7, clean (r16).
-* Mutants, coverage: 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r16).
-* Reset from X: none unknown (r16).
-* Views: pass (r16).
-* A1 respin: A1 nets 329.3 ps (r15).
+* Setup: 1.111 ns: +36.6 ps in func, +373.6 ps in shift, TT and FF met (r46).
+* Hold: +9.0 ps at FF, +29.1 ps at SS (r46).
+* Clock tree: slew 27.3 ps, port skew 32.3 ps, mean insertion 325.7 ps at SS (r46).
+* Port budgets: as stated, sdc check passes (r46).
+* Latency, range / page hit: 12 / 15 (r46).
+* Extra cycles, strided / unit: 0 / 0, over 124 strided operations or pairs (43 overlapping, 19 of stride 0, 15 negative with split elements) and 70 unit-stride ones (r46).
+* AXI at a core reset: none taken, one response for each of 150 accesses in flight (testbench ``core_reset``, r46).
+* Outline: at most 26,490 um2: 26,481.9 um2, core frozen at 253.26 x 101.52 um, release 1.0's pins (r46). Utilization 57.4% at the floorplan, 59.8% placed against 52%, missed, listed in ``signoff/pending``, 61.9% routed (r46).
+* SLVT share: 0% (r46).
+* Static IR drop: 2.06% VDD, 13.0 mV, and 2.04% VSS (r46).
+* Power: 98.8 mW, 87.9 mW in the macros (r46).
+* Spare cells: 2,040, 2.97% of 68,712 placed instances, every kind in every 25 um square (r46).
+* Size, synthesized cells from the sign-off record: 60,277 synthesized, 71,852 routed, 2,459 hold buffers of 183.4 um2 (r46).
+* Scan: 862 or 863 flops, AXI 86, 13,889 flops, every chain shifts (r46). The longest chain, 863 flops against 820, is missed and listed in ``signoff/pending``.
+* Routing, DRC, LVS: M2 to M7 (r46), DRC and LVS (r47).
+* Mutants, coverage: 27 of 30, control 20 of 20 (r46). Lines at least 99.58% and branches at least 99.20%, measured in r46 before the last two tests were added.
+* Reset from X: (r47).
+* Views: fail on the setup arc of ``seg_ready`` at SS, 3.04 ps optimistic against 3 ps, listed in ``signoff/pending``; every other arc within the tolerances (r46).
+* A1 respin: A1 nets at least 376.9 ps (r46).
 
 13.3 A1, ``vtu_a1``
 -------------------
 
-* Setup: 1.111 ns: +60.5 ps in func (r16).
-* Hold: +5.4 ps at FF (r16).
-* Clock tree: A0's tree and figures (r24).
-* Port budgets: the same (r16).
-* Latency, range / page hit: 12 / 15 (r16).
-* Extra cycles, strided / unit: 0 / 0 (r16).
-* AXI at a core reset: the same bench on A1's RTL (r16).
-* Outline: A0's limit and layout (r16).
-* SLVT share: 0% (r16).
-* Static IR drop: 2.06% (r24).
-* Power: 98.7 mW (r16).
-* Spare cells: A0's, three of them used (r15).
-* Size, synthesized cells from the sign-off record: 53,135 synthesized (r16), hold buffers not measured (r27).
-* Scan: A0's chains, not shifted (r16).
-* Routing, DRC, LVS: M2 to M7, clean (r16).
-* Mutants, coverage: the same (r16).
-* Reset from X: none unknown (r37).
-* Views: pass, equal to A0's but for three spare connections (r16).
-* A1 respin: 0 of 19 layers differ (r16), A1 nets at least 209.3 ps (r15).
+* Setup: 1.111 ns: +36.6 ps in func, +373.6 ps in shift, TT and FF met (r46).
+* Hold: +9.0 ps at FF, +29.1 ps at SS (r46).
+* Clock tree: A0's tree, slew 27.3 ps, port skew 32.3 ps (r46).
+* Port budgets: the same, sdc check passes (r46).
+* Latency, range / page hit: 12 / 15 (r46).
+* Extra cycles, strided / unit: 0 / 0 (r46).
+* AXI at a core reset: the same bench on A1's RTL, none taken (r46).
+* Outline: A0's limit and layout, 26,481.9 um2 (r46).
+* SLVT share: 0%, A0's cells (r46).
+* Static IR drop: 2.06% VDD, 13.0 mV, and 2.04% VSS (r46).
+* Power: 98.8 mW, 87.9 mW in the macros (r46).
+* Spare cells: A0's, three of them used, at least 9 left in every 25 um square (r46).
+* Size, synthesized cells from the sign-off record: 60,314 synthesized, A0's 71,852 routed and 2,459 hold buffers (r46).
+* Scan: A0's chains (r46), not shifted on A1's netlist.
+* Routing, DRC, LVS: M2 to M7 (r46), DRC and LVS (r47).
+* Mutants, coverage: (r47).
+* Reset from X: (r47).
+* Views: fail on the setup arc of ``seg_ready`` at SS, 3.05 ps optimistic against 3 ps, listed in ``signoff/pending``. They pass the comparison with A0's, with 2.25 ps as the largest difference (r46).
+* A1 respin: 0 of 19 layers below V1 differ, A1 nets at least 376.8 ps, changed nets at least 481.1 ps (r46).
 
 13.4 The 1 GHz grade, ``vtu_1ghz``
 ----------------------------------
 
-* Setup: 1.000 ns: +24.9 ps in func, +373 ps in shift, TT and FF met (r38).
-* Hold: +9.2 ps at FF, +24.5 ps at SS (r38).
-* Clock tree: slew 27.2 ps, port skew 20.1 ps, insertion 235.1 ps (r38).
-* Port budgets: the same in ps (r38).
-* Latency, range / page hit: 12 / 15 (r38).
-* Extra cycles, strided / unit: 0 / 0 (r38).
-* AXI at a core reset: the same RTL and bench (r38).
-* Outline: A0's limit, die and pins, 54.7% placed (r38).
-* SLVT share: 10.4% placed, 12.3% routed (r38).
-* Static IR drop: 2.25%, 14.2 mV (r38).
-* Power: 107.7 mW, 94.4 mW in the macros (r38).
-* Spare cells: 1,722, 2.81% of 61,333 (r38).
-* Size, synthesized cells from the sign-off record: 53,684 synthesized without full adders, 64,306 routed (r38).
-* Scan: 804 or 805 flops, AXI 86, every chain shifts (r38).
-* Routing, DRC, LVS: M2 to M7, clean (r38).
-* Mutants, coverage: the same (r38).
-* Reset from X: none unknown (r38).
-* Views: abstract equals A0's, every model arc within the tolerance, ``trim_ready`` within 0.11 ps (r38).
-* A1 respin: A1 nets at least 190.6 ps, no respin (r38).
+* Setup: 1.000 ns: +18.1 ps in func, +332.1 ps in shift, TT and FF met (r46).
+* Hold: +8.3 ps at FF, +23.3 ps at SS (r46).
+* Clock tree: slew 28.6 ps, port skew 16.7 ps, mean insertion 235.2 ps at SS, SRAM clock pins spread over 74.2 ps at SS (r46).
+* Port budgets: the same in ps, sdc check passes (r46).
+* Latency, range / page hit: 12 / 15 (r46).
+* Extra cycles, strided / unit: 0 / 0 (r46).
+* AXI at a core reset: the same RTL and bench, none taken (r46).
+* Outline: A0's limit, die and pins, abstract equal to A0's (r46). Utilization 59.8% placed against 52%, missed, listed in ``signoff/pending``, 61.6% routed (r46).
+* SLVT share: 7.5% placed, 9.0% routed (r46).
+* Static IR drop: 2.26% VDD, 14.2 mV, and 2.24% VSS (r46).
+* Power: 107.6 mW, 94.4 mW in the macros (r46).
+* Spare cells: 2,040, 3.00% of 68,021 placed instances and 2.87% of 71,187 routed, every kind in every 25 um square (r46).
+* Size, synthesized cells from the sign-off record: 60,010 synthesized without full adders, 71,187 routed (r46), hold buffers not measured.
+* Scan: 862 or 863 flops, AXI 86, 13,889 flops, every chain shifts (r46). The longest chain, 863 flops against 820, is missed and listed in ``signoff/pending``.
+* Routing, DRC, LVS: M2 to M7 (r46), DRC and LVS (r47).
+* Mutants, coverage: (r47).
+* Reset from X: (r47).
+* Views: pass, abstract equal to A0's, setup arc of ``trim_ready`` at FF within 0.05 ps (r46).
+* A1 respin: A1 nets not measured on this layout, no respin made.
 
 13.5 The compact derivative, ``vtu_compact``
 --------------------------------------------
 
-* Setup: 1.111 ns: +29.2 ps in func, +465.9 ps in shift, TT and FF met (r30).
-* Hold: +6.0 ps at FF, +24.2 ps at SS (r30).
-* Clock tree: slew 35.6 ps, port skew 16.5 ps, insertion 267.6 ps (r30).
-* Port budgets: A0's (r30).
-* Latency, range / page hit: 12 / 15 (r30).
-* Extra cycles, strided / unit: 0 / 0 (r30).
-* AXI at a core reset: the same RTL and bench (r30).
-* Outline: at most 23,300 um2: 23,297.8 um2, 241.704 x 96.39 um, A0's pins in order, 62.7% at the floorplan, which follows from its smaller die (design specification, section 9.2), 65.8% placed, 66.9% routed (r30).
-* SLVT share: 0% (r30).
-* Static IR drop: 2.22%, 14.0 mV (r30).
-* Power: 98.4 mW, 87.9 mW in the macros (r30).
-* Spare cells: 1,716, 2.83% of 60,657 (r30).
-* Size, synthesized cells from the sign-off record: 52,856 synthesized, 62,144 routed, 1,039 hold buffers of 70.6 um2 (r30).
-* Scan: 804 or 805 flops, AXI 86, 12,958 flops shift (r30).
-* Routing, DRC, LVS: M2 to M7, clean (r30).
-* Mutants, coverage: the same (r30).
-* Reset from X: none unknown (r30).
-* Views: pass, every model arc within the tolerance (r30).
-* A1 respin: A1 nets at least 252.1 ps, no respin (r30).
+* Setup: 1.111 ns: +27.9 ps in func, +382.4 ps in shift, TT and FF met (r46).
+* Hold: +4.5 ps at FF, +24.4 ps at SS (r46).
+* Clock tree: slew 38.6 ps, port skew 28.4 ps, mean insertion 254.3 ps at SS (r46). The queue macros' clock pins have up to 151.6 ps of slew at TT, which sign-off's clock check does not judge (r46).
+* Port budgets: A0's, sdc check passes (r46).
+* Latency, range / page hit: 12 / 15 (r46).
+* Extra cycles, strided / unit: 0 / 0 (r46).
+* AXI at a core reset: the same RTL and bench, none taken (r46).
+* Outline: at most 23,300 um2: 23,297.8 um2, 241.704 x 96.39 um, A0's pins in order (r46). Utilization 72.6% placed against 63%, missed, listed in ``signoff/pending`` (r46).
+* SLVT share: 0% (r46).
+* Static IR drop: 1.99% VDD, 12.5 mV, and 2.23% VSS, 14.0 mV (r46).
+* Power: 98.5 mW, 87.9 mW in the macros (r46).
+* Spare cells: 2,034, 2.98% of 68,315 placed instances, every kind in every 25 um square (r46).
+* Size, synthesized cells from the sign-off record: 60,277 synthesized, 70,232 routed, 1,507 hold buffers of 102.1 um2 (r46).
+* Scan: 862 or 863 flops, AXI 86, 13,888 flops, every chain shifts (r46). The longest chain, 863 flops against 820, is missed and listed in ``signoff/pending``.
+* Routing, DRC, LVS: M2 to M7 (r46), DRC and LVS (r47).
+* Mutants, coverage: (r47).
+* Reset from X: (r47).
+* Views: pass, every model arc within the tolerances (r46).
+* A1 respin: A1 nets not measured on this layout, no respin made.
 
 13.6 The low-power version, ``vtu_lp``
 --------------------------------------
 
-* Setup: 1.111 ns: +41.5 ps in func, +336 ps in shift, TT and FF met (r34).
-* Hold: +6.1 ps at FF, +25.2 ps at SS (r34).
-* Clock tree: slew 38.3 ps, port skew 17.4 ps, insertion 260.7 ps, SRAM clock pins 55.9 ps of slew at most (r34).
-* Port budgets: A0's (r34).
-* Latency, range / page hit: 12 / 15 (r34).
-* Extra cycles, strided / unit: 0 / 0 (r34).
-* AXI at a core reset: the same bench on its RTL (r34).
-* Outline: A0's limit, die and pins, abstract equal to A0's; 52.7% at the floorplan, which A0's die gives for its netlist (design specification, section 10), 55.3% placed (r34).
-* SLVT share: 0% (r34).
-* Static IR drop: 0.52% VDD, 0.68% VSS at the workload; 2.30% and 2.04% at the peak, every SRAM clocked (r34).
-* Power: at most 55 mW: 43.1 mW, 32.6 mW in the macros; 98.7 mW at the peak (r34).
-* Spare cells: 2,040, 3.25% of 62,689 (r34).
-* Size, synthesized cells from the sign-off record: 55,095 synthesized, 64,874 routed, 1,672 hold buffers of 123.2 um2 (r34).
-* Scan: 807 or 808 flops, AXI 86, 13,012 flops shift (r34).
-* Routing, DRC, LVS: M2 to M7, clean (r34).
-* Mutants, coverage: 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r34).
-* Reset from X: none unknown (r34).
-* Views: pass, every model arc within the tolerance (r34).
-* A1 respin: A1 nets at least 262.9 ps, no respin (r34).
+* Setup: 1.111 ns: +52.2 ps in func, +465.6 ps in shift, TT and FF met (r46).
+* Hold: +6.0 ps at FF, +24.2 ps at SS (r46).
+* Clock tree: slew 30.4 ps, port skew 29.9 ps, mean insertion 259.3 ps at SS, SRAM clock pins at most 47.5 ps of slew at TT (r46).
+* Port budgets: A0's, sdc check passes (r46).
+* Latency, range / page hit: 12 / 15 (r46).
+* Extra cycles, strided / unit: 0 / 0 (r46).
+* AXI at a core reset: the same bench on its RTL, none taken (r46).
+* Outline: A0's limit, die and pins, abstract equal to A0's (r46). Utilization 57.4% at the floorplan, 60.0% placed against 53%, missed, listed in ``signoff/pending``, 61.4% routed (r46).
+* SLVT share: 0% (r46).
+* Static IR drop: 0.49% VDD, 0.40% VSS at the workload, 2.49% and 2.04% at the peak with every SRAM clocked (r46).
+* Power: at most 55 mW: 43.2 mW, 32.5 mW in the macros, and 99.0 mW at the peak (r46).
+* Spare cells: 2,040, 2.96% of 68,857 placed instances, every kind in every 25 um square (r46).
+* Size, synthesized cells from the sign-off record: 60,284 synthesized, 71,032 routed, 1,970 hold buffers of 142.0 um2 (r46).
+* Scan: 862 or 863 flops, AXI 86, 13,889 flops, every chain shifts (r46). The longest chain, 863 flops against 820, is missed and listed in ``signoff/pending``.
+* Routing, DRC, LVS: M2 to M7 (r46), DRC and LVS (r47).
+* Mutants, coverage: (r47).
+* Reset from X: (r47).
+* Views: pass, every model arc within the tolerances (r46).
+* A1 respin: A1 nets at least 400.4 ps on the version's layout, respun as ``vtu_lp_a1`` (r46).
 
 13.7 The low-power A1 stepping, ``vtu_lp_a1``
 ---------------------------------------------
 
-* Setup: 1.111 ns: +41.5 ps in func, +336 ps in shift, TT and FF met (r37).
-* Hold: +6.1 ps at FF, +25.2 ps at SS (r37).
-* Clock tree: the version's tree and SRAM clock gates, unchanged: slew 38.3 ps, port skew 17.4 ps (r37).
-* Port budgets: A0's (r37).
-* Latency, range / page hit: 12 / 15 (r37).
-* Extra cycles, strided / unit: 0 / 0 (r37).
-* AXI at a core reset: the same bench on its RTL (r37).
-* Outline: the version's layout, 0 changes in placement, outline and pins (r37).
-* SLVT share: 0% (r37).
-* Static IR drop: 0.52% VDD, 0.68% VSS at the workload; 2.30% and 2.04% at the peak (r37); 0.52% VDD, 0.69% VSS at the workload with ``CTRL[0]`` set (r44, section 11.3).
-* Power: at most 55 mW: 43.1 mW with ``CTRL[0]`` clear (r37); 50.9 mW with it set (r40).
-* Spare cells: the version's, three of them used, at least 9 left in every 25 um square (r37).
-* Size, synthesized cells from the sign-off record: 53,329 synthesized, the version's 64,874 routed (r37).
-* Scan: the version's chains, 13,012 flops shift (r37).
-* Routing, DRC, LVS: M2 to M7, clean (r37).
-* Mutants, coverage: 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r37).
-* Reset from X: none unknown (r37).
-* Views: pass, equal to the version's within 0.44 ps but for three spare connections (r37).
-* A1 respin: 0 of 19 layers below V1 differ from the version's (r37), changed nets at least 392.1 ps.
+* Setup: 1.111 ns: +52.9 ps in func (r46). Shift, TT and FF met, with no figure in the run's log (r46).
+* Hold: +6.0 ps at FF (r46). SS met, with no figure in the run's log (r46).
+* Clock tree: the version's tree and SRAM clock gates, its clock report equal to the version's to 0.1 ps. Sign-off's clock check passes, with no figure in the run's log (r46).
+* Port budgets: A0's, sdc check passes (r46).
+* Latency, range / page hit: 12 / 15 (r46).
+* Extra cycles, strided / unit: 0 / 0 (r46).
+* AXI at a core reset: the same bench on its RTL, none taken (r46).
+* Outline: the version's layout and pins, 26,482 um2 (r46). Utilization is the version's, 60.0% placed, missed, listed in ``signoff/pending``.
+* SLVT share: 0%, the version's cells (r46).
+* Static IR drop: 0.49% VDD, 0.40% VSS at the workload, 2.49% and 2.04% at the peak (r46). With ``CTRL[0]`` set, 0.46% VDD and 0.39% VSS at the workload (r46, section 11.3).
+* Power: at most 55 mW: 43.2 mW with ``CTRL[0]`` clear, 52.4 mW with it set (r46).
+* Spare cells: the version's, three of them used, at least 9 left in every 25 um square (r46).
+* Size, synthesized cells from the sign-off record: 59,160 synthesized, the version's 71,032 routed and 1,970 hold buffers (r46).
+* Scan: the version's chains (r46), not shifted on the stepping's netlist.
+* Routing, DRC, LVS: M2 to M7 (r46), DRC and LVS (r47).
+* Mutants, coverage: (r47).
+* Reset from X: (r47).
+* Views: pass, equal to the version's within 0.33 ps but for three spare connections (r46).
+* A1 respin: 0 of 19 layers below V1 differ from the version's, A1 nets at least 400.4 ps, changed nets at least 456.8 ps (r46).
 
 13.8 The register-file version, ``vtu_rf``
 ------------------------------------------
 
-* Setup: 1.111 ns: +17.4 ps in func, +385 ps in shift, TT and FF met (r42).
-* Hold: +7.8 ps at FF, +25.3 ps at SS (r42).
-* Clock tree: slew 31.5 ps, port skew 18.6 ps, insertion 257.8 ps, 40 macro clock pins 42.3 ps of slew at most (r42).
-* Port budgets: A0's (r42).
-* Latency, range / page hit: 12 / 15 (r42).
-* Extra cycles, strided / unit: 0 / 0 (r42).
-* AXI at a core reset: the same bench on its RTL (r42).
-* Outline: A0's limit, die and pins, abstract pins equal to A0's; 51.1% at the floorplan, 53.5% placed, 54.9% routed (r41).
-* SLVT share: 0% (r42).
-* Static IR drop: 0.40% VDD, 0.42% VSS at the workload; 2.05% and 1.77% at the peak, every macro clock running (r42).
-* Power: at most 55 mW: 43.2 mW, 32.6 mW in the macros; 137.8 mW at the peak (r42).
-* Spare cells: 1,824, 2.90% of 62,912 placed instances (r42).
-* Size, synthesized cells from the sign-off record: 54,617 synthesized, 65,290 routed, 1,695 hold buffers of 124.6 um2 (r42).
-* Scan: 805 or 806 flops, AXI 86, 12,976 flops shift (r42).
-* Routing, DRC, LVS: M2 to M7, clean (r42).
-* Mutants, coverage: 27 of 30, control 18 of 20, lines 99.6%, branches 99.2% (r42).
-* Reset from X: none unknown (r42).
-* Views: pass, abstract pins and obstructions equal to A0's; about 4,000 tables a corner differ from the low-power version's by more than 3 ps, up to 398 ps, from its own placement and buffering (r42).
-* A1 respin: A1 nets at least 248.9 ps, no respin (r42).
+* Setup: 1.111 ns: +47.4 ps in func, +475.6 ps in shift, TT and FF met (r46).
+* Hold: +6.3 ps at FF, +23.7 ps at SS (r46).
+* Clock tree: register pin slew not measured, since the sign-off run had no clock check. Port registers within 16.6 ps of the flops' mean, mean insertion 254.6 ps at SS, 40 macro clock pins at most 41.9 ps of slew at TT (r46).
+* Port budgets: A0's, sdc check passes (r46).
+* Latency, range / page hit: 12 / 15 (r46).
+* Extra cycles, strided / unit: 0 / 0 (r46).
+* AXI at a core reset: the same bench on its RTL, none taken (r46).
+* Outline: A0's limit, die and pins, abstract pins equal to A0's (r46). Utilization 56.0% at the floorplan, 58.7% placed against 51%, missed, listed in ``signoff/pending``, 60.2% routed (r46).
+* SLVT share: 0% (r46).
+* Static IR drop: 0.54% VDD, 0.58% VSS at the workload, 2.31% and 1.83% at the peak with every macro clock running (r46).
+* Power: at most 55 mW: 43.2 mW, 32.5 mW in the macros, and 137.8 mW at the peak (r46).
+* Spare cells: 2,142, 3.06% of 69,892 placed instances, every kind in every 25 um square (r46).
+* Size, synthesized cells from the sign-off record: 60,324 synthesized, 72,327 routed, 1,954 hold buffers of 144.6 um2 (r46).
+* Scan: 863 or 864 flops, AXI 86, 13,906 flops, every chain shifts (r46). The longest chain, 864 flops against 820, is missed and listed in ``signoff/pending``.
+* Routing, DRC, LVS: M2 to M7 (r46), DRC and LVS (r47).
+* Mutants, coverage: (r47).
+* Reset from X: (r47).
+* Views: pass, abstract pins and obstructions equal to A0's (r46). About 4,300 tables a corner differ from the low-power version's by more than 3 ps, up to 439 ps, from its own placement and buffering (r46).
+* A1 respin: A1 nets at least 241.4 ps on the routed layout, no respin made (r46).
 
 14. Known weaknesses
 ====================
