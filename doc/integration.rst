@@ -1036,7 +1036,7 @@ a level; the detail is kept here.
 13.2 A0, ``vtu``
 ----------------
 
-* Setup: 1.111 ns: +36.6 ps in func, +373.6 ps in shift, TT and FF met (r46).
+* Setup: 1.111 ns: +36.6 ps in func, +373.6 ps of reset recovery in shift, TT and FF met (r46).
 * Hold: +9.0 ps at FF, +29.1 ps at SS (r46).
 * Clock tree: slew 27.3 ps, port skew 32.3 ps, mean insertion 325.7 ps at SS (r46).
 * Port budgets: as stated, sdc check passes (r46).
@@ -1059,7 +1059,7 @@ a level; the detail is kept here.
 13.3 A1, ``vtu_a1``
 -------------------
 
-* Setup: 1.111 ns: +36.6 ps in func, +373.6 ps in shift, TT and FF met (r46).
+* Setup: 1.111 ns: +36.6 ps in func, +373.6 ps of reset recovery in shift, TT and FF met (r46).
 * Hold: +9.0 ps at FF, +29.1 ps at SS (r46).
 * Clock tree: A0's tree, slew 27.3 ps, port skew 32.3 ps (r46).
 * Port budgets: the same, sdc check passes (r46).
@@ -1082,7 +1082,7 @@ a level; the detail is kept here.
 13.4 The 1 GHz grade, ``vtu_1ghz``
 ----------------------------------
 
-* Setup: 1.000 ns: +18.1 ps in func, +332.1 ps in shift, TT and FF met (r46).
+* Setup: 1.000 ns: +18.1 ps in func, +332.1 ps of reset recovery in shift, TT and FF met (r46).
 * Hold: +8.3 ps at FF, +23.3 ps at SS (r46).
 * Clock tree: slew 28.6 ps, port skew 16.7 ps, mean insertion 235.2 ps at SS, SRAM clock pins spread over 74.2 ps at SS (r46).
 * Port budgets: the same in ps, sdc check passes (r46).
@@ -1105,7 +1105,7 @@ a level; the detail is kept here.
 13.5 The compact derivative, ``vtu_compact``
 --------------------------------------------
 
-* Setup: 1.111 ns: +27.9 ps in func, +382.4 ps in shift, TT and FF met (r46).
+* Setup: 1.111 ns: +27.9 ps in func, +382.4 ps of reset recovery in shift, TT and FF met (r46).
 * Hold: +4.5 ps at FF, +24.4 ps at SS (r46).
 * Clock tree: slew 38.6 ps, port skew 28.4 ps, mean insertion 254.3 ps at SS (r46). The queue macros' clock pins have up to 151.6 ps of slew at TT, which sign-off's clock check does not judge (r46).
 * Port budgets: A0's, sdc check passes (r46).
@@ -1128,7 +1128,7 @@ a level; the detail is kept here.
 13.6 The low-power version, ``vtu_lp``
 --------------------------------------
 
-* Setup: 1.111 ns: +52.2 ps in func, +465.6 ps in shift, TT and FF met (r46).
+* Setup: 1.111 ns: +52.2 ps in func, +465.6 ps of reset recovery in shift, TT and FF met (r46).
 * Hold: +6.0 ps at FF, +24.2 ps at SS (r46).
 * Clock tree: slew 30.4 ps, port skew 29.9 ps, mean insertion 259.3 ps at SS, SRAM clock pins at most 47.5 ps of slew at TT (r46).
 * Port budgets: A0's, sdc check passes (r46).
@@ -1174,7 +1174,7 @@ a level; the detail is kept here.
 13.8 The register-file version, ``vtu_rf``
 ------------------------------------------
 
-* Setup: 1.111 ns: +47.4 ps in func, +475.6 ps in shift, TT and FF met (r46).
+* Setup: 1.111 ns: +47.4 ps in func, +475.6 ps of reset recovery in shift, TT and FF met (r46).
 * Hold: +6.3 ps at FF, +23.7 ps at SS (r46).
 * Clock tree: register pin slew not measured, since the sign-off run had no clock check. Port registers within 16.6 ps of the flops' mean, mean insertion 254.6 ps at SS, 40 macro clock pins at most 41.9 ps of slew at TT (r46).
 * Port budgets: A0's, sdc check passes (r46).

@@ -21,7 +21,7 @@ notes gives every level against each target.
 
 | Target | Specification | A0, `vtu` | A1, `vtu_a1` |
 | --- | --- | --- | --- |
-| Setup | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +36.6 ps func, +373.6 ps shift (r46) | +36.6 ps (r46) |
+| Setup | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +36.6 ps func; shift +5.47 ns, reset recovery +373.6 ps (r47) | +36.6 ps (r46) |
 | Hold | 8 ps uncertainty, at FF and SS | +9.0 ps FF, +29.1 ps SS (r46) | +9.0 ps FF (r46) |
 | Clock tree | pin slew at most 60 ps at TT, port registers near the mean | slew 27.3 ps, port skew 32.3 ps (r46) | A0's tree (r46) |
 | Port budgets | west 500, east 450, north 610 ps, south 1.1 ns | met, sdc check passes (r46) | met (r46) |
