@@ -305,8 +305,11 @@ same formula. At the RTL freeze (run r12) 8,112 um2 of synthesized cells,
 926 um2 of scan-flop growth and 224 um2 of spares give 9,263 um2 of logic,
 so the core is 25,652 um2, which the row and track grid rounds to 253.26 um
 by 101.52 um, in a die of 255.42 um by 103.68 um. The outline is frozen at
-that size. The RTL of run r15 gives 9,239 um2 of logic, which fills the frozen
-core to 51.7% at the floorplan.
+that size. The RTL of run r15 gave 9,239 um2 of logic, which filled the frozen
+core to 51.7% at the floorplan. The RTL of release 1.7 fills it to 57.4% at
+the floorplan and 59.8% at placement (run r46), above the 52% +- 3 that the
+floorplan check holds, because the die is held to the specification's
+area. The miss is listed in ``signoff/pending``.
 
 5.2 Placement
 -------------
@@ -383,8 +386,10 @@ location after global placement. A core-domain chain holds at most 820
 flops. The plan's 600 could not hold the registers of the full-size design
 (run r01). With the device-memory trim logic of section 7.3 and the spare
 flops, the core domain had 12,948 scan flops at the freeze of run r12, or 810
-a chain. The final layout has 12,871, or at most 805 a chain (run r15), and
-820 leaves room for 249 more. The scan ports stand in the RTL, with outputs tied low,
+a chain. The page TLB's replacement pointers and the long path's cut of
+release 1.7 raise that to 13,803, so the layouts of run r46 hold up to 863
+flops a chain and miss the 820, which ``signoff/pending`` lists. Meeting it
+would take more chains than the port list's 17. The scan ports stand in the RTL, with outputs tied low,
 and are rewired in the layout. The flops of the reset wrappers are not in
 any chain.
 
