@@ -73,4 +73,5 @@ r46    a301f2f     11       Routed, sign-off checks   +52.2         0         +6
 r46    a301f2f     11       Routed, sign-off checks   +52.9         0         +6.0     n/a         0      10,979   Low-power A1 stepping, record r46
 r46    a301f2f     11       Routed, sign-off checks   +41.3         0         +4.3     74          0      11,006   Register-file, spare squares empty, r46
 r46    a301f2f     11       Routed, sign-off checks   +47.4         0         +6.3     62          0      11,071   Register-file, spares mended, r46
+r47    a301f2f     11       Routed, full sign-off     +36.6         0         +9.0     23          0      11,069   Release 1.7, seven levels PASS, exit 2, r47
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================
