@@ -37,7 +37,7 @@ notes gives every level against each target.
 | Size | about 50,000 instances, 20 macros | 60,277 cells (r46) | 60,314 cells (r46) |
 | Scan | 16 + 1 chains, at most 820 flops, all shift | 863 flops, missed; AXI 86; all shift (r46) | A0's chains (r46) |
 | Routing, DRC, LVS | M2 to M7 by plan, clean | clean (r47) | clean (r47) |
-| Mutants, coverage | 26 of 30, control 14 of 20; 90% of lines and branches | 27 of 30, 20 of 20; 99.6%, 99.2% (r46) | the same (r47) |
+| Mutants, coverage | 26 of 30, control 14 of 20; 90% of lines and branches | 27 of 30, 20 of 20; 99.6%, 99.2% (r47) | the same (r47) |
 | Reset from X | no control output unknown | none (r47) | none (r47) |
 | Respin | layers below V1 unchanged; A1 nets 150 ps | A1 nets 376.9 ps (r46) | 0 of 19 layers differ (r46) |
 
@@ -73,8 +73,13 @@ level in A0's outline keeps release 1.0's pins, and the derivative scales them. 
 `changes.patch` lists, checked in CI. Each figure on this page is that of the run it names, and
 the run table gives each run's commit.
 
-The clean-checkout sign-off of these build inputs is run r47, in progress at the commit of this
-page.
+A clean checkout of b0ffd1b, whose build inputs this release keeps, rebuilt all seven levels
+with `make signoff` (r47): every level has SIGNOFF PASS, every record check passed against r46's
+rows, and the release checksums are 21 of 21 equal. The target ended with exit 2 because the
+views check fails on A0 and A1, as listed below; every other project check passed or, for the
+floorplan check, ended OPEN on listed items. The release bars (`signoff run --release`) were not
+run. The A1 patches and scripts apply to the new A0s as they stand, so no ECO script or patch
+of the earlier layouts was set aside.
 
 Open, each listed in `signoff/pending` with its figure and cause, so the project's floorplan
 check ends OPEN, the views check fails, and the design is not signed off against these targets:
@@ -106,7 +111,7 @@ Known weaknesses, none failing a check (integration notes, section 14):
 | 1.4 | 9d64ee1 | The low-power A1 stepping, the grade without full adders, release checksums | r39 |
 | 1.5 | 253f180 | The register-file version, force-miss power, sign-off memory | r42, r43 |
 | 1.6 | 257681f | This page, the pictures, the force-miss IR drop; no build input changed | r44, r45 |
-| 1.7 | the commit of this page | The mended page TLB at every level, its tests, A0 on release 1.0's pins | r46, r47 |
+| 1.7 | the commit of this page | The mended page TLB at every level, its tests, A0 on release 1.0's pins, open items | r46, r47 |
 
 ## Building, testing and signing off
 
@@ -117,9 +122,8 @@ OpenROAD-flow-scripts with the project's scripts as hooks. The test command is `
 by `.ci/run`), which ends with `ci: N passed, M failed`. Make `build/` a link to a folder under
 `/var/cache`.
 
-`make signoff` builds every level and signs them off two at a time with six jobs each: about 38
-GB and 3 hours 17 minutes on 15 cores with the machine to itself (run r43, whose section 2 gives
-each run's peak).
+`make signoff` builds every level and signs them off two at a time with six jobs each: about 37
+GB and 108 minutes on 15 cores (run r47, whose section 2 gives each run's peak).
 
 | Target | Result |
 | --- | --- |
