@@ -79,7 +79,8 @@ rows, and the release checksums are 21 of 21 equal. The target ended with exit 2
 views check fails on A0 and A1, as listed below; every other project check passed or, for the
 floorplan check, ended OPEN on listed items. The release bars (`signoff run --release`) were not
 run. The A1 patches and scripts apply to the new A0s as they stand, so no ECO script or patch
-of the earlier layouts was set aside.
+of the earlier layouts was set aside. Release 1.7 is d480e74; its CI on a fresh clone with an
+empty home and build folder passes, 22 steps in 9 minutes.
 
 Open, each listed in `signoff/pending` with its figure and cause, so the project's floorplan
 check ends OPEN, the views check fails, and the design is not signed off against these targets:
@@ -111,7 +112,7 @@ Known weaknesses, none failing a check (integration notes, section 14):
 | 1.4 | 9d64ee1 | The low-power A1 stepping, the grade without full adders, release checksums | r39 |
 | 1.5 | 253f180 | The register-file version, force-miss power, sign-off memory | r42, r43 |
 | 1.6 | 257681f | This page, the pictures, the force-miss IR drop; no build input changed | r44, r45 |
-| 1.7 | the commit of this page | The mended page TLB at every level, its tests, A0 on release 1.0's pins, open items | r46, r47 |
+| 1.7 | d480e74 | The mended page TLB at every level, its tests, A0 on release 1.0's pins, open items | r46, r47 |
 
 ## Building, testing and signing off
 
