@@ -92,8 +92,11 @@ max    = 0
 # Outline, frozen with the RTL
 # ------------------------------------------------------------------
 
-# Core 253.26 x 101.52 um in a die of 255.42 x 103.68 um (26,482 um2),
-# from 52% starting utilization including spares at 2.5:1.
+# From 52% starting utilization including spares at 2.5:1, with the
+# netlist of the mended RTL: 10,259 um2 of cells at the floorplan, 6,187 um2
+# of macros and 1,651 um2 of pin channels give a core of about 27,570 um2
+# (262.5 x 105.0 um) in a die of about 264.7 x 107.2 um (28,370 um2). The
+# limit leaves 0.8% for the row and track grid.
 [[goal]]
 figure = "die_area_um2"
-max    = 26490
+max    = 28600

@@ -98,4 +98,4 @@ max    = 0
 
 [[goal]]
 figure = "die_area_um2"
-max    = 26490
+max    = 28600

@@ -92,8 +92,8 @@ max    = 0
 # Outline of the compact derivative
 # ------------------------------------------------------------------
 
-# The same block at 900 MHz in a die 12% smaller than A0's 26,482 um2,
-# still near 2.5:1 and long west to east.
+# The same block at 900 MHz in a die 12% smaller than A0's, whose limit
+# is 28,600 um2, still near 2.5:1 and long west to east.
 [[goal]]
 figure = "die_area_um2"
-max    = 23300
+max    = 25170
