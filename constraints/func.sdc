@@ -109,13 +109,15 @@ set_output_delay {*}$axi_clock -max 1100 $axi_outputs
 set_output_delay {*}$axi_clock -min 0    $axi_outputs
 
 # ---------------------------------------------------------------------------
-# Scan (south), 40% of the chain's clock period, rounded up to the ps
+# Scan (south), 40% of the clock period at each end of a chain, rounded up
+# to the ps. Chain 16 starts on core flops and ends on the AXI domain's, so
+# its input takes the core clock and its output the AXI clock.
 # ---------------------------------------------------------------------------
 
 set core_scan_budget [expr {(4 * $core_period + 9) / 10}]
 set axi_scan_budget  [expr {(4 * $axi_period + 9) / 10}]
 
-set core_scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
 set_input_delay  {*}$core_clock -max $core_scan_budget $core_scan_inputs
@@ -123,8 +125,6 @@ set_input_delay  {*}$core_clock -min 0   $core_scan_inputs
 set_output_delay {*}$core_clock -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0   $core_scan_outputs
 
-set_input_delay  {*}$axi_clock -max $axi_scan_budget [get_ports {scan_in[16]}]
-set_input_delay  {*}$axi_clock -min 0   [get_ports {scan_in[16]}]
 set_output_delay {*}$axi_clock -max $axi_scan_budget [get_ports {scan_out[16]}]
 set_output_delay {*}$axi_clock -min 0   [get_ports {scan_out[16]}]
 

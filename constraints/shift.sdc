@@ -46,10 +46,12 @@ set core_clock [at_mean_arrival clk]
 set axi_clock  [at_mean_arrival axi_clk]
 
 # ---------------------------------------------------------------------------
-# Core clock ports, 40% of the period each way
+# Core clock ports, 40% of the period each way. Chain 16 starts on core
+# flops and ends on the AXI domain's, so its input is a core clock port and
+# its output an AXI clock port.
 # ---------------------------------------------------------------------------
 
-set core_inputs  [get_ports {desc_* trim_* seg_* ptw_* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]} -filter "direction == input"]
+set core_inputs  [get_ports {desc_* trim_* seg_* ptw_* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]} -filter "direction == input"]
 set core_outputs [get_ports {desc_* trim_* seg_* ptw_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]} -filter "direction == output"]
 
 set_input_delay  {*}$core_clock -max 4000 $core_inputs
@@ -61,7 +63,7 @@ set_output_delay {*}$core_clock -min 0    $core_outputs
 # AXI clock ports, 40% of the period each way
 # ---------------------------------------------------------------------------
 
-set axi_inputs  [get_ports {axi_* scan_in[16]} -filter "direction == input && name != axi_clk && name != axi_rst_n"]
+set axi_inputs  [get_ports {axi_*} -filter "direction == input && name != axi_clk && name != axi_rst_n"]
 set axi_outputs [get_ports {axi_* scan_out[16]} -filter "direction == output"]
 
 set_input_delay  {*}$axi_clock -max 4000 $axi_inputs

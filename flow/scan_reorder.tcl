@@ -120,6 +120,28 @@ proc tail_pin {net port} {
     return $tail
 }
 
+# The clock port that reaches a clock pin, through buffers, inverters and
+# clock gates (the same walk as in scan_stitch.tcl)
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set iterm ""
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set iterm $input }
+        }
+        if {$iterm eq ""} { return "" }
+    }
+    return ""
+}
+
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
 
@@ -149,36 +171,46 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         error "scan chain $chain ends after [llength $members] flops at [$net getName], not at its output"
     }
 
-    # Leaves with their flops and centres
-    set leaves {}
+    # Leaves with their flops and centres, by clock domain. A chain that
+    # holds two domains keeps them in the order it has, so that it crosses
+    # from one to the other once.
+    set domains {}
+    set leaves_of {}
     foreach flop $members {
-        dict lappend leaves [[$flop findITerm CLK] getNet] [list {*}[$flop getLocation] $flop]
-    }
-    set groups {}
-    dict for {leaf flops} $leaves {
-        set sx 0
-        set sy 0
-        foreach flop $flops {
-            incr sx [lindex $flop 0]
-            incr sy [lindex $flop 1]
-        }
-        lappend groups [list [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}] $flops]
+        set leaf [[$flop findITerm CLK] getNet]
+        set domain [clock_port [$flop findITerm CLK]]
+        dict set domains $domain $leaf 1
+        dict lappend leaves_of $leaf [list {*}[$flop getLocation] $flop]
     }
 
     # Leaf after leaf, from the input port on
     lassign [port_location $input] x y
     set order {}
-    while {[llength $groups]} {
-        set index [nearest $groups $x $y]
-        set flops [lindex $groups $index 2]
-        set groups [lreplace $groups $index $index]
-        while {[llength $flops]} {
-            set next [nearest $flops $x $y]
-            lassign [lindex $flops $next] x y flop
-            lappend order $flop
-            set flops [lreplace $flops $next $next]
+    dict for {domain leaf_set} $domains {
+        set groups {}
+        foreach leaf [dict keys $leaf_set] {
+            set flops [dict get $leaves_of $leaf]
+            set sx 0
+            set sy 0
+            foreach flop $flops {
+                incr sx [lindex $flop 0]
+                incr sy [lindex $flop 1]
+            }
+            lappend groups [list [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}] $flops]
+        }
+        while {[llength $groups]} {
+            set index [nearest $groups $x $y]
+            set flops [lindex $groups $index 2]
+            set groups [lreplace $groups $index $index]
+            while {[llength $flops]} {
+                set next [nearest $flops $x $y]
+                lassign [lindex $flops $next] x y flop
+                lappend order $flop
+                set flops [lreplace $flops $next $next]
+            }
         }
     }
+    set leaves $leaves_of
 
     # Rewire the shift path in the new order
     set previous [[[lindex $members 0] findITerm SI] getNet]
@@ -199,6 +231,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $tail connect $previous
     }
     foreach net [lsort -unique $unread] { drop_unread $net }
-    puts "Scan chain $chain: [llength $order] flops on [dict size $leaves] clock leaves"
+    puts "Scan chain $chain: [llength $order] flops on [dict size $leaves] clock leaves in [dict size $domains] clock domains"
 }
 puts "Scan: $moved shift inputs rewired in clock leaf order"

@@ -100,45 +100,91 @@ proc by_clock_net {flops} {
     return $order
 }
 
-# Strips of equal count from west to east.
-proc stitch {flops first_chain chain_count} {
+# Chains of equal count. Core flops are cut into strips from west to east.
+# The AXI domain's flops fill only part of their chain, so that chain takes
+# the core strip nearest to them first and its AXI flops after it. The one
+# crossing on a shift path then runs from the core clock to the AXI clock,
+# which come from one source and are timed together in both modes, so the
+# flow's hold repair and the sign-off timing cover it like any other shift
+# path.
+proc stitch_all {core axi chain_count} {
     set limit $::env(SCAN_CHAIN_MAX)
-    set total [llength $flops]
+    set total [expr {[llength $core] + [llength $axi]}]
     # An overfull chain is stitched all the same and left to the floorplan
     # check, so that the rest of the flow still runs.
     if {$total > $limit * $chain_count} {
         puts "Warning: $total flops do not fit in $chain_count chains of $limit"
     }
-    set flops [lsort -integer -index 0 $flops]
+    set axi_chain [expr {$chain_count - 1}]
+    set sizes {}
     for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set begin [expr {$chain * $total / $chain_count}]
-        set end   [expr {($chain + 1) * $total / $chain_count - 1}]
-        set strip [by_clock_net [lrange $flops $begin $end]]
-        set index [expr {$first_chain + $chain}]
+        lappend sizes [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
+    }
+    # The largest share goes to the mixed chain's place in the order, so
+    # that the other chains stay as even as the count allows.
+    set axi_size [lindex [lsort -integer -decreasing $sizes] 0]
+    set axi_core [expr {$axi_size - [llength $axi]}]
+    if {$axi_core < 0} { error "[llength $axi] AXI flops exceed one chain of $axi_size" }
+    set sizes [lreplace $sizes [lsearch -exact $sizes $axi_size] [lsearch -exact $sizes $axi_size]]
 
-        set previous [port_net "scan_in\[$index\]"]
-        foreach flop $strip {
-            set inst [lindex $flop 2]
-            [$inst findITerm SI] connect $previous
-            set output [$inst findITerm QN]
-            set previous [$output getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]"]
-                $output connect $previous
-            }
-        }
+    # The mixed chain's strip stands where the AXI flops' middle falls
+    set core [lsort -integer -index 0 $core]
+    set axi_x 0
+    foreach flop $axi { incr axi_x [lindex $flop 0] }
+    set axi_x [expr {[llength $axi] ? $axi_x / [llength $axi] : 0}]
+    set west 0
+    foreach flop $core { if {[lindex $flop 0] < $axi_x} { incr west } }
+    set place 0
+    set count 0
+    foreach size $sizes {
+        if {$count + $size / 2 > $west} break
+        incr count $size
+        incr place
+    }
 
-        # The chain output replaces the tie that held the port low.
-        set port [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
-        set old [$port getNet]
-        if {$old ne "NULL"} {
-            $port disconnect
-            remove_unread $old
+    set begin 0
+    set chain 0
+    for {set position 0} {$position < $chain_count} {incr position} {
+        if {$position == $place} {
+            set strip [by_clock_net [lrange $core $begin [expr {$begin + $axi_core - 1}]]]
+            lappend strip {*}[by_clock_net $axi]
+            incr begin $axi_core
+            connect_chain $axi_chain $strip [llength $axi]
+        } else {
+            set size [lindex $sizes $chain]
+            connect_chain $chain [by_clock_net [lrange $core $begin [expr {$begin + $size - 1}]]] 0
+            incr begin $size
+            incr chain
         }
-        $port connect $previous
+    }
+}
+
+proc connect_chain {index strip axi_count} {
+    set previous [port_net "scan_in\[$index\]"]
+    foreach flop $strip {
+        set inst [lindex $flop 2]
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]"]
+            $output connect $previous
+        }
+    }
+
+    # The chain output replaces the tie that held the port low.
+    set port [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+    set old [$port getNet]
+    if {$old ne "NULL"} {
+        $port disconnect
+        remove_unread $old
+    }
+    $port connect $previous
+    if {$axi_count} {
+        puts "Scan chain $index: [llength $strip] flops, [expr {[llength $strip] - $axi_count}] core then $axi_count AXI"
+    } else {
         puts "Scan chain $index: [llength $strip] flops"
     }
 }
 
-stitch [dict get $domains clk] 0 16
-stitch [dict get $domains axi_clk] 16 1
+stitch_all [dict get $domains clk] [dict get $domains axi_clk] 17

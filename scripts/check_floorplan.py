@@ -520,10 +520,18 @@ def check_scan(design, masters, settings, reset_sync, report):
             continue
         chains += 1
         chained.update(members)
-        domain = {trace_clock(design, masters, drivers, pin_net, flop) for flop in members}
-        wanted = "axi_clk" if index == 16 else "clk"
-        if domain != {wanted}:
-            problems.append(f"chain {index} is clocked by {' '.join(sorted(str(d) for d in domain))}")
+        # Clock domains along the chain, a run each: the core chains hold
+        # core flops alone, and the last chain core flops and then every
+        # AXI-domain flop, so that it crosses once.
+        runs = []
+        for flop in members:
+            clock = trace_clock(design, masters, drivers, pin_net, flop)
+            if not runs or runs[-1] != clock:
+                runs.append(clock)
+        wanted = ["clk", "axi_clk"] if index == SCAN_CHAINS - 1 else ["clk"]
+        if runs != wanted:
+            problems.append(f"chain {index} is clocked by {' then '.join(str(r) for r in runs)},"
+                            f" not {' then '.join(wanted)}")
         if len(members) > limit:
             problems.append(f"chain {index} has {len(members)} flops")
         for flop in members:

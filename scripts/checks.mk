@@ -40,11 +40,14 @@ need_models = test -n "$(CELL_MODELS)" || { echo "No cell models in $(CELL_MODEL
 SCAN_CHECK = python3 scripts/scan_shift.py --cells $(NETLIST_MODELS) --models $(MACRO_MODELS) \
 	--testbench tests/scan/scan_shift_tb.sv --simulator '$(SIM_FOUR_STATE)'
 
-# The sample has two chains, one in each clock domain.
-SCAN_SAMPLE_SHAPE = --chains 2 --domains 'clk:0 axi_clk:1'
+# The sample has two chains: one in the core domain, and one with core flops
+# ahead of the AXI domain's, as the design's chains are.
+SCAN_SAMPLE_SHAPE = --chains 2 --domains 'clk:0 clk+axi_clk:1'
 SCAN_BROKEN       = $(CHECKS_DIR)/scan-broken
 SCAN_BROKEN_FROM  = $(or $(NETLIST),$(SCAN_BROKEN)/sample.v)
 SCAN_BROKEN_SHAPE = $(if $(NETLIST),,$(SCAN_SAMPLE_SHAPE))
+# The last chain's domains asked for in the wrong order
+SCAN_SWAPPED_SHAPE = $(if $(NETLIST),--domains 'clk:0-15 axi_clk+clk:16',--chains 2 --domains 'clk:0 axi_clk+clk:1')
 
 check-scan:
 	@test -n "$(NETLIST)" || { echo "check-scan: give the netlist as NETLIST=FILE"; exit 1; }
@@ -59,7 +62,8 @@ check-scan-sample:
 
 # Two broken copies of NETLIST, or of the sample: the first SI connection
 # cut, which the trace must find, and the first SE pin tied low, which only
-# the shift shows.
+# the shift shows. Last, the intact netlist against the last chain's clock
+# domains in the wrong order, which the trace must find.
 check-scan-broken:
 	@$(need_models)
 	rm -rf $(SCAN_BROKEN) && mkdir -p $(SCAN_BROKEN)
@@ -75,6 +79,8 @@ check-scan-broken:
 		--out $(SCAN_BROKEN)/cut_si,$(SCAN_BROKEN)/cut_si.log,^Trace: chain [0-9]+: SI of .* tied to constant)
 	@$(call expect_failure,$(SCAN_CHECK) --netlist $(SCAN_BROKEN)/tied_se.v $(SCAN_BROKEN_SHAPE) \
 		--out $(SCAN_BROKEN)/tied_se,$(SCAN_BROKEN)/tied_se.log,^Simulation: exit [1-9][0-9]*$(comma) testbench verdict FAIL)
+	@$(call expect_failure,$(SCAN_CHECK) --netlist $(SCAN_BROKEN_FROM) $(SCAN_SWAPPED_SHAPE) \
+		--out $(SCAN_BROKEN)/swapped,$(SCAN_BROKEN)/swapped.log,^Trace: chain [0-9]+: clocked by clk then axi_clk$(comma) expected axi_clk then clk)
 
 # ---------------------------------------------------------------------------
 # Reset from X

@@ -441,12 +441,12 @@ class Design:
 def parse_domains(text, chains):
     domains = {}
     for item in text.split():
-        match = re.fullmatch(r"(\w+):(\d+)(?:-(\d+))?", item)
+        match = re.fullmatch(r"(\w+(?:\+\w+)*):(\d+)(?:-(\d+))?", item)
         if not match:
             raise NetlistError(f"clock of chains not understood: '{item}'")
-        port, first, last = match.groups()
+        ports, first, last = match.groups()
         for index in range(int(first), int(last or first) + 1):
-            domains[index] = port
+            domains[index] = ports.split("+")
     missing = sorted(set(range(chains)) - set(domains))
     if missing:
         raise NetlistError(f"no clock given for chains {missing}")
@@ -530,8 +530,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="vtu")
     parser.add_argument("--chains", type=int, default=17)
-    parser.add_argument("--domains", default="clk:0-15 axi_clk:16",
-                        help="clock port of each chain, as 'PORT:FIRST-LAST ...'")
+    parser.add_argument("--domains", default="clk:0-15 clk+axi_clk:16",
+                        help="clock ports of each chain in their order along it, as "
+                        "'PORT[+PORT]:FIRST-LAST ...'")
     parser.add_argument("--cells", nargs="+", required=True, help="cell models")
     parser.add_argument("--models", nargs="*", default=[], help="macro models")
     parser.add_argument("--testbench", required=True)
@@ -587,8 +588,16 @@ def main():
             continue
         if not stages:
             problems.append(f"chain {index}: scan_in[{index}] reaches scan_out[{index}] through no flop")
-        elif clocks != [domains[index]]:
-            problems.append(f"chain {index}: clocked by {', '.join(clocks)}, expected {domains[index]}")
+        else:
+            # Clock ports along the chain, a run each, in the order given
+            runs = []
+            for flop in stages:
+                clock = design.clock_of(flop)
+                if not runs or runs[-1] != clock:
+                    runs.append(clock)
+            if runs != domains[index]:
+                problems.append(f"chain {index}: clocked by {' then '.join(runs)},"
+                                f" expected {' then '.join(domains[index])}")
         for flop in stages:
             if flop in owner:
                 problems.append(f"chain {index}: {flop} is also in chain {owner[flop]}")
@@ -634,7 +643,7 @@ def main():
         report(f"Simulation: {error}")
         return finish("FAIL")
 
-    report(f"{'chain':>5}  {'clock':<8}  {'flops':>5}  {'inverts':<7}  {'measured':>8}  result")
+    report(f"{'chain':>5}  {'clock':<11}  {'flops':>5}  {'inverts':<7}  {'measured':>8}  result")
     failed = 0
     for index in range(args.chains):
         stages, inversion = traced[index]
@@ -648,7 +657,7 @@ def main():
                     or result["length"] != len(stages) or result["inversion"] != inversion:
                 outcome = "FAIL " + result["detail"]
         failed += outcome != "pass"
-        report(f"{index:>5}  {domains[index]:<8}  {len(stages):>5}  "
+        report(f"{index:>5}  {'+'.join(domains[index]):<11}  {len(stages):>5}  "
                f"{'yes' if inversion else 'no':<7}  {measured:>8}  {outcome}")
     report(f"Scan flops: {len(design.scan_flops)} in {args.chains} chains, "
            f"simulated in {seconds:.0f} s")

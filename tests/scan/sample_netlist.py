@@ -8,7 +8,9 @@ import os
 
 # Chain 0 (clk) passes an input buffer and an inverter, and two of its flops
 # sit behind a clock gate and four buffers, which the others lack. Chain 1
-# (axi_clk) has an odd number of stages, so it inverts. Some cells are LVT.
+# holds two clk flops and then three axi_clk flops, as the design's last
+# chain holds core flops ahead of the AXI domain's; it has an odd number of
+# stages, so it inverts. Some cells are LVT.
 NETLIST = """\
 module vtu (clk, rst_n, axi_clk, axi_rst_n, scan_en, scan_in, scan_out, din, dout);
  input clk;
@@ -33,6 +35,8 @@ module vtu (clk, rst_n, axi_clk, axi_rst_n, scan_en, scan_in, scan_out, din, dou
  wire q_5;
  wire q_6;
  wire q_7;
+ wire q_8;
+ wire q_9;
  wire d_0;
  wire d_1;
  wire d_2;
@@ -76,7 +80,9 @@ module vtu (clk, rst_n, axi_clk, axi_rst_n, scan_en, scan_in, scan_out, din, dou
  SDFHx1_ASAP7_75t_R \\u_core/state_reg[4]  (.CLK(clk), .D(d_4), .SE(se_0), .SI(q_3), .QN(q_4));
  BUFx2_ASAP7_75t_R output_buffer (.A(q_4), .Y(scan_out[0]));
 
- SDFHx1_ASAP7_75t_R \\u_axi/state_reg[0]  (.CLK(axi_clk), .D(d_5), .SE(se_1), .SI(scan_in[1]), .QN(q_5));
+ SDFHx1_ASAP7_75t_R \\u_core/state_reg[5]  (.CLK(clk), .D(d_5), .SE(se_1), .SI(scan_in[1]), .QN(q_8));
+ SDFHx1_ASAP7_75t_L \\u_core/state_reg[6]  (.CLK(clk), .D(d_6), .SE(se_1), .SI(q_8), .QN(q_9));
+ SDFHx1_ASAP7_75t_R \\u_axi/state_reg[0]  (.CLK(axi_clk), .D(d_5), .SE(se_1), .SI(q_9), .QN(q_5));
  SDFHx1_ASAP7_75t_L \\u_axi/state_reg[1]  (.CLK(axi_clk), .D(d_6), .SE(se_1), .SI(q_5), .QN(q_6));
  SDFHx1_ASAP7_75t_R \\u_axi/state_reg[2]  (.CLK(axi_clk), .D(d_7), .SE(se_1), .SI(q_6), .QN(q_7));
  assign scan_out[1] = q_7;
@@ -92,7 +98,7 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     with open(args.output, "w") as handle:
         handle.write(NETLIST)
-    print(f"Sample netlist: {args.output} (2 chains, 8 scan flops)")
+    print(f"Sample netlist: {args.output} (2 chains, 10 scan flops)")
 
 
 if __name__ == "__main__":
