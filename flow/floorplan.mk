@@ -6,7 +6,7 @@ export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/floorplan.tcl
 export CORE_UTILIZATION_FREE = 52
 export CORE_ASPECT           = 2.5
 export CORE_MARGIN           = 1.08
-export FROZEN_CORE           = 253.26 101.52
+export FROZEN_CORE           = 262.224 105.03
 export IO_CONSTRAINTS        = $(FLOW_SCRIPTS)/pins.tcl
 export PIN_BAND_LOW          = 0.30
 export PIN_BAND_HIGH         = 0.70
@@ -24,7 +24,7 @@ export MACRO_ROWS_HALO_Y   = 0.54
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export PDN_TCL     = $(FLOW_SCRIPTS)/pdn.tcl
 
-# Every level keeps the pins of release 1.0's A0 layout: each is placed
-# where that layout has it, after the tracks are made, and the pin placer
-# is then left out. A new netlist would otherwise move them.
-export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_a0.tcl
+# Every level keeps the pins of release 1.0's A0 layout in their order along
+# each edge, scaled to its own edges and placed after the tracks are made;
+# the pin placer is then left out, since a new netlist would move them.
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_scaled.tcl

@@ -2,11 +2,10 @@
 # floorplan.mk    Compact derivative: outline, pins and macro channels
 # ---------------------------------------------------------------------------
 
-# Core 239.544 x 94.23 um in a die of 241.704 x 96.39 um (23,297.8 um2)
-export FROZEN_CORE   = 239.544 94.23
-
-# A0's pins in A0's order along each edge, scaled to the new edges
-export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_scaled.tcl
+# Each side of A0's die times the square root of 0.88, on the row and site
+# grid: core 245.862 x 98.28 um in a die of 248.022 x 100.44 um (24,911.3
+# um2, 87.9% of A0's 28,339.3 um2)
+export FROZEN_CORE   = 245.862 98.28
 
 # The starting utilization that this die gives: the floorplan prints the
 # core that it would derive, and the floorplan check holds the placed

@@ -1,13 +1,13 @@
 # ---------------------------------------------------------------------------
-# floorplan.mk    Register-file version: macros, A0's pins, utilization
+# floorplan.mk    Register-file version: macros and utilization
 # ---------------------------------------------------------------------------
 
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 
-# A0's pins, each where the A0 layout has it
-export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_a0.tcl
-
+# A0's outline and pins stand in flow/floorplan.mk. The specification's
+# starting utilization for this version is 51%; A0's core gives 50.7% with
+# this netlist.
 export CORE_UTILIZATION_FREE = 51
 
 # Both banks sit around the lookup and segment check logic, with the read
