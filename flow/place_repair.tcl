@@ -45,3 +45,26 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 puts "Place repair: $restored input ports buffered again"
+
+# Every input buffer is then set beside its pin, and the detailed placement
+# that follows legalizes it as near as the rows allow (on A0, half of them
+# within 3.3 um). The hand-off timing model then follows the netlist: with
+# the buffers where the placer had put them, A0's setup arc of trim_ready,
+# whose buffer stood 21 um from its pin, was 7.3 ps optimistic at SS.
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk axi_clk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$core xMin], min([$box xMin], [$core xMax] - 1000))}] \
+        [expr {max([$core yMin], min([$box yMin], [$core yMax] - 1000))}]
+    $buffer setPlacementStatus PLACED
+    incr moved
+}
+puts "Place repair: $moved input buffers moved beside their pins"
