@@ -73,7 +73,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan globalplace place cts route gds views \
         ci-flow check-equivalence early check-floorplan check-cases check-floorplan-cases ci-checks-cases \
-        timing path-groups a1-slack clock-report supply-report supply-report-case picture floorplan-picture eco signoff clean
+        timing path-groups a1-slack a1-slack-bad clock-report supply-report supply-report-case picture floorplan-picture eco signoff clean
 
 all: views
 
@@ -276,6 +276,8 @@ RF_MAKE          = $(MAKE) --no-print-directory DERIVATIVE=rf CHECKS_DIR=$(RF_BU
 SIGNOFF_LEVELS   = vtu vtu_a1 vtu_1ghz vtu_compact vtu_lp vtu_lp_a1 vtu_rf
 SIGNOFF_RUN_JOBS ?= 6
 SIGNOFF_RUN_PARALLEL ?= 2
+# SIGNOFF_RUN_FLAGS=--release applies the release bars in the same runs.
+SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_LOGS     = build/signoff-logs
 
 .PHONY: signoff-build-a0 signoff-build-others
@@ -310,7 +312,7 @@ signoff:
 	wait; \
 	$(call background_status,$(SIGNOFF_LOGS),build-a0 build-others); \
 	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_RUN_PARALLEL) -I LEVEL sh -c \
-		'$(PEAK_MEMORY) --out $(SIGNOFF_LOGS)/LEVEL.memory -- signoff run signoff/LEVEL.toml -j $(SIGNOFF_RUN_JOBS) \
+		'$(PEAK_MEMORY) --out $(SIGNOFF_LOGS)/LEVEL.memory -- signoff run signoff/LEVEL.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_FLAGS) \
 			> $(SIGNOFF_LOGS)/LEVEL.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/LEVEL.status' || true; \
 	$(call background_status,$(SIGNOFF_LOGS),$(SIGNOFF_LEVELS)); \
 	for level in $(SIGNOFF_LEVELS); do tail -1 $(SIGNOFF_LOGS)/$$level.log; done; \
@@ -336,6 +338,7 @@ signoff:
 	$(GRADE_MAKE) check-views VIEWS=$(GRADE_BUILD)/views || status=1; \
 	$(GRADE_MAKE) check-views-grade A0_VIEWS=$(VIEWS) GRADE_VIEWS=$(GRADE_BUILD)/views || status=1; \
 	$(GRADE_MAKE) a1-slack || status=1; \
+	$(GRADE_MAKE) a1-slack-bad || status=1; \
 	$(COMPACT_MAKE) check-scan NETLIST=$(COMPACT_NETLIST) || status=1; \
 	$(COMPACT_MAKE) check-xprop NETLIST=$(COMPACT_NETLIST) || status=1; \
 	$(COMPACT_MAKE) check-floorplan || status=1; \
@@ -399,6 +402,14 @@ a1-slack: $(if $(REPORT_ONLY),,gds)
 	cat $(BUILD)/a1_slack_3_place.txt <(tail -n +2 $(BUILD)/a1_slack_6_final.txt) > $(BUILD)/a1_slack.txt
 	cat $(BUILD)/a1_slack.txt
 	! grep -q FAIL $(BUILD)/a1_slack_6_final.txt
+
+# The same report of the final layout against a reserve of 1,000 ps, which
+# no net of the respin has, must fail.
+a1-slack-bad: $(if $(REPORT_ONLY),,gds)
+	A1_STAGE=6_final A1_REPORT=$(abspath $(BUILD))/a1_slack_bad.txt A1_SLACK_MIN=1000 \
+		$(call layout_script,flow/a1_slack.tcl,a1_slack_bad) > /dev/null
+	grep -q '^6_final  force-miss .* FAIL$$' $(BUILD)/a1_slack_bad.txt
+	@echo "Failed as expected: $$(grep -m1 force-miss $(BUILD)/a1_slack_bad.txt)"
 
 # Failing setup endpoints of the final layout by path group at the slow
 # corner, on the slow view's parasitics: make path-groups CLK_PERIOD=1000
