@@ -50,7 +50,9 @@ puts "Place repair: $restored input ports buffered again"
 # that follows legalizes it as near as the rows allow (on A0, half of them
 # within 3.3 um). The hand-off timing model then follows the netlist: with
 # the buffers where the placer had put them, A0's setup arc of trim_ready,
-# whose buffer stood 21 um from its pin, was 7.3 ps optimistic at SS.
+# whose buffer stood 21 um from its pin, was 7.3 ps optimistic at SS. The
+# buffers are kept from later repair, whose logic remapping once took the
+# buffer of trim_ready out and left the port driving a gate.
 set moved 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk axi_clk}} continue
@@ -65,6 +67,7 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation [expr {max([$core xMin], min([$box xMin], [$core xMax] - 1000))}] \
         [expr {max([$core yMin], min([$box yMin], [$core yMax] - 1000))}]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     incr moved
 }
 puts "Place repair: $moved input buffers moved beside their pins"
