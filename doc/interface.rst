@@ -75,9 +75,14 @@ Port            Dir    Width  Description
 ``axi_clk``     in     1      AXI4-Lite clock, 450 MHz, edge aligned
 ``axi_rst_n``   in     1      AXI domain reset, active low, asynchronous
 ``scan_en``     in     1      Scan shift enable; 0 in functional mode
-``scan_in``     in     17     Chain inputs: 0 to 15 core, 16 AXI domain
-``scan_out``    out    17     Chain outputs
+``scan_in``     in     17     Chain inputs, all timed on ``clk``
+``scan_out``    out    17     Chain outputs: 0 to 15 on ``clk``, 16 on
+                              ``axi_clk``
 ==============  =====  =====  ===========================================
+
+Chains 0 to 15 hold core-domain flops. Chain 16 holds core-domain flops
+followed by every AXI-domain flop, so it starts on ``clk`` and ends on
+``axi_clk``. In shift mode both clocks run at 10 ns, edge aligned.
 
 2.2 Descriptor interface (west)
 -------------------------------

@@ -71,8 +71,9 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set margin      $::env(CORE_MARGIN)
 
-# The outline was frozen with the RTL. Later netlists are placed in it, and
-# the derivation above is printed for comparison only.
+# Each level's outline is set in its settings (FROZEN_CORE), from this
+# derivation for A0's netlist, so that every level of A0's size shares one
+# outline. The derivation is printed beside it.
 set derived_width  $core_width
 set derived_height $core_height
 lassign $::env(FROZEN_CORE) core_width core_height

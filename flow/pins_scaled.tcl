@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# pins_scaled.tcl    A0's pins, in order, on a smaller die's edges
+# pins_scaled.tcl    Release 1.0's pins, in order, on this die's edges
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -10,7 +10,7 @@ set die_width  [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
 # ---------------------------------------------------------------------------
-# A0's pin table
+# Release 1.0's pin table
 # ---------------------------------------------------------------------------
 
 set table [open $::env(FLOW_SCRIPTS)/pins_a0.tcl]
@@ -25,14 +25,14 @@ if {[llength $pins] != [llength [$block getBTerms]]} {
     error "the A0 table holds [llength $pins] pins and the block [llength [$block getBTerms]]"
 }
 
-# The table's pins stand at the same inset from each edge, so A0's die is
+# The table's pins stand at the same inset from each edge, so the table's die is
 # the sum of the smallest and largest coordinates.
 set xs [lsort -real [lmap pin $pins {lindex $pin 2}]]
 set ys [lsort -real [lmap pin $pins {lindex $pin 3}]]
 set inset     [lindex $xs 0]
 set a0_width  [expr {[lindex $xs end] + $inset}]
 set a0_height [expr {[lindex $ys end] + [lindex $ys 0]}]
-puts [format "Pins: A0 die %.3f x %.3f um, this die %.3f x %.3f um" $a0_width $a0_height $die_width $die_height]
+puts [format "Pins: table's die %.3f x %.3f um, this die %.3f x %.3f um" $a0_width $a0_height $die_width $die_height]
 
 # ---------------------------------------------------------------------------
 # Edges, scaled
@@ -62,12 +62,12 @@ proc tracks {layer vertical} {
 }
 
 # ---------------------------------------------------------------------------
-# Placement in A0's order
+# Placement in the table's order
 # ---------------------------------------------------------------------------
 
 # Each pin goes to the track nearest its scaled position, but never closer
-# to the one before it than A0's tightest spacing on that edge, so the
-# order along the edge stays A0's.
+# to the one before it than the table's tightest spacing on that edge, so the
+# order along the edge stays the table's.
 set spacing 0.096
 dict for {edge list} $edges {
     set vertical [expr {$edge in {south north}}]
