@@ -300,16 +300,46 @@ carry the macros' pin escapes and hold buffers. The core area follows as
 
 With the pre-synthesis estimate of 6,000 um2 of standard cells, 6,190 um2 of
 macros and about 1,730 um2 of channels, the core is about 221 um by 88 um.
-The floorplan script computes the outline from the synthesized netlist by the
-same formula. At the RTL freeze (run r12) 8,112 um2 of synthesized cells,
-926 um2 of scan-flop growth and 224 um2 of spares give 9,263 um2 of logic,
-so the core is 25,652 um2, which the row and track grid rounds to 253.26 um
-by 101.52 um, in a die of 255.42 um by 103.68 um. The outline is frozen at
-that size. The RTL of run r15 gave 9,239 um2 of logic, which filled the frozen
-core to 51.7% at the floorplan. The RTL of release 1.7 fills it to 57.4% at
-the floorplan and 59.8% at placement (run r46), above the 52% +- 3 that the
-floorplan check holds, because the die is held to the specification's
-area. The miss is listed in ``signoff/pending``.
+
+The floorplan computes the outline from the synthesized netlist of this
+release by the same formula. Every plain flop is counted as its scan twin,
+the spares are counted at their share, and each pair of macros adds an 8 um
+channel of its own height. A0's terms are given below (run r49).
+
+==============================  ==========
+Term                            Area, um2
+==============================  ==========
+Standard cells (60,277)         8,983.4
+Scan-flop growth                988.3
+Spares (1,932)                  253.5
+Logic                           10,225.2
+Logic / 0.52                    19,663.8
+Macros (20)                     6,187.0
+Pin channels (10)               1,651.2
+Core                            27,502.1
+==============================  ==========
+
+The row and site grid rounds the core up to 262.224 um by 105.03 um (389
+rows of 4,856 sites). With a 1.08 um margin on each side the die is
+264.384 um by 107.19 um, 28,339.3 um2, within the specification's
+28,600 um2. A1, the grade and the low-power and register-file versions take
+A0's outline, so that each drops into A0's place in the tile. The compact
+derivative has an outline of its own (section 9.2).
+
+The floorplan check holds the placed design of each level to its starting
+utilization within 3 points. The figures of each level are given below
+(run r49). The A1 steppings keep the placement of the level that they are
+made on.
+
+===============  ==========  ==============  ======
+Level            Starting    At floorplan    Placed
+===============  ==========  ==============  ======
+``vtu``          52%         51.9%           54.1%
+``vtu_1ghz``     52%         51.9%           54.2%
+``vtu_compact``  63%         62.6%           65.3%
+``vtu_lp``       53%         51.9%           54.3%
+``vtu_rf``       51%         50.7%           53.1%
+===============  ==========  ==============  ======
 
 5.2 Placement
 -------------
@@ -318,21 +348,51 @@ The page TLB lines the north and south edges, the even bank north and the odd
 bank south, each bank as four pairs of a tag and a data macro. The macros
 keep their M4 pins vertical (orientations R0 and MY only), and a pair faces
 across an 8 um pin channel. The two queue macros of each row sit at its west
-end, next to the descriptor input. The tag compare and way select of each
-bank sit beside its channels, and the bank's hit data is registered there
-before it returns to the datapath. Logic between the rows runs west to east
-in the order of section 3: queue and sequencer, lanes and page detector,
-range TLB in the middle, then segment former and output stage. The walker
-pins are on the north edge above the miss logic, and the AXI pins on the
-south edge below the CSRs. Every pin stands where release 1.0's layout
-placed it, from a pin table that the floorplan reads, so that a new netlist
-leaves the pins in place. The macros block M1 to M4, so signals cross them
-on M5 to M7.
+end, next to the descriptor input, and face across a channel of the same
+width. The macro places in A0's outline are given below (run r49).
+
+==============================  =================  ================  ============
+Macros                          x, um              y, um             Orientation
+==============================  =================  ================  ============
+Queue, north pair               1.08 to 21.24      89.28 to 106.08   MY, R0
+Queue, south pair               1.08 to 21.24      1.10 to 17.90     MY, R0
+Even bank, four pairs, north    57.78 to 226.71    84.48 to 106.08   MY, R0
+Odd bank, four pairs, south     57.78 to 226.71    1.10 to 22.70     MY, R0
+==============================  =================  ================  ============
+
+The page-TLB pairs stand 42.5 um apart, and the page TLB leaves about
+36.5 um of each row free on either side of it. The band between the
+page-TLB rows is 61.78 um high. The tag compare and way select of each bank
+sit beside its channels, and the bank's hit data is registered there before
+it returns to the datapath. Logic between the rows runs west to east in the order of
+section 3: queue and sequencer, lanes and page detector, range TLB in the
+middle, then segment former and output stage. The walker pins are on the
+north edge above the miss logic, and the AXI pins on the south edge below
+the CSRs. The macros block M1 to M4, so signals cross them on M5 to M7.
+
+The pins follow release 1.0's pin table, which the floorplan reads. Each
+edge keeps the table's pins in the table's order. Each pin stands at its
+table position scaled by the ratio of the level's edge to that of release
+1.0's die (255.42 um by 103.68 um), on the nearest free track, and never
+closer to the pin before it than 0.096 um. The pin placer is left out, so a
+new netlist leaves the pins in place, and every level in A0's outline has
+the same pins as A0. The span of each edge's pins in A0's outline,
+measured along the edge from the die's south-west corner, is given below
+(run r49).
+
+======  ====================================  =====  =====  =================
+Edge    Pins                                  Count  Layer  Span, um
+======  ====================================  =====  =====  =================
+West    ``desc_``, ``trim_``                  220    M4     32.17 to 74.94
+East    ``seg_``                              205    M4     32.17 to 74.94
+North   ``ptw_``                              155    M5     132.40 to 171.80
+South   ``axi_``, ``scan_``, clocks, resets   145    M5     52.86 to 211.45
+======  ====================================  =====  =====  =================
 
 .. figure:: floorplan.png
 
    A0's floorplan, drawn from its final layout (``make floorplan-picture``,
-   run r46): the macro rows, the standard-cell rows, the pins by interface
+   run r49): the macro rows, the standard-cell rows, the pins by interface
    and the span of each macro's read-data pins.
 
 5.3 Power grid
@@ -381,17 +441,30 @@ routing starts.
 7.1 Scan
 --------
 
-Scan has 16 chains in the core domain and 1 in the AXI domain, stitched by
-location after global placement. A core-domain chain holds at most 820
-flops. The plan's 600 could not hold the registers of the full-size design
-(run r01). With the device-memory trim logic of section 7.3 and the spare
-flops, the core domain had 12,948 scan flops at the freeze of run r12, or 810
-a chain. The page TLB's replacement pointers and the long path's cut of
-release 1.7 raise that to 13,803, so the layouts of run r46 hold up to 863
-flops a chain and miss the 820, which ``signoff/pending`` lists. Meeting it
-would take more chains than the port list's 17. The scan ports stand in the RTL, with outputs tied low,
-and are rewired in the layout. The flops of the reset wrappers are not in
-any chain.
+Scan has 17 chains of at most 820 flops each, stitched by location after
+global placement and reordered along the clock leaves once the tree is
+built. The core-domain flops are cut into strips from west to east.
+Chains 0 to 15 hold core flops only. Chain 16 holds the strip nearest the
+AXI domain's flops first and then all 86 of them, so it crosses once, from
+``clk`` to ``axi_clk``. The two clocks come from one source, and both modes
+time that crossing as a path between two synchronous clocks. ``scan_in[16]``
+is therefore a core-clock port and ``scan_out[16]`` an AXI-clock port. The
+spare flops sit in the chains, and the flops of the reset wrappers are not
+in any chain. The scan ports stand in the RTL, with outputs tied low, and
+are rewired in the layout.
+
+The chains of each level are given below (run r49). The A1 steppings keep
+the chains of the level that they are made on.
+
+===============  ==========  ===========  ==========  ==================
+Level            Scan flops  Core domain  Per chain   Chain 16
+===============  ==========  ===========  ==========  ==================
+``vtu``          13,884      13,798       816 or 817  731 core, 86 AXI
+``vtu_1ghz``     13,884      13,798       816 or 817  731 core, 86 AXI
+``vtu_compact``  13,876      13,790       816 or 817  731 core, 86 AXI
+``vtu_lp``       13,884      13,798       816 or 817  731 core, 86 AXI
+``vtu_rf``       13,879      13,793       816 or 817  731 core, 86 AXI
+===============  ==========  ===========  ==========  ==================
 
 7.2 Spare cells
 ---------------
@@ -439,9 +512,8 @@ constant and has no timing path.
 8. The 1 GHz speed grade
 ========================
 
-The speed grade is the same RTL (the freeze of section 5.1), outline and
-pins as A0, closed with ``clk`` at 1.000 ns and ``axi_clk`` at 2.000 ns.
-Every other limit is A0's, port budgets in ps included. It builds beside A0
+The speed grade is the same RTL, outline and pins as A0, closed with
+``clk`` at 1.000 ns and ``axi_clk`` at 2.000 ns. Every other limit is A0's, port budgets in ps included. It builds beside A0
 and A1 in a folder of its own (``make GRADE=1ghz``), and its settings are a
 named variant in the flow's stage files that leaves A0's results unchanged.
 
@@ -490,10 +562,11 @@ clock tree is built of SLVT buffers (BUFx4, x8 and x12), which cut the
 insertion delay and so the derated share of the unshared branches. SLVT
 must stay under the specification's 25% of instances. The floorplan check
 counts it at placement and fails above 25%, and each run record gives the
-routed count. The routed layout of run r38 has 7,940 SLVT cells of 64,326
-instances (12.3%), so about 8,000 more may still be swapped before
-tape-out. A swap changes the implant layers, so it serves the grade's own
-ECO stage but never a metal-only respin.
+routed count. The routed layout of run r49 has 6,084 SLVT cells of 70,703
+standard cells, taps, fill and decaps left out (8.6%), so about 11,600
+more may still be swapped before tape-out. A swap changes the implant
+layers, so it serves the grade's own ECO stage but never a metal-only
+respin.
 
 Synthesis does not use the full adder (FAx1). Its arc from the inverted
 carry output to the sum output is followed by the netlist timer and
@@ -508,18 +581,18 @@ cells and 0.95% more synthesized area.
 The clock enters at the middle of the south edge. The tree is built from
 the placement, its wires estimated on M5 where they run, and its leaves are
 clustered within 25 um, as in A0. With SLVT buffers the flops' mean
-insertion delay at SS falls from 328 ps in A0 to 232.1 ps, nominal
-(run r20). The SRAM clock pins leave the tree builder, as in A0, and each
+insertion delay at SS falls from 328 ps in A0 to 230.7 ps, nominal
+(run r49). The SRAM clock pins leave the tree builder, as in A0, and each
 macro row gets a branch of its own after the tree stands. Each SRAM clock
 pin has a buffer beside it, fed from the nearest leaf parent of the same
 gated clock. Where that parent lies more than 40 um away, relay buffers
 are placed between them at most 40 um apart before legalization, and the
-longest hang after it is 42.7 um, against 101.5 um in A0. The relays make
-the SRAMs later still, 48.3 ps after the flops on average at SS. That helps
-the write paths into the macros (+125.0 ps) and costs the read paths out
-of them, whose worst, a queue read into the sequencer, has +29.5 ps. The
-branches are not built to one target arrival, and the SRAM pins spread over
-68.5 ps at SS.
+longest hang after it is 39.8 um, against 101.5 um in A0. With the relays
+the SRAMs arrive 41.6 ps after the flops on average at SS, about as late
+as in A0. That helps the write paths into the macros (+125.0 ps) and costs
+the read paths out of them, whose worst, a queue read into the sequencer,
+has +19.3 ps. The branches are not built to one target arrival, and the
+SRAM pins spread over 89.3 ps at SS (run r49).
 
 The grade uses no deliberate skew on its flops. The only designed skew is
 that of the SRAM clock pins, which arrive after the flops. It serves the
@@ -529,14 +602,15 @@ address, and costs the read paths, which start later by the same amount.
 8.4 Placement
 -------------
 
-The pins are A0's, placed from the A0 layout's table before the first
-placement, and the abstract of the grade matches A0's in every pin.
+The grade has A0's outline, so the scaled pin table of section 5.2 places
+every pin where A0 has it, and the abstract of the grade matches A0's in
+every pin.
 Repair starts from a netlist synthesized for the 1 GHz target, so that the
 bound compares, the run logic and the lane adds are built as faster
 structures rather than sized up after placement. Port paths keep the hold
 buffers that a minimum delay of 0 at the mean clock arrival needs. The
-walker registers are not moved into the pin channel, since the output
-paths meet with +19.0 ps at SS in the flow's extraction.
+walker registers are not moved into the pin channel, since the walker's
+output paths meet with +76.4 ps at SS (run r49).
 
 8.5 Hold
 --------
@@ -547,25 +621,27 @@ uncertainty after the tree and 1 ps after global routing, as in A0. The
 last repair, on the extracted routed wires, keeps 6 ps in the grade where A0
 keeps 1 ps, as a margin for the chip's flat timing, which can read hold
 inside a block worse than the block alone. No run of this project has
-measured by how much. Run r20 took 2,103 hold
-buffers in all, 131 of them in that last repair, and sign-off hold at FF
-is +9.1 ps.
+measured by how much. The routed layout holds 1,943 hold buffers, 151 of
+them from that last repair, and sign-off hold at FF is +8.4 ps (run r49).
 
 8.6 A1 provisions
 -----------------
 
 The grade carries A0's spares, the dormant trim logic and the reserved
-control bits. A respin of the grade is not part of this release, but the
-nets that A1 changes keep at least 174.0 ps of setup slack at SS on the
-grade's routed layout (run r20), so the 150 ps of section 7.3 holds.
+control bits. A respin of the grade is not part of this release. On the
+grade's routed layout the nets that A1 changes keep the 150 ps of section
+7.3 at SS (``make GRADE=1ghz a1-slack``, run r49). The pins where the
+force-miss gate goes, on the lookup-valid term of each port's hit
+register, have at least 550.9 ps of setup slack, and the control bit's net
+has 604.8 ps.
 
 9. The compact derivative
 =========================
 
-The compact derivative is the same RTL (the freeze of section 5.1), clocks,
-constraints and limits as A0, in a die of at most 23,300 um2, 12% below
-A0's 26,482 um2. The die stays a rectangle near 2.5:1, long west to east,
-with each interface on A0's edge. It builds beside A0, A1 and the grade in
+The compact derivative is the same RTL, clocks, constraints and limits as
+A0, in a die of at most 25,170 um2, 12% below A0's limit of 28,600 um2. The
+die stays a rectangle near 2.5:1, long west to east, with each interface on
+A0's edge. It builds beside A0, A1 and the grade in
 a folder of its own (``make DERIVATIVE=compact``), and its settings stand in
 ``flow/compact/``, one file a stage, so that the other builds are unchanged.
 It carries A0's A1 provisions, but no respin of it is part of the release.
@@ -601,25 +677,27 @@ the extracted wires only 54 of their 1,097 ends would miss without them.
 9.2 Outline
 -----------
 
-With the formula of section 5.1 and the die at its limit, the core is
-239.544 um by 94.23 um (349 rows, 4,436 sites) in a die of 241.704 um by
-96.39 um, 23,297.8 um2 at 2.51:1. The macros and their channels take the
-same 7,838.2 um2 as in A0, so the free core falls from 17,872.7 um2 to
-14,734.0 um2, 17.6% less. The logic at the floorplan, 9,238.8 um2 of
-synthesized cells, scan growth and spares, fills it to 62.7%, and the
-taps take about 0.7 points more. Placement repair adds about 460 um2 of
-repair and port buffers, so about 66% is placed. The routed fill depends
-on the recovery of section 9.7: with none it would be A0's 10,031.6 um2,
-68.1%, and with the gains of that table about 66.5% to 67.5%. The
+Each side of A0's die is scaled by the square root of 0.88 and set on the
+row and site grid. The core is then 245.862 um by 98.28 um (364 rows of
+4,553 sites) in a die of 248.022 um by 100.44 um, 24,911.3 um2, which is
+87.9% of A0's 28,339.3 um2 and within the limit of 25,170 um2. The macros
+and their channels take the same 7,838.2 um2 as in A0, so the free core
+falls from 19,703.2 um2 to 16,325.1 um2, 17.1% less. The logic at the
+floorplan, 10,225.2 um2 of synthesized cells, scan growth and spares, fills
+it to 62.6%, and the taps take about 0.7 points more. Placement repair adds
+about 430 um2 of repair and port buffers, so 65.3% is placed (run r49).
+Routed, the standard cells take 10,894.9 um2 (taps, fill and decaps left
+out), 66.7% of the free core, where A0's take 11,019.5 um2 (run r49). The
 specification's 52% starting utilization is that of A0's outline. The
-derivative's die is set by its own limit, so its utilization follows
-from it.
+derivative's die follows from A0's, so its utilization follows from the
+die, and the floorplan check holds the placed design to 63% within 3
+points.
 
 .. figure:: floorplan_compact.png
 
    The derivative's floorplan, drawn from its final layout at the scale of
    A0's floorplan picture (``make DERIVATIVE=compact floorplan-picture``,
-   run r46).
+   run r49).
 
 9.3 Macros
 ----------
@@ -627,10 +705,11 @@ from it.
 The macro rows are A0's: the even bank along the north edge and the odd
 bank along the south edge, four pairs of a tag and a data macro each, the
 queue pair at the west end of each row, and an 8 um pin channel inside
-each pair. A row is 189.16 um of macros and channels, so 50.38 um are left
-in it, 25.19 um on each side of the page TLB, where A0 has 32.05 um. The
-channel stays at 8 um, because it carries the 280 pin escapes of a pair of
-128x64 macros and their hold buffers. A narrower channel would save 206 um2
+each pair. A row is 189.16 um of macros and channels, so 56.70 um are left
+in it, about 28.4 um on each side of the page TLB, and the page-TLB pairs
+stand at x = 49.57 um to 218.51 um (run r49). The channel stays at 8 um,
+because it carries the 280 pin escapes of a pair of 128x64 macros and their
+hold buffers. A narrower channel would save 206 um2
 a micron in all and crowd the mouths, which are already the tightest spots
 of global routing. The queue macros stay at the west end, next to the
 descriptor pins, since the queue is the first stage of the data flow.
@@ -641,23 +720,23 @@ descriptor pins, since the queue is the first stage of the data flow.
 The grid is A0's, with the same straps, pitches and M8 pins. The power is
 A0's (the same RTL, clock and workload), 98.7 mW at SS, of which 87.9 mW
 are in the macros. The macros and their grid are unchanged, so the drop
-that they cause is too. The standard cells draw about 11 mW on 17.6% less
+that they cause is too. The standard cells draw about 11 mW on 17.1% less
 area, so their current density rises by 21%. The horizontal M8 straps
-follow the die height: each rail has 9 of them where A0's VSS had 10, so
-each carries up to 11% more current. A0's drop of 2.06% (run r16) then
+follow the die height. Each rail has 9 of them where A0's has 10, so each
+carries up to 11% more current. A0's drop of 2.06% (run r16) then
 becomes about 2.1% to 2.3% per rail, against the specification's 3%. What
 the block leaves of the 3% goes to the chip grid above M8, as for A0
-(integration notes, section 5).
+(integration notes, section 4).
 
 9.5 Pins
 --------
 
-The pins keep A0's edges and A0's order along each edge. Each pin stands
-at A0's position scaled by the ratio of the edges, on the nearest free
-track, and never closer to the one before it than A0's 0.096 um spacing.
-The west and east pins then lie between 28.9 and 68.1 um, within the band
-between the macro rows (22.7 to 73.7 um), the walker pins on the north edge
-between 121.0 and 157.4 um, and the south pins between 48.3 and 193.7 um.
+The pins keep A0's edges and the pin table's order along each edge, scaled
+to the derivative's edges as in section 5.2. The west and east pins lie
+between 30.16 um and 70.52 um, within the band between the page-TLB rows
+(22.70 um to 77.76 um), the walker pins on the north edge between
+124.19 um and 161.34 um, and the south pins between 49.60 um and
+198.59 um (run r49).
 
 9.6 Clock tree
 --------------
@@ -681,15 +760,14 @@ gains one pin and not a long wire, and the leaves beside it keep their
 arrival. The SRAMs then arrive with their launching flops rather than a
 stage after them, so their inputs need hold buffers only where the path
 from a flop is shorter than the macros' own hold time of 40 to 53 ps. The
-read paths out of the macros, which had 70 ps or more to spare in the
-first try at this die, gain what the write paths lose, and the write paths
-keep more than 100 ps.
+read paths out of the macros gain what the write paths lose, and the write
+paths keep at least 68.9 ps at SS (run r49).
 
 9.7 Placement and area recovery
 -------------------------------
 
-Logic between the rows runs west to east as in A0, in a band 50.98 um high
-where A0 has 58.27 um. Two known risks concentrate wires. Each port's page
+Logic between the rows runs west to east as in A0, in a band 55.06 um high,
+6.72 um lower than A0's. Two known risks concentrate wires. Each port's page
 number fans out to all sixteen range entries' bound comparators, through
 the two copies of the VPN register of section 6, so the range TLB must
 stay in the middle of the band with the port registers beside it. The
@@ -698,9 +776,9 @@ channel and back to the datapath, so the banks' hit registers must stay
 at the channel mouths. The placer is timing and routability driven, and
 the soft blockages over the channels keep logic out of them. Its target
 density is 0.65, the lowest that it takes for this fill, and timing and
-routability raise it to about 0.69 as they go. Global routing is judged at
-each trial, and detailed routing starts only with no overflow that the
-router cannot absorb.
+routability raise it to about 0.67 as they go (run r49). Global routing is
+judged at each trial, and detailed routing starts only with no overflow
+that the router cannot absorb.
 
 Recovery removes causes. The 8 ps hold uncertainty, the ports' minimum
 delays of 0, the 5 ps margin of the hold repair after the tree, the routed
@@ -731,7 +809,7 @@ The gains above come to about 100 um2 to 150 um2 of hold, clock and
 repair buffers. Without the padding after global routing, no end keeps
 more hold than the extracted wires and the two margins give it, so hold
 inside the derivative must be checked at the chip, flat or with the
-derivative's own views (integration notes, section 9.3).
+derivative's own views (integration notes, section 9.5).
 
 9.8 A1 provisions
 -----------------
@@ -754,11 +832,12 @@ carry the SRAM clock gates of section 10.2. It builds in a folder of its own
 stage.
 
 The die, the macro rows, the channels and the grid are A0's, and each pin
-is placed where A0's layout has it, as for the 1 GHz grade, so that the
-abstract is A0's. Synthesis gives this RTL 55,115 cells where it gives A0's
-52,876, since it keeps another of its builds for it, and they fill A0's
-frozen core to 52.7% at the floorplan (run r33), against A0's 51.7%. The
-floorplan check holds the placed design to that figure.
+stands where A0's layout has it, as for the 1 GHz grade, so that the
+abstract is A0's. Synthesis gives this RTL 60,284 cells where it gives A0's
+60,277, and they fill A0's core to 51.9% at the floorplan, as A0's do. The
+specification's starting utilization for this version is 53%, and the
+floorplan check holds the placed design to it within 3 points (section
+5.1).
 
 10.1 Where A0's power goes
 --------------------------
@@ -1035,46 +1114,53 @@ clock pin and the write mask.
 A page-TLB lookup leaves the range stage of the translation path, whose
 registers the low-power version places near the middle of the core (about
 x = 142 um), and its read data returns through each bank's tag compare to
-the bank's hit registers and then to the segment check (about x = 165 um).
-In A0 and the low-power version the banks line the north and south edges
-from x = 53 um to 222 um, so the lookup crosses half the core's height and
-up to 90 um of its width to reach the outer macros, and their read data
-crosses back.
+the bank's hit registers and then to the segment check (about x = 179 um),
+both as the mean of their registers (run r49). In A0 and the low-power
+version the banks line the north and south edges from x = 57.8 um to
+226.7 um, so the lookup crosses half the core's height and up to 85 um of
+its width to reach the outer macros, and their read data crosses back.
 
 The register files are half as wide and half again as tall, so a bank of
 four pairs takes 106 um of width in place of 169 um. Each bank stands as a
 row of four tag and data pairs, even bank north and odd bank south as in
-A0, centred near 60% of the core width (x = 102.6 um to 208.3 um), between
-the translation path and the segment check. Each pair faces its 8 um pin
-channel as in A0. The read data pins lie at the foot of each macro's pin
-column, so the north bank stands upright (MY and R0) and the south bank is
-turned over (R180 and MX), and the read data of both banks faces the logic
-between the rows. The queue keeps A0's places at the west end. The logic
-between the rows is 34.3 um high over the banks and the full core height
-west and east of them. The row of each bank is 33.6 um high, so the rows
-leave about a third of the core's height over 106 um of its width.
+A0, centred near 60% of the core width around the translation path and the
+segment check. Each pair faces its 8 um pin channel as in A0. The read data
+pins lie at the foot of each macro's pin column, so the north bank stands
+upright (MY and R0) and the south bank is turned over (R180 and MX), and
+the read data of both banks faces the logic between the rows. The queue keeps A0's places at the west end. The macro
+places are given below (run r49).
+
+==============================  =================  ================  ============
+Macros                          x, um              y, um             Orientation
+==============================  =================  ================  ============
+Even bank, four pairs, north    108.00 to 213.72   72.48 to 106.08   MY, R0
+Odd bank, four pairs, south     108.00 to 213.72   1.08 to 34.68     R180, MX
+==============================  =================  ================  ============
+
+The banks leave 86.8 um of the core's width west of them, beside the
+queue, and 49.6 um east of them. The row of each bank is 33.6 um high, and
+the logic between the rows is 37.8 um high over the banks and the full
+core height west and east of them, so the rows leave just over a third of
+the core's height over 106 um of its width.
 
 .. figure:: floorplan_rf.png
 
    The register-file version's floorplan, drawn from its final layout at
    the scale of A0's floorplan picture (``make DERIVATIVE=rf
-   floorplan-picture``, run r46). The read-data pins of each register file
+   floorplan-picture``, run r49). The read-data pins of each register file
    lie at the foot of its pin column, on the edge that faces the logic
    between the rows: the north bank's at its south end, the south bank's,
    turned over, at its north end.
 
-Pairs stand 27 um apart, five periods of the 5.4 um M5 strap pattern, and
-each pin edge stands 1.4 um from the nearest strap pair. The first layout
-spaced the pairs 25.8 um apart, with A0's 1.08 um gap between pairs, and a
-VDD strap then fell on the pin edge of one macro in each bank. Its via
-stacks down to the rails hemmed the pins in, and the router left 566 of its
-584 violations there (run r41).
+Pairs stand 27 um apart, five periods of the 5.4 um M5 strap pattern, so
+that each pin edge stands about 1.4 um from the nearest strap pair. A strap
+on a pin edge must be avoided, because its via stacks down to the rails
+hem the pins in and leave the router's violations there.
 
 The macros take 1,284 um2 less than the SRAMs, and their pin channels, 33.6
 um long in place of 21.6 um, take 768 um2 more, so the free core grows by
-516 um2. The utilization of the frozen core at the floorplan is 51.1% where
-the low-power version's is 52.7%. The floorplan check holds the placed
-design to 51% within 3 points.
+516 um2, and the version starts and is placed at a lower utilization than
+the low-power version (section 5.1).
 
 The floorplan was judged at placement, against the low-power version, by the
 worst arrival of the lookup address at each macro's address pins and the
@@ -1088,7 +1174,7 @@ read-data path has 11 ps more slack and the worst address path 12 ps to 31
 ps less (run r41). Both crossings are mostly logic, about 650 ps of lookup
 selection before the address pins and 500 ps of tag compare and way select
 after the read data, so the shorter wires gain little. The layout meets
-timing with this floorplan (run r42).
+timing with this floorplan, with 44.4 ps of setup slack at SS (run r49).
 
 11.4 Power grid
 ---------------
@@ -1106,15 +1192,15 @@ functional peak is A0's, with A0's drop. The limit applies at the workload,
 and both peak figures are reported from the version's layout.
 
 Measured on the routed layout (``make DERIVATIVE=rf peak-supply``, run
-r42), the block draws 137.8 mW with every macro clock running, 126.6 mW of
-it in the macros. The project's solver gives 18.47 mV (2.93%) on VDD and
-11.77 mV (1.87%) on VSS; scaled by sign-off's drop over the solver's at the
-workload, as in section 10.1, that is about 12.9 mV (2.05%) and 11.2 mV
-(1.77%). The solver's worst drop is within 0.1 mV of the low-power
-version's at its peak (18.45 mV and 11.79 mV at 98.7 mW, run r34), so the
-estimate, which scaled the whole drop with the macro power, was high; where
-the extra macro current flows was not analysed further. At the workload sign-off gives 0.40% (2.52 mV) on
-VDD and 0.42% on VSS.
+r49), the block draws 137.8 mW with every macro clock running, 126.6 mW of
+it in the macros. The project's solver gives 18.45 mV (2.93%) on VDD and
+16.08 mV (2.55%) on VSS. Scaled by sign-off's drop over the solver's at the
+workload, as in section 10.1, that is about 12.5 mV (1.99%) and 13.9 mV
+(2.21%). The solver's worst drop is within 0.1 mV of the low-power
+version's at its peak (18.46 mV and 16.10 mV at 98.8 mW, run r49), so the
+estimate, which scaled the whole drop with the macro power, was high. Where
+the extra macro current flows was not analysed further. At the workload
+sign-off gives 0.39% (2.43 mV) on VDD and 0.43% (2.72 mV) on VSS (run r49).
 
 11.5 Clock tree
 ---------------
@@ -1131,11 +1217,11 @@ must stay within 60 ps at TT, and each pin's insertion delay is reported
 against that of the flops, with the skew of the port registers, which must
 stay within the window that the low-power version keeps.
 
-On the routed layout (run r42) the macro clock pins have at most 42.3 ps of
-slew at TT and arrive at 263.1 ps on average at SS, 5.3 ps after the flops'
-mean of 257.8 ps; the port registers lie within 18.6 ps of their mean at SS,
-against 17.4 ps in the low-power version. The gates' enables have at least
-222.9 ps of clock-gating setup at SS and 133.4 ps of hold at FF.
+On the routed layout (run r49) the macro clock pins have at most 41.7 ps of
+slew at TT and arrive at 280.0 ps on average at SS, 15.7 ps after the flops'
+mean of 264.3 ps. The port registers lie within 19.4 ps of the flops' mean
+at SS, against 22.7 ps in the low-power version. The gates' enables have at
+least 161.9 ps of clock-gating setup at SS and 116.9 ps of hold at FF.
 
 11.6 Power
 ----------
@@ -1147,9 +1233,9 @@ clock draws. The version is therefore expected near that version's 43 mW,
 12 mW under the limit. Power by origin splits the macro clock pins into read
 and write clocks.
 
-Sign-off gives 43.24 mW at the workload (run r42), 32.57 mW of it in the
-macros, against the low-power version's 43.06 mW. The macro clock pins draw
-2.77 mW, 2.39 mW on the read clocks and 0.38 mW on the write clocks.
+Sign-off gives 43.22 mW at the workload (run r49), 32.52 mW of it in the
+macros, against the low-power version's 43.10 mW. The macro clock pins draw
+2.72 mW, 2.34 mW on the read clocks and 0.38 mW on the write clocks.
 
 11.7 A1 provisions
 ------------------
