@@ -74,4 +74,7 @@ r46    a301f2f     11       Routed, sign-off checks   +52.9         0         +6
 r46    a301f2f     11       Routed, sign-off checks   +41.3         0         +4.3     74          0      11,006   Register-file, spare squares empty, r46
 r46    a301f2f     11       Routed, sign-off checks   +47.4         0         +6.3     62          0      11,071   Register-file, spares mended, r46
 r47    a301f2f     11       Routed, full sign-off     +36.6         0         +9.0     23          0      11,069   Release 1.7, seven levels PASS, exit 2, r47
+r48    a301f2f     11       Routed, views check       n/a           n/a       n/a      n/a         0      n/a      A0 in the new outline, trim_ready 7.34 ps, r48
+r48    a301f2f     11       Routed, sign-off checks   +33.0         0         +6.5     7           0      11,066   Buffers at pins, low-power electrical fails, r48
+r49    a301f2f     11       Routed, sign-off checks   +39.5         0         +8.9     7           0      11,020   Release 1.8 layouts, seven levels, record r49
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================
