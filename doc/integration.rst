@@ -992,8 +992,8 @@ checked on its layout.
 
 This section gives each level's result against each target of the
 specification on the layouts of run r49, with the run that measured each
-figure. Mutants, coverage, DRC and LVS were not run on these layouts, and
-their figures are those of run r47. Figures that sections 2 to 12 give in
+figure. Mutants, coverage, DRC and LVS are those of run r50, the
+clean-checkout sign-off of the same build inputs. Figures that sections 2 to 12 give in
 full are referred to there. The repository's front page gives A0 and A1
 against the targets and one row a level.
 
@@ -1037,8 +1037,8 @@ against the targets and one row a level.
 * Spare cells: 2,010, 2.96% of 67,957 placed instances, every kind in every 25 um square (r49).
 * Size, synthesized cells from the sign-off record: 60,277 synthesized, 71,266 routed standard cells of 11,019.5 um2, 2,606 hold buffers of 197.8 um2 (r49).
 * Scan: 816 or 817 flops a chain, within 820, every chain shifts (section 5, r49).
-* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r47).
-* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r47).
+* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r50).
+* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r50).
 * Reset from X: none unknown, RTL and netlist (r49).
 * Views: pass, every arc within the tolerances (section 7.3, r49).
 * A1 respin: A1 nets at least 594.0 ps of setup slack at SS on the routed layout, at the pins where the force-miss gate goes (``make a1-slack``, r49).
@@ -1060,8 +1060,8 @@ against the targets and one row a level.
 * Spare cells: A0's, three of them used (section 6, r49).
 * Size, synthesized cells from the sign-off record: 60,314 synthesized, A0's routed cells and hold buffers (r49).
 * Scan: A0's chains (r49), not shifted on A1's netlist.
-* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r47).
-* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r47).
+* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r50).
+* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r50).
 * Reset from X: none unknown, RTL and netlist (r49).
 * Views: pass, and pass the comparison with A0's (section 7.3, r49).
 * A1 respin: 0 of 19 layers below V1 differ, changed nets at least 503.9 ps of setup slack at SS on the respin's own extraction (``make a1-reports``, r49).
@@ -1083,8 +1083,8 @@ against the targets and one row a level.
 * Spare cells: 2,010, 2.96% of 67,802 placed instances, every kind in every 25 um square (r49).
 * Size, synthesized cells from the sign-off record: 60,010 synthesized without full adders, 70,703 routed standard cells of 10,980.8 um2, 1,943 hold buffers of 145.9 um2 (r49).
 * Scan: 816 or 817 flops a chain, within 820, chain 16 as A0's, 13,884 flops, every chain shifts (r49).
-* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r47).
-* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r47).
+* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r50).
+* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r50).
 * Reset from X: none unknown, RTL and netlist (r49).
 * Views: pass, abstract equal to A0's (section 8.4, r49).
 * A1 respin: A1 nets at least 550.9 ps on the routed layout (r49), no respin made.
@@ -1106,8 +1106,8 @@ against the targets and one row a level.
 * Spare cells: 1,962, 2.87% of 68,254 placed instances, every kind in every 25 um square (r49).
 * Size, synthesized cells from the sign-off record: 60,277 synthesized, 70,418 routed standard cells of 10,894.9 um2, 1,574 hold buffers of 104.0 um2 (r49).
 * Scan: 816 or 817 flops a chain, within 820, chain 16 with 731 core and 86 AXI flops, 13,876 flops, every chain shifts (r49).
-* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r47).
-* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r47).
+* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r50).
+* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r50).
 * Reset from X: none unknown, RTL and netlist (r49).
 * Views: pass, every model arc within the tolerances (r49).
 * A1 respin: A1 nets at least 546.7 ps on the routed layout (r49), no respin made.
@@ -1129,8 +1129,8 @@ against the targets and one row a level.
 * Spare cells: 2,010, 2.94% of 68,285 placed instances, every kind in every 25 um square (r49).
 * Size, synthesized cells from the sign-off record: 60,284 synthesized, 70,283 routed standard cells of 10,922.6 um2, 1,355 hold buffers of 103.2 um2 (r49).
 * Scan: 816 or 817 flops a chain, within 820, chain 16 with 731 core and 86 AXI flops, 13,884 flops, every chain shifts (r49).
-* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r47).
-* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r47).
+* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r50).
+* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r50).
 * Reset from X: none unknown, RTL and netlist (r49).
 * Views: pass, every model arc within the tolerances (r49).
 * A1 respin: A1 nets at least 383.4 ps on the routed layout (r49), respun as ``vtu_lp_a1``.
@@ -1152,8 +1152,8 @@ against the targets and one row a level.
 * Spare cells: the version's, three of them used (section 11.1, r49).
 * Size, synthesized cells from the sign-off record: 59,160 synthesized, the version's routed cells and hold buffers (r49).
 * Scan: the version's chains, every chain shifts on the stepping's netlist (r49).
-* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r47).
-* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r47).
+* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r50).
+* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r50).
 * Reset from X: none unknown, RTL and netlist (r49).
 * Views: pass, equal to the version's but for three spare connections (section 11.2, r49).
 * A1 respin: 0 of 19 layers below V1 differ from the version's, changed nets at least 322.4 ps (section 11.2, r49).
@@ -1175,8 +1175,8 @@ against the targets and one row a level.
 * Spare cells: 1,980, 2.87% of 69,000 placed instances, every kind in every 25 um square (r49).
 * Size, synthesized cells from the sign-off record: 60,324 synthesized, 71,545 routed standard cells of 10,970.4 um2, 1,920 hold buffers of 139.5 um2 (r49).
 * Scan: 816 or 817 flops a chain, within 820, chain 16 with 731 core and 86 AXI flops, 13,879 flops, every chain shifts (r49).
-* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r47).
-* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r47).
+* Routing, DRC, LVS: M2 to M7 (r49), DRC and LVS clean (r50).
+* Mutants, coverage: 27 of 30, control 20 of 20, lines 99.58%, branches 99.20% (r50).
 * Reset from X: none unknown, RTL and netlist (r49).
 * Views: pass, abstract pins and obstructions equal to A0's (r49). Its models differ from the low-power version's (section 12.4).
 * A1 respin: A1 nets at least 457.9 ps on the routed layout (r49), no respin made.
@@ -1189,7 +1189,7 @@ and the repository's front page gives each in one line. Section 13 gives
 every level against each target.
 
 * Three mutants of the main draw survive, and none of the control draw
-  (r46). With ``~taken`` stuck at 1 in the CSR request (``u_csr.start``),
+  (r50). With ``~taken`` stuck at 1 in the CSR request (``u_csr.start``),
   the core domain repeats an access for at most three more ``clk`` edges
   before the response is offered: a repeated write stores the same value,
   a repeated ``STATUS`` read samples a later edge still between the read's

@@ -77,4 +77,5 @@ r47    a301f2f     11       Routed, full sign-off     +36.6         0         +9
 r48    a301f2f     11       Routed, views check       n/a           n/a       n/a      n/a         0      n/a      A0 in the new outline, trim_ready 7.34 ps, r48
 r48    a301f2f     11       Routed, sign-off checks   +33.0         0         +6.5     7           0      11,066   Buffers at pins, low-power electrical fails, r48
 r49    a301f2f     11       Routed, sign-off checks   +39.5         0         +8.9     7           0      11,020   Release 1.8 layouts, seven levels, record r49
+r50    a301f2f     11       Routed, release bars      +39.5         0         +8.9     7           0      11,020   Release 1.8, seven levels PASS, exit 0, r50
 =====  ==========  =======  ========================  ============  ========  =======  ==========  =====  =======  ==========================================

@@ -9,7 +9,7 @@ further levels of the same function.
 
 ![A0's routed layout: macros, and the wiring on M1 and M2](doc/layout.png)
 
-A0's routed layout of release 1.7 (run r46), drawn with the macros and the wiring on M1 and M2
+A0's routed layout of release 1.8 (run r49), drawn with the macros and the wiring on M1 and M2
 alone. The floorplans are in [doc/floorplan.png](doc/floorplan.png) and, for the
 register-file version, [doc/floorplan_rf.png](doc/floorplan_rf.png); every picture's command is
 in the integration notes, section 15.
@@ -21,42 +21,44 @@ notes gives every level against each target.
 
 | Target | Specification | A0, `vtu` | A1, `vtu_a1` |
 | --- | --- | --- | --- |
-| Setup | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +36.6 ps func; shift +5.47 ns, reset recovery +373.6 ps (r47) | +36.6 ps (r46) |
-| Hold | 8 ps uncertainty, at FF and SS | +9.0 ps FF, +29.1 ps SS (r46) | +9.0 ps FF (r46) |
-| Clock tree | pin slew at most 60 ps at TT, port registers near the mean | slew 27.3 ps, port skew 32.3 ps (r46) | A0's tree (r46) |
-| Port budgets | west 500, east 450, north 610 ps, south 1.1 ns | met, sdc check passes (r46) | met (r46) |
-| Latency, range / page hit | at most 12 / 15 cycles | 12 / 15 (r46) | 12 / 15 (r46) |
-| Extra cycles, strided / unit | 0 at every stride | 0 / 0 (r46) | 0 / 0 (r46) |
-| AXI at a core reset | no access taken in reset | none taken (r46) | none taken (r46) |
-| Die area | at most 26,490 um2 | 26,481.9 um2 (r46) | A0's (r46) |
-| Utilization | 52% at the start, spares included | 59.8% placed, missed (r46) | A0's (r46) |
-| SLVT share | at most 25% | 0% (r46) | 0% (r46) |
-| Static IR drop | at most 3% a rail at SS | 2.06% (r46) | 2.06% (r46) |
-| Power | func at SS, workload | 98.8 mW (r46) | 98.8 mW (r46) |
-| Spare cells | at least 2%, in every 25 um square | 2.97% (r46) | A0's, 3 used (r46) |
-| Size | about 50,000 instances, 20 macros | 60,277 cells (r46) | 60,314 cells (r46) |
-| Scan | 16 + 1 chains, at most 820 flops, all shift | 863 flops, missed; AXI 86; all shift (r46) | A0's chains (r46) |
-| Routing, DRC, LVS | M2 to M7 by plan, clean | clean (r47) | clean (r47) |
-| Mutants, coverage | 26 of 30, control 14 of 20; 90% of lines and branches | 27 of 30, 20 of 20; 99.6%, 99.2% (r47) | the same (r47) |
-| Reset from X | no control output unknown | none (r47) | none (r47) |
-| Respin | layers below V1 unchanged; A1 nets 150 ps | A1 nets 376.9 ps (r46) | 0 of 19 layers differ (r46) |
+| Setup | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +39.5 ps func; shift: reset recovery +213.5 ps, the worst (r49) | +40.5 ps (r49) |
+| Hold | 8 ps uncertainty, at FF and SS | +8.9 ps FF, +30.4 ps SS (r49) | +8.9 ps FF (r49) |
+| Clock tree | pin slew at most 60 ps at TT, port registers near the mean | slew 28.9 ps, port skew 27.8 ps (r49) | A0's tree (r49) |
+| Port budgets | west 500, east 450, north 610 ps, south 1.1 ns | met, sdc check passes (r49) | met (r49) |
+| Latency, range / page hit | at most 12 / 15 cycles | 12 / 15 (r49) | 12 / 15 (r49) |
+| Extra cycles, strided / unit | 0 at every stride | 0 / 0 (r49) | 0 / 0 (r49) |
+| AXI at a core reset | no access taken in reset | none taken (r49) | none taken (r49) |
+| Die area | at most 28,600 um2 | 28,339.3 um2 (r49) | A0's (r49) |
+| Utilization | 52% +- 3 at the start, spares included | 51.9% at the floorplan, 54.1% placed (r49) | A0's (r49) |
+| SLVT share | at most 25% | 0% (r49) | 0% (r49) |
+| Static IR drop | at most 3% a rail at SS | 2.22% (r49) | 2.22% (r49) |
+| Power | func at SS, workload | 98.7 mW (r49) | 98.7 mW (r49) |
+| Spare cells | at least 2%, in every 25 um square | 2.96% (r49) | A0's, 3 used (r49) |
+| Size | about 50,000 instances, 20 macros | 60,277 cells (r49) | 60,314 cells (r49) |
+| Scan | 16 + 1 chains, at most 820 flops, all shift | 816 or 817 flops, 13,884 in all; all shift (r49) | A0's chains (r49) |
+| Routing, DRC, LVS | M2 to M7 by plan, clean | clean (r50) | clean (r50) |
+| Mutants, coverage | 26 of 30, control 14 of 20; 90% of lines and branches | 27 of 30, 20 of 20; 99.6%, 99.2% (r50) | the same (r50) |
+| Reset from X | no control output unknown | none (r49) | none (r49) |
+| Views | read back within 3 ps of the netlist | pass, at most 0.94 ps optimistic (r49) | pass (r49) |
+| Respin | layers below V1 unchanged; A1 nets 150 ps | A1 nets at least 594.0 ps (r49) | 0 of 19 layers differ (r49) |
 
 ## Levels
 
 Every level keeps A0's ports and port budgets, and the A1 steppings add A1's control bits
 (integration notes, section 6). Figures are at the workload in mode func: setup at SS, hold at
 FF, the IR drop of the worst rail, and the synthesized standard cells of the sign-off record.
-Setup, hold, power and cells are the level's row of `runs/signoff.csv`, rounded.
+Setup, hold, power and cells are the level's row of `runs/signoff.csv`, rounded. Utilization is
+at placement, against the level's own target.
 
-| Level | Sets it apart | Limits unlike A0's | Setup | Hold | Power | IR drop | SLVT | Spares | Cells | Signed off | Release |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| `vtu` | A0, 900 MHz | none | +36.6 ps (r46) | +9.0 ps (r46) | 98.8 mW (r46) | 2.06% (r46) | 0% (r46) | 2.97% (r46) | 60,277 (r46) | r47 | 1.7 |
-| `vtu_a1` | A0 respun in metal | A0's layers below V1 | +36.6 ps (r46) | +9.0 ps (r46) | 98.8 mW (r46) | 2.06% (r46) | 0% (r46) | 2.97%, 3 used (r46) | 60,314 (r46) | r47 | 1.7 |
-| `vtu_1ghz` | A0's RTL and die at 1 GHz | 1.000 ns | +18.1 ps (r46) | +8.3 ps (r46) | 107.6 mW (r46) | 2.26% (r46) | 9.0% routed (r46) | 3.00% (r46) | 60,010 (r46) | r47 | 1.7 |
-| `vtu_compact` | A0's RTL, die 12% smaller | 23,300 um2 | +27.9 ps (r46) | +4.5 ps (r46) | 98.5 mW (r46) | 2.23% (r46) | 0% (r46) | 2.98% (r46) | 60,277 (r46) | r47 | 1.7 |
-| `vtu_lp` | SRAM clocks gated | 55 mW | +52.2 ps (r46) | +6.0 ps (r46) | 43.2 mW (r46) | 0.49% (r46) | 0% (r46) | 2.96% (r46) | 60,284 (r46) | r47 | 1.7 |
-| `vtu_lp_a1` | `vtu_lp` respun in metal | 55 mW; its layers below V1 | +52.9 ps (r46) | +6.0 ps (r46) | 43.2 mW (r46) | 0.49% (r46) | 0% (r46) | 2.96%, 3 used (r46) | 59,160 (r46) | r47 | 1.7 |
-| `vtu_rf` | `vtu_lp`, page TLB in register files | 55 mW | +47.4 ps (r46) | +6.3 ps (r46) | 43.2 mW (r46) | 0.58% (r46) | 0% (r46) | 3.06% (r46) | 60,324 (r46) | r47 | 1.7 |
+| Level | Sets it apart | Limits unlike A0's | Setup | Hold | Power | IR drop | Utilization | SLVT | Spares | Cells | Signed off | Release |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| `vtu` | A0, 900 MHz | none | +39.5 ps (r49) | +8.9 ps (r49) | 98.7 mW (r49) | 2.22% (r49) | 54.1% of 52% (r49) | 0% (r49) | 2.96% (r49) | 60,277 (r49) | r50 | 1.8 |
+| `vtu_a1` | A0 respun in metal | A0's layers below V1 | +40.5 ps (r49) | +8.9 ps (r49) | 98.7 mW (r49) | 2.22% (r49) | A0's | 0% (r49) | 2.96%, 3 used (r49) | 60,314 (r49) | r50 | 1.8 |
+| `vtu_1ghz` | A0's RTL and die at 1 GHz | 1.000 ns | +15.9 ps (r49) | +8.4 ps (r49) | 107.6 mW (r49) | 2.43% (r49) | 54.2% of 52% (r49) | 9.1% placed (r49) | 2.96% (r49) | 60,010 (r49) | r50 | 1.8 |
+| `vtu_compact` | A0's RTL, die 12% smaller | 25,170 um2 | +34.7 ps (r49) | +7.4 ps (r49) | 98.6 mW (r49) | 2.09% (r49) | 65.3% of 63% (r49) | 0% (r49) | 2.87% (r49) | 60,277 (r49) | r50 | 1.8 |
+| `vtu_lp` | SRAM clocks gated | 55 mW | +29.6 ps (r49) | +6.6 ps (r49) | 43.1 mW (r49) | 0.43% (r49) | 54.3% of 53% (r49) | 0% (r49) | 2.94% (r49) | 60,284 (r49) | r50 | 1.8 |
+| `vtu_lp_a1` | `vtu_lp` respun in metal | 55 mW; its layers below V1 | +29.6 ps (r49) | +6.6 ps (r49) | 43.1 mW (r49) | 0.43% (r49) | A0's | 0% (r49) | 2.94%, 3 used (r49) | 59,160 (r49) | r50 | 1.8 |
+| `vtu_rf` | `vtu_lp`, page TLB in register files | 55 mW | +44.4 ps (r49) | +9.8 ps (r49) | 43.2 mW (r49) | 0.43% (r49) | 53.1% of 51% (r49) | 0% (r49) | 2.87% (r49) | 60,324 (r49) | r50 | 1.8 |
 
 Peaks, insertion, hold buffers, scan counts, model differences and crossings are in the
 integration notes: sections 2 to 7 for A0 and A1, 8 to 12 for the other levels, one a level, and
@@ -64,41 +66,44 @@ section 13 for every target.
 
 ## Status
 
-Release 1.7 carries two mended defects of the page TLB into every level: a fill now takes a free
-way of its own set, so each set holds four pages, and an operation whose first element hits the
-page TLB sends its first segment by edge 15 while a later page of its first sub-group is walked.
-The RTL changed at a301f2f, and every level was synthesized and laid out again (r46); A1 and the
-low-power A1 stepping were made again on their new A0s, with no layer below V1 changed. Every
-level in A0's outline keeps release 1.0's pins, and the derivative scales them. `rtl/lp/` and `rtl/rf/` hold only the changes that their
-`changes.patch` lists, checked in CI. Each figure on this page is that of the run it names, and
-the run table gives each run's commit.
+Release 1.8 lays every level out again in outlines derived from 52% starting utilization with
+release 1.7's netlist, within the specification's new area limits (28,600 um2, and 25,170 um2
+for the compact derivative). Every utilization target, the 820-flop chain limit and the views'
+3 ps tolerance are met, and `signoff/pending` holds no row. The RTL is release 1.7's (a301f2f).
+What changed is in the flow and the project's scripts:
 
-A clean checkout of b0ffd1b, whose build inputs this release keeps, rebuilt all seven levels
-with `make signoff` (r47): every level has SIGNOFF PASS, every record check passed against r46's
-rows, and the release checksums are 21 of 21 equal. The target ended with exit 2 because the
-views check fails on A0 and A1, as listed below; every other project check passed or, for the
-floorplan check, ended OPEN on listed items. The release bars (`signoff run --release`) were not
-run. The A1 patches and scripts apply to the new A0s as they stand, so no ECO script or patch
-of the earlier layouts was set aside. Release 1.7 is d480e74; its CI on a fresh clone with an
-empty home and build folder passes, 22 steps in 9 minutes.
+- The outlines: A0's core is 262.224 x 105.03 um in a die of 264.384 x 107.19 um, and the
+  derivative's sides are A0's times the square root of 0.88. Every level places release 1.0's
+  pin table in its order, scaled to its own edges.
+- Scan: chain 16 takes the core flops nearest the AXI domain's ahead of its 86 AXI flops, so
+  all 17 chains hold 816 or 817 flops; it crosses once, from `clk` to `axi_clk`, with no lockup
+  latch.
+- Each input buffer stands beside its pin and is kept through later repair, which brings every
+  arc of the views within 0.94 ps of the netlist (r49, A0).
+- The A1 slack report times the respin's nets at the slow corner with parasitics extracted for
+  timing, at the pins where the force-miss gate goes; before, it read the slow corner without
+  the extracted wires and took the hit registers' whole D cones.
 
-Open, each listed in `signoff/pending` with its figure and cause, so the project's floorplan
-check ends OPEN, the views check fails, and the design is not signed off against these targets:
-
-- Utilization at placement is 58.7% to 60.0% in A0's die against 52%, 53% or 51% +- 3, and 72.6% in the derivative's die against 63% +- 3: the mended page TLB adds 877 flops and their logic, and every die is held to its area limit (r46).
-- The longest core-domain scan chain holds 863 or 864 flops against 820, since the 16 chains of the port list carry about 13,800 scan flops (r46).
-- The views of A0 and A1 are 3.04 and 3.05 ps optimistic on the setup arc of `seg_ready` at SS, against the views check's 3 ps, so `make check-views` fails on both; a chip that times them from the views must add 3.05 ps there (r46).
+A clean checkout of 9aaafde, whose build inputs this release keeps, rebuilt all seven levels
+with `make signoff SIGNOFF_RUN_FLAGS=--release` (r50), so every sign-off run applied the release
+bars. Every level has SIGNOFF PASS under the release bars, every record check passed against the
+r49 rows, every project check passed, the release checksums are 21 of 21 equal, and the target
+exited 0. `rtl/lp/` and `rtl/rf/` hold only the changes that their `changes.patch`
+lists, checked in CI. Scripts and patches of the earlier layouts' respins apply to the new A0s
+as they stand, so none was set aside.
 
 Known weaknesses, none failing a check (integration notes, section 14):
 
-- Three mutants of the main draw survive, with no effect that the interface specification rules out; the control draw is caught in full (r46).
+- Three mutants of the main draw survive, with no effect that the interface specification rules out; the control draw is caught in full (r50).
 - A0's bench cannot reach the dormant trim logic; A1's covers it.
-- A0's clock tree is tall, 325.7 ps at SS; one tag macro hangs 58.7 um from its tree parent (r46).
-- The grade has the smallest setup, +18.1 ps, and its SRAM clock pins spread over 74.2 ps at SS (r46).
-- The derivative's hold, +4.5 ps, rests on the repair's margins; its queue macros' clock pins have up to 152 ps of slew at TT, which sign-off's clock check does not judge (r46).
+- Chain 16 crosses from `clk` to `axi_clk` in shift with no lockup latch; its hold there is +68.8 ps at FF in the block (r49), so the two clock ports may skew by at most that much in shift, `axi_clk` late.
+- A0's clock tree is tall and its SRAM clock pins arrive well after the flops; one tag macro hangs 73.0 um from its tree parent (r49).
+- The grade's SRAM clock pins spread over 89.3 ps at SS, and its setup, +15.9 ps, is the smallest of the levels (r49).
+- Ten of the derivative's page-TLB macro clock pins have 72 to 148 ps of slew at TT, which sign-off's clock check does not judge (r49).
+- The models of the grade and the low-power version put the hold arc of `trim_ready` up to 13.3 ps above the netlist's at SS, within the 15 ps allowed for pessimism (r49).
+- With `CTRL[0]` set, the low-power A1 stepping draws 52.4 mW, with 0.46% of IR drop, measured on its layout of run r46 and not again on the r49 layout.
+- The register-file version's models differ from the low-power version's by up to 752 ps, and its drop at its peak is the project's solver, scaled (r49).
 - The low-power version's saving rests on the kit's macro models.
-- With `CTRL[0]` set, the low-power A1 stepping draws 52.4 mW, with 0.46% of IR drop (r46).
-- The register-file version's models differ from the low-power version's by up to 439 ps, and its drop at its peak is the project's solver, scaled (r46).
 - The grade has no spare sets beside its A1 nets but the grid's; the grade, the derivative and the register-file version have no A1 stepping.
 
 ## Releases
@@ -112,7 +117,8 @@ Known weaknesses, none failing a check (integration notes, section 14):
 | 1.4 | 9d64ee1 | The low-power A1 stepping, the grade without full adders, release checksums | r39 |
 | 1.5 | 253f180 | The register-file version, force-miss power, sign-off memory | r42, r43 |
 | 1.6 | 257681f | This page, the pictures, the force-miss IR drop; no build input changed | r44, r45 |
-| 1.7 | d480e74 | The mended page TLB at every level, its tests, A0 on release 1.0's pins, open items | r46, r47 |
+| 1.7 | d480e74 | The mended page TLB at every level, its tests, A0 on release 1.0's pins | r46, r47 |
+| 1.8 | the commit of this page | Outlines at 52%, 17 chains within 820, views within 3 ps, release bars | r48, r49, r50 |
 
 ## Building, testing and signing off
 
@@ -123,13 +129,14 @@ OpenROAD-flow-scripts with the project's scripts as hooks. The test command is `
 by `.ci/run`), which ends with `ci: N passed, M failed`. Make `build/` a link to a folder under
 `/var/cache`.
 
-`make signoff` builds every level and signs them off two at a time with six jobs each: about 37
-GB and 108 minutes on 15 cores (run r47, whose section 2 gives each run's peak).
+`make signoff` builds every level and signs them off two at a time with six jobs each: at most 18.8 GB
+a run and 115 minutes on 15 cores (run r50, whose record gives each run's peak). `SIGNOFF_RUN_FLAGS=--release` applies the
+release bars in the same runs.
 
 | Target | Result |
 | --- | --- |
 | `make synth`, `place`, `cts`, `route`, `gds`, `views` | A0's stages under `build/vtu`; `GRADE=1ghz` or `DERIVATIVE=compact`, `lp`, `rf` for the others |
-| `make signoff`; `a1-eco`, `a1-views`, `a1-signoff` | Every level signed off with the project's checks; the A1 respin, with `DERIVATIVE=lp` for the low-power one |
+| `make signoff`; `a1-eco`, `a1-views`, `a1-signoff`, `a1-slack` | Every level signed off with the project's checks; the A1 respin, with `DERIVATIVE=lp` for the low-power one |
 | `make check-checksums`, `readme-levels`, `lp-copies`, `rf-copies`, `rf-ram-test` | Final files against the release checksums; this page's levels against `runs/signoff.csv`; RTL copies; the register-file wrapper |
 | `make check-views`, `check-views-a1`, `views-arc-probe`, `views-models-report` | Views read back as integration will; one port's arcs; one level's models against another's |
 | `make clock-report`, `supply-report`, `area-report`, `hold-classes`, `path-groups`, `power-origin`, `sram-gates`, `peak-supply`, `crossings` | Reports on a final layout: clock, supply, area, hold buffers, path groups, power by origin, macro enables and gates, every macro clock running, page-TLB crossings |
