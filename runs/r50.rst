@@ -64,7 +64,14 @@ reserve of 1,000 ps for the A1 nets, a cut GDS) failed as they must.
    vtu_lp_a1           18693        18518     1273.9              18879
    vtu_rf              16441        16235     1232.0              31153
 
-3. Not run
+3. Release
+==========
+
+Release 1.8 is 1f7e57b, whose build inputs are 9aaafde's. CI of a fresh
+clone of 1f7e57b, with an empty home and build folder, ran ``.ci/run`` from
+17:39 to 17:52: ``ci: 22 passed, 0 failed``.
+
+4. Not run
 ==========
 
 The antenna check is not applicable on this kit, and no level lists a

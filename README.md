@@ -89,7 +89,8 @@ with `make signoff SIGNOFF_RUN_FLAGS=--release` (r50), so every sign-off run app
 bars. Every level has SIGNOFF PASS under the release bars, every record check passed against the
 r49 rows, every project check passed, the release checksums are 21 of 21 equal, and the target
 exited 0. `rtl/lp/` and `rtl/rf/` hold only the changes that their `changes.patch`
-lists, checked in CI. Scripts and patches of the earlier layouts' respins apply to the new A0s
+lists, checked in CI. Release 1.8 is 1f7e57b; its CI on a fresh clone with an empty home and
+build folder passes, 22 steps in 13 minutes. Scripts and patches of the earlier layouts' respins apply to the new A0s
 as they stand, so none was set aside.
 
 Known weaknesses, none failing a check (integration notes, section 14):
@@ -118,7 +119,7 @@ Known weaknesses, none failing a check (integration notes, section 14):
 | 1.5 | 253f180 | The register-file version, force-miss power, sign-off memory | r42, r43 |
 | 1.6 | 257681f | This page, the pictures, the force-miss IR drop; no build input changed | r44, r45 |
 | 1.7 | d480e74 | The mended page TLB at every level, its tests, A0 on release 1.0's pins | r46, r47 |
-| 1.8 | the commit of this page | Outlines at 52%, 17 chains within 820, views within 3 ps, release bars | r48, r49, r50 |
+| 1.8 | 1f7e57b | Outlines at 52%, 17 chains within 820, views within 3 ps, release bars | r48, r49, r50 |
 
 ## Building, testing and signing off
 
